@@ -1,0 +1,747 @@
+Goldfinch-MLRX interface
+========================
+
+Goldfinch-MLRX receives the decoded data of four simultaneous Wi-Fi 7 links,
+issues the decoding jobs of each link to the shared decoder pool, scores each
+link's MPDUs for block acknowledgement, and releases the MPDUs of all four
+links to the MAC in sequence-number order. This document specifies what you
+see at the ports of the block (``mlrx_top``) and of its partition
+(``mlrx_link``), so that you can verify either from it. The reference model in
+``tb/mlrx_model.sv`` follows it.
+
+Byte order is little-endian everywhere: byte 0 of a 128-bit word is bits
+[7:0], and byte 0 of a 64-bit word is bits [7:0]. Sequence numbers (SN) are
+12 bits, and all SN arithmetic is modulo 4,096. For two SNs ``a`` and ``b``,
+``a`` is *ahead of* ``b`` when ``(a - b) mod 4096`` lies in 1 to 2,047.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 1.0625 GHz (941 ps), shared with the decoder pool and the MAC
+   * - ``lclk0`` to ``lclk3``
+     - in
+     - 640 MHz (1,562.5 ps), one per link, asynchronous to each other and to ``core_clk``
+   * - ``scan_clk``
+     - in
+     - 100 MHz, used only while ``test_mode`` is 1
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, asynchronous at the port
+   * - ``lnk0_rst_n`` to ``lnk3_rst_n``
+     - in
+     - link reset of link N, active low, asynchronous at the port
+   * - ``test_mode``
+     - in
+     - 0 in functional operation
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - in, out
+     - scan chains; bits 8N+7 to 8N belong to link partition N, bits 39 to 32 to the top
+
+Every reset is synchronized into each clock domain by two flip-flops, so a
+reset must be held low for at least three cycles of every clock that it
+resets, with that clock running. The block takes a reset only while the
+clocks of the domains that it resets run.
+
+Reset of the core domain (``core_rst_n``)
+   Clears every core-domain state of the top and of the four partitions:
+   job tables, dispatch queues, reorder window, payload and descriptor
+   bookkeeping, counters and registers. It also requests a reset of the link
+   side of every partition. The request is held until the link side, on its
+   own ``lclkN``, has been reset and has acknowledged it, so that both
+   pointers of every crossing FIFO are always reset together, even for a
+   reset pulse shorter than an ``lclkN`` period or while ``lclkN`` is
+   stopped. Until that acknowledgement, the partition's core side stays in
+   reset. After a core reset the window start and the oldest unreleased SN
+   are 0.
+
+Reset of link N (``lnkN_rst_n``)
+   Clears the link side of partition N and, through a synchronizer, its
+   core side: its job table, deframer, scoreboard and counters. In the top it
+   discards link N's jobs that have no descriptor issued yet and link N's
+   partial MPDU (the pages that hold it are freed). MPDUs that link N has
+   already delivered complete stay in the reorder buffer and are released as
+   usual. A job with at least one descriptor issued keeps its place: its
+   remaining descriptors are still issued, because the pool would otherwise
+   never finish it. The top counts link N's jobs that were issued to the pool
+   and not yet closed by their last decoded word. While that count is not
+   zero after a link reset, the top drops every decoded word of link N and
+   returns its credit, and issues no new job of link N, so that an old return
+   is never taken for a new job. After the reset, the partition's scoreboard
+   takes the shared window start from the top before it scores anything.
+
+Transfers during reset
+   No port accepts a transfer while the logic behind it is in reset:
+   ``lnkN_evt_ready`` is 0 while either side of partition N is in reset,
+   ``lnkN_bmp_valid``, ``job_*_valid``, ``m_axis_tvalid`` and ``reg_ack`` are
+   0 while their domain is in reset, and no credit is returned on ``dec*``
+   until the core domain has left reset. A descriptor that was already
+   offered on a job port when a link reset came stays offered, unchanged,
+   until it is accepted.
+
+Link events (north edge, ``lclkN`` domain)
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``lnkN_evt_valid``
+     - in
+     - event valid
+   * - ``lnkN_evt_ready``
+     - out
+     - event accepted when valid and ready are both 1 at a rising ``lclkN`` edge
+   * - ``lnkN_evt_data[63:0]``
+     - in
+     - event word
+
+The PHY of link N sends one event for each decoding job. The event word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [63:60]
+     - kind
+     - 1: job. 0: no operation, accepted and ignored. Any other value is
+       accepted, counted as an event error and ignored.
+   * - [59]
+     - ppdu_last
+     - this job is the last job of its PPDU
+   * - [58:48]
+     - budget
+     - time to the ack deadline, in units of 16 ``core_clk`` cycles
+   * - [47:32]
+     - ldpc_param
+     - copied into the LDPC descriptor
+   * - [31:16]
+     - eq_param
+     - copied into the EQ descriptor
+   * - [15:0]
+     - fft_param
+     - copied into the FFT descriptor
+
+A job event takes a free slot of the link's job table. The job's ack
+deadline is ``time + 16 * budget`` modulo 65,536, where ``time`` is the
+16-bit time base (a free-running count of ``core_clk`` cycles since the core
+reset) when the event reaches the job sequencer. The job table has ``JOBS``
+slots (32) and the register ``JOB_LIMIT`` can lower the number in use.
+While every usable slot is taken, the event FIFO fills and
+``lnkN_evt_ready`` goes to 0. The event FIFO holds 8 events.
+
+Job ports (south edge, ``core_clk``)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``job_fft_valid``, ``job_eq_valid``, ``job_ldpc_valid``
+     - out
+     - descriptor valid
+   * - ``job_fft_ready``, ``job_eq_ready``, ``job_ldpc_ready``
+     - in
+     - descriptor accepted when valid and ready are both 1
+   * - ``job_fft_desc[63:0]``, ``job_eq_desc[63:0]``, ``job_ldpc_desc[63:0]``
+     - out
+     - descriptor
+
+Once valid is 1, it stays 1 and the descriptor stays unchanged until the
+descriptor is accepted. The descriptor is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [63:62]
+     - link
+     - link number
+   * - [61:56]
+     - slot
+     - job table slot; ``{link, slot}`` is the tag that the pool returns
+   * - [55:40]
+     - deadline
+     - ack deadline, 16-bit time base
+   * - [39:38]
+     - type
+     - 0 FFT, 1 EQ, 2 LDPC
+   * - [37:16]
+     - reserved
+     - 0
+   * - [15:0]
+     - param
+     - the event's parameter field for this type
+
+The top holds the jobs of each link in a queue of four and takes a job from
+a partition only as a whole, with its three descriptors. Each job port
+issues, among the four links, the descriptor of its type with the earliest
+deadline. Deadlines are compared as ``(deadline - time)`` read as a signed
+16-bit number; on a tie the lower link number goes first. Within one link,
+each port issues its type in job order. The three descriptors of a job are
+independent of each other and can be issued in any order. The top counts a
+job as issued to the pool from its first accepted descriptor.
+
+Decoded data ports (south edge, ``core_clk``)
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``dec0_valid``, ``dec1_valid``
+     - in
+     - word valid; every valid word is taken
+   * - ``dec0_data[127:0]``, ``dec1_data[127:0]``
+     - in
+     - decoded bytes, byte 0 first
+   * - ``dec0_tag[7:0]``, ``dec1_tag[7:0]``
+     - in
+     - ``{link[1:0], slot[5:0]}`` of the job that the word belongs to
+   * - ``dec0_last``, ``dec1_last``
+     - in
+     - last word of the job
+   * - ``dec0_credit``, ``dec1_credit``
+     - out
+     - one credit returned per cycle in which it is 1
+
+Each port has an 8-entry buffer. The pool may send a word on a port only
+while it holds a credit for that port, and spends one credit for each word.
+The pool's credit count of each port is 0 after a core reset. The top
+returns eight credits on each port after the core domain leaves reset, and
+one more for every word that it takes out of a buffer, whether it keeps or
+drops the word.
+
+The pool returns each link's words in job issue order (the order of the LDPC
+descriptors), and sends a link's words on one port at a time. It may move a
+link to the other port between two jobs. The top delivers each link's words
+to the partition and to the payload store in the order in which they arrived
+at the south edge, whichever port carried them: a word waits while the other
+port's buffer still holds an earlier word of the same link. Words of
+different links are independent.
+
+Each partition takes one word per cycle and the top writes up to two words
+per cycle into the payload store. Two words of different links in the two
+buffer heads are taken in the same cycle unless they need the same payload
+bank, in which case the older one goes and the other waits one cycle.
+
+A word is dropped, with its credit returned, when its link is being flushed
+after a link reset (see above) or when its partition is in reset. A word
+whose slot is not the oldest job issued on its link is still delivered and
+counted as an order error in the partition.
+
+Decoded stream format
+~~~~~~~~~~~~~~~~~~~~~
+
+The words of the jobs of one PPDU, in order, form the PPDU's A-MPDU. The
+A-MPDU starts at byte 0 of the PPDU's first word. It is a sequence of
+delimiters, each on a 4-byte boundary and followed by its MPDU, padded to the
+next 4-byte boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte of the delimiter
+     - Content
+   * - 0, 1
+     - bit 0 of byte 0: end of frame (ignored); bit 1: reserved; bits 2 to 15
+       of the 16-bit little-endian value: MPDU length in bytes, FCS included
+   * - 2
+     - CRC-8 of bytes 0 and 1
+   * - 3
+     - signature, 0x4E
+
+The CRC-8 uses the polynomial x^8 + x^2 + x + 1. The register starts at
+0xFF and takes the 16 bits of bytes 0 and 1 in the order byte 0 bit 0 first,
+byte 1 bit 7 last: for each bit, the feedback is register bit 7 XOR the data
+bit, the register shifts left by one, and if the feedback is 1 it is XORed
+with 0x07. Byte 2 holds the ones' complement of the final register.
+
+A delimiter is valid when its signature and CRC-8 match and its length is 0
+or lies in 30 to 11,454. A length of 0 is a padding delimiter: the parser
+steps over its 4 bytes. An invalid delimiter is counted as a delimiter error,
+and the parser steps 4 bytes ahead and looks for a delimiter there. Parsing
+ends at the PPDU's last word. An MPDU that the PPDU's end cuts off is
+counted as truncated.
+
+An MPDU's last four bytes are its FCS: the CRC-32 of the bytes before it, as
+in IEEE 802.3 (reflected polynomial 0xEDB88320, register started at all ones,
+result complemented), stored least significant byte first. Bytes 22 and 23
+of the MPDU hold the sequence control field: the SN is bits 4 to 15 of that
+16-bit little-endian value. Bits 0 to 3 of byte 24 (the QoS control field)
+hold the TID.
+
+Block-ack bitmap (north edge, ``lclkN`` domain)
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``lnkN_bmp_valid``
+     - out
+     - bitmap word valid
+   * - ``lnkN_bmp_ready``
+     - in
+     - word taken when valid and ready are both 1 at a rising ``lclkN`` edge
+   * - ``lnkN_bmp_data[63:0]``
+     - out
+     - header or bitmap word
+   * - ``lnkN_bmp_last``
+     - out
+     - last word of the bitmap
+
+Once valid is 1 it stays 1 with the word unchanged until the word is taken.
+When the last word of a job marked ``ppdu_last`` has been parsed and scored,
+partition N sends one bitmap of 17 words: a header, then 16 bitmap words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - header
+     - [11:0] window start ``ws``, [15:12] TID of the agreement, [27:16] SN
+       of the first bitmap bit, that is ``ws`` rounded down to a multiple of
+       64, [63:28] 0
+   * - bitmap word k (k = 0 to 15)
+     - bit i stands for the SN ``first + 64k + i``: 1 if an MPDU with that SN
+       was scored on this link while it was inside the window, else 0.
+       Bits of word 0 below ``ws`` are sent as 0, and so are the SNs at the
+       top of the window that share word 0 with ``ws``.
+
+A bitmap's words are read from the scoreboard one per cycle, so an MPDU that
+is scored while the bitmap is being sent can show in its later words. A
+bitmap that is requested while another is being sent is sent after it, and
+several such requests are merged into one.
+
+Scoring
+~~~~~~~
+
+Each partition keeps a 1,024-bit scoreboard of its own link. Its window
+covers ``ws`` to ``ws + 1023``. The top broadcasts its window start and the
+oldest SN that it has not yet released (``rel``) to every partition; a
+partition's ``ws`` is the later of the broadcast value and its own, and it
+moves to a broadcast value as soon as that value is ahead of its own. For each
+MPDU that the partition parses, with FCS good and TID equal to the agreement
+TID, let ``d = SN - ws`` and ``r = SN - rel``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Verdict
+     - Scoreboard
+   * - d >= 2,048
+     - old
+     - unchanged
+   * - 1,024 <= d < 2,048
+     - keep if r < 1,024 and every word of the MPDU was stored, else far or
+       unstored
+     - the window moves so that SN is its last: ``ws = SN - 1023``, every bit
+       that leaves the window is cleared, and the SN's bit is set on keep
+   * - d < 1,024, SN's bit set
+     - duplicate
+     - unchanged
+   * - d < 1,024, SN's bit clear
+     - keep if r < 1,024 and every word was stored, else far or unstored
+     - SN's bit set on keep
+
+A window move clears every SN that leaves the window, including both ends of
+a move that cuts two 64-bit words of the scoreboard. An MPDU with a bad FCS,
+a truncated MPDU and an MPDU of another TID changes nothing. The verdict
+goes with the MPDU's record to the top.
+
+Reorder buffer and MPDU release
+-------------------------------
+
+The top stores every decoded word of a link, in arrival order, in that
+link's chain of 256-byte pages in the payload store (128 pages, 32 KiB).
+When no page is free, the word is not stored, and an MPDU with any word not
+stored gets the verdict *unstored*. Each partition sends one record for
+each MPDU that it parses, and the top acts on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Action
+   * - agreement TID, verdict keep
+     - stored under its SN; if the SN is beyond the window end, the window
+       moves first
+   * - agreement TID, verdict far, FCS good
+     - dropped, and the window moves if the SN is beyond its end
+   * - agreement TID, verdict duplicate, old or unstored
+     - dropped; an unstored SN beyond the window end still moves the window
+   * - another TID, FCS good, every word stored
+     - released in arrival order, not scored
+   * - FCS bad or truncated
+     - dropped
+
+The window (``ws``) moves:
+
+- by one for each SN released in order, while the SN at ``ws`` is stored;
+- to ``SN - 1023`` when a record with a good FCS and the agreement TID has
+  an SN from ``ws + 1024`` to ``ws + 2047``;
+- to ``SSN`` when you write the ``BAR`` register with an ``SSN`` ahead of
+  ``ws``;
+- past a hole, to the next stored SN or by one, when the SN at ``ws`` has
+  been missing for ``REORDER_TIMEOUT`` cycles while a later SN of the window
+  is stored, or while fewer than 8 pages are free.
+
+SNs that a move passes are released in SN order if stored, and skipped if
+not. Until the release engine has passed them, ``rel`` stays behind ``ws``,
+and a new MPDU whose SN is 1,024 or more ahead of ``rel`` is dropped
+unscored (verdict far), because its descriptor row is still in use. A
+duplicate is dropped however it was found, by a partition's scoreboard or by
+the top finding the SN already stored.
+
+The MPDUs of the agreement TID leave in SN order. MPDUs of other TIDs leave
+in the order in which their records reached the top. How the two kinds
+interleave is free, but MPDUs never interleave within a packet.
+
+AXI4-Stream output (east edge, ``core_clk``)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``m_axis_tvalid``
+     - out
+     - beat valid
+   * - ``m_axis_tready``
+     - in
+     - beat taken when valid and ready are both 1
+   * - ``m_axis_tdata[127:0]``
+     - out
+     - MPDU bytes, byte 0 of the MPDU in bits [7:0] of its first beat
+   * - ``m_axis_tkeep[15:0]``
+     - out
+     - all ones, except on the last beat, where bits 0 to n-1 are set for n
+       valid bytes
+   * - ``m_axis_tlast``
+     - out
+     - last beat of the MPDU
+   * - ``m_axis_tuser[17:0]``
+     - out
+     - ``{link[1:0], tid[3:0], sn[11:0]}``, constant over the packet
+
+One packet carries one MPDU, FCS included and delimiter and padding
+excluded. Once ``m_axis_tvalid`` is 1, it stays 1 and the beat stays
+unchanged until the beat is taken. The release engine sends one beat per
+cycle while ``m_axis_tready`` is 1.
+
+Register port (east edge, asynchronous)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - request
+   * - ``reg_write``
+     - in
+     - 1 for a write, 0 for a read
+   * - ``reg_addr[15:0]``
+     - in
+     - byte address, a multiple of 4
+   * - ``reg_wdata[31:0]``
+     - in
+     - write data
+   * - ``reg_ack``
+     - out
+     - acknowledge
+   * - ``reg_rdata[31:0]``
+     - out
+     - read data, valid while ``reg_ack`` is 1
+
+The port uses a four-phase handshake. You raise ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
+``reg_ack`` rises. You then lower ``reg_req``, and the block lowers
+``reg_ack``. A new request may start once ``reg_ack`` is 0. The block
+synchronizes ``reg_req`` into ``core_clk`` with two flip-flops and samples
+the other inputs after that. Every access is acknowledged, including one to
+an unmapped address, which reads 0 and ignores a write. A request that is
+high while the core domain is in reset is served after the reset ends.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4D4C5258
+     - block identifier
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - [3:0] TID of the block-ack agreement
+   * - 0x0008
+     - ``REORDER_TIMEOUT``
+     - RW
+     - 0x4000
+     - [19:0] hole timeout in ``core_clk`` cycles, 0 for none
+   * - 0x000C
+     - ``BAR``
+     - WO
+     - --
+     - write [11:0] with the SSN of a block-ack request; reads 0
+   * - 0x0010
+     - ``WINDOW``
+     - RO
+     - 0
+     - [11:0] ``ws``, [27:16] ``rel``
+   * - 0x0014
+     - ``FREE_PAGES``
+     - RO
+     - 128
+     - [7:0] free pages of the payload store
+   * - 0x0018
+     - ``RELEASED``
+     - RO
+     - 0
+     - MPDUs released on the AXI4-Stream
+   * - 0x001C
+     - ``DROPPED``
+     - RO
+     - 0
+     - MPDU records dropped by the top
+   * - 0x0020
+     - ``UNSTORED_WORDS``
+     - RO
+     - 0
+     - decoded words not stored for lack of a free page
+   * - 0x0024
+     - ``FLUSHED_WORDS``
+     - RO
+     - 0
+     - decoded words dropped during a link flush or a partition reset
+   * - 0x0028
+     - ``HOLE_SKIPS``
+     - RO
+     - 0
+     - window moves past a hole by timeout or store pressure
+   * - 0x002C
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no function
+
+Counters are 32 bits, count up and wrap, and clear only on a core reset.
+
+Link registers
+~~~~~~~~~~~~~~
+
+The registers of link N are at ``0x1000 + 0x100 * N`` plus the offset below.
+They clear on a core reset and on a reset of link N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``LINK_STATUS``
+     - RO
+     - 0
+     - [0] 1 when the partition is out of reset on both sides, [27:16] its ``ws``
+   * - 0x04
+     - ``JOB_LIMIT``
+     - RW
+     - ``JOBS``
+     - [5:0] slots in use, 1 to ``JOBS``; a write outside that range is clamped
+   * - 0x08
+     - ``EVENTS``
+     - RO
+     - 0
+     - job events accepted
+   * - 0x0C
+     - ``EVENT_ERRORS``
+     - RO
+     - 0
+     - events of an unknown kind
+   * - 0x10
+     - ``JOBS_ISSUED``
+     - RO
+     - 0
+     - jobs handed to the top
+   * - 0x14
+     - ``JOBS_RETIRED``
+     - RO
+     - 0
+     - jobs closed by their last decoded word
+   * - 0x18
+     - ``JOBS_LATE``
+     - RO
+     - 0
+     - jobs closed after their ack deadline
+   * - 0x1C
+     - ``ORDER_ERRORS``
+     - RO
+     - 0
+     - decoded words whose slot is not the oldest job in flight
+   * - 0x20
+     - ``MPDUS``
+     - RO
+     - 0
+     - MPDUs parsed, truncated ones included
+   * - 0x24
+     - ``DELIM_ERRORS``
+     - RO
+     - 0
+     - invalid delimiters
+   * - 0x28
+     - ``FCS_ERRORS``
+     - RO
+     - 0
+     - MPDUs with a bad FCS
+   * - 0x2C
+     - ``SCORED``
+     - RO
+     - 0
+     - MPDUs scored
+   * - 0x30
+     - ``BITMAPS``
+     - RO
+     - 0
+     - bitmaps sent
+   * - 0x34
+     - ``JOBS_IN_FLIGHT``
+     - RO
+     - 0
+     - slots in use
+
+Latency and rate
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - decoded words taken
+     - one per cycle per partition, two per cycle at the top
+   * - release rate
+     - one 128-bit beat per cycle while ``m_axis_tready`` is 1
+   * - ack latency
+     - from the rising ``core_clk`` edge that takes a PPDU's last decoded
+       word at the south edge to the ``lclkN`` edge at which the first word
+       of its bitmap (the header) is valid at the north edge: at most 9
+       ``core_clk`` and 5 ``lclkN`` cycles, 16.28 ns
+
+Partition ports
+---------------
+
+``mlrx_link`` has the north ports of one link with the prefix ``lnk_`` in
+place of ``lnkN_`` (``lclk``, ``lnk_rst_n``, ``lnk_evt_*``, ``lnk_bmp_*``),
+and on its south edge the ports below, all in the ``core_clk`` domain. Each
+of them is driven straight from a flip-flop and received straight into one,
+on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - core clock (``scan_clk`` through the top's mux in the test modes) and
+       the top's synchronized core reset
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+     - test
+   * - ``dw_valid``, ``dw_ready``
+     - in, out
+     - decoded word; ``dw_ready`` is 1 whenever the core side is out of reset
+   * - ``dw_data[127:0]``, ``dw_tag[5:0]``, ``dw_last``
+     - in
+     - word, slot and last flag, as on the south edge
+   * - ``dw_stored``, ``dw_addr[10:0]``
+     - in
+     - 1 when the word was written to the payload store, at word address
+       ``{page[6:0], word[3:0]}``
+   * - ``pd_valid``, ``pd_ready``
+     - out, in
+     - MPDU record
+   * - ``pd_addr[10:0]``, ``pd_lane[1:0]``
+     - out
+     - word address of the MPDU's first byte and its 4-byte lane in that word
+   * - ``pd_length[13:0]``, ``pd_sn[11:0]``, ``pd_tid[3:0]``
+     - out
+     - MPDU length, FCS included, and its SN and TID
+   * - ``pd_verdict[2:0]``
+     - out
+     - 0 keep, 1 duplicate, 2 old, 3 far, 4 unstored, 5 other TID (FCS good,
+       stored), 6 FCS bad, 7 truncated
+   * - ``jd_valid``, ``jd_ready``
+     - out, in
+     - job record, taken whole by the top
+   * - ``jd_slot[5:0]``, ``jd_deadline[15:0]``, ``jd_param[47:0]``
+     - out
+     - slot, deadline and the event's three parameter fields
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
+     - in
+     - register access, one cycle per access
+   * - ``cfg_tid[3:0]``, ``cfg_ws[11:0]``, ``cfg_rel[11:0]``
+     - in
+     - agreement TID, window start and oldest unreleased SN, broadcast
+   * - ``time_base[15:0]``
+     - in
+     - time base
+   * - ``st_active``
+     - out
+     - 1 when both sides of the partition are out of reset
+   * - ``st_ack``, ``st_rdata[31:0]``
+     - out
+     - register access done, two cycles after ``cfg_req``, with read data
+   * - ``st_safe_page[6:0]``, ``st_safe_valid``
+     - out
+     - the oldest page in which an MPDU may still start whose record has
+       not been taken on ``pd_``; the top frees no page of this link from
+       that page on
+
+A record leaves the partition after the MPDU's last word, and records of one
+link keep their MPDUs' order. A partition holds up to four records while
+``pd_ready`` is 0.
