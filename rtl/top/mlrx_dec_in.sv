@@ -1,0 +1,203 @@
+// Decoded data input
+
+module mlrx_dec_in (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // south ports
+  input  logic [1:0]        dec_valid,
+  input  logic [1:0][127:0] dec_data,
+  input  logic [1:0][7:0]   dec_tag,
+  input  logic [1:0]        dec_last,
+  output logic [1:0]        dec_credit,
+
+  // link state
+  input  logic [3:0]        link_active,
+  input  logic [3:0]        link_ready,
+  input  logic [3:0]        flushing,
+
+  // payload store
+  output logic [1:0]        cand_valid,
+  output logic [1:0][1:0]   cand_link,
+  output logic              cand_older,
+  input  logic [1:0]        cand_take,
+  input  logic [1:0]        cand_stored,
+  input  logic [1:0][10:0]  cand_addr,
+  output logic [1:0][127:0] cand_data,
+
+  // partition ports
+  output logic [3:0]        dw_valid,
+  output logic [3:0][127:0] dw_data,
+  output logic [3:0][5:0]   dw_tag,
+  output logic [3:0]        dw_last,
+  output logic [3:0]        dw_stored,
+  output logic [3:0][10:0]  dw_addr,
+
+  // events
+  output logic [3:0]        close,
+  output logic [1:0]        count_flushed
+);
+
+  logic [1:0]            head_valid;
+  logic [1:0]            head_ready;
+  // Only port 1 tracks its age against port 0
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]            head_ahead_zero;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][1:0]       head_link;
+  logic [1:0][5:0]       head_slot;
+  logic [1:0]            head_last;
+  logic [1:0][127:0]     head_data;
+  logic [1:0]            remove;
+  logic [1:0][3:0][3:0]  link_count;
+  logic [1:0][3:0]       fill;
+
+  logic [3:0]            deliver;
+  logic [1:0]            leave;
+  logic [1:0]            drop;
+  logic [1:0]            taken;
+  logic [1:0][3:0]       credit_pending;
+
+  // Port buffers
+  mlrx_dec_buffer #(
+    .TRACK_AHEAD (1'b0)
+  ) u_buffer0 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .in_valid        (dec_valid[0]),
+    .in_data         (dec_data[0]),
+    .in_tag          (dec_tag[0]),
+    .in_last         (dec_last[0]),
+    .tie_valid       (1'b0),
+    .tie_link        (2'd0),
+    .other_count     (link_count[1]),
+    .other_fill      (fill[1]),
+    .other_remove    (remove[1]),
+    .other_link      (head_link[1]),
+    .head_valid      (head_valid[0]),
+    .head_ready      (head_ready[0]),
+    .head_ahead_zero (head_ahead_zero[0]),
+    .head_link       (head_link[0]),
+    .head_slot       (head_slot[0]),
+    .head_last       (head_last[0]),
+    .head_data       (head_data[0]),
+    .remove          (remove[0]),
+    .link_count      (link_count[0]),
+    .fill            (fill[0])
+  );
+
+  // Port 1 counts a port 0 word of the same cycle as older
+  mlrx_dec_buffer #(
+    .TRACK_AHEAD (1'b1)
+  ) u_buffer1 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .in_valid        (dec_valid[1]),
+    .in_data         (dec_data[1]),
+    .in_tag          (dec_tag[1]),
+    .in_last         (dec_last[1]),
+    .tie_valid       (dec_valid[0]),
+    .tie_link        (dec_tag[0][7:6]),
+    .other_count     (link_count[0]),
+    .other_fill      (fill[0]),
+    .other_remove    (remove[0]),
+    .other_link      (head_link[0]),
+    .head_valid      (head_valid[1]),
+    .head_ready      (head_ready[1]),
+    .head_ahead_zero (head_ahead_zero[1]),
+    .head_link       (head_link[1]),
+    .head_slot       (head_slot[1]),
+    .head_last       (head_last[1]),
+    .head_data       (head_data[1]),
+    .remove          (remove[1]),
+    .link_count      (link_count[1]),
+    .fill            (fill[1])
+  );
+
+  // Deliver, drop or hold each head
+  // A head leaves only when no older word of its link is left in the other
+  // buffer. Two heads of one link therefore never leave together.
+  assign deliver = link_active & link_ready & ~flushing;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      leave[p]      = head_valid[p] && head_ready[p];
+      drop[p]       = leave[p] && !deliver[head_link[p]];
+      cand_valid[p] = leave[p] && deliver[head_link[p]];
+      taken[p]      = cand_valid[p] && cand_take[p];
+      remove[p]     = taken[p] || drop[p];
+    end
+  end
+
+  assign cand_link  = head_link;
+  assign cand_data  = head_data;
+  assign cand_older = head_ahead_zero[1];
+
+  // Return credits
+  // Eight credits go out after reset, then one for each word removed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_pending <= {4'd8, 4'd8};
+      dec_credit     <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        case ({remove[p], |credit_pending[p]})
+          2'b10:   credit_pending[p] <= credit_pending[p] + 4'd1;
+          2'b01:   credit_pending[p] <= credit_pending[p] - 4'd1;
+          default: credit_pending[p] <= credit_pending[p];
+        endcase
+        dec_credit[p] <= |credit_pending[p];
+      end
+    end
+  end
+
+  // Partition word registers
+  for (genvar n = 0; n < 4; n++) begin : g_partition
+    logic lane0_match;
+    logic lane1_match;
+    logic lane_select;
+    logic dw_gclk;
+
+    assign lane0_match = head_valid[0] && head_link[0] == 2'(n);
+    assign lane1_match = head_valid[1] && head_link[1] == 2'(n);
+    assign lane_select = lane1_match && !(lane0_match && head_ready[0]);
+
+    mlrx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (lane0_match || lane1_match),
+      .scan_en   (scan_en),
+      .gated_clk (dw_gclk)
+    );
+
+    always_ff @(posedge dw_gclk) begin
+      dw_data[n]   <= head_data[lane_select];
+      dw_tag[n]    <= head_slot[lane_select];
+      dw_last[n]   <= head_last[lane_select];
+      dw_stored[n] <= cand_stored[lane_select];
+      dw_addr[n]   <= cand_addr[lane_select];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        dw_valid[n] <= 1'b0;
+      end else begin
+        dw_valid[n] <= (taken[0] && head_link[0] == 2'(n))
+                    || (taken[1] && head_link[1] == 2'(n));
+      end
+    end
+  end
+
+  // Report job closes and dropped words
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      close[n] = (remove[0] && head_last[0] && head_link[0] == 2'(n))
+              || (remove[1] && head_last[1] && head_link[1] == 2'(n));
+    end
+  end
+
+  assign count_flushed = 2'(drop[0]) + 2'(drop[1]);
+
+endmodule
