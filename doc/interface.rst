@@ -49,9 +49,12 @@ Clocks and resets
      - scan chains; bits 8N+7 to 8N belong to link partition N, bits 39 to 32 to the top
 
 Every reset is synchronized into each clock domain by two flip-flops, so a
-reset must be held low for at least three cycles of every clock that it
-resets, with that clock running. The block takes a reset only while the
-clocks of the domains that it resets run.
+reset must be held low for at least three cycles of the clock of its own
+domain (``core_clk`` for ``core_rst_n``, ``lclkN`` for ``lnkN_rst_n``), with
+that clock running. A core reset reaches the link sides by the handshake
+below, so it has no minimum length in ``lclkN`` cycles. A domain takes its reset only while its clock runs. A link side whose
+``lclkN`` is stopped takes a core reset when the clock starts again, and the
+core side of that partition waits for it.
 
 Reset of the core domain (``core_rst_n``)
    Clears every core-domain state of the top and of the four partitions:
@@ -68,13 +71,13 @@ Reset of the core domain (``core_rst_n``)
 Reset of link N (``lnkN_rst_n``)
    Clears the link side of partition N and, through a synchronizer, its
    core side: its job table, deframer, scoreboard and counters. In the top it
-   discards link N's jobs that have no descriptor issued yet and link N's
+   discards link N's jobs that have no descriptor offered yet and link N's
    partial MPDU (the pages that hold it are freed). MPDUs that link N has
    already delivered complete stay in the reorder buffer and are released as
-   usual. A job with at least one descriptor issued keeps its place: its
+   usual. A job with at least one descriptor offered keeps its place: its
    remaining descriptors are still issued, because the pool would otherwise
-   never finish it. The top counts link N's jobs that were issued to the pool
-   and not yet closed by their last decoded word. While that count is not
+   never finish it. The top counts link N's jobs that were offered to the
+   pool and not yet closed by their last decoded word. While that count is not
    zero after a link reset, the top drops every decoded word of link N and
    returns its credit, and issues no new job of link N, so that an old return
    is never taken for a new job. After the reset, the partition's scoreboard
@@ -198,7 +201,9 @@ deadline. Deadlines are compared as ``(deadline - time)`` read as a signed
 16-bit number; on a tie the lower link number goes first. Within one link,
 each port issues its type in job order. The three descriptors of a job are
 independent of each other and can be issued in any order. The top counts a
-job as issued to the pool from its first accepted descriptor.
+job as issued to the pool from its first offered descriptor, because an
+offered descriptor stays offered until the pool accepts it, even through a
+link reset.
 
 Decoded data ports (south edge, ``core_clk``)
 ---------------------------------------------
@@ -342,11 +347,13 @@ Scoring
 
 Each partition keeps a 1,024-bit scoreboard of its own link. Its window
 covers ``ws`` to ``ws + 1023``. The top broadcasts its window start and the
-oldest SN that it has not yet released (``rel``) to every partition; a
+oldest SN that it has not yet released (``rel``) to every partition. A
 partition's ``ws`` is the later of the broadcast value and its own, and it
-moves to a broadcast value as soon as that value is ahead of its own. For each
-MPDU that the partition parses, with FCS good and TID equal to the agreement
-TID, let ``d = SN - ws`` and ``r = SN - rel``:
+moves to a broadcast value as soon as that value is ahead of its own. The
+broadcast reaches the scoring stage within 4 cycles.
+
+For each MPDU that the partition parses, the first matching row of this
+table gives the verdict, with ``d = SN - ws`` and ``r = SN - rel``:
 
 .. list-table::
    :header-rows: 1
@@ -354,25 +361,46 @@ TID, let ``d = SN - ws`` and ``r = SN - rel``:
    * - Case
      - Verdict
      - Scoreboard
+   * - PPDU ended inside the MPDU
+     - truncated
+     - unchanged
+   * - FCS bad
+     - FCS bad
+     - unchanged
+   * - TID is not the agreement TID
+     - other TID if every word was stored, else unstored
+     - unchanged
    * - d >= 2,048
      - old
      - unchanged
    * - 1,024 <= d < 2,048
-     - keep if r < 1,024 and every word of the MPDU was stored, else far or
-       unstored
-     - the window moves so that SN is its last: ``ws = SN - 1023``, every bit
-       that leaves the window is cleared, and the SN's bit is set on keep
-   * - d < 1,024, SN's bit set
+     - far
+     - the window moves so that SN is its last: ``ws = SN - 1023``, and
+       every bit that leaves the window is cleared
+   * - SN's bit set
      - duplicate
      - unchanged
-   * - d < 1,024, SN's bit clear
-     - keep if r < 1,024 and every word was stored, else far or unstored
-     - SN's bit set on keep
+   * - r >= 1,024
+     - far
+     - unchanged
+   * - a word of the MPDU was not stored
+     - unstored
+     - unchanged
+   * - otherwise
+     - keep
+     - SN's bit set
+
+Because ``rel`` never passes ``ws``, an MPDU beyond the window end always
+has ``r >= 1,024``. It moves the window but is dropped unscored, so the
+originator sends it again, and the copy then falls inside the window. This
+costs one retransmission per such move and keeps a descriptor row from being
+taken while the SN 1,024 below it still waits for release. Since ``rel``
+only moves forward, a partition that still holds an older broadcast value
+errs on the safe side.
 
 A window move clears every SN that leaves the window, including both ends of
-a move that cuts two 64-bit words of the scoreboard. An MPDU with a bad FCS,
-a truncated MPDU and an MPDU of another TID changes nothing. The verdict
-goes with the MPDU's record to the top.
+a move that cuts two 64-bit words of the scoreboard. The verdict goes with
+the MPDU's record to the top.
 
 Reorder buffer and MPDU release
 -------------------------------
@@ -388,23 +416,24 @@ each MPDU that it parses, and the top acts on it:
 
    * - Record
      - Action
-   * - agreement TID, verdict keep
-     - stored under its SN; if the SN is beyond the window end, the window
-       moves first
-   * - agreement TID, verdict far, FCS good
-     - dropped, and the window moves if the SN is beyond its end
-   * - agreement TID, verdict duplicate, old or unstored
-     - dropped; an unstored SN beyond the window end still moves the window
-   * - another TID, FCS good, every word stored
+   * - keep
+     - stored under its SN, unless the SN is already stored (a duplicate
+       from another link) or ``rel`` has passed it, and then dropped
+   * - far
+     - dropped, and the window moves if the SN lies from ``ws + 1024`` to
+       ``ws + 2047`` of the top's own ``ws``
+   * - duplicate, old, unstored
+     - dropped
+   * - other TID
      - released in arrival order, not scored
-   * - FCS bad or truncated
+   * - FCS bad, truncated
      - dropped
 
 The window (``ws``) moves:
 
 - by one for each SN released in order, while the SN at ``ws`` is stored;
-- to ``SN - 1023`` when a record with a good FCS and the agreement TID has
-  an SN from ``ws + 1024`` to ``ws + 2047``;
+- to ``SN - 1023`` when a record with the verdict far has an SN from
+  ``ws + 1024`` to ``ws + 2047``;
 - to ``SSN`` when you write the ``BAR`` register with an ``SSN`` ahead of
   ``ws``;
 - past a hole, to the next stored SN or by one, when the SN at ``ws`` has
@@ -533,7 +562,8 @@ Top registers
      - ``FREE_PAGES``
      - RO
      - 128
-     - [7:0] free pages of the payload store
+     - [7:0] free pages of the payload store; each link can hold its
+       current write page, so an idle store reads 124 to 128
    * - 0x0018
      - ``RELEASED``
      - RO
@@ -543,7 +573,7 @@ Top registers
      - ``DROPPED``
      - RO
      - 0
-     - MPDU records dropped by the top
+     - MPDU records not released, whatever the reason
    * - 0x0020
      - ``UNSTORED_WORDS``
      - RO
@@ -635,12 +665,12 @@ They clear on a core reset and on a reset of link N.
      - ``FCS_ERRORS``
      - RO
      - 0
-     - MPDUs with a bad FCS
+     - complete MPDUs with a bad FCS (truncated ones are not counted)
    * - 0x2C
      - ``SCORED``
      - RO
      - 0
-     - MPDUs scored
+     - MPDUs with the verdict keep
    * - 0x30
      - ``BITMAPS``
      - RO
@@ -742,6 +772,18 @@ on both sides of the boundary.
        not been taken on ``pd_``; the top frees no page of this link from
        that page on
 
+On ``pd_`` and ``jd_`` the ready input of the partition is a grant. The
+partition sends a record, with valid at 1 for one cycle, only in the cycle
+after it has sampled ready at 1, and the top takes every record sent. Because
+ready is registered on both sides, up to three records can be on the way
+when the top lowers ready, and the top keeps room for them.
+
 A record leaves the partition after the MPDU's last word, and records of one
-link keep their MPDUs' order. A partition holds up to four records while
-``pd_ready`` is 0.
+link keep their MPDUs' order. A partition holds up to four records. An MPDU
+of at least 30 bytes and its 4-byte delimiter take more than two words, so
+a partition makes at most one record every two cycles. The top must grant
+records at that rate on average and may hold ``pd_ready`` at 0 only briefly.
+An overflow of the partition's queue is a design error, which an assertion
+in the partition reports. The partition's register path runs
+on the core reset alone, so its registers answer while the rest of the
+partition is held in reset, with their reset values.

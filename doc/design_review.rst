@@ -1,0 +1,170 @@
+Design review
+=============
+
+The architecture plan was reviewed twice before design work, by reviewers
+who had no part in it and got only the requirements and the plan. They
+worked concrete cases through it and reported only faults that they could
+show. Every case below held for the plan as reviewed. The plan and the
+interface specification were changed as the table says, and each serious
+finding has a bench run or a flow run that covers it. Bench runs are named by
+their plusargs (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Three links each receive an 11,454-byte MPDU. Pages were taken as
+       words arrived, so the 128 pages filled with three incomplete MPDUs,
+       none reached its FCS, and the writers and all credits stopped.
+     - serious
+     - The store never stalls the decoded path. Words that find no free page
+       are not stored, their MPDU is dropped unscored, and the window moves
+       past a hole while fewer than 8 pages are free.
+     - bench ``store_full``; the message model's deadlock check
+   * - 2
+     - With the store full, payload backpressure stalled the deframer and the
+       last decoded word waited 14 core cycles against a budget of 9.
+     - serious
+     - Fixed by 1: the decoded path never waits on the store.
+     - bench ``store_full`` (ack latency under a full store)
+   * - 3
+     - Every MPDU started at bank 0 of a new page, so a writer met the reader
+       at bank 0 every nine cycles and the top wrote 1.78 words per cycle.
+     - serious
+     - Each link's stream is written continuously into its own page chain.
+       Writers have priority over the reader, and a writer that loses a bank
+       to the other writer waits one cycle.
+     - bench ``short_mpdu`` (write and release rates)
+   * - 4
+     - With 256 descriptor rows per link, SN 5 and SN 261 shared a row and a
+       buffered descriptor was overwritten.
+     - serious
+     - One multi-link agreement; the four descriptor banks hold one row for
+       each of the 1,024 SNs of the window.
+     - bench ``window`` (SNs 1,024 apart, a hole at the window start)
+   * - 5
+     - A 72-byte MPDU took 5 stored words for 4.75 decoded words when every
+       MPDU started a page, so a partition took 0.95 words per cycle.
+     - serious
+     - The store holds the decoded stream as it came, one write per word,
+       and the release engine realigns each MPDU in 4-byte steps.
+     - bench ``short_mpdu``
+   * - 6
+     - SN 1,033 moved the window start from 0 to 10; word 0 stayed in the
+       window and bits 0 to 8 (now SNs 1,024 to 1,032) still read 1.
+     - serious
+     - Words that leave the window whole are marked stale, and the cut words
+       are cleared through masks in the same cycle (see also case 4 of the
+       second review).
+     - bench ``window`` (moves of every offset class)
+   * - 7
+     - Link 1 reset with 32 jobs in the pool; the pool's old slot-0 return
+       was taken for the new slot-0 job, and a stalled descriptor was
+       withdrawn.
+     - serious
+     - The top counts each link's jobs in the pool through the reset, drops
+       their returns with credits, and holds new issue until the count is
+       zero. An offered descriptor stays offered.
+     - bench ``reset_link``
+   * - 8
+     - A core reset alone cleared the event FIFO's read pointer only, so five
+       old events were replayed.
+     - serious
+     - A core reset also resets every link side, by a request that is held
+       until the link side acknowledges it.
+     - bench ``reset_core``
+   * - 9
+     - About 250 um2 of hold buffers are allowed at the top; SRAM inputs
+       alone would take about 185 um2 and partition boundary bits 87 um2.
+     - serious
+     - SRAM clock pins ahead of their write registers, boundary flops within
+       20 ps of the partitions' port registers, HB delay cells freed for
+       hold repair.
+     - the hold-buffer table by level and cause after the first routed run
+       (not run yet)
+   * - 10
+     - In capture, each partition selected its own ``scan_clk`` pin, so its
+       flops were clocked through a route that skipped the top's balanced
+       trunk.
+     - serious
+     - The top's mux selects ``scan_clk`` at the root of the trunk. A
+       partition has no ``scan_clk`` pin; its link-clock mux takes the
+       ``core_clk`` pin in the test modes.
+     - the partition's port list and the capture-mode constraints; capture
+       timing at both levels and the flat timing run (not run yet)
+   * - 11
+     - The link clock's mux sat about 100 um from where ``scan_clk`` enters,
+       about 50 ps of wire on the link side alone.
+     - minor
+     - Both trees of a partition are measured from its ``core_clk`` pin,
+       with mean arrivals within 20 ps.
+     - the insertion and skew script in capture mode (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Link 1 scores SNs 100 to 110 and idles while the other links carry the
+       rest of the 4,096 SNs. Its window never moved, so the new SN 105,
+       which fails its FCS, is acknowledged from the old bit.
+     - serious
+     - The top broadcasts its window start to every partition, which moves
+       its scoreboard there before it scores and reloads it after a link
+       reset.
+     - bench ``window``
+   * - 2
+     - SN 1,030 moves the window start to 7 while SNs 1 to 6 wait for
+       release; its record lands in the row of SN 6, which is lost.
+     - serious
+     - The top also broadcasts ``rel``, its oldest unreleased SN. An MPDU
+       1,024 or more ahead of it still moves the window but is dropped
+       unscored (verdict far).
+     - bench ``window``; the message model's data check
+   * - 3
+     - Link 0's FFT descriptor is accepted, its EQ and LDPC are still queued,
+       and a link reset clears them; the pool never finishes the job and the
+       link's job count never reaches zero.
+     - serious
+     - The top takes a job only whole, counts it from its first offered
+       descriptor and issues the rest through a link reset.
+     - bench ``reset_link``
+   * - 4
+     - The window moves from 10 to 200: words 1 and 2 leave whole, word 3 is
+       cut, and word 0 is cut too (bits 10 to 63 leave, 0 to 9 stay), but
+       only one word was masked.
+     - serious
+     - Both cut words are cleared in the same cycle, each with its own mask,
+       with a combined mask when they are the same word.
+     - bench ``window``
+   * - 5
+     - Link 0's last words of job 5 wait in the ``dec0`` buffer while job 6
+       arrives on an empty ``dec1`` and overtakes them.
+     - serious
+     - Each buffered word counts the older words of its link still in the
+       other buffer, and waits until they are gone.
+     - bench ``short_mpdu`` (links moved between ports at every job)
+   * - 6
+     - A 1 ns core reset between two ``lclk0`` edges, or any core reset with
+       ``lclk0`` stopped, cleared the read pointer only.
+     - serious
+     - The core side of each crossing stays in reset until the link side has
+       acknowledged the reset request.
+     - bench ``reset_core``
