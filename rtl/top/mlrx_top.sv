@@ -490,8 +490,6 @@ module mlrx_top (
   mlrx_record_in u_record_in (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .link_active    (link_active),
     .pd_valid       (pd_valid),
     .pd_ready       (pd_ready),
     .pd_addr        (pd_addr),

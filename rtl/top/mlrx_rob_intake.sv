@@ -1,0 +1,167 @@
+// MPDU record intake
+
+module mlrx_rob_intake #(
+  parameter int DEPTH = 4,
+  parameter int FLIGHT = 4
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  input  logic [3:0]      pd_valid,
+  output logic [3:0]      pd_ready,
+  input  logic [3:0][10:0] pd_addr,
+  input  logic [3:0][1:0] pd_lane,
+  input  logic [3:0][13:0] pd_length,
+  input  logic [3:0][11:0] pd_sn,
+  input  logic [3:0][3:0] pd_tid,
+  input  logic [3:0][2:0] pd_verdict,
+
+  // oldest record, one link at a time
+  output logic            rec_valid,
+  output logic [1:0]      rec_link,
+  output logic [10:0]     rec_addr,
+  output logic [1:0]      rec_lane,
+  output logic [13:0]     rec_length,
+  output logic [11:0]     rec_sn,
+  output logic [3:0]      rec_tid,
+  output logic [2:0]      rec_verdict,
+  input  logic            rec_take,
+
+  // pages that a record still on its way starts in
+  input  logic [1:0]      hold_link,
+  input  logic [6:0]      hold_page,
+  output logic            hold
+);
+
+  localparam int PW = $clog2(DEPTH);
+
+  typedef struct packed {
+    logic [10:0] addr;
+    logic [1:0]  lane;
+    logic [13:0] length;
+    logic [11:0] sn;
+    logic [3:0]  tid;
+    logic [2:0]  verdict;
+  } record_t;
+
+  record_t [3:0][DEPTH-1:0] entry;
+  logic [3:0][DEPTH-1:0]    entry_valid;
+  logic [3:0][PW-1:0]       head_q;
+  logic [3:0][PW-1:0]       tail_q;
+  logic [3:0][PW:0]         count_q;
+  logic [3:0][FLIGHT-1:0]   grant_q;
+  logic [3:0]               pop;
+  logic [1:0]               turn_q;
+  logic [1:0]               pick;
+  logic                     found;
+  record_t                  head;
+
+  // Queue each link's records
+  for (genvar k = 0; k < 4; k++) begin : g_link
+    record_t incoming;
+    logic [$clog2(FLIGHT+1)-1:0] in_flight;
+
+    assign incoming.addr = pd_addr[k];
+    assign incoming.lane = pd_lane[k];
+    assign incoming.length = pd_length[k];
+    assign incoming.sn = pd_sn[k];
+    assign incoming.tid = pd_tid[k];
+    assign incoming.verdict = pd_verdict[k];
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic    entry_clk;
+      record_t entry_r;
+
+      mlrx_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (pd_valid[k] && tail_q[k] == PW'(i)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_r <= incoming;
+      end
+
+      assign entry[k][i] = entry_r;
+      assign entry_valid[k][i] = PW'(i - int'(head_q[k])) < count_q[k][PW-1:0] || count_q[k] == (PW+1)'(DEPTH);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_q[k] <= '0;
+        tail_q[k] <= '0;
+        count_q[k] <= '0;
+        grant_q[k] <= '0;
+      end else begin
+        if (pd_valid[k]) begin
+          tail_q[k] <= tail_q[k] + 1'b1;
+        end
+        if (pop[k]) begin
+          head_q[k] <= head_q[k] + 1'b1;
+        end
+        count_q[k] <= count_q[k] + (PW+1)'(pd_valid[k]) - (PW+1)'(pop[k]);
+        grant_q[k] <= {grant_q[k][FLIGHT-2:0], pd_ready[k]};
+      end
+    end
+
+    // Grant only with room for every record that a grant may still bring
+    always_comb begin
+      in_flight = '0;
+      for (int i = 0; i < FLIGHT; i++) begin
+        in_flight = in_flight + $bits(in_flight)'(grant_q[k][i]);
+      end
+    end
+
+    assign pd_ready[k] = rst_n && (PW+2)'(count_q[k]) + (PW+2)'(in_flight) < (PW+2)'(DEPTH);
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(pd_valid[k] && !pop[k] && count_q[k] == (PW+1)'(DEPTH)));
+  end
+
+  // Offer one link's oldest record, in turn
+  always_comb begin
+    pick = turn_q;
+    found = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (!found && count_q[2'(int'(turn_q) + j)] != '0) begin
+        pick = 2'(int'(turn_q) + j);
+        found = 1'b1;
+      end
+    end
+  end
+
+  assign head = entry[pick][head_q[pick]];
+  assign rec_valid = found;
+  assign rec_link = pick;
+  assign rec_addr = head.addr;
+  assign rec_lane = head.lane;
+  assign rec_length = head.length;
+  assign rec_sn = head.sn;
+  assign rec_tid = head.tid;
+  assign rec_verdict = head.verdict;
+
+  always_comb begin
+    pop = '0;
+    pop[pick] = rec_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_q <= 2'd0;
+    end else if (rec_take) begin
+      turn_q <= pick + 2'd1;
+    end
+  end
+
+  // Hold a page while a record that starts there waits here
+  always_comb begin
+    hold = pd_valid[hold_link] && pd_addr[hold_link][10:4] == hold_page && (pd_verdict[hold_link] == 3'd0 || pd_verdict[hold_link] == 3'd5);
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[hold_link][i] && entry[hold_link][i].addr[10:4] == hold_page && (entry[hold_link][i].verdict == 3'd0 || entry[hold_link][i].verdict == 3'd5)) begin
+        hold = 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,216 @@
+// Page chains and free list
+
+module mlrx_rob_pages (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  // page taken by a writer
+  input  logic            alloc_valid,
+  input  logic [1:0]      alloc_link,
+  output logic            free_available,
+  output logic [6:0]      free_head,
+  output logic [7:0]      free_pages,
+
+  // page chain lookup for the release engine
+  input  logic [6:0]      chain_page,
+  output logic [6:0]      chain_next,
+
+  // pending starts
+  input  logic            start_valid,
+  input  logic [6:0]      start_page,
+  input  logic            done_valid,
+  input  logic [6:0]      done_page,
+
+  // freeing
+  input  logic [3:0]      link_active,
+  input  logic [3:0][6:0] safe_page,
+  input  logic [3:0]      safe_valid,
+  output logic [1:0]      hold_link,
+  output logic [6:0]      hold_page,
+  input  logic            hold
+);
+
+  logic [127:0][6:0] list_q;
+  logic [6:0]        list_head_q;
+  logic [6:0]        list_tail_q;
+  logic [7:0]        list_count_q;
+  logic [6:0]        head_page_q;
+  logic [6:0]        list_after_head;
+
+  logic [127:0][6:0] next_q;
+  logic [127:0][3:0] count_q;
+  logic [3:0][6:0]   first_q;
+  logic [3:0][6:0]   last_q;
+  logic [3:0]        owned_q;
+  logic [3:0]        fence_q;
+  logic [3:0][6:0]   fence_page_q;
+  logic [3:0]        active_q;
+
+  logic [1:0]        turn_q;
+  logic [6:0]        oldest;
+  logic              fenced;
+  logic              safe_past;
+  logic              release_page;
+  logic              chain_empties;
+  logic [6:0]        oldest_next;
+
+  // Free list
+  assign free_available = list_count_q != 8'd0;
+  assign free_head = head_page_q;
+  assign free_pages = list_count_q;
+  assign list_after_head = list_q[list_head_q + 7'd1];
+
+  for (genvar i = 0; i < 128; i++) begin : g_list
+    logic [6:0] entry_r;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_r <= 7'(i);
+      end else if (release_page && list_tail_q == 7'(i)) begin
+        entry_r <= oldest;
+      end
+    end
+
+    assign list_q[i] = entry_r;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_head_q <= 7'd0;
+      list_tail_q <= 7'd0;
+      list_count_q <= 8'd128;
+      head_page_q <= 7'd0;
+    end else begin
+      if (alloc_valid) begin
+        list_head_q <= list_head_q + 7'd1;
+      end
+      if (release_page) begin
+        list_tail_q <= list_tail_q + 7'd1;
+      end
+      list_count_q <= list_count_q + 8'(release_page) - 8'(alloc_valid);
+      if (alloc_valid && list_count_q != 8'd1) begin
+        head_page_q <= list_after_head;
+      end else if (release_page && list_count_q == 8'(alloc_valid)) begin
+        head_page_q <= oldest;
+      end
+    end
+  end
+
+  // Next pointers and pending starts
+  for (genvar p = 0; p < 128; p++) begin : g_page
+    logic [6:0] next_r;
+    logic [3:0] count_r;
+    logic       append;
+    logic       up;
+    logic       down;
+
+    assign append = alloc_valid && owned_q[alloc_link] && last_q[alloc_link] == 7'(p);
+    assign up = start_valid && start_page == 7'(p);
+    assign down = done_valid && done_page == 7'(p);
+
+    always_ff @(posedge clk) begin
+      if (append) begin
+        next_r <= head_page_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_r <= 4'd0;
+      end else if (up != down) begin
+        count_r <= up ? count_r + 4'd1 : count_r - 4'd1;
+      end
+    end
+
+    assign next_q[p] = next_r;
+    assign count_q[p] = count_r;
+  end
+
+  assign chain_next = next_q[chain_page];
+
+  // Free the oldest page of one link at a time
+  // A page is free to go once nothing still to be released starts in it,
+  // the link's safe page has moved past it and no record on its way to the
+  // window starts in it. Pages of a link that was reset are fenced and go
+  // without the safe page. The newest page stays while the link writes.
+  assign oldest = first_q[turn_q];
+  assign oldest_next = next_q[oldest];
+  assign fenced = fence_q[turn_q];
+  assign safe_past = oldest != last_q[turn_q] && safe_valid[turn_q] && safe_page[turn_q] != oldest;
+  assign release_page = owned_q[turn_q] && count_q[oldest] == 4'd0 && !hold && (fenced || safe_past);
+  assign chain_empties = release_page && oldest == last_q[turn_q];
+  assign hold_link = turn_q;
+  assign hold_page = oldest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_q <= 2'd0;
+    end else if (!release_page) begin
+      turn_q <= turn_q + 2'd1;
+    end
+  end
+
+  // Link chains
+  for (genvar k = 0; k < 4; k++) begin : g_link
+    logic       mine;
+    logic       taken;
+    logic       emptied;
+    logic       owned_next;
+    logic       link_clk;
+    logic [6:0] first_r;
+    logic [6:0] last_r;
+    logic [6:0] fence_page_r;
+
+    assign mine = release_page && turn_q == 2'(k);
+    assign taken = alloc_valid && alloc_link == 2'(k);
+    assign emptied = chain_empties && turn_q == 2'(k);
+    assign owned_next = taken || (owned_q[k] && !emptied);
+
+    mlrx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (mine || taken || (active_q[k] && !link_active[k])),
+      .scan_en   (scan_en),
+      .gated_clk (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      if (taken && (!owned_q[k] || emptied)) begin
+        first_r <= head_page_q;
+      end else if (mine) begin
+        first_r <= oldest_next;
+      end
+      if (taken) begin
+        last_r <= head_page_q;
+      end
+      if (active_q[k] && !link_active[k]) begin
+        fence_page_r <= last_q[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owned_q[k] <= 1'b0;
+        fence_q[k] <= 1'b0;
+        active_q[k] <= 1'b0;
+      end else begin
+        owned_q[k] <= owned_next;
+        active_q[k] <= link_active[k];
+        if (active_q[k] && !link_active[k] && owned_next) begin
+          fence_q[k] <= 1'b1;
+        end else if (emptied || (mine && oldest == fence_page_q[k])) begin
+          fence_q[k] <= 1'b0;
+        end
+      end
+    end
+
+    assign first_q[k] = first_r;
+    assign last_q[k] = last_r;
+    assign fence_page_q[k] = fence_page_r;
+  end
+
+  // Page counts never wrap
+  assert property (@(posedge clk) disable iff (!rst_n) !start_valid || count_q[start_page] != 4'd15 || (done_valid && done_page == start_page));
+  assert property (@(posedge clk) disable iff (!rst_n) !done_valid || count_q[done_page] != 4'd0 || (start_valid && start_page == done_page));
+
+endmodule

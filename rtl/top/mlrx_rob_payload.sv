@@ -1,0 +1,142 @@
+// Payload banks
+
+module mlrx_rob_payload (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic [1:0]        write_valid,
+  input  logic [1:0][10:0]  write_addr,
+  input  logic [1:0][127:0] write_data,
+
+  input  logic              read_request,
+  input  logic [10:0]       read_addr,
+  output logic              read_grant,
+  output logic [127:0]      read_data
+);
+
+  logic [1:0][7:0]   lane_row_q;
+  logic [1:0][127:0] lane_data_q;
+  logic [7:0]        read_row_q;
+  logic [7:0]        bank_enable_q;
+  logic [7:0]        bank_write_q;
+  logic [7:0]        bank_lane1_q;
+  logic [7:0]        bank_read_q;
+  logic [7:0]        read_stage_q;
+  logic [7:0][127:0] bank_rdata;
+  logic [127:0]      read_word;
+  logic              read_clk;
+  logic              data_clk;
+
+  // Writers first, then the reader
+  always_comb begin
+    read_grant = read_request;
+    for (int l = 0; l < 2; l++) begin
+      if (write_valid[l] && write_addr[l][2:0] == read_addr[2:0]) begin
+        read_grant = 1'b0;
+      end
+    end
+  end
+
+  // Hold each lane's word for its bank
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic lane_clk;
+
+    mlrx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_valid[l]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_row_q[l] <= write_addr[l][10:3];
+      lane_data_q[l] <= write_data[l];
+    end
+  end
+
+  mlrx_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_grant),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_row_q <= read_addr[10:3];
+  end
+
+  // Register the bank selects
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (!rst_n) begin
+        bank_enable_q[b] <= 1'b0;
+        bank_write_q[b] <= 1'b0;
+        bank_lane1_q[b] <= 1'b0;
+        bank_read_q[b] <= 1'b0;
+      end else begin
+        bank_write_q[b] <= (write_valid[0] && write_addr[0][2:0] == 3'(b)) || (write_valid[1] && write_addr[1][2:0] == 3'(b));
+        bank_lane1_q[b] <= write_valid[1] && write_addr[1][2:0] == 3'(b);
+        bank_read_q[b] <= read_grant && read_addr[2:0] == 3'(b);
+        bank_enable_q[b] <= (write_valid[0] && write_addr[0][2:0] == 3'(b)) || (write_valid[1] && write_addr[1][2:0] == 3'(b)) || (read_grant && read_addr[2:0] == 3'(b));
+      end
+    end
+  end
+
+  // Banks and their crossbar
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic [7:0]   row;
+    logic [127:0] wdata;
+
+    always_comb begin
+      if (bank_read_q[b]) begin
+        row = read_row_q;
+      end else if (bank_lane1_q[b]) begin
+        row = lane_row_q[1];
+      end else begin
+        row = lane_row_q[0];
+      end
+    end
+
+    assign wdata = bank_lane1_q[b] ? lane_data_q[1] : lane_data_q[0];
+
+    mlrx_sram_payload u_sram (
+      .clk    (clk),
+      .enable (bank_enable_q[b]),
+      .write  (bank_write_q[b]),
+      .addr   (row),
+      .wdata  (wdata),
+      .rdata  (bank_rdata[b])
+    );
+  end
+
+  // Register the read word
+  // An AND-OR select keeps the unread banks' outputs, which the macro leaves
+  // undefined, out of the result.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stage_q <= 8'd0;
+    end else begin
+      read_stage_q <= bank_read_q;
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int b = 0; b < 8; b++) begin
+      read_word = read_word | ({128{read_stage_q[b]}} & bank_rdata[b]);
+    end
+  end
+
+  mlrx_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (|read_stage_q),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    read_data <= read_word;
+  end
+
+endmodule
