@@ -1,0 +1,2504 @@
+// Goldfinch-MLRX top-level testbench
+
+module mlrx_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mlrx_model_pkg::*;
+
+  // ---------------------------------------------------------------- ports
+
+  logic core_clk = 0;
+  logic scan_clk = 0;
+  logic [3:0] lclk = 4'h0;
+  logic core_rst_n = 0;
+  logic [3:0] lnk_rst_n = 4'h0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  logic [3:0] evt_valid = 4'h0;
+  logic [3:0] evt_ready;
+  logic [63:0] evt_data [4];
+  logic [3:0] bmp_valid;
+  logic [3:0] bmp_ready = 4'h0;
+  logic [63:0] bmp_data [4];
+  logic [3:0] bmp_last;
+
+  logic [2:0] job_valid;
+  logic [2:0] job_ready = 3'h0;
+  logic [63:0] job_desc [3];
+
+  logic [1:0] dec_valid = 2'h0;
+  logic [127:0] dec_data [2];
+  logic [7:0] dec_tag [2];
+  logic [1:0] dec_last = 2'h0;
+  logic [1:0] dec_credit;
+
+  logic m_tvalid;
+  logic m_tready = 0;
+  logic [127:0] m_tdata;
+  logic [15:0] m_tkeep;
+  logic m_tlast;
+  logic [17:0] m_tuser;
+
+  logic reg_req = 0;
+  logic reg_write = 0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  mlrx_top dut (
+    .core_clk(core_clk),
+    .lclk0(lclk[0]),
+    .lclk1(lclk[1]),
+    .lclk2(lclk[2]),
+    .lclk3(lclk[3]),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .lnk0_rst_n(lnk_rst_n[0]),
+    .lnk1_rst_n(lnk_rst_n[1]),
+    .lnk2_rst_n(lnk_rst_n[2]),
+    .lnk3_rst_n(lnk_rst_n[3]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .lnk0_evt_valid(evt_valid[0]),
+    .lnk0_evt_ready(evt_ready[0]),
+    .lnk0_evt_data(evt_data[0]),
+    .lnk0_bmp_valid(bmp_valid[0]),
+    .lnk0_bmp_ready(bmp_ready[0]),
+    .lnk0_bmp_data(bmp_data[0]),
+    .lnk0_bmp_last(bmp_last[0]),
+    .lnk1_evt_valid(evt_valid[1]),
+    .lnk1_evt_ready(evt_ready[1]),
+    .lnk1_evt_data(evt_data[1]),
+    .lnk1_bmp_valid(bmp_valid[1]),
+    .lnk1_bmp_ready(bmp_ready[1]),
+    .lnk1_bmp_data(bmp_data[1]),
+    .lnk1_bmp_last(bmp_last[1]),
+    .lnk2_evt_valid(evt_valid[2]),
+    .lnk2_evt_ready(evt_ready[2]),
+    .lnk2_evt_data(evt_data[2]),
+    .lnk2_bmp_valid(bmp_valid[2]),
+    .lnk2_bmp_ready(bmp_ready[2]),
+    .lnk2_bmp_data(bmp_data[2]),
+    .lnk2_bmp_last(bmp_last[2]),
+    .lnk3_evt_valid(evt_valid[3]),
+    .lnk3_evt_ready(evt_ready[3]),
+    .lnk3_evt_data(evt_data[3]),
+    .lnk3_bmp_valid(bmp_valid[3]),
+    .lnk3_bmp_ready(bmp_ready[3]),
+    .lnk3_bmp_data(bmp_data[3]),
+    .lnk3_bmp_last(bmp_last[3]),
+    .job_fft_valid(job_valid[T_FFT]),
+    .job_fft_ready(job_ready[T_FFT]),
+    .job_fft_desc(job_desc[T_FFT]),
+    .job_eq_valid(job_valid[T_EQ]),
+    .job_eq_ready(job_ready[T_EQ]),
+    .job_eq_desc(job_desc[T_EQ]),
+    .job_ldpc_valid(job_valid[T_LDPC]),
+    .job_ldpc_ready(job_ready[T_LDPC]),
+    .job_ldpc_desc(job_desc[T_LDPC]),
+    .dec0_valid(dec_valid[0]),
+    .dec0_data(dec_data[0]),
+    .dec0_tag(dec_tag[0]),
+    .dec0_last(dec_last[0]),
+    .dec0_credit(dec_credit[0]),
+    .dec1_valid(dec_valid[1]),
+    .dec1_data(dec_data[1]),
+    .dec1_tag(dec_tag[1]),
+    .dec1_last(dec_last[1]),
+    .dec1_credit(dec_credit[1]),
+    .m_axis_tvalid(m_tvalid),
+    .m_axis_tready(m_tready),
+    .m_axis_tdata(m_tdata),
+    .m_axis_tkeep(m_tkeep),
+    .m_axis_tlast(m_tlast),
+    .m_axis_tuser(m_tuser),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // ---------------------------------------------------------------- settings
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_HOLD = 2;
+
+  string test_name = "workload";
+  string test_names [$] = '{"workload", "errors", "window", "store_full", "reset_core", "reset_link", "backpressure", "short_mpdu"};
+  int seed = 1;
+  real core_period = 0.941;
+  real core_high = 0.470;
+  real lclk_period [4] = '{1.5630, 1.5620, 1.5640, 1.5610};
+  real lclk_phase [4] = '{0.11, 0.53, 0.97, 1.31};
+  bit [3:0] lclk_run = 4'hF;
+  bit core_run = 1;
+  bit scan_run = 0;
+  real watchdog_ns = 200000.0;
+
+  Model model;
+  int jobs_param = 32;
+  int job_limit [4];
+  int timeout_value = 16'h4000;
+  bit [31:0] scratch_value = 0;
+  real latency_limit = 16.28;
+  real worst_latency = 0.0;
+  int latency_samples = 0;
+  bit det_mode = 1;
+  bit armed = 0;
+
+  // traffic controls
+  int phy_rate [4] = '{100, 100, 100, 100};
+  bit [3:0] phy_enable = 4'hF;
+  int bmp_mode [4] = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
+  int job_mode [3] = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
+  int axi_mode = READY_ALWAYS;
+  int pool_rate = 100;
+  int switch_pct = 10;
+  bit [3:0] pool_hold = 4'h0;
+
+  // window bounds for bitmap checks
+  int win_lo = 0;
+  bit win_from_sends = 0;
+  int win_span = 0;
+
+  // ---------------------------------------------------------------- state
+
+  longint cyc = 0;
+  longint time_ref = 0;
+  bit time_ref_pending = 0;
+
+  EventList phy_q [4];
+  Job job_by_id [int];
+  JobList expq [12];
+  JobList pool_q [4];
+  Job open_slot [4][int];
+  PpduList open_ppdu [4];
+  int next_id = 1;
+
+  int credit [2];
+  Job drive_job [2];
+  int lport [4] = '{0, 1, 0, 1};
+  int rr [2] = '{0, 0};
+
+  TimeList ppdu_ends [4];
+  real last_bitmap_done [4];
+  real last_bmp_stall [4];
+  int bmp_index [4];
+  Bitmap bmp_cur [4];
+  real bmp_present_t [4];
+  bit bmp_was_waiting [4];
+  bit [63:0] bmp_prev_data [4];
+  bit bmp_prev_last [4];
+
+  bit job_prev_waiting [3];
+  bit [63:0] job_prev_desc [3];
+
+  bit axi_prev_waiting = 0;
+  bit [127:0] axi_prev_data;
+  bit [15:0] axi_prev_keep;
+  bit axi_prev_last;
+  bit [17:0] axi_prev_user;
+  byte unsigned axi_bytes [$];
+  bit [17:0] axi_user;
+  int axi_beats_in_packet = 0;
+
+  // per-link expected counters, cleared by a link or core reset
+  int ev_ok [4];
+  int ev_bad [4];
+  int jobs_issued [4];
+  int jobs_retired [4];
+  int late_min [4];
+  int late_max [4];
+  int bitmaps_seen [4];
+  int exp_flushed = 0;
+  int exp_unstored = 0;
+  bit unstored_known = 1;
+  bit hole_skips_known = 1;
+  int hole_skips_base = 0;
+
+  // totals over the run
+  longint total_beats = 0;
+  longint total_packets = 0;
+  longint total_words = 0;
+  longint total_descs = 0;
+  longint total_events = 0;
+  longint total_bitmaps = 0;
+  longint total_reg = 0;
+
+  // reset observation
+  int core_low_cycles = 0;
+  int link_low_edges [4];
+  int core_low_edges [4];
+  bit core_reset_active = 0;
+
+  // measurement windows
+  bit measure_on = 0;
+  longint measure_cycles = 0;
+  longint measure_beats = 0;
+  longint measure_words = 0;
+  longint measure_link_words [4];
+
+  bit reg_busy = 0;
+  bit credit_on = 0;
+  bit reg_poll_scan = 0;
+
+  // ---------------------------------------------------------------- helpers
+
+  function automatic longint now_time();
+    return cyc - time_ref;
+  endfunction
+
+  function automatic int s16(longint value);
+    bit [15:0] v = 16'(value);
+    return int'($signed(v));
+  endfunction
+
+  function automatic void note(string msg);
+    $display("[%0.3f ns] %s", $realtime, msg);
+  endfunction
+
+  task automatic phase(string name);
+    $display("PHASE %s at %0.3f ns (errors so far %0d)", name, $realtime, errors);
+    if (errors > 0) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("SUMMARY test=%s checks=%0d errors=%0d packets=%0d beats=%0d words=%0d descriptors=%0d events=%0d bitmaps=%0d register_accesses=%0d",
+             test_name, checks, errors, total_packets, total_beats, total_words, total_descs, total_events,
+             total_bitmaps, total_reg);
+    if (errors > 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // ---------------------------------------------------------------- clocks
+
+  initial begin
+    core_clk = 0;
+    #0.25;
+    forever begin
+      if (core_run) begin
+        core_clk = 1;
+        #(core_high);
+        core_clk = 0;
+        #(core_period - core_high);
+      end else begin
+        #(core_period);
+      end
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : link_clock
+    initial begin
+      lclk[n] = 0;
+      #(lclk_phase[n]);
+      forever begin
+        if (lclk_run[n]) begin
+          lclk[n] = 1;
+          #(lclk_period[n] / 2.0);
+          lclk[n] = 0;
+          #(lclk_period[n] - lclk_period[n] / 2.0);
+        end else begin
+          #(lclk_period[n]);
+        end
+      end
+    end
+  end
+
+  initial begin
+    scan_clk = 0;
+    forever begin
+      if (scan_run) begin
+        scan_clk = 1;
+        #5.0;
+        scan_clk = 0;
+        #5.0;
+      end else begin
+        #10.0;
+      end
+    end
+  end
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------- jobs and events
+
+  function automatic int new_id();
+    for (int tries = 0; tries < 4096; tries++) begin
+      int id = next_id;
+      next_id = next_id == 4095 ? 1 : next_id + 1;
+      if (!job_by_id.exists(id) || job_by_id[id].closed || job_by_id[id].discarded)
+        return id;
+    end
+    fail("bench: no free job identifier");
+    return 1;
+  endfunction
+
+  function automatic bit [63:0] event_word(int kind, bit last, int budget, int id);
+    return {4'(kind), last, 11'(budget), 4'h3, 12'(id), 4'h2, 12'(id), 4'h1, 12'(id)};
+  endfunction
+
+  // Split a PPDU into jobs and queue their events on the link's PHY
+  function automatic void queue_ppdu(Ppdu p, int words_per_job, int budget = 2047);
+    int total = p.words.size();
+    int jobs = (total + words_per_job - 1) / words_per_job;
+    int first = 0;
+    for (int j = 0; j < jobs; j++) begin
+      Job job = new;
+      PhyEvent ev = new;
+      int count = total / jobs + (j < total % jobs ? 1 : 0);
+      job.id = new_id();
+      job.link = p.link;
+      job.ppdu = p;
+      job.ppdu_id = p.id;
+      job.first_word = first;
+      job.words = count;
+      job.ppdu_last = j == jobs - 1;
+      job.budget = budget;
+      job.event_word = event_word(1, job.ppdu_last, budget, job.id);
+      first += count;
+      job_by_id[job.id] = job;
+      p.jobs.push_back(job);
+      ev.word = job.event_word;
+      ev.job = job;
+      event_push(phy_q[p.link], ev);
+    end
+  endfunction
+
+  function automatic void queue_raw_event(int link, bit [63:0] word);
+    PhyEvent ev = new;
+    ev.word = word;
+    ev.job = null;
+    event_push(phy_q[link], ev);
+  endfunction
+
+  function automatic Ppdu send(int link, Elem elems[$], int words_per_job = 16, int budget = 2047, bit cut = 0);
+    Ppdu p = model.build(link, elems, cut);
+    p.min_abs = -1;
+    foreach (elems[i])
+      if (elems[i].kind == E_MPDU && (p.min_abs < 0 || elems[i].abs_sn < p.min_abs))
+        p.min_abs = elems[i].abs_sn;
+    queue_ppdu(p, words_per_job, budget);
+    ppdu_push(open_ppdu[link], p);
+    return p;
+  endfunction
+
+  function automatic void on_event(int n, PhyEvent ev);
+    int kind = ev.word[63:60];
+    total_events++;
+    if (kind == 1 && ev.job != null) begin
+      Job job = ev.job;
+      job.cycle_event = now_time();
+      job.epoch = model.link_epoch[n];
+      job_push(expq[n * 3], job);
+      job_push(expq[n * 3 + 1], job);
+      job_push(expq[n * 3 + 2], job);
+      ev_ok[n]++;
+    end else if (kind != 0) begin
+      ev_bad[n]++;
+    end
+  endfunction
+
+  function automatic bit earlier(Job a, Job b);
+    int da = s16(a.deadline - now_time());
+    int db = s16(b.deadline - now_time());
+    if (da != db)
+      return da < db;
+    return a.link < b.link;
+  endfunction
+
+  // A descriptor appears on job port t
+  function automatic Job on_offer(int t, bit [63:0] d);
+    int link = d[63:62];
+    int slot = d[61:56];
+    int deadline = d[55:40];
+    int dtype = d[39:38];
+    int param = d[15:0];
+    int id = param & 12'hFFF;
+    Job job;
+    string what = $sformatf("job port %0d descriptor 0x%016h", t, d);
+    check(dtype == t, {what, ": type field does not match the port"});
+    check(d[37:16] == 0, {what, ": reserved bits not 0"});
+    check((param >> 12) == t + 1, {what, ": parameter is not the event's field for this type"});
+    if (!job_by_id.exists(id)) begin
+      fail({what, ": no such job was sent"});
+      return null;
+    end
+    job = job_by_id[id];
+    if (job.link != link) begin
+      fail($sformatf("%s: link %0d, the job came from link %0d", what, link, job.link));
+      return null;
+    end
+    if (job.discarded) begin
+      fail($sformatf("%s: job %0d of link %0d should have been discarded by its link reset", what, id, link));
+      return null;
+    end
+    if (job.cycle_event < 0) begin
+      fail($sformatf("%s: job %0d issued before its event was accepted (replay)", what, id));
+      return null;
+    end
+    if (job.accepted_type[t]) begin
+      fail($sformatf("%s: job %0d issued twice on this port", what, id));
+      return null;
+    end
+    if (expq[(link) * 3 + t].items.size() == 0 || expq[(link) * 3 + t].items[0] != job)
+      fail($sformatf("%s: job %0d out of job order for link %0d", what, id, link));
+    if (job.slot < 0) begin
+      check(slot < jobs_param, $sformatf("%s: slot %0d not below JOBS %0d", what, slot, jobs_param));
+      if (open_slot[link].exists(slot) && open_slot[link][slot] != job)
+        fail($sformatf("%s: slot %0d of link %0d still held by job %0d", what, slot, link, open_slot[link][slot].id));
+      open_slot[link][slot] = job;
+      job.slot = slot;
+    end else begin
+      check(job.slot == slot, $sformatf("%s: slot %0d differs from %0d on the job's other descriptors", what, slot, job.slot));
+    end
+    if (job.deadline < 0) begin
+      longint base = longint'(deadline) - 16 * job.budget;
+      int offset = s16(base - job.cycle_event);
+      int upper = int'(now_time() - job.cycle_event) + 4;
+      check(offset >= -8 && offset <= upper,
+            $sformatf("%s: deadline %0d is not the event's arrival time plus 16 x %0d (arrival offset %0d, expected -8 to %0d)",
+                      what, deadline, job.budget, offset, upper));
+      job.deadline = deadline;
+      job.cycle_first_offer = now_time();
+      if (job.epoch == model.link_epoch[link])
+        jobs_issued[link]++;
+    end else begin
+      check(job.deadline == deadline, $sformatf("%s: deadline differs from the job's other descriptors", what));
+    end
+    job.offered_type[t] = 1;
+    job.offered_desc[t] = d;
+
+    // Earliest deadline first among the links' jobs already in the top
+    for (int b = 0; b < 4; b++) begin
+      Job other;
+      if (b == link || expq[(b) * 3 + t].items.size() == 0)
+        continue;
+      other = expq[(b) * 3 + t].items[0];
+      if (other.cycle_first_offer < 0 || other.cycle_first_offer + 4 > now_time() || other.discarded)
+        continue;
+      check(earlier(job, other),
+            $sformatf("%s: link %0d deadline %0d issued ahead of link %0d deadline %0d (time %0d, job %0d of link %0d in the top since %0d)",
+                      what, link, job.deadline, b, other.deadline, now_time(), other.id, b, other.cycle_first_offer));
+    end
+    return job;
+  endfunction
+
+  function automatic void on_accept(int t, Job job);
+    total_descs++;
+    job.accepted_type[t] = 1;
+    if (expq[(job.link) * 3 + t].items.size() > 0 && expq[(job.link) * 3 + t].items[0] == job)
+      void'(job_pop(expq[job.link * 3 + t]));
+    if (t == T_LDPC)
+      job_push(pool_q[job.link], job);
+  endfunction
+
+  function automatic void close_job(Job job);
+    int margin;
+    job.closed = 1;
+    job.cycle_closed = now_time();
+    if (open_slot[job.link].exists(job.slot) && open_slot[job.link][job.slot] == job)
+      open_slot[job.link].delete(job.slot);
+    if (job.flush || job.epoch != model.link_epoch[job.link])
+      return;
+    jobs_retired[job.link]++;
+    margin = s16(job.cycle_closed - job.deadline);
+    if (margin > 12) begin
+      late_min[job.link]++;
+      late_max[job.link]++;
+    end else if (margin >= -12) begin
+      late_max[job.link]++;
+    end
+    if (job.ppdu_last) begin
+      Ppdu p = job.ppdu;
+      model.deliver(p, p.words.size(), 1, det_mode);
+      time_push(ppdu_ends[job.link], p.t_end);
+      ppdu_remove(open_ppdu[job.link], p);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- link side
+
+  for (genvar n = 0; n < 4; n++) begin : link_side
+    bit evt_driving = 0;
+    bit quiet = 0;
+
+    always @(posedge lclk[n]) begin
+      // reset observation
+      if (!lnk_rst_n[n])
+        link_low_edges[n]++;
+      else
+        link_low_edges[n] = 0;
+      if (!core_rst_n)
+        core_low_edges[n]++;
+      else
+        core_low_edges[n] = 0;
+
+      if (armed) begin
+        quiet = (!lnk_rst_n[n] && link_low_edges[n] >= 5) || (!core_rst_n && core_low_edges[n] >= 6);
+        if (quiet) begin
+          check(!evt_ready[n], $sformatf("link %0d: event ready while the partition is in reset", n));
+          check(!bmp_valid[n], $sformatf("link %0d: bitmap valid while the link side is in reset", n));
+        end
+
+        // event handshake
+        if (evt_valid[n] && evt_ready[n]) begin
+          if (!lnk_rst_n[n] || !core_rst_n) begin
+            if (quiet)
+              fail($sformatf("link %0d: event accepted during reset", n));
+          end else if (phy_q[n].items.size() > 0) begin
+            on_event(n, event_pop(phy_q[n]));
+          end
+          evt_driving = 0;
+        end
+
+        // bitmap words
+        if (quiet || !lnk_rst_n[n] || !core_rst_n) begin
+          bmp_was_waiting[n] = 0;
+          bmp_index[n] = 0;
+        end else begin
+          if (bmp_was_waiting[n]) begin
+            check(bmp_valid[n], $sformatf("link %0d: bitmap valid withdrawn before the word was taken", n));
+            check(bmp_data[n] == bmp_prev_data[n] && bmp_last[n] == bmp_prev_last[n],
+                  $sformatf("link %0d: bitmap word changed before it was taken (0x%016h to 0x%016h)", n,
+                            bmp_prev_data[n], bmp_data[n]));
+          end
+          if (bmp_valid[n]) begin
+            if (!bmp_was_waiting[n])
+              bmp_present_t[n] = $realtime;
+            if (bmp_ready[n])
+              bitmap_word(n, bmp_data[n], bmp_last[n], bmp_present_t[n]);
+            bmp_was_waiting[n] = !bmp_ready[n];
+            bmp_prev_data[n] = bmp_data[n];
+            bmp_prev_last[n] = bmp_last[n];
+          end else begin
+            bmp_was_waiting[n] = 0;
+          end
+        end
+        if (!bmp_ready[n])
+          last_bmp_stall[n] = $realtime;
+      end
+    end
+
+    always @(negedge lclk[n]) begin
+      // event driver
+      if (!evt_driving) begin
+        if (phy_q[n].items.size() > 0 && phy_enable[n] && ($urandom % 100) < phy_rate[n]) begin
+          evt_valid[n] <= 1;
+          evt_data[n] <= phy_q[n].items[0].word;
+          evt_driving = 1;
+        end else begin
+          evt_valid[n] <= 0;
+        end
+      end else if (phy_q[n].items.size() == 0) begin
+        evt_valid[n] <= 0;
+        evt_driving = 0;
+      end else begin
+        evt_data[n] <= phy_q[n].items[0].word;
+      end
+
+      // transmitter
+      case (bmp_mode[n])
+        READY_ALWAYS: bmp_ready[n] <= 1;
+        READY_RANDOM: bmp_ready[n] <= ($urandom % 100) < 60;
+        default: bmp_ready[n] <= 0;
+      endcase
+    end
+  end
+
+  function automatic void bitmap_word(int n, bit [63:0] data, bit last, real t);
+    int index = bmp_index[n];
+    check(last == (index == 16), $sformatf("link %0d: bitmap word %0d has last = %0d", n, index, last));
+    if (index == 0) begin
+      Bitmap b = new;
+      b.link = n;
+      b.header = data;
+      b.t_header = t;
+      b.epoch = model.link_epoch[n];
+      b.tid = model.tid;
+      b.lo = win_lo;
+      b.hi = win_from_sends ? win_lo : (model.ws > win_lo ? model.ws : win_lo) + win_span;
+      b.hi_from_sends = win_from_sends;
+      b.require_bits = require_enable && bmp_mode[n] == READY_ALWAYS && last_bmp_stall[n] < t - 60.0
+                       && last_bitmap_done[n] < t - 40.0;
+      bmp_cur[n] = b;
+      bitmap_header(n, t);
+    end else if (bmp_cur[n] != null) begin
+      bmp_cur[n].words[index - 1] = data;
+      bmp_cur[n].t_words[index - 1] = t;
+    end
+    if (last || index == 16) begin
+      if (bmp_cur[n] != null) begin
+        bmp_cur[n].t_done = $realtime;
+        model.bitmaps.push_back(bmp_cur[n]);
+      end
+      bmp_cur[n] = null;
+      bmp_index[n] = 0;
+      last_bitmap_done[n] = $realtime;
+      bitmaps_seen[n]++;
+      total_bitmaps++;
+    end else begin
+      bmp_index[n] = index + 1;
+    end
+  endfunction
+
+  // Match a bitmap header to the oldest PPDU end not yet answered. Requests that
+  // meet a bitmap being sent may be merged, so an end can stay unmatched as long
+  // as a later header covers it.
+  real last_header_t [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  function automatic void bitmap_header(int n, real t);
+    real first_end;
+    if (ppdu_ends[n].items.size() == 0 || ppdu_ends[n].items[0] > t - 0.3) begin
+      fail($sformatf("link %0d: bitmap header 0x%016h at %0.3f ns without a PPDU end to answer", n, bmp_cur[n].header, t));
+      last_header_t[n] = t;
+      return;
+    end
+    first_end = ppdu_ends[n].items[0];
+    time_pop(ppdu_ends[n]);
+    if (first_end > last_bitmap_done[n]) begin
+      real latency = t - first_end;
+      latency_samples++;
+      if (latency > worst_latency)
+        worst_latency = latency;
+      check(latency <= latency_limit + 0.001,
+            $sformatf("link %0d: ack latency %0.3f ns from the last decoded word at %0.3f ns, limit %0.3f ns",
+                      n, latency, first_end, latency_limit));
+    end
+    last_header_t[n] = t;
+  endfunction
+
+  function automatic bit bitmap_owed(int n);
+    int size = ppdu_ends[n].items.size();
+    return size > 0 && ppdu_ends[n].items[size - 1] > last_header_t[n] - 0.3;
+  endfunction
+
+  function automatic void forget_merged(int n);
+    while (ppdu_ends[n].items.size() > 0 && ppdu_ends[n].items[0] < last_header_t[n] - 0.3)
+      time_pop(ppdu_ends[n]);
+  endfunction
+
+  // ---------------------------------------------------------------- core side
+
+  always @(posedge core_clk) begin
+    bit quiet;
+    cyc++;
+    if (time_ref_pending && core_rst_n) begin
+      time_ref = cyc;
+      time_ref_pending = 0;
+    end
+    if (!core_rst_n)
+      core_low_cycles++;
+    else
+      core_low_cycles = 0;
+    quiet = !core_rst_n && core_low_cycles >= 4;
+
+    // credits
+    if (core_rst_n && !core_reset_active && credit_on)
+      for (int p = 0; p < 2; p++)
+        if (dec_credit[p]) begin
+          credit[p]++;
+          check(credit[p] <= 8, $sformatf("port dec%0d: pool credit count %0d above the 8-entry buffer", p, credit[p]));
+        end
+
+    if (armed) begin
+      if (quiet) begin
+        check(job_valid == 0, "job port valid during core reset");
+        check(!m_tvalid, "m_axis_tvalid during core reset");
+        check(dec_credit == 0, "decoded-data credit returned during core reset");
+        check(!reg_ack, "reg_ack during core reset");
+      end
+
+
+      // decoded words taken at this edge
+      for (int p = 0; p < 2; p++)
+        if (dec_valid[p] && drive_job[p] != null)
+          word_taken(p);
+
+      if (core_rst_n && !core_reset_active) begin
+        sample_job_ports();
+        sample_axi();
+      end else begin
+        job_prev_waiting = '{0, 0, 0};
+        axi_prev_waiting = 0;
+      end
+
+      if (measure_on)
+        measure_cycles++;
+    end
+  end
+
+  function automatic void word_taken(int p);
+    Job job = drive_job[p];
+    Ppdu pp = job.ppdu;
+    total_words++;
+    if (measure_on) begin
+      measure_words++;
+      measure_link_words[job.link]++;
+    end
+    job.sent++;
+    if (job.flush) begin
+      exp_flushed++;
+    end else begin
+      pp.word_time.push_back($realtime);
+    end
+    if (job.sent == job.words)
+      close_job(job);
+  endfunction
+
+  function automatic void sample_job_ports();
+    for (int t = 0; t < 3; t++) begin
+      if (job_prev_waiting[t]) begin
+        check(job_valid[t], $sformatf("job port %0d: valid withdrawn before the descriptor was accepted", t));
+        check(job_desc[t] == job_prev_desc[t],
+              $sformatf("job port %0d: descriptor changed from 0x%016h to 0x%016h before it was accepted", t,
+                        job_prev_desc[t], job_desc[t]));
+      end
+      if (job_valid[t]) begin
+        Job job = null;
+        int id = job_desc[t][11:0];
+        if (!job_prev_waiting[t])
+          job = on_offer(t, job_desc[t]);
+        else if (job_by_id.exists(id))
+          job = job_by_id[id];
+        if (job_ready[t] && job != null)
+          on_accept(t, job);
+        job_prev_waiting[t] = !job_ready[t];
+        job_prev_desc[t] = job_desc[t];
+      end else begin
+        job_prev_waiting[t] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void sample_axi();
+    if (axi_prev_waiting) begin
+      check(m_tvalid, "m_axis_tvalid withdrawn before the beat was taken");
+      check(m_tdata == axi_prev_data && m_tkeep == axi_prev_keep && m_tlast == axi_prev_last && m_tuser == axi_prev_user,
+            "AXI4-Stream beat changed before it was taken");
+    end
+    if (m_tvalid && m_tready) begin
+      int count = 16;
+      total_beats++;
+      if (measure_on)
+        measure_beats++;
+      if (axi_beats_in_packet == 0)
+        axi_user = m_tuser;
+      else
+        check(m_tuser == axi_user, $sformatf("tuser changed inside a packet (0x%05h to 0x%05h)", axi_user, m_tuser));
+      if (!m_tlast) begin
+        check(m_tkeep == 16'hFFFF, $sformatf("tkeep 0x%04h on a beat that is not the last", m_tkeep));
+      end else begin
+        count = 0;
+        while (count < 16 && m_tkeep[count])
+          count++;
+        check(count >= 1 && m_tkeep == 16'((32'h1 << count) - 1), $sformatf("tkeep 0x%04h on the last beat", m_tkeep));
+      end
+      for (int b = 0; b < count; b++)
+        axi_bytes.push_back(m_tdata[8*b +: 8]);
+      axi_beats_in_packet++;
+      if (m_tlast) begin
+        total_packets++;
+        model.check_packet(axi_user[17:16], axi_user[15:12], axi_user[11:0], axi_bytes);
+        axi_bytes.delete();
+        axi_beats_in_packet = 0;
+      end
+    end
+    axi_prev_waiting = m_tvalid && !m_tready;
+    axi_prev_data = m_tdata;
+    axi_prev_keep = m_tkeep;
+    axi_prev_last = m_tlast;
+    axi_prev_user = m_tuser;
+  endfunction
+
+  // Pool, job consumers and MAC drive after the falling edge
+  bit [3:0] link_busy = 4'h0;
+  int sn_lead = 0;
+  bit require_enable = 1;
+
+  bit hold = 0;
+  int held_id = 0;
+
+  always @(negedge core_clk) begin
+    link_busy = 4'h0;
+    for (int t = 0; t < 3; t++) begin
+      hold = 0;
+      if (job_valid[t]) begin
+        held_id = job_desc[t][11:0];
+        if (job_by_id.exists(held_id) && job_by_id[held_id].hold_type[t])
+          hold = 1;
+      end
+      case (job_mode[t])
+        READY_ALWAYS: job_ready[t] <= !hold;
+        READY_RANDOM: job_ready[t] <= !hold && ($urandom % 100) < 50;
+        default: job_ready[t] <= 0;
+      endcase
+    end
+    case (axi_mode)
+      READY_ALWAYS: m_tready <= 1;
+      READY_RANDOM: m_tready <= ($urandom % 100) < 55;
+      default: m_tready <= 0;
+    endcase
+
+    for (int p = 0; p < 2; p++) begin
+      dec_valid[p] <= 0;
+      dec_last[p] <= 0;
+      drive_job[p] = null;
+    end
+    if (!core_reset_active && core_rst_n)
+      for (int q = 0; q < 2; q++) begin
+        if (credit[(cyc % 2 == 0) ? q : 1 - q] > 0 && ($urandom % 100) < pool_rate)
+          pool_send((cyc % 2 == 0) ? q : 1 - q);
+      end
+  end
+
+  function automatic void pool_send(int p);
+    for (int k = 0; k < 4; k++) begin
+      int l = (rr[p] + k) % 4;
+      Job job;
+      if (link_busy[l] || pool_hold[l] || pool_q[l].items.size() == 0)
+        continue;
+      job = pool_q[l].items[0];
+      if (!(job.accepted_type[T_FFT] && job.accepted_type[T_EQ] && job.accepted_type[T_LDPC]) || job.pool_hold)
+        continue;
+      if (sn_lead > 0 && !job.flush && job.ppdu.min_abs > model.last_agree_abs + sn_lead)
+        continue;
+      if (job.port < 0) begin
+        if (($urandom % 100) < switch_pct)
+          lport[l] = 1 - lport[l];
+        job.port = lport[l];
+      end
+      if (job.port != p)
+        continue;
+      dec_valid[p] <= 1;
+      dec_data[p] <= job.ppdu.words[job.first_word + job.issued];
+      dec_tag[p] <= {2'(l), 6'(job.slot)};
+      dec_last[p] <= job.issued == job.words - 1;
+      drive_job[p] = job;
+      job.issued++;
+      credit[p]--;
+      link_busy[l] = 1;
+      if (job.issued == job.words)
+        void'(job_pop(pool_q[l]));
+      rr[p] = (l + 1) % 4;
+      return;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- register port
+
+  // One process performs every handshake, so the tests queue requests to it
+  bit reg_cmd = 0;
+  bit reg_cmd_done = 0;
+  bit reg_lock = 0;
+  bit reg_cmd_write = 0;
+  bit [15:0] reg_cmd_addr = 0;
+  bit [31:0] reg_cmd_wdata = 0;
+  bit [31:0] reg_cmd_rdata = 0;
+
+  task automatic reg_wait_edge();
+    if (reg_poll_scan)
+      @(negedge scan_clk);
+    else
+      @(negedge core_clk);
+  endtask
+
+  initial begin
+    forever begin
+      int waited;
+      wait (reg_cmd);
+      waited = 0;
+      while (reg_ack && waited < 4000) begin
+        reg_wait_edge();
+        waited++;
+      end
+      #0.13;
+      reg_write = reg_cmd_write;
+      reg_addr = reg_cmd_addr;
+      reg_wdata = reg_cmd_wdata;
+      reg_req = 1;
+      waited = 0;
+      while (!reg_ack && waited < 4000) begin
+        reg_wait_edge();
+        waited++;
+      end
+      if (!reg_ack) begin
+        fail($sformatf("register port: no acknowledge for %s of 0x%04h", reg_cmd_write ? "write" : "read", reg_cmd_addr));
+        finish_run();
+      end
+      reg_cmd_rdata = reg_rdata;
+      #0.21;
+      reg_req = 0;
+      waited = 0;
+      while (reg_ack && waited < 4000) begin
+        reg_wait_edge();
+        waited++;
+      end
+      check(!reg_ack, $sformatf("register port: acknowledge stays high after the request fell (0x%04h)", reg_cmd_addr));
+      total_reg++;
+      reg_cmd_done = 1;
+      wait (!reg_cmd);
+      reg_cmd_done = 0;
+    end
+  end
+
+  task automatic reg_access(bit write, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    wait (!reg_lock);
+    reg_lock = 1;
+    reg_cmd_write = write;
+    reg_cmd_addr = addr;
+    reg_cmd_wdata = wdata;
+    reg_cmd = 1;
+    wait (reg_cmd_done);
+    rdata = reg_cmd_rdata;
+    reg_cmd = 0;
+    wait (!reg_cmd_done);
+    reg_lock = 0;
+  endtask
+
+  task automatic reg_write32(bit [15:0] addr, bit [31:0] value);
+    bit [31:0] unused;
+    reg_access(1, addr, value, unused);
+  endtask
+
+  task automatic reg_read32(bit [15:0] addr, output bit [31:0] value);
+    reg_access(0, addr, 0, value);
+  endtask
+
+  function automatic void compare_reg(bit [15:0] addr, bit [31:0] value, bit [31:0] expected, bit [31:0] mask, string name);
+    check((value & mask) == (expected & mask),
+          $sformatf("register %s (0x%04h) reads 0x%08h, expected 0x%08h under mask 0x%08h", name, addr, value, expected, mask));
+  endfunction
+
+  task automatic reg_expect(bit [15:0] addr, bit [31:0] expected, bit [31:0] mask, string name);
+    bit [31:0] value;
+    reg_access(0, addr, 0, value);
+    compare_reg(addr, value, expected, mask, name);
+  endtask
+
+  // Table of register expectations, read in one loop
+  class RegCheck;
+    bit [15:0] addr;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    int low;
+    int high;
+    bit range;
+    string name;
+    bit [31:0] value;
+  endclass
+
+  RegCheck reg_table [$];
+
+  function automatic void expect_reg(bit [15:0] addr, bit [31:0] expected, bit [31:0] mask, string name);
+    RegCheck r = new;
+    r.addr = addr;
+    r.expected = expected;
+    r.mask = mask;
+    r.range = 0;
+    r.name = name;
+    reg_table.push_back(r);
+  endfunction
+
+  function automatic void expect_reg_range(bit [15:0] addr, int low, int high, string name);
+    RegCheck r = new;
+    r.addr = addr;
+    r.low = low;
+    r.high = high;
+    r.range = 1;
+    r.name = name;
+    reg_table.push_back(r);
+  endfunction
+
+  task automatic read_reg_table();
+    foreach (reg_table[i]) begin
+      bit [31:0] value;
+      reg_access(0, reg_table[i].addr, 0, value);
+      reg_table[i].value = value;
+    end
+  endtask
+
+  function automatic void judge_reg_table();
+    foreach (reg_table[i]) begin
+      RegCheck r = reg_table[i];
+      if (r.range)
+        check(int'(r.value) >= r.low && int'(r.value) <= r.high,
+              $sformatf("register %s (0x%04h) reads %0d, expected %0d to %0d", r.name, r.addr, r.value, r.low, r.high));
+      else
+        compare_reg(r.addr, r.value, r.expected, r.mask, r.name);
+    end
+    reg_table.delete();
+  endfunction
+
+  // Reset values of every register
+  function automatic void table_reset_values();
+    reg_table.delete();
+    expect_reg(R_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    expect_reg(R_CTRL, 0, 32'hFFFFFFFF, "CTRL");
+    expect_reg(R_TIMEOUT, 32'h4000, 32'hFFFFFFFF, "REORDER_TIMEOUT");
+    expect_reg(R_BAR, 0, 32'hFFFFFFFF, "BAR");
+    expect_reg(R_WINDOW, 0, 32'hFFFFFFFF, "WINDOW");
+    expect_reg(R_FREE_PAGES, 128, 32'h000000FF, "FREE_PAGES");
+    expect_reg(R_RELEASED, 0, 32'hFFFFFFFF, "RELEASED");
+    expect_reg(R_DROPPED, 0, 32'hFFFFFFFF, "DROPPED");
+    expect_reg(R_UNSTORED, 0, 32'hFFFFFFFF, "UNSTORED_WORDS");
+    expect_reg(R_FLUSHED, 0, 32'hFFFFFFFF, "FLUSHED_WORDS");
+    expect_reg(R_HOLE_SKIPS, 0, 32'hFFFFFFFF, "HOLE_SKIPS");
+    expect_reg(R_SCRATCH, 0, 32'hFFFFFFFF, "SCRATCH");
+    for (int l = 0; l < 4; l++) begin
+      expect_reg_range(link_reg(l, L_JOB_LIMIT), 16, 48, $sformatf("link %0d JOB_LIMIT (JOBS)", l));
+      expect_reg(link_reg(l, L_STATUS), 1, 32'h0FFF0001, $sformatf("link %0d LINK_STATUS", l));
+      for (int r = 8; r <= 8'h34; r += 4)
+        expect_reg(link_reg(l, 8'(r)), 0, 32'hFFFFFFFF, $sformatf("link %0d offset 0x%02h", l, r));
+    end
+  endfunction
+
+  task automatic check_reset_values(string when);
+    note({"register reset values ", when});
+    table_reset_values();
+    read_reg_table();
+    jobs_param = reg_table[12].value[5:0];
+    for (int l = 0; l < 4; l++) begin
+      check(reg_table[12 + l * 14].value == jobs_param, $sformatf("link %0d JOB_LIMIT resets to %0d, link 0 to %0d", l,
+                                                                 reg_table[12 + l * 14].value, jobs_param));
+      job_limit[l] = jobs_param;
+    end
+    judge_reg_table();
+  endtask
+
+  // Every register against the model at a quiet point
+  function automatic void table_registers();
+    reg_table.delete();
+    expect_reg(R_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    expect_reg(R_CTRL, model.tid, 32'h0000000F, "CTRL");
+    expect_reg(R_TIMEOUT, timeout_value, 32'h000FFFFF, "REORDER_TIMEOUT");
+    expect_reg(R_BAR, 0, 32'hFFFFFFFF, "BAR");
+    expect_reg(R_WINDOW, 0, 32'h0, "WINDOW");
+    expect_reg(R_FREE_PAGES, 0, 32'h0, "FREE_PAGES");
+    expect_reg(R_RELEASED, total_packets_epoch(), 32'hFFFFFFFF, "RELEASED");
+    expect_reg(R_DROPPED, model.exp_dropped, 32'hFFFFFFFF, "DROPPED");
+    expect_reg(R_UNSTORED, exp_unstored, unstored_known ? 32'hFFFFFFFF : 32'h0, "UNSTORED_WORDS");
+    expect_reg(R_FLUSHED, exp_flushed, 32'hFFFFFFFF, "FLUSHED_WORDS");
+    expect_reg(R_HOLE_SKIPS, hole_skips_base + model.exp_hole_skips, hole_skips_known ? 32'hFFFFFFFF : 32'h0, "HOLE_SKIPS");
+    expect_reg(R_SCRATCH, scratch_value, 32'hFFFFFFFF, "SCRATCH");
+    for (int l = 0; l < 4; l++) begin
+      string p = $sformatf("link %0d ", l);
+      expect_reg(link_reg(l, L_STATUS), 1, 32'h00000001, {p, "LINK_STATUS"});
+      expect_reg(link_reg(l, L_JOB_LIMIT), job_limit[l], 32'h0000003F, {p, "JOB_LIMIT"});
+      expect_reg(link_reg(l, L_EVENTS), ev_ok[l], 32'hFFFFFFFF, {p, "EVENTS"});
+      expect_reg(link_reg(l, L_EVENT_ERRORS), ev_bad[l], 32'hFFFFFFFF, {p, "EVENT_ERRORS"});
+      expect_reg(link_reg(l, L_JOBS_ISSUED), jobs_issued[l], 32'hFFFFFFFF, {p, "JOBS_ISSUED"});
+      expect_reg(link_reg(l, L_JOBS_RETIRED), jobs_retired[l], 32'hFFFFFFFF, {p, "JOBS_RETIRED"});
+      expect_reg_range(link_reg(l, L_JOBS_LATE), late_min[l], late_max[l], {p, "JOBS_LATE"});
+      expect_reg(link_reg(l, L_ORDER_ERRORS), 0, 32'hFFFFFFFF, {p, "ORDER_ERRORS"});
+      expect_reg(link_reg(l, L_MPDUS), model.cnt_mpdus[l], 32'hFFFFFFFF, {p, "MPDUS"});
+      expect_reg(link_reg(l, L_DELIM_ERRORS), model.cnt_delim[l], 32'hFFFFFFFF, {p, "DELIM_ERRORS"});
+      expect_reg(link_reg(l, L_FCS_ERRORS), model.cnt_fcs[l], 32'hFFFFFFFF, {p, "FCS_ERRORS"});
+      expect_reg(link_reg(l, L_SCORED), model.cnt_scored[l], 32'hFFFFFFFF, {p, "SCORED"});
+      expect_reg(link_reg(l, L_BITMAPS), bitmaps_seen[l], 32'hFFFFFFFF, {p, "BITMAPS"});
+      expect_reg(link_reg(l, L_JOBS_IN_FLIGHT), 0, 32'hFFFFFFFF, {p, "JOBS_IN_FLIGHT"});
+    end
+  endfunction
+
+  // Window, free pages and counters whose value the bench adopts
+  function automatic void judge_window(string when, bit window_exact);
+    bit [31:0] value = reg_table[4].value;
+    bit [31:0] pages = reg_table[5].value;
+    if (window_exact) begin
+      check(value[11:0] == 12'(model.ws) && value[27:16] == 12'(model.rel()),
+            $sformatf("%s: WINDOW reads ws %0d rel %0d, expected ws %0d rel %0d", when, value[11:0], value[27:16],
+                      model.ws & 12'hFFF, model.rel() & 12'hFFF));
+    end else begin
+      int ws_abs = sn_abs(value[11:0], model.ws);
+      check(value[11:0] == value[27:16], $sformatf("%s: WINDOW reads ws %0d rel %0d after the drain", when, value[11:0],
+                                                   value[27:16]));
+      check(ws_abs >= model.ws, $sformatf("%s: WINDOW start %0d behind the last known start %0d", when, ws_abs, model.ws));
+      model.resync(ws_abs);
+    end
+    if (model.stored_count() == 0 && model.pending_release.size() == 0)
+      check(pages[7:0] >= 124 && pages[7:0] <= 128, $sformatf("%s: FREE_PAGES reads %0d with nothing stored", when, pages[7:0]));
+    if (!unstored_known) begin
+      check(reg_table[8].value >= exp_unstored, "UNSTORED_WORDS went down");
+      exp_unstored = reg_table[8].value;
+      unstored_known = 1;
+    end
+    if (!hole_skips_known) begin
+      check(reg_table[10].value >= hole_skips_base + model.exp_hole_skips, "HOLE_SKIPS went down");
+      hole_skips_base = reg_table[10].value - model.exp_hole_skips;
+      hole_skips_known = 1;
+    end
+    for (int l = 0; l < 4; l++)
+      check(reg_table[12 + 14 * l].value[27:16] == 12'(model.ws),
+            $sformatf("%s: link %0d LINK_STATUS window start %0d, expected %0d", when, l,
+                      reg_table[12 + 14 * l].value[27:16], model.ws & 12'hFFF));
+  endfunction
+
+  task automatic check_registers(string when, bit window_exact = 1);
+    note({"register check ", when});
+    table_registers();
+    read_reg_table();
+    judge_window(when, window_exact);
+    judge_reg_table();
+  endtask
+
+  longint packets_at_core_reset = 0;
+
+  function automatic int total_packets_epoch();
+    return int'(total_packets - packets_at_core_reset);
+  endfunction
+
+  // ---------------------------------------------------------------- waiting
+
+  function automatic bit traffic_pending(bit need_bitmaps);
+    for (int l = 0; l < 4; l++) begin
+      if (phy_q[l].items.size() > 0 || evt_valid[l] || pool_q[l].items.size() > 0)
+        return 1;
+      for (int t = 0; t < 3; t++)
+        if (expq[(l) * 3 + t].items.size() > 0)
+          return 1;
+      if (need_bitmaps && (bitmap_owed(l) || bmp_index[l] != 0))
+        return 1;
+    end
+    return dec_valid != 0;
+  endfunction
+
+  function automatic int releases_outstanding();
+    int n = 0;
+    for (int l = 0; l < 4; l++)
+      foreach (model.copies[l].items[i])
+        if (model.copies[l].items[i].outcome == 1 && !model.copies[l].items[i].released
+            && (!model.copies[l].items[i].agreement || model.copies[l].items[i].abs_sn < model.ws))
+          n++;
+    return n;
+  endfunction
+
+  // Wait until the block has nothing left to do
+  task automatic quiet_body(string what, int limit_cycles, bit need_releases, bit need_bitmaps, int idle_needed);
+    int idle = 0;
+    int waited = 0;
+    longint beats = total_beats;
+    longint bitmaps = total_bitmaps;
+    longint words = total_words;
+    while (idle < idle_needed) begin
+      cycles(1);
+      waited++;
+      if (traffic_pending(need_bitmaps) || beats != total_beats || bitmaps != total_bitmaps || words != total_words
+          || (m_tvalid && axi_mode != READY_HOLD) || (need_releases && waited % 64 == 0 && releases_outstanding() > 0))
+        idle = 0;
+      else
+        idle++;
+      beats = total_beats;
+      bitmaps = total_bitmaps;
+      words = total_words;
+      if (waited > limit_cycles) begin
+        fail($sformatf("%s: traffic did not finish within %0d cycles (descriptors owed %0d %0d %0d %0d, events queued %0d %0d %0d %0d, pool %0d %0d %0d %0d, releases outstanding %0d, bitmaps owed %0d %0d %0d %0d)",
+                       what, limit_cycles, expq[0].items.size() + expq[1].items.size() + expq[2].items.size(),
+                       expq[3].items.size() + expq[4].items.size() + expq[5].items.size(),
+                       expq[6].items.size() + expq[7].items.size() + expq[8].items.size(),
+                       expq[9].items.size() + expq[10].items.size() + expq[11].items.size(),
+                       phy_q[0].items.size(), phy_q[1].items.size(), phy_q[2].items.size(), phy_q[3].items.size(),
+                       pool_q[0].items.size(), pool_q[1].items.size(), pool_q[2].items.size(), pool_q[3].items.size(), releases_outstanding(),
+                       ppdu_ends[0].items.size(), ppdu_ends[1].items.size(), ppdu_ends[2].items.size(), ppdu_ends[3].items.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Settle the model, check bitmaps and registers, and the pool's credits
+  task automatic checkpoint_body(string what, bit window_exact, bit need_releases);
+    quiet_body(what, 60000, need_releases, 1, 150);
+    model.settle(what);
+    model.check_bitmaps(latency_limit);
+    forget_merged(0);
+    forget_merged(1);
+    forget_merged(2);
+    forget_merged(3);
+    if (need_releases)
+      for (int p = 0; p < 2; p++)
+        check(credit[p] == 8, $sformatf("%s: pool holds %0d credits of port dec%0d, expected all 8", what, credit[p], p));
+    check_registers(what, window_exact);
+    win_lo = model.ws;
+  endtask
+
+  // One process runs the waits and checkpoints, so the tests queue requests to it
+  bit svc_cmd = 0;
+  bit svc_done = 0;
+  bit svc_lock = 0;
+  int svc_kind = 0;
+  string svc_what = "";
+  int svc_limit = 0;
+  bit svc_first = 0;
+  bit svc_second = 0;
+  int svc_idle = 0;
+
+  initial begin
+    forever begin
+      wait (svc_cmd);
+      if (svc_kind == 0)
+        quiet_body(svc_what, svc_limit, svc_first, svc_second, svc_idle);
+      else
+        checkpoint_body(svc_what, svc_first, svc_second);
+      svc_done = 1;
+      wait (!svc_cmd);
+      svc_done = 0;
+    end
+  end
+
+  task automatic service(int kind, string what, int limit, bit first, bit second, int idle);
+    wait (!svc_lock);
+    svc_lock = 1;
+    svc_kind = kind;
+    svc_what = what;
+    svc_limit = limit;
+    svc_first = first;
+    svc_second = second;
+    svc_idle = idle;
+    svc_cmd = 1;
+    wait (svc_done);
+    svc_cmd = 0;
+    wait (!svc_done);
+    svc_lock = 0;
+  endtask
+
+  task automatic wait_quiet(string what, int limit_cycles = 60000, bit need_releases = 1, bit need_bitmaps = 1,
+                            int idle_needed = 150);
+    service(0, what, limit_cycles, need_releases, need_bitmaps, idle_needed);
+  endtask
+
+  task automatic checkpoint(string what, bit window_exact = 1, bit need_releases = 1);
+    service(1, what, 0, window_exact, need_releases, 0);
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  task automatic apply_initial_reset();
+    core_rst_n = 0;
+    lnk_rst_n = 4'h0;
+    #12.0;
+    lnk_rst_n = 4'hF;
+    #0.37;
+    credit = '{0, 0};
+    credit_on = 1;
+    core_rst_n = 1;
+    time_ref_pending = 1;
+    cycles(40);
+    armed = 1;
+  endtask
+
+  function automatic void discard_jobs(JobList list);
+    foreach (list.items[i])
+      list.items[i].discarded = 1;
+  endfunction
+
+  function automatic void drop_discarded(JobList list);
+    Job keep [$];
+    foreach (list.items[i])
+      if (!list.items[i].discarded)
+        keep.push_back(list.items[i]);
+    list.items = keep;
+  endfunction
+
+  // Clear what the bench expects of the core domain
+  function automatic void forget_core();
+    for (int l = 0; l < 4; l++) begin
+      foreach (phy_q[l].items[i])
+        if (phy_q[l].items[i].job != null)
+          phy_q[l].items[i].job.discarded = 1;
+      phy_q[l] = new;
+      discard_jobs(expq[l * 3]);
+      discard_jobs(expq[l * 3 + 1]);
+      discard_jobs(expq[l * 3 + 2]);
+      discard_jobs(pool_q[l]);
+      expq[l * 3] = new;
+      expq[l * 3 + 1] = new;
+      expq[l * 3 + 2] = new;
+      pool_q[l] = new;
+      open_slot[l].delete();
+      open_ppdu[l] = new;
+      ppdu_ends[l] = new;
+      bmp_index[l] = 0;
+      bmp_cur[l] = null;
+      clear_link_expect(l);
+    end
+    foreach (job_by_id[id])
+      if (!job_by_id[id].closed)
+        job_by_id[id].discarded = 1;
+    drive_job = '{null, null};
+    credit = '{0, 0};
+    axi_bytes.delete();
+    axi_beats_in_packet = 0;
+    exp_flushed = 0;
+    exp_unstored = 0;
+    unstored_known = 1;
+    hole_skips_known = 1;
+    hole_skips_base = 0;
+    timeout_value = 16'h4000;
+    scratch_value = 0;
+    packets_at_core_reset = total_packets;
+    model.check_bitmaps(latency_limit);
+    model.core_reset();
+    win_lo = 0;
+  endfunction
+
+  function automatic void clear_link_expect(int l);
+    ev_ok[l] = 0;
+    ev_bad[l] = 0;
+    jobs_issued[l] = 0;
+    jobs_retired[l] = 0;
+    late_min[l] = 0;
+    late_max[l] = 0;
+    bitmaps_seen[l] = 0;
+    job_limit[l] = jobs_param;
+  endfunction
+
+  // Core reset in mid-traffic
+  task automatic core_reset(real low_ns);
+    note($sformatf("core reset for %0.3f ns", low_ns));
+    core_rst_n = 0;
+    core_reset_active = 1;
+    forget_core();
+    #(low_ns);
+    core_rst_n = 1;
+    time_ref_pending = 1;
+    credit = '{0, 0};
+    @(posedge core_clk);
+    core_reset_active = 0;
+  endtask
+
+  // Jobs with no descriptor accepted are discarded, the others flushed
+  function automatic void forget_link(int l);
+    foreach (phy_q[l].items[i])
+      if (phy_q[l].items[i].job != null)
+        phy_q[l].items[i].job.discarded = 1;
+    phy_q[l] = new;
+    foreach (job_by_id[id]) begin
+      Job job = job_by_id[id];
+      bit any;
+      bit offered;
+      if (job.link != l || job.closed || job.discarded || job.cycle_event < 0)
+        continue;
+      any = job.accepted_type[0] || job.accepted_type[1] || job.accepted_type[2];
+      offered = 0;
+      for (int t = 0; t < 3; t++)
+        if (job_valid[t] && job_desc[t][11:0] == 12'(job.id) && job_desc[t][63:62] == 2'(l))
+          offered = 1;
+      if (any || offered) begin
+        job.flush = 1;
+      end else begin
+        job.discarded = 1;
+        if (open_slot[l].exists(job.slot) && open_slot[l][job.slot] == job)
+          open_slot[l].delete(job.slot);
+      end
+    end
+    drop_discarded(expq[l * 3]);
+    drop_discarded(expq[l * 3 + 1]);
+    drop_discarded(expq[l * 3 + 2]);
+    foreach (open_ppdu[l].items[i]) begin
+      Ppdu p = open_ppdu[l].items[i];
+      if (p.word_time.size() > 0)
+        model.deliver(p, p.word_time.size(), 0, det_mode);
+    end
+    open_ppdu[l] = new;
+    ppdu_ends[l] = new;
+    bmp_index[l] = 0;
+    bmp_cur[l] = null;
+    clear_link_expect(l);
+    model.link_reset(l);
+  endfunction
+
+  // ---------------------------------------------------------------- traffic builders
+
+  int next_abs = 0;
+
+  function automatic int rand_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic Elem good(int abs_sn, int length = 40);
+    return mpdu_elem(abs_sn, model.tid, length);
+  endfunction
+
+  // A PPDU of agreement MPDUs with the given SNs
+  function automatic Ppdu send_sns(int link, int sns[$], int length = 40, int words_per_job = 16);
+    Elem elems [$];
+    foreach (sns[i])
+      elems.push_back(good(sns[i], length));
+    return send(link, elems, words_per_job);
+  endfunction
+
+  function automatic Ppdu send_probe(int link);
+    Elem elems [$];
+    elems.push_back(other_elem(E_PAD));
+    return send(link, elems, 4);
+  endfunction
+
+  // One round of PPDUs on the links in mask, SNs interleaved over the links
+  function automatic void send_round(bit [3:0] mask, int per_link, int min_length, int max_length, int words_per_job,
+                                     int budget_low = 2047, int budget_high = 2047);
+    int links [$];
+    for (int l = 0; l < 4; l++)
+      if (mask[l])
+        links.push_back(l);
+    foreach (links[k]) begin
+      Elem elems [$];
+      elems.delete();
+      for (int i = 0; i < per_link; i++)
+        elems.push_back(good(next_abs + i * links.size() + k, rand_range(min_length, max_length)));
+      void'(send(links[k], elems, words_per_job, rand_range(budget_low, budget_high)));
+    end
+    next_abs += per_link * links.size();
+  endfunction
+
+  function automatic int events_queued();
+    return phy_q[0].items.size() + phy_q[1].items.size() + phy_q[2].items.size() + phy_q[3].items.size();
+  endfunction
+
+  task automatic set_tid(int tid);
+    reg_write32(R_CTRL, tid);
+    model.tid = tid;
+  endtask
+
+  task automatic set_timeout(int value);
+    reg_write32(R_TIMEOUT, value);
+    timeout_value = value;
+  endtask
+
+  task automatic bar(int ssn);
+    reg_write32(R_BAR, ssn & 12'hFFF);
+    model.bar(ssn & 12'hFFF);
+  endtask
+
+  task automatic wait_releases(string what, int limit = 20000);
+    int waited = 0;
+    while (releases_outstanding() > 0) begin
+      cycles(16);
+      waited += 16;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d expected releases missing after %0d cycles", what, releases_outstanding(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- tests
+
+  task automatic start(int tid);
+    check_reset_values("after power-up");
+    set_tid(tid);
+    set_timeout(0);
+    win_lo = model.ws;
+  endtask
+
+  int stall_count = 0;
+
+  task automatic stalled(string what);
+    cycles(1);
+    stall_count++;
+    if (stall_count > 20000) begin
+      fail({what, " within 20,000 cycles"});
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_delivered(Ppdu p, string what, int limit = 20000);
+    int waited = 0;
+    while (p.t_end < 0) begin
+      cycles(8);
+      waited += 8;
+      if (waited > limit) begin
+        fail($sformatf("%s: PPDU %0d of link %0d not delivered after %0d cycles", what, p.id, p.link, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  bit read_done = 0;
+
+  task automatic wait_read_done(string what, int limit = 20000);
+    int waited = 0;
+    while (!read_done) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: not reached after %0d cycles", what, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void require_count(string what, longint seen, longint minimum);
+    check(seen >= minimum, $sformatf("%s: %0d seen, at least %0d expected", what, seen, minimum));
+  endfunction
+
+  // Sustained four-link workload
+  task automatic test_workload();
+    int rounds = 36;
+    longint first_measure;
+    real pct;
+    phase("workload: reset values and setup");
+    start(3);
+    det_mode = 0;
+    win_from_sends = 1;
+    win_lo = model.ws;
+    sn_lead = 40;
+    switch_pct = 10;
+    next_abs = model.ws;
+
+    phase("workload: four links, MPDUs of 200 to 1,600 bytes, deadlines 1,600 to 32,752 cycles");
+    for (int r = 0; r < rounds; r++) begin
+      while (events_queued() > 24)
+        cycles(16);
+      send_round(4'hF, 2, 200, 1600, 24, 100, 2047);
+      if (!measure_on && total_beats > 1500) begin
+        measure_on = 1;
+        measure_cycles = 0;
+        measure_beats = 0;
+        first_measure = total_beats;
+        note("release-rate window opens");
+      end
+    end
+    while (events_queued() > 8)
+      cycles(16);
+    measure_on = 0;
+    note($sformatf("release-rate window closes after %0d cycles, %0d beats", measure_cycles, measure_beats));
+
+    phase("workload: drain and check");
+    checkpoint("workload", 0);
+    require_count("workload measurement cycles", measure_cycles, 2000);
+    pct = measure_cycles > 0 ? 100.0 * measure_beats / measure_cycles : 0.0;
+    $display("FIGURE release_pct %0.1f", pct);
+    $display("FIGURE ack_latency_ns %0.3f", worst_latency);
+    check(pct >= 95.0, $sformatf("release rate %0.1f%% of core_clk cycles with tready high, below 95%%", pct));
+    require_count("workload packets", total_packets, 200);
+    require_count("workload bitmaps", total_bitmaps, 60);
+    require_count("workload latency samples", latency_samples, 30);
+  endtask
+
+  // Delimiter, FCS and window errors, duplicates, holes, BAR
+  task automatic test_errors();
+    int w;
+    Elem elems [$];
+    Ppdu p;
+    real t_end;
+    real t_release;
+    longint packets;
+    int other;
+    phase("errors: reset values and setup");
+    start(6);
+    other = 9;
+
+    phase("errors: delimiter CRC-8, signature and length errors, padding, FCS errors, truncation");
+    w = model.ws;
+    win_lo = w;
+    elems.push_back(other_elem(E_PAD));
+    elems.push_back(good(w, 64));
+    elems.push_back(other_elem(E_BAD_CRC, w + 1, model.tid, 60));
+    elems.push_back(other_elem(E_PAD));
+    elems.push_back(other_elem(E_PAD));
+    elems.push_back(mpdu_elem(w + 1, model.tid, 90, 1));
+    elems.push_back(other_elem(E_BAD_SIG, w + 1, model.tid, 50));
+    elems.push_back(other_elem(E_BAD_LEN, 0, 0, 20));
+    elems.push_back(other_elem(E_BAD_LEN, 0, 0, 11455));
+    elems.push_back(good(w + 1, 100));
+    elems.push_back(mpdu_elem(w + 700, other, 60));
+    elems.push_back(mpdu_elem(w + 701, other, 70, 1));
+    elems.push_back(good(w + 2, 300));
+    p = send(0, elems, 8, 2047, 1);
+    checkpoint("delimiter and FCS errors");
+    check(model.cnt_delim[0] >= 5, $sformatf("errors: generator made only %0d delimiter errors", model.cnt_delim[0]));
+
+    phase("errors: duplicates on one link and across links, and an old MPDU");
+    w = model.ws;
+    win_lo = w;
+    p = send_sns(1, '{w + 1, w + 1});
+    wait_quiet("duplicate on one link", 20000, 0);
+    p = send_sns(2, '{w + 1});
+    wait_quiet("duplicate across links", 20000, 0);
+    p = send_sns(3, '{w});
+    wait_quiet("hole filled", 20000, 1);
+    p = send_sns(0, '{w + 1});
+    checkpoint("duplicates");
+
+    phase("errors: hole skipped after REORDER_TIMEOUT");
+    set_timeout(300);
+    w = model.ws;
+    win_lo = w;
+    packets = total_packets;
+    p = send_sns(0, '{w + 2, w + 3});
+    wait_delivered(p, "timeout");
+    t_end = p.t_end;
+    while (total_packets == packets && $realtime < t_end + 2000.0 * core_period)
+      cycles(1);
+    t_release = $realtime;
+    check(total_packets > packets, "errors: the window did not move past the hole after REORDER_TIMEOUT");
+    check(t_release - t_end >= 295.0 * core_period,
+          $sformatf("errors: hole skipped %0.1f cycles after the later SN arrived, REORDER_TIMEOUT is 300",
+                    (t_release - t_end) / core_period));
+    check(t_release - t_end <= 500.0 * core_period,
+          $sformatf("errors: hole skipped only %0.1f cycles after the later SN arrived, REORDER_TIMEOUT is 300",
+                    (t_release - t_end) / core_period));
+    model.skip_hole();
+    win_lo = w;
+    p = send_sns(1, '{w});
+    checkpoint("timeout");
+
+    phase("errors: no timeout when REORDER_TIMEOUT is 0");
+    set_timeout(0);
+    w = model.ws;
+    win_lo = w;
+    packets = total_packets;
+    p = send_sns(2, '{w + 1});
+    wait_delivered(p, "no timeout");
+    cycles(3000);
+    check(total_packets == packets, "errors: an MPDU behind a hole was released with REORDER_TIMEOUT 0");
+    p = send_sns(3, '{w});
+    checkpoint("no timeout");
+
+    phase("errors: MPDU beyond the window end moves the window and is dropped as far");
+    w = model.ws;
+    win_lo = w;
+    p = send_sns(0, '{w + 3});
+    wait_quiet("beyond end, stored MPDU", 20000, 0);
+    p = send_sns(1, '{w + 1030});
+    checkpoint("beyond the window end");
+
+    phase("errors: MPDU 1,024 ahead of an SN waiting for release is dropped, the waiting one released (b)");
+    axi_mode = READY_HOLD;
+    w = model.ws;
+    win_lo = w;
+    p = send_sns(0, '{w}, 120);
+    wait_quiet("release held", 20000, 0);
+    p = send_sns(1, '{w + 1024});
+    wait_quiet("1,024 ahead of rel", 20000, 0);
+    p = send_sns(2, '{w + 1023});
+    wait_quiet("1,023 ahead of rel", 20000, 0);
+    reg_expect(R_WINDOW, {4'h0, 12'(w), 4'h0, 12'(w + 1)}, 32'h0FFF0FFF, "WINDOW while the release is held");
+    axi_mode = READY_ALWAYS;
+    wait_releases("release of the held MPDU");
+    bar(w + 1023);
+    checkpoint("1,024 ahead of rel");
+
+    phase("errors: SNs 1,024 apart with a hole at the window start (review finding 4)");
+    w = model.ws;
+    win_lo = w;
+    p = send_sns(0, '{w + 1, w + 2, w + 3}, 48);
+    wait_quiet("stored behind the hole", 20000, 0);
+    p = send_sns(1, '{w + 1025}, 52);
+    checkpoint("SN 1,025 ahead");
+    win_lo = model.ws;
+    p = send_sns(2, '{w + 1025}, 56);
+    wait_quiet("SN 1,025 stored", 20000, 0);
+    bar(w + 1025);
+    checkpoint("row reuse");
+
+    phase("errors: BAR ahead of, at and behind the window start");
+    w = model.ws;
+    win_lo = w;
+    p = send_sns(0, '{w + 5, w + 50});
+    wait_quiet("stored for BAR", 20000, 0);
+    bar(w + 100);
+    wait_releases("BAR release");
+    reg_expect(R_WINDOW, {4'h0, 12'(w + 100), 4'h0, 12'(w + 100)}, 32'h0FFF0FFF, "WINDOW after BAR");
+    bar(w + 90);
+    bar(w + 100);
+    reg_expect(R_WINDOW, {4'h0, 12'(w + 100), 4'h0, 12'(w + 100)}, 32'h0FFF0FFF, "WINDOW after BAR not ahead");
+    bar(w + 100 + 2047);
+    reg_expect(R_WINDOW, {4'h0, 12'(w + 2147), 4'h0, 12'(w + 2147)}, 32'h0FFF0FFF, "WINDOW after BAR 2,047 ahead");
+    bar(model.ws + 2048);
+    reg_expect(R_WINDOW, {4'h0, 12'(w + 2147), 4'h0, 12'(w + 2147)}, 32'h0FFF0FFF, "WINDOW after BAR 2,048 ahead");
+    win_lo = model.ws;
+    checkpoint("BAR");
+
+    phase("errors: other TIDs released in arrival order, agreement MPDUs in SN order");
+    w = model.ws;
+    win_lo = w;
+    elems.delete();
+    elems.push_back(mpdu_elem(5, other, 60));
+    elems.push_back(good(w + 1, 44));
+    elems.push_back(mpdu_elem(6, other + 1, 61));
+    elems.push_back(mpdu_elem(5, other, 62));
+    p = send(0, elems);
+    elems.delete();
+    elems.push_back(mpdu_elem(7, other, 63));
+    elems.push_back(good(w, 45));
+    p = send(1, elems);
+    checkpoint("other TIDs");
+
+    phase("errors: unknown and no-operation events, a job past its deadline");
+    w = model.ws;
+    win_lo = w;
+    queue_raw_event(2, {4'h0, 60'h123456789ABCDEF});
+    queue_raw_event(2, {4'h5, 60'h0});
+    queue_raw_event(2, {4'hF, 60'hFFFFFFFFFFFFFFF});
+    p = send(2, '{good(w, 80)}, 16, 0);
+    p.jobs[0].pool_hold = 1;
+    queue_raw_event(2, {4'h0, 60'h0});
+    cycles(200);
+    p.jobs[0].pool_hold = 0;
+    checkpoint("events");
+    check(late_min[2] == 1, $sformatf("errors: %0d jobs certain to be late on link 2, expected 1", late_min[2]));
+    require_count("errors packets", total_packets, 15);
+  endtask
+
+  // Window moves that cut scoreboard words (review finding 6, case d)
+  task automatic window_probe(string what);
+    for (int l = 0; l < 4; l++)
+      void'(send_probe(l));
+    wait_quiet(what, 20000, 0);
+    model.check_bitmaps(latency_limit);
+  endtask
+
+  task automatic test_window();
+    int w;
+    Ppdu p;
+    int deltas [$] = '{1, 2, 31, 63, 64, 65, 100, 127, 128, 129, 300, 511, 700, 1000, 1022, 1023, 1024, 1025, 1100,
+                       1500, 2000, 2047, 37, 90};
+    phase("window: reset values and setup");
+    start(2);
+
+    phase("window: window at 10, SN 1223 cuts two scoreboard words (d)");
+    bar(10);
+    win_lo = model.ws;
+    cycles(50);
+    p = send_sns(0, '{11, 12, 63, 150, 192, 195, 199, 201, 255, 1024, 1033}, 40, 8);
+    wait_quiet("scores at window 10", 20000, 0);
+    window_probe("probe at window 10");
+    win_lo = model.ws;
+    p = send_sns(0, '{1223});
+    wait_quiet("SN 1223", 20000, 0);
+    check(model.ws == 200, $sformatf("window: model start %0d after SN 1223, expected 200", model.ws));
+    win_lo = model.ws;
+    window_probe("probe at window 200");
+    reg_expect(R_WINDOW, {4'h0, 12'd200, 4'h0, 12'd200}, 32'h0FFF0FFF, "WINDOW after SN 1223");
+    bar(1100);
+    win_lo = model.ws;
+    wait_releases("BAR to 1100");
+    window_probe("probe at window 1100");
+    checkpoint("case d");
+
+    phase("window: moves by BAR and by MPDUs beyond the end, at every offset class");
+    foreach (deltas[i]) begin
+      int l = i % 4;
+      int target;
+      int scores [$];
+      int candidates [$];
+      scores.delete();
+      w = model.ws;
+      target = w + deltas[i];
+      candidates = '{w + 1, w + 63 - (w % 64), w + 64 - (w % 64), target - 1, target, target + 1, w + 1023,
+                     w + 960, w + 512 + (i * 7) % 64, w + (w % 64 == 0 ? 2 : 64 - (w % 64) + 1)};
+      foreach (candidates[c]) begin
+        int s = candidates[c];
+        bit seen = 0;
+        foreach (scores[k])
+          if (scores[k] == s)
+            seen = 1;
+        if (s > w && s < w + 1024 && !seen)
+          scores.push_back(s);
+      end
+      win_lo = w;
+      p = send_sns(l, scores, 36, 8);
+      wait_quiet("scores before the move", 20000, 0);
+      if (i % 3 == 2 && deltas[i] <= 1024) begin
+        note($sformatf("window: start %0d, MPDU %0d beyond the end moves it by %0d", w, target + 1023, deltas[i]));
+        p = send_sns(l, '{target + 1023});
+        wait_quiet("move by MPDU", 20000, 0);
+      end else begin
+        note($sformatf("window: start %0d, BAR moves it by %0d", w, deltas[i]));
+        bar(target);
+      end
+      wait_releases("releases of the move");
+      win_lo = model.ws;
+      window_probe($sformatf("probe after move %0d", i));
+      if (i % 6 == 5)
+        checkpoint($sformatf("window moves to %0d", i));
+    end
+    win_lo = model.ws;
+    bar(model.ws + 1024);
+    wait_releases("final release");
+    win_lo = model.ws;
+    checkpoint("window moves");
+    require_count("window bitmaps", total_bitmaps, 90);
+  endtask
+
+  // Full job table and full payload store (review findings 1 and 2)
+  task automatic test_store_full();
+    int w;
+    Ppdu p;
+    Ppdu longs [$];
+    bit [31:0] value;
+    int accepted;
+    int released_long;
+    phase("store: reset values and setup");
+    start(4);
+
+    phase("store: JOB_LIMIT clamps and a full job table");
+    reg_write32(link_reg(0, L_JOB_LIMIT), 0);
+    reg_expect(link_reg(0, L_JOB_LIMIT), 1, 32'h3F, "JOB_LIMIT after writing 0");
+    reg_write32(link_reg(0, L_JOB_LIMIT), 63);
+    reg_expect(link_reg(0, L_JOB_LIMIT), jobs_param, 32'h3F, "JOB_LIMIT after writing 63");
+    reg_write32(link_reg(0, L_JOB_LIMIT), 4);
+    job_limit[0] = 4;
+    reg_expect(link_reg(0, L_JOB_LIMIT), 4, 32'h3F, "JOB_LIMIT after writing 4");
+    job_mode = '{READY_HOLD, READY_HOLD, READY_HOLD};
+    w = model.ws;
+    win_lo = w;
+    for (int k = 0; k < 20; k++)
+      p = send_sns(0, '{w + k}, 40, 4);
+    for (int k = 0; k < jobs_param + 14; k++)
+      p = send_sns(1, '{w + 20 + k}, 40, 4);
+    cycles(400);
+    check(ev_ok[0] >= 12 && ev_ok[0] <= 15,
+          $sformatf("store: link 0 with JOB_LIMIT 4 accepted %0d events, expected 4 in the table and 8 in the FIFO", ev_ok[0]));
+    check(!evt_ready[0], "store: link 0 event ready with the job table and event FIFO full");
+    check(ev_ok[1] >= jobs_param + 8 && ev_ok[1] <= jobs_param + 11,
+          $sformatf("store: link 1 accepted %0d events with a full table of %0d", ev_ok[1], jobs_param));
+    reg_expect(link_reg(0, L_JOBS_IN_FLIGHT), 4, 32'hFFFFFFFF, "link 0 JOBS_IN_FLIGHT with the table full");
+    reg_expect(link_reg(1, L_JOBS_IN_FLIGHT), jobs_param, 32'hFFFFFFFF, "link 1 JOBS_IN_FLIGHT with the table full");
+    job_mode = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
+    checkpoint("full job table");
+    reg_write32(link_reg(0, L_JOB_LIMIT), jobs_param);
+    job_limit[0] = jobs_param;
+
+    for (int links = 3; links <= 4; links++) begin
+      phase($sformatf("store: 11,454-byte MPDUs on %0d links behind a hole fill the payload store", links));
+      det_mode = 0;
+      require_enable = 0;
+      win_from_sends = 0;
+      w = model.ws;
+      win_lo = w;
+      win_span = 2047;
+      unstored_known = 0;
+      hole_skips_known = 0;
+      longs.delete();
+      for (int l = 0; l < links; l++) begin
+        p = send_sns(l, '{w + 1 + l}, MAX_MPDU, 48);
+        longs.push_back(p);
+      end
+      foreach (longs[i])
+        wait_delivered(longs[i], "long MPDU", 40000);
+      p = send_sns(links % 4, '{w}, 60);
+      wait_quiet("store drain", 60000, 0);
+      model.settle("full store");
+      released_long = 0;
+      foreach (longs[i])
+        foreach (longs[i].copies[c])
+          if (longs[i].copies[c].released)
+            released_long++;
+      note($sformatf("store: %0d of %0d long MPDUs released", released_long, links));
+      check(released_long < links, "store: every long MPDU was released although they need more than 128 pages");
+      reg_read32(R_UNSTORED, value);
+      check(value > exp_unstored, "store: UNSTORED_WORDS did not count the words that found no page");
+      checkpoint($sformatf("store full on %0d links", links), 0, 0);
+
+      phase("store: the store drains and every link still delivers");
+      det_mode = 1;
+      require_enable = 1;
+      win_span = 0;
+      w = model.ws;
+      win_lo = w;
+      for (int l = 0; l < 4; l++)
+        p = send_sns(l, '{w + l}, 200);
+      checkpoint("after the full store");
+    end
+    require_count("store packets", total_packets, 60);
+  endtask
+
+  // Core reset alone in mid-traffic (review finding 8, case f)
+  task automatic core_reset_setup(int l);
+    Ppdu p;
+    bmp_mode[l] = READY_HOLD;
+    for (int k = 0; k < 3; k++)
+      p = send_probe(l);
+    cycles(300);
+    pool_hold[l] = 1;
+    reg_write32(link_reg(l, L_JOB_LIMIT), 2);
+    job_limit[l] = 2;
+    for (int k = 0; k < 12; k++)
+      p = send_probe(l);
+    cycles(300);
+    check(!evt_ready[l] || !lclk_run[l], $sformatf("reset: link %0d event FIFO not full before the reset", l));
+  endtask
+
+  task automatic core_reset_after(bit [3:0] links);
+    Ppdu p;
+    for (int l = 0; l < 4; l++) begin
+      pool_hold[l] = 0;
+      bmp_mode[l] = READY_ALWAYS;
+    end
+    det_mode = 1;
+    require_enable = 1;
+    win_from_sends = 0;
+    win_lo = 0;
+    for (int l = 0; l < 4; l++)
+      if (links[l])
+        p = send_sns(l, '{l}, 100);
+  endtask
+
+  task automatic test_reset_core();
+    Ppdu p;
+    bit [31:0] value;
+    phase("reset_core: reset values and setup");
+    start(1);
+    det_mode = 0;
+    win_from_sends = 1;
+    sn_lead = 60;
+    axi_mode = READY_RANDOM;
+    next_abs = model.ws;
+
+    phase("reset_core: traffic on every link, bitmaps held on link 1, a full event FIFO on link 2");
+    for (int r = 0; r < 4; r++)
+      send_round(4'hF, 2, 100, 900, 16);
+    cycles(600);
+    core_reset_setup(1);
+    bmp_mode[1] = READY_HOLD;
+    pool_hold[2] = 1;
+    reg_write32(link_reg(2, L_JOB_LIMIT), 2);
+    for (int r = 0; r < 3; r++)
+      send_round(4'hF, 2, 100, 900, 16);
+    cycles(200);
+
+    phase("reset_core: core reset in mid-traffic with a register read held through it");
+    read_done = 0;
+    fork
+      begin
+        #1.3;
+        reg_read32(R_WINDOW, value);
+        read_done = 1;
+      end
+    join_none
+    #0.7;
+    core_rst_n = 0;
+    core_reset_active = 1;
+    forget_core();
+    axi_mode = READY_ALWAYS;
+    core_reset_after(4'hF);
+    #8.0;
+    core_rst_n = 1;
+    time_ref_pending = 1;
+    credit = '{0, 0};
+    @(posedge core_clk);
+    core_reset_active = 0;
+    wait_read_done("register read held through the core reset");
+    check(value == 0, $sformatf("reset_core: WINDOW read through the reset gives 0x%08h, expected 0", value));
+    set_tid(1);
+    checkpoint("core reset");
+
+    phase("reset_core: core reset pulse shorter than an lclk3 period (f)");
+    core_reset_setup(3);
+    lclk_period[3] = 10.0;
+    #40.0;
+    @(negedge core_clk);
+    core_reset(3.0 * core_period + 0.05);
+    core_reset_after(4'hF);
+    #200.0;
+    lclk_period[3] = 1.5610;
+    checkpoint("short core reset");
+    set_tid(1);
+
+    phase("reset_core: core reset while lclk2 is stopped (f)");
+    core_reset_setup(2);
+    lclk_run[2] = 0;
+    phy_enable[2] = 0;
+    #30.0;
+    core_reset(8.0);
+    core_reset_after(4'hB);
+    cycles(100);
+    reg_expect(link_reg(2, L_STATUS), 0, 32'h00000001, "LINK_STATUS of link 2 while lclk2 is stopped after a core reset");
+    cycles(300);
+    reg_expect(link_reg(2, L_STATUS), 0, 32'h00000001, "LINK_STATUS of link 2 still stopped");
+    lclk_run[2] = 1;
+    #80.0;
+    reg_expect(link_reg(2, L_STATUS), 1, 32'h00000001, "LINK_STATUS of link 2 after lclk2 restarts");
+    phy_enable[2] = 1;
+    p = send_sns(2, '{2}, 100);
+    checkpoint("core reset with lclk2 stopped");
+
+    phase("reset_core: traffic after the resets");
+    det_mode = 0;
+    win_from_sends = 1;
+    win_lo = model.ws;
+    next_abs = model.ws;
+    for (int r = 0; r < 4; r++)
+      send_round(4'hF, 2, 100, 900, 16);
+    checkpoint("traffic after core resets", 0);
+    require_count("reset_core packets", total_packets, 40);
+  endtask
+
+  // Each link reset alone with jobs in flight and a descriptor held (review finding 7, case c)
+  task automatic test_reset_link();
+    for (int n = 0; n < 4; n++)
+      one_link_reset(n);
+    require_count("reset_link packets", total_packets, 40);
+  endtask
+
+  task automatic one_link_reset(int n);
+    int m = (n + 1) % 4;
+    int b1 = (n + 2) % 4;
+    int b2 = (n + 3) % 4;
+    int w;
+    int other;
+    Ppdu pa;
+    Ppdu pb;
+    Ppdu p1;
+    Ppdu p2;
+    Ppdu pk;
+    Ppdu p9;
+    Ppdu pp;
+    Job j0b;
+    Job j1;
+    Job j2;
+    Job jk;
+    Job j9;
+    Ppdu dropped [$];
+    bit [31:0] value;
+    Elem elems [$];
+    if (n == 0) begin
+      phase("reset_link: reset values and setup");
+      start(5);
+    end
+    other = model.tid + 1;
+    w = model.ws;
+    win_lo = w;
+
+    phase($sformatf("reset_link %0d: background traffic of another TID on links %0d and %0d", n, b1, b2));
+    for (int k = 0; k < 6; k++) begin
+      elems.delete();
+      elems.push_back(mpdu_elem(100 + k, other, rand_range(100, 500)));
+      elems.push_back(mpdu_elem(200 + k, other, rand_range(100, 500)));
+      pp = send(b1, elems, 6);
+      elems.delete();
+      elems.push_back(mpdu_elem(300 + k, other, rand_range(100, 500)));
+      pp = send(b2, elems, 6);
+    end
+
+    phase($sformatf("reset_link %0d: a delivered MPDU, a partial MPDU, jobs in flight, held descriptors", n));
+    pa = send_sns(n, '{w + 1}, 64);
+    wait_delivered(pa, "delivered MPDU");
+    pb = send_sns(n, '{w + 2}, 200, 7);
+    j0b = pb.jobs[1];
+    j0b.pool_hold = 1;
+    stall_count = 0;
+    while (!(pb.jobs[0].closed && j0b.accepted_type[T_FFT] && j0b.accepted_type[T_EQ] && j0b.accepted_type[T_LDPC]))
+      stalled("reset_link: first job of the cut PPDU not completed");
+    p1 = send_sns(n, '{w + 3}, 40);
+    j1 = p1.jobs[0];
+    j1.hold_type[T_EQ] = 1;
+    j1.hold_type[T_LDPC] = 1;
+    p2 = send_sns(n, '{w + 4}, 40);
+    j2 = p2.jobs[0];
+    j2.hold_type[T_EQ] = 1;
+    j2.hold_type[T_LDPC] = 1;
+    stall_count = 0;
+    while (!(j1.accepted_type[T_FFT] && j2.accepted_type[T_FFT] && j1.offered_type[T_EQ]))
+      stalled("reset_link: FFT descriptors of the held jobs not issued");
+    elems.delete();
+    elems.push_back(mpdu_elem(400, other, 80));
+    pk = send(m, elems, 16, 0);
+    jk = pk.jobs[0];
+    jk.hold_type[T_FFT] = 1;
+    stall_count = 0;
+    while (!jk.offered_type[T_FFT])
+      stalled("reset_link: FFT descriptor of the early-deadline job not offered");
+    for (int k = 0; k < 6; k++)
+      dropped.push_back(send_sns(n, '{w + 5 + k}, 40));
+    cycles(150);
+    foreach (dropped[i])
+      foreach (dropped[i].jobs[j])
+        check(!dropped[i].jobs[j].offered_type[0] && !dropped[i].jobs[j].offered_type[1]
+              && !dropped[i].jobs[j].offered_type[2], "reset_link: setup let a job through the held ports");
+
+    phase($sformatf("reset_link %0d: link reset with an access in the first cycle after it", n));
+    #(0.17 * (n + 1));
+    lnk_rst_n[n] = 0;
+    forget_link(n);
+    p9 = send_sns(n, '{w}, 72);
+    j9 = p9.jobs[0];
+    #10.0;
+    @(negedge core_clk);
+    #0.2;
+    lnk_rst_n[n] = 1;
+    @(posedge core_clk);
+    j0b.pool_hold = 0;
+    read_done = 0;
+    fork
+      begin
+        reg_read32(link_reg(n, L_STATUS), value);
+        read_done = 1;
+      end
+    join_none
+    cycles(30);
+    j1.hold_type = '{0, 0, 0};
+    j2.hold_type = '{0, 0, 0};
+    jk.hold_type = '{0, 0, 0};
+    wait_read_done("register read after the link reset");
+    wait_delivered(p9, "first PPDU after the link reset");
+    check(j0b.closed && j1.closed && j2.closed, "reset_link: jobs issued before the reset were not completed");
+    check(j9.cycle_first_offer > j0b.cycle_closed && j9.cycle_first_offer > j1.cycle_closed
+          && j9.cycle_first_offer > j2.cycle_closed,
+          $sformatf("reset_link: new job of link %0d issued at %0d before the old jobs closed (%0d %0d %0d)", n,
+                    j9.cycle_first_offer, j0b.cycle_closed, j1.cycle_closed, j2.cycle_closed));
+    wait_quiet("after the link reset", 30000, 1);
+    bar(w + 12);
+    checkpoint($sformatf("link %0d reset", n));
+  endtask
+
+  // Random backpressure on every output, and the register map
+  task automatic test_backpressure();
+    bit [31:0] value;
+    bit [31:0] last_released;
+    bit [15:0] unmapped [$] = '{16'h0030, 16'h0034, 16'h00FC, 16'h0100, 16'h0FFC, 16'h1038, 16'h10FC, 16'h1138,
+                                16'h1238, 16'h1338, 16'h1400, 16'h14FC, 16'h2000, 16'h8000, 16'hFFFC};
+    phase("backpressure: reset values and setup");
+    start(7);
+    det_mode = 0;
+    win_from_sends = 1;
+    sn_lead = 60;
+    next_abs = model.ws;
+    axi_mode = READY_RANDOM;
+    job_mode = '{READY_RANDOM, READY_RANDOM, READY_RANDOM};
+    bmp_mode = '{READY_RANDOM, READY_RANDOM, READY_RANDOM, READY_RANDOM};
+    pool_rate = 70;
+    switch_pct = 30;
+    phy_rate = '{60, 80, 50, 90};
+
+    phase("backpressure: traffic with random ready on every output, counters read meanwhile");
+    last_released = 0;
+    for (int r = 0; r < 10; r++) begin
+      send_round(4'hF, 3, 60, 900, 12, 60, 2047);
+      reg_read32(R_RELEASED, value);
+      check(value >= last_released, "backpressure: RELEASED went down");
+      last_released = value;
+      reg_read32(R_FREE_PAGES, value);
+      check(value <= 128, $sformatf("backpressure: FREE_PAGES reads %0d", value));
+      while (events_queued() > 30)
+        cycles(16);
+    end
+    checkpoint("backpressure", 0);
+    axi_mode = READY_ALWAYS;
+    job_mode = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
+    bmp_mode = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
+    pool_rate = 100;
+    phy_rate = '{100, 100, 100, 100};
+
+    phase("backpressure: every register, read-only writes and unmapped addresses");
+    foreach (unmapped[i]) begin
+      reg_write32(unmapped[i], 32'hFFFFFFFF);
+      reg_expect(unmapped[i], 0, 32'hFFFFFFFF, $sformatf("unmapped 0x%04h", unmapped[i]));
+    end
+    for (int a = 0; a <= 8'h28; a += 4)
+      if (a != 4 && a != 8 && a != 12)
+        reg_write32(16'(a), 32'hFFFFFFFF);
+    for (int l = 0; l < 4; l++)
+      for (int r = 8; r <= 8'h34; r += 4)
+        reg_write32(link_reg(l, 8'(r)), 32'hFFFFFFFF);
+    reg_write32(link_reg(0, L_STATUS), 32'h0);
+    reg_write32(R_SCRATCH, 32'hFFFFFFFF);
+    reg_expect(R_SCRATCH, 32'hFFFFFFFF, 32'hFFFFFFFF, "SCRATCH");
+    reg_write32(R_SCRATCH, 32'hA5A55A5A);
+    reg_expect(R_SCRATCH, 32'hA5A55A5A, 32'hFFFFFFFF, "SCRATCH");
+    reg_write32(R_SCRATCH, 32'h12345678);
+    scratch_value = 32'h12345678;
+    reg_write32(R_CTRL, 32'hFFFFFFF0 | 32'(model.tid ^ 4'hF));
+    reg_expect(R_CTRL, model.tid ^ 4'hF, 32'h0000000F, "CTRL");
+    set_tid(model.tid);
+    reg_write32(R_TIMEOUT, 32'hFFFFFFFF);
+    reg_expect(R_TIMEOUT, 32'h000FFFFF, 32'h000FFFFF, "REORDER_TIMEOUT");
+    reg_write32(R_TIMEOUT, 32'h00012345);
+    reg_expect(R_TIMEOUT, 32'h00012345, 32'h000FFFFF, "REORDER_TIMEOUT");
+    set_timeout(0);
+    for (int l = 0; l < 4; l++) begin
+      reg_write32(link_reg(l, L_JOB_LIMIT), 0);
+      reg_expect(link_reg(l, L_JOB_LIMIT), 1, 32'h3F, "JOB_LIMIT after 0");
+      reg_write32(link_reg(l, L_JOB_LIMIT), 7 + l);
+      reg_expect(link_reg(l, L_JOB_LIMIT), 7 + l, 32'h3F, "JOB_LIMIT");
+      reg_write32(link_reg(l, L_JOB_LIMIT), 32'hFFFFFFFF);
+      reg_expect(link_reg(l, L_JOB_LIMIT), jobs_param, 32'h3F, "JOB_LIMIT after all ones");
+    end
+    check_registers("after writes to read-only and unmapped registers", 1);
+
+    phase("backpressure: traffic with JOB_LIMIT 1");
+    for (int l = 0; l < 4; l++) begin
+      reg_write32(link_reg(l, L_JOB_LIMIT), 1);
+      job_limit[l] = 1;
+    end
+    det_mode = 0;
+    win_from_sends = 1;
+    win_lo = model.ws;
+    next_abs = model.ws;
+    for (int r = 0; r < 3; r++)
+      send_round(4'hF, 2, 60, 600, 8);
+    checkpoint("JOB_LIMIT 1", 0);
+
+    phase("backpressure: capture mode, every domain on scan_clk (review finding 10)");
+    armed = 0;
+    core_run = 0;
+    lclk_run = 4'h0;
+    #20.0;
+    test_mode = 1;
+    scan_run = 1;
+    reg_poll_scan = 1;
+    core_rst_n = 0;
+    #45.0;
+    core_rst_n = 1;
+    #300.0;
+    reg_expect(R_ID, ID_VALUE, 32'hFFFFFFFF, "ID in capture mode");
+    reg_write32(R_SCRATCH, 32'h5A5A0F0F);
+    reg_expect(R_SCRATCH, 32'h5A5A0F0F, 32'hFFFFFFFF, "SCRATCH in capture mode");
+    for (int l = 0; l < 4; l++)
+      reg_expect(link_reg(l, L_STATUS), 1, 32'h00000001, $sformatf("LINK_STATUS%0d in capture mode with lclk stopped", l));
+    scan_run = 0;
+    #20.0;
+    test_mode = 0;
+    reg_poll_scan = 0;
+    core_run = 1;
+    lclk_run = 4'hF;
+    core_rst_n = 0;
+    forget_core();
+    #10.0;
+    core_rst_n = 1;
+    time_ref_pending = 1;
+    cycles(40);
+    armed = 1;
+    check_reset_values("after leaving capture mode");
+    require_count("backpressure packets", total_packets, 100);
+  endtask
+
+  // Short MPDUs: write and release rates, port moves, an idle link (review findings 3 and 5, cases a and e)
+  task automatic test_short_mpdu();
+    int w;
+    Ppdu p;
+    longint start_words;
+    real write_rate;
+    real link_rate [2];
+    real release_pct;
+    int base;
+    int target;
+    phase("short: reset values and setup");
+    start(8);
+
+    phase("short: 72-byte MPDUs on two links, one per port, write and release rates");
+    det_mode = 0;
+    win_from_sends = 1;
+    win_lo = model.ws;
+    switch_pct = 0;
+    lport = '{0, 1, 0, 1};
+    next_abs = model.ws;
+    for (int r = 0; r < 18; r++)
+      send_round(4'h3, 10, 72, 72, 8);
+    while (total_words < 200)
+      cycles(1);
+    measure_on = 1;
+    measure_cycles = 0;
+    measure_words = 0;
+    measure_beats = 0;
+    measure_link_words = '{0, 0, 0, 0};
+    cycles(500);
+    measure_on = 0;
+    write_rate = 1.0 * measure_words / measure_cycles;
+    link_rate[0] = 1.0 * measure_link_words[0] / measure_cycles;
+    link_rate[1] = 1.0 * measure_link_words[1] / measure_cycles;
+    measure_on = 1;
+    measure_cycles = 0;
+    measure_beats = 0;
+    cycles(800);
+    measure_on = 0;
+    release_pct = 100.0 * measure_beats / measure_cycles;
+    $display("FIGURE short_write_words_per_cycle %0.3f", write_rate);
+    $display("FIGURE short_link_words_per_cycle %0.3f %0.3f", link_rate[0], link_rate[1]);
+    $display("FIGURE short_release_pct %0.1f", release_pct);
+    check(write_rate >= 1.9, $sformatf("short: top took %0.3f decoded words per cycle, expected two", write_rate));
+    check(link_rate[0] >= 0.95 && link_rate[1] >= 0.95,
+          $sformatf("short: partitions took %0.3f and %0.3f words per cycle, expected one", link_rate[0], link_rate[1]));
+    check(release_pct >= 95.0, $sformatf("short: release rate %0.1f%% with 72-byte MPDUs", release_pct));
+    checkpoint("short MPDU rates", 0);
+
+    phase("short: four links moving between the ports between jobs (e)");
+    switch_pct = 50;
+    win_lo = model.ws;
+    next_abs = model.ws;
+    for (int r = 0; r < 8; r++)
+      send_round(4'hF, 4, 30, 120, 2);
+    checkpoint("port moves", 0);
+    switch_pct = 10;
+
+    phase("short: link 3 idles while links 0 to 2 carry 4,296 SNs (a)");
+    det_mode = 1;
+    w = model.ws;
+    win_lo = w;
+    p = send_sns(3, '{w, w + 1, w + 2, w + 3, w + 4, w + 5, w + 6, w + 7, w + 8, w + 9}, 36);
+    checkpoint("link 3 scores");
+    det_mode = 0;
+    win_lo = model.ws;
+    next_abs = model.ws;
+    sn_lead = 240;
+    target = w + 4306;
+    while (next_abs < target) begin
+      while (events_queued() > 30)
+        cycles(16);
+      send_round(4'h7, 20, 30, 32, 16);
+    end
+    checkpoint("4,296 SNs on links 0 to 2", 0);
+    sn_lead = 0;
+    det_mode = 1;
+    win_lo = model.ws;
+    check(model.ws >= w + 4107 && model.ws <= w + 5120,
+          $sformatf("short: window at %0d does not bring the old scores of link 3 back into view", model.ws));
+    p = send_probe(3);
+    wait_quiet("probe of link 3", 20000, 0);
+    p = send_sns(3, '{model.ws});
+    checkpoint("idle link");
+    require_count("short packets", total_packets, 4000);
+  endtask
+
+  // Each test runs in its own process, which keeps the generated code of each small
+  bit test_go = 0;
+  bit test_finished = 0;
+
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "errors") begin
+      test_errors();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "window") begin
+      test_window();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "store_full") begin
+      test_store_full();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_link") begin
+      test_reset_link();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "short_mpdu") begin
+      test_short_mpdu();
+      test_finished = 1;
+    end
+  end
+
+  task automatic run_test();
+    bit known = 0;
+    foreach (test_names[i])
+      if (test_names[i] == test_name)
+        known = 1;
+    if (!known) begin
+      fail($sformatf("unknown test %s", test_name));
+      return;
+    end
+    test_go = 1;
+    wait (test_finished);
+    require_count("packets in the run", total_packets, 1);
+    require_count("bitmaps in the run", total_bitmaps, 1);
+    require_count("descriptors in the run", total_descs, 3);
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    real period;
+    for (int l = 0; l < 4; l++) begin
+      phy_q[l] = new;
+      pool_q[l] = new;
+      open_ppdu[l] = new;
+      ppdu_ends[l] = new;
+      expq[l * 3] = new;
+      expq[l * 3 + 1] = new;
+      expq[l * 3 + 2] = new;
+      evt_data[l] = '0;
+      link_low_edges[l] = 0;
+      core_low_edges[l] = 0;
+      last_bitmap_done[l] = 0.0;
+      last_bmp_stall[l] = 0.0;
+      bmp_index[l] = 0;
+      bmp_was_waiting[l] = 0;
+      measure_link_words[l] = 0;
+      job_limit[l] = 32;
+      clear_link_expect(l);
+    end
+    for (int p = 0; p < 2; p++) begin
+      dec_data[p] = '0;
+      dec_tag[p] = '0;
+      credit[p] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+      core_high = $floor(period * 500.0 + 0.5) / 1000.0;
+    end
+    latency_limit = 9.0 * core_period + 5.0 * 1.5625;
+    void'($urandom(seed));
+    model = new;
+    $display("BENCH start test=%s seed=%0d core period %0.3f ns, ack latency limit %0.3f ns", test_name, seed,
+             core_period, latency_limit);
+    apply_initial_reset();
+    run_test();
+    finish_run();
+  end
+
+endmodule
