@@ -436,9 +436,9 @@ The window (``ws``) moves:
   ``ws + 1024`` to ``ws + 2047``;
 - to ``SSN`` when you write the ``BAR`` register with an ``SSN`` ahead of
   ``ws``;
-- past a hole, to the next stored SN or by one, when the SN at ``ws`` has
-  been missing for ``REORDER_TIMEOUT`` cycles while a later SN of the window
-  is stored, or while fewer than 8 pages are free.
+- past a hole, to the next stored SN, when a later SN of the window is
+  stored and either the SN at ``ws`` has been missing for
+  ``REORDER_TIMEOUT`` cycles or fewer than 8 pages are free.
 
 SNs that a move passes are released in SN order if stored, and skipped if
 not. Until the release engine has passed them, ``rel`` stays behind ``ws``,
@@ -446,6 +446,31 @@ and a new MPDU whose SN is 1,024 or more ahead of ``rel`` is dropped
 unscored (verdict far), because its descriptor row is still in use. A
 duplicate is dropped however it was found, by a partition's scoreboard or by
 the top finding the SN already stored.
+
+Two limits keep the partitions' view of the window safe. No move may leave
+``ws`` 2,048 or more ahead of ``rel``: such a move, a BAR included, waits
+until the release engine has caught up. The window moves by a record, a
+BAR or a hole skip at most once in three cycles, so that every partition
+has taken one broadcast value before the next.
+
+With ``REORDER_TIMEOUT`` at 0, an MPDU stored behind a hole waits until a
+BAR, an MPDU beyond the window end or store pressure moves the window.
+Store pressure alone never moves the window while no later SN is stored,
+so a store full of incomplete MPDUs drains by dropping their words, not by
+running the window away.
+
+Pages
+~~~~~
+
+The top frees the pages of a link's chain in chain order. A page is freed
+once no stored MPDU starts in it and the partition's safe page
+(``st_safe_page`` with ``st_safe_valid`` at 1) lies beyond it. While
+``st_safe_valid`` is 0 no page of that link is freed; it never means that
+every page is free. An idle partition keeps the page of its last stored
+word as its safe page, so each link holds its current page until its next
+word arrives. At a link reset, the pages written before the reset are freed
+in chain order once no stored MPDU starts in them, without waiting for the
+safe page, and the link's next word starts a new page.
 
 The MPDUs of the agreement TID leave in SN order. MPDUs of other TIDs leave
 in the order in which their records reached the top. How the two kinds
@@ -482,8 +507,15 @@ AXI4-Stream output (east edge, ``core_clk``)
 
 One packet carries one MPDU, FCS included and delimiter and padding
 excluded. Once ``m_axis_tvalid`` is 1, it stays 1 and the beat stays
-unchanged until the beat is taken. The release engine sends one beat per
-cycle while ``m_axis_tready`` is 1.
+unchanged until the beat is taken.
+
+The release engine reads one payload word per cycle and loses a read to
+either writer that needs the same bank. It sends one beat for each word it
+reads, except that an MPDU which starts in lane 1, 2 or 3 needs one more
+read than it has beats when its last bytes spill into a further word. An
+MPDU is
+released as soon as its record has reached the top and every earlier SN
+has been released or passed; this does not wait for the end of its PPDU.
 
 Register port (east edge, asynchronous)
 ---------------------------------------
@@ -693,7 +725,16 @@ Latency and rate
    * - decoded words taken
      - one per cycle per partition, two per cycle at the top
    * - release rate
-     - one 128-bit beat per cycle while ``m_axis_tready`` is 1
+     - while ``m_axis_tready`` is 1 and MPDUs wait: at least 95% of one
+       128-bit beat per cycle for MPDUs of 200 bytes or more, and at least
+       85% for MPDUs of 72 bytes with both south ports writing at full rate
+   * - release walk
+     - ``rel`` passes at least one SN per cycle, and a group of eight SNs
+       (aligned to eight) with none stored in one cycle
+   * - payload store
+     - the south ports can write up to two words per cycle and the release
+       engine reads one, so a sustained input of more than one word per
+       cycle fills the store; words that then find no page are not stored
    * - ack latency
      - from the rising ``core_clk`` edge that takes a PPDU's last decoded
        word at the south edge to the ``lclkN`` edge at which the first word

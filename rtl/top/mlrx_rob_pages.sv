@@ -31,12 +31,16 @@ module mlrx_rob_pages (
   input  logic            hold
 );
 
-  logic [127:0][6:0] list_q;
-  logic [6:0]        list_head_q;
-  logic [6:0]        list_tail_q;
-  logic [7:0]        list_count_q;
+  logic [127:0]      free_q;
+  logic [7:0]        free_count_q;
+  logic              head_valid_q;
   logic [6:0]        head_page_q;
-  logic [6:0]        list_after_head;
+  logic [15:0]       group_any;
+  logic [3:0]        pick_group;
+  logic [7:0]        group_bits;
+  logic [2:0]        pick_bit;
+  logic [6:0]        pick;
+  logic              head_load;
 
   logic [127:0][6:0] next_q;
   logic [127:0][3:0] count_q;
@@ -55,45 +59,69 @@ module mlrx_rob_pages (
   logic              chain_empties;
   logic [6:0]        oldest_next;
 
-  // Free list
-  assign free_available = list_count_q != 8'd0;
+  // Free pages
+  // The head page is taken out of the bitmap when it is picked, so the
+  // writers see a registered page and the pick has a whole cycle.
+  assign free_available = head_valid_q;
   assign free_head = head_page_q;
-  assign free_pages = list_count_q;
-  assign list_after_head = list_q[list_head_q + 7'd1];
+  assign free_pages = free_count_q;
 
-  for (genvar i = 0; i < 128; i++) begin : g_list
-    logic [6:0] entry_r;
+  // Pick the lowest free page, first by group of eight
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    assign group_any[g] = |free_q[8*g +: 8];
+  end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        entry_r <= 7'(i);
-      end else if (release_page && list_tail_q == 7'(i)) begin
-        entry_r <= oldest;
+  always_comb begin
+    pick_group = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        pick_group = 4'(g);
       end
     end
+  end
 
-    assign list_q[i] = entry_r;
+  assign group_bits = free_q[8*pick_group +: 8];
+
+  always_comb begin
+    pick_bit = 3'd0;
+    for (int b = 7; b >= 0; b--) begin
+      if (group_bits[b]) begin
+        pick_bit = 3'(b);
+      end
+    end
+  end
+
+  assign pick = {pick_group, pick_bit};
+  assign head_load = alloc_valid || !head_valid_q;
+
+  // Update the bitmap, the head and the count
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 128; i++) begin
+      if (!rst_n) begin
+        free_q[i] <= 1'b1;
+      end else if (release_page && oldest == 7'(i)) begin
+        free_q[i] <= 1'b1;
+      end else if (head_load && |group_any && pick == 7'(i)) begin
+        free_q[i] <= 1'b0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_head_q <= 7'd0;
-      list_tail_q <= 7'd0;
-      list_count_q <= 8'd128;
-      head_page_q <= 7'd0;
+      head_valid_q <= 1'b0;
+      free_count_q <= 8'd128;
     end else begin
-      if (alloc_valid) begin
-        list_head_q <= list_head_q + 7'd1;
+      if (head_load) begin
+        head_valid_q <= |group_any;
       end
-      if (release_page) begin
-        list_tail_q <= list_tail_q + 7'd1;
-      end
-      list_count_q <= list_count_q + 8'(release_page) - 8'(alloc_valid);
-      if (alloc_valid && list_count_q != 8'd1) begin
-        head_page_q <= list_after_head;
-      end else if (release_page && list_count_q == 8'(alloc_valid)) begin
-        head_page_q <= oldest;
-      end
+      free_count_q <= free_count_q + 8'(release_page) - 8'(alloc_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_page_q <= pick;
     end
   end
 

@@ -35,6 +35,7 @@ module mlrx_rob_release #(
 
   typedef struct packed {
     logic        read;
+    logic        carry;
     logic        emit;
     logic        last;
     logic [1:0]  lane;
@@ -67,6 +68,8 @@ module mlrx_rob_release #(
 
   logic        slot_read;
   logic        last_slot;
+  logic        merge;
+  logic        any_read;
   logic        credit_ok;
   logic        issue;
   logic        load_next;
@@ -117,16 +120,22 @@ module mlrx_rob_release #(
   end
 
   // Issue one slot per cycle
+  // A last slot that only empties the realignment register also reads the
+  // first word of the next MPDU when that one starts in lane 1 to 3, so
+  // its filling slot costs no cycle.
   assign slot_read = words_q != 10'd0;
   assign last_slot = slots_q == 10'd0;
+  assign merge = active_q && last_slot && !slot_read && next_valid_q && next_lane_q != 2'd0;
+  assign any_read = slot_read || merge;
   assign credit_ok = pending_q < 3'(CREDITS);
-  assign read_request = active_q && credit_ok && slot_read;
-  assign read_addr = {page_q, word_q};
-  assign chain_page = page_q;
-  assign issue = active_q && credit_ok && (!slot_read || read_grant);
+  assign read_request = active_q && credit_ok && any_read;
+  assign read_addr = merge ? next_addr_q : {page_q, word_q};
+  assign chain_page = merge ? next_addr_q[10:4] : page_q;
+  assign issue = active_q && credit_ok && (!any_read || read_grant);
   assign load_next = next_valid_q && (!active_q || (issue && last_slot));
 
-  assign slot.read = slot_read;
+  assign slot.read = any_read;
+  assign slot.carry = merge;
   assign slot.emit = lane_q == 2'd0 || !first_q;
   assign slot.last = last_slot;
   assign slot.lane = lane_q;
@@ -142,7 +151,17 @@ module mlrx_rob_release #(
   );
 
   always_ff @(posedge current_clk) begin
-    if (load_next) begin
+    if (load_next && merge) begin
+      page_q <= next_addr_q[3:0] == 4'd15 ? chain_next : next_addr_q[10:4];
+      word_q <= next_addr_q[3:0] + 4'd1;
+      slots_q <= next_slots_q - 10'd1;
+      words_q <= next_words_q - 10'd1;
+      first_q <= 1'b0;
+      lane_q <= next_lane_q;
+      bytes_q <= next_bytes_q;
+      user_q <= next_user_q;
+      start_q <= next_addr_q[10:4];
+    end else if (load_next) begin
       page_q <= next_addr_q[10:4];
       word_q <= next_addr_q[3:0];
       slots_q <= next_slots_q;
@@ -234,7 +253,7 @@ module mlrx_rob_release #(
   end
 
   // Realign to byte 0
-  assign cur_word = stage_q[2].read ? read_data : '0;
+  assign cur_word = stage_q[2].read && !stage_q[2].carry ? read_data : '0;
 
   mlrx_clock_gate u_prev_gate (
     .clk       (clk),

@@ -78,6 +78,16 @@ module mlrx_rob_window (
   logic        record_move;
 
   logic        stored_at_rel;
+  logic [7:0]  rel_group;
+  logic        group_clear;
+  logic [11:0] rel_distance;
+  logic [11:0] group_end;
+  logic        reach_ws;
+  logic        walk_jump;
+  logic        skip_jump;
+  logic [11:0] rel_next;
+  logic [1:0]  move_gap_q;
+  logic        move_wait;
   logic        at_ws;
   logic        conflict;
   logic        walk;
@@ -132,7 +142,7 @@ module mlrx_rob_window (
   // Classify against the top's window
   assign is_keep = r_verdict_q == 3'd0;
   assign is_other = r_verdict_q == 3'd5;
-  assign may_move = r_verdict_q == 3'd0 || r_verdict_q == 3'd3 || r_verdict_q == 3'd4;
+  assign may_move = r_verdict_q == 3'd0 || r_verdict_q == 3'd3;
   assign ahead_ws = r_sn_q - ws_q;
   assign ahead_rel = r_sn_q - rel_q;
   assign move_target = r_sn_q - 12'd1023;
@@ -144,7 +154,10 @@ module mlrx_rob_window (
 
   // A move that would put ws 2,048 or more ahead of rel waits for the
   // release walk, so that SN comparisons against rel stay unambiguous.
-  assign stall = (beyond && move_past_rel >= 12'd2048) || (is_other && !other_room);
+  // Moves by a record, a BAR or a hole skip also keep three cycles apart,
+  // so that every partition takes each broadcast value before the next.
+  assign move_wait = move_gap_q != 2'd0;
+  assign stall = (beyond && (move_past_rel >= 12'd2048 || move_wait)) || (is_other && !other_room);
   assign record_move = done && beyond;
   assign store = done && is_keep && !beyond && !passed && row_free && !stored_at_sn;
   assign push_other = done && is_other;
@@ -159,11 +172,32 @@ module mlrx_rob_window (
   // Walk rel towards ws
   // Every stored SN lies from rel to rel + 1023, so the row at rel holds
   // rel itself when its bit is set.
-  assign stored_at_rel = valid_q[rel_q[9:0]];
+  assign rel_group = valid_q[8*rel_q[9:3] +: 8];
+  assign stored_at_rel = rel_group[rel_q[2:0]];
   assign at_ws = rel_q == ws_q;
   assign conflict = store && r_sn_q[1:0] == rel_q[1:0];
   assign release_read = stored_at_rel && desc_room && !conflict;
   assign walk = !at_ws && !stored_at_rel;
+
+  // Pass an empty rest of a group of eight in one step
+  // Stored SNs are never behind ws, so the walk stops at ws or at the group
+  // end. A hole skip moves ws with rel, so it steps one SN while a record is
+  // being stored or ws is loaded, which could land inside the jump.
+  assign group_clear = (rel_group >> rel_q[2:0]) == 8'd0;
+  assign rel_distance = ws_q - rel_q;
+  assign group_end = {rel_q[11:3] + 9'd1, 3'd0};
+  assign reach_ws = rel_distance <= 12'd8 - 12'(rel_q[2:0]);
+  assign walk_jump = walk && group_clear;
+  assign skip_jump = skip_step && group_clear && !store && !record_move && !bar_apply;
+
+  always_comb begin
+    rel_next = rel_q + 12'd1;
+    if (walk_jump) begin
+      rel_next = reach_ws ? ws_q : group_end;
+    end else if (skip_jump) begin
+      rel_next = group_end;
+    end
+  end
   assign ws_step = at_ws && release_read;
   assign release_sn = rel_q;
   assign window_start = ws_q;
@@ -174,14 +208,14 @@ module mlrx_rob_window (
   assign hole = at_ws && !stored_at_rel && stored_q != 11'd0 && !(store && r_sn_q == rel_q);
   assign pressure = free_pages < 8'd8;
   assign expired = reorder_timeout != 20'd0 && timer_q + 20'd1 >= reorder_timeout;
-  assign skip_start = hole && !skipping_q && (pressure || expired);
+  assign skip_start = hole && !skipping_q && (pressure || expired) && !move_wait && !record_move && !bar_apply;
   assign skip_step = hole && (skipping_q || skip_start);
 
   // Apply a block-ack request
   assign bar_ahead_ws = bar_ssn_q - ws_q;
   assign bar_ahead_rel = bar_ssn_q - rel_q;
   assign bar_stale = bar_ahead_ws == 12'd0 || bar_ahead_ws >= 12'd2048;
-  assign bar_apply = bar_pending_q && !record_move && !bar_stale && bar_ahead_rel < 12'd2048;
+  assign bar_apply = bar_pending_q && !record_move && !bar_stale && bar_ahead_rel < 12'd2048 && !move_wait;
 
   mlrx_clock_gate u_bar_gate (
     .clk       (clk),
@@ -211,6 +245,8 @@ module mlrx_rob_window (
       ws_next = move_target;
     end else if (bar_apply) begin
       ws_next = bar_ssn_q;
+    end else if (skip_step) begin
+      ws_next = rel_next;
     end
   end
 
@@ -244,7 +280,18 @@ module mlrx_rob_window (
     if (!rst_n) begin
       rel_q <= 12'd0;
     end else begin
-      rel_q <= rel_q + 12'd1;
+      rel_q <= rel_next;
+    end
+  end
+
+  // Space the moves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      move_gap_q <= 2'd0;
+    end else if (record_move || bar_apply || skip_start) begin
+      move_gap_q <= 2'd2;
+    end else if (move_wait) begin
+      move_gap_q <= move_gap_q - 2'd1;
     end
   end
 
