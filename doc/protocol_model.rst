@@ -1,0 +1,352 @@
+Protocol model
+==============
+
+The reorder rules of ``mlrx_rob`` and ``mlrx_block_ack`` are checked with two
+Murphi models. The first setting of the message model (``window`` below)
+passed before the window, verdict and page-freeing logic of the RTL was
+written. The other settings and the pipeline model passed while that RTL was
+being written, and their findings were applied to it afterwards. ``model/ba_messages.m`` models the
+messages between the partitions' deframers and scoreboards, the reorder window
+in the top and the release engine. ``model/rob_pipeline.m`` models the reorder
+buffer cycle by cycle, with its tables and the stalls that this document and
+the interface specification state. Both are run with Rumur at the smallest
+size at which requests collide.
+
+Running the models
+------------------
+
+You run every model with ``make model``. It needs the ``rumur`` package and a C
+compiler, and is not part of CI. Each run translates one setting of a model to
+C, compiles it with ``cc -O2 -mcx16`` and explores every reachable state with
+four threads. A run fails on any error, on a deadlock and on a run of more than
+five minutes. The output and any error trace are in ``build/model/NAME.log``.
+Every trace is printed in rotated form: all SNs are shifted so that the
+window start is 0 after each move, because SN arithmetic is modulo the SN
+space and this folds states that differ only by an offset.
+
+.. list-table:: Runs, as measured with four threads
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - States
+     - Time
+   * - ``ba_messages window``
+     - 2 links, SN modulo 8, window 2, 3 pages of 1 word, BAR, hole skip,
+       link reset, late window broadcast
+     - 2,465,330
+     - 83 to 101 s
+   * - ``ba_messages lag``
+     - 1 link, 3 pages of 2 words, MPDUs of 1 or 2 words, other-TID MPDUs,
+       link reset, late safe page
+     - 3,541,648
+     - 103 to 111 s
+   * - ``ba_messages store``
+     - 3 links, 3 pages of 2 words, MPDUs of 3 words, truncation
+     - 3,038,282
+     - 96 to 139 s
+   * - ``rob_pipeline rows``
+     - 1 writer, records with SN offsets 0 to 2, BAR, hole skip, one
+       descriptor bank for both rows
+     - 115,375
+     - 2 to 3 s
+   * - ``rob_pipeline banks``
+     - 2 writers on 2 payload banks, 3 pages, MPDUs of 1 and 2 words,
+       in-order SNs
+     - 4,795,775
+     - 148 s
+
+The times vary with the load of the machine. Every run above ended with "No
+error found".
+
+Scaling
+~~~~~~~
+
+The real window covers 1,024 of 4,096 SNs, and the models keep that ratio: SN
+modulo 8, window 2, so that "old" is ``d >= 4``, a move sets the window start
+to ``SN - 1`` and a record is far when ``SN - rel >= 2``. The descriptor store
+has one row per SN of the window (2 rows). The store-pressure threshold of 8 of
+128 free pages becomes "no free page".
+
+Message model
+-------------
+
+Each link has a source that sends decoded words, one at a time, and the top
+writes each word as it arrives into the link's chain of pages, or flags it as
+not stored when no page is free. The partition parses the words, scores each
+MPDU against its own window start and its copy of ``rel``, and queues one
+record. The top takes records in any order between links, moves its window,
+stores kept MPDUs in the descriptor rows and releases them in SN order. The
+window broadcast to each partition and the safe page reported back by each
+partition are messages that arrive late. A BAR, a link reset, a hole skip by
+the timer or by store pressure, and the end of a PPDU inside an MPDU can
+happen in any state.
+
+A message that a state does not expect stops the check: a word addressed to a
+free page or a page of another link, a word of another MPDU, a record that
+starts in a page its link does not own, and a kept record for a row that holds
+another SN.
+
+The model checks:
+
+- ownership: every page is free or in exactly one chain, once, and a page is
+  never freed while an MPDU that is still to be released, still to be
+  recorded or still being parsed lies in it;
+- data: a released MPDU is read from the words written for it, along its
+  chain, and the row read holds the SN being released;
+- order: the rows hold only SNs from ``rel`` to ``rel + W - 1``, ``rel`` never
+  passes ``ws``, and the pending-start count of every page equals the number
+  of stored or queued MPDUs that start in it;
+- acknowledgement: every SN whose bit is set in a scoreboard and that lies in
+  that partition's window and at or after the top's ``ws`` is stored, or is on
+  its way as a kept record;
+- deadlock: once the decoded stream stops, every run of the model ends in a
+  state with no stored MPDU, no record, and at most one page held by each
+  link, which holds no MPDU start.
+
+For the deadlock check, a ghost flag stops the stream, BAR writes and link
+resets. From then on every step consumes a record, a broadcast or a page, or
+moves ``ws`` towards a stored SN or ``rel`` towards ``ws``, so every run ends.
+The only rule left in a drained state does nothing, and the checker reports a
+state with no rule left as a deadlock.
+
+Pipeline model
+--------------
+
+One rule is one ``core_clk`` cycle. Its inputs are the decoded word at the head
+of each of the two port buffers, the record that a partition hands over on
+``pd_`` and its SN, a BAR write, and whether the timer or store pressure
+allows a hole skip. Its tables are the valid bit of each descriptor row, the
+descriptor rows, the page chain pointers, the free list, the pending-start
+count of each page, each link's write pointer, the record check register, the
+release engine, and each partition's safe page with its two flops (the
+partition's output flop and the top's input flop).
+
+In each cycle:
+
+- a writer takes its tail page or the lowest free page, and a writer that
+  needs the payload bank of an older writer waits a cycle;
+- the release engine waits for any writer on its payload bank, and for a
+  record write on its descriptor bank;
+- the record check compares the SN with the ``ws``, ``rel`` and valid bits of
+  the cycle, and writes the row at the end of the cycle;
+- the release engine walks ``rel`` up to ``ws``, skipping rows that are not
+  valid;
+- at most one of these moves ``ws``, in this order: BAR, the record's move,
+  hole skip, in-order advance by one;
+- the head page of each chain is freed when no MPDU starts in it, it is not
+  the tail, and the safe page at the top's input flop lies after it.
+
+Besides the message model's properties, it checks that no payload bank and no
+descriptor bank is accessed twice in one cycle. A drained quiet state toggles a
+ghost flag, so the checker reports a quiet state that no cycle can change as a
+deadlock.
+
+Rules the models rely on
+------------------------
+
+The interface specification is silent on the points below, and the models
+take the rule given here. The last column says which run fails without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Topic
+     - Rule
+     - Without it
+   * - safe page
+     - A partition with no MPDU in progress and no record waiting reports
+       the page of the last stored word it received, so ``st_safe_valid`` is
+       0 only between a reset and the first stored word. The top frees a page
+       of link N only while ``st_safe_valid`` is 1 and the page lies before
+       ``st_safe_page``. Each link therefore keeps one page, the page of its
+       last word, until its next word arrives, and ``FREE_PAGES`` reads 128
+       minus one for each link that has received a word since its reset.
+     - ``ba_messages lag``: page freed before its record was taken
+   * - link reset
+     - The top marks the pages of link N's chain at the reset and frees them
+       in chain order once no stored MPDU starts in them, without the safe
+       page. Link N's next word starts a new page. The top clears its copy of
+       ``st_safe_page`` at the reset.
+     - (decision, not a failure found)
+   * - start count
+     - The top counts an MPDU start on its page in the cycle it takes the
+       record on ``pd_``, and uncounts it when it drops the record.
+     - ``rob_pipeline banks``: page freed under a record being checked
+   * - descriptor read
+     - The release engine keeps the row valid, and ``rel`` where it is, until
+       the read of the row is granted. A record write to the same descriptor
+       bank has priority and the read waits a cycle.
+     - ``rob_pipeline rows``: release read the descriptor of another SN
+   * - lag of ``rel``
+     - No move may leave ``ws`` 2,048 or more ahead of ``rel``. A record that
+       would do so waits in the check stage (``pd_ready`` 0), and a BAR waits
+       (``reg_ack`` later), until the release walk has caught up.
+     - ``ba_messages window``: rel passes ws
+   * - window broadcast
+     - No move of ``ws`` is made until every partition has taken the previous
+       one. In the RTL this means that ``ws`` moves by less than 2,048 in all
+       within the broadcast latency. The model serializes every change of
+       ``ws`` and ``rel`` with the broadcast.
+     - ``ba_messages window``: acknowledged MPDU kept
+   * - top recheck
+     - The top checks a kept record against its own ``ws``, ``rel`` and
+       rows, and drops it as old, far or duplicate. It never overwrites a
+       valid row.
+     - (the check that finds an overwrite)
+   * - store-pressure skip
+     - A hole is skipped for store pressure only while a later SN of the
+       window is stored, as for the timeout. Otherwise ``ws`` would run ahead
+       one SN at a time while the store is full of partial MPDUs, and new
+       MPDUs would turn old.
+     - (decision)
+   * - verdict order
+     - In the window, a set bit gives *duplicate*. Otherwise an MPDU with a
+       word not stored gives *unstored* before the far test.
+     - (decision)
+   * - other TID, not stored
+     - Dropped, without a window move.
+     - (decision)
+   * - moves in one cycle
+     - At most one move of ``ws`` a cycle, in the order BAR, record, hole
+       skip, in-order advance. A BAR is applied in a cycle without a record
+       move.
+     - (decision)
+
+The models also show two consequences of the specification as written:
+
+- An MPDU whose SN moves the window (``1024 <= d < 2048``) is always far,
+  because ``rel`` never passes ``ws``: ``SN - rel >= d >= 1024``. The *keep*
+  in that row of the scoring table cannot occur.
+- With ``REORDER_TIMEOUT`` at 0 the store does not drain. An MPDU behind a hole
+  waits for a BAR, for a later MPDU that moves the window, or for store
+  pressure.
+
+Counterexamples and bench cases
+-------------------------------
+
+Each counterexample that a run found is listed with the bench case that
+covers it at full size. SNs are modulo 4,096, the agreement TID is 0, and
+every MPDU has a good FCS unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Bench case
+   * - Two BAR writes (SSN 2 then 5 from ``ws`` 0, model scale) while the
+       release walk is behind leave ``ws - rel`` at half the SN space, and
+       the far test and the walk can no longer tell ahead from behind.
+     - Hold ``m_axis_tready`` at 0 while SN 0 of link 0 (1,500 bytes) is
+       being released. Write ``BAR`` with SSN 2,000, then with SSN 3,500.
+       Expected: ``WINDOW`` never shows ``ws - rel`` of 2,048 or more, the
+       second write is acknowledged only after the walk has passed SN 1,452,
+       and after ``m_axis_tready`` returns to 1 only SN 0 is released.
+   * - The partition's safe page is not yet valid when the top has already
+       moved on to a second page of the link. The top read "not valid" as "no
+       limit" and freed the first page while the MPDU that starts in it was
+       still being parsed.
+     - Right after a core reset, send link 0 one PPDU with one 4,000-byte MPDU
+       (SN 0) and one 100-byte MPDU (SN 1). Expected: both are released
+       intact, in order, and ``FREE_PAGES`` reads 127 afterwards (the page of
+       the link's last word is kept).
+   * - A BAR moves ``ws`` before a partition has taken the previous move, so
+       the partition sees the new ``ws`` more than half the SN space ahead,
+       takes it for an old value and keeps its window. The next MPDUs of that
+       link are scored old.
+     - With link 1 idle at ``ws`` 0, write ``BAR`` with SSN 2,000 and, within
+       three cycles of ``reg_ack``, deliver on link 0 an MPDU with SN 3,500.
+       Wait 3,000 cycles, then send link 1 an MPDU with SN 3,400. Expected:
+       ``LINK_STATUS`` of link 1 shows ``ws`` 2,477 before that MPDU arrives,
+       the MPDU is scored (its bit is set in the next bitmap), and it is
+       released once the hole before it has timed out.
+   * - With ``REORDER_TIMEOUT`` at 0, SN 1 is stored behind missing SN 0,
+       the decoded stream stops, and the store never drains.
+     - Write ``REORDER_TIMEOUT`` 0, send link 0 SN 1 only, and wait 100,000
+       cycles. Expected: SN 1 is not released and ``FREE_PAGES`` stays below
+       128. Then write ``BAR`` with SSN 2. Expected: SN 1 is released and
+       ``FREE_PAGES`` reads 127.
+   * - A record held in the check stage (waiting for the walk) had not been
+       counted on its start page, the safe page had passed the page, and the
+       page was freed under the record.
+     - Hold ``m_axis_tready`` at 0 while a long MPDU is released, and move
+       ``ws`` by BAR to 2,047 ahead of ``rel``. On link 0, deliver an MPDU
+       with SN ``ws + 1,500`` that fills the rest of a page, then one short
+       MPDU in the next page. Expected: the record waits, the page it starts
+       in stays allocated until the record has been dropped as far, and after
+       ``m_axis_tready`` returns to 1 every stored MPDU is released intact.
+   * - The release engine cleared row ``SN mod 1024`` and advanced ``rel``
+       when it decided to release SN x. The record of SN ``x + 1024`` (model:
+       ``x + 2``) passed the far test in the next cycle and wrote the same
+       row. The descriptor read, waiting behind that write, returned the new
+       descriptor, so the data of ``x + 1024`` left under SN x.
+     - Send link 0 SN 0, then SN 1,024 two cycles after SN 0's record, with
+       ``m_axis_tready`` at 1. Expected: SN 0 is released with its own bytes
+       and ``tuser`` SN 0. SN 1,024 is stored and is released with its own
+       bytes once the window reaches it, never under SN 0.
+
+Checks seen to fail
+-------------------
+
+Each check was run once against a model with one rule broken, and the run
+failed as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - Run
+     - Failure
+   * - partition far test removed
+     - ``ba_messages window``
+     - acknowledged MPDU kept
+   * - pending-start count ignored when freeing
+     - ``ba_messages window``
+     - page freed under a stored MPDU
+   * - safe page "not valid" read as no limit
+     - ``ba_messages lag``
+     - page freed before its record was taken
+   * - lag bound on BAR removed
+     - ``ba_messages window``
+     - rel never passes ws
+   * - broadcast settling removed
+     - ``ba_messages window``
+     - acknowledged MPDU kept
+   * - no timeout and no store-pressure skip
+     - ``ba_messages store``
+     - deadlock
+   * - ``REORDER_TIMEOUT`` at 0
+     - ``ba_messages window``
+     - deadlock
+   * - descriptor read not stalled by a record write
+     - ``rob_pipeline rows``
+     - descriptor bank read and written in one cycle
+   * - release read not stalled by a writer
+     - ``rob_pipeline banks``
+     - payload bank read and written in one cycle
+   * - no arbitration between the two writers
+     - ``rob_pipeline banks``
+     - payload bank written twice in one cycle
+   * - safe page ignored when freeing
+     - ``rob_pipeline banks``
+     - page freed before its record was taken
+
+What the models leave out
+-------------------------
+
+- MPDUs start and end on word boundaries. The 4-byte lanes, and two MPDUs that
+  share a word, are not modelled.
+- A bad FCS is not modelled; it takes the same path as a dropped record.
+- Other-TID MPDUs appear only in the ``lag`` run, with one link.
+- Link resets appear in the ``window`` and ``lag`` runs, not in the ``store``
+  run or the pipeline model. A core reset is not modelled.
+- The pipeline model has no AXI4-Stream backpressure (``m_axis_tready`` is 1)
+  and no scoreboard. Its records carry verdict *keep* or *unstored*.
+- A partition holds one record, not four, and the message model stops a
+  link's words while that record waits. The specification does not say what
+  a partition does with a fifth record, because the decoded path never waits.
+- The ``store`` run has every SN at the window start, so it checks pages,
+  chains and the full store, not the window rules, which the ``window`` run
+  checks with one-word MPDUs.
+- The message model releases an MPDU in one step. The pipeline model reads it
+  word by word.
