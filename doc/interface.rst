@@ -85,12 +85,21 @@ Reset of link N (``lnkN_rst_n``)
 
 Transfers during reset
    No port accepts a transfer while the logic behind it is in reset:
-   ``lnkN_evt_ready`` is 0 while either side of partition N is in reset,
+   ``lnkN_evt_ready`` is 0 while the link side of partition N is in reset
+   and until both of its sides are out of reset,
    ``lnkN_bmp_valid``, ``job_*_valid``, ``m_axis_tvalid`` and ``reg_ack`` are
-   0 while their domain is in reset, and no credit is returned on ``dec*``
+   0 while their domain is in reset (a core-domain output falls at the
+   latest 3 ``core_clk`` cycles after ``core_rst_n`` falls, the time its
+   synchronizer takes, and a packet or descriptor cut off so is abandoned), and no credit is returned on ``dec*``
    until the core domain has left reset. A descriptor that was already
    offered on a job port when a link reset came stays offered, unchanged,
    until it is accepted.
+
+   A core reset reaches a link side through two synchronizers, so
+   ``lnkN_evt_ready`` and ``lnkN_bmp_valid`` fall within 6 ``core_clk`` plus
+   4 ``lclkN`` cycles after ``core_rst_n`` falls. An event that the link side
+   accepts in that time, and a bitmap that it is sending, are cut off by the
+   reset: the event is discarded and the bitmap stops without its last word.
 
 Link events (north edge, ``lclkN`` domain)
 ------------------------------------------

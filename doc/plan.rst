@@ -276,20 +276,25 @@ first bitmap word (the header) at the north edge.
 
    * - Stage
      - Cycles
-   * - south port register, route to the partition, partition input register
-     - 3 core
+   * - south port register to the partition's ``dw_`` register, through the
+       port buffer
+     - 1 to 3 core
+   * - partition input register
+     - 1 core
    * - delimiter parse and lane select
      - 1 core
    * - FCS stages and verdict
      - 2 core
-   * - score update
-     - 1 core
-   * - header write into the bitmap FIFO
+   * - score update, with the header written into the bitmap FIFO in the
+       same cycle
      - 1 core
    * - pointer synchronizer (2), read and output register (1), phase (up to 1)
      - 4 lclk
 
-That is 8 core and 4 lclk cycles, 13.78 ns, which leaves one cycle of each. The bench measures the figure in its workload run.
+That is at most 8 core and 4 lclk cycles, 13.78 ns, which leaves one cycle
+of each. A word reaches its partition from the head of its port buffer, so
+it waits there behind a bank conflict. The top holds each returned credit
+three cycles, which bounds that wait to two words. The bench measures the figure in its workload run.
 
 Floorplan
 ---------

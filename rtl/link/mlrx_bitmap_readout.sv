@@ -6,6 +6,7 @@ module mlrx_bitmap_readout (
   input  logic             scan_en,
 
   input  logic             request,
+  input  logic [11:0]      request_start,
   input  logic [11:0]      window_start,
   input  logic [3:0]       agreement_tid,
   input  logic [15:0][63:0] board_words,
@@ -20,17 +21,20 @@ module mlrx_bitmap_readout (
 
   logic        busy;
   logic        pending;
+  logic        settle;
   logic        header_phase;
   logic [3:0]  word_count;
   logic [3:0]  word_index;
   logic [5:0]  first_block;
 
+  logic        early_header;
   logic        write;
   logic        last_write;
   logic        position_enable;
   logic        position_clk;
 
   logic [63:0] header_word;
+  logic [63:0] early_header_word;
   logic [63:0] selected_word;
   logic        selected_stale;
   logic [5:0]  start_offset;
@@ -41,8 +45,13 @@ module mlrx_bitmap_readout (
   logic [63:0] start_mask;
   logic [63:0] live_mask;
 
-  assign fifo_valid = busy;
-  assign write = busy & fifo_ready;
+  // Write the header of a request that finds the read-out idle in the
+  // request cycle itself, from the window start that the score stage is
+  // loading. The board takes that score one cycle later, so the first word
+  // waits for one settle cycle.
+  assign early_header = request & ~busy & fifo_ready;
+  assign fifo_valid = (busy & ~settle) | (request & ~busy);
+  assign write = busy & ~settle & fifo_ready;
   assign last_write = write & ~header_phase & (word_count == 4'd15);
 
   // Track the request and merge those that arrive during a read-out
@@ -59,8 +68,17 @@ module mlrx_bitmap_readout (
     end
   end
 
+  // Skip one cycle after an early header
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 1'b0;
+    end else begin
+      settle <= early_header;
+    end
+  end
+
   // Advance the read-out position
-  assign position_enable = write | ~rst_n;
+  assign position_enable = write | early_header | ~rst_n;
 
   mlrx_clock_gate u_position_gate (
     .clk       (clk),
@@ -75,6 +93,11 @@ module mlrx_bitmap_readout (
       word_count <= '0;
       word_index <= '0;
       first_block <= '0;
+    end else if (early_header) begin
+      header_phase <= 1'b0;
+      word_count <= '0;
+      word_index <= request_start[9:6];
+      first_block <= request_start[11:6];
     end else if (header_phase) begin
       header_phase <= 1'b0;
       word_count <= '0;
@@ -87,8 +110,9 @@ module mlrx_bitmap_readout (
     end
   end
 
-  // Build the header from the live window
+  // Build the header from the live or the next window start
   assign header_word = {36'd0, window_start[11:6], 6'd0, agreement_tid, window_start};
+  assign early_header_word = {36'd0, request_start[11:6], 6'd0, agreement_tid, request_start};
 
   // Select one scoreboard word
   assign selected_word = board_words[word_index];
@@ -126,7 +150,9 @@ module mlrx_bitmap_readout (
 
   // Write the header or the masked word
   always_comb begin
-    if (header_phase) begin
+    if (!busy) begin
+      fifo_data = {1'b0, early_header_word};
+    end else if (header_phase) begin
       fifo_data = {1'b0, header_word};
     end else begin
       fifo_data = {word_count == 4'd15, selected_word & live_mask & {64{~selected_stale}}};

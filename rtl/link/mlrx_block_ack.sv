@@ -315,6 +315,7 @@ module mlrx_block_ack (
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .request       (ppdu_end),
+    .request_start (window_next),
     .window_start  (window_start),
     .agreement_tid (cfg_tid),
     .board_words   (board_words),

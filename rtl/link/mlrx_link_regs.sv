@@ -11,7 +11,10 @@ module mlrx_link_regs #(
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [7:0]  cfg_addr,
+  // JOB_LIMIT is the only writable field
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        st_ack,
   output logic [31:0] st_rdata,
 
