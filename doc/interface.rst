@@ -89,8 +89,9 @@ Transfers during reset
    and until both of its sides are out of reset,
    ``lnkN_bmp_valid``, ``job_*_valid``, ``m_axis_tvalid`` and ``reg_ack`` are
    0 while their domain is in reset (a core-domain output falls at the
-   latest 3 ``core_clk`` cycles after ``core_rst_n`` falls, the time its
-   synchronizer takes, and a packet or descriptor cut off so is abandoned), and no credit is returned on ``dec*``
+   latest 4 ``core_clk`` cycles after ``core_rst_n`` falls, the time its
+   synchronizer and the reset register take, and a packet or descriptor cut
+   off so is abandoned), and no credit is returned on ``dec*``
    until the core domain has left reset. A descriptor that was already
    offered on a job port when a link reset came stays offered, unchanged,
    until it is accepted.

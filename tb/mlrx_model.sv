@@ -167,6 +167,7 @@ package mlrx_model_pkg;
     int outcome = -1;
     int scored = -1;
     bit released = 0;
+    bit registered = 0;
     real t_last = -1.0;
     real t_ppdu_end = -1.0;
     int epoch = 0;
@@ -355,10 +356,12 @@ package mlrx_model_pkg;
 
     // Delivered MPDUs by link, in record order
     CopyList copies[LINKS];
+    int first_open[LINKS];
     CopyList by_abs[LINKS][int];
     real first_seen[int];
     int copy_count = 0;
     int seq_count = 0;
+    int max_abs = -1;
     int ppdu_count = 0;
     int link_epoch[LINKS];
 
@@ -385,6 +388,7 @@ package mlrx_model_pkg;
     function new();
       foreach (link_ws[l]) begin
         copies[l] = new;
+        first_open[l] = 0;
         link_ws[l] = 0;
         link_epoch[l] = 0;
         last_other_seq[l] = -1;
@@ -421,9 +425,11 @@ package mlrx_model_pkg;
         link_epoch[l]++;
         last_other_seq[l] = -1;
         copies[l] = new;
+        first_open[l] = 0;
         by_abs[l].delete();
       end
       first_seen.delete();
+      max_abs = -1;
       last_agree_abs = -1;
       any_agree_released = 0;
       release_times.delete();
@@ -591,8 +597,46 @@ package mlrx_model_pkg;
       end
     endfunction
 
-    // Register a PPDU's MPDUs once their words are delivered; whole = 0 for a
-    // PPDU cut by a link reset after its first upto words
+    // Register one MPDU once its last word has been taken at the south edge
+    function void register_copy(Ppdu p, Copy c, bit predict_now);
+      int last_word = (c.offset + c.length - 1) / 16;
+      if (c.registered)
+        return;
+      c.registered = 1;
+      if (last_word >= p.word_time.size())
+        last_word = p.word_time.size() - 1;
+      c.t_last = p.word_time[last_word];
+      c.epoch = link_epoch[p.link];
+      c.seq = seq_count++;
+      c.agreement = c.tid == tid;
+      records_total++;
+      if (predict_now)
+        predict(c);
+      else
+        tolerate(c);
+      copy_push(copies[p.link], c);
+      if (!by_abs[p.link].exists(c.abs_sn))
+        by_abs[p.link][c.abs_sn] = new;
+      by_abs[p.link][c.abs_sn].items.push_back(c);
+      if (c.fcs_ok && !c.truncated && c.agreement) begin
+        if (!first_seen.exists(c.abs_sn) || first_seen[c.abs_sn] > c.t_last)
+          first_seen[c.abs_sn] = c.t_last;
+        if (c.abs_sn > max_abs)
+          max_abs = c.abs_sn;
+      end
+    endfunction
+
+    // Register the complete MPDUs that end in the word just taken
+    function void word_arrived(Ppdu p, bit predict_now);
+      int index = p.word_time.size() - 1;
+      foreach (p.copies[i])
+        if (!p.copies[i].registered && !p.copies[i].truncated
+            && (p.copies[i].offset + p.copies[i].length - 1) / 16 <= index)
+          register_copy(p, p.copies[i], predict_now);
+    endfunction
+
+    // Close a PPDU: its counts, its end time and its truncated MPDU; whole = 0
+    // for a PPDU cut by a link reset after its first upto words
     function void deliver(Ppdu p, int upto, bit whole, bit predict_now);
       if (whole) begin
         p.t_end = p.word_time[p.words.size() - 1];
@@ -605,25 +649,9 @@ package mlrx_model_pkg;
         int last_word = (c.offset + c.length - 1) / 16;
         if (!whole && (c.truncated || last_word >= upto))
           continue;
-        if (last_word >= p.word_time.size())
-          last_word = p.word_time.size() - 1;
-        c.t_last = p.word_time[last_word];
-        c.t_ppdu_end = whole ? p.t_end : -1.0;
-        c.epoch = link_epoch[p.link];
-        c.seq = seq_count++;
-        c.agreement = c.tid == tid;
-        records_total++;
-        if (predict_now)
-          predict(c);
-        else
-          tolerate(c);
-        copy_push(copies[p.link], c);
-        if (!by_abs[p.link].exists(c.abs_sn))
-          by_abs[p.link][c.abs_sn] = new;
-        by_abs[p.link][c.abs_sn].items.push_back(c);
-        if (c.fcs_ok && !c.truncated && c.agreement)
-          if (!first_seen.exists(c.abs_sn) || first_seen[c.abs_sn] > c.t_last)
-            first_seen[c.abs_sn] = c.t_last;
+        register_copy(p, c, predict_now);
+        if (whole)
+          c.t_ppdu_end = p.t_end;
       end
     endfunction
 
@@ -769,7 +797,12 @@ package mlrx_model_pkg;
         fail({what, ": link field out of range"});
         return;
       end
-      foreach (copies[link].items[i]) begin
+      // Skip the decided head of the link's list, because packets mostly leave in record order
+      while (first_open[link] < copies[link].items.size()
+             && (copies[link].items[first_open[link]].released || copies[link].items[first_open[link]].outcome == 0
+                 || copies[link].items[first_open[link]].truncated))
+        first_open[link]++;
+      for (int i = first_open[link]; i < copies[link].items.size(); i++) begin
         Copy c = copies[link].items[i];
         bit same;
         if (c.released || c.truncated || c.sn != sn || c.tid != ptid || c.length != data.size())
@@ -839,9 +872,19 @@ package mlrx_model_pkg;
     // Lower bound of the window at time t from releases seen well before t
     function int window_floor(real t, int floor_abs);
       int lo = floor_abs;
-      foreach (release_times[i])
-        if (release_times[i] < t - 40.0 && release_abs[i] + 1 > lo)
-          lo = release_abs[i] + 1;
+      int first = 0;
+      int last = release_times.size() - 1;
+
+      // Find the last release before t - 40 ns; releases are in time and SN order
+      while (first <= last) begin
+        int middle = (first + last) / 2;
+        if (release_times[middle] < t - 40.0)
+          first = middle + 1;
+        else
+          last = middle - 1;
+      end
+      if (last >= 0 && release_abs[last] + 1 > lo)
+        lo = release_abs[last] + 1;
       return lo;
     endfunction
 

@@ -1,7 +1,7 @@
 // Link partition
 
 module mlrx_link #(
-  parameter int JOBS = 32
+  parameter int JOBS = 20
 ) (
   // link side
   input  logic         lclk,
@@ -19,7 +19,10 @@ module mlrx_link #(
   input  logic         core_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
+  // Scan insertion connects scan_in to the partition's chains
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out,
 
   input  logic         dw_valid,
