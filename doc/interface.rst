@@ -435,7 +435,8 @@ each MPDU that it parses, and the top acts on it:
    * - duplicate, old, unstored
      - dropped
    * - other TID
-     - released in arrival order, not scored
+     - released in arrival order, not scored; dropped if the four records
+       waiting for release in arrival order already fill their queue
    * - FCS bad, truncated
      - dropped
 
@@ -480,7 +481,14 @@ every page is free. An idle partition keeps the page of its last stored
 word as its safe page, so each link holds its current page until its next
 word arrives. At a link reset, the pages written before the reset are freed
 in chain order once no stored MPDU starts in them, without waiting for the
-safe page, and the link's next word starts a new page.
+safe page, and the link's next word starts a new page. A page in which only
+MPDUs start that will be dropped, because a word of theirs was not stored,
+can be freed before their records are taken.
+
+An SN counts as released once the release engine has taken its descriptor.
+The engine holds a few descriptors ahead of the stream, so while
+``m_axis_tready`` is 0 the window stops a few SNs ahead of the last packet
+sent, and records of SNs inside the window are still stored.
 
 The MPDUs of the agreement TID leave in SN order. MPDUs of other TIDs leave
 in the order in which their records reached the top. How the two kinds

@@ -157,10 +157,12 @@ module mlrx_rob_window (
   // Moves by a record, a BAR or a hole skip also keep three cycles apart,
   // so that every partition takes each broadcast value before the next.
   assign move_wait = move_gap_q != 2'd0;
-  assign stall = (beyond && (move_past_rel >= 12'd2048 || move_wait)) || (is_other && !other_room);
+  // An MPDU of another TID that finds its release queue full is dropped,
+  // so that a stream held by the MAC never stops the records of every link.
+  assign stall = beyond && (move_past_rel >= 12'd2048 || move_wait);
   assign record_move = done && beyond;
   assign store = done && is_keep && !beyond && !passed && row_free && !stored_at_sn;
-  assign push_other = done && is_other;
+  assign push_other = done && is_other && other_room;
   assign dropped = done && !store && !push_other;
 
   assign record_desc = {1'b0, r_sn_q[11:10], r_link_q, r_length_q, r_lane_q, r_addr_q};
