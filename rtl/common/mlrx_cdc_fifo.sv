@@ -7,13 +7,15 @@ module mlrx_cdc_fifo #(
   input  logic             scan_en,
 
   input  logic             wr_clk,
-  input  logic             wr_rst_n,
+  input  logic             wr_active,
+  input  logic             wr_clear,
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
 
   input  logic             rd_clk,
-  input  logic             rd_rst_n,
+  input  logic             rd_active,
+  input  logic             rd_clear,
   output logic             rd_valid,
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data
@@ -27,8 +29,6 @@ module mlrx_cdc_fifo #(
   logic [ADDR_BITS:0]   rd_gray;
   logic [ADDR_BITS:0]   rd_gray_at_wr;
   logic [ADDR_BITS:0]   wr_gray_at_rd;
-  logic                 rd_up_at_wr;
-  logic                 wr_up_at_rd;
   logic [WIDTH-1:0]     entry [DEPTH];
   logic                 push;
   logic                 pop;
@@ -37,7 +37,7 @@ module mlrx_cdc_fifo #(
   logic                 full;
   logic                 empty;
 
-  // Cross pointers and the other side's reset state
+  // Cross the pointers
   mlrx_sync #(.WIDTH(ADDR_BITS + 1)) u_rd_gray_sync (
     .clk (wr_clk),
     .d   (rd_gray),
@@ -50,26 +50,17 @@ module mlrx_cdc_fifo #(
     .q   (wr_gray_at_rd)
   );
 
-  mlrx_sync u_rd_up_sync (
-    .clk (wr_clk),
-    .d   (rd_rst_n),
-    .q   (rd_up_at_wr)
-  );
-
-  mlrx_sync u_wr_up_sync (
-    .clk (rd_clk),
-    .d   (wr_rst_n),
-    .q   (wr_up_at_rd)
-  );
-
   // Write side
+  // An inactive side holds its pointer until it is told to clear it. The
+  // reset handshake clears the two pointers only while both sides are
+  // inactive, so neither side acts on the other's pointer as it jumps.
   assign full = (wr_gray ^ rd_gray_at_wr) == {2'b11, {(ADDR_BITS - 1){1'b0}}};
-  assign wr_ready = wr_rst_n & rd_up_at_wr & ~full;
+  assign wr_ready = wr_active & ~full;
   assign push = wr_valid & wr_ready;
   assign wr_binary_next = wr_binary + (ADDR_BITS + 1)'(push);
 
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
+    if (wr_clear) begin
       wr_binary <= '0;
       wr_gray <= '0;
     end else begin
@@ -99,13 +90,13 @@ module mlrx_cdc_fifo #(
 
   // Read side
   assign empty = rd_gray == wr_gray_at_rd;
-  assign rd_valid = rd_rst_n & wr_up_at_rd & ~empty;
+  assign rd_valid = rd_active & ~empty;
   assign rd_data = entry[rd_binary[ADDR_BITS-1:0]];
   assign pop = rd_valid & rd_ready;
   assign rd_binary_next = rd_binary + (ADDR_BITS + 1)'(pop);
 
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n) begin
+    if (rd_clear) begin
       rd_binary <= '0;
       rd_gray <= '0;
     end else begin

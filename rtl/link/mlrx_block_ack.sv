@@ -3,8 +3,10 @@
 module mlrx_block_ack (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_clear,
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        link_clear,
   input  logic        scan_en,
 
   input  logic        score_valid,
@@ -335,17 +337,19 @@ module mlrx_block_ack (
     .WIDTH (65),
     .DEPTH (16)
   ) u_bitmap_fifo (
-    .scan_en  (scan_en),
-    .wr_clk   (core_clk),
-    .wr_rst_n (core_rst_n),
-    .wr_valid (fifo_write_valid),
-    .wr_ready (fifo_write_ready),
-    .wr_data  (fifo_write_data),
-    .rd_clk   (link_clk),
-    .rd_rst_n (link_rst_n),
-    .rd_valid (fifo_read_valid),
-    .rd_ready (fifo_read_ready),
-    .rd_data  (fifo_read_data)
+    .scan_en   (scan_en),
+    .wr_clk    (core_clk),
+    .wr_active (core_rst_n),
+    .wr_clear  (core_clear),
+    .wr_valid  (fifo_write_valid),
+    .wr_ready  (fifo_write_ready),
+    .wr_data   (fifo_write_data),
+    .rd_clk    (link_clk),
+    .rd_active (link_rst_n),
+    .rd_clear  (link_clear),
+    .rd_valid  (fifo_read_valid),
+    .rd_ready  (fifo_read_ready),
+    .rd_data   (fifo_read_data)
   );
 
   // Drive the bitmap port

@@ -3,9 +3,11 @@
 module mlrx_ingress (
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        link_clear,
   input  logic        core_up,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_clear,
   input  logic        scan_en,
 
   input  logic        lnk_evt_valid,
@@ -84,17 +86,19 @@ module mlrx_ingress (
     .WIDTH (64),
     .DEPTH (8)
   ) u_event_fifo (
-    .scan_en  (scan_en),
-    .wr_clk   (link_clk),
-    .wr_rst_n (link_rst_n),
-    .wr_valid (fifo_valid),
-    .wr_ready (fifo_ready),
-    .wr_data  (fifo_data),
-    .rd_clk   (core_clk),
-    .rd_rst_n (core_rst_n),
-    .rd_valid (event_valid),
-    .rd_ready (event_ready),
-    .rd_data  (event_data)
+    .scan_en   (scan_en),
+    .wr_clk    (link_clk),
+    .wr_active (link_rst_n),
+    .wr_clear  (link_clear),
+    .wr_valid  (fifo_valid),
+    .wr_ready  (fifo_ready),
+    .wr_data   (fifo_data),
+    .rd_clk    (core_clk),
+    .rd_active (core_rst_n),
+    .rd_clear  (core_clear),
+    .rd_valid  (event_valid),
+    .rd_ready  (event_ready),
+    .rd_data   (event_data)
   );
 
 endmodule

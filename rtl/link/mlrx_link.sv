@@ -77,7 +77,9 @@ module mlrx_link #(
   // Resets
   logic core_pin_rst_n;
   logic core_side_rst_n;
+  logic core_clear;
   logic link_side_rst_n;
+  logic link_clear;
   logic core_up_at_link;
 
   mlrx_link_reset u_reset (
@@ -87,7 +89,9 @@ module mlrx_link #(
     .lnk_rst_n       (lnk_rst_n),
     .core_pin_rst_n  (core_pin_rst_n),
     .core_side_rst_n (core_side_rst_n),
+    .core_clear      (core_clear),
     .link_side_rst_n (link_side_rst_n),
+    .link_clear      (link_clear),
     .core_up_at_link (core_up_at_link),
     .active          (st_active)
   );
@@ -100,9 +104,11 @@ module mlrx_link #(
   mlrx_ingress u_ingress (
     .link_clk      (link_clk),
     .link_rst_n    (link_side_rst_n),
+    .link_clear    (link_clear),
     .core_up       (core_up_at_link),
     .core_clk      (core_clk),
     .core_rst_n    (core_side_rst_n),
+    .core_clear    (core_clear),
     .scan_en       (scan_en),
     .lnk_evt_valid (lnk_evt_valid),
     .lnk_evt_ready (lnk_evt_ready),
@@ -233,8 +239,10 @@ module mlrx_link #(
   mlrx_block_ack u_block_ack (
     .core_clk         (core_clk),
     .core_rst_n       (core_side_rst_n),
+    .core_clear       (core_clear),
     .link_clk         (link_clk),
     .link_rst_n       (link_side_rst_n),
+    .link_clear       (link_clear),
     .scan_en          (scan_en),
     .score_valid      (score_valid),
     .score_sn         (score_sn),

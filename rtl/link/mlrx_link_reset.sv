@@ -8,17 +8,39 @@ module mlrx_link_reset (
 
   output logic core_pin_rst_n,
   output logic core_side_rst_n,
+  output logic core_clear,
   output logic link_side_rst_n,
+  output logic link_clear,
   output logic core_up_at_link,
   output logic active
 );
 
-  logic link_pin_rst_n;
-  logic request;
-  logic request_at_link;
-  logic acknowledge;
-  logic acknowledge_at_core;
-  logic link_up_at_core;
+  localparam logic [2:0] CORE_RUN     = 3'd0;
+  localparam logic [2:0] CORE_FREEZE  = 3'd1;
+  localparam logic [2:0] CORE_CLEAR   = 3'd2;
+  localparam logic [2:0] CORE_SETTLE  = 3'd3;
+  localparam logic [2:0] CORE_SETTLED = 3'd4;
+  localparam logic [2:0] CORE_RELEASE = 3'd5;
+
+  localparam logic [2:0] LINK_RUN     = 3'd0;
+  localparam logic [2:0] LINK_REQUEST = 3'd1;
+  localparam logic [2:0] LINK_CLEAR   = 3'd2;
+  localparam logic [2:0] LINK_SETTLE  = 3'd3;
+  localparam logic [2:0] LINK_ACK     = 3'd4;
+
+  logic       link_pin_rst_n;
+  logic [2:0] core_state;
+  logic [2:0] core_next;
+  logic       core_start;
+  logic       restart;
+  logic       hold;
+  logic       hold_at_link;
+  logic [2:0] link_state;
+  logic [2:0] link_next;
+  logic       request;
+  logic       request_at_core;
+  logic       acknowledge;
+  logic       acknowledge_at_core;
 
   // Synchronize the port resets
   mlrx_reset_sync u_core_rst_sync (
@@ -33,26 +55,12 @@ module mlrx_link_reset (
     .rst_n_out (link_pin_rst_n)
   );
 
-  // Hold the link reset request until the link side acknowledges it
-  always_ff @(posedge core_clk) begin
-    if (!core_pin_rst_n) begin
-      request <= 1'b1;
-    end else if (acknowledge_at_core) begin
-      request <= 1'b0;
-    end
-  end
-
+  // Cross the handshake levels
   mlrx_sync u_request_sync (
-    .clk (link_clk),
+    .clk (core_clk),
     .d   (request),
-    .q   (request_at_link)
+    .q   (request_at_core)
   );
-
-  // Reset the link side and acknowledge once its flops have seen the reset
-  always_ff @(posedge link_clk) begin
-    link_side_rst_n <= link_pin_rst_n & ~request_at_link;
-    acknowledge <= request_at_link & ~link_side_rst_n;
-  end
 
   mlrx_sync u_acknowledge_sync (
     .clk (core_clk),
@@ -60,17 +68,99 @@ module mlrx_link_reset (
     .q   (acknowledge_at_core)
   );
 
-  mlrx_sync u_link_up_sync (
-    .clk (core_clk),
-    .d   (link_side_rst_n),
-    .q   (link_up_at_core)
+  mlrx_sync u_hold_sync (
+    .clk (link_clk),
+    .d   (hold),
+    .q   (hold_at_link)
   );
 
-  // Release the core side only after the whole handshake and with the link side up
-  always_ff @(posedge core_clk) begin
-    core_side_rst_n <= core_pin_rst_n & ~request & ~acknowledge_at_core & link_up_at_core;
+  mlrx_sync u_core_up_sync (
+    .clk (link_clk),
+    .d   (core_side_rst_n),
+    .q   (core_up_at_link)
+  );
+
+  // Step the core side through freeze, clear and release
+  // The core pointers clear only after the link side acknowledges that it is
+  // frozen, and the hold stays two cycles past the clear, so that the link
+  // side sees the cleared pointers before it sees the hold fall. A reset that
+  // comes while the hold falls is kept and served after the acknowledgement.
+  assign core_start = ~core_pin_rst_n | request_at_core | restart;
+
+  always_comb begin
+    case (core_state)
+      CORE_RUN:     core_next = core_start ? CORE_FREEZE : CORE_RUN;
+      CORE_FREEZE:  core_next = acknowledge_at_core ? CORE_CLEAR : CORE_FREEZE;
+      CORE_CLEAR:   core_next = (core_pin_rst_n & acknowledge_at_core) ? CORE_SETTLE : CORE_CLEAR;
+      CORE_SETTLE:  core_next = CORE_SETTLED;
+      CORE_SETTLED: core_next = CORE_RELEASE;
+      CORE_RELEASE: begin
+        if (acknowledge_at_core) begin
+          core_next = CORE_RELEASE;
+        end else if (core_start) begin
+          core_next = CORE_FREEZE;
+        end else begin
+          core_next = CORE_RUN;
+        end
+      end
+      default:      core_next = CORE_FREEZE;
+    endcase
   end
 
+  always_ff @(posedge core_clk) begin
+    core_state <= core_next;
+    core_side_rst_n <= (core_next == CORE_RUN);
+    hold <= (core_next == CORE_FREEZE) | (core_next == CORE_CLEAR)
+          | (core_next == CORE_SETTLE) | (core_next == CORE_SETTLED);
+    restart <= core_start & (core_next != CORE_FREEZE)
+             & ((core_state == CORE_SETTLE) | (core_state == CORE_SETTLED) | (core_state == CORE_RELEASE));
+  end
+
+  // Keep the pointers cleared until the core side runs again
+  assign core_clear = (core_state == CORE_CLEAR) | (core_state == CORE_SETTLE)
+                    | (core_state == CORE_SETTLED) | (core_state == CORE_RELEASE);
+
+  // Step the link side through request, clear and acknowledge
+  // The link pointers clear only once the hold shows the core side frozen,
+  // and the acknowledgement follows the clear by one cycle.
+  always_comb begin
+    case (link_state)
+      LINK_RUN: begin
+        if (hold_at_link) begin
+          link_next = LINK_CLEAR;
+        end else if (!link_pin_rst_n) begin
+          link_next = LINK_REQUEST;
+        end else begin
+          link_next = LINK_RUN;
+        end
+      end
+      LINK_REQUEST: link_next = hold_at_link ? LINK_CLEAR : LINK_REQUEST;
+      LINK_CLEAR:   link_next = link_pin_rst_n ? LINK_SETTLE : LINK_CLEAR;
+      LINK_SETTLE:  link_next = LINK_ACK;
+      LINK_ACK: begin
+        if (hold_at_link) begin
+          link_next = LINK_ACK;
+        end else if (!link_pin_rst_n) begin
+          link_next = LINK_REQUEST;
+        end else begin
+          link_next = LINK_RUN;
+        end
+      end
+      default:      link_next = LINK_CLEAR;
+    endcase
+  end
+
+  always_ff @(posedge link_clk) begin
+    link_state <= link_next;
+    link_side_rst_n <= (link_next == LINK_RUN);
+    request <= (link_next == LINK_REQUEST);
+    acknowledge <= (link_next == LINK_ACK);
+  end
+
+  // Keep the pointers cleared until the link side runs again
+  assign link_clear = (link_state == LINK_CLEAR) | (link_state == LINK_SETTLE) | (link_state == LINK_ACK);
+
+  // Report both sides up
   always_ff @(posedge core_clk) begin
     if (!core_side_rst_n) begin
       active <= 1'b0;
@@ -78,11 +168,5 @@ module mlrx_link_reset (
       active <= 1'b1;
     end
   end
-
-  mlrx_sync u_core_up_sync (
-    .clk (link_clk),
-    .d   (core_side_rst_n),
-    .q   (core_up_at_link)
-  );
 
 endmodule
