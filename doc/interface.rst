@@ -527,10 +527,11 @@ One packet carries one MPDU, FCS included and delimiter and padding
 excluded. Once ``m_axis_tvalid`` is 1, it stays 1 and the beat stays
 unchanged until the beat is taken.
 
-The release engine reads one payload word per cycle and loses a read to
-either writer that needs the same bank. It sends one beat for each word it
-reads, except that an MPDU which starts in lane 1, 2 or 3 needs one more
-read than it has beats when its last bytes spill into a further word. An
+The release engine reads up to one payload word per cycle, up to three words
+ahead of address order, and never reads a bank that a write candidate can
+take. It sends one beat for each word it reads, except that an MPDU which
+starts in lane 1, 2 or 3 needs one more read than it has beats when its
+last bytes spill into a further word. An
 MPDU is
 released as soon as its record has reached the top and every earlier SN
 has been released or passed; this does not wait for the end of its PPDU.

@@ -85,9 +85,8 @@ module mlrx_rob (
   end
 
   // Payload store
-  logic         read_request;
+  logic         read_valid;
   logic [10:0]  read_addr;
-  logic         read_grant;
   logic [127:0] read_data;
 
   mlrx_rob_payload u_payload (
@@ -97,9 +96,8 @@ module mlrx_rob (
     .write_valid  (cand_stored),
     .write_addr   (cand_addr),
     .write_data   (cand_data),
-    .read_request (read_request),
+    .read_valid   (read_valid),
     .read_addr    (read_addr),
-    .read_grant   (read_grant),
     .read_data    (read_data)
   );
 
@@ -234,18 +232,31 @@ module mlrx_rob (
   );
 
   // Release engine
-  logic [6:0]   chain_page;
-  logic [6:0]   chain_next;
-  logic         done_valid;
-  logic [6:0]   done_page;
-  logic         beat_valid;
-  logic [127:0] beat_data;
-  logic [3:0]   beat_bytes;
-  logic         beat_last;
-  logic [17:0]  beat_user;
-  logic         beat_taken;
+  localparam int BEATS = 8;
 
-  mlrx_rob_release u_release (
+  logic [6:0]               chain_page;
+  logic [6:0]               chain_next;
+  logic [1:0][2:0]          write_bank;
+  logic                     place_valid;
+  logic [3:0]               place_bytes;
+  logic                     place_last;
+  logic [17:0]              place_user;
+  logic [3:0]               place_filled;
+  logic [$clog2(BEATS)-1:0] place_index;
+  logic                     place_room;
+  logic                     fill_low;
+  logic                     fill_high;
+  logic [$clog2(BEATS)-1:0] fill_index;
+  logic [1:0]               fill_lane;
+  logic                     done_valid;
+  logic [6:0]               done_page;
+
+  assign write_bank[0] = cand_addr[0][2:0];
+  assign write_bank[1] = cand_addr[1][2:0];
+
+  mlrx_rob_release #(
+    .BEATS (BEATS)
+  ) u_release (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -257,31 +268,45 @@ module mlrx_rob (
     .job_user     (job_user),
     .chain_page   (chain_page),
     .chain_next   (chain_next),
-    .read_request (read_request),
+    .write_valid  (cand_valid),
+    .write_bank   (write_bank),
+    .read_valid   (read_valid),
     .read_addr    (read_addr),
-    .read_grant   (read_grant),
-    .read_data    (read_data),
+    .alloc_valid  (place_valid),
+    .alloc_bytes  (place_bytes),
+    .alloc_last   (place_last),
+    .alloc_user   (place_user),
+    .alloc_filled (place_filled),
+    .alloc_index  (place_index),
+    .alloc_room   (place_room),
+    .fill_low     (fill_low),
+    .fill_high    (fill_high),
+    .fill_index   (fill_index),
+    .fill_lane    (fill_lane),
+    .packet_taken (count_released),
     .done_valid   (done_valid),
-    .done_page    (done_page),
-    .beat_valid   (beat_valid),
-    .beat_data    (beat_data),
-    .beat_bytes   (beat_bytes),
-    .beat_last    (beat_last),
-    .beat_user    (beat_user),
-    .beat_taken   (beat_taken)
+    .done_page    (done_page)
   );
 
   // Output stage
-  mlrx_rob_axis u_axis (
+  mlrx_rob_axis #(
+    .DEPTH (BEATS)
+  ) u_axis (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .beat_valid     (beat_valid),
-    .beat_data      (beat_data),
-    .beat_bytes     (beat_bytes),
-    .beat_last      (beat_last),
-    .beat_user      (beat_user),
-    .beat_taken     (beat_taken),
+    .alloc_valid    (place_valid),
+    .alloc_bytes    (place_bytes),
+    .alloc_last     (place_last),
+    .alloc_user     (place_user),
+    .alloc_filled   (place_filled),
+    .alloc_index    (place_index),
+    .alloc_room     (place_room),
+    .fill_low       (fill_low),
+    .fill_high      (fill_high),
+    .fill_index     (fill_index),
+    .fill_lane      (fill_lane),
+    .fill_data      (read_data),
     .count_released (count_released),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),

@@ -9,9 +9,8 @@ module mlrx_rob_payload (
   input  logic [1:0][10:0]  write_addr,
   input  logic [1:0][127:0] write_data,
 
-  input  logic              read_request,
+  input  logic              read_valid,
   input  logic [10:0]       read_addr,
-  output logic              read_grant,
   output logic [127:0]      read_data
 );
 
@@ -28,14 +27,10 @@ module mlrx_rob_payload (
   logic              read_clk;
   logic              data_clk;
 
-  // Writers first, then the reader
-  always_comb begin
-    read_grant = read_request;
-    for (int l = 0; l < 2; l++) begin
-      if (write_valid[l] && write_addr[l][2:0] == read_addr[2:0]) begin
-        read_grant = 1'b0;
-      end
-    end
+  // Writers own their banks
+  // The release engine reads only a bank that no write candidate can take.
+  for (genvar l = 0; l < 2; l++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(read_valid && write_valid[l] && write_addr[l][2:0] == read_addr[2:0]));
   end
 
   // Hold each lane's word for its bank
@@ -57,7 +52,7 @@ module mlrx_rob_payload (
 
   mlrx_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read_grant),
+    .enable    (read_valid),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
@@ -77,8 +72,8 @@ module mlrx_rob_payload (
       end else begin
         bank_write_q[b] <= (write_valid[0] && write_addr[0][2:0] == 3'(b)) || (write_valid[1] && write_addr[1][2:0] == 3'(b));
         bank_lane1_q[b] <= write_valid[1] && write_addr[1][2:0] == 3'(b);
-        bank_read_q[b] <= read_grant && read_addr[2:0] == 3'(b);
-        bank_enable_q[b] <= (write_valid[0] && write_addr[0][2:0] == 3'(b)) || (write_valid[1] && write_addr[1][2:0] == 3'(b)) || (read_grant && read_addr[2:0] == 3'(b));
+        bank_read_q[b] <= read_valid && read_addr[2:0] == 3'(b);
+        bank_enable_q[b] <= (write_valid[0] && write_addr[0][2:0] == 3'(b)) || (write_valid[1] && write_addr[1][2:0] == 3'(b)) || (read_valid && read_addr[2:0] == 3'(b));
       end
     end
   end
