@@ -435,8 +435,7 @@ each MPDU that it parses, and the top acts on it:
    * - duplicate, old, unstored
      - dropped
    * - other TID
-     - released in arrival order, not scored; dropped if the four records
-       waiting for release in arrival order already fill their queue
+     - released in arrival order, not scored
    * - FCS bad, truncated
      - dropped
 

@@ -55,9 +55,12 @@ module mlrx_rob_pages (
   logic [6:0]        oldest;
   logic              fenced;
   logic              safe_past;
-  logic              release_page;
+  logic              free_ok;
+  logic              release_q;
+  logic [1:0]        release_link_q;
+  logic [6:0]        release_page_q;
   logic              chain_empties;
-  logic [6:0]        oldest_next;
+  logic [6:0]        release_next;
 
   // Free pages
   // The head page is taken out of the bitmap when it is picked, so the
@@ -99,7 +102,7 @@ module mlrx_rob_pages (
     for (int i = 0; i < 128; i++) begin
       if (!rst_n) begin
         free_q[i] <= 1'b1;
-      end else if (release_page && oldest == 7'(i)) begin
+      end else if (release_q && release_page_q == 7'(i)) begin
         free_q[i] <= 1'b1;
       end else if (head_load && |group_any && pick == 7'(i)) begin
         free_q[i] <= 1'b0;
@@ -115,7 +118,7 @@ module mlrx_rob_pages (
       if (head_load) begin
         head_valid_q <= |group_any;
       end
-      free_count_q <= free_count_q + 8'(release_page) - 8'(alloc_valid);
+      free_count_q <= free_count_q + 8'(release_q) - 8'(alloc_valid);
     end
   end
 
@@ -163,18 +166,39 @@ module mlrx_rob_pages (
   // window starts in it. Pages of a link that was reset are fenced and go
   // without the safe page. The newest page stays while the link writes.
   assign oldest = first_q[turn_q];
-  assign oldest_next = next_q[oldest];
   assign fenced = fence_q[turn_q];
   assign safe_past = oldest != last_q[turn_q] && safe_valid[turn_q] && safe_page[turn_q] != oldest;
-  assign release_page = owned_q[turn_q] && count_q[oldest] == 4'd0 && !hold && (fenced || safe_past);
-  assign chain_empties = release_page && oldest == last_q[turn_q];
+  assign free_ok = !release_q && owned_q[turn_q] && count_q[oldest] == 4'd0 && !hold && (fenced || safe_past);
   assign hold_link = turn_q;
   assign hold_page = oldest;
+
+  // Release the page a cycle after the decision
+  // A start can no longer be counted on the page by then, because the hold
+  // covered every record in the top. The chain is updated from its state in
+  // the release cycle, so that a page appended meanwhile stays in it. No new
+  // decision is made in that cycle, while the link's first page is stale.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= free_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_ok) begin
+      release_link_q <= turn_q;
+      release_page_q <= oldest;
+    end
+  end
+
+  assign release_next = next_q[release_page_q];
+  assign chain_empties = release_q && release_page_q == last_q[release_link_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= 2'd0;
-    end else if (!release_page) begin
+    end else if (!free_ok && !release_q) begin
       turn_q <= turn_q + 2'd1;
     end
   end
@@ -190,9 +214,9 @@ module mlrx_rob_pages (
     logic [6:0] last_r;
     logic [6:0] fence_page_r;
 
-    assign mine = release_page && turn_q == 2'(k);
+    assign mine = release_q && release_link_q == 2'(k);
     assign taken = alloc_valid && alloc_link == 2'(k);
-    assign emptied = chain_empties && turn_q == 2'(k);
+    assign emptied = chain_empties && release_link_q == 2'(k);
     assign owned_next = taken || (owned_q[k] && !emptied);
 
     mlrx_clock_gate u_gate (
@@ -206,7 +230,7 @@ module mlrx_rob_pages (
       if (taken && (!owned_q[k] || emptied)) begin
         first_r <= head_page_q;
       end else if (mine) begin
-        first_r <= oldest_next;
+        first_r <= release_next;
       end
       if (taken) begin
         last_r <= head_page_q;
@@ -226,7 +250,7 @@ module mlrx_rob_pages (
         active_q[k] <= link_active[k];
         if (active_q[k] && !link_active[k] && owned_next) begin
           fence_q[k] <= 1'b1;
-        end else if (emptied || (mine && oldest == fence_page_q[k])) begin
+        end else if (emptied || (mine && release_page_q == fence_page_q[k])) begin
           fence_q[k] <= 1'b0;
         end
       end

@@ -123,7 +123,8 @@ module mlrx_rob_select #(
   assign other_entry.length = record_desc[26:13];
   assign other_entry.lane = record_desc[12:11];
   assign other_entry.addr = record_desc[10:0];
-  assign other_room = other_count != $bits(other_count)'(OTHER_DEPTH);
+  // Count the push of this cycle, which the window decided a cycle ago
+  assign other_room = 4'(other_count) + 4'(push_other) < 4'(OTHER_DEPTH);
 
   mlrx_rob_queue #(
     .WIDTH ($bits(entry_t)),

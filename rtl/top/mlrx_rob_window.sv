@@ -52,11 +52,23 @@ module mlrx_rob_window (
   logic [2:0]  r_verdict_q;
   logic        r_clk;
 
+  logic        apply_store_q;
+  logic        apply_other_q;
+  logic [31:0] apply_desc_q;
+  logic [11:0] apply_sn_q;
+  logic [3:0]  apply_tid_q;
+  logic        apply_clk;
+
   logic [11:0] ws_q;
   logic [11:0] rel_q;
   logic [1023:0] valid_q;
   logic [10:0] stored_q;
+  logic [10:0] stored_kept;
+  logic [10:0] stored_left;
   logic [19:0] timer_q;
+  logic        timeout_one_q;
+  logic        timeout_long_q;
+  logic [19:0] timeout_limit_q;
   logic        skipping_q;
   logic        bar_pending_q;
   logic [11:0] bar_ssn_q;
@@ -68,19 +80,28 @@ module mlrx_rob_window (
   logic [11:0] ahead_ws;
   logic [11:0] ahead_rel;
   logic [11:0] move_target;
-  logic [11:0] move_past_rel;
+  logic        lag_exceeded;
   logic        beyond;
   logic        passed;
   logic        row_free;
   logic        stored_at_sn;
+  logic        pending_at_sn;
+  logic        keep_store;
+  logic        other_push;
   logic        stall;
   logic        done;
   logic        record_move;
 
   logic        stored_at_rel;
+  logic        pending_at_rel;
+  logic        pending_in_group;
+  logic        record_in_group;
+  logic        stored_any;
   logic [7:0]  rel_group;
+  logic [127:0] rel_row_q;
+  logic [127:0] rel_row_next;
+  logic [127:0] ws_row;
   logic        group_clear;
-  logic [11:0] rel_distance;
   logic [11:0] group_end;
   logic        reach_ws;
   logic        walk_jump;
@@ -93,7 +114,8 @@ module mlrx_rob_window (
   logic        walk;
   logic        hole;
   logic        pressure;
-  logic        expired;
+  logic        expired_q;
+  logic        counting;
   logic        skip_start;
   logic        skip_step;
   logic        ws_step;
@@ -146,51 +168,102 @@ module mlrx_rob_window (
   assign ahead_ws = r_sn_q - ws_q;
   assign ahead_rel = r_sn_q - rel_q;
   assign move_target = r_sn_q - 12'd1023;
-  assign move_past_rel = move_target - rel_q;
+  // The move target SN - 1023 lies 2,048 or more ahead of rel exactly when
+  // SN - rel lies outside 1,023 to 3,070.
+  assign lag_exceeded = ahead_rel < 12'd1023 || ahead_rel >= 12'd3071;
   assign beyond = may_move && ahead_ws >= 12'd1024 && ahead_ws < 12'd2048;
   assign passed = ahead_ws >= 12'd2048;
   assign row_free = ahead_rel < 12'd1024;
-  assign stored_at_sn = valid_q[r_sn_q[9:0]];
+  assign pending_at_sn = apply_store_q && apply_sn_q[9:0] == r_sn_q[9:0];
+  assign stored_at_sn = valid_q[r_sn_q[9:0]] || pending_at_sn;
 
   // A move that would put ws 2,048 or more ahead of rel waits for the
   // release walk, so that SN comparisons against rel stay unambiguous.
   // Moves by a record, a BAR or a hole skip also keep three cycles apart,
   // so that every partition takes each broadcast value before the next.
+  // An MPDU of another TID waits while its release queue is full.
   assign move_wait = move_gap_q != 2'd0;
-  // An MPDU of another TID that finds its release queue full is dropped,
-  // so that a stream held by the MAC never stops the records of every link.
-  assign stall = beyond && (move_past_rel >= 12'd2048 || move_wait);
+  assign stall = (beyond && (lag_exceeded || move_wait)) || (is_other && !other_room);
   assign record_move = done && beyond;
-  assign store = done && is_keep && !beyond && !passed && row_free && !stored_at_sn;
-  assign push_other = done && is_other && other_room;
-  assign dropped = done && !store && !push_other;
+  assign keep_store = done && is_keep && !beyond && !passed && row_free && !stored_at_sn;
+  assign other_push = done && is_other;
+  assign dropped = done && !keep_store && !other_push;
 
-  assign record_desc = {1'b0, r_sn_q[11:10], r_link_q, r_length_q, r_lane_q, r_addr_q};
-  assign record_sn = r_sn_q;
-  assign record_tid = r_tid_q;
+  // Apply the decision a cycle later
+  // The row bit, the page start count, the descriptor write and the
+  // other-TID push all take effect from this stage, so that the check has a
+  // whole cycle. Until the row bit is set, the duplicate check and the
+  // release walk read the row of this stage as stored.
+  mlrx_clock_gate u_apply_gate (
+    .clk       (clk),
+    .enable    (keep_store || other_push),
+    .scan_en   (scan_en),
+    .gated_clk (apply_clk)
+  );
 
-  assign hold = r_valid_q && (is_keep || is_other) && r_link_q == hold_link && r_addr_q[10:4] == hold_page;
+  always_ff @(posedge apply_clk) begin
+    apply_desc_q <= {1'b0, r_sn_q[11:10], r_link_q, r_length_q, r_lane_q, r_addr_q};
+    apply_sn_q <= r_sn_q;
+    apply_tid_q <= r_tid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_store_q <= 1'b0;
+      apply_other_q <= 1'b0;
+    end else begin
+      apply_store_q <= keep_store;
+      apply_other_q <= other_push;
+    end
+  end
+
+  assign store = apply_store_q;
+  assign push_other = apply_other_q;
+  assign record_desc = apply_desc_q;
+  assign record_sn = apply_sn_q;
+  assign record_tid = apply_tid_q;
+
+  // Hold the start page of a record in either stage
+  always_comb begin
+    hold = r_valid_q && (is_keep || is_other) && r_link_q == hold_link && r_addr_q[10:4] == hold_page;
+    if ((apply_store_q || apply_other_q) && apply_desc_q[28:27] == hold_link && apply_desc_q[10:4] == hold_page) begin
+      hold = 1'b1;
+    end
+  end
 
   // Walk rel towards ws
   // Every stored SN lies from rel to rel + 1023, so the row at rel holds
   // rel itself when its bit is set.
-  assign rel_group = valid_q[8*rel_q[9:3] +: 8];
-  assign stored_at_rel = rel_group[rel_q[2:0]];
+  always_comb begin
+    rel_group = 8'd0;
+    for (int g = 0; g < 128; g++) begin
+      rel_group = rel_group | ({8{rel_row_q[g]}} & valid_q[8*g +: 8]);
+    end
+  end
+
+  assign pending_at_rel = apply_store_q && apply_sn_q[9:0] == rel_q[9:0];
+  assign stored_at_rel = rel_group[rel_q[2:0]] || pending_at_rel;
   assign at_ws = rel_q == ws_q;
-  assign conflict = store && r_sn_q[1:0] == rel_q[1:0];
+  assign conflict = store && apply_sn_q[1:0] == rel_q[1:0];
   assign release_read = stored_at_rel && desc_room && !conflict;
   assign walk = !at_ws && !stored_at_rel;
 
   // Pass an empty rest of a group of eight in one step
   // Stored SNs are never behind ws, so the walk stops at ws or at the group
-  // end. A hole skip moves ws with rel, so it steps one SN while a record is
-  // being stored or ws is loaded, which could land inside the jump.
-  assign group_clear = (rel_group >> rel_q[2:0]) == 8'd0;
-  assign rel_distance = ws_q - rel_q;
+  // end. A row of the apply stage is not yet in the bits, so its group is
+  // never passed in one step. A hole skip moves ws with rel, so it also
+  // steps one SN while a kept record of the group is being checked or ws is
+  // loaded, which could land inside the jump.
+  assign pending_in_group = apply_store_q && apply_sn_q[9:3] == rel_q[9:3];
+  assign record_in_group = r_valid_q && is_keep && r_sn_q[9:3] == rel_q[9:3];
+  assign group_clear = (rel_group >> rel_q[2:0]) == 8'd0 && !pending_in_group;
+
+  // Since rel never passes ws, ws lies within reach of the jump exactly
+  // when it is in the group of rel or at the group end.
   assign group_end = {rel_q[11:3] + 9'd1, 3'd0};
-  assign reach_ws = rel_distance <= 12'd8 - 12'(rel_q[2:0]);
+  assign reach_ws = ws_q[11:3] == rel_q[11:3] || ws_q == group_end;
   assign walk_jump = walk && group_clear;
-  assign skip_jump = skip_step && group_clear && !store && !record_move && !bar_apply;
+  assign skip_jump = skip_step && group_clear && !record_in_group && !record_move && !bar_apply;
 
   always_comb begin
     rel_next = rel_q + 12'd1;
@@ -205,12 +278,12 @@ module mlrx_rob_window (
   assign window_start = ws_q;
 
   // Skip a hole by timeout or store pressure
-  // A record that stores the SN at ws in this cycle closes the hole, so the
-  // skip waits a cycle rather than pass an SN whose bit is being set.
-  assign hole = at_ws && !stored_at_rel && stored_q != 11'd0 && !(store && r_sn_q == rel_q);
+  // A kept record of the SN at ws closes the hole, so the skip waits a cycle
+  // rather than pass an SN whose bit is about to be set.
+  assign stored_any = stored_q != 11'd0 || apply_store_q;
+  assign hole = at_ws && !stored_at_rel && stored_any && !(r_valid_q && is_keep && r_sn_q == rel_q);
   assign pressure = free_pages < 8'd8;
-  assign expired = reorder_timeout != 20'd0 && timer_q + 20'd1 >= reorder_timeout;
-  assign skip_start = hole && !skipping_q && (pressure || expired) && !move_wait && !record_move && !bar_apply;
+  assign skip_start = hole && !skipping_q && (pressure || expired_q) && !move_wait && !record_move && !bar_apply;
   assign skip_step = hole && (skipping_q || skip_start);
 
   // Apply a block-ack request
@@ -286,6 +359,34 @@ module mlrx_rob_window (
     end
   end
 
+  // Follow the group of rel one-hot
+  // The row bits are selected by a one-hot copy of rel[9:3], which steps
+  // with rel, so that the release walk does not decode rel through a
+  // 128-way select.
+  always_comb begin
+    ws_row = 128'd0;
+    ws_row[ws_q[9:3]] = 1'b1;
+  end
+
+  always_comb begin
+    rel_row_next = rel_row_q;
+    if (walk_jump && reach_ws) begin
+      rel_row_next = ws_row;
+    end else if (walk_jump || skip_jump || rel_q[2:0] == 3'd7) begin
+      rel_row_next = {rel_row_q[126:0], rel_row_q[127]};
+    end
+  end
+
+  always_ff @(posedge rel_clk) begin
+    if (!rst_n) begin
+      rel_row_q <= 128'd1;
+    end else begin
+      rel_row_q <= rel_row_next;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) rel_row_q == 128'd1 << rel_q[9:3]);
+
   // Space the moves
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -298,16 +399,35 @@ module mlrx_rob_window (
   end
 
   // Hole timer
+  // The timeout is compared a cycle ahead against a registered copy of the
+  // limit, so that the skip starts from a flop. A write of the timeout
+  // therefore takes effect two cycles later.
+  assign counting = hole && !skipping_q && !skip_start && !record_move && !bar_apply;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_one_q <= 1'b0;
+      timeout_long_q <= 1'b0;
+      timeout_limit_q <= 20'd0;
+    end else begin
+      timeout_one_q <= reorder_timeout == 20'd1;
+      timeout_long_q <= reorder_timeout >= 20'd2;
+      timeout_limit_q <= reorder_timeout - 20'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer_q <= 20'd0;
+      expired_q <= 1'b0;
       skipping_q <= 1'b0;
     end else begin
-      if (hole && !skipping_q && !skip_start && !ws_load) begin
+      if (counting) begin
         timer_q <= timer_q + 20'd1;
       end else begin
         timer_q <= 20'd0;
       end
+      expired_q <= timeout_one_q || (counting && timeout_long_q && timer_q >= timeout_limit_q);
       if (skip_start) begin
         skipping_q <= 1'b1;
       end else if (!hole) begin
@@ -323,8 +443,8 @@ module mlrx_rob_window (
     logic       clear_hit;
     logic [7:0] group_r;
 
-    assign set_hit = store && r_sn_q[9:3] == 7'(g);
-    assign clear_hit = release_read && rel_q[9:3] == 7'(g);
+    assign set_hit = store && apply_sn_q[9:3] == 7'(g);
+    assign clear_hit = release_read && rel_row_q[g];
 
     mlrx_clock_gate u_gate (
       .clk       (clk),
@@ -337,7 +457,7 @@ module mlrx_rob_window (
       for (int b = 0; b < 8; b++) begin
         if (!rst_n) begin
           group_r[b] <= 1'b0;
-        end else if (set_hit && r_sn_q[2:0] == 3'(b)) begin
+        end else if (set_hit && apply_sn_q[2:0] == 3'(b)) begin
           group_r[b] <= 1'b1;
         end else if (clear_hit && rel_q[2:0] == 3'(b)) begin
           group_r[b] <= 1'b0;
@@ -348,11 +468,15 @@ module mlrx_rob_window (
     assign valid_q[8*g +: 8] = group_r;
   end
 
+  // Select on the release read last, because it arrives late
+  assign stored_kept = stored_q + 11'(store);
+  assign stored_left = stored_kept - 11'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored_q <= 11'd0;
     end else begin
-      stored_q <= stored_q + 11'(store) - 11'(release_read);
+      stored_q <= release_read ? stored_left : stored_kept;
     end
   end
 
