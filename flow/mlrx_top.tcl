@@ -1,0 +1,110 @@
+# Top level settings
+
+# Synthesis
+set design mlrx_top
+set rtl_dirs {rtl/common rtl/link rtl/top}
+set hardened_blocks {mlrx_link}
+set hardened_block_parameters {mlrx_link JOBS}
+set uses_srams 1
+set abc_delay_target 941
+
+# Constraints
+set modes {func shift capture}
+set unbudgeted_inputs {
+  reg_req reg_write reg_addr* reg_wdata*
+  core_rst_n lnk0_rst_n lnk1_rst_n lnk2_rst_n lnk3_rst_n
+  lclk0 lclk1 lclk2 lclk3 scan_clk core_clk
+}
+set unbudgeted_outputs {reg_ack reg_rdata*}
+
+# Floorplan
+# The die is as wide as the partitions' row and two side strips, 285 um for
+# partitions 62 um wide, and as tall as the plan's first die. The core margin
+# is a whole number of rows and of M5 tracks, so that the SRAMs stand flush
+# with the core edge.
+set die_height 240.0
+set core_margin 2.16
+set side_strip 1.3
+
+# Partitions
+# Four in a row along the north edge, in link order from the west, under a
+# strip of top rows for the north port buffers. The channels between them
+# carry routing only.
+set partition_names {u_link0 u_link1 u_link2 u_link3}
+set north_strip 5.0
+set channel 10.0
+set max_channel 10.0
+
+# SRAMs
+# The row stands on the south core edge. The payload banks pair up in bank
+# order, and each pair faces its pins (MY on the west, R0 on the east) across
+# a channel that holds the pair's muxes. The descriptor banks form a fifth
+# group, two high, at the east end next to the release engine and the
+# AXI4-Stream output.
+set payload_sram fakeram_256x128
+set payload_banks 8
+set descriptor_sram fakeram7_256x32
+set descriptor_banks 4
+set descriptor_stack 2
+set pair_channel 15.0
+set group_gap 4.0
+set sram_halo 1.0
+
+# Pins
+# North pins stand above their partition in the partition's own order. The
+# clock pins sit at the middle of the south edge, between the job ports and
+# the decoded-data ports that run north over the SRAMs.
+set pin_depth 0.288
+set pin_edge_margin 4.0
+set north_layers {M5}
+set south_layers {M5 M7}
+set east_layers {M4 M6}
+set link_pins {
+  lnk%d_evt_valid lnk%d_evt_ready lnk%d_evt_data*
+  lclk%d lnk%d_rst_n
+  lnk%d_bmp_valid lnk%d_bmp_ready lnk%d_bmp_last lnk%d_bmp_data*
+}
+set south_pins {
+  scan_in* scan_out*
+  job_fft_valid job_fft_ready job_fft_desc*
+  job_eq_valid job_eq_ready job_eq_desc*
+  job_ldpc_valid job_ldpc_ready job_ldpc_desc*
+  test_mode scan_en scan_clk core_clk core_rst_n
+  dec0_valid dec0_last dec0_credit dec0_tag* dec0_data*
+  dec1_valid dec1_last dec1_credit dec1_tag* dec1_data*
+}
+set east_pins {
+  m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser* m_axis_tkeep* m_axis_tdata*
+  reg_req reg_write reg_ack reg_addr* reg_wdata* reg_rdata*
+}
+
+# Power grid
+# Rails in the top's rows, M5 straps over the SRAMs onto their M4 pins, M6
+# straps across the partitions onto their M5 pins, and M7 straps as the
+# supply pins.
+set rail_width 0.018
+set strap_layer M7
+set straps {
+  M5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.0}
+  M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+  M7 {width 0.544 spacing 0.128 pitch 21.6 offset 4.0}
+}
+set sram_strap_pitch 4.0
+
+# Scan
+set scan_chains 8
+set first_scan_port 32
+set max_chain_length 1500
+set chain_band 5.4
+set synchronizer_first_stage *.stage1*
+
+# Placement
+set routing_layers M2-M7
+set place_density 0.60
+set cell_padding 1
+# The top's north pins would otherwise drive the partitions' pins straight,
+# so every top port gets a buffer. The north ones are placed in the strip
+# above the partitions.
+set buffer_ports 1
+set slew_margin 20
+set cap_margin 20
