@@ -25,3 +25,24 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# The hardened partition, from its own level's build
+[[macro]]
+name = "mlrx_link"
+lef = "build/mlrx_link/mlrx_link.lef"
+gds = "build/mlrx_link/final.gds"
+lib = { slow = "build/mlrx_link/mlrx_link_slow.lib", fast = "build/mlrx_link/mlrx_link_fast.lib" }
+
+# Scan ports in the functional mode, and every port in the test modes,
+# where scan_clk's 10 ns cycle gives each side half
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
