@@ -50,7 +50,7 @@ First review
      - serious
      - One multi-link agreement; the four descriptor banks hold one row for
        each of the 1,024 SNs of the window.
-     - bench ``window`` (SNs 1,024 apart, a hole at the window start)
+     - bench ``errors`` (SNs 1,024 apart, a hole at the window start)
    * - 5
      - A 72-byte MPDU took 5 stored words for 4.75 decoded words when every
        MPDU started a page, so a partition took 0.95 words per cycle.
@@ -99,8 +99,9 @@ First review
      - The top's mux selects ``scan_clk`` at the root of the trunk. A
        partition has no ``scan_clk`` pin; its link-clock mux takes the
        ``core_clk`` pin in the test modes.
-     - the partition's port list and the capture-mode constraints; capture
-       timing at both levels and the flat timing run (not run yet)
+     - bench ``backpressure`` (capture mode with every link clock stopped:
+       the registers answer and every link is out of reset); capture timing
+       at placement of both levels; the flat timing run (not run yet)
    * - 11
      - The link clock's mux sat about 100 um from where ``scan_clk`` enters,
        about 50 ps of wire on the link side alone.
@@ -129,7 +130,7 @@ Second review
      - The top broadcasts its window start to every partition, which moves
        its scoreboard there before it scores and reloads it after a link
        reset.
-     - bench ``window``
+     - bench ``short_mpdu`` (an idle link while the others carry 4,296 SNs)
    * - 2
      - SN 1,030 moves the window start to 7 while SNs 1 to 6 wait for
        release; its record lands in the row of SN 6, which is lost.
@@ -137,7 +138,7 @@ Second review
      - The top also broadcasts ``rel``, its oldest unreleased SN. An MPDU
        1,024 or more ahead of it still moves the window but is dropped
        unscored (verdict far).
-     - bench ``window``; the message model's data check
+     - bench ``errors``; the message model's data check
    * - 3
      - Link 0's FFT descriptor is accepted, its EQ and LDPC are still queued,
        and a link reset clears them; the pool never finishes the job and the

@@ -350,3 +350,13 @@ What the models leave out
   checks with one-word MPDUs.
 - The message model releases an MPDU in one step. The pipeline model reads it
   word by word.
+- Since the models ran, the RTL has changed in two ways that they do not
+  follow, and they have not been rerun against them: the reorder buffer
+  applies a record's row bit, start count and descriptor write one cycle
+  after its decision, with a bypass for the duplicate check and the release
+  walk; and the release engine reads up to three words ahead of address
+  order. The pipeline model still updates the tables in the decision cycle
+  and reads in order.
+- The message model checks the verdicts in the order duplicate, unstored,
+  far; the specification's order puts far (``r >= 1,024``) before unstored.
+  Both drop the MPDU unscored, so only the verdict code differs.

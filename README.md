@@ -13,29 +13,33 @@ hardened partition `mlrx_link` and all twelve SRAM macros.
 
 ![Placed top level](doc/images/mlrx_top_place.png)
 
-The picture shows the placed top level of run `top_placement` (partitions
-along the north edge, SRAM row along the south edge); it is drawn by
-`scripts/layout_picture.py`.
+The picture shows the placed top level of run `top_first` (the four
+partitions along the north edge, the SRAM row along the south edge), drawn
+by `scripts/layout_picture.py`.
 
-**Status: not signed off.** The design is placed at both levels, not yet
-clock-tree built, routed or run through the full sign-off. The RTL is not
+**Status: not signed off.** Both levels have been synthesized and placed;
+no clock tree, routing or full sign-off run has been made, and the RTL is not
 frozen.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit that carries this README;
-`runs/runs.csv` lists every run.
+Flow runs are listed in `runs/runs.csv` with their records in `runs/`; bench
+figures come from sign-off's function runs of both levels on commit
+`e7b9161`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| `core_clk` period | 941 ps | placed WNS, slow corner: partition LINK_WNS, top TOP_WNS | runs `link_jobs20`, `TOP_RUN` |
-| Partition size | 26,000 placed cells, `JOBS` 16 to 48 | LINK_CELLS placed cells at `JOBS` = 20 | run `link_jobs20`, `runs/jobs_sizing.rst` |
-| Top size, own cells | 17,000 (estimate) | TOP_CELLS placed cells | run `TOP_RUN` |
-| Partition utilization | 58% | LINK_UTIL | run `link_jobs20` |
-| Ack latency, last decoded word to bitmap header | at most 16.28 ns | ACK_NS ns worst in the workload | bench `+test=workload` |
-| Release rate | at least 95% | RELEASE_PCT% in the workload | bench `+test=workload` |
-| Bench | every run passes | BENCH_STATUS | `make ci` |
-| Hold buffers, insertion, skew, SLVT share, IR drop, DRC, LVS | requirements section 6 | not measured yet: no clock tree or routing | |
+| Partition timing, `core_clk` 941 ps, slow corner, placed | WNS within 5% of the period | WNS +69.7 ps, TNS 0 | run `link_jobs20_latest` |
+| Top timing, same | WNS within 5% of the period | WNS -119.0 ps, TNS -136 ns, all in the reorder buffer; the record stage was pipelined since, and the current RTL is not yet placed by the flow | run `top_first_scan_false`, earlier RTL |
+| Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 25,806 placed cells at `JOBS` = 20 | run `link_jobs20_latest`, `runs/jobs_sizing.rst` |
+| Top size, own cells | 17,000 (estimate) | 54,539 placed cells, over the estimate | run `top_first` |
+| Partition utilization | 58% | 58.4% | run `link_jobs20_latest` |
+| Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 773; the top's 12,422 flops need 1,552 a chain | runs `link_jobs20_latest`, `top_latest` |
+| Ack latency, last decoded word to bitmap header | at most 16.28 ns | 13.72 ns worst in the workload | bench `+test=workload` |
+| Release rate | at least 95% | 98.4% in the workload, 95.6% with 72-byte MPDUs | bench `+test=workload`, `+test=short_mpdu` |
+| Bench runs | every run passes | 8 of 8 at both levels | `make ci` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition passes (one survivor); top 25 of 30, open | `make ci` |
+| Hold buffers, insertion, skew, SLVT share, IR drop, DRC, LVS | requirements section 6 | not measured: no clock tree or routing yet | |
 
 ## Tools
 
@@ -55,6 +59,26 @@ models Debian's `rumur` package.
 | `make link`, `make top`, `make` | synthesis, floorplan, power grid, scan and placement of each level, with timing reports in `build/` |
 
 `build/` holds every result and may be a link to a cache folder.
+
+## Open items
+
+- The top's 12,422 flops need 1,552 flops a chain in its eight chains, over
+  the limit of 1,500, so the flow stops at scan stitching; the top is about
+  three times its size estimate (reorder buffer about 33,000 cells, port
+  buffers and job queues most of the rest).
+- The top's placed timing on the current RTL is not measured.
+- The top's benches miss one mutant of the bar (`signoff/pending`).
+- The bench's reset run passes on the earlier, faulty reset handshake; the
+  handshake fix rests on a directed simulation (`runs/bench_integration.rst`).
+- A clock-gate mutant on a test-enable pin survives at the partition, since
+  no run drives `scan_en`.
+- If the MAC holds `m_axis_tready` low for long while MPDUs of another TID
+  or beyond the window end keep arriving, the top stops granting records and
+  a partition's four-record queue can overflow (an assertion reports it in
+  simulation).
+- The signoff lock gives the partition 52,000 planned cells and the top
+  34,000, twice the requirements' 26,000 and 17,000; the size check is
+  therefore looser than the requirements.
 
 ## Documents
 
