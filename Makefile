@@ -17,7 +17,7 @@ MODES := func shift capture
 # Tool versions count as inputs of every stage
 TOOLS := yosys=$(shell $(YOSYS) -V) openroad=$(shell openroad -version 2>/dev/null)
 FLOW_COMMON := flow/platform.tcl flow/common.tcl flow/hash_inputs.sh
-LINK_VIEWS := $(foreach view,slow fast test_slow test_fast,$(LINK)/mlrx_link_$(view).lib) \
+LINK_VIEWS := $(foreach view,slow typical fast test_slow test_typical test_fast,$(LINK)/mlrx_link_$(view).lib) \
   $(LINK)/mlrx_link.lef
 
 -include model/Makefile.inc
@@ -192,3 +192,14 @@ check-floorplan-fault: $(LINK)/global_place.odb
 	  grep "FAIL" $(LINK)/check_floorplan_fault.log; \
 	fi
 .DEFAULT_GOAL := all
+
+# Layout picture of the placed top level, committed as doc/images/mlrx_top_place.png
+.PHONY: picture
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
+  $(LINK)/mlrx_link.lef
+
+picture: $(TOP)/place.odb $(LINK)/mlrx_link.lef
+	DATABASE=$(TOP)/place.odb DEF=$(TOP)/place.def $(OPENROAD) scripts/write_def.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TOP)/place.def doc/images/mlrx_top_place.png $(PICTURE_LEFS)

@@ -1,4 +1,4 @@
-# Shared setup and checks
+# Common setup and checks
 
 source flow/platform.tcl
 set level $::env(LEVEL)

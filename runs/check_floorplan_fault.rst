@@ -34,6 +34,13 @@ stopped the shift check with ``port 'lnk_reset_n' not found``, and output
 delays on the ``pd_*`` and ``jd_*`` ports alone stopped the capture check
 with every other output listed as having no output delay.
 
-The top's part of the check (channels, partition row, SRAM orientation and
-facing channels) was seen to pass on a placed top, and was not run on a
-faulty one.
+The top's part of the check (partition row and channels, SRAM orientation
+and facing channels, chains) was run on the top placed in a scratch folder
+with the chain limit raised to 1,600 (see the top placement record). The
+channels (9.99 um), the twelve orientations and the five 15.0 um pin
+channels passed, and every chain failed, as it should::
+
+    FAIL  chain 32: over 1500 flops
+    ...
+    FAIL  12016 of 12422 scan flops in the chains
+    Floorplan check: 9 failures        (exit 1)

@@ -9,3 +9,5 @@ link_jobs20,mlrx_link,place,66.2,0.0,-9.5,0.10 (placement),not routed,4513,25800
 top_first,mlrx_top,place,-982.3,-141715.2,-2.4,0.10 (placement),not routed,8953,54539,scan ports timed across core_clk and lclkN; core_clk WNS -525 ps
 top_first_scan_false,mlrx_top,place,-119.0,-136369.8,-2.4,0.10 (placement),not routed,8953,54539,same placement with the scan ports left out of func; all failures in u_rob
 link_jobs20_latest,mlrx_link,place,69.7,0.0,-9.4,0.10 (placement),not routed,4519,25806,current partition on the latest RTL; shift 3313 ps; capture 4396 ps
+top_latest,mlrx_top,floorplan,,,,,not routed,,,stopped at scan stitching: 12422 flops need chains of 1552 over 1500
+top_latest_scratch,mlrx_top,place,-88.7,-45902.1,-6.0,0.10 (placement),not routed,8947,54967,scratch run with the chain limit raised to 1600; shift 2304 ps; capture 4139 ps; not a flow result

@@ -89,6 +89,86 @@ deep into ``u_rob.u_pages.count_q[*]`` (worst -119.0 ps at
 the same cycle that updates the page counts and the valid bits, so the
 decode needs a register stage of its own.
 
+Latest RTL: the chains run over their limit
+-------------------------------------------
+
+On the latest top RTL synthesis gave 51,596 cells and 12,422 flops, and the
+partitions grew to 69.066 um, so the die is 314 x 240 um. Global placement
+then stopped where it stitches the chains::
+
+    Error: global_place.tcl, 23 core_clk needs chains of 1552 flops, over 1500
+
+Eight chains of at most 1,500 flops hold 12,000. The top needs fewer flops
+or more chains, and the chain count is fixed by the interface's scan ports
+(``scan_in[39:32]``), so this goes back to the RTL and the specification.
+
+To see the timing of that RTL, the same floorplan was placed once more in a
+scratch folder with the chain limit raised to 1,600. This run is not a
+flow result, and its database is not the build's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (scan ports left out)
+     - Latest RTL, chains of 1,553
+   * - cells after placement
+     - 54,539
+     - 54,967
+   * - standard-cell area
+     - about 8,950 um2
+     - about 8,950 um2
+   * - cells, taps and macros over the core
+     - 74.4%
+     - 74.2%
+   * - ``core_clk`` WNS, func
+     - -119.0 ps
+     - -88.7 ps
+   * - ``core_clk`` TNS, func
+     - -136,370 ps
+     - -45,902 ps
+   * - ``lclk0`` to ``lclk3`` WNS, func
+     - 370.6 ps
+     - 375.8 ps
+   * - link-chain scan ports (maximum delay), func
+     - left out
+     - 48.2 ps
+   * - ``scan_clk`` WNS, shift
+     - not run
+     - 2,304 ps
+   * - ``scan_clk`` WNS, capture
+     - not run
+     - 4,139 ps
+   * - worst hold slack, ideal clocks
+     - -2.4 ps
+     - -6.0 ps
+
+check_setup was clean in all three modes. Of the 1,330 failing ``core_clk``
+endpoints, 1,106 are the descriptor-valid bits and their clock-gate enables
+(``u_rob.u_window.g_valid[*]``), 123 are in ``u_rob.u_pages``, 29 in the
+dispatch queues and 9 at SRAM inputs. The worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Depth
+     - Start
+     - End
+   * - -88.7 ps
+     - 9
+     - ``m_axis_tready`` (520 ps input budget)
+     - ``u_rob.u_axis.count_q[3]``
+   * - -79.9 ps
+     - 21
+     - ``release_sn[3]`` (release engine's SN register)
+     - ``u_rob.u_window.g_valid[118].group_r[6]``
+
+The ready input of the AXI4-Stream port reaches a counter through nine
+cells after its 520 ps budget, so it needs a register or a shorter update.
+The release SN is decoded into the 1,024 valid bits in the same cycle, as
+the record SN was in the first run.
+
 Test modes
 ----------
 
@@ -96,9 +176,23 @@ The partitions' functional views time their north pins against ``lclk``,
 which no test mode clocks, so the top's shift and capture checks listed
 those pins as unconstrained. The flow now writes a second, test view of the
 partition from its capture constraints, in which both trees start at the
-``core_clk`` pin, and the top's test-mode checks read it. Sign-off takes one
-view for each corner, so the top's test modes there will see the functional
-view until that is settled.
+``core_clk`` pin, and the top's test-mode checks read it. They are then
+clean.
+
+``signoff run --early`` on the scratch placement, with the partition added
+as a ``[[macro]]`` (abstract, and functional views at the slow, typical and
+fast corners) and test-mode port budgets of half the ``scan_clk`` cycle in a
+trial configuration, passed lock, placement and exceptions, and failed two
+checks::
+
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 33 more:
+         no [[timing.port]] gives input_ns (the SDC has [0, 0.375] ns as written at SS)
+    fail clock/shift: 4 register clock pins have no clock:
+         u_link0/lclk, u_link1/lclk, u_link2/lclk, u_link3/lclk
+
+The first needs a port entry for the scan ports in the functional mode. The
+second comes from sign-off's one view for each corner: in the test modes it
+reads the functional view, whose link registers hang on the ``lclk`` pin.
 
 Not checked
 -----------

@@ -236,10 +236,10 @@ for {set chain $first_scan_port} {$chain < $first_scan_port + $scan_chains} {inc
   }
   lappend chained {*}$members
   set label "chain $chain: [llength $members] flops on [dict keys $clocks]"
-  if {$end ne "scan_out\[$chain\]"} {
+  if {[llength $members] > $max_chain_length} {
+    fail "chain $chain: over $max_chain_length flops"
+  } elseif {$end ne "scan_out\[$chain\]"} {
     fail "$label ends at '$end', not scan_out\[$chain\]"
-  } elseif {[llength $members] > $max_chain_length} {
-    fail "$label, over $max_chain_length"
   } elseif {[dict size $clocks] != 1} {
     fail "$label, more than one clock"
   } elseif {[string match $synchronizer_first_stage [lindex $members end]]} {
