@@ -30,9 +30,9 @@ figures come from sign-off's function runs of both levels on commit
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Partition timing, `core_clk` 941 ps, slow corner, placed | WNS within 5% of the period | WNS +69.7 ps, TNS 0 | run `link_jobs20_latest` |
-| Top timing, same | WNS within 5% of the period | WNS -119.0 ps, TNS -136 ns, all in the reorder buffer; the record stage was pipelined since, and the current RTL is not yet placed by the flow | run `top_first_scan_false`, earlier RTL |
-| Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 25,806 placed cells at `JOBS` = 20 | run `link_jobs20_latest`, `runs/jobs_sizing.rst` |
-| Top size, own cells | 17,000 (estimate) | 54,539 placed cells, over the estimate | run `top_first` |
+| Top timing, same | WNS within 5% of the period | -119.0 ps on an earlier RTL; -88.7 ps, TNS -45.9 ns on the current RTL in a scratch placement with the chain limit raised, not a flow result; all failures in the reorder buffer | runs `top_first_scan_false`, `top_latest_scratch` |
+| Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 26,270 cells after synthesis, 25,806 placed, at `JOBS` = 20 | run `link_jobs20_latest`, `runs/jobs_sizing.rst` |
+| Top size, own cells | 17,000 (estimate) | 51,962 cells after synthesis, 54,967 placed, three times the estimate | top synthesis of the RTL of `e7b9161`, run `top_latest_scratch` |
 | Partition utilization | 58% | 58.4% | run `link_jobs20_latest` |
 | Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 773; the top's 12,422 flops need 1,552 a chain | runs `link_jobs20_latest`, `top_latest` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns | 13.72 ns worst in the workload | bench `+test=workload` |
