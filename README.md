@@ -39,7 +39,7 @@ figures come from sign-off's function runs of both levels on commit
 | Release rate | at least 95% | 98.4% in the workload, 95.6% with 72-byte MPDUs | bench `+test=workload`, `+test=short_mpdu` |
 | Bench runs | every run passes | 8 of 8 at both levels | `make ci` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition passes (one survivor); top 25 of 30, open | `make ci` |
-| Hold buffers, insertion, skew, SLVT share, IR drop, DRC, LVS | requirements section 6 | not measured: no clock tree or routing yet | |
+| Hold buffers, insertion, skew, SLVT share, IR drop, DRC, LVS | the customer requirements, targets | not measured: no clock tree or routing yet | |
 
 ## Tools
 
@@ -56,7 +56,7 @@ models Debian's `rumur` package.
 | `make ci` | the test command: sign-off's lock, design, bench and mutant checks at both levels, the partition through global placement with its constraints and floorplan checks, and the early sign-off of both levels |
 | `make bench` | builds the bench with Verilator and runs every test |
 | `make model` | runs the Murphi models of the reorder protocol (outside CI, about ten minutes) |
-| `make link`, `make top`, `make` | synthesis, floorplan, power grid, scan and placement of each level, with timing reports in `build/` |
+| `make link`, `make top`, `make` | synthesis, floorplan, power grid, scan and placement of each level, with timing reports in `build/`; `make top` stops at scan stitching until the top's flops fit its chains |
 
 `build/` holds every result and may be a link to a cache folder.
 
