@@ -132,7 +132,8 @@
   "model": "tb/mlrx_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "mlrx_link"
   ],
   "platform": "asap7",
   "flow": {
