@@ -22,6 +22,8 @@ LINK_VIEWS := $(foreach view,slow typical fast test_slow test_typical test_fast,
 
 -include model/Makefile.inc
 -include tb/Makefile.inc
+-include flow/backend.mk
+-include scripts/checks.mk
 
 .PHONY: all link top ci-place check-floorplan check-constraints-link \
   check-constraints-top timing-link timing-top views-link clean-link clean-top FORCE
