@@ -204,7 +204,7 @@ descriptor is accepted. The descriptor is:
      - param
      - the event's parameter field for this type
 
-The top holds the jobs of each link in a queue of four and takes a job from
+The top holds the jobs of each link in a queue of two and takes a job from
 a partition only as a whole, with its three descriptors. Each job port
 issues, among the four links, the descriptor of its type with the earliest
 deadline. Deadlines are compared as ``(deadline - time)`` read as a signed

@@ -175,7 +175,7 @@ Top ``mlrx_top``
        across the ports, flush of a reset link's returns, routing to the
        partitions, candidate words for the payload store, credit return
    * - ``mlrx_dispatch``
-     - per-link queue of four whole jobs, per job type earliest deadline
+     - per-link queue of two whole jobs, per job type earliest deadline
        first among the four links, three job port output stages, count of
        each link's jobs in the pool
    * - ``mlrx_rob``
@@ -336,6 +336,13 @@ chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``mlrx_clock_gate``, with ``SE`` on
 ``scan_en``, on every register group of eight bits or more that has an
 enable.
+
+Eight chains of 1,500 bound the top at 12,000 flops. The first full top
+needed 12,422, so the per-link job queues were cut from four jobs to two,
+which removes about 690 flops. The queue only orders the links' jobs by
+deadline, and the partition's job table still holds the rest, so the
+bench's release and latency figures held (run ``top_queue2`` in
+``runs/top_placement.rst``).
 
 Each partition has M1 and M2 rails and M5 straps, with its supply pins on
 M5. The top has rails in its own rows and M5, M6 and M7 straps. M6 straps

@@ -1,6 +1,8 @@
 // Job queue of one link
 
-module mlrx_job_queue (
+module mlrx_job_queue #(
+  parameter int DEPTH = 2
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
@@ -33,33 +35,36 @@ module mlrx_job_queue (
   logic        ready_d1;
   logic        ready_d2;
 
-  logic [3:0][5:0]  entry_slot;
-  logic [3:0][15:0] entry_deadline;
-  logic [3:0][47:0] entry_param;
-  logic [3:0][15:0] entry_key;
-  logic [3:0][15:0] key_next;
-  logic [3:0]       entry_gclk;
+  localparam int IW = $clog2(DEPTH);
+  localparam int PW = IW + 1;
 
-  logic [2:0]      wp;
-  logic [2:0]      bp;
-  logic [2:0][2:0] rp;
-  logic [2:0]      fill;
-  logic [2:0][2:0] rel;
-  logic [2:0]      rel_max;
-  logic [2:0]      wp_next;
-  logic            active_d;
-  logic [2:0]      started_end;
-  logic [2:0][2:0] rp_next;
-  logic [2:0][1:0] head_index;
-  logic [2:0][1:0] next_index;
-  logic [3:0]      entry_started;
-  logic [3:0]      started_next;
-  logic [2:0]      head_valid;
-  logic [2:0]      head_started;
-  logic            push;
-  logic            done;
-  logic [2:0]      occupancy;
-  logic [2:0]      in_flight;
+  logic [DEPTH-1:0][5:0]  entry_slot;
+  logic [DEPTH-1:0][15:0] entry_deadline;
+  logic [DEPTH-1:0][47:0] entry_param;
+  logic [DEPTH-1:0][15:0] entry_key;
+  logic [DEPTH-1:0][15:0] key_next;
+  logic [DEPTH-1:0]       entry_gclk;
+
+  logic [PW-1:0]          wp;
+  logic [PW-1:0]          bp;
+  logic [2:0][PW-1:0]     rp;
+  logic [PW-1:0]          fill;
+  logic [2:0][PW-1:0]     rel;
+  logic [PW-1:0]          rel_max;
+  logic [PW-1:0]          wp_next;
+  logic                   active_d;
+  logic [PW-1:0]          started_end;
+  logic [2:0][PW-1:0]     rp_next;
+  logic [2:0][IW-1:0]     head_index;
+  logic [2:0][IW-1:0]     next_index;
+  logic [DEPTH-1:0]       entry_started;
+  logic [DEPTH-1:0]       started_next;
+  logic [2:0]             head_valid;
+  logic [2:0]             head_started;
+  logic                   push;
+  logic                   done;
+  logic [2:0]             occupancy;
+  logic [2:0]             in_flight;
 
   // Register the job record port
   always_ff @(posedge clk) begin
@@ -77,7 +82,7 @@ module mlrx_job_queue (
   end
 
   // Locate each type's head
-  // Pointers are three bits over four entries. An entry is started once one
+  // Pointers carry one bit more than the entry index. An entry is started once one
   // of its descriptors is offered, and started entries always form a prefix.
   always_comb begin
     fill    = wp - bp;
@@ -91,21 +96,21 @@ module mlrx_job_queue (
   end
 
   for (genvar t = 0; t < 3; t++) begin : g_head
-    logic [3:0][15:0] param;
+    logic [DEPTH-1:0][15:0] param;
 
-    for (genvar e = 0; e < 4; e++) begin : g_param
+    for (genvar e = 0; e < DEPTH; e++) begin : g_param
       assign param[e] = entry_param[e][16*t +: 16];
     end
 
-    assign head_index[t]    = rp[t][1:0];
-    assign next_index[t]    = rp_next[t][1:0];
+    assign head_index[t]    = rp[t][IW-1:0];
+    assign next_index[t]    = rp_next[t][IW-1:0];
     assign head_slot[t]     = entry_slot[head_index[t]];
     assign head_deadline[t] = entry_deadline[head_index[t]];
     assign head_param[t]    = param[head_index[t]];
   end
 
   assign push          = in_valid && active;
-  assign done          = fill != 3'd0 && rel[0] != 3'd0 && rel[1] != 3'd0 && rel[2] != 3'd0;
+  assign done          = fill != '0 && rel[0] != '0 && rel[1] != '0 && rel[2] != '0;
   assign issue         = |(consume & ~head_started);
   assign head_eligible = head_valid & (head_started | {3{active && !flushing}});
 
@@ -124,7 +129,7 @@ module mlrx_job_queue (
   end
 
   // Move pointers
-  assign wp_next = active_d ? wp + 3'(push) : started_end;
+  assign wp_next = active_d ? wp + PW'(push) : started_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,24 +137,24 @@ module mlrx_job_queue (
       bp <= '0;
       rp <= '0;
     end else begin
-      bp <= bp + 3'(done);
+      bp <= bp + PW'(done);
       wp <= wp_next;
       for (int t = 0; t < 3; t++) begin
-        rp[t] <= rp[t] + 3'(consume[t]);
+        rp[t] <= rp[t] + PW'(consume[t]);
       end
     end
   end
 
   // Mark entries started by an offered descriptor
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < DEPTH; e++) begin
       started_next[e] = entry_started[e];
       for (int t = 0; t < 3; t++) begin
-        if (consume[t] && head_index[t] == 2'(e)) begin
+        if (consume[t] && head_index[t] == IW'(e)) begin
           started_next[e] = 1'b1;
         end
       end
-      if (push && wp[1:0] == 2'(e)) begin
+      if (push && wp[IW-1:0] == IW'(e)) begin
         started_next[e] = 1'b0;
       end
     end
@@ -168,7 +173,7 @@ module mlrx_job_queue (
   // next entry in the same cycle.
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      rp_next[t] = rp[t] + 3'(consume[t]);
+      rp_next[t] = rp[t] + PW'(consume[t]);
     end
   end
 
@@ -191,10 +196,10 @@ module mlrx_job_queue (
   end
 
   // Store job records
-  for (genvar e = 0; e < 4; e++) begin : g_entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     mlrx_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && wp[1:0] == 2'(e)),
+      .enable    (push && wp[IW-1:0] == IW'(e)),
       .scan_en   (scan_en),
       .gated_clk (entry_gclk[e])
     );
@@ -218,8 +223,8 @@ module mlrx_job_queue (
   // The key holds (deadline - time) for the time that the partitions see,
   // so the time base's count stands for the next cycle's time.
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      if (push && wp[1:0] == 2'(e)) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (push && wp[IW-1:0] == IW'(e)) begin
         key_next[e] = in_deadline - time_next;
       end else begin
         key_next[e] = entry_key[e] - 16'd1;
@@ -237,7 +242,7 @@ module mlrx_job_queue (
   // it has registered ready. A record can thus arrive up to three cycles
   // after ready falls, and ready stays high only while the queue has room
   // for every grant still in flight.
-  assign occupancy = fill + 3'(push) - 3'(done);
+  assign occupancy = 3'(fill) + 3'(push) - 3'(done);
   assign in_flight = 3'(jd_ready) + 3'(ready_d1) + 3'(ready_d2);
 
   always_ff @(posedge clk) begin
@@ -246,7 +251,7 @@ module mlrx_job_queue (
       ready_d1 <= 1'b0;
       ready_d2 <= 1'b0;
     end else begin
-      jd_ready <= active && occupancy + in_flight <= 3'd3;
+      jd_ready <= active && occupancy + in_flight <= 3'(DEPTH - 1);
       ready_d1 <= jd_ready;
       ready_d2 <= ready_d1;
     end

@@ -53,7 +53,11 @@ module mlrx_rob_axis #(
   info_t                    alloc_info;
   info_t                    head;
   logic [15:0]              head_keep;
+  logic                     head_ready;
   logic                     pop;
+  logic [IW-1:0]            head_step;
+  logic [CW-1:0]            count_kept;
+  logic [CW-1:0]            count_popped;
   logic                     out_clk;
 
   // Rotate the word to its beat position
@@ -147,9 +151,14 @@ module mlrx_rob_axis #(
   end
 
   // Pop the head place once every chunk is filled
-  // The pop sees only registered state and the output ready, so the ready
-  // reaches just the pointers and the output register enable.
-  assign pop = count_q != '0 && complete[head_q] && (!m_axis_tvalid || m_axis_tready);
+  // The next count and head are formed for both values of the output ready
+  // and selected by it last, because the ready arrives late from the east
+  // edge.
+  assign head_ready = count_q != '0 && complete[head_q];
+  assign pop = head_ready && (!m_axis_tvalid || m_axis_tready);
+  assign head_step = head_q == IW'(DEPTH - 1) ? '0 : head_q + 1'b1;
+  assign count_kept = count_q + CW'(alloc_valid);
+  assign count_popped = count_kept - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,9 +170,9 @@ module mlrx_rob_axis #(
         tail_q <= tail_q == IW'(DEPTH - 1) ? '0 : tail_q + 1'b1;
       end
       if (pop) begin
-        head_q <= head_q == IW'(DEPTH - 1) ? '0 : head_q + 1'b1;
+        head_q <= head_step;
       end
-      count_q <= count_q + CW'(alloc_valid) - CW'(pop);
+      count_q <= pop ? count_popped : count_kept;
     end
   end
 

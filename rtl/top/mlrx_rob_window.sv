@@ -111,6 +111,7 @@ module mlrx_rob_window (
   logic        move_wait;
   logic        at_ws;
   logic        conflict;
+  logic        release_free;
   logic        walk;
   logic        hole;
   logic        pressure;
@@ -245,7 +246,8 @@ module mlrx_rob_window (
   assign stored_at_rel = rel_group[rel_q[2:0]] || pending_at_rel;
   assign at_ws = rel_q == ws_q;
   assign conflict = store && apply_sn_q[1:0] == rel_q[1:0];
-  assign release_read = stored_at_rel && desc_room && !conflict;
+  assign release_free = desc_room && !conflict;
+  assign release_read = stored_at_rel && release_free;
   assign walk = !at_ws && !stored_at_rel;
 
   // Pass an empty rest of a group of eight in one step
@@ -437,6 +439,11 @@ module mlrx_rob_window (
   end
 
   // Stored SNs
+  // The group of rel clears the bit of rel whenever a release read could
+  // go, set or not. Clearing a bit that is already clear changes nothing,
+  // and an SN of the apply stage at rel is never read, because its
+  // descriptor write takes the bank. This keeps the 128-way select of the
+  // release walk off the clear path.
   for (genvar g = 0; g < 128; g++) begin : g_valid
     logic       group_clk;
     logic       set_hit;
@@ -444,7 +451,7 @@ module mlrx_rob_window (
     logic [7:0] group_r;
 
     assign set_hit = store && apply_sn_q[9:3] == 7'(g);
-    assign clear_hit = release_read && rel_row_q[g];
+    assign clear_hit = rel_row_q[g] && release_free;
 
     mlrx_clock_gate u_gate (
       .clk       (clk),
