@@ -1,0 +1,67 @@
+# Broken scan netlists for the scan simulation's own test
+
+# Write a netlist of the database with one fault in the middle of its
+# longest own chain, taken from the chain order of the good trace:
+#   cut     the flop's SI pin is left open
+#   bypass  the next flop takes the flop's SI net, so the chain is one shorter
+set fault $::env(FAULT)
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+
+# Find the longest chain of the level's own flops
+set chains {}
+set channel [open $::env(ORDER)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\d+) (\S+)$} $line -> chain name] && ![string match */scan_in* $name]} {
+    dict lappend chains $chain $name
+  }
+}
+close $channel
+set chain ""
+set members {}
+dict for {index names} $chains {
+  if {[llength $names] > [llength $members]} {
+    set chain $index
+    set members $names
+  }
+}
+if {[llength $members] < 3} {
+  error "no chain of three flops or more in $::env(ORDER)"
+}
+
+# Take its middle flop and the flop after it
+set middle [expr {[llength $members] / 2}]
+set flop [$block findInst [lindex $members $middle]]
+set next [$block findInst [lindex $members [expr {$middle + 1}]]]
+if {$flop eq "NULL" || $next eq "NULL"} {
+  error "flop [lindex $members $middle] of chain $chain or its successor is not in the database"
+}
+puts "scan fault: chain $chain, flop [expr {$middle + 1}] of [llength $members]"
+
+# Plant the fault
+switch $fault {
+  cut {
+    [$flop findITerm SI] disconnect
+    puts "scan fault: SI of [$flop getName] left open"
+  }
+  bypass {
+    set source [[$flop findITerm SI] getNet]
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $source
+    puts "scan fault: [$next getName] takes its SI from ahead of [$flop getName]"
+  }
+  default {
+    error "unknown fault $fault"
+  }
+}
+
+# Write the netlist without taps
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} && [$master getName] ni $physical} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells $physical $::env(NETLIST)
+puts "scan fault: wrote $::env(NETLIST)"
