@@ -11,3 +11,4 @@ top_first_scan_false,mlrx_top,place,-119.0,-136369.8,-2.4,0.10 (placement),not r
 link_jobs20_latest,mlrx_link,place,69.7,0.0,-9.4,0.10 (placement),not routed,4519,25806,current partition on the latest RTL; shift 3313 ps; capture 4396 ps
 top_latest,mlrx_top,floorplan,,,,,not routed,,,stopped at scan stitching: 12422 flops need chains of 1552 over 1500
 top_latest_scratch,mlrx_top,place,-88.7,-45902.1,-6.0,0.10 (placement),not routed,8947,54967,scratch run with the chain limit raised to 1600; shift 2304 ps; capture 4139 ps; not a flow result
+top_queue2,mlrx_top,place,-36.8,-456.1,-6.0,0.10 (placement),not routed,8471,52720,job queues of two; 11853 flops in 8 chains of at most 1482; shift 2441 ps; capture 4160 ps

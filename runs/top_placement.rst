@@ -169,6 +169,81 @@ cells after its 520 ps budget, so it needs a register or a shorter update.
 The release SN is decoded into the 1,024 valid bits in the same cycle, as
 the record SN was in the first run.
 
+Job queues of two: the top is placed by the flow
+------------------------------------------------
+
+Three changes went into the RTL of run ``top_queue2``:
+
+- The per-link job queues hold two jobs in place of four, which takes
+  about 690 flops out of the top so that its eight chains fit.
+- The AXI4-Stream stage forms its next count and head for both values of
+  ``m_axis_tready`` and selects by it last.
+- Each group of eight stored-SN bits clears the bit of ``rel`` from its own
+  one-hot row bit and the bank check, without the 128-way select of the
+  release walk. A clear of a bit that is already clear changes nothing.
+
+A smaller output stage was tried first in the bench alone and dropped: with
+seven beat places in place of eight the workload released 94.6% (goal 95),
+with five 78.0% and with four 59.5%, because a place stays taken from the
+read request through the SRAM and the realignment to the output register.
+
+Synthesis gave 49,025 cells and 11,853 flops, and the eight chains hold
+1,481 or 1,482 flops each::
+
+    mlrx_top: 49025 cells, 11853 flops
+    Scan chain 0: 1481 flops on core_clk
+
+The full bench passed on this RTL (release 98.3%, 72-byte release 95.6%,
+ack latency 14.36 ns), and the flow ran through placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Latest RTL, scratch (``top_latest_scratch``)
+     - ``top_queue2``
+   * - cells after synthesis
+     - 51,596
+     - 49,025
+   * - flops
+     - 12,422
+     - 11,853
+   * - cells after placement
+     - 54,967
+     - 52,720
+   * - cells, taps and macros over the core
+     - 74.2%
+     - 73.8%
+   * - ``core_clk`` WNS, func
+     - -88.7 ps
+     - -36.8 ps
+   * - ``core_clk`` TNS, func
+     - -45,902 ps
+     - -456 ps
+   * - ``lclk0`` to ``lclk3`` WNS, func
+     - 375.8 ps
+     - 375.8 ps
+   * - ``scan_clk`` WNS, shift
+     - 2,304 ps
+     - 2,441 ps
+   * - ``scan_clk`` WNS, capture
+     - 4,139 ps
+     - 4,160 ps
+   * - worst hold slack, ideal clocks
+     - -6.0 ps
+     - -6.0 ps
+
+The slack is now within 5% of the period. The remaining failures start at
+the page-freeing turn (``u_rob.hold_link``), which selects a link's oldest
+page, reads its start count through a 128-way select and decides the free
+in one cycle, 18 cells deep::
+
+    -36.8    18  u_rob.hold_link[1]$_SDFFE_PN0P_/QN   u_rob.u_pages.release_page_q[4]$_DFFE_PP_/D
+
+A registered zero flag for each page's count would cut this path, but it
+adds 128 flops, which leaves the chains with 2 flops to spare. The path is
+left to timing repair after the clock tree.
+
 Test modes
 ----------
 

@@ -13,7 +13,7 @@ hardened partition `mlrx_link` and all twelve SRAM macros.
 
 ![Placed top level](doc/images/mlrx_top_place.png)
 
-The picture shows the placed top level of run `top_first` (the four
+The picture shows the placed top level of run `top_queue2` (the four
 partitions along the north edge, the SRAM row along the south edge), drawn
 by `scripts/layout_picture.py`.
 
@@ -30,11 +30,11 @@ figures come from sign-off's function runs of both levels on commit
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Partition timing, `core_clk` 941 ps, slow corner, placed | WNS within 5% of the period | WNS +69.7 ps, TNS 0 | run `link_jobs20_latest` |
-| Top timing, same | WNS within 5% of the period | -119.0 ps on an earlier RTL; -88.7 ps, TNS -45.9 ns on the current RTL in a scratch placement with the chain limit raised, not a flow result; all failures in the reorder buffer | runs `top_first_scan_false`, `top_latest_scratch` |
+| Top timing, same | WNS within 5% of the period | WNS -36.8 ps, TNS -0.46 ns in func; shift +2,441 ps, capture +4,160 ps; all failures in the reorder buffer's page freeing | run `top_queue2`, commit `cbc89b9` |
 | Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 26,270 cells after synthesis, 25,806 placed, at `JOBS` = 20 | run `link_jobs20_latest`, `runs/jobs_sizing.rst` |
-| Top size, own cells | 17,000 (estimate) | 51,962 cells after synthesis, 54,967 placed, three times the estimate | top synthesis of the RTL of `e7b9161`, run `top_latest_scratch` |
+| Top size, own cells | 17,000 (estimate); sign-off bar 1.5 times its locked 34,000 | 49,025 cells after synthesis, 52,720 placed, 2.9 times the estimate | run `top_queue2` |
 | Partition utilization | 58% | 58.4% | run `link_jobs20_latest` |
-| Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 773; the top's 12,422 flops need 1,552 a chain | runs `link_jobs20_latest`, `top_latest` |
+| Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 773; top 8 chains of at most 1,482 | runs `link_jobs20_latest`, `top_queue2` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns | 13.72 ns worst in the workload | bench `+test=workload` |
 | Release rate | at least 95% | 98.4% in the workload, 95.6% with 72-byte MPDUs | bench `+test=workload`, `+test=short_mpdu` |
 | Bench runs | every run passes | 8 of 8 at both levels | `make ci` |
@@ -56,17 +56,18 @@ models Debian's `rumur` package.
 | `make ci` | the test command: sign-off's lock, design, bench and mutant checks at both levels, the partition through global placement with its constraints and floorplan checks, and the early sign-off of both levels |
 | `make bench` | builds the bench with Verilator and runs every test |
 | `make model` | runs the Murphi models of the reorder protocol (outside CI, about ten minutes) |
-| `make link`, `make top`, `make` | synthesis, floorplan, power grid, scan and placement of each level, with timing reports in `build/`; `make top` stops at scan stitching until the top's flops fit its chains |
+| `make link`, `make top`, `make` | synthesis, floorplan, power grid, scan and placement of each level, with timing reports in `build/` |
 
 `build/` holds every result and may be a link to a cache folder.
 
 ## Open items
 
-- The top's 12,422 flops need 1,552 flops a chain in its eight chains, over
-  the limit of 1,500, so the flow stops at scan stitching; the top is about
-  three times its size estimate (reorder buffer about 33,000 cells, port
-  buffers and job queues most of the rest).
-- The top's placed timing on the current RTL is not measured.
+- The top is about three times its size estimate (reorder buffer about
+  30,000 cells, port buffers and job queues most of the rest), and its
+  11,853 flops leave 147 to spare in its eight chains of 1,500.
+- The top misses `core_clk` by 36.8 ps at placement, on the page-freeing
+  decision of the reorder buffer; this is left to repair after the clock
+  tree.
 - The top's benches miss one mutant of the bar (`signoff/pending`).
 - The bench's reset run passes on the earlier, faulty reset handshake; the
   handshake fix rests on a directed simulation (`runs/bench_integration.rst`).
