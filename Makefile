@@ -24,6 +24,7 @@ LINK_VIEWS := $(foreach view,slow typical fast test_slow test_typical test_fast,
 -include tb/Makefile.inc
 -include flow/backend.mk
 -include scripts/checks.mk
+-include scripts/reports.mk
 
 .PHONY: all link top ci-place check-floorplan check-constraints-link \
   check-constraints-top timing-link timing-top views-link clean-link clean-top FORCE
