@@ -1,0 +1,74 @@
+# Back-end stages of both levels: clock tree, routing, finishing and the
+# partition's views from the routed database
+
+.PHONY: link-final link-route link-cts top-final top-route top-cts \
+  views-link-final clean-link-backend
+
+# Stage inputs
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
+
+define backend_inputs
+$(1)/cts.inputs: $(1)/place.odb FORCE
+	@flow/hash_inputs.sh $$@ $(1)/place.odb $(2) $(BACKEND_COMMON) \
+	  flow/$(3).tcl flow/cts.tcl $(4) "$$(TOOLS)"
+
+$(1)/route.inputs: $(1)/cts.odb FORCE
+	@flow/hash_inputs.sh $$@ $(1)/cts.odb $(2) $(BACKEND_COMMON) \
+	  flow/$(3).tcl flow/route.tcl $(4) "$$(TOOLS)"
+
+$(1)/finish.inputs: $(1)/route.odb FORCE
+	@flow/hash_inputs.sh $$@ $(1)/route.odb $(BACKEND_COMMON) \
+	  flow/$(3).tcl flow/finish.tcl $(4) "$$(TOOLS)"
+endef
+
+$(eval $(call backend_inputs,$(LINK),$(LINK_SDC),mlrx_link,))
+$(eval $(call backend_inputs,$(TOP),$(TOP_SDC),mlrx_top,$(LINK_FINAL_VIEWS)))
+
+# Stages
+# The tree session repairs the functional mode, and a second session
+# repairs hold in the test modes on its tree.
+define backend_stages
+$(1)/cts.odb: $(1)/cts.inputs
+	LEVEL=$(2) STEP=tree $$(OPENROAD) flow/cts.tcl 2>&1 | tee $(1)/cts_tree.log
+	LEVEL=$(2) STEP=test $$(OPENROAD) flow/cts.tcl 2>&1 | tee $(1)/cts_test.log
+
+$(1)/route.odb: $(1)/route.inputs
+	LEVEL=$(2) $$(OPENROAD) flow/route.tcl 2>&1 | tee $(1)/route.log
+
+$(1)/final.odb: $(1)/finish.inputs
+	LEVEL=$(2) $$(OPENROAD) flow/finish.tcl 2>&1 | tee $(1)/finish.log
+
+$(1)/final.gds $(1)/final.v: $(1)/final.odb
+	@test -f $$@
+endef
+
+$(eval $(call backend_stages,$(LINK),mlrx_link))
+$(eval $(call backend_stages,$(TOP),mlrx_top))
+
+link-cts: $(LINK)/cts.odb
+link-route: $(LINK)/route.odb
+link-final: $(LINK)/final.gds views-link-final
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.gds
+
+# Partition views from the routed database, one session for each corner and
+# view, beside the placed ones
+LINK_FINAL_VIEWS := $(foreach view,slow typical fast test_slow test_typical test_fast,\
+  $(LINK)/final/mlrx_link_$(view).lib) $(LINK)/final/mlrx_link.lef
+
+$(LINK)/final_views.inputs: $(LINK)/final.odb FORCE
+	@flow/hash_inputs.sh $@ $(LINK)/final.odb $(LINK_SDC) $(FLOW_COMMON) \
+	  flow/mlrx_link.tcl flow/views.tcl "$(TOOLS)"
+
+$(LINK)/final/mlrx_link_%.lib: $(LINK)/final_views.inputs
+	@mkdir -p $(LINK)/final
+	LEVEL=mlrx_link CORNER=$(lastword $(subst _, ,$*)) VIEW=$(if $(findstring test_,$*),test,func) \
+	  VIEW_STAGE=final $(OPENROAD) flow/views.tcl 2>&1 | tee $(LINK)/final/views_$*.log
+
+$(LINK)/final/mlrx_link.lef: $(LINK)/final/mlrx_link_slow.lib
+
+views-link-final: $(LINK_FINAL_VIEWS)
+
+clean-link-backend:
+	rm -rf $(LINK)/cts* $(LINK)/route* $(LINK)/finish* $(LINK)/final*
