@@ -24,3 +24,29 @@ scan-sim-fault:
 	  grep -q "^SCAN SIM FAIL: 1 of" $(CHECKS)/$(LEVEL)/scan_sim_$$fault.log \
 	    || { echo "the fault $$fault did not fail exactly one chain in the simulation"; exit 1; }; \
 	done
+
+.PHONY: xcheck xcheck-fault
+
+# Check that no control output of the top is unknown after reset
+xcheck:
+	scripts/xcheck.sh
+
+# A partition with the reset of its event ingress's hold flag taken out must
+# leave a control output unknown that the clean netlist keeps known
+xcheck-fault:
+	@mkdir -p $(CHECKS)/xcheck
+	@rm -f $(CHECKS)/xcheck/xcheck/xcheck.log $(CHECKS)/xcheck/xcheck_reset/xcheck.log
+	@echo "xcheck-fault: clean netlist"
+	@scripts/xcheck.sh > $(CHECKS)/xcheck/clean.out 2>&1; \
+	  grep "^XCHECK" $(CHECKS)/xcheck/xcheck/xcheck.log \
+	  || { tail -5 $(CHECKS)/xcheck/clean.out; echo "the clean run gave no verdict"; exit 1; }
+	@echo "xcheck-fault: reset taken out"
+	@if FAULT=reset scripts/xcheck.sh > $(CHECKS)/xcheck/reset.out 2>&1; then \
+	  echo "xcheck passed a partition with a reset taken out"; exit 1; \
+	fi
+	@grep "^xcheck: fault\|FAIL" $(CHECKS)/xcheck/reset.out
+	@failing() { grep -o "^xcheck: [a-z0-9_]* *FAIL" $$1 | awk '{print $$2}' | sort; }; \
+	  added=$$(comm -13 <(failing $(CHECKS)/xcheck/xcheck/xcheck.log) \
+	    <(failing $(CHECKS)/xcheck/xcheck_reset/xcheck.log) | tr '\n' ' '); \
+	  [ -n "$$added" ] || { echo "the reset fault left no further output unknown"; exit 1; }; \
+	  echo "xcheck-fault: unknown only with the fault: $$added"

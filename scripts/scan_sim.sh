@@ -62,14 +62,14 @@ netlists+=("$netlist")
 
 # Write the cell models from the kit's Liberty
 echo "scan sim: writing cell models"
-MODELS=build/checks/cell_models.v yosys -q -c scripts/cell_models.tcl > build/checks/cell_models.log 2>&1 \
-  || { tail -20 build/checks/cell_models.log; fail "cell models"; }
+MODELS=$out/cell_models.v yosys -q -c scripts/cell_models.tcl > $out/cell_models.log 2>&1 \
+  || { tail -20 $out/cell_models.log; fail "cell models"; }
 
 # Compile and run
 run=$out/scan_sim${fault:+_$fault}
 echo "scan sim: compiling $level"
 iverilog -g2012 -D$define -s scan_shift_tb -o $run.vvp scripts/scan_shift_tb.sv \
-  "${netlists[@]}" build/checks/cell_models.v "${models[@]}" > $run.compile.log 2>&1 \
+  "${netlists[@]}" $out/cell_models.v "${models[@]}" > $run.compile.log 2>&1 \
   || { tail -20 $run.compile.log; fail "compilation"; }
 echo "scan sim: shifting, log in $run.log"
 timeout "$seconds" vvp -n $run.vvp +chains=$out/chains.txt 2>&1 | tee $run.log \

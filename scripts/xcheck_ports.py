@@ -1,0 +1,96 @@
+# Top ports for the reset X check
+
+# Reads the ports of the top module of a netlist and writes the testbench's
+# include file: idle input drivers, output wires, the instance, the list of
+# control outputs and the deposit task. Every one-bit output counts as a
+# control output; wider outputs are data and are only reported. The deposit
+# task gives each partition flop whose name matches the pattern a random
+# known value.
+import re
+import sys
+
+netlist, module, include, driven, partition_netlist, partition, pattern = sys.argv[1:8]
+driven = set(driven.split())
+
+text = open(netlist).read()
+match = re.search(r"^module\s+%s\s*\((.*?)^endmodule" % re.escape(module), text, re.S | re.M)
+if not match:
+    sys.exit(f"xcheck ports: no module {module} in {netlist}")
+ports = re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", match.group(1), re.M)
+if not ports:
+    sys.exit(f"xcheck ports: no ports parsed in {module}")
+
+lines = [f"// Written by scripts/xcheck_ports.py from {netlist}", ""]
+controls = []
+data = []
+for direction, high, low, name in ports:
+    width = int(high) - int(low) + 1 if high else 1
+    vector = f"[{high}:{low}] " if high else ""
+    if direction == "inout":
+        sys.exit(f"xcheck ports: inout port {name} has no idle value")
+    if direction == "input":
+        if name in driven:
+            continue
+        idle = "'1" if name.endswith("_ready") else "'0"
+        lines.append(f"logic {vector}{name} = {idle};")
+    else:
+        lines.append(f"wire {vector}{name};")
+        if width == 1:
+            controls.append(name)
+        else:
+            data.append((name, width))
+
+missing = driven - {name for _, _, _, name in ports}
+if missing:
+    sys.exit(f"xcheck ports: {module} has no port {' '.join(sorted(missing))}")
+if not controls:
+    sys.exit(f"xcheck ports: {module} has no one-bit output")
+
+# Instance
+connections = ",\n".join(f"  .{name} ({name})" for _, _, _, name in ports)
+lines += ["", f"{module} dut (", connections, ");", ""]
+
+# Control outputs, first in the list at bit 0
+lines.append(f"localparam int Controls = {len(controls)};")
+lines.append(f"wire [Controls-1:0] controls = {{{', '.join(reversed(controls))}}};")
+lines.append("function automatic string control_name(int index);")
+lines.append("  case (index)")
+lines += [f"    {index}: return \"{name}\";" for index, name in enumerate(controls)]
+lines.append("    default: return \"?\";")
+lines.append("  endcase")
+lines.append("endfunction")
+
+# Data outputs
+lines.append("task automatic report_data();")
+for name, width in data:
+    lines.append(f"  report_unknown(\"{name}\", {width}, {name});")
+lines.append("endtask")
+
+# Deposit task over the partitions' matching flops
+flops = []
+if pattern:
+    partition_text = open(partition_netlist).read()
+    body = re.search(r"^module\s+%s\s*\((.*?)^endmodule" % re.escape(partition), partition_text, re.S | re.M)
+    if not body:
+        sys.exit(f"xcheck ports: no module {partition} in {partition_netlist}")
+    cells = re.findall(r"^\s*((?:DFF|SDF)\w+)\s+(\\\S+|\w+)\s*\(", body.group(1), re.M)
+    flops = [name for _, name in cells if re.search(pattern, name)]
+    if not flops:
+        sys.exit(f"xcheck ports: no flop of {partition} matches {pattern}")
+instances = re.findall(r"^\s*%s\s+(\w+)\s*\(" % re.escape(partition), match.group(1), re.M)
+if pattern and not instances:
+    sys.exit(f"xcheck ports: {module} has no instance of {partition}")
+lines.append("task automatic deposit(inout int seed);")
+for instance in instances if pattern else []:
+    for flop in flops:
+        lines.append(f"  dut.{instance}.{flop} .IQN = $random(seed);")
+lines.append("endtask")
+lines.append(f"localparam int Deposits = {len(flops) * len(instances) if pattern else 0};")
+
+with open(include, "w") as channel:
+    channel.write("\n".join(lines) + "\n")
+print(f"xcheck ports: {len(controls)} control outputs, {len(data)} data outputs of {module}")
+print("xcheck ports: control outputs " + " ".join(controls))
+if pattern:
+    print(f"xcheck ports: {len(flops)} flops of {partition} matching {pattern} in each of "
+          + " ".join(instances))
