@@ -41,11 +41,36 @@ foreach path [concat $netlists [list $top_spef $sdc] [dict values $block_spefs]]
 }
 note "$design, mode $mode, corner $corner"
 
+# Read the clock gates' Liberty from a copy whose falling arc has no
+# condition. With SE or ENA held at 1 the timer passes no rising edge
+# through the kit's ICG cells, and the registers behind them go untimed in
+# shift mode.
+proc mended_liberty {lib} {
+  set condition {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {[file extension $lib] ne ".lib"} {
+    return $lib
+  }
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  if {![regsub -all $condition $text {\1} text]} {
+    return $lib
+  }
+  set copy $::env(LIBERTY_DIR)/[file tail $lib]
+  file mkdir $::env(LIBERTY_DIR)
+  set channel [open $copy.[pid] w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $copy.[pid] $copy
+  note "clock gate arcs mended in $copy"
+  return $copy
+}
+
 # Read one corner's cells and macros. The partitions are linked as modules,
 # so their Liberty views must stay out of the session.
 suppress_msg 1212
 foreach lib [cell_libs $corner] {
-  read_liberty $lib
+  read_liberty [mended_liberty $lib]
 }
 if {$uses_srams} {
   foreach lib $sram_libs {
