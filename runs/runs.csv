@@ -12,3 +12,7 @@ link_jobs20_latest,mlrx_link,place,69.7,0.0,-9.4,0.10 (placement),not routed,451
 top_latest,mlrx_top,floorplan,,,,,not routed,,,stopped at scan stitching: 12422 flops need chains of 1552 over 1500
 top_latest_scratch,mlrx_top,place,-88.7,-45902.1,-6.0,0.10 (placement),not routed,8947,54967,scratch run with the chain limit raised to 1600; shift 2304 ps; capture 4139 ps; not a flow result
 top_queue2,mlrx_top,place,-36.8,-456.1,-6.0,0.10 (placement),not routed,8471,52720,job queues of two; 11853 flops in 8 chains of at most 1482; shift 2441 ps; capture 4160 ps
+link_cts_through_mux,mlrx_link,cts,-84.6,-23322.6,-80.5,,not routed,,27325,tree built through the link clock mux before repair; insertion 451 ps slow and 259 ps fast; stopped in hold repair
+link_cts,mlrx_link,cts,35.0,0.0,8.3,,not routed,5153,31251,functional tree and repair at slow and fast; 3954 hold buffers (404 um2); insertion 312 ps slow; test-mode hold repair added 438 more
+link_route_global,mlrx_link,route_global,-165.1,-561.1,6.8,0 (global route),not routed,5198,31689,on global-route parasitics before repair; 13 failing endpoints
+link_route_repair,mlrx_link,route_global,3.6,0.0,9.2,0 (global route),not routed,5207,31761,after repair on global routes; 4445 hold buffers (454 um2)
