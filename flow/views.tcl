@@ -7,20 +7,35 @@ source flow/common.tcl
 set corner $::env(CORNER)
 read_physical_views
 read_timing_views $corner
-read_db $build/place.odb
+
+# The views come from the placed database, or from the routed one into the
+# final folder
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}]
+set folder [expr {$stage eq "place" ? $build : "$build/$stage"}]
+read_db $build/$stage.odb
 
 # Read the constraints without the port drivers, which the model would
 # count into every arc. The test view comes from the capture mode, in which
 # both trees start at the core_clk pin and the scan inputs are timed too.
+# On the routed database the parasitics are extracted and the clocks
+# propagate through the built tree.
 set view $::env(VIEW)
 set ::timing_view 1
-read_constraints [expr {$view eq "func" ? "func" : "capture"}]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "place"} {
+  read_constraints [expr {$view eq "func" ? "func" : "capture"}]
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set ::clock_tree_built 1
+  read_constraints [expr {$view eq "func" ? "func" : "capture"}]
+  set_propagated_clock [all_clocks]
+}
 
 # Write the timing model and, once, the abstract
 set name ${design}_[expr {$view eq "func" ? "" : "test_"}]$corner
-write_timing_model -library_name $name -cell_name $design $build/$name.lib
+write_timing_model -library_name $name -cell_name $design $folder/$name.lib
 if {$corner eq "slow" && $view eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
