@@ -8,7 +8,7 @@ level=${1:?usage: scripts/scan_sim.sh mlrx_link|mlrx_top}
 fault=${FAULT:-}
 seconds=${SCAN_SIM_TIMEOUT:-1800}
 out=build/checks/$level
-openroad="openroad -no_init -exit -threads 3"
+openroad="openroad -no_init -exit -threads 1"
 
 fail() {
   echo "scan sim: FAIL: $*"

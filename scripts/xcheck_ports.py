@@ -2,10 +2,10 @@
 
 # Reads the ports of the top module of a netlist and writes the testbench's
 # include file: idle input drivers, output wires, the instance, the list of
-# control outputs and the deposit task. Every one-bit output counts as a
-# control output; wider outputs are data and are only reported. The deposit
-# task gives each partition flop whose name matches the pattern a random
-# known value.
+# control outputs and the deposit task. Ready inputs idle at 1 and every
+# other input at 0. Every one-bit output counts as a control output, and
+# wider outputs are data, which are only reported. The deposit task gives
+# each partition flop whose name matches the pattern a random known value.
 import re
 import sys
 
@@ -31,7 +31,7 @@ for direction, high, low, name in ports:
     if direction == "input":
         if name in driven:
             continue
-        idle = "'1" if name.endswith("_ready") else "'0"
+        idle = "'1" if name.endswith("ready") else "'0"
         lines.append(f"logic {vector}{name} = {idle};")
     else:
         lines.append(f"wire {vector}{name};")
