@@ -2,10 +2,12 @@
 
 CHECKS := build/checks
 LEVEL ?= mlrx_link
+SCAN_STAGE ?= place
+export SCAN_STAGE
 
 .PHONY: scan-sim scan-sim-fault
 
-# Shift a pattern through every chain of the placed level
+# Shift a pattern through every chain of the level's database of SCAN_STAGE
 scan-sim:
 	scripts/scan_sim.sh $(LEVEL)
 

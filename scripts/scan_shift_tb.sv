@@ -149,7 +149,10 @@ module scan_shift_tb;
         scan_in[chain] = lfsr[chain][0];
         lfsr[chain] = step(lfsr[chain]);
       end
-      if (cycle % 256 == 0) $display("scan sim: shift %0d of %0d", cycle, cycles);
+      if (cycle % 256 == 0) begin
+        $display("scan sim: shift %0d of %0d", cycle, cycles);
+        $fflush();
+      end
     end
 
     // Report each chain

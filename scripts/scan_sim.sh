@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.." || exit 1
 
 level=${1:?usage: scripts/scan_sim.sh mlrx_link|mlrx_top}
 fault=${FAULT:-}
+stage=${SCAN_STAGE:-place}
 seconds=${SCAN_SIM_TIMEOUT:-1800}
 out=build/checks/$level
 openroad="openroad -no_init -exit -threads 1"
@@ -28,7 +29,7 @@ mkdir -p "$out"
 # Trace the chains of a placed level and write its netlist
 trace() {
   local name=$1
-  local database=build/$name/place.odb
+  local database=build/$name/$stage.odb
   [ -f "$database" ] || fail "$database does not exist"
   echo "scan sim: tracing $database"
   DATABASE=$database CHAINS=build/checks/$name/chains.txt NETLIST=build/checks/$name/scan_netlist.v \
@@ -53,7 +54,7 @@ fi
 netlist=$out/scan_netlist.v
 if [ -n "$fault" ]; then
   netlist=$out/scan_netlist_$fault.v
-  FAULT=$fault DATABASE=build/$level/place.odb ORDER=$out/chains.txt.order NETLIST=$netlist \
+  FAULT=$fault DATABASE=build/$level/$stage.odb ORDER=$out/chains.txt.order NETLIST=$netlist \
     $openroad scripts/scan_fault.tcl > $out/scan_fault_$fault.log 2>&1 \
     || { tail -20 $out/scan_fault_$fault.log; fail "fault $fault not planted"; }
   grep "^scan fault:" $out/scan_fault_$fault.log

@@ -105,7 +105,10 @@ module xcheck_tb;
     // Run idle and check
     while (cycle < RunCycles) begin
       @(negedge core_clk);
-      if (cycle % 100 == 0) $display("xcheck: core cycle %0d of %0d", cycle, RunCycles);
+      if (cycle % 100 == 0) begin
+        $display("xcheck: core cycle %0d of %0d", cycle, RunCycles);
+        $fflush();
+      end
     end
 
     // Report each output
