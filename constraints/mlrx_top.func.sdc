@@ -29,25 +29,32 @@ foreach link {0 1 2 3} {
   set_output_delay {*}$outside -min 0 $outputs
 }
 
-# South ports: job ports, decoded-data ports and the scan ports
+# South ports: job ports, decoded-data ports and the core-side scan ports
 set core [at_mean_arrival core_clk]
-set south_inputs [get_ports {job_*_ready dec*_valid dec*_data[*] dec*_tag[*] dec*_last scan_in[*]}]
-set south_outputs [get_ports {job_*_valid job_*_desc[*] dec*_credit scan_out[*]}]
+set south_inputs [get_ports {job_*_ready dec*_valid dec*_data[*] dec*_tag[*] dec*_last}]
+set south_outputs [get_ports {job_*_valid job_*_desc[*] dec*_credit}]
+for {set bit 0} {$bit < 40} {incr bit} {
+  if {$bit % 8 != 7 || $bit >= 32} {
+    set south_inputs [concat $south_inputs [get_ports "scan_in\[$bit\]"]]
+    set south_outputs [concat $south_outputs [get_ports "scan_out\[$bit\]"]]
+  }
+}
 set_input_delay {*}$core -max 375 $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
 set_output_delay {*}$core -max 375 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 
 # Link chains
+# Each partition's eighth chain holds its link-side flops, which run on lclk
+# in this mode, so its scan ports take the south budget against lclkN. The
+# ports carry no data in this mode and shift times them on scan_clk.
 foreach link {0 1 2 3} {
-  # Each partition's link-side chain runs on lclk, so in this mode its scan
-  # ports are timed from core_clk to lclkN and back, the only paths between
-  # those clocks here. They carry no data in this mode and shift times them,
-  # so bound them like a crossing, without clock latency and without hold.
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lclk$link]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lclk$link]
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks lclk$link] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks lclk$link] -to [get_clocks core_clk]
+  set outside [at_mean_arrival lclk$link]
+  set bit [expr {8 * $link + 7}]
+  set_input_delay {*}$outside -max 375 [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]
+  set_output_delay {*}$outside -max 375 [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$bit\]"]
 }
 
 # East ports: AXI4-Stream output
