@@ -89,7 +89,7 @@ dict for {instance spef} $block_spefs {
   if {$cell eq "" || ![get_property $cell is_hierarchical]} {
     stop "$instance is not a linked module"
   }
-  set leaves [llength [get_cells -hierarchical -quiet $instance/*]]
+  set leaves [llength [get_cells -quiet $instance/*]]
   if {!$leaves} {
     stop "$instance holds no cells"
   }
