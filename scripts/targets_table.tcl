@@ -1,6 +1,7 @@
 # Per-level targets table
 
 source flow/common.tcl
+# Report on four threads, half of what the flow stages take
 set_thread_count 4
 source flow/backend.tcl
 source scripts/parasitics.tcl
@@ -18,6 +19,8 @@ set database $::env(DATABASE)
 set mode $::env(MODE)
 set parasitics $::env(PARASITICS)
 set table $::env(TABLE)
+# Hold repair names its buffers hold1, hold2 and so on, unless the flow
+# gives it another prefix
 set hold_pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN) : {^hold[0-9]+$}}]
 if {![file readable $database]} {
   stop "missing database '$database'"
