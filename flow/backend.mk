@@ -26,14 +26,19 @@ $(eval $(call backend_inputs,$(TOP),$(TOP_SDC),mlrx_top,$(LINK_FINAL_VIEWS)))
 
 # Stages
 # The tree session repairs the functional mode, and a second session
-# repairs hold in the test modes on its tree.
+# repairs hold in the test modes on its tree. Global routing and its repair
+# are saved apart from the detailed route, so that the detailed route can
+# be run again alone.
 define backend_stages
 $(1)/cts.odb: $(1)/cts.inputs
 	LEVEL=$(2) STEP=tree $$(OPENROAD) flow/cts.tcl 2>&1 | tee $(1)/cts_tree.log
 	LEVEL=$(2) STEP=test $$(OPENROAD) flow/cts.tcl 2>&1 | tee $(1)/cts_test.log
 
-$(1)/route.odb: $(1)/route.inputs
-	LEVEL=$(2) $$(OPENROAD) flow/route.tcl 2>&1 | tee $(1)/route.log
+$(1)/route_global.odb: $(1)/route.inputs
+	LEVEL=$(2) STEP=global $$(OPENROAD) flow/route.tcl 2>&1 | tee $(1)/route.log
+
+$(1)/route.odb: $(1)/route_global.odb
+	LEVEL=$(2) STEP=detail $$(OPENROAD) flow/route.tcl 2>&1 | tee $(1)/route_detail.log
 
 $(1)/final.odb: $(1)/finish.inputs
 	LEVEL=$(2) $$(OPENROAD) flow/finish.tcl 2>&1 | tee $(1)/finish.log

@@ -3,37 +3,44 @@
 source flow/common.tcl
 source flow/backend.tcl
 
+# Global routing and its repair come first. A second session routes the
+# saved global routes in detail.
+set step $::env(STEP)
+
 read_physical_views
 read_corner_views func
-read_db $build/cts.odb
+read_db $build/[expr {$step eq "global" ? "cts" : "route_global"}].odb
 set_backend_rc
 set_dont_use $placement_dont_use
-estimate_parasitics -placement
+estimate_parasitics [expr {$step eq "global" ? "-placement" : "-global_routing"}]
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# Route globally
-set_global_routing_layer_adjustment $routing_layers $layer_adjustment
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt \
-  -verbose
-estimate_parasitics -global_routing
-report_stage route_global
+if {$step eq "global"} {
+  # Route globally
+  set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt \
+    -verbose
+  estimate_parasitics -global_routing
+  report_stage route_global
 
-# Repair on the global routes, then legalize and reroute what moved
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_hold $hold_margin
-global_route -start_incremental
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
-report_stage route_repair
-write_db $build/route_global.odb
+  # Repair on the global routes, then legalize and reroute what moved
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_hold $hold_margin
+  global_route -start_incremental
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_stage route_repair
+  write_db $build/route_global.odb
+  exit
+}
 
 # Check antennas. The kit's LEFs carry no antenna rules and no diode cell,
 # so there is nothing to repair, only a count to record.
