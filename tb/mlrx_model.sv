@@ -174,6 +174,12 @@ package mlrx_model_pkg;
     int seq = 0;
   endclass
 
+  // PPDU cuts
+  localparam int CUT_NONE = 0;
+  localparam int CUT_MIDDLE = 1;
+  localparam int CUT_AT_DELIMITER = 2;
+  localparam int CUT_AFTER_DELIMITER = 3;
+
   // Element of an A-MPDU as the generator builds it
   localparam int E_MPDU = 0;
   localparam int E_PAD = 1;
@@ -462,8 +468,10 @@ package mlrx_model_pkg;
         move_link(l, ws_abs);
     endfunction
 
-    // Build an A-MPDU into a PPDU; cut = 1 ends the PPDU inside the last MPDU
-    function Ppdu build(int link, Elem elems[$], bit cut = 0);
+    // Build an A-MPDU into a PPDU. A cut ends the PPDU inside the last MPDU:
+    // CUT_MIDDLE about halfway, CUT_AT_DELIMITER at the end of the word that
+    // holds its delimiter, CUT_AFTER_DELIMITER one word later.
+    function Ppdu build(int link, Elem elems[$], int cut = CUT_NONE);
       Ppdu p = new;
       int last_start = -1;
       int last_length = 0;
@@ -495,11 +503,15 @@ package mlrx_model_pkg;
         while (p.stream.size() % 4 != 0)
           p.stream.push_back(8'h00);
       end
-      if (cut && last_start >= 0) begin
+      if (cut != CUT_NONE && last_start >= 0) begin
         int cut_at = ((last_start + 4 + last_length / 2) / 16) * 16;
         int floor_at = ((last_start + 4) / 16 + 1) * 16;
         if (cut_at < floor_at)
           cut_at = floor_at;
+        if (cut == CUT_AT_DELIMITER)
+          cut_at = (last_start / 16 + 1) * 16;
+        else if (cut == CUT_AFTER_DELIMITER)
+          cut_at = (last_start / 16 + 2) * 16;
         if (cut_at >= last_start + 4 + last_length)
           fail($sformatf("generator: cut of PPDU %0d does not fall inside its last MPDU", p.id));
         while (p.stream.size() > cut_at)
@@ -862,7 +874,8 @@ package mlrx_model_pkg;
           if (c.scored == -1) begin
             c.scored = c.released;
             if (c.released) begin
-              cnt_scored[l]++;
+              if (c.epoch == link_epoch[l])
+                cnt_scored[l]++;
               exp_released++;
             end
           end

@@ -221,6 +221,7 @@ module mlrx_tb;
   int late_min [4];
   int late_max [4];
   int bitmaps_seen [4];
+  int order_errors [4];
   int exp_flushed = 0;
   int exp_unstored = 0;
   bit unstored_known = 1;
@@ -408,7 +409,7 @@ module mlrx_tb;
     event_push(phy_q[link], ev);
   endfunction
 
-  function automatic Ppdu send(int link, Elem elems[$], int words_per_job = 16, int budget = 2047, bit cut = 0);
+  function automatic Ppdu send(int link, Elem elems[$], int words_per_job = 16, int budget = 2047, int cut = CUT_NONE);
     Ppdu p = model.build(link, elems, cut);
     p.min_abs = -1;
     foreach (elems[i])
@@ -478,7 +479,9 @@ module mlrx_tb;
       return null;
     end
     if (expq[(link) * 3 + t].items.size() == 0 || expq[(link) * 3 + t].items[0] != job)
-      fail($sformatf("%s: job %0d out of job order for link %0d", what, id, link));
+      fail($sformatf("%s: job %0d out of job order for link %0d (next expected %0s)", what, id, link,
+                     expq[link * 3 + t].items.size() == 0 ? "none"
+                     : $sformatf("job %0d, flush %0d", expq[link * 3 + t].items[0].id, expq[link * 3 + t].items[0].flush)));
     if (job.slot < 0) begin
       check(slot < jobs_param, $sformatf("%s: slot %0d not below JOBS %0d", what, slot, jobs_param));
       if (open_slot[link].exists(slot) && open_slot[link][slot] != job)
@@ -556,17 +559,27 @@ module mlrx_tb;
   // ---------------------------------------------------------------- link side
 
   // A core reset reaches a link side within 6 core_clk and 4 lclk cycles, at
-  // most 8 running lclk cycles. An event accepted meanwhile is discarded and a
-  // bitmap sent meanwhile is cut. A stopped lclk delays this until it runs.
+  // most 8 running lclk cycles, and a link reset within 4 lclk cycles through
+  // its synchronizer, however short the pulse. An event accepted meanwhile is
+  // discarded and a bitmap sent meanwhile is cut. A stopped lclk delays this
+  // until it runs.
   int edges_after_core_fall [4] = '{100, 100, 100, 100};
+  int edges_after_link_fall [4] = '{100, 100, 100, 100};
 
   always @(negedge core_rst_n)
     edges_after_core_fall = '{0, 0, 0, 0};
+
+  for (genvar n = 0; n < 4; n++) begin : link_fall
+    always @(negedge lnk_rst_n[n])
+      edges_after_link_fall[n] = 0;
+  end
 
   for (genvar n = 0; n < 4; n++) begin : link_side
     bit evt_driving = 0;
     bit quiet = 0;
     bit cut = 0;
+    bit reacting = 0;
+    bit reacted = 0;
 
     always @(posedge lclk[n]) begin
       // reset observation
@@ -582,7 +595,9 @@ module mlrx_tb;
       if (armed) begin
         if (edges_after_core_fall[n] < 100)
           edges_after_core_fall[n]++;
-        cut = edges_after_core_fall[n] <= 8;
+        if (edges_after_link_fall[n] < 100)
+          edges_after_link_fall[n]++;
+        cut = edges_after_core_fall[n] <= 8 || edges_after_link_fall[n] <= 4;
         quiet = (!lnk_rst_n[n] && link_low_edges[n] >= 5) || (!core_rst_n && !cut && core_low_edges[n] >= 1);
         if (quiet) begin
           check(!evt_ready[n], $sformatf("link %0d: event ready while the partition is in reset", n));
@@ -601,10 +616,14 @@ module mlrx_tb;
         end
 
         // bitmap words
-        if (quiet || !lnk_rst_n[n] || !core_rst_n || cut) begin
+        reacting = !quiet && (!lnk_rst_n[n] || !core_rst_n || cut);
+        if (quiet || (reacted && !reacting)) begin
           bmp_cur[n] = null;
           bmp_was_waiting[n] = 0;
           bmp_index[n] = 0;
+          owed_at_reset[n] = 0;
+        end else if (reacting) begin
+          reaction_word(n);
         end else begin
           if (bmp_was_waiting[n]) begin
             check(bmp_valid[n], $sformatf("link %0d: bitmap valid withdrawn before the word was taken", n));
@@ -624,6 +643,7 @@ module mlrx_tb;
             bmp_was_waiting[n] = 0;
           end
         end
+        reacted = reacting;
         if (!bmp_ready[n])
           last_bmp_stall[n] = $realtime;
       end
@@ -654,6 +674,43 @@ module mlrx_tb;
       endcase
     end
   end
+
+  // Until a reset reaches the link side, the bitmap port keeps its rules: a
+  // word holds until taken unless valid falls, a header answers a PPDU end
+  // owed before the reset, and each bitmap has its 17 words in order. The
+  // reset may cut a bitmap, so its scoreboard bits are not judged, and CTRL
+  // may clear first, so a header may carry TID 0.
+  bit owed_at_reset [4] = '{0, 0, 0, 0};
+  int tid_at_reset [4] = '{0, 0, 0, 0};
+
+  function automatic void reaction_word(int n);
+    string what = $sformatf("link %0d: bitmap word %0d while a reset reaches the link side", n, bmp_index[n]);
+    if (bmp_was_waiting[n] && bmp_valid[n])
+      check(bmp_data[n] == bmp_prev_data[n] && bmp_last[n] == bmp_prev_last[n],
+            $sformatf("%s: changed before it was taken (0x%016h to 0x%016h)", what, bmp_prev_data[n], bmp_data[n]));
+    if (bmp_valid[n] && bmp_ready[n]) begin
+      check(bmp_last[n] == (bmp_index[n] == 16), $sformatf("%s: last = %0d", what, bmp_last[n]));
+      if (bmp_index[n] == 0) begin
+        check(owed_at_reset[n], $sformatf("%s: header 0x%016h without a PPDU end to answer", what, bmp_data[n]));
+        check(bmp_data[n][63:28] == 0 && bmp_data[n][27:16] == (bmp_data[n][11:0] & 12'hFC0)
+              && (bmp_data[n][15:12] == 4'(tid_at_reset[n]) || bmp_data[n][15:12] == 4'h0),
+              $sformatf("%s: header 0x%016h is not a header of TID %0d or of the reset TID 0", what, bmp_data[n],
+                        tid_at_reset[n]));
+        owed_at_reset[n] = 0;
+      end
+      bmp_index[n] = bmp_last[n] ? 0 : bmp_index[n] + 1;
+      if (bmp_index[n] > 16)
+        bmp_index[n] = 0;
+    end
+    bmp_was_waiting[n] = bmp_valid[n] && !bmp_ready[n];
+    bmp_prev_data[n] = bmp_data[n];
+    bmp_prev_last[n] = bmp_last[n];
+  endfunction
+
+  function automatic void note_reset_owed(int l);
+    owed_at_reset[l] = bitmap_owed(l);
+    tid_at_reset[l] = model.tid;
+  endfunction
 
   function automatic void bitmap_word(int n, bit [63:0] data, bit last, real t);
     int index = bmp_index[n];
@@ -733,6 +790,15 @@ module mlrx_tb;
 
   // ---------------------------------------------------------------- core side
 
+  // A core reset acts within 4 core_clk cycles of its fall, however short the
+  // pulse, so a packet, descriptor or credit seen meanwhile belongs to the
+  // state that the reset abandons
+  int cycles_after_core_fall = 100;
+  bit core_cut = 0;
+
+  always @(negedge core_rst_n)
+    cycles_after_core_fall = 0;
+
   always @(posedge core_clk) begin
     bit quiet;
     cyc++;
@@ -745,9 +811,12 @@ module mlrx_tb;
     else
       core_low_cycles = 0;
     quiet = !core_rst_n && core_low_cycles >= 5;
+    if (cycles_after_core_fall < 100)
+      cycles_after_core_fall++;
+    core_cut = cycles_after_core_fall <= 4;
 
     // credits
-    if (core_rst_n && !core_reset_active && credit_on)
+    if (core_rst_n && !core_reset_active && !core_cut && credit_on)
       for (int p = 0; p < 2; p++)
         if (dec_credit[p]) begin
           credit[p]++;
@@ -777,7 +846,7 @@ module mlrx_tb;
         else
           gap_within++;
       end
-      if (core_rst_n && !core_reset_active) begin
+      if (core_rst_n && !core_reset_active && !core_cut) begin
         sample_job_ports();
         sample_axi();
       end else begin
@@ -1165,7 +1234,7 @@ module mlrx_tb;
       expect_reg(link_reg(l, L_JOBS_ISSUED), jobs_issued[l], 32'hFFFFFFFF, {p, "JOBS_ISSUED"});
       expect_reg(link_reg(l, L_JOBS_RETIRED), jobs_retired[l], 32'hFFFFFFFF, {p, "JOBS_RETIRED"});
       expect_reg_range(link_reg(l, L_JOBS_LATE), late_min[l], late_max[l], {p, "JOBS_LATE"});
-      expect_reg(link_reg(l, L_ORDER_ERRORS), 0, 32'hFFFFFFFF, {p, "ORDER_ERRORS"});
+      expect_reg(link_reg(l, L_ORDER_ERRORS), order_errors[l], 32'hFFFFFFFF, {p, "ORDER_ERRORS"});
       expect_reg(link_reg(l, L_MPDUS), model.cnt_mpdus[l], 32'hFFFFFFFF, {p, "MPDUS"});
       expect_reg(link_reg(l, L_DELIM_ERRORS), model.cnt_delim[l], 32'hFFFFFFFF, {p, "DELIM_ERRORS"});
       expect_reg(link_reg(l, L_FCS_ERRORS), model.cnt_fcs[l], 32'hFFFFFFFF, {p, "FCS_ERRORS"});
@@ -1419,6 +1488,8 @@ module mlrx_tb;
 
   // Clear what the bench expects of the core domain
   function automatic void forget_core();
+    for (int l = 0; l < 4; l++)
+      note_reset_owed(l);
     for (int l = 0; l < 4; l++) begin
       foreach (phy_q[l].items[i])
         if (phy_q[l].items[i].job != null)
@@ -1435,8 +1506,6 @@ module mlrx_tb;
       open_slot[l].delete();
       open_ppdu[l] = new;
       ppdu_ends[l] = new;
-      bmp_index[l] = 0;
-      bmp_cur[l] = null;
       clear_link_expect(l);
     end
     foreach (job_by_id[id])
@@ -1467,6 +1536,7 @@ module mlrx_tb;
     late_min[l] = 0;
     late_max[l] = 0;
     bitmaps_seen[l] = 0;
+    order_errors[l] = 0;
     job_limit[l] = jobs_param;
   endfunction
 
@@ -1505,6 +1575,7 @@ module mlrx_tb;
 
   // Jobs with no descriptor accepted are discarded, the others flushed
   function automatic void forget_link(int l);
+    note_reset_owed(l);
     foreach (phy_q[l].items[i])
       if (phy_q[l].items[i].job != null)
         phy_q[l].items[i].job.discarded = 1;
@@ -1538,8 +1609,6 @@ module mlrx_tb;
     end
     open_ppdu[l] = new;
     ppdu_ends[l] = new;
-    bmp_index[l] = 0;
-    bmp_cur[l] = null;
     clear_link_expect(l);
     model.link_reset(l);
   endfunction
@@ -1767,8 +1836,20 @@ module mlrx_tb;
     elems.push_back(mpdu_elem(w + 700, other, 60));
     elems.push_back(mpdu_elem(w + 701, other, 70, 1));
     elems.push_back(good(w + 2, 300));
-    p = send(0, elems, 8, 2047, 1);
+    p = send(0, elems, 8, 2047, CUT_MIDDLE);
     checkpoint("delimiter and FCS errors");
+
+    phase("errors: PPDUs that end in or just after the word of their last delimiter");
+    w = model.ws;
+    win_lo = w;
+    for (int l = 0; l < 4; l++) begin
+      p = send(l, '{good(w + 6 * l, 40), good(w + 6 * l + 1, 100)}, 8, 2047, CUT_AT_DELIMITER);
+      p = send(l, '{good(w + 6 * l + 2, 36), good(w + 6 * l + 3, 100)}, 8, 2047, CUT_AT_DELIMITER);
+      p = send(l, '{good(w + 6 * l + 4, 40), good(w + 6 * l + 5, 100)}, 8, 2047, CUT_AFTER_DELIMITER);
+    end
+    wait_quiet("truncated at the last delimiter", 20000, 0);
+    bar(w + 24);
+    checkpoint("truncated at the last delimiter");
     check(model.cnt_delim[0] >= 5, $sformatf("errors: generator made only %0d delimiter errors", model.cnt_delim[0]));
 
     phase("errors: duplicates on one link and across links, and an old MPDU");
@@ -1805,6 +1886,25 @@ module mlrx_tb;
     win_lo = w;
     p = send_sns(1, '{w});
     checkpoint("timeout");
+
+    phase("errors: hole skipped after REORDER_TIMEOUT past empty groups of eight");
+    w = model.ws;
+    win_lo = w;
+    packets = total_packets;
+    p = send_sns(0, '{w + 20});
+    wait_delivered(p, "timeout past empty groups");
+    t_end = p.t_end;
+    while (total_packets == packets && $realtime < t_end + 2000.0 * core_period)
+      cycles(1);
+    t_release = $realtime;
+    check(total_packets > packets, "errors: the window did not move past 20 missing SNs after REORDER_TIMEOUT");
+    check(t_release - t_end >= 295.0 * core_period && t_release - t_end <= 500.0 * core_period,
+          $sformatf("errors: 20 missing SNs skipped %0.1f cycles after the later SN arrived, REORDER_TIMEOUT is 300",
+                    (t_release - t_end) / core_period));
+    model.skip_hole();
+    win_lo = w;
+    p = send_sns(1, '{w + 3});
+    checkpoint("timeout past empty groups");
 
     phase("errors: no timeout when REORDER_TIMEOUT is 0");
     set_timeout(0);
@@ -1917,6 +2017,33 @@ module mlrx_tb;
     p.jobs[0].pool_hold = 0;
     checkpoint("events");
     check(late_min[2] == 1, $sformatf("errors: %0d jobs certain to be late on link 2, expected 1", late_min[2]));
+
+    phase("errors: bursts of other-TID MPDUs on every link while the stream is held");
+    axi_mode = READY_HOLD;
+    cycles(20);
+    for (int l = 0; l < 4; l++) begin
+      elems.delete();
+      for (int k = 0; k < 8; k++)
+        elems.push_back(mpdu_elem(1000 + 16 * l + k, other, 30));
+      p = send(l, elems, 64);
+    end
+    wait_quiet("other-TID bursts with the stream held", 20000, 0, 1, 100);
+    axi_mode = READY_ALWAYS;
+    checkpoint("other-TID bursts");
+
+    phase("errors: a later job's words ahead of the oldest job's are order errors");
+    w = model.ws;
+    win_lo = w;
+    pool_hold[0] = 1;
+    p = send_sns(0, '{w}, 100);
+    p = send_sns(0, '{w + 1}, 200);
+    stall_count = 0;
+    while (pool_q[0].items.size() < 2 && !phase_broken)
+      stalled("errors: both jobs of link 0 not accepted by the pool");
+    order_errors[0] = pool_q[0].items[1].words;
+    pool_q[0].items = '{pool_q[0].items[1], pool_q[0].items[0]};
+    pool_hold[0] = 0;
+    checkpoint("order errors");
     require_count("errors packets", total_packets, 15);
   endtask
 
@@ -1998,7 +2125,75 @@ module mlrx_tb;
     wait_releases("final release");
     win_lo = model.ws;
     checkpoint("window moves");
+    scoreboard_slices();
+    move_inside_word();
     require_count("window bitmaps", total_bitmaps, 90);
+  endtask
+
+  // Send the same SNs on link 0, then as duplicates on links 1 to 3, so that
+  // only link 0's pages hold stored MPDUs and the stored copy is known
+  task automatic score_everywhere(int sns[$], string what);
+    Ppdu p;
+    p = send_sns(0, sns, 30, 32);
+    wait_quiet({what, " on link 0"}, 20000, 0, 1, 60);
+    for (int l = 1; l < 4; l++)
+      p = send_sns(l, sns, 30, 32);
+    wait_quiet({what, " on links 1 to 3"}, 20000, 0, 1, 60);
+  endtask
+
+  // Every scoreboard bit but four, on every link
+  task automatic scoreboard_slices();
+    int first;
+    int sns [$];
+    phase("window: every scoreboard bit set on every link, 255 SNs at a time behind a hole");
+    det_mode = 1;
+    win_from_sends = 0;
+    win_span = 0;
+    first = ((model.ws + 64) / 64) * 64;
+    for (int j = 0; j < 4; j++) begin
+      int hole = first + 256 * j;
+      bar(hole);
+      wait_releases($sformatf("release before slice %0d", j));
+      win_lo = model.ws;
+      sns.delete();
+      for (int k = 1; k <= 255; k++)
+        sns.push_back(hole + k);
+      score_everywhere(sns, $sformatf("slice %0d", j));
+      window_probe($sformatf("probe of slice %0d", j));
+    end
+    bar(first + 1024);
+    wait_releases("release of the last slice");
+    win_lo = model.ws;
+    checkpoint("scoreboard slices");
+  endtask
+
+  // Moves inside one scoreboard word clear only the bits that leave. Two
+  // words are scored with holes at bits 10 and 40 of the first and bit 2 of
+  // the second, and the window steps through them by BAR and in-order
+  // release. Each probe needs every scored bit still in the window, and once
+  // a word sits at the top of the window it must read 0.
+  task automatic move_inside_word();
+    int start;
+    int sns [$];
+    int stops [$];
+    phase("window: moves inside one scoreboard word clear exactly the bits that leave");
+    start = ((model.ws + 63) / 64) * 64;
+    bar(start);
+    wait_releases("release before the moves inside one word");
+    win_lo = model.ws;
+    for (int k = 1; k < 128; k++)
+      if (k != 10 && k != 40 && k != 66)
+        sns.push_back(start + k);
+    score_everywhere(sns, "two words");
+    window_probe("probe before the moves inside one word");
+    stops = '{1, 40, 65, 130};
+    foreach (stops[i]) begin
+      bar(start + stops[i]);
+      wait_releases($sformatf("release up to bit %0d", stops[i]));
+      win_lo = model.ws;
+      window_probe($sformatf("probe with the window at bit %0d of the first word", model.ws - start));
+    end
+    checkpoint("moves inside one word");
   endtask
 
   // Full job table and full payload store (review findings 1 and 2)
@@ -2133,6 +2328,68 @@ module mlrx_tb;
         p = send_sns(l, '{l}, 100);
   endtask
 
+  // Random core resets, and link resets of a link whose returns are held, in
+  // traffic with random bitmap backpressure. The held returns are flushed
+  // after the link reset, and a later core reset must clear their count.
+  task automatic reset_storm(int rounds);
+    int tid = model.tid;
+    for (int k = 0; k < rounds; k++) begin
+      int l = rand_range(0, 3);
+      real offset = 0.01 * rand_range(0, 150);
+      det_mode = 0;
+      win_from_sends = 1;
+      win_lo = model.ws;
+      next_abs = model.ws;
+      sn_lead = 60;
+      bmp_mode = '{READY_RANDOM, READY_RANDOM, READY_RANDOM, READY_RANDOM};
+      if (k % 3 == 2)
+        pool_hold[l] = 1;
+      send_round(4'hF, 2, 60, 400, 4);
+      cycles(rand_range(150, 700));
+      if (k % 3 == 2) begin
+        int edges = rand_range(3, 8);
+        note($sformatf("reset storm %0d: link %0d reset for %0d lclk cycles with its returns held", k, l, edges));
+        #(offset);
+        lnk_rst_n[l] = 0;
+        forget_link(l);
+        #(edges * lclk_period[l] + 0.05);
+        lnk_rst_n[l] = 1;
+        pool_hold[l] = 0;
+      end else begin
+        int length = rand_range(3, 12);
+        note($sformatf("reset storm %0d: core reset for %0d core_clk cycles", k, length));
+        #(offset);
+        core_reset(length * core_period + 0.05);
+        set_tid(tid);
+      end
+    end
+
+    // A long core reset, and link 0 resets that meet the end of a core reset's handshake
+    send_round(4'hF, 2, 60, 400, 4);
+    cycles(300);
+    note("reset storm: core reset for 60 ns");
+    core_reset(60.0);
+    set_tid(tid);
+    for (int d = 0; d < 4; d++) begin
+      send_round(4'hF, 1, 60, 200, 4);
+      cycles(300);
+      note($sformatf("reset storm: link 0 reset from %0.1f ns after the rise of a core reset", 3.0 * d - 4.0));
+      fork
+        core_reset(6.0 * core_period + 0.05);
+        begin
+          #(6.0 * core_period + 3.0 * d - 4.0);
+          lnk_rst_n[0] = 0;
+          forget_link(0);
+          #(4.0 * lclk_period[0] + 0.05);
+          lnk_rst_n[0] = 1;
+        end
+      join
+      set_tid(tid);
+    end
+    bmp_mode = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
+    checkpoint("random resets", 0);
+  endtask
+
   task automatic test_reset_core();
     Ppdu p;
     bit [31:0] value;
@@ -2211,6 +2468,27 @@ module mlrx_tb;
     phy_enable[2] = 1;
     p = send_sns(2, '{2}, 100);
     checkpoint("core reset with lclk2 stopped");
+
+    phase("reset_core: link register read held through a core reset");
+    reg_write32(link_reg(3, L_JOB_LIMIT), 3);
+    reg_expect(link_reg(3, L_JOB_LIMIT), 3, 32'h3F, "link 3 JOB_LIMIT before the core reset");
+    read_done = 0;
+    fork
+      begin
+        reg_read32(link_reg(3, L_JOB_LIMIT), value);
+        read_done = 1;
+      end
+    join_none
+    #0.1;
+    core_reset(6.0);
+    wait_read_done("link register read held through the core reset");
+    check(value == 32'(jobs_param),
+          $sformatf("reset_core: link 3 JOB_LIMIT read through a core reset gives 0x%08h, expected its reset value %0d",
+                    value, jobs_param));
+    set_tid(1);
+
+    phase("reset_core: random core and link resets with bitmaps and events in flight");
+    reset_storm(12);
 
     phase("reset_core: traffic after the resets");
     det_mode = 0;
