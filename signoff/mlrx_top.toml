@@ -46,3 +46,14 @@ name = ["*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "mlrx_link_reset"
+text = ["default: core_next = CORE_FREEZE;", "default: link_next = LINK_CLEAR;"]
+reason = "Every arm of both state decoders assigns a named state, so an unused code (6 and 7 on the core side, 5 to 7 on the link side) can only be a power-up value of the state flops, which have no reset. No input leads to one."
+
+[[coverage.exclude]]
+module = "mlrx_regs"
+text = ["end else if (state == WAIT && link_timeout) begin"]
+reason = "A partition's register path leaves reset two core_clk cycles after this block, enters reset two cycles after it and answers every request two cycles after cfg_req, so a link access leaves WAIT on the acknowledgement within four cycles and the 15-cycle timeout never expires."
