@@ -10,7 +10,7 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
 define backend_inputs
 $(1)/cts.inputs: $(1)/place.odb FORCE
 	@flow/hash_inputs.sh $$@ $(1)/place.odb $(2) $(BACKEND_COMMON) \
-	  flow/$(3).tcl flow/cts.tcl $(4) "$$(TOOLS)"
+	  flow/$(3).tcl flow/cts.tcl flow/scan.tcl $(4) "$$(TOOLS)"
 
 $(1)/route.inputs: $(1)/cts.odb FORCE
 	@flow/hash_inputs.sh $$@ $(1)/cts.odb $(2) $(BACKEND_COMMON) \

@@ -6,21 +6,33 @@ set backend_corners {slow fast}
 # Settings by level
 # The link tree of a partition is rooted at its clock mux output and built on
 # its own. A tree built through the mux was balanced to the link branch and
-# took 451 ps of insertion at the slow corner.
+# took 451 ps of insertion at the slow corner. The builder leaves the link
+# tree's ungated registers about 95 ps ahead of its gated ones, so that
+# branch is delayed after the tree. In the test modes the link tree must
+# start about 40 ps after the core_clk pin to stay level with the core tree,
+# which only the port net itself reaches early enough: a buffer of its own
+# at the port put it 70 ps late.
 switch $level {
   mlrx_link {
     set clock_layers M4-M5
     set layer_adjustment 0.25
     set tree_groups {link_tree u_lclk_mux.u_mux/Y}
-    set early_clock_pins {u_lclk_mux.u_mux/B1}
+    set early_clock_pins {}
+    set port_clock_pins {u_lclk_mux.u_mux/B1 core_clk}
+    set balanced_roots {u_lclk_mux.u_mux/Y}
+    set group_scan 1
   }
   mlrx_top {
     set clock_layers M4-M7
     set layer_adjustment 0.25
     set tree_groups {}
     set early_clock_pins {}
+    set port_clock_pins {}
+    set balanced_roots {}
+    set group_scan 0
   }
 }
+set balance_buffer BUFx4_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_root_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10
@@ -81,6 +93,125 @@ proc unchain_clock_pin {name} {
     odb::dbNet_destroy $output
   }
   puts "Clock pin $name: [llength $chain] chain buffers removed, now on [$net getName]"
+}
+
+# Hang a clock pin on a clock port's net, after taking it off the delay
+# chain that the tree builder put in front of it
+proc hang_clock_pin {name port} {
+  set block [ord::get_db_block]
+  unchain_clock_pin $name
+  lassign [split $name /] inst_name pin_name
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect [[$block findBTerm $port] getNet]
+  puts "Clock pin $name: on the $port port net, off [$old getName]"
+}
+
+proc place_near {inst box} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Delay the branch of a clock tree root that reaches no clock gate, one
+# buffer at a time, until its registers' mean arrival at the corner is
+# within half a buffer of the gated registers' mean arrival
+proc balance_register_branch {root master corner} {
+  set block [ord::get_db_block]
+  lassign [split $root /] inst_name pin_name
+  set root_net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  set head ""
+  set gated {}
+  set ungated {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    lassign [branch_registers $inst] registers gates
+    if {$gates} {
+      set gated [dict merge $gated $registers]
+    } elseif {$head eq ""} {
+      set head $inst
+      set ungated $registers
+    } else {
+      error "$root has more than one branch without clock gates"
+    }
+  }
+  if {$head eq "" || ![dict size $gated]} {
+    puts "Clock root $root: no gated and ungated branches to balance"
+    return
+  }
+  set step 0.0
+  set gap_before ""
+  for {set count 0} {1} {incr count} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_register_arrival $gated $corner] - [mean_register_arrival $ungated $corner]}]
+    if {$gap_before ne ""} {
+      set step [expr {$gap_before - $gap}]
+    }
+    puts [format "Clock root %s: ungated registers %.1f ps early at %s after %d buffers" \
+      $root $gap $corner $count]
+    if {$gap < $step / 2 || $count == 16} break
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
+      clkbuf_balance_${count}_[$root_net getName]]
+    set net [odb::dbNet_create $block clknet_balance_${count}_[$root_net getName]]
+    $net setSigType CLOCK
+    set input [$head findITerm A]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    place_near $buffer [$head getBBox]
+    set head $buffer
+    set gap_before $gap
+  }
+}
+
+# The registers below one instance of a clock tree, and whether a clock gate
+# lies on the way
+proc branch_registers {inst} {
+  set registers {}
+  set gates 0
+  set insts [list $inst]
+  while {[llength $insts]} {
+    set insts [lassign $insts inst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set gates 1
+    } elseif {[$master isSequential]} {
+      dict set registers [string map {\\ ""} [$inst getName]] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend insts [$iterm getInst]
+        }
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+# Mean of the registers' mean arrivals at one corner, in ps
+proc mean_register_arrival {registers corner} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set means {}
+  foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
+    if {![dict exists $registers [get_full_name [$pin instance]]]} continue
+    set arrivals [clock_pin_arrivals $pin]
+    dict for {key late} $arrivals {
+      lassign $key clock pin_corner side
+      if {$side ne "max" || $pin_corner ne $corner} continue
+      lappend means [expr {($late + [dict get $arrivals [list $clock $corner min]]) / 2}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
 }
 
 # Free the HB delay cells for hold repair only, since the platform bars them

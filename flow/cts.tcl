@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/backend.tcl
+source flow/scan.tcl
 
 # The tree and the functional repair come first. A second session then
 # repairs hold in the test modes on the saved tree.
@@ -16,6 +17,13 @@ set_dont_use $placement_dont_use
 
 # Build the tree
 if {$step eq "tree"} {
+  # Regroup the scan chains by clock gate. In chains stitched by place
+  # alone, three in four shift hops crossed between clock gates, and those
+  # hops took most of the hold buffers.
+  if {$group_scan} {
+    group_scan_chains
+  }
+
   read_constraints func
   clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -sink_clustering_enable -repair_clock_nets
@@ -26,6 +34,15 @@ if {$step eq "tree"} {
   # test modes.
   foreach pin $early_clock_pins {
     unchain_clock_pin $pin
+  }
+  foreach {pin port} $port_clock_pins {
+    hang_clock_pin $pin $port
+  }
+
+  # Balance the ungated registers of each named root against its gated ones
+  set_propagated_clock [all_clocks]
+  foreach root $balanced_roots {
+    balance_register_branch $root $balance_buffer slow
   }
   set_placement_padding -global -left $cell_padding -right $cell_padding
   detailed_placement

@@ -146,3 +146,94 @@ proc stitch_chain {chain members} {
   }
   odb::dbNet_destroy $old
 }
+
+# Reorder each stitched chain so that the flops of one clock gate follow
+# each other, and a shift hop crosses between clock subtrees only once for
+# each gate. Each gate's flops keep their order along the snake, and the
+# gates follow in the order of their first flop, except that the gate of
+# the last flop comes last. The chain keeps its flops and its last flop, so
+# that its length, its scan_out port and the synchronizer rule are
+# unchanged.
+proc group_scan_chains {} {
+  global scan_chains first_scan_port
+  set block [ord::get_db_block]
+  set hops 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port_index [expr {$first_scan_port + $chain}]
+    set members [chain_members $port_index]
+
+    # Group the flops by clock gate, the last flop's gate last
+    set groups {}
+    foreach flop $members {
+      dict lappend groups [clock_gate_of $flop] $flop
+    }
+    set last_gate [clock_gate_of [lindex $members end]]
+    set last_group [dict get $groups $last_gate]
+    dict unset groups $last_gate
+    dict set groups $last_gate $last_group
+    set order [concat {*}[dict values $groups]]
+
+    # Restitch the SI pins in the new order
+    set source [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+    foreach flop $order {
+      set pin [$flop findITerm SI]
+      if {[$pin getNet] ne $source} {
+        $pin disconnect
+        $pin connect $source
+      }
+      set source [[$flop findITerm QN] getNet]
+    }
+    incr hops [expr {[dict size $groups] - 1}]
+    puts "Scan chain $chain: [llength $order] flops under [dict size $groups] clock gates"
+  }
+  puts "Scan chains: $hops hops between clock gates"
+}
+
+# The scan flops of one chain from its scan_in port to its scan_out port,
+# traced back from scan_out through buffers
+proc chain_members {port_index} {
+  set block [ord::get_db_block]
+  set members {}
+  set net [[$block findBTerm "scan_out\[$port_index\]"] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      if {$net ne [[$block findBTerm "scan_in\[$port_index\]"] getNet]} {
+        error "scan chain $port_index starts at [$net getName], not at its scan_in port"
+      }
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set members [linsert $members 0 $driver]
+      set net [[$driver findITerm SI] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "scan chain $port_index passes [$driver getName] ($master)"
+    }
+  }
+  return $members
+}
+
+# The clock gate, clock mux or clock port at the head of a flop's clock
+# branch, through any clock buffers
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+}
