@@ -49,6 +49,7 @@ module mlrx_dec_buffer #(
   logic [7:0]        ahead_one;
 
   logic [7:0] wr;
+  logic       full;
   logic [7:0] rd;
   logic [7:0] rd_next;
   logic [1:0] in_link;
@@ -85,6 +86,12 @@ module mlrx_dec_buffer #(
   assign in_link = in_tag[7:6];
 
   // Write entries straight from the port
+  // The entry at the write pointer takes the port's lines in every cycle
+  // while the buffer is not full, valid or not, because that entry holds no
+  // word until the pointer moves past it. This keeps the port's valid off
+  // the clock-gate enables, whose clock arrives ahead of the registers'.
+  assign full = fill == 4'd8;
+
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic [127:0] data;
     logic [7:0]   tag;
@@ -92,7 +99,7 @@ module mlrx_dec_buffer #(
 
     mlrx_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid && wr[i]),
+      .enable    (wr[i] && !full),
       .scan_en   (scan_en),
       .gated_clk (entry_gclk[i])
     );
@@ -258,6 +265,9 @@ module mlrx_dec_buffer #(
                       || (advance_one && other_remove && other_link == advance_tag[7:6]);
   assign stay_older    = stay_ahead_zero || (stay_ahead_one && other_remove);
   assign advance_older = advance_ahead_zero || (advance_ahead_one && other_remove);
+
+  // Credits keep a word from arriving at a full buffer
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && full));
 
   // Register the next head
   // The head's control bits come from flops, so that the candidate offered
