@@ -4,6 +4,7 @@ CHECKS := build/checks
 LEVEL ?= mlrx_link
 SCAN_STAGE ?= place
 export SCAN_STAGE
+SCAN_OUT = $(CHECKS)/$(LEVEL)$(if $(filter-out place,$(SCAN_STAGE)),_$(SCAN_STAGE))
 
 .PHONY: scan-sim scan-sim-fault
 
@@ -14,16 +15,16 @@ scan-sim:
 # The scan simulation must fail on a netlist with one flop's SI open and on
 # one with a flop bypassed
 scan-sim-fault:
-	@mkdir -p $(CHECKS)/$(LEVEL)
+	@mkdir -p $(SCAN_OUT)
 	@for fault in cut bypass; do \
-	  log=$(CHECKS)/$(LEVEL)/scan_sim_fault_$$fault.out; \
-	  rm -f $(CHECKS)/$(LEVEL)/scan_sim_$$fault.log; \
+	  log=$(SCAN_OUT)/scan_sim_fault_$$fault.out; \
+	  rm -f $(SCAN_OUT)/scan_sim_$$fault.log; \
 	  echo "scan-sim-fault: $$fault"; \
 	  if FAULT=$$fault scripts/scan_sim.sh $(LEVEL) > $$log 2>&1; then \
 	    echo "scan sim passed a netlist with the fault $$fault"; exit 1; \
 	  fi; \
 	  grep "^scan fault:\|FAIL" $$log; \
-	  grep -q "^SCAN SIM FAIL: 1 of" $(CHECKS)/$(LEVEL)/scan_sim_$$fault.log \
+	  grep -q "^SCAN SIM FAIL: 1 of" $(SCAN_OUT)/scan_sim_$$fault.log \
 	    || { echo "the fault $$fault did not fail exactly one chain in the simulation"; exit 1; }; \
 	done
 

@@ -1,9 +1,5 @@
 # Broken scan netlists for the scan simulation's own test
 
-# Write a netlist of the database with one fault in the middle of its
-# longest own chain, taken from the chain order of the good trace:
-#   cut     the flop's SI pin is left open
-#   bypass  the next flop takes the flop's SI net, so the chain is one shorter
 set fault $::env(FAULT)
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -38,13 +34,14 @@ if {$flop eq "NULL" || $next eq "NULL"} {
 }
 puts "scan fault: chain $chain, flop [expr {$middle + 1}] of [llength $members]"
 
-# Plant the fault
+# Plant the fault in the middle of the chain
 switch $fault {
   cut {
     [$flop findITerm SI] disconnect
     puts "scan fault: SI of [$flop getName] left open"
   }
   bypass {
+    # Leave the flop out, so that the chain is one flop shorter
     set source [[$flop findITerm SI] getNet]
     [$next findITerm SI] disconnect
     [$next findITerm SI] connect $source

@@ -8,7 +8,8 @@ level=${1:?usage: scripts/scan_sim.sh mlrx_link|mlrx_top}
 fault=${FAULT:-}
 stage=${SCAN_STAGE:-place}
 seconds=${SCAN_SIM_TIMEOUT:-1800}
-out=build/checks/$level
+suffix=$([ "$stage" = place ] || echo "_$stage")
+out=build/checks/$level$suffix
 openroad="openroad -no_init -exit -threads 1"
 
 fail() {
@@ -26,25 +27,26 @@ for tool in openroad yosys iverilog vvp timeout; do
 done
 mkdir -p "$out"
 
-# Trace the chains of a placed level and write its netlist
+# Trace the chains of a level and write its netlist
 trace() {
   local name=$1
   local database=build/$name/$stage.odb
+  local folder=build/checks/$name$suffix
   [ -f "$database" ] || fail "$database does not exist"
+  mkdir -p $folder
   echo "scan sim: tracing $database"
-  DATABASE=$database CHAINS=build/checks/$name/chains.txt NETLIST=build/checks/$name/scan_netlist.v \
-    BLOCK_CHAINS=$2 $openroad scripts/scan_chains.tcl > build/checks/$name/scan_chains.log 2>&1 \
-    || { tail -20 build/checks/$name/scan_chains.log; fail "chain trace of $name"; }
-  grep "^scan chains:" build/checks/$name/scan_chains.log
+  DATABASE=$database CHAINS=$folder/chains.txt NETLIST=$folder/scan_netlist.v \
+    BLOCK_CHAINS=$2 $openroad scripts/scan_chains.tcl > $folder/scan_chains.log 2>&1 \
+    || { tail -20 $folder/scan_chains.log; fail "chain trace of $name"; }
+  grep "^scan chains:" $folder/scan_chains.log
 }
 
 netlists=()
 models=(tb/models/ICGx1_ASAP7_75t_R.sv)
 if [ "$level" = mlrx_top ]; then
-  mkdir -p build/checks/mlrx_link
   trace mlrx_link ""
-  trace mlrx_top "mlrx_link build/checks/mlrx_link/chains.txt"
-  netlists+=(build/checks/mlrx_link/scan_netlist.v)
+  trace mlrx_top "mlrx_link build/checks/mlrx_link$suffix/chains.txt"
+  netlists+=(build/checks/mlrx_link$suffix/scan_netlist.v)
   models+=(tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv)
 else
   trace mlrx_link ""
