@@ -37,14 +37,15 @@ set_output_delay {*}$link -min 0 $north_outputs
 # wire and at most a buffer on each side, so each side gets half the cycle.
 set core [at_mean_arrival core_clk]
 set south_inputs [get_ports {
-  core_rst_n scan_in[*]
+  core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   dw_valid dw_data[*] dw_tag[*] dw_last dw_stored dw_addr[*]
   pd_ready jd_ready
   cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_tid[*] cfg_ws[*] cfg_rel[*]
   time_base[*]
 }]
 set south_outputs [get_ports {
-  scan_out[*] dw_ready
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  dw_ready
   pd_valid pd_addr[*] pd_lane[*] pd_length[*] pd_sn[*] pd_tid[*] pd_verdict[*]
   jd_valid jd_slot[*] jd_deadline[*] jd_param[*]
   st_active st_ack st_rdata[*] st_safe_page[*] st_safe_valid
@@ -53,6 +54,17 @@ set_input_delay {*}$core -max 470 $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
 set_output_delay {*}$core -max 470 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
+
+# Link-side scan ports
+# The eighth chain holds the link-side flops, which lclk clocks in this
+# mode, so its two ports take the south budget against lclk. Against
+# core_clk they were crossings, bounded by one core_clk cycle less the
+# reference register's latency. The ports carry no data in this mode, and
+# the shift mode times them on scan_clk.
+set_input_delay {*}$link -max 470 [get_ports {scan_in[7]}]
+set_input_delay {*}$link -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$link -max 470 [get_ports {scan_out[7]}]
+set_output_delay {*}$link -min 0 [get_ports {scan_out[7]}]
 
 # Link reset
 # The link reset comes straight from the top's pin, asynchronous, and meets
