@@ -194,17 +194,19 @@ module mlrx_rob_axis #(
   always_ff @(posedge out_clk) begin
     m_axis_tdata <= data_q[head_q];
     m_axis_tkeep <= head_keep;
-    m_axis_tlast <= head.last;
     m_axis_tuser <= head.user;
   end
 
+  // Reset the control bits, so that none is unknown after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
       count_released <= 1'b0;
     end else begin
       if (pop) begin
         m_axis_tvalid <= 1'b1;
+        m_axis_tlast <= head.last;
       end else if (m_axis_tready) begin
         m_axis_tvalid <= 1'b0;
       end
