@@ -111,10 +111,9 @@ module mlrx_rob (
   logic [3:0]  rec_tid;
   logic [2:0]  rec_verdict;
   logic        rec_take;
-  logic [1:0]  hold_link;
-  logic [6:0]  hold_page;
-  logic        intake_hold;
-  logic        window_hold;
+  logic [3:0][6:0] oldest_page;
+  logic [3:0]  intake_hold;
+  logic [3:0]  window_hold;
 
   mlrx_rob_intake u_intake (
     .clk         (clk),
@@ -137,8 +136,7 @@ module mlrx_rob (
     .rec_tid     (rec_tid),
     .rec_verdict (rec_verdict),
     .rec_take    (rec_take),
-    .hold_link   (hold_link),
-    .hold_page   (hold_page),
+    .oldest_page (oldest_page),
     .hold        (intake_hold)
   );
 
@@ -181,8 +179,7 @@ module mlrx_rob (
     .window_start    (window_start),
     .count_dropped   (count_dropped),
     .count_hole_skip (count_hole_skip),
-    .hold_link       (hold_link),
-    .hold_page       (hold_page),
+    .oldest_page     (oldest_page),
     .hold            (window_hold)
   );
 
@@ -335,9 +332,8 @@ module mlrx_rob (
     .link_active    (link_active),
     .safe_page      (safe_page),
     .safe_valid     (safe_valid),
-    .hold_link      (hold_link),
-    .hold_page      (hold_page),
-    .hold           (intake_hold || window_hold)
+    .oldest_page    (oldest_page),
+    .hold           (intake_hold | window_hold)
   );
 
 endmodule

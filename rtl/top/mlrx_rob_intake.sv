@@ -28,10 +28,10 @@ module mlrx_rob_intake #(
   output logic [2:0]      rec_verdict,
   input  logic            rec_take,
 
-  // pages that a record still on its way starts in
-  input  logic [1:0]      hold_link,
-  input  logic [6:0]      hold_page,
-  output logic            hold
+  // oldest page of each link, and the links with a record here that
+  // starts in it
+  input  logic [3:0][6:0] oldest_page,
+  output logic [3:0]      hold
 );
 
   localparam int PW = $clog2(DEPTH);
@@ -154,12 +154,17 @@ module mlrx_rob_intake #(
     end
   end
 
-  // Hold a page while a record that starts there waits here
+  // Hold a link's oldest page while a record that starts there waits here
+  // Each link compares its own records with its own oldest page, so that
+  // the page-freeing turn selects among four results and does not fan out
+  // to every record.
   always_comb begin
-    hold = pd_valid[hold_link] && pd_addr[hold_link][10:4] == hold_page && (pd_verdict[hold_link] == 3'd0 || pd_verdict[hold_link] == 3'd5);
-    for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[hold_link][i] && entry[hold_link][i].addr[10:4] == hold_page && (entry[hold_link][i].verdict == 3'd0 || entry[hold_link][i].verdict == 3'd5)) begin
-        hold = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      hold[k] = pd_valid[k] && pd_addr[k][10:4] == oldest_page[k] && (pd_verdict[k] == 3'd0 || pd_verdict[k] == 3'd5);
+      for (int i = 0; i < DEPTH; i++) begin
+        if (entry_valid[k][i] && entry[k][i].addr[10:4] == oldest_page[k] && (entry[k][i].verdict == 3'd0 || entry[k][i].verdict == 3'd5)) begin
+          hold[k] = 1'b1;
+        end
       end
     end
   end

@@ -26,9 +26,8 @@ module mlrx_rob_pages (
   input  logic [3:0]      link_active,
   input  logic [3:0][6:0] safe_page,
   input  logic [3:0]      safe_valid,
-  output logic [1:0]      hold_link,
-  output logic [6:0]      hold_page,
-  input  logic            hold
+  output logic [3:0][6:0] oldest_page,
+  input  logic [3:0]      hold
 );
 
   logic [127:0]      free_q;
@@ -168,9 +167,8 @@ module mlrx_rob_pages (
   assign oldest = first_q[turn_q];
   assign fenced = fence_q[turn_q];
   assign safe_past = oldest != last_q[turn_q] && safe_valid[turn_q] && safe_page[turn_q] != oldest;
-  assign free_ok = !release_q && owned_q[turn_q] && count_q[oldest] == 4'd0 && !hold && (fenced || safe_past);
-  assign hold_link = turn_q;
-  assign hold_page = oldest;
+  assign free_ok = !release_q && owned_q[turn_q] && count_q[oldest] == 4'd0 && !hold[turn_q] && (fenced || safe_past);
+  assign oldest_page = first_q;
 
   // Release the page a cycle after the decision
   // A start can no longer be counted on the page by then, because the hold

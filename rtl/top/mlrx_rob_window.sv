@@ -36,10 +36,10 @@ module mlrx_rob_window (
   output logic        count_dropped,
   output logic        count_hole_skip,
 
-  // page that the record in this stage starts in
-  input  logic [1:0]  hold_link,
-  input  logic [6:0]  hold_page,
-  output logic        hold
+  // oldest page of each link, and the links with a record in these stages
+  // that starts in it
+  input  logic [3:0][6:0] oldest_page,
+  output logic [3:0]      hold
 );
 
   logic        r_valid_q;
@@ -226,9 +226,12 @@ module mlrx_rob_window (
 
   // Hold the start page of a record in either stage
   always_comb begin
-    hold = r_valid_q && (is_keep || is_other) && r_link_q == hold_link && r_addr_q[10:4] == hold_page;
-    if ((apply_store_q || apply_other_q) && apply_desc_q[28:27] == hold_link && apply_desc_q[10:4] == hold_page) begin
-      hold = 1'b1;
+    hold = 4'd0;
+    if (r_valid_q && (is_keep || is_other) && r_addr_q[10:4] == oldest_page[r_link_q]) begin
+      hold[r_link_q] = 1'b1;
+    end
+    if ((apply_store_q || apply_other_q) && apply_desc_q[10:4] == oldest_page[apply_desc_q[28:27]]) begin
+      hold[apply_desc_q[28:27]] = 1'b1;
     end
   end
 
