@@ -177,6 +177,11 @@ clean-link:
 clean-top:
 	rm -rf $(TOP)
 
+# Both levels to GDS, their sign-off and the project's own scripts
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # Continuous integration, the test command of the README
 .PHONY: ci check-floorplan-fault
 

@@ -330,6 +330,15 @@ port and 100 ps of the partitions. The top's flops that face partition
 ports are clocked within 20 ps of the mean of those partitions' port
 registers.
 
+The top's tree is built in three parts. The SRAM and partition clock pins
+are taken off the root net first, so that the tree builder balances the
+top's own registers and clock gates alone, with SLVT buffers and balanced
+gate levels. Each SRAM's clock pin is then hung on the tree net near it
+whose arrival at the fast corner lies about 30 ps ahead of the registers
+that drive its inputs. The partitions get a trunk of their own from the
+root net, one buffer near the mux and one under each partition's
+``core_clk`` pin, so that their sinks land near the top's registers.
+
 Scan chains stay within one level and one clock domain and hold at most
 1,500 flops: eight in each partition and eight in the top, 40 in all. No
 chain ends on a synchronizer's first stage. Clock gates are

@@ -29,12 +29,30 @@ switch $level {
     set early_clock_pins {}
     set port_clock_pins {}
     set balanced_roots {}
-    set group_scan 0
+    set group_scan 1
   }
 }
 set balance_buffer BUFx4_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_root_buffer BUFx12_ASAP7_75t_L
+set tree_options {}
+
+# The top's tree
+# The top's registers spread over 300 um and sit behind 279 clock gates. The
+# stock tree through its LVT buffers reached 594 ps at the slow corner, with
+# a 133 ps spread of the registers' mean arrivals. SLVT buffers and
+# balanced gate levels gave 513 ps and 98 ps in a trial build
+# (runs/top_cts.rst). The SRAMs and the partitions come off the root net for
+# the build (flow/cts_top.tcl).
+if {$level eq "mlrx_top"} {
+  set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+  set tree_root_buffer BUFx12_ASAP7_75t_SL
+  set tree_options {-balance_levels}
+  set sram_clock_lead 30
+  set sram_clock_reach 60
+  set partition_clock_buffer BUFx12_ASAP7_75t_SL
+  set root_clock_net clk
+}
 set setup_margin 10
 set hold_margin 10
 

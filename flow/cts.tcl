@@ -25,8 +25,12 @@ if {$step eq "tree"} {
   }
 
   read_constraints func
+  if {$level eq "mlrx_top"} {
+    source flow/cts_top.tcl
+    set blocks [detach_block_clock_pins $root_clock_net]
+  }
   clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets {*}$tree_options
 
   # Clock the link clock mux early again. The functional mode stops core_clk
   # there, so the builder sees no tree behind it and delays it to the core
@@ -43,6 +47,23 @@ if {$step eq "tree"} {
   set_propagated_clock [all_clocks]
   foreach root $balanced_roots {
     balance_register_branch $root $balance_buffer slow
+  }
+
+  # Hang the top's SRAMs on the register tree and its partitions on a trunk
+  if {$level eq "mlrx_top"} {
+    estimate_parasitics -placement
+    set srams {}
+    set partitions {}
+    foreach entry $blocks {
+      set master [[[ord::get_db_block] findInst [lindex $entry 0]] getMaster]
+      if {[$master getName] in $hardened_blocks} {
+        lappend partitions $entry
+      } else {
+        lappend srams $entry
+      }
+    }
+    hang_srams $srams $sram_clock_lead $sram_clock_reach
+    build_partition_trunk $root_clock_net $partitions $partition_clock_buffer
   }
   set_placement_padding -global -left $cell_padding -right $cell_padding
   detailed_placement
@@ -77,6 +98,9 @@ check_supplies
 estimate_parasitics -placement
 report_stage cts_$step
 report_clock_tree $build/cts_$step.clock.rpt $tree_groups
+if {$level eq "mlrx_top" && $step eq "tree"} {
+  report_partition_clocks $partitions [partition_internal_mean mlrx_link]
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $build/cts_$step.paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
