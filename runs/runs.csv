@@ -16,3 +16,4 @@ link_cts_through_mux,mlrx_link,cts,-84.6,-23322.6,-80.5,,not routed,,27325,tree 
 link_cts,mlrx_link,cts,35.0,0.0,8.3,,not routed,5153,31251,functional tree and repair at slow and fast; 3954 hold buffers (404 um2); insertion 312 ps slow; test-mode hold repair added 438 more
 link_route_global,mlrx_link,route_global,-165.1,-561.1,6.8,0 (global route),not routed,5198,31689,on global-route parasitics before repair; 13 failing endpoints
 link_route_repair,mlrx_link,route_global,3.6,0.0,9.2,0 (global route),not routed,5207,31761,after repair on global routes; 4445 hold buffers (454 um2)
+top_hold_by_link,mlrx_top,place,-40.7,-986.3,-6.0,0.10 (placement),not routed,8525,52960,page-freeing hold compared per link; shift 2414 ps; capture 4155 ps; worst path in the dispatcher

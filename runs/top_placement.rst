@@ -244,6 +244,59 @@ A registered zero flag for each page's count would cut this path, but it
 adds 128 flops, which leaves the chains with 2 flops to spare. The path is
 left to timing repair after the clock tree.
 
+Page-freeing hold by link: the current top
+------------------------------------------
+
+Three later RTL changes moved the top's placement: the port buffers' clock
+gates no longer take the port's valid (a timing fix found in the clock tree
+trials), ``m_axis_tlast`` got a reset, and the page-freeing hold now
+compares each link's records with that link's own oldest page. Before the
+last change the same page-freeing path read -94.4 ps in one placement
+(RTL of ``e0a23cf``), because the turn register reached every intake entry
+and window stage through three buffer levels::
+
+    -94.4    17  u_rob.hold_link[1]$_SDFFE_PN0P_/QN   u_rob.hold_link[1]$_SDFFE_PN0P_/D
+
+With the change (run ``top_hold_by_link``) synthesis gave 48,949 cells and
+11,853 flops, and the placed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_queue2``
+     - ``top_hold_by_link``
+   * - cells after synthesis
+     - 49,025
+     - 48,949
+   * - cells after placement
+     - 52,720
+     - 52,960
+   * - standard-cell area
+     - 8,471 um2
+     - 8,525 um2
+   * - cells, taps and macros over the core
+     - 73.8%
+     - 73.9%
+   * - ``core_clk`` WNS, func
+     - -36.8 ps
+     - -40.7 ps
+   * - ``core_clk`` TNS, func
+     - -456 ps
+     - -986 ps
+   * - ``scan_clk`` WNS, shift
+     - 2,441 ps
+     - 2,414 ps
+   * - ``scan_clk`` WNS, capture
+     - 4,160 ps
+     - 4,155 ps
+
+The page-freeing paths are gone from the worst list. The worst paths now
+run from one link's job queue head key through the dispatcher's earliest
+deadline selection into another link's queue head, 16 cells deep::
+
+    -40.7    16  u_dispatch.g_queue[2].u_queue.head_key[39]   u_dispatch.g_queue[0].u_queue.head_valid[2]
+
 Test modes
 ----------
 

@@ -13,33 +13,38 @@ hardened partition `mlrx_link` and all twelve SRAM macros.
 
 ![Placed top level](doc/images/mlrx_top_place.png)
 
-The picture shows the placed top level of run `top_queue2` (the four
+The picture shows the placed top level of run `top_hold_by_link` (the four
 partitions along the north edge, the SRAM row along the south edge), drawn
 by `scripts/layout_picture.py`.
 
-**Status: not signed off.** Both levels have been synthesized and placed;
-no clock tree, routing or full sign-off run has been made, and the RTL is not
-frozen.
+**Status: not signed off.** Both levels are synthesized and placed from the
+committed scripts. The partition has a clock tree and global routing; the
+top's clock tree stage has run only in trials, and neither level has a GDS
+or a full sign-off run yet. The RTL is not frozen.
 
 ## Targets and results
 
-Flow runs are listed in `runs/runs.csv` with their records in `runs/`; bench
-figures come from sign-off's function runs of both levels on commit
-`e7b9161`.
+Flow runs are listed in `runs/runs.csv` with their records in `runs/`; bench,
+mutant and coverage figures come from sign-off's function runs of both
+levels on the bench of commit `eea0f55`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Partition timing, `core_clk` 941 ps, slow corner, placed | WNS within 5% of the period | WNS +69.7 ps, TNS 0 | run `link_jobs20_latest` |
-| Top timing, same | WNS within 5% of the period | WNS -36.8 ps, TNS -0.46 ns in func; shift +2,441 ps, capture +4,160 ps; all failures in the reorder buffer's page freeing | run `top_queue2`, commit `cbc89b9` |
+| Top timing, same | WNS within 5% of the period | WNS -40.7 ps, TNS -0.99 ns in func; shift +2,414 ps, capture +4,155 ps | run `top_hold_by_link` |
 | Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 26,270 cells after synthesis, 25,806 placed, at `JOBS` = 20 | run `link_jobs20_latest`, `runs/jobs_sizing.rst` |
-| Top size, own cells | 17,000 (estimate); sign-off bar 1.5 times its locked 34,000 | 49,025 cells after synthesis, 52,720 placed, 2.9 times the estimate | run `top_queue2` |
+| Top size, own cells | 17,000 (estimate); sign-off bar 1.5 times its locked 34,000 | 48,949 cells after synthesis, 52,960 placed, 2.9 times the estimate | run `top_hold_by_link` |
 | Partition utilization | 58% | 58.4% | run `link_jobs20_latest` |
-| Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 773; top 8 chains of at most 1,482 | runs `link_jobs20_latest`, `top_queue2` |
-| Ack latency, last decoded word to bitmap header | at most 16.28 ns | 13.72 ns worst in the workload | bench `+test=workload` |
-| Release rate | at least 95% | 98.4% in the workload, 95.6% with 72-byte MPDUs | bench `+test=workload`, `+test=short_mpdu` |
-| Bench runs | every run passes | 8 of 8 at both levels | `make ci` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition passes (one survivor); top 25 of 30, open | `make ci` |
-| Hold buffers, insertion, skew, SLVT share, IR drop, DRC, LVS | the customer requirements, targets | not measured: no clock tree or routing yet | |
+| Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 773; top 8 chains of at most 1,482; every chain of the placed partition and of the placed top of `cbc89b9` shifts in `make scan-sim` | runs `link_jobs20_latest`, `top_hold_by_link`, `runs/own_checks.rst` |
+| Ack latency, last decoded word to bitmap header | at most 16.28 ns | 14.31 ns worst in the workload (seed 1); missed on some seeds of the reset run, up to 16.554 ns (`signoff/pending`) | bench `+test=workload`, seed sweep |
+| Release rate | at least 95% | 98.3% in the workload, 95.6% with 72-byte MPDUs | bench `+test=workload`, `+test=short_mpdu` |
+| Bench runs | every run passes | 8 of 8 at both levels (seed 1) | `make ci` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 15 of 20; partition 29 of 30 and 20 of 20 | `make ci` |
+| Coverage | 90% of lines and branches | top 99.64% and 99.51%; partition 99.15% and 98.86%; not yet in CI | sign-off `--only coverage` |
+| Partition clock tree, slow corner | insertion 350 ps, skew 80 ps | `core_clk` 341.8 ps and 61.6 ps; `lclk` 261.9 ps and 12.6 ps (estimated parasitics) | partition clock tree stage, `runs/link_route.rst` |
+| Hold buffers, partition | under 8% of standard-cell area | 8.62% on the first tree, 7.02% of it on scan hops; chains since regrouped by clock gate | `runs/own_checks.rst` |
+| SLVT share | at most 32% of cells | partition 7.48% after its tree; top 10.1% after synthesis | targets table, top synthesis |
+| Top clock tree, IR drop, DRC, LVS | the customer requirements | not measured: the top has no flow-built tree or routing yet | `runs/top_cts.rst` |
 
 ## Tools
 
@@ -57,6 +62,11 @@ models Debian's `rumur` package.
 | `make bench` | builds the bench with Verilator and runs every test |
 | `make model` | runs the Murphi models of the reorder protocol (outside CI, about ten minutes) |
 | `make link`, `make top`, `make` | synthesis, floorplan, power grid, scan and placement of each level, with timing reports in `build/` |
+| `make link-final`, `make top-final` | clock tree, routing, fill and GDS of each level; the partition's views from its routed database |
+| `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, and the project's own scripts below (hours) |
+| `make scan-sim LEVEL=...`, `make xcheck` | the scan shift simulation through every chain of a level, and the four-state reset check of the top's netlist |
+| `make flat-timing`, `make targets` | flat timing of both netlists in every mode at the slow and fast corners, and each level's table of utilization, insertion, skew, SLVT share and hold buffers by cause |
+| `make scan-sim-fault`, `make xcheck-fault`, `make flat-timing-fault`, `make targets-fault`, `make check-floorplan-fault` | each own check on a bad input, which it must fail |
 
 `build/` holds every result and may be a link to a cache folder.
 
@@ -65,14 +75,30 @@ models Debian's `rumur` package.
 - The top is about three times its size estimate (reorder buffer about
   30,000 cells, port buffers and job queues most of the rest), and its
   11,853 flops leave 147 to spare in its eight chains of 1,500.
-- The top misses `core_clk` by 36.8 ps at placement, on the page-freeing
-  decision of the reorder buffer; this is left to repair after the clock
-  tree.
-- The top's benches miss one mutant of the bar (`signoff/pending`).
+- The top misses `core_clk` by 40.7 ps at placement, in the dispatcher's
+  earliest-deadline selection; this is left to repair after the clock tree.
+- Neither level has a GDS or a full sign-off run. The partition's detailed
+  routing was still running when this was written, and the top's clock tree
+  stage has only run in trials (`runs/top_cts.rst`), which stopped at
+  -100 ps of setup with a 305 ps spread of register arrivals.
+- The ack latency is missed on some seeds of the reset run (up to
+  16.554 ns against 16.28 ns): the last decoded word of a PPDU can wait
+  behind other links' words in its port buffer. Seed 30 of the same run
+  sees an event ready while the partition is in reset. The bench's results
+  also change between builds of the same sources, so the coverage build's
+  reset run failed once and passed once (`signoff/pending`). Coverage is
+  therefore not in CI yet.
+- The four-state reset check deposits known values into the partitions'
+  reset-handshake flops, which have no reset (`runs/own_checks.rst`).
 - The bench's reset run passes on the earlier, faulty reset handshake; the
   handshake fix rests on a directed simulation (`runs/bench_integration.rst`).
 - A clock-gate mutant on a test-enable pin survives at the partition, since
   no run drives `scan_en`.
+- The top's early sign-off finds the partitions' `lclk` pins unclocked in
+  the test modes, because sign-off reads one partition view per corner for
+  every mode, and only the test view shows the link tree on `core_clk`
+  there. The flow's own test-mode checks read the test view and are clean.
+- The RTL is not frozen.
 - If the MAC holds `m_axis_tready` low for long while MPDUs of another TID
   or beyond the window end keep arriving, the top stops granting records and
   a partition's four-record queue can overflow (an assertion reports it in
