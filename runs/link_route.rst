@@ -1,113 +1,249 @@
 Link partition clock tree and routing
 =====================================
 
-These runs took the placed ``mlrx_link`` (run ``link_jobs20_latest``)
-through the clock tree, routing and finishing with ``make link-final``,
-timed and repaired at the slow and fast corners together, with clock wires
-estimated on M5 and the HB delay cells freed for hold repair.
+These runs took the placed ``mlrx_link`` of run ``link_jobs20_latest``
+through the clock tree, routing and finishing, timed and repaired at the
+slow and fast corners together, with clock wires estimated on M5 and the HB
+delay cells freed for hold repair. The current run is
+``link_final_balanced``. Its tree stage started from the placement of
+``link_jobs20_latest``, which was made under the earlier functional
+constraints (see the last section).
 
 Clock tree
 ----------
 
-The first tree was built as the test modes clock the partition, with the
-link clock mux passing the ``core_clk`` pin, so that the builder would
-balance the link tree against the core tree. It did, but it balanced every
-branch to the longest one, which runs through the mux and a clock gate, and
-put up to eleven delay buffers in front of each branch::
+The tree is built in the functional mode, with the link tree rooted at the
+output of the link clock mux (``u_lclk_mux.u_mux/Y``). A first tree built
+as the test modes clock the partition, with the mux passing the
+``core_clk`` pin, was balanced to the branch through the mux and took
+451 ps of insertion at the slow corner, over the 350 ps of the plan.
 
-    core_clk   slow   all          5406     451.0     335.2
-    core_clk   fast   all          5406     258.9     194.3
+The functional mode stops ``core_clk`` at the mux, so the builder sees no
+tree behind the mux's ``B1`` input and delays it to the core registers.
+The first routed run (``link_cts``) took ``B1`` off that chain onto the
+first shared net up the tree, which left three misses against the plan:
 
-The slow-corner insertion of 451 ps is over the 350 ps of the plan, and the
-late port registers failed hold at their inputs by up to 56 ps at the fast
-corner. The tree is now built in the functional mode, with the link tree
-rooted at the mux output. That tree came out at 312 ps.
+- In the test modes the link tree followed the core tree by 140 ps at the
+  slow corner and 77 ps at the fast one, against 20 ps.
+- The ``lclk`` registers' mean arrivals spread over 102 ps at the slow
+  corner, against 80 ps.
+- Hold buffers took 454 um2 after repair at global route, 8.7% of the
+  standard-cell area, against 8%.
 
-The functional mode stops ``core_clk`` at the mux, so the builder put its
-``B1`` pin behind a chain of twelve delay buffers, at the core registers'
-insertion. In the test modes the link tree then followed the core tree by
-400 ps, and capture needed 1,418 more hold buffers on the crossings. The
-stage now takes ``B1`` off that chain onto the first net up the tree with
-other loads. That left the link tree still 140 ps late at the slow corner
-in the test modes (table below), because that net lies below part of the
-chain. ``B1`` has to hang on the ``core_clk`` port net itself, which this
-run does not yet do.
+Diagnosis
+---------
+
+The mean arrival of each clock gate's registers, in the functional mode at
+the slow corner, showed where the ``lclk`` spread came from. The 50
+ungated registers of the link tree arrive about 90 ps before its gated
+ones, while the core tree's ungated registers sit at its mean::
+
+    lclk       mux (ungated)                                     50 mean  145.8
+    lclk       u_ingress.u_hold_gate.u_icg                       64 mean  234.5
+    lclk       u_ingress.u_event_fifo.g_entry\[3\].u_entry_gate  64 mean  245.9
+    core_clk   port (ungated)                                   423 mean  265.9
+
+``B1`` sat on the twelfth buffer of the delay chain that the builder put
+in front of the core tree's clock gates, at 189 ps at the slow corner.
+Less the link tree's own 227 ps from the mux input, the link tree had to
+start about 38 ps after the ``core_clk`` pin to be level with the core
+tree. Only the port net arrives that early. Trials on the tree database,
+with the link tree already balanced, gave these ``B1`` arrivals (slow
+corner, functional mode, ps):
 
 .. list-table::
    :header-rows: 1
 
-   * - Tree figure (ps, mean arrivals)
-     - slow
-     - fast
+   * - ``B1`` driven by
+     - ``B1`` arrival
+     - ``core_clk`` mean
+     - link tree behind core tree, estimated
+   * - BUFx4 at the port
+     - 107.0
+     - 267.2
+     - +69
+   * - BUFx12 at the port
+     - 87.5
+     - 268.0
+     - +48
+   * - BUFx12 50 um up
+     - 81.7
+     - 268.9
+     - +44
+   * - the port net itself
+     - 54.6
+     - 292.8
+     - -9
+
+The port net also loads the partition's ``core_clk`` driver with about
+110 um of wire, which delays the whole core tree by 25 ps. The test modes
+then measured +5 ps at the slow corner, so the estimate from the
+functional mode is about 8 ps early.
+
+Of the 6,153 shift hops in the chains stitched at placement, 4,489 joined
+flops of different clock gates, and they carried 3,562 of the 4,392 hold
+buffers after the tree stage (364 of 448 um2). The 1,664 hops inside one
+gate carried 10. A shift hop is timed for hold in every mode, because the
+flow leaves ``scan_en`` free, and the gated subtrees' means differ by up to
+60 ps.
+
+Fixes
+-----
+
+The tree stage now makes three changes, each in its own step:
+
+- Before the tree, each chain is restitched so that the flops of one clock
+  gate follow each other in their snake order. The chains keep their flops,
+  lengths and last flops; 306 hops cross between gates.
+- After the tree, ``B1`` hangs on the ``core_clk`` port net.
+- The ungated branch of the link tree is delayed one BUFx4 at a time until
+  its mean arrival at the slow corner is within half a buffer of the gated
+  registers'. Four buffers were inserted::
+
+      Clock root u_lclk_mux.u_mux/Y: ungated registers 89.6 ps early at slow after 0 buffers
+      Clock root u_lclk_mux.u_mux/Y: ungated registers 16.0 ps early at slow after 3 buffers
+      Clock root u_lclk_mux.u_mux/Y: ungated registers -8.1 ps early at slow after 4 buffers
+
+The link-side scan ports (``scan_in[7]`` and ``scan_out[7]``) now take the
+south budget of 470 ps against ``lclk`` in the functional mode instead of
+against ``core_clk``. Their chain holds the link-side flops, which ``lclk``
+clocks in that mode. Against ``core_clk`` they were crossings, bounded by
+one ``core_clk`` cycle less the reference register's latency, and
+``scan_in[7]`` was the worst path at global route (-165 ps). The ports
+carry no data in the functional mode, and the shift mode times them
+against ``scan_clk``.
+
+Results
+-------
+
+Figures from the stage reports of run ``link_cts`` (before) and
+``link_cts_balanced`` (after), in ps and at the tree stage unless the row
+says otherwise. The test-mode figure is the link tree's mean arrival less
+that of the other registers, in the capture-mode tree report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before, slow
+     - Before, fast
+     - After, slow
+     - After, fast
    * - ``core_clk`` insertion, func
      - 312.3
      - 175.7
+     - 341.8
+     - 191.6
    * - ``core_clk`` spread of the registers' mean arrivals, func
      - 61.5
+     - 35.4
+     - 61.6
      - 35.4
    * - ``lclk`` insertion, func
      - 266.4
      - 144.8
+     - 261.9
+     - 144.9
    * - ``lclk`` spread, func
      - 102.2
      - 56.2
-   * - link tree mean less core tree mean, test modes
-     - +140
-     - +77
+     - 12.6
+     - 9.9
+   * - link tree behind core tree, test modes
+     - +140.1
+     - +76.5
+     - +5.1
+     - -1.6
+   * - setup WNS at global route, before repair
+     - -165.1
+     - 140.7
+     - +4.6
+     - 290.0
+   * - setup WNS at global route, after repair
+     - +3.6
+     - 221.9
+     - +11.4
+     - 290.0
 
-Routing
--------
+.. list-table::
+   :header-rows: 1
 
-Global routing on M2 to M5 at a 0.25 layer adjustment ended with no
-overflow after about 30 extra iterations, at 44.6% of the derated
-resources. Setup then read -165 ps at the slow corner, all of it on 13
-endpoints: the ``scan_in[7]`` input that feeds the link-side chain, which
-its budget times from the reference register's latency plus 470 ps, and
-north bitmap output registers. Repair on the global routes took that to
-+3.6 ps::
+   * - Figure
+     - Before
+     - After
+   * - hold buffers after the tree stage (both modes)
+     - 4,392 cells, 448.2 um2, 8.6%
+     - 531 cells, 54.2 um2, 1.1%
+   * - hold buffers after repair at global route
+     - 4,445 cells, 454 um2, 8.7%
+     - 575 cells, 58.7 um2, 1.2%
+   * - test-mode hold repair
+     - 438 buffers
+     - 39 buffers
+   * - cells after repair at global route
+     - 31,761
+     - 27,876
+   * - utilization after repair at global route
+     - 67.8%
+     - 62.7%
+   * - global route usage of the derated resources
+     - 44.6%
+     - 39.8%, no overflow
 
-    [INFO RSZ-0094] Found 13 endpoints with setup violations.
-        0* | ... | -165.112 | ... | u_ingress.u_event_fifo.entry\[73\]$_DFF_P_/SI
-    final| ... |   14.954 | ... | u_block_ack.u_bitmap_fifo.entry\[789\]$_DFF_P_/D
-
-The kit's LEFs have no antenna rules and no diode cell, so antenna repair
-has nothing to do. The count is recorded.
+The ``core_clk`` insertion rose by 30 ps at the slow corner because of
+the mux input's wire on the port net, and is 8 ps under the 350 ps of the
+plan at this stage.
 
 Detailed routing
 ----------------
 
-The first detailed route stopped at once on a deprecated option
-(``DRT-0509``, layer limits given to ``detailed_route`` itself). The script
-now takes the layers from ``set_routing_layers``. Detailed routing was
-resumed from the saved global-route database (``route_global.odb``) with
-the detailed part of the corrected script, on a machine with a load of
-about 13. At the time of this record its first pass had reached 40% with
-4,543 open violations, about 12 minutes in, and it had not finished.
+Detailed routing is the slowest stage. On the database of ``link_cts``
+its first pass took 40 min 43 s (4 h 34 min of CPU on 8 threads) and
+ended at 18,636 violations. On that of ``link_cts_balanced`` it took
+32 min 34 s and ended at 15,832, most of them end-of-line keep-outs on M2
+and spacing on M3::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing      244      0    342      0   1810      0    265      0    120
+    Short                0      2   1322     54    743     30    225      9     71
+    eolKeepOut           0      0   4404      0    837      0    560      0     15
+
+The next two passes of the router rip up every net again, and the second
+pass was on course for about 48 minutes, so the full route with its 64
+passes did not fit the time of this run. The database that the finishing
+stage, the views and sign-off read here therefore comes from the routing
+stage run with ``-droute_end_iter 1`` (the first two passes) instead of 64,
+as run ``link_final_balanced_drt1``. It is not the committed flow's result
+and carries the router's open violations. Global routing left M3 at 60% of
+its derated resources and M4 and M5 at 21% and 24%, so a higher layer
+adjustment on M2 and M3 is the first thing to try against the router's
+time.
+
+Sign-off
+--------
+
+Sign-off of timing and layout (``signoff run signoff/mlrx_link.toml --only
+timing,layout``) on the database of run ``link_final_balanced_drt1`` had
+not finished at the time of this record.
 
 Not checked
 -----------
 
-The detailed route had not finished, so there is no ``route.odb``,
-``final.odb`` or ``final.gds`` from this run, no routed timing, DRC count
-or antenna count, and no sign-off run (``signoff run signoff/mlrx_link.toml
---only timing,layout``). The finishing stage (fill, final netlist, KLayout
-stream) and the views from the routed database have not run. The full
-``make link-route`` has not been rerun with the corrected detailed-route
-call.
-
-These are open against the plan:
-
-- Hold buffers take 454 um2 after global-route repair, 8.7% of the
-  standard-cell area, over the 8% of the plan. Most of them sit on scan
-  hops between flops of different clock-gate subtrees, which the flow
-  times with ``scan_en`` free and a 10 ps hold margin.
-- The ``lclk`` tree's registers spread over 102 ps of mean arrival at the
-  slow corner, over the 80 ps skew of the plan. The builder did not balance
-  the link tree's ungated registers against its gated ones.
-- In the test modes the link tree follows the core tree by 140 ps at the
-  slow corner and 77 ps at the fast one, against 20 ps. Hanging the mux
-  input on the ``core_clk`` port net should bring it to about 30 ps early,
-  from the functional means (233 ps against 265 ps).
-- The top-level parts of the tree stage (SRAM clock pins on the register
-  tree, balance to the partitions' pins) are not written, and the top has
-  not run.
+- No detailed route of this partition has run to the end, so there is no
+  DRC-clean ``route.odb``. The committed ``make link-route`` with its 64
+  passes has not been run on the current tree.
+- The stage scripts of this run were called directly, from the tree stage
+  on, with the commands of the make file. The constraint and scan-order
+  changes are inputs of every stage from the floorplan, so ``make
+  link-final`` reruns the placement first. ``make top`` did rebuild this
+  placement under the new constraints during the run. Its scan chains and
+  netlist, as traced by the scan-chain script, equal those of the placement
+  that this run started from. The rebuilt placement's cell positions were
+  not compared.
+- The restitched chains were traced (8 chains, 6,161 flops, every flop on
+  a chain), but the scan shift simulation has not run on the final
+  netlist.
+- The drc and lvs decks have not run, since the route is not clean.
+- The ``core_clk`` insertion of 342 ps at the slow corner assumes the SDC's
+  BUFx4 driver on the port. At the top the port is driven by the top's
+  trunk, and the figure there has not been measured.

@@ -17,3 +17,6 @@ link_cts,mlrx_link,cts,35.0,0.0,8.3,,not routed,5153,31251,functional tree and r
 link_route_global,mlrx_link,route_global,-165.1,-561.1,6.8,0 (global route),not routed,5198,31689,on global-route parasitics before repair; 13 failing endpoints
 link_route_repair,mlrx_link,route_global,3.6,0.0,9.2,0 (global route),not routed,5207,31761,after repair on global routes; 4445 hold buffers (454 um2)
 top_hold_by_link,mlrx_top,place,-40.7,-986.3,-6.0,0.10 (placement),not routed,8525,52960,page-freeing hold compared per link; shift 2414 ps; capture 4155 ps; worst path in the dispatcher
+link_cts_balanced,mlrx_link,cts,33.3,0.0,9.8,,not routed,4800,27793,scan chains grouped by clock gate (306 hops between gates); four BUFx4 on the link tree's ungated branch; mux B1 on the core_clk port net; 492 hold buffers (50 um2) and 39 more in test mode; insertion 342 ps slow; lclk spread 12.6 ps; link tree 5 ps behind core tree in test modes
+link_route_global_balanced,mlrx_link,route_global,4.6,0.0,7.0,0 (global route),not routed,4804,27832,on global-route parasitics before repair; link-side scan ports timed against lclk
+link_route_repair_balanced,mlrx_link,route_global,11.4,0.0,9.9,0 (global route),not routed,4809,27876,after repair on global routes; 575 hold buffers (58.7 um2; 1.2%)
