@@ -20,3 +20,4 @@ top_hold_by_link,mlrx_top,place,-40.7,-986.3,-6.0,0.10 (placement),not routed,85
 link_cts_balanced,mlrx_link,cts,33.3,0.0,9.8,,not routed,4800,27793,scan chains grouped by clock gate (306 hops between gates); four BUFx4 on the link tree's ungated branch; mux B1 on the core_clk port net; 492 hold buffers (50 um2) and 39 more in test mode; insertion 342 ps slow; lclk spread 12.6 ps; link tree 5 ps behind core tree in test modes
 link_route_global_balanced,mlrx_link,route_global,4.6,0.0,7.0,0 (global route),not routed,4804,27832,on global-route parasitics before repair; link-side scan ports timed against lclk
 link_route_repair_balanced,mlrx_link,route_global,11.4,0.0,9.9,0 (global route),not routed,4809,27876,after repair on global routes; 575 hold buffers (58.7 um2; 1.2%)
+top_cts_trial,mlrx_top,cts,-72.5,-6431.6,4.5,,not routed,9375,58590,scratch tree stage on top_hold_by_link with the partition clock-tree views; 2607 hold buffers (266 um2); register spread 268 ps slow; not a flow result

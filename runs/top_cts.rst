@@ -67,8 +67,46 @@ gate enable) and was stopped to free the machine. The spread of 305 ps is
 three times that of the tree before the blocks were hung, and was not
 explained in this run.
 
+Flow stage on the current top
+-----------------------------
+
+The same stage, with SRAMs hung on ungated nets only, ran once more on the
+top placed from the RTL of ``bddfd2b`` (run ``top_hold_by_link``), again
+with the partition's clock-tree views. Setup repair ended at -72.5 ps, with
+``scan_out[26]`` the worst endpoint, and hold repair met both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - fast
+   * - setup WNS, TNS
+     - -72.5 ps, -6,431.6 ps
+     - +80.5 ps, 0
+   * - hold WNS
+     - +12.7 ps
+     - +4.5 ps
+   * - top registers: latest, spread, mean arrival
+     - 534.1, 268.0, 434.1 ps
+     - 340.2, 169.0, 266.3 ps
+   * - partition ``core_clk`` pins
+     - 233.0 to 244.4 ps
+     - 150.9 to 161.5 ps
+   * - partition registers, pin plus their own mean
+     - about 526 to 537 ps
+     - about 316 to 326 ps
+
+The stage left 2,607 hold buffers (266.0 um2, 2.8% of the 9,375 um2 of
+standard cells) and a utilization of 75.0%. The top's registers stay
+within the 590 ps insertion, and the latest partition register, at about
+244 + 342 ps, just within it. The spread of the top's registers (268 ps)
+is far over the 100 ps between levels, and the partitions' registers sit
+about 100 ps behind the top's mean, which the pin cannot reach earlier: the
+root net itself arrives 100 ps after the port, through the mux.
+
 Not done
 --------
 
-No top tree has been built from the flow with the routed partition views,
-no hold repair ran at the top, and the top has not been routed.
+No top tree has been built with the routed partition views, no test-mode
+hold repair ran at the top, and the top has not been routed.
