@@ -44,7 +44,9 @@ levels on the bench of commit `eea0f55`.
 | Partition clock tree, slow corner | insertion 350 ps, skew 80 ps | `core_clk` 341.8 ps and 61.6 ps; `lclk` 261.9 ps and 12.6 ps (estimated parasitics) | partition clock tree stage, `runs/link_route.rst` |
 | Hold buffers, partition | under 8% of standard-cell area | 8.62% on the first tree, 7.02% of it on scan hops; chains since regrouped by clock gate | `runs/own_checks.rst` |
 | SLVT share | at most 32% of cells | partition 7.48% after its tree; top 10.1% after synthesis | targets table, top synthesis |
-| Top clock tree, IR drop, DRC, LVS | the customer requirements | not measured: the top has no flow-built tree or routing yet | `runs/top_cts.rst` |
+| Top clock tree, slow corner | insertion 590 ps, skew 100 ps across levels | trial only: top registers 534 ps latest, 268 ps spread; partition registers about 100 ps behind the top's mean | `runs/top_cts.rst`, run `top_cts_trial` |
+| Hold buffers, top | under 10% of standard-cell area | trial only: 2,607 buffers, 2.8% | run `top_cts_trial` |
+| IR drop, DRC, LVS | the customer requirements | not measured: neither level is routed yet | |
 
 ## Tools
 
@@ -79,8 +81,10 @@ models Debian's `rumur` package.
   earliest-deadline selection; this is left to repair after the clock tree.
 - Neither level has a GDS or a full sign-off run. The partition's detailed
   routing was still running when this was written, and the top's clock tree
-  stage has only run in trials (`runs/top_cts.rst`), which stopped at
-  -100 ps of setup with a 305 ps spread of register arrivals.
+  stage has only run in trials (`runs/top_cts.rst`); the latest ended at
+  -72.5 ps of setup with hold met, but a 268 ps spread of the top's
+  register arrivals and the partitions' registers about 100 ps behind the
+  top's mean.
 - The ack latency is missed on some seeds of the reset run (up to
   16.554 ns against 16.28 ns): the last decoded word of a PPDU can wait
   behind other links' words in its port buffer. Seed 30 of the same run
