@@ -77,3 +77,10 @@ views-link-final: $(LINK_FINAL_VIEWS)
 
 clean-link-backend:
 	rm -rf $(LINK)/cts* $(LINK)/route* $(LINK)/finish* $(LINK)/final*
+
+# Layout picture of the routed partition, committed as
+# doc/images/mlrx_link_route.png
+.PHONY: picture-link
+picture-link: $(LINK)/final.odb
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(LINK)/final.def doc/images/mlrx_link_route.png \
+	  $(filter-out %fakeram_256x128.lef %fakeram7_256x32.lef $(LINK)/mlrx_link.lef,$(PICTURE_LEFS))

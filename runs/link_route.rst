@@ -4,8 +4,9 @@ Link partition clock tree and routing
 These runs took the placed ``mlrx_link`` of run ``link_jobs20_latest``
 through the clock tree, routing and finishing, timed and repaired at the
 slow and fast corners together, with clock wires estimated on M5 and the HB
-delay cells freed for hold repair. The current run is
-``link_final_balanced``. Its tree stage started from the placement of
+delay cells freed for hold repair. The current run is ``link_cts_balanced``
+(commit ``afa86e6``), whose shortened detailed route and finishing are run
+``link_final_balanced_drt1``. Its tree stage started from the placement of
 ``link_jobs20_latest``, which was made under the earlier functional
 constraints (see the last section).
 
@@ -218,6 +219,64 @@ and carries the router's open violations. Global routing left M3 at 60% of
 its derated resources and M4 and M5 at 21% and 24%, so a higher layer
 adjustment on M2 and M3 is the first thing to try against the router's
 time.
+
+Routed figures
+--------------
+
+.. image:: ../doc/images/mlrx_link_route.png
+
+The picture shows ``final.def`` of run ``link_final_balanced_drt1``, drawn
+by ``scripts/layout_picture.py`` through ``make picture-link``.
+
+After two passes the route had 3,818 open violations (``route_drc.rpt``)
+and no antenna violation, since the kit's LEFs carry no antenna rules. The
+finishing stage filled the rows and wrote ``final.odb``, ``final.def``,
+``final.v`` and ``final.gds`` in 92 s. With parasitics extracted by
+OpenRCX, one corner to a session, the tree of ``link_final_balanced_drt1``
+read (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - fast
+   * - ``core_clk`` insertion, func
+     - 214.9
+     - 126.4
+   * - ``core_clk`` spread, func
+     - 42.2
+     - 28.4
+   * - ``lclk`` insertion, func
+     - 221.3
+     - 126.4
+   * - ``lclk`` spread, func
+     - 18.8
+     - 13.2
+   * - link tree behind core tree, capture
+     - +10.3
+     - +2.9
+   * - worst setup slack, func
+     - +166.7
+     - +329.5
+   * - worst hold slack, func
+     - -62.1
+     - -42.3
+   * - worst hold slack, capture
+     - -61.1
+     - -42.0
+
+The extracted clock wires are much faster than the M5 estimate of the
+earlier stages. Hold now fails on the scan inputs, which the flow repaired
+only on global-route parasitics, for example::
+
+    Startpoint: scan_in[6] (input port clocked by core_clk)
+    Endpoint: u_block_ack.u_bitmap_fifo.u_wr_gray_sync.d[0]$_SDFF_PP0_
+                          -42.3   slack (VIOLATED)
+
+The first flop of chain 6 changed in the regrouping, because its gate also
+held the chain's last flop. Chains 5 and 7 keep their first flops and
+fail too (-30.1 and -29.4 ps at the fast corner).
 
 Sign-off
 --------
