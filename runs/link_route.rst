@@ -256,34 +256,62 @@ read (ps):
    * - link tree behind core tree, capture
      - +10.3
      - +2.9
-   * - worst setup slack, func
-     - +166.7
-     - +329.5
-   * - worst hold slack, func
-     - -62.1
-     - -42.3
-   * - worst hold slack, capture
-     - -61.1
-     - -42.0
 
-The extracted clock wires are much faster than the M5 estimate of the
-earlier stages. Hold now fails on the scan inputs, which the flow repaired
-only on global-route parasitics, for example::
-
-    Startpoint: scan_in[6] (input port clocked by core_clk)
-    Endpoint: u_block_ack.u_bitmap_fifo.u_wr_gray_sync.d[0]$_SDFF_PP0_
-                          -42.3   slack (VIOLATED)
-
-The first flop of chain 6 changed in the regrouping, because its gate also
-held the chain's last flop. Chains 5 and 7 keep their first flops and
-fail too (-30.1 and -29.4 ps at the fast corner).
+These tree figures come from a plain OpenSTA session on ``final.odb``. Its
+slack disagreed with sign-off's: it read hold misses of up to 62 ps on the
+scan inputs (``scan_in[6]`` to ``u_block_ack.u_bitmap_fifo.u_wr_gray_sync.d[0]``,
+-42.3 ps at the fast corner), where sign-off's own extraction and timing
+found none. The difference was not traced, so only sign-off's slack is
+given below.
 
 Sign-off
 --------
 
-Sign-off of timing and layout (``signoff run signoff/mlrx_link.toml --only
-timing,layout``) on the database of run ``link_final_balanced_drt1`` had
-not finished at the time of this record.
+Sign-off of timing (``signoff run signoff/mlrx_link.toml --only timing -j 4
+--out build/signoff/link_backend_timing``) on ``link_final_balanced_drt1``
+gave these worst slacks from its reports (ps). Its slack check passed all
+45 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +5.3
+     - +235.1
+     - +296.9
+     - +18.7
+     - +16.7
+     - +7.6
+   * - shift
+     - +915.1
+     - +923.5
+     - +927.0
+     - +14.6
+     - +16.7
+     - +3.8
+   * - capture
+     - +915.1
+     - +923.5
+     - +927.0
+     - +14.6
+     - +16.7
+     - +3.8
+
+The electrical check failed one item::
+
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 10 ports meet logic with no buffer or pad between: cfg_req, dw_valid, lnk_rst_n, scan_in[5], scan_in[6] and 5 more
+
+The partition takes no port buffers (its placement settings), so this
+stands against that choice. The remaining timing checks and the layout
+group had not finished at the time of this record.
 
 Not checked
 -----------

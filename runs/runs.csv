@@ -21,4 +21,4 @@ link_cts_balanced,mlrx_link,cts,33.3,0.0,9.8,,not routed,4800,27793,scan chains 
 link_route_global_balanced,mlrx_link,route_global,4.6,0.0,7.0,0 (global route),not routed,4804,27832,on global-route parasitics before repair; link-side scan ports timed against lclk
 link_route_repair_balanced,mlrx_link,route_global,11.4,0.0,9.9,0 (global route),not routed,4809,27876,after repair on global routes; 575 hold buffers (58.7 um2; 1.2%)
 top_cts_trial,mlrx_top,cts,-72.5,-6431.6,4.5,,not routed,9375,58590,scratch tree stage on top_hold_by_link with the partition clock-tree views; 2607 hold buffers (266 um2); register spread 268 ps slow; not a flow result
-link_final_balanced_drt1,mlrx_link,final,166.7,0.0,-62.1,0 (global route),3818 router violations after two passes,4809,27876,detailed route stopped after two of 64 passes (-droute_end_iter 1); not the committed flow's result; extracted hold fails on the scan inputs (-42.3 ps fast)
+link_final_balanced_drt1,mlrx_link,final,5.3,0.0,7.6,0 (global route),3818 router violations after two passes,4809,27876,detailed route stopped after two of 64 passes (-droute_end_iter 1); not the committed flow's result; sign-off slack passes in every mode and corner; port_buffers fails
