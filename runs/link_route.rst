@@ -304,14 +304,20 @@ gave these worst slacks from its reports (ps). Its slack check passed all
      - +16.7
      - +3.8
 
+The partition's LEF and its six Liberty views (the commands of ``make
+views-link-final``, one session for each corner and view) were written from ``final.odb`` into
+``build/mlrx_link/final`` in 271 s.
+
 The electrical check failed one item::
 
     FAIL  electrical   18 of 19 items passed
             fail port_buffers: 10 ports meet logic with no buffer or pad between: cfg_req, dw_valid, lnk_rst_n, scan_in[5], scan_in[6] and 5 more
 
 The partition takes no port buffers (its placement settings), so this
-stands against that choice. The remaining timing checks and the layout
-group had not finished at the time of this record.
+stands against that choice. The remaining timing checks (clocks, sdc,
+constrained, exceptions) had not finished at the time of this record, and
+the layout group was not started, since its routing check must fail on the
+router's open violations.
 
 Not checked
 -----------
@@ -330,7 +336,9 @@ Not checked
 - The restitched chains were traced (8 chains, 6,161 flops, every flop on
   a chain), but the scan shift simulation has not run on the final
   netlist.
-- The drc and lvs decks have not run, since the route is not clean.
+- The drc and lvs decks and the layout group of sign-off (placement,
+  routing, antenna, power, IR drop) have not run, since the route is not
+  clean.
 - The ``core_clk`` insertion of 342 ps at the slow corner assumes the SDC's
   BUFx4 driver on the port. At the top the port is driven by the top's
   trunk, and the figure there has not been measured.
