@@ -8,7 +8,7 @@
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
 
 define backend_inputs
-$(1)/cts.inputs: $(1)/place.odb FORCE
+$(1)/cts.inputs: $(1)/place.odb $(4) FORCE
 	@flow/hash_inputs.sh $$@ $(1)/place.odb $(2) $(BACKEND_COMMON) \
 	  flow/$(3).tcl flow/cts.tcl flow/scan.tcl $(4) "$$(TOOLS)"
 
@@ -20,6 +20,11 @@ $(1)/finish.inputs: $(1)/route.odb FORCE
 	@flow/hash_inputs.sh $$@ $(1)/route.odb $(BACKEND_COMMON) \
 	  flow/$(3).tcl flow/finish.tcl $(4) "$$(TOOLS)"
 endef
+
+# Partition views from the routed database, one session for each corner and
+# view, beside the placed ones
+LINK_FINAL_VIEWS := $(foreach view,slow typical fast test_slow test_typical test_fast,\
+  $(LINK)/final/mlrx_link_$(view).lib) $(LINK)/final/mlrx_link.lef
 
 $(eval $(call backend_inputs,$(LINK),$(LINK_SDC),mlrx_link,))
 $(eval $(call backend_inputs,$(TOP),$(TOP_SDC),mlrx_top,$(LINK_FINAL_VIEWS)))
@@ -56,11 +61,6 @@ link-final: $(LINK)/final.gds views-link-final
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.gds
-
-# Partition views from the routed database, one session for each corner and
-# view, beside the placed ones
-LINK_FINAL_VIEWS := $(foreach view,slow typical fast test_slow test_typical test_fast,\
-  $(LINK)/final/mlrx_link_$(view).lib) $(LINK)/final/mlrx_link.lef
 
 $(LINK)/final_views.inputs: $(LINK)/final.odb FORCE
 	@flow/hash_inputs.sh $@ $(LINK)/final.odb $(LINK_SDC) $(FLOW_COMMON) \

@@ -67,7 +67,7 @@ proc read_corner_views {{view func}} {
       lappend libs {*}$sram_libs
     }
     foreach block $hardened_blocks {
-      lappend libs build/$block/${block}_$prefix$corner.lib
+      lappend libs build/$block/final/${block}_$prefix$corner.lib
     }
     foreach lib $libs {
       read_liberty -corner $corner $lib

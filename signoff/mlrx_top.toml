@@ -29,9 +29,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 # The hardened partition, from its own level's build
 [[macro]]
 name = "mlrx_link"
-lef = "build/mlrx_link/mlrx_link.lef"
+lef = "build/mlrx_link/final/mlrx_link.lef"
 gds = "build/mlrx_link/final.gds"
-lib = { slow = "build/mlrx_link/mlrx_link_slow.lib", typical = "build/mlrx_link/mlrx_link_typical.lib", fast = "build/mlrx_link/mlrx_link_fast.lib" }
+lib = { slow = "build/mlrx_link/final/mlrx_link_slow.lib", typical = "build/mlrx_link/final/mlrx_link_typical.lib", fast = "build/mlrx_link/final/mlrx_link_fast.lib" }
 
 # Scan ports in the functional mode, and every port in the test modes,
 # where scan_clk's 10 ns cycle gives each side half
