@@ -18,9 +18,12 @@ partitions along the north edge, the SRAM row along the south edge), drawn
 by `scripts/layout_picture.py`.
 
 **Status: not signed off.** Both levels are synthesized and placed from the
-committed scripts. The partition has a clock tree and global routing; the
-top's clock tree stage has run only in trials, and neither level has a GDS
-or a full sign-off run yet. The RTL is not frozen.
+committed scripts. The partition has been taken through its clock tree,
+routing and GDS, but only with a detailed route cut short after two of its
+64 passes, which left 3,818 router violations; sign-off's timing group
+passes its slack in every mode and corner on that database and fails one
+electrical item. The top's clock tree stage has run only in trials. Neither
+level has a clean GDS or a full sign-off run, and the RTL is not frozen.
 
 ## Targets and results
 
@@ -41,8 +44,9 @@ levels on the bench of commit `eea0f55`.
 | Bench runs | every run passes | 8 of 8 at both levels (seed 1) | `make ci` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 15 of 20; partition 29 of 30 and 20 of 20 | `make ci` |
 | Coverage | 90% of lines and branches | top 99.64% and 99.51%; partition 99.15% and 98.86%; not yet in CI | sign-off `--only coverage` |
-| Partition clock tree, slow corner | insertion 350 ps, skew 80 ps | `core_clk` 341.8 ps and 61.6 ps; `lclk` 261.9 ps and 12.6 ps (estimated parasitics) | partition clock tree stage, `runs/link_route.rst` |
-| Hold buffers, partition | under 8% of standard-cell area | 8.62% on the first tree, 7.02% of it on scan hops; chains since regrouped by clock gate | `runs/own_checks.rst` |
+| Partition clock tree, slow corner | insertion 350 ps, skew 80 ps, both trees within 20 ps in the test modes | `core_clk` 341.8 ps and 61.6 ps; `lclk` 261.9 ps and 12.6 ps; link tree 5.1 ps behind the core tree (estimated parasitics) | run `link_cts_balanced`, `runs/link_route.rst` |
+| Hold buffers, partition | under 8% of standard-cell area | 1.2% (58.7 um2) after global-route repair, with the chains grouped by clock gate; 8.7% before | runs `link_cts_balanced`, `link_route_repair` |
+| Partition slack, routed, sign-off's extraction | setup and hold met in every mode and corner | func setup +5.3 ps (slow), hold +7.6 ps (fast); shift and capture setup +915 ps, hold +3.8 ps (fast); on a route cut short with 3,818 router violations | run `link_final_balanced_drt1` |
 | SLVT share | at most 32% of cells | partition 7.48% after its tree; top 10.1% after synthesis | targets table, top synthesis |
 | Top clock tree, slow corner | insertion 590 ps, skew 100 ps across levels | trial only: top registers 534 ps latest, 268 ps spread; partition registers about 100 ps behind the top's mean | `runs/top_cts.rst`, run `top_cts_trial` |
 | Hold buffers, top | under 10% of standard-cell area | trial only: 2,607 buffers, 2.8% | run `top_cts_trial` |
@@ -79,8 +83,12 @@ models Debian's `rumur` package.
   11,853 flops leave 147 to spare in its eight chains of 1,500.
 - The top misses `core_clk` by 40.7 ps at placement, in the dispatcher's
   earliest-deadline selection; this is left to repair after the clock tree.
-- Neither level has a GDS or a full sign-off run. The partition's detailed
-  routing was still running when this was written, and the top's clock tree
+- Neither level has a clean GDS or a full sign-off run. The committed
+  detailed route of the partition takes about 48 minutes a pass and did not
+  finish; its GDS comes from a route stopped after two passes (3,818 router
+  violations), on which sign-off's timing group fails `port_buffers` (ten
+  partition ports reach logic without a buffer) and the layout, DRC and LVS
+  checks were not run. The top's clock tree
   stage has only run in trials (`runs/top_cts.rst`); the latest ended at
   -72.5 ps of setup with hold met, but a 268 ps spread of the top's
   register arrivals and the partitions' registers about 100 ps behind the
