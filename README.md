@@ -88,11 +88,10 @@ models Debian's `rumur` package.
   finish; its GDS comes from a route stopped after two passes (3,818 router
   violations), on which sign-off's timing group fails `port_buffers` (ten
   partition ports reach logic without a buffer) and the layout, DRC and LVS
-  checks were not run. The top's clock tree
-  stage has only run in trials (`runs/top_cts.rst`); the latest ended at
-  -72.5 ps of setup with hold met, but a 268 ps spread of the top's
-  register arrivals and the partitions' registers about 100 ps behind the
-  top's mean.
+  checks were not run. The top's clock tree stage has only run in trials
+  (`runs/top_cts.rst`); the latest ended at -72.5 ps of setup with hold
+  met, but with a 268 ps spread of the top's register arrivals and the
+  partitions' registers about 100 ps behind the top's mean.
 - The ack latency is missed on some seeds of the reset run (up to
   16.554 ns against 16.28 ns): the last decoded word of a PPDU can wait
   behind other links' words in its port buffer. Seed 30 of the same run
