@@ -149,6 +149,37 @@ package mlrx_model_pkg;
     return {8'h4E, crc8_delim(field[7:0], field[15:8]), field[15:8], field[7:0]};
   endfunction
 
+  // Random streams
+  // Every bench process draws from a stream of its own, never from $urandom.
+  // All processes share one $urandom sequence in a Verilator model, and the
+  // compiler may turn "a && $urandom % 100 < b" into a bitwise AND in one
+  // build and not in the next, which changed the draws between builds of the
+  // same sources.
+  class RandomStream;
+    bit [63:0] state;
+
+    function new(int seed, int index);
+      bit [63:0] z = {32'(seed), 32'(index)} + 64'h9E3779B97F4A7C15;
+      z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
+      z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+      state = z ^ (z >> 31);
+      if (state == 0)
+        state = 64'h9E3779B97F4A7C15;
+    endfunction
+
+    // Step xorshift64*
+    function int unsigned next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return int'((state * 64'h2545F4914F6CDD1D) >> 32);
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      return next() % limit;
+    endfunction
+  endclass
+
   // One MPDU as the partition parses it
   class Copy;
     int id;
@@ -390,8 +421,10 @@ package mlrx_model_pkg;
     int cnt_scored[LINKS];
 
     Bitmap bitmaps[$];
+    RandomStream payload_random;
 
-    function new();
+    function new(int seed = 1);
+      payload_random = new(seed, 6);
       foreach (link_ws[l]) begin
         copies[l] = new;
         first_open[l] = 0;
@@ -538,7 +571,7 @@ package mlrx_model_pkg;
       bit [31:0] noise;
       for (int i = 0; i < e.length - 4; i++) begin
         if (i % 4 == 0)
-          noise = $urandom;
+          noise = payload_random.next();
         m.push_back(noise[8*(i%4) +: 8]);
       end
       if (e.length - 4 > 24) begin

@@ -146,6 +146,9 @@ module mlrx_tb;
   real watchdog_ns = 100000.0;
 
   Model model;
+  RandomStream link_random [4];
+  RandomStream core_random;
+  RandomStream test_random;
   int jobs_param = 32;
   int job_limit [4];
   int timeout_value = 16'h4000;
@@ -649,10 +652,17 @@ module mlrx_tb;
       end
     end
 
+    int unsigned event_roll;
+    int unsigned ready_roll;
+
     always @(negedge lclk[n]) begin
+      // draw both rolls every cycle
+      event_roll = link_random[n].below(100);
+      ready_roll = link_random[n].below(100);
+
       // event driver
       if (!evt_driving) begin
-        if (phy_q[n].items.size() > 0 && phy_enable[n] && ($urandom % 100) < phy_rate[n]) begin
+        if (phy_q[n].items.size() > 0 && phy_enable[n] && event_roll < phy_rate[n]) begin
           evt_valid[n] <= 1;
           evt_data[n] <= phy_q[n].items[0].word;
           evt_driving = 1;
@@ -669,7 +679,7 @@ module mlrx_tb;
       // transmitter
       case (bmp_mode[n])
         READY_ALWAYS: bmp_ready[n] <= 1;
-        READY_RANDOM: bmp_ready[n] <= ($urandom % 100) < 60;
+        READY_RANDOM: bmp_ready[n] <= ready_roll < 60;
         default: bmp_ready[n] <= 0;
       endcase
     end
@@ -961,7 +971,18 @@ module mlrx_tb;
   bit hold = 0;
   int held_id = 0;
 
+  int unsigned job_roll [3];
+  int unsigned axi_roll;
+  int unsigned pool_roll [2];
+
   always @(negedge core_clk) begin
+    // draw every roll every cycle
+    for (int t = 0; t < 3; t++)
+      job_roll[t] = core_random.below(100);
+    axi_roll = core_random.below(100);
+    for (int q = 0; q < 2; q++)
+      pool_roll[q] = core_random.below(100);
+
     link_busy = 4'h0;
     for (int t = 0; t < 3; t++) begin
       hold = 0;
@@ -972,13 +993,13 @@ module mlrx_tb;
       end
       case (job_mode[t])
         READY_ALWAYS: job_ready[t] <= !hold;
-        READY_RANDOM: job_ready[t] <= !hold && ($urandom % 100) < 50;
+        READY_RANDOM: job_ready[t] <= !hold && job_roll[t] < 50;
         default: job_ready[t] <= 0;
       endcase
     end
     case (axi_mode)
       READY_ALWAYS: m_tready <= 1;
-      READY_RANDOM: m_tready <= ($urandom % 100) < 55;
+      READY_RANDOM: m_tready <= axi_roll < 55;
       default: m_tready <= 0;
     endcase
 
@@ -989,7 +1010,7 @@ module mlrx_tb;
     end
     if (!core_reset_active && core_rst_n)
       for (int q = 0; q < 2; q++) begin
-        if (credit[(cyc % 2 == 0) ? q : 1 - q] > 0 && ($urandom % 100) < pool_rate)
+        if (credit[(cyc % 2 == 0) ? q : 1 - q] > 0 && pool_roll[q] < pool_rate)
           pool_send((cyc % 2 == 0) ? q : 1 - q);
       end
   end
@@ -1008,7 +1029,7 @@ module mlrx_tb;
       if (sn_lead > 0 && !job.flush && job.ppdu.min_abs > model.last_agree_abs + sn_lead)
         continue;
       if (job.port < 0) begin
-        if (($urandom % 100) < switch_pct)
+        if (core_random.below(100) < switch_pct)
           lport[l] = 1 - lport[l];
         job.port = lport[l];
       end
@@ -1618,7 +1639,7 @@ module mlrx_tb;
   int next_abs = 0;
 
   function automatic int rand_range(int low, int high);
-    return low + int'($urandom % (high - low + 1));
+    return low + int'(test_random.below(high - low + 1));
   endfunction
 
   function automatic Elem good(int abs_sn, int length = 40);
@@ -2499,6 +2520,7 @@ module mlrx_tb;
       send_round(4'hF, 2, 100, 900, 16);
     checkpoint("traffic after core resets", 0);
     require_count("reset_core packets", total_packets, 40);
+    $display("FIGURE reset_core_ack_latency_ns %0.3f", worst_latency);
   endtask
 
   // Each link reset alone with jobs in flight and a descriptor held (review finding 7, case c)
@@ -2957,8 +2979,11 @@ module mlrx_tb;
       core_high = $floor(period * 500.0 + 0.5) / 1000.0;
     end
     latency_limit = 9.0 * core_period + 5.0 * 1.5625;
-    void'($urandom(seed));
-    model = new;
+    for (int l = 0; l < 4; l++)
+      link_random[l] = new(seed, l);
+    core_random = new(seed, 4);
+    test_random = new(seed, 5);
+    model = new(seed);
     $display("BENCH start test=%s seed=%0d core period %0.3f ns, ack latency limit %0.3f ns", test_name, seed,
              core_period, latency_limit);
     apply_initial_reset();

@@ -1,0 +1,108 @@
+Bench repeatability
+===================
+
+The bench draws the PHY's event timing, the transmitters' bitmap ready, the
+job consumers' ready, the MAC's ``tready``, the decoder pool's sends and the
+tests' own choices (MPDU lengths, reset lengths and offsets) at random, and
+the run's seed (``+seed``, 1 unless given) is meant to fix every draw. Until
+commit ``50c6a57`` it did not: the same sources and seed gave different
+traffic in different builds, so sign-off's coverage build of the reset run
+missed the ack latency in one run (16.302 ns) and passed in another.
+
+Cause
+-----
+
+Every draw came from ``$urandom``, which a Verilator model serves from one
+sequence shared by all processes. Several draws sat behind a short-circuit
+operator, for example in the PHY's event driver::
+
+    if (phy_q[n].items.size() > 0 && phy_enable[n] && ($urandom % 100) < phy_rate[n])
+
+Verilator 5.046 may compile such a condition as a bitwise AND, which draws
+even when the queue is empty, and it does not decide this the same way in
+every verilation. Two verilations of the coverage build of ``50c6a57``, with
+sign-off's command line unchanged, differ in exactly this condition for links
+1 and 2 (generated C++)::
+
+    <  ->__PVT__items.size()) & ((IData)(vlSelfRef.__PVT__phy_enable) >> 2U))
+    <  & (VL_MODDIV_III(32, (IData)(VL_RANDOM_I()), (IData)(0x00000064U))
+    ---
+    >  ->__PVT__items.size()) && (1U & ((IData)(vlSelfRef.__PVT__phy_enable) >> 2U)))
+    >  && (VL_MODDIV_III(32, (IData)(VL_RANDOM_I()), (IData)(0x00000064U))
+
+The first plain build kept the short circuit for all four links, and a
+second verilation of it dropped it for link 0. A trace of every ``$urandom`` call, taken with a patched copy
+of the Verilator runtime, shows the plain build's first draw after the seed
+at 12.954 ns and the coverage build's at 1.311 ns, made by link 1's event
+driver with nothing queued. One extra draw moves every later draw of every
+process, so the whole run changes.
+
+Fix
+---
+
+The bench no longer calls ``$urandom``. It draws from streams of its own
+(``RandomStream`` in the reference model's package, xorshift64* seeded from
+the run's seed and the stream's number): one for each link side, one for
+the core side's consumers and pool, one for the tests' choices and one for
+MPDU payloads. Each clocked process takes its draws at the start of every
+cycle, before any condition, so that the number of draws never depends on
+how a condition is compiled or on the order in which processes wake at one
+time step.
+
+Results
+-------
+
+Both builds use sign-off's own Verilator command lines, the plain one with
+sign-off's clock probes and the coverage one with ``--coverage-line``, on the
+RTL of ``50c6a57``. The workload figures are for seed 1, and the misses are
+those of seeds 1 to 30 of ``+test=reset_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and build
+     - Worst ack latency, workload
+     - Words per cycle, workload
+     - Reset run seeds that fail
+   * - ``50c6a57``, plain
+     - 14.355 ns
+     - 0.844
+     - 3, 6, 17, 24
+   * - ``50c6a57``, coverage
+     - 14.148 ns
+     - 0.897
+     - 5, 15, 18, 24, 30
+   * - ``50c6a57``, coverage, verilated again
+     - 12.954 ns
+     - 0.812
+     - 5, 10, 19
+   * - own streams, plain
+     - 13.684 ns
+     - 0.805
+     - 10, 23, 26, 28
+   * - own streams, coverage
+     - 13.684 ns
+     - 0.805
+     - 10, 23, 26, 28
+
+With the streams, every one of the eight runs printed the same log in the
+plain and the coverage build for each of seeds 1 to 5 (40 pairs, compared
+line by line apart from the simulator's closing time lines), and the reset
+run gave the same figures in both builds for all 30 seeds.
+
+The spread that remains is the design's. Four reset-run seeds miss the ack
+latency limit of 16.282 ns in both builds::
+
+    seed 10: CHECK FAIL at 10715.074 ns: link 0: ack latency 16.595 ns from the last decoded word at 10698.479 ns, limit 16.282 ns
+    seed 23: CHECK FAIL at 13969.758 ns: link 0: ack latency 16.360 ns from the last decoded word at 13953.398 ns, limit 16.282 ns
+    seed 26: CHECK FAIL at 14815.865 ns: link 3: ack latency 16.508 ns from the last decoded word at 14799.357 ns, limit 16.282 ns
+    seed 28: CHECK FAIL at 1187.186 ns: link 0: ack latency 16.332 ns from the last decoded word at 1170.854 ns, limit 16.282 ns
+
+Seed 1, which sign-off runs, passes with a worst ack latency of 13.730 ns,
+now printed as ``FIGURE reset_core_ack_latency_ns``. The second verilation of
+the old coverage build also saw ``event ready while the partition is in
+reset`` on link 0 with seed 5, which the old sweep had found on seed 30; no
+seed of 1 to 30 reaches it with the new streams.
+
+Not checked: the gate-level runs and the mutant builds were not compared
+across builds, and only Verilator 5.046 was used.
