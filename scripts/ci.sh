@@ -31,15 +31,15 @@ signoff_step() {
   tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
 }
 
-# The top's bench and mutants take longest, so they run beside the rest
+# The top's bench, coverage and mutants take longest, so they run beside the rest
 top_function() {
   step top "function of mlrx_top" signoff_step build/ci/function_mlrx_top.log \
-    run signoff/mlrx_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_mlrx_top
+    run signoff/mlrx_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function_mlrx_top
 }
 
 link_function() {
   step link "function of mlrx_link" signoff_step build/ci/function_mlrx_link.log \
-    run signoff/mlrx_link.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_function_mlrx_link
+    run signoff/mlrx_link.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_function_mlrx_link
   step link "top synthesis" make build/mlrx_top/synth.v
   step link "early sign-off of mlrx_top" signoff_step build/ci/early_mlrx_top.log \
     run signoff/mlrx_top.toml --early build/mlrx_top/synth.v --out build/signoff/ci_early_mlrx_top
