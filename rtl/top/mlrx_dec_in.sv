@@ -58,7 +58,7 @@ module mlrx_dec_in (
   logic [1:0]            drop;
   logic [1:0]            taken;
   logic [1:0][3:0]       credit_pending;
-  logic [1:0][2:0]       credit_delay;
+  logic [1:0][3:0]       credit_delay;
 
   // Port buffers
   mlrx_dec_buffer #(
@@ -138,12 +138,11 @@ module mlrx_dec_in (
   assign cand_older = head_ahead_zero[1];
 
   // Return credits
-  // Eight credits go out after reset, then one for each word removed. Each
-  // returned credit is held three cycles first. The credit loop then holds
-  // at least six of the eight credits, so no more than two words can wait
-  // in a port buffer behind a bank conflict, and the last word of a PPDU
-  // reaches its partition within three cycles, as the ack latency budget
-  // requires. The loop still carries one word per cycle.
+  // Eight credits go out after reset, then one for each word removed, held
+  // four cycles first. The hold keeps more of the eight credits in the loop,
+  // so fewer words can queue in a port buffer while repeated bank conflicts
+  // slow it, and the last word of a PPDU waits less for its partition. A
+  // fifth cycle would cost the loop its rate of one word per cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_pending <= {4'd8, 4'd8};
@@ -151,8 +150,8 @@ module mlrx_dec_in (
       dec_credit     <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        credit_delay[p] <= {credit_delay[p][1:0], remove[p]};
-        case ({credit_delay[p][2], |credit_pending[p]})
+        credit_delay[p] <= {credit_delay[p][2:0], remove[p]};
+        case ({credit_delay[p][3], |credit_pending[p]})
           2'b10:   credit_pending[p] <= credit_pending[p] + 4'd1;
           2'b01:   credit_pending[p] <= credit_pending[p] - 4'd1;
           default: credit_pending[p] <= credit_pending[p];
