@@ -1,0 +1,294 @@
+Top RTL fixes for the reset run
+===============================
+
+The bench's reset run missed the ack latency on some seeds, and on one build
+of the bench it saw an event ready while a partition was in reset. The ack
+latency is fixed in the top's decoded-data input. The event ready was traced
+to the bench and needs no RTL change. Every figure below comes from the
+bench's own FIGURE lines or failure messages at ``+period_ns=0.941``, built
+with the flow's Verilator options on the bench of ``1e25bf7``. The RTL before
+the fix is that of ``1e25bf7`` and the RTL after it that of ``ac15bf8``.
+
+Ack latency
+-----------
+
+On the bench of ``1e25bf7``, four of the 30 seeds of ``+test=reset_core``
+failed::
+
+    CHECK FAIL at 10715.074 ns: link 0: ack latency 16.595 ns from the last decoded word at 10698.479 ns, limit 16.282 ns
+    CHECK FAIL at 13969.758 ns: link 0: ack latency 16.360 ns from the last decoded word at 13953.398 ns, limit 16.282 ns
+    CHECK FAIL at 14815.865 ns: link 3: ack latency 16.508 ns from the last decoded word at 14799.357 ns, limit 16.282 ns
+    CHECK FAIL at 1187.186 ns: link 0: ack latency 16.332 ns from the last decoded word at 1170.854 ns, limit 16.282 ns
+
+These are seeds 10, 23, 26 and 28. With the same RTL, the bench of
+``50c6a57`` missed on seeds 19 and 27 instead (16.554 ns and 16.445 ns),
+because its draws then depended on the build.
+
+A probe in a copy of the port buffers, built with the bench of ``50c6a57``,
+logged the port's recent cycles and its fill whenever a job's last word left
+it. In the reset storm, links 0 and 3 alternate on port 0 and links 1 and 2
+on port 1, and a head stops at a bank conflict about every third cycle, so
+each port removes only two words in three cycles. This fits links whose
+write pointers stand on the same word of their pages. With the credits held three cycles, the pool could keep words
+coming faster than that, and a port buffer still held up to four words when
+a job's last word left it (21 of 1,266 last words in seeds 19 and 27 of the
+older bench, 84 with three). A typical line, where each character is one
+cycle of the port (a digit is a word of that link removed, ``L`` a job's
+last word, ``b`` a head stopped by a bank conflict)::
+
+    port 0 link 3 last word fill 4 hist b30bL0b30b3LbL other 21b21b2LbL1b21
+
+The top now holds each returned credit four cycles instead of three
+(``mlrx_dec_in``, one more flop on each port). One more credit stays in the loop,
+so one fewer word can queue behind the conflicts, and the loop still
+carries one word per cycle on each port. A hold of five cycles was tried on
+the bench before ``1e25bf7`` and rejected. It lowered ``+test=short_mpdu`` to 0.888 words per cycle on each
+link and 94.8% release, below the 95% target, and
+``+test=store_full`` failed. The bank conflicts themselves remain. Skewing
+the payload bank by page would remove most of them, but it changes the
+payload store and the release engine's bank check, so it was left out of
+this pass.
+
+The worst ack latency of each seed, in ns, from ``FIGURE
+reset_core_ack_latency_ns`` and ``FIGURE ack_latency_ns`` (limit 16.282 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Reset run, before
+     - Reset run, after
+     - Workload, before
+     - Workload, after
+   * - 1
+     - 13.730
+     - 13.440
+     - 13.684
+     - 12.910
+   * - 2
+     - 15.205
+     - 15.205
+     - 13.513
+     - 13.271
+   * - 3
+     - 15.008
+     - 13.364
+     - 14.215
+     - 12.742
+   * - 4
+     - 13.600
+     - 13.297
+     - 13.658
+     - 12.797
+   * - 5
+     - 13.755
+     - 13.455
+     - 14.224
+     - 12.687
+   * - 6
+     - 15.549
+     - 13.252
+     - 13.234
+     - 12.763
+   * - 7
+     - 14.328
+     - 13.159
+     - 13.436
+     - 12.756
+   * - 8
+     - 15.196
+     - 13.625
+     - 14.585
+     - 12.507
+   * - 9
+     - 15.061
+     - 12.810
+     - 13.647
+     - 12.830
+   * - 10
+     - 16.595 (miss)
+     - 12.932
+     - 13.498
+     - 12.823
+   * - 11
+     - 13.717
+     - 12.725
+     - 13.647
+     - 13.766
+   * - 12
+     - 15.290
+     - 14.776
+     - 13.688
+     - 13.397
+   * - 13
+     - 13.611
+     - 15.554
+     - 15.505
+     - 12.701
+   * - 14
+     - 15.788
+     - 13.727
+     - 13.480
+     - 13.480
+   * - 15
+     - 14.229
+     - 12.686
+     - 13.205
+     - 12.709
+   * - 16
+     - 15.308
+     - 12.801
+     - 13.674
+     - 12.625
+   * - 17
+     - 15.198
+     - 12.731
+     - 12.674
+     - 12.674
+   * - 18
+     - 16.229
+     - 15.556
+     - 12.816
+     - 13.586
+   * - 19
+     - 14.338
+     - 12.457
+     - 13.719
+     - 12.810
+   * - 20
+     - 14.309
+     - 15.051
+     - 13.436
+     - 13.610
+   * - 21
+     - 15.957
+     - 13.096
+     - 14.005
+     - 12.682
+   * - 22
+     - 13.559
+     - 13.528
+     - 14.382
+     - 12.317
+   * - 23
+     - 16.360 (miss)
+     - 12.792
+     - 12.813
+     - 13.562
+   * - 24
+     - 13.780
+     - 12.941
+     - 13.745
+     - 13.332
+   * - 25
+     - 14.195
+     - 14.507
+     - 12.863
+     - 12.579
+   * - 26
+     - 16.508 (miss)
+     - 13.572
+     - 14.330
+     - 12.641
+   * - 27
+     - 13.703
+     - 12.611
+     - 13.669
+     - 12.831
+   * - 28
+     - 16.332 (miss)
+     - 15.331
+     - 13.740
+     - 12.105
+   * - 29
+     - 13.507
+     - 13.696
+     - 13.399
+     - 12.766
+   * - 30
+     - 14.675
+     - 14.708
+     - 13.524
+     - 14.388
+
+After the fix every one of the 30 seeds passes in both runs. The worst
+figure is 15.556 ns in the reset run (seed 18) and 14.388 ns in the workload
+(seed 30), against 16.595 ns and 15.505 ns before. Five seeds of each run
+are slower than before, because the traffic shifts with the credit timing. The other
+runs of seed 1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (seed 1)
+     - Before
+     - After
+   * - The 8 default runs
+     - 8 pass
+     - 8 pass
+   * - ``workload`` release, words per cycle, ack latency
+     - 98.2%, 0.805, 13.684 ns
+     - 98.2%, 0.872, 12.910 ns
+   * - ``workload`` idle cycles within and between packets
+     - 106, 1
+     - 105, 2
+   * - ``short_mpdu`` write words per cycle, release
+     - 2.000, 95.6%
+     - 2.000, 95.6%
+   * - ``reset_core`` ack latency
+     - 13.730 ns
+     - 13.440 ns
+
+The top still synthesizes with ``flow/synth.tcl`` (``LEVEL=mlrx_top``, in a
+separate build folder)::
+
+    before: mlrx_top: 48949 cells, 11853 flops  (SL 4966 cells, 10.1%)
+    after:  mlrx_top: 49342 cells, 11855 flops  (SL 5508 cells, 11.2%)
+
+The 393 extra cells are far more than two flops need. They are likely ABC
+mapping the changed netlist differently, since the SLVT share moved too. The total stays under the
+51,000-cell bar. Timing was not run on the new netlist. The change adds no
+logic to the dispatcher, whose earliest-deadline selection holds the worst
+functional path. ``verilator --lint-only -Wall`` on the top reports the same
+eight warnings (MULTIDRIVEN, ``mlrx_top``) before and after.
+
+Event ready in reset
+--------------------
+
+Seed 30 of the reset run on the bench of ``50c6a57`` failed::
+
+    CHECK FAIL at 11694.998 ns: link 2: event ready while the partition is in reset
+
+The failure is at the same time step as the fall of the 60 ns core reset of
+the reset storm (``core reset for 60.000 ns`` at 11694.998 ns), so no logic
+could have answered it. A probe in a copy of the bench printed, at that
+``lclk2`` edge::
+
+    lclk2 edge: quiet with edges_after_core_fall=100 core_low_edges=1 core_rst_n=0
+
+The bench counts ``lclk`` edges since the core reset fell in a separate
+process on the negative edge of ``core_rst_n``. At this time step the link
+side's check ran before that process, so it saw the core reset low but still
+counted the edge as long after the fall, and it expected the ready to be
+already low. The Goldfinch-MLRX interface (Clocks and resets, Transfers
+during reset) allows 6 ``core_clk`` plus 4 ``lclkN`` cycles for
+``lnkN_evt_ready`` to fall after ``core_rst_n`` falls. The ready falls
+through the partition's reset handshake, and a top that held it low at once
+would have to gate it with the unsynchronized port reset. The RTL is
+therefore unchanged. On the bench of ``1e25bf7`` the check passes on all 30
+seeds, before and after the fix, but the two processes can still meet at
+one time step, so the race remains in the bench.
+
+Not run or still open
+---------------------
+
+- The bench's ordering race between the core reset's edge counter and the
+  link side's reset check is not fixed.
+- The timing of the new netlist was not run, and no back-end stage has run
+  on it.
+- The Goldfinch-MLRX design plan (Latency from the last decoded word to the
+  bitmap) still says that the credit hold is three cycles and that it
+  bounds the wait to two words. The probe found four words in a buffer with
+  three cycles, and the hold is now four cycles.
+- The bank conflicts between links that stand on the same word are not
+  removed.
