@@ -49,6 +49,31 @@ cycle, before any condition, so that the number of draws never depends on
 how a condition is compiled or on the order in which processes wake at one
 time step.
 
+Resets at a clock edge
+----------------------
+
+A second, rarer cause sat in the reset checks. The old sweep's failure on
+seed 30 (``lnk2_evt_ready`` high while partition 2 is in reset) is stamped
+with the very time at which the bench lowered ``core_rst_n``::
+
+    [11694.998 ns] core reset for 60.000 ns
+    CHECK FAIL at 11694.998 ns: link 2: event ready while the partition is in reset
+
+No design can answer a reset in the time step that applies it. The bench
+lowered the reset from a test, at the same time step as a rising ``lclk2``
+edge, and a separate process marked the start of the reaction window on the
+reset's falling edge. When the link-side check ran between the two, it saw
+the reset low with no window open and expected ``lnk2_evt_ready`` to be 0
+already. Which process runs first at one time step is the simulator's
+choice, so this result, too, could change between builds. The old handshake
+run with seed 6 failed the same way (below).
+
+Every clock generator of the bench now notes when it wakes. The tests
+change the resets, ``test_mode`` and the clock controls only at times when
+no generator wakes, stepping 1 ps at a time past any edge, and a test that
+waits for a ``core_clk`` edge resumes just after it. A test therefore never
+shares a time step with a clocked process of the bench or of the design.
+
 Results
 -------
 
@@ -90,6 +115,26 @@ plain and the coverage build for each of seeds 1 to 5 (40 pairs, compared
 line by line apart from the simulator's closing time lines), and the reset
 run gave the same figures in both builds for all 30 seeds.
 
+With the resets also moved off the clock edges, on the RTL of ``ac15bf8``
+(credits held four cycles), the eight runs again print the same logs in the
+plain and the coverage build for seeds 1 to 3, and in a third build
+verilated with ``-O0``, which orders the processes differently, for seed 1.
+All 30 seeds of the reset run pass in both builds, with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and RTL
+     - Worst ack latency, workload, seed 1
+     - Worst ack latency, reset run, seed 1
+     - Worst ack latency, reset run, seeds 1 to 30
+     - Reset run seeds that fail
+   * - own streams, off-edge resets, ``ac15bf8``
+     - 12.910 ns
+     - 13.505 ns
+     - 15.554 ns (seed 13)
+     - none
+
 The spread that remains is the design's. Four reset-run seeds miss the ack
 latency limit of 16.282 ns in both builds::
 
@@ -99,10 +144,11 @@ latency limit of 16.282 ns in both builds::
     seed 28: CHECK FAIL at 1187.186 ns: link 0: ack latency 16.332 ns from the last decoded word at 1170.854 ns, limit 16.282 ns
 
 Seed 1, which sign-off runs, passes with a worst ack latency of 13.730 ns,
-now printed as ``FIGURE reset_core_ack_latency_ns``. The second verilation of
-the old coverage build also saw ``event ready while the partition is in
-reset`` on link 0 with seed 5, which the old sweep had found on seed 30; no
-seed of 1 to 30 reaches it with the new streams.
+now printed as ``FIGURE reset_core_ack_latency_ns``. These four misses are
+gone on the RTL of ``ac15bf8``, as the table above shows. The second
+verilation of the old coverage build also saw ``event ready while the
+partition is in reset`` on link 0 with seed 5, at the time step of a core
+reset's fall, which is the race described above.
 
 Not checked: the gate-level runs and the mutant builds were not compared
 across builds, and only Verilator 5.046 was used.

@@ -303,23 +303,51 @@ module mlrx_tb;
     $finish;
   endtask
 
-  task automatic cycles(int n);
-    repeat (n) @(posedge core_clk);
+  // ---------------------------------------------------------------- clocks
+
+  // Each clock generator notes when it last woke and when it wakes next
+  // (core_clk, lclk0 to lclk3, scan_clk). Two processes that wake in one
+  // time step run in an order that the simulator chooses, and that order can
+  // change between builds. The tests therefore change resets, test_mode and
+  // the clock controls, and resume after a core_clk edge, only at times when
+  // no generator wakes.
+  real clock_woke [6] = '{-1.0, -1.0, -1.0, -1.0, -1.0, -1.0};
+  real clock_wake [6] = '{-1.0, -1.0, -1.0, -1.0, -1.0, -1.0};
+
+  task automatic clock_step(int index, real delay);
+    clock_wake[index] = $realtime + delay;
+    #(delay);
+    clock_woke[index] = $realtime;
   endtask
 
-  // ---------------------------------------------------------------- clocks
+  function automatic bit near_clock_edge();
+    foreach (clock_wake[c])
+      if ($realtime < clock_woke[c] + 0.0015 || ($realtime > clock_wake[c] - 0.0015 && $realtime < clock_wake[c] + 0.0015))
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic off_edges();
+    while (near_clock_edge())
+      #0.001;
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+    off_edges();
+  endtask
 
   initial begin
     core_clk = 0;
-    #0.25;
+    clock_step(0, 0.25);
     forever begin
       if (core_run) begin
         core_clk = 1;
-        #(core_high);
+        clock_step(0, core_high);
         core_clk = 0;
-        #(core_period - core_high);
+        clock_step(0, core_period - core_high);
       end else begin
-        #(core_period);
+        clock_step(0, core_period);
       end
     end
   end
@@ -327,15 +355,15 @@ module mlrx_tb;
   for (genvar n = 0; n < 4; n++) begin : link_clock
     initial begin
       lclk[n] = 0;
-      #(lclk_phase[n]);
+      clock_step(1 + n, lclk_phase[n]);
       forever begin
         if (lclk_run[n]) begin
           lclk[n] = 1;
-          #(lclk_period[n] / 2.0);
+          clock_step(1 + n, lclk_period[n] / 2.0);
           lclk[n] = 0;
-          #(lclk_period[n] - lclk_period[n] / 2.0);
+          clock_step(1 + n, lclk_period[n] - lclk_period[n] / 2.0);
         end else begin
-          #(lclk_period[n]);
+          clock_step(1 + n, lclk_period[n]);
         end
       end
     end
@@ -346,11 +374,11 @@ module mlrx_tb;
     forever begin
       if (scan_run) begin
         scan_clk = 1;
-        #5.0;
+        clock_step(5, 5.0);
         scan_clk = 0;
-        #5.0;
+        clock_step(5, 5.0);
       end else begin
-        #10.0;
+        clock_step(5, 10.0);
       end
     end
   end
@@ -1481,13 +1509,16 @@ module mlrx_tb;
   // ---------------------------------------------------------------- resets
 
   task automatic apply_initial_reset();
+    off_edges();
     core_rst_n = 0;
     lnk_rst_n = 4'h0;
     #12.0;
+    off_edges();
     lnk_rst_n = 4'hF;
     #0.37;
     credit = '{0, 0};
     credit_on = 1;
+    off_edges();
     core_rst_n = 1;
     time_ref_pending = 1;
     cycles(40);
@@ -1564,14 +1595,16 @@ module mlrx_tb;
   // Core reset in mid-traffic
   task automatic core_reset(real low_ns);
     note($sformatf("core reset for %0.3f ns", low_ns));
+    off_edges();
     core_rst_n = 0;
     core_reset_active = 1;
     forget_core();
     #(low_ns);
+    off_edges();
     core_rst_n = 1;
     time_ref_pending = 1;
     credit = '{0, 0};
-    @(posedge core_clk);
+    cycles(1);
     core_reset_active = 0;
   endtask
 
@@ -1585,6 +1618,7 @@ module mlrx_tb;
     bmp_mode = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
     phy_rate = '{100, 100, 100, 100};
     phy_enable = 4'hF;
+    off_edges();
     lclk_run = 4'hF;
     pool_hold = 4'h0;
     pool_rate = 100;
@@ -2371,9 +2405,11 @@ module mlrx_tb;
         int edges = rand_range(3, 8);
         note($sformatf("reset storm %0d: link %0d reset for %0d lclk cycles with its returns held", k, l, edges));
         #(offset);
+        off_edges();
         lnk_rst_n[l] = 0;
         forget_link(l);
         #(edges * lclk_period[l] + 0.05);
+        off_edges();
         lnk_rst_n[l] = 1;
         pool_hold[l] = 0;
       end else begin
@@ -2399,9 +2435,11 @@ module mlrx_tb;
         core_reset(6.0 * core_period + 0.05);
         begin
           #(6.0 * core_period + 3.0 * d - 4.0);
+          off_edges();
           lnk_rst_n[0] = 0;
           forget_link(0);
           #(4.0 * lclk_period[0] + 0.05);
+          off_edges();
           lnk_rst_n[0] = 1;
         end
       join
@@ -2444,16 +2482,18 @@ module mlrx_tb;
       end
     join_none
     #0.7;
+    off_edges();
     core_rst_n = 0;
     core_reset_active = 1;
     forget_core();
     axi_mode = READY_ALWAYS;
     core_reset_after(4'hF);
     #8.0;
+    off_edges();
     core_rst_n = 1;
     time_ref_pending = 1;
     credit = '{0, 0};
-    @(posedge core_clk);
+    cycles(1);
     core_reset_active = 0;
     wait_read_done("register read held through the core reset");
     check(value == 0, $sformatf("reset_core: WINDOW read through the reset gives 0x%08h, expected 0", value));
@@ -2462,18 +2502,21 @@ module mlrx_tb;
 
     phase("reset_core: core reset pulse shorter than an lclk3 period (f)");
     core_reset_setup(3);
+    off_edges();
     lclk_period[3] = 10.0;
     #40.0;
     @(negedge core_clk);
     core_reset(3.0 * core_period + 0.05);
     core_reset_after(4'hF);
     #200.0;
+    off_edges();
     lclk_period[3] = 1.5610;
     checkpoint("short core reset");
     set_tid(1);
 
     phase("reset_core: core reset while lclk2 is stopped (f)");
     core_reset_setup(2);
+    off_edges();
     lclk_run[2] = 0;
     phy_enable[2] = 0;
     #30.0;
@@ -2483,6 +2526,7 @@ module mlrx_tb;
     reg_expect(link_reg(2, L_STATUS), 0, 32'h00000001, "LINK_STATUS of link 2 while lclk2 is stopped after a core reset");
     cycles(300);
     reg_expect(link_reg(2, L_STATUS), 0, 32'h00000001, "LINK_STATUS of link 2 still stopped");
+    off_edges();
     lclk_run[2] = 1;
     #80.0;
     reg_expect(link_reg(2, L_STATUS), 1, 32'h00000001, "LINK_STATUS of link 2 after lclk2 restarts");
@@ -2609,6 +2653,7 @@ module mlrx_tb;
 
     phase($sformatf("reset_link %0d: link reset with an access in the first cycle after it", n));
     #(0.17 * (n + 1));
+    off_edges();
     lnk_rst_n[n] = 0;
     forget_link(n);
     p9 = send_sns(n, '{w}, 72);
@@ -2616,8 +2661,9 @@ module mlrx_tb;
     #10.0;
     @(negedge core_clk);
     #0.2;
+    off_edges();
     lnk_rst_n[n] = 1;
-    @(posedge core_clk);
+    cycles(1);
     j0b.pool_hold = 0;
     read_done = 0;
     fork
@@ -2734,14 +2780,18 @@ module mlrx_tb;
 
     phase("backpressure: capture mode, every domain on scan_clk (review finding 10)");
     armed = 0;
+    off_edges();
     core_run = 0;
     lclk_run = 4'h0;
     #20.0;
+    off_edges();
     test_mode = 1;
     scan_run = 1;
     reg_poll_scan = 1;
+    off_edges();
     core_rst_n = 0;
     #45.0;
+    off_edges();
     core_rst_n = 1;
     #300.0;
     reg_expect(R_ID, ID_VALUE, 32'hFFFFFFFF, "ID in capture mode");
@@ -2749,15 +2799,19 @@ module mlrx_tb;
     reg_expect(R_SCRATCH, 32'h5A5A0F0F, 32'hFFFFFFFF, "SCRATCH in capture mode");
     for (int l = 0; l < 4; l++)
       reg_expect(link_reg(l, L_STATUS), 1, 32'h00000001, $sformatf("LINK_STATUS%0d in capture mode with lclk stopped", l));
+    off_edges();
     scan_run = 0;
     #20.0;
+    off_edges();
     test_mode = 0;
     reg_poll_scan = 0;
+    off_edges();
     core_run = 1;
     lclk_run = 4'hF;
     core_rst_n = 0;
     forget_core();
     #10.0;
+    off_edges();
     core_rst_n = 1;
     time_ref_pending = 1;
     cycles(40);
