@@ -152,3 +152,42 @@ reset's fall, which is the race described above.
 
 Not checked: the gate-level runs and the mutant builds were not compared
 across builds, and only Verilator 5.046 was used.
+
+Shift mode
+----------
+
+Every clock gate has its ``SE`` pin on ``scan_en``, so in shift mode each
+gated register group is clocked on every ``scan_clk`` cycle. No run drove
+``scan_en``, and sign-off's partition mutant with ``SE`` stuck at 0 on the
+gate of entry 2 of link 0's event FIFO survived. The backpressure run now
+shifts after its capture phase. It sets link 0's ``JOB_LIMIT`` to 1, holds
+the job ports and sends events until the event FIFO is full, then holds
+``scan_en`` at 1 for 16 ``scan_clk`` cycles with a marker event at the port.
+The RTL has no chains, so each register loads its own input while shifting
+and the marker replaces every queued event. After the shift the job ports
+are released, and the run fails if an event queued before the shift comes
+out on the FFT port or if fewer marker descriptors than queued events come
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL (``ac15bf8``)
+     - Events queued
+     - Marker descriptors
+     - Stale descriptors
+     - Result
+   * - as committed
+     - 11
+     - 11
+     - 0
+     - pass
+   * - ``SE`` of event FIFO entry 2 tied to 0 (hand-made copy)
+     - 11
+     - 9
+     - 2
+     - fail
+
+The mutant copy fails with::
+
+    CHECK FAIL at 13245.000 ns: shift: event 0x902, queued before the shift, came out after it (FFT descriptor 0x0180a40000001902)

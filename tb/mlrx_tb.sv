@@ -2799,6 +2799,7 @@ module mlrx_tb;
     reg_expect(R_SCRATCH, 32'h5A5A0F0F, 32'hFFFFFFFF, "SCRATCH in capture mode");
     for (int l = 0; l < 4; l++)
       reg_expect(link_reg(l, L_STATUS), 1, 32'h00000001, $sformatf("LINK_STATUS%0d in capture mode with lclk stopped", l));
+    shift_through_event_fifo();
     off_edges();
     scan_run = 0;
     #20.0;
@@ -2818,6 +2819,77 @@ module mlrx_tb;
     armed = 1;
     check_reset_values("after leaving capture mode");
     require_count("backpressure packets", total_packets, 100);
+  endtask
+
+  // Shift with link 0's event FIFO full. Every clock gate has SE on
+  // scan_en, so each entry, the port word and the hold word load the word
+  // at the event port on every shift cycle, and the events queued before
+  // the shift never come out. The RTL has no chains, so a register loads
+  // its own input while shifting. Ports are driven and sampled at the
+  // falling edge of scan_clk, which clocks both sides in the test modes.
+  task automatic shift_through_event_fifo();
+    int queued_ids [$];
+    int taken = 0;
+    int idle = 0;
+    int marker_seen = 0;
+    int stale_seen = 0;
+    bit ready_before = 0;
+    bit [11:0] marker_id = 12'hABC;
+
+    // fill the FIFO behind one job
+    note("shift: filling link 0's event FIFO with the job ports held");
+    reg_write32(link_reg(0, L_JOB_LIMIT), 1);
+    @(negedge scan_clk);
+    job_ready <= 3'h0;
+    while (taken < 16 && idle < 40) begin
+      @(negedge scan_clk);
+      if (evt_valid[0] && ready_before) begin
+        if (taken > 0)
+          queued_ids.push_back(12'h900 + taken);
+        taken++;
+        idle = 0;
+      end else if (evt_valid[0]) begin
+        idle++;
+      end
+      ready_before = evt_ready[0];
+      evt_valid[0] <= 1;
+      evt_data[0] <= event_word(1, 1, 2047, 12'h900 + taken);
+    end
+    @(negedge scan_clk);
+    evt_valid[0] <= 0;
+    check(queued_ids.size() >= 9 && !evt_ready[0],
+          $sformatf("shift: link 0 took %0d events behind its one job, expected its FIFO of 8 to fill", queued_ids.size()));
+
+    // shift the marker in
+    evt_data[0] <= event_word(1, 1, 2047, marker_id);
+    scan_en = 1;
+    repeat (16)
+      @(negedge scan_clk);
+    scan_en = 0;
+    note($sformatf("shift: 16 shift cycles with event 0x%03h at the port, %0d events queued", marker_id, queued_ids.size()));
+
+    // drain and judge the FFT descriptors
+    reg_write32(link_reg(0, L_JOB_LIMIT), jobs_param);
+    @(negedge scan_clk);
+    job_ready <= 3'h7;
+    repeat (400) begin
+      @(negedge scan_clk);
+      if (job_valid[T_FFT] && job_ready[T_FFT] && job_desc[T_FFT][63:62] == 0) begin
+        int id = job_desc[T_FFT][11:0];
+        if (id == marker_id)
+          marker_seen++;
+        foreach (queued_ids[i])
+          if (queued_ids[i] == id) begin
+            stale_seen++;
+            fail($sformatf("shift: event 0x%03h, queued before the shift, came out after it (FFT descriptor 0x%016h)", id,
+                           job_desc[T_FFT]));
+          end
+      end
+    end
+    note($sformatf("shift: %0d FFT descriptors of the marker, %0d of events queued before the shift", marker_seen, stale_seen));
+    check(marker_seen >= queued_ids.size(),
+          $sformatf("shift: %0d FFT descriptors of the marker event, expected one for each of the %0d queued events",
+                    marker_seen, queued_ids.size()));
   endtask
 
   // Short MPDUs: write and release rates, port moves, an idle link (review findings 3 and 5, cases a and e)
