@@ -252,6 +252,20 @@ logic to the dispatcher, whose earliest-deadline selection holds the worst
 functional path. ``verilator --lint-only -Wall`` on the top reports the same
 eight warnings (MULTIDRIVEN, ``mlrx_top``) before and after.
 
+Sign-off's bench and mutant groups on ``f546614`` (``signoff run
+signoff/mlrx_top.toml --only bench,mutants -j 4``, run ``rtl3_mut``) both
+passed::
+
+    PASS  bench        16 of 16 items passed, 167 s
+    PASS  mutants      2 of 2 items passed, 1045 s
+    93.333 % (at least 85), 28 of 30 caught
+    75 % (at least 70), 15 of 20 caught
+
+Of the seven survivors, three are in the port buffers' wait counts
+(``mlrx_dec_buffer``), which the bench does not detect. The mutant group
+draws its mutants from the whole netlist, and none of them was in
+``mlrx_dec_in``, so the credit hold itself was not mutated.
+
 Event ready in reset
 --------------------
 
@@ -285,7 +299,9 @@ Not run or still open
 - The bench's ordering race between the core reset's edge counter and the
   link side's reset check is not fixed.
 - The timing of the new netlist was not run, and no back-end stage has run
-  on it.
+  on it. The other sign-off groups were not run.
+- Three surviving mutants in the port buffers' wait counts need a better
+  test.
 - The Goldfinch-MLRX design plan (Latency from the last decoded word to the
   bitmap) still says that the credit hold is three cycles and that it
   bounds the wait to two words. The probe found four words in a buffer with
