@@ -252,6 +252,11 @@ logic to the dispatcher, whose earliest-deadline selection holds the worst
 functional path. ``verilator --lint-only -Wall`` on the top reports the same
 eight warnings (MULTIDRIVEN, ``mlrx_top``) before and after.
 
+The bench of ``0c756d8``, on the same RTL, passes all 30 seeds of both
+runs too, with a worst ack latency of 15.554 ns in the reset run (seed 13)
+and 14.388 ns in the workload (seed 30). Its 8 default runs pass, with the
+seed-1 figures above except 13.505 ns in the reset run.
+
 Sign-off's bench and mutant groups on ``f546614`` (``signoff run
 signoff/mlrx_top.toml --only bench,mutants -j 4``, run ``rtl3_mut``) both
 passed::
@@ -290,14 +295,12 @@ during reset) allows 6 ``core_clk`` plus 4 ``lclkN`` cycles for
 through the partition's reset handshake, and a top that held it low at once
 would have to gate it with the unsynchronized port reset. The RTL is
 therefore unchanged. On the bench of ``1e25bf7`` the check passes on all 30
-seeds, before and after the fix, but the two processes can still meet at
-one time step, so the race remains in the bench.
+seeds, before and after the fix. The bench of ``0c756d8`` removes the race:
+its tests change the resets only at times when no clock edge falls.
 
 Not run or still open
 ---------------------
 
-- The bench's ordering race between the core reset's edge counter and the
-  link side's reset check is not fixed.
 - The timing of the new netlist was not run, and no back-end stage has run
   on it. The other sign-off groups were not run.
 - Three surviving mutants in the port buffers' wait counts need a better
