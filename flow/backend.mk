@@ -2,7 +2,7 @@
 # partition's views from the routed database
 
 .PHONY: link-final link-route link-cts top-final top-route top-cts \
-  views-link-final clean-link-backend
+  views-link-route views-link-final clean-link-backend
 
 # Stage inputs
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
@@ -16,18 +16,24 @@ $(1)/route.inputs: $(1)/cts.odb FORCE
 	@flow/hash_inputs.sh $$@ $(1)/cts.odb $(2) $(BACKEND_COMMON) \
 	  flow/$(3).tcl flow/route.tcl $(4) "$$(TOOLS)"
 
-$(1)/finish.inputs: $(1)/route.odb FORCE
+$(1)/finish.inputs: $(1)/route.odb $(5) FORCE
 	@flow/hash_inputs.sh $$@ $(1)/route.odb $(BACKEND_COMMON) \
-	  flow/$(3).tcl flow/finish.tcl $(4) "$$(TOOLS)"
+	  flow/$(3).tcl flow/finish.tcl $(4) $(5) "$$(TOOLS)"
 endef
 
-# Partition views from the routed database, one session for each corner and
-# view, beside the placed ones
-LINK_FINAL_VIEWS := $(foreach view,slow typical fast test_slow test_typical test_fast,\
-  $(LINK)/final/mlrx_link_$(view).lib) $(LINK)/final/mlrx_link.lef
+# Partition views, one session for each corner and view: from the
+# global-route stage for the top's tree and routing, and from the routed
+# database for sign-off and the top's GDS
+LINK_VIEW_NAMES := slow typical fast test_slow test_typical test_fast
+LINK_ROUTE_VIEWS := $(foreach view,$(LINK_VIEW_NAMES),$(LINK)/route_global/mlrx_link_$(view).lib) \
+  $(LINK)/route_global/mlrx_link.lef
+LINK_FINAL_VIEWS := $(foreach view,$(LINK_VIEW_NAMES),$(LINK)/final/mlrx_link_$(view).lib) \
+  $(LINK)/final/mlrx_link.lef
+TOP_BACKEND := flow/backend_top.tcl flow/cts_top.tcl
 
-$(eval $(call backend_inputs,$(LINK),$(LINK_SDC),mlrx_link,))
-$(eval $(call backend_inputs,$(TOP),$(TOP_SDC),mlrx_top,$(LINK_FINAL_VIEWS)))
+$(eval $(call backend_inputs,$(LINK),$$(LINK_SDC),mlrx_link,,))
+$(eval $(call backend_inputs,$(TOP),$$(TOP_SDC),mlrx_top,$(LINK_ROUTE_VIEWS) $(TOP_BACKEND),\
+  $(LINK_FINAL_VIEWS) $(LINK)/final.gds))
 
 # Stages
 # The tree session repairs the functional mode, and a second session
@@ -62,17 +68,23 @@ top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.gds
 
-$(LINK)/final_views.inputs: $(LINK)/final.odb FORCE
-	@flow/hash_inputs.sh $@ $(LINK)/final.odb $(LINK_SDC) $(FLOW_COMMON) \
-	  flow/mlrx_link.tcl flow/views.tcl "$(TOOLS)"
+define partition_views
+$(LINK)/$(1)_views.inputs: $(LINK)/$(1).odb FORCE
+	@flow/hash_inputs.sh $$@ $(LINK)/$(1).odb $$(LINK_SDC) $(BACKEND_COMMON) \
+	  flow/mlrx_link.tcl flow/views.tcl "$$(TOOLS)"
 
-$(LINK)/final/mlrx_link_%.lib: $(LINK)/final_views.inputs
-	@mkdir -p $(LINK)/final
-	LEVEL=mlrx_link CORNER=$(lastword $(subst _, ,$*)) VIEW=$(if $(findstring test_,$*),test,func) \
-	  VIEW_STAGE=final $(OPENROAD) flow/views.tcl 2>&1 | tee $(LINK)/final/views_$*.log
+$(LINK)/$(1)/mlrx_link_%.lib: $(LINK)/$(1)_views.inputs
+	@mkdir -p $(LINK)/$(1)
+	LEVEL=mlrx_link CORNER=$$(lastword $$(subst _, ,$$*)) VIEW=$$(if $$(findstring test_,$$*),test,func) \
+	  VIEW_STAGE=$(1) $$(OPENROAD) flow/views.tcl 2>&1 | tee $(LINK)/$(1)/views_$$*.log
 
-$(LINK)/final/mlrx_link.lef: $(LINK)/final/mlrx_link_slow.lib
+$(LINK)/$(1)/mlrx_link.lef: $(LINK)/$(1)/mlrx_link_slow.lib
+endef
 
+$(eval $(call partition_views,route_global))
+$(eval $(call partition_views,final))
+
+views-link-route: $(LINK_ROUTE_VIEWS)
 views-link-final: $(LINK_FINAL_VIEWS)
 
 clean-link-backend:

@@ -15,7 +15,15 @@ set backend_corners {slow fast}
 switch $level {
   mlrx_link {
     set clock_layers M4-M5
-    set layer_adjustment 0.25
+    # Keep more of M2 and M3 free for pin access. With 0.25 on every layer,
+    # global routing used 49% of M2 and 60% of M3 against 21% of M4 and 24%
+    # of M5, and the detailed router left 3,818 violations after two passes,
+    # four in five of them on M2 and M3.
+    set layer_adjustment {M2 0.45 M3 0.4 M4 0.15 M5 0.15}
+    # Stop the detailed route after three passes. At this utilization on
+    # four layers a pass takes 35 to 50 minutes, and the second pass of an
+    # earlier run still left 3,818 violations.
+    set detail_iterations 3
     set tree_groups {link_tree u_lclk_mux.u_mux/Y}
     set early_clock_pins {}
     set port_clock_pins {u_lclk_mux.u_mux/B1 core_clk}
@@ -24,7 +32,6 @@ switch $level {
   }
   mlrx_top {
     set clock_layers M4-M7
-    set layer_adjustment 0.25
     set tree_groups {}
     set early_clock_pins {}
     set port_clock_pins {}
@@ -37,28 +44,18 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_root_buffer BUFx12_ASAP7_75t_L
 set tree_options {}
 
-# The top's tree
-# The top's registers spread over 300 um and sit behind 279 clock gates. The
-# stock tree through its LVT buffers reached 594 ps at the slow corner, with
-# a 133 ps spread of the registers' mean arrivals. SLVT buffers and
-# balanced gate levels gave 513 ps and 98 ps in a trial build
-# (runs/top_cts.rst). The SRAMs and the partitions come off the root net for
-# the build (flow/cts_top.tcl).
+# The top's own settings, which change without touching the partition's
+# stages
+set partition_views final
 if {$level eq "mlrx_top"} {
-  set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-  set tree_root_buffer BUFx12_ASAP7_75t_SL
-  set tree_options {-balance_levels}
-  set sram_clock_lead 30
-  set sram_clock_reach 60
-  set partition_clock_buffer BUFx12_ASAP7_75t_SL
-  set root_clock_net clk
+  source flow/backend_top.tcl
 }
 set setup_margin 10
 set hold_margin 10
 
 # Read every corner's cell, macro and block views, each under its own corner
 proc read_corner_views {{view func}} {
-  global backend_corners sram_libs uses_srams hardened_blocks
+  global backend_corners sram_libs uses_srams hardened_blocks partition_views
   define_corners {*}$backend_corners
   set prefix [expr {$view eq "test" ? "test_" : ""}]
   foreach corner $backend_corners {
@@ -67,7 +64,7 @@ proc read_corner_views {{view func}} {
       lappend libs {*}$sram_libs
     }
     foreach block $hardened_blocks {
-      lappend libs build/$block/final/${block}_$prefix$corner.lib
+      lappend libs build/$block/$partition_views/${block}_$prefix$corner.lib
     }
     foreach lib $libs {
       read_liberty -corner $corner $lib

@@ -89,8 +89,13 @@ proc reaches_root_through_buffers {buffer root} {
 
 # Hang each SRAM's clock pin on the tree net near it whose clock arrives
 # lead_ps before the mean arrival at the registers that drive its inputs, at
-# the fast corner, which the write path's setup slack pays for
+# the fast corner, which the write path's setup slack pays for. Each SRAM
+# gets a buffer of its own beside that net's driver. Hung straight on the
+# net, the 25 fF clock pin slowed whole branches of the tree and spread the
+# top's registers over 268 ps (runs/top_cts.rst).
 proc hang_srams {srams lead_ps reach_um} {
+  set buffer_master $::sram_clock_buffer
+  set buffer_delay_ps $::sram_buffer_delay
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::worst_slack_cmd max
@@ -124,7 +129,7 @@ proc hang_srams {srams lead_ps reach_um} {
     foreach register $registers {
       set total [expr {$total + [mean_arrival [string map {\\ ""} [$register getName]]/CLK fast]}]
     }
-    set target [expr {$total / [llength $registers] - $lead_ps}]
+    set target [expr {$total / [llength $registers] - $lead_ps - $buffer_delay_ps}]
     set pin [$inst findITerm $pin_name]
     set box [$pin getBBox]
     set best ""
@@ -143,8 +148,16 @@ proc hang_srams {srams lead_ps reach_um} {
       error "$name: no tree net within $reach_um um of its clock pin"
     }
     lassign $best net x y fast
-    $pin connect $net
-    puts [format "SRAM %s: %d registers at %.1f ps (fast), hung on %s at %.1f ps" \
+    set label [regsub -all {[^A-Za-z0-9_]+} $name _]
+    set clock_net [odb::dbNet_create $block ${label}_clk]
+    $clock_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${label}_clk_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $clock_net
+    $pin connect $clock_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM %s: %d registers at %.1f ps (fast), buffered from %s at %.1f ps" \
       $name [llength $registers] [expr {$total / [llength $registers]}] [$net getName] $fast]
   }
 }

@@ -69,8 +69,8 @@ set routing_layers M2-M5
 set place_density 0.70
 set utilization_tolerance 0.02
 set cell_padding 1
-# Partition ports run straight from and into flops, so they take no port
-# buffers.
-set buffer_ports 0
+# Buffer every port. Without them, ten ports met logic straight from the pin
+# in the routed partition's electrical check (runs/link_route.rst).
+set buffer_ports 1
 set slew_margin 20
 set cap_margin 20

@@ -19,11 +19,22 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 if {$step eq "global"} {
-  # Route globally
-  set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+  # Set the layer adjustments
+  dict for {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   pin_access
-  global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt \
-    -verbose
+
+  # Route globally. A level's settings may cap the congestion passes and
+  # let the route end with overflow, which the detailed route then shows.
+  foreach {name value} {congestion_iterations 50 allow_congestion 0} {
+    if {![info exists $name]} {
+      set $name $value
+    }
+  }
+  global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $build/route_congestion.rpt -verbose \
+    {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
   estimate_parasitics -global_routing
   report_stage route_global
 
@@ -34,7 +45,8 @@ if {$step eq "global"} {
   global_route -start_incremental
   set_placement_padding -global -left $cell_padding -right $cell_padding
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt \
+    {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
   check_placement -verbose
   estimate_parasitics -global_routing
   report_stage route_repair
@@ -47,7 +59,7 @@ if {$step eq "global"} {
 check_antennas -report_file $build/route_antennas_global.rpt
 
 # Route in detail, on the layers set for global routing
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $detail_iterations -verbose 1
 set antennas [check_antennas -report_file $build/route_antennas.rpt]
 
 # Check and save

@@ -1,0 +1,39 @@
+# Top-level back-end settings
+
+# Clock tree
+# The top's registers spread over 300 um and sit behind 279 clock gates. The
+# stock tree through its LVT buffers reached 594 ps at the slow corner, with
+# a 133 ps spread of the registers' mean arrivals. SLVT buffers and
+# balanced gate levels gave 513 ps and 98 ps in a trial build
+# (runs/top_cts.rst). The SRAMs and the partitions come off the root net for
+# the build (flow/cts_top.tcl).
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set tree_root_buffer BUFx12_ASAP7_75t_SL
+# Build the tree without non-default rules. In a trial global route the
+# router spent its overflow passes taking the double-spaced rule off the
+# tree's 596 root nets one at a time.
+set tree_options {-balance_levels -apply_ndr none}
+set sram_clock_lead 30
+set sram_clock_reach 60
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set sram_buffer_delay 20
+set partition_clock_buffer BUFx12_ASAP7_75t_SL
+set root_clock_net clk
+
+# Partition views
+# The tree and routing stages read the partition's views of its global-route
+# stage, so that the top does not wait for the partition's detailed route.
+# Sign-off and flat timing read the routed partition.
+set partition_views route_global
+
+# Routing
+set detail_iterations 64
+
+# The payload banks' read words cross the SRAM row, where only M6 runs
+# across, and a trial global route overflowed there (5,900 overflows, most
+# on M4 and M6 over payload banks 3 to 7). Give M4 and M6 more of their
+# tracks and let the route end with overflow, so that this pass reaches the
+# detailed route. Overflow passes took about two minutes each in the trial.
+set layer_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.1 M7 0.25}
+set congestion_iterations 15
+set allow_congestion 1
