@@ -293,8 +293,14 @@ first bitmap word (the header) at the north edge.
 
 That is at most 8 core and 4 lclk cycles, 13.78 ns, which leaves one cycle
 of each. A word reaches its partition from the head of its port buffer, so
-it waits there behind a bank conflict. The top holds each returned credit
-three cycles, which bounds that wait to two words. The bench measures the figure in its workload run.
+it waits there behind a bank conflict. In the reset storm two links share a
+port and a head stops at a bank conflict about every third cycle, so a port
+removes two words in three cycles. The top holds each returned credit four
+cycles, which keeps one more credit in the loop, so one word fewer can
+queue behind the conflicts. With a three-cycle hold a port buffer still held
+up to four words when a job's last word left it, and the ack latency reached
+16.6 ns on some seeds of the reset run (runs/rtl_fixes.rst). The bench measures the figure in its workload and
+reset runs.
 
 Floorplan
 ---------
