@@ -846,3 +846,13 @@ An overflow of the partition's queue is a design error, which an assertion
 in the partition reports. The partition's register path runs
 on the core reset alone, so its registers answer while the rest of the
 partition is held in reset, with their reset values.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``ac15bf8``, which the first full
+pass through layout and sign-off was built from. From then on an RTL change
+needs a reason from a report, a review finding or a failing test, and that
+reason goes in its commit message and in the run record that shows it. The
+known limits that the frozen RTL keeps are listed with the open items of the
+README.
