@@ -153,6 +153,51 @@ reset's fall, which is the race described above.
 Not checked: the gate-level runs and the mutant builds were not compared
 across builds, and only Verilator 5.046 was used.
 
+Coverage in CI
+--------------
+
+Both levels' function steps in ``scripts/ci.sh`` now run sign-off's
+coverage check beside the bench and the mutants. The figures below come
+from sign-off's own runs ``--only design,bench,coverage -j 3`` on the RTL
+of ``ac15bf8`` and the bench of ``00c3bb8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Wall time, design, bench and coverage
+   * - ``mlrx_link``
+     - 99.15% (700 of 706)
+     - 98.48% (259 of 263)
+     - 5 min 50 s
+   * - ``mlrx_top``
+     - 99.64% (1,648 of 1,654)
+     - 99.35% (612 of 616)
+     - 5 min 41 s
+
+The eight runs took 29.9 s of simulation together. Both levels print the
+same bench figures (workload ack latency 12.910 ns, reset run 13.505 ns),
+as the plain build does. The same four branches stay unreached at both
+levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Branch
+   * - ``mlrx_bitmap_readout.sv:144``
+     - ``window_passed`` set while a bitmap is read with ``start_offset[5:4]`` not 0
+   * - ``mlrx_block_ack.sv:115``
+     - the verdict for an MPDU of another TID that the top did not store
+   * - ``mlrx_link_reset.sv:100``
+     - a core reset that comes while the core side releases
+   * - ``mlrx_link_reset.sv:143``
+     - a link reset that comes while the link side acknowledges
+
+CI itself was not run with the change.
+
 Shift mode
 ----------
 
@@ -191,3 +236,57 @@ out.
 The mutant copy fails with::
 
     CHECK FAIL at 13245.000 ns: shift: event 0x902, queued before the shift, came out after it (FFT descriptor 0x0180a40000001902)
+
+Earlier reset handshake
+-----------------------
+
+The reset run passes on the reset handshake that the partition had before
+commit ``19f292c`` (freeze both sides before either clears its pointers).
+That handshake was put back, on the RTL of ``ac15bf8``, by reversing
+``19f292c`` in a scratch copy, and driven with the committed bench and with
+scratch variants of it that add a stimulus or print internal state. None of
+those variants is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - Earlier handshake
+     - Current RTL
+   * - ``+test=reset_core``, seeds 1 to 60 (30 for the current RTL)
+     - pass
+     - pass
+   * - reset storm of 200 rounds, seeds 1 to 6 (1,200 random core and link resets)
+     - pass
+     - not run
+   * - link 0 reset from 5.5 ns before to 24 ns after a core reset's rise, in 0.5 ns steps
+     - pass
+     - pass
+   * - link 0 reset held for 3 ``lclk0`` cycles after a bitmap, 40 phases
+     - pass, no stale word
+     - pass
+   * - the same, held for 2 cycles, 20 phases
+     - fail, more than 40 check failures
+     - pass
+   * - the same, held for 1 cycle, 20 phases
+     - fail, more than 40 check failures
+     - pass
+
+The earlier handshake fails only when a link reset is shorter than three
+``lclkN`` cycles. The link side then leaves reset before it has seen its
+core side enter reset, reads the bitmap FIFO against the core side's old
+write pointer and sends stale words::
+
+    CHECK FAIL at 1107.422 ns: link 0: bitmap word 0 has last = 1
+
+With a link reset of three cycles or more the round trip through the core
+side always ends first, by about 0.3 ns at the bench's clock periods, and no
+stale word leaves the FIFO. The interface specification asks for every
+reset to be held low for at least three cycles of its own clock, so a run
+that fails the earlier handshake needs a stimulus that the specification
+rules out. The reset run's checks were therefore not changed for this, and
+the fix of ``19f292c`` still rests on the directed simulation described in
+the bench integration record. If the specification states that a link
+reset of any length that its synchronizer captures is served in full, as
+the current RTL does with its held request, the reset run can add link
+pulses of one and two cycles, which fail the earlier handshake.
