@@ -27,7 +27,9 @@ set root_clock_net clk
 set partition_views route_global
 
 # Routing
-set detail_iterations 64
+# Stop the detailed route after three passes, as in the partition, so that
+# this first pass reaches sign-off in one working day.
+set detail_iterations 3
 
 # The payload banks' read words cross the SRAM row, where only M6 runs
 # across, and a trial global route overflowed there (5,900 overflows, most
