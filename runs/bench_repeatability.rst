@@ -31,11 +31,11 @@ sign-off's command line unchanged, differ in exactly this condition for links
     >  && (VL_MODDIV_III(32, (IData)(VL_RANDOM_I()), (IData)(0x00000064U))
 
 The first plain build kept the short circuit for all four links, and a
-second verilation of it dropped it for link 0. A trace of every ``$urandom`` call, taken with a patched copy
-of the Verilator runtime, shows the plain build's first draw after the seed
-at 12.954 ns and the coverage build's at 1.311 ns, made by link 1's event
-driver with nothing queued. One extra draw moves every later draw of every
-process, so the whole run changes.
+second verilation of it dropped it for link 0. A trace of every ``$urandom``
+call, taken with a patched copy of the Verilator runtime, shows the plain
+build's first draw after the seed at 12.954 ns and the coverage build's at
+1.311 ns, made by link 1's event driver with nothing queued. One extra
+draw moves every later draw of every process, so the whole run changes.
 
 Fix
 ---
@@ -65,8 +65,9 @@ edge, and a separate process marked the start of the reaction window on the
 reset's falling edge. When the link-side check ran between the two, it saw
 the reset low with no window open and expected ``lnk2_evt_ready`` to be 0
 already. Which process runs first at one time step is the simulator's
-choice, so this result, too, could change between builds. The old handshake
-run with seed 6 failed the same way (below).
+choice, so this result, too, could change between builds. Seed 6 of the
+reset run failed the same way on the earlier reset handshake (last section)
+before this change.
 
 Every clock generator of the bench now notes when it wakes. The tests
 change the resets, ``test_mode`` and the clock controls only at times when
@@ -237,6 +238,38 @@ The mutant copy fails with::
 
     CHECK FAIL at 13245.000 ns: shift: event 0x902, queued before the shift, came out after it (FFT descriptor 0x0180a40000001902)
 
+Sign-off's own mutant run of the partition on the bench of ``00c3bb8``
+catches the same drawn mutant in the backpressure run and now catches 30 of
+30 drawn mutants and 20 of 20 in control logic (29 of 30 and 20 of 20
+before)::
+
+    1,all,caught,test=backpressure,rtl/common/mlrx_clock_gate.sv:10: u_block_ack.g_word[0].u_word.u_word_gate.scan_en stuck at 0 at pin SE of u_ingress.u_event_fifo.g_entry[2].u_entry_gate.u_icg
+
+The top's mutant run on the same bench and RTL catches 28 of 30 and 15 of
+20 in control logic, within the bars of 26 and 14, in 13 min 58 s on six
+threads. Its seven survivors are untouched by this change and still need
+better tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+   * - all
+     - ``mlrx_record_queue.sv:127``, bit 1 of ``entry_verdict`` select inverted (``u_link2``)
+   * - all
+     - ``mlrx_rob_intake.sv:113``, bit 0 of link 3's ``in_flight`` sum stuck at 0
+   * - control
+     - ``mlrx_rob_write.sv:93``, link 3's ``hit0`` stuck at 1
+   * - control
+     - ``mlrx_dec_buffer.sv:143``, ``wait_count[12]`` of buffer 0 stuck at 1
+   * - control
+     - ``mlrx_job_seq.sv:362``, slot 19's head match stuck at 0 (``u_link0``)
+   * - control
+     - ``mlrx_dec_buffer.sv:143``, the removal match of buffer 1 inverted
+   * - control
+     - ``mlrx_dec_buffer.sv:249``, buffer 1's stay term stuck at 0
+
 Earlier reset handshake
 -----------------------
 
@@ -280,7 +313,8 @@ write pointer and sends stale words::
     CHECK FAIL at 1107.422 ns: link 0: bitmap word 0 has last = 1
 
 With a link reset of three cycles or more the round trip through the core
-side always ends first, by about 0.3 ns at the bench's clock periods, and no
+side always ends first, by about 0.3 ns by calculation at the bench's clock
+periods, and no
 stale word leaves the FIFO. The interface specification asks for every
 reset to be held low for at least three cycles of its own clock, so a run
 that fails the earlier handshake needs a stimulus that the specification
