@@ -7,6 +7,10 @@ log_dir=build/signoff_run
 rm -f $log_dir/status
 jobs=8
 
+# RECORD=1 renews runs/signoff.csv from these runs, to be committed after a
+# change that moves the figures
+record=${RECORD:+--record}
+
 # Run one step, log it and record its result
 step() {
   local name=$1
@@ -24,11 +28,11 @@ step() {
 
 # Partition to GDS and its views, then its sign-off
 step link_build make link link-final
-step link_signoff signoff run signoff/mlrx_link.toml -j "$jobs" --out build/signoff/mlrx_link
+step link_signoff signoff run signoff/mlrx_link.toml -j "$jobs" $record --out build/signoff/mlrx_link
 
 # Top to GDS, then its sign-off
 step top_build make top top-final
-step top_signoff signoff run signoff/mlrx_top.toml -j "$jobs" --out build/signoff/mlrx_top
+step top_signoff signoff run signoff/mlrx_top.toml -j "$jobs" $record --out build/signoff/mlrx_top
 
 # The project's own scripts
 step scan_link make scan-sim LEVEL=mlrx_link SCAN_STAGE=final

@@ -58,3 +58,50 @@ load_ff = 5.0
 module = "mlrx_link_reset"
 text = ["default: core_next = CORE_FREEZE;", "default: link_next = LINK_CLEAR;"]
 reason = "Every arm of both state decoders assigns a named state, so an unused code (6 and 7 on the core side, 5 to 7 on the link side) can only be a power-up value of the state flops, which have no reset. No input leads to one."
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps in scan flops at the floorplan and stitches the chains at placement; the synthesised netlist has plain flops and its scan outputs tied low."
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["jd_slot[5]"]
+reason = "The job descriptor's slot field has six bits for up to 48 job slots; with JOBS = 20 its top bit is always 0."
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "The register port carries the top's 32-bit write word, and the partition's registers take only its six low bits."
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_side_rst_n", "u_reset.request", "u_reset.acknowledge", "u_reset.hold"]
+reason = "Levels of the reset handshake between the core and link sides, each taken into the other side through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_block_ack.u_bitmap_fifo.rd_gray", "u_block_ack.u_bitmap_fifo.rd_binary[4]", "u_block_ack.u_bitmap_fifo.u_wr_gray_sync.d", "u_ingress.u_event_fifo.rd_gray", "u_ingress.u_event_fifo.rd_binary[3]", "u_ingress.u_event_fifo.u_wr_gray_sync.d"]
+reason = "Gray-coded FIFO pointers. The top bit of a Gray count equals that of its binary count, and synthesis keeps one register for both, so it appears as rd_binary."
+
+[[crossing]]
+scheme = "reset"
+from = ["lnk_rst_n"]
+to = ["u_reset.u_link_rst_sync.stage1"]
+reason = "The link reset input is asynchronous and enters its own synchronizer on the link clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_event_fifo.entry"]
+to = ["u_job_seq.event_kind", "u_job_seq.held_event"]
+reason = "Event FIFO words, written on lclk and read on core_clk once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_block_ack.u_bitmap_fifo.entry"]
+to = ["lnk_bmp_data", "lnk_bmp_last"]
+reason = "Bitmap FIFO words, written on core_clk and read on lclk once the synchronized write pointer shows them"

@@ -1,5 +1,6 @@
 include = "signoff/mlrx_top.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/mlrx_top/synth.v"
@@ -57,3 +58,10 @@ reason = "Every arm of both state decoders assigns a named state, so an unused c
 module = "mlrx_regs"
 text = ["end else if (state == WAIT && link_timeout) begin"]
 reason = "A partition's register path leaves reset two core_clk cycles after this block, enters reset two cycles after it and answers every request two cycles after cfg_req, so a link access leaves WAIT on the acknowledgement within four cycles and the 15-cycle timeout never expires."
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps in scan flops at the floorplan and stitches the chains at placement; the synthesised netlist has plain flops and its scan outputs tied low."
