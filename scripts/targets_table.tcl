@@ -191,11 +191,18 @@ dict for {group root} $tree_groups {
     dict lappend groups_of $name $group
   }
 }
+# Macros' clock pins come in below, under their own kind, although their
+# timing models make them registers too
+set macro_names {}
+foreach inst $macros {
+  dict set macro_names [string map {\\ ""} [$inst getName]] 1
+}
 set sinks {}
 foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
   set inst [$pin instance]
   if {[string match ICG* [get_property $inst ref_name]]} continue
   set name [get_full_name $inst]
+  if {[dict exists $macro_names [string map {\\ ""} $name]]} continue
   set groups [concat registers [expr {[dict exists $groups_of $name] ? [dict get $groups_of $name] : {}}]]
   lappend sinks [list $pin $groups]
 }
