@@ -223,10 +223,8 @@ time.
 Routed figures
 --------------
 
-.. image:: ../doc/images/mlrx_link_route.png
-
-The picture shows ``final.def`` of run ``link_final_balanced_drt1``, drawn
-by ``scripts/layout_picture.py`` through ``make picture-link``.
+The picture of this run was replaced by that of run ``link_route_first``
+(last section).
 
 After two passes the route had 3,818 open violations (``route_drc.rpt``)
 and no antenna violation, since the kit's LEFs carry no antenna rules. The
@@ -342,3 +340,132 @@ Not checked
 - The ``core_clk`` insertion of 342 ps at the slow corner assumes the SDC's
   BUFx4 driver on the port. At the top the port is driven by the top's
   trunk, and the figure there has not been measured.
+
+Committed route, first full pass
+--------------------------------
+
+Run ``link_route_first`` is the committed flow of ``618f3e0`` from synthesis
+to GDS. Two changes came from the records above:
+
+- The ports are buffered (placement setting ``buffer_ports``), since
+  sign-off's electrical check found ten ports meeting logic unbuffered.
+- Global routing keeps 0.45 of M2 and 0.4 of M3, and 0.15 of M4 and M5,
+  in place of 0.25 on every layer. With 0.25, M2 and M3 carried 49% and 60%
+  of their tracks and M4 and M5 only 21% and 24%, while four in five of the
+  router's violations lay on M2 and M3.
+
+The global route moved wire from M2 and M3 to M4 and M5 (demand in global
+routing cells)::
+
+    Layer   demand, 0.25 everywhere   demand, this run
+    M2             89,868                  71,781
+    M3            159,346                 136,733
+    M4             44,092                  67,922
+    M5             46,440                  72,392
+
+The detailed router was only a little better off for it. Its passes took
+32, 52, 44 and 31 minutes on eight threads and left these violation counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``link_final_balanced_drt1``
+     - ``link_route_first``
+   * - 0
+     - 15,832
+     - 14,236
+   * - 1
+     - 3,818
+     - 3,434
+   * - 2
+     - not run
+     - 2,823
+   * - 3
+     - not run
+     - 185
+
+The flow's setting of three passes (``-droute_end_iter 3``) counts from
+pass 0, so four passes ran. The fourth removed nine in ten of what was left, so one or two more
+passes would likely have cleaned the route. The 185 left are 78
+end-of-line keep-outs, 56 spacing, 24 shorts, 13 end-of-line spacing, 7 cut
+spacing and 7 to recheck, and the router found no antenna violation.
+
+Sign-off of the first full pass
+-------------------------------
+
+``signoff run signoff/mlrx_link.toml -j 6 --record --out
+build/signoff/mlrx_link`` ran every check on the routed partition (run
+``link_signoff_first``, 32 minutes) and ended ``SIGNOFF FAIL``, with 18
+checks passed and eight failed: gatesim, equiv, rtl, structure, crossings,
+routing, drc and lvs. Its figures went into ``runs/signoff.csv``.
+
+Slack passed all 45 items. The worst slack of each mode and corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +0.0098
+     - +0.1693
+     - +0.2403
+     - +0.0143
+     - +0.0085
+     - +0.0033
+   * - shift
+     - +0.8956
+     - +0.9093
+     - +0.9162
+     - +0.0137
+     - +0.0080
+     - +0.0027
+   * - capture
+     - +0.8956
+     - +0.9093
+     - +0.9162
+     - +0.0137
+     - +0.0080
+     - +0.0027
+
+The electrical check now passes all 19 items with the port buffers, and
+clocks, sdc, constrained, exceptions, power (2.62 mW in the workload at
+typical) and IR drop (0.089% on VDD, 0.097% on VSS, against 0.8%) passed.
+
+The failures, and what followed:
+
+- equiv and rtl compared the scan flops, which the RTL lacks, and
+  structure found ``jd_slot[5]`` constant (six slot bits for up to 48 slots,
+  20 in use) and ``cfg_wdata[31:6]`` unread. crossings found 1,575
+  crossings with no entry. The configuration now lists the scan insertion,
+  those ports with their reasons and six crossing entries (the reset
+  handshake, the Gray pointers, the link reset and the two FIFOs' words).
+  structure, equiv and crossings then passed all their 21 items on the same
+  layout (run ``link_config``).
+- routing, drc and lvs fail on the router's 185 open violations: 22
+  shorts, of which lvs counts 8 between nets, and 11 DRC markers in five
+  rules on the 36 of 84 windows that the deck ran on.
+- gatesim failed all 16 runs, on the synthesized and the final netlist
+  alike, at time 0 of each run::
+
+      [0] %Error: mlrx_rob_window.sv:393: Assertion failed in mlrx_tb.dut.u_rob.u_window: 'assert' failed.
+
+  The assertion in the top's reorder window is disabled only while its
+  synchronized reset is low, and that reset's flops start at random in
+  gatesim, so it is checked before the first reset. This is a fault of the
+  assertion, not of either netlist; it needs an RTL change that keeps the
+  check off until the first reset, which was not made in this pass.
+
+Layout picture
+--------------
+
+.. image:: ../doc/images/mlrx_link_route.png
+
+The routed partition of run ``link_route_first``, drawn by
+``scripts/layout_picture.py`` (``make picture-link``).

@@ -104,3 +104,46 @@ yet. The fault targets failed as they must: flat timing on a missing top
 SPEF, a SPEF cut after its first net and a partition copy left without one;
 the targets table on a database without a clock tree and with an unknown
 hold-buffer name.
+
+First full pass
+---------------
+
+The scripts ran on the routed databases of runs ``link_route_first`` and
+``top_route_first``, with the parasitics that sign-off extracted in runs
+``link_signoff_first`` and ``top_signoff_first``.
+
+The scan shift simulation passed on both final netlists::
+
+    SCAN SIM PASS: 8 chains, 6161 flops
+    SCAN SIM PASS: 40 chains, 36499 flops
+
+The four-state reset check passed on the frozen RTL (20 control outputs
+known from core cycle 0 to 400 after the release).
+
+The targets table first stopped on the top::
+
+    targets: FAIL: clock lclk0 has no tree: its port lclk0 reaches 2 sinks through no buffer
+
+Each ``lclkN`` port of the top goes straight to its partition's ``lclk``
+pin, which the script counted twice: once as a partition pin and once as a
+register, since the partition's timing model makes it one. Macro clock
+pins now count under their own kind only, which also takes the SRAMs out
+of the register figures. The tables are in
+``build/reports/targets_mlrx_link.csv`` and ``targets_mlrx_top.csv``; their
+figures are in the README.
+
+Flat timing ran in all three modes at both corners. In the functional mode
+at the slow corner it reads::
+
+    func     slow  core_clk       -373.5    -68002.8   69136    -214.8    -39115.3   69136
+    func     slow  lclk0          -768.2    -49848.1    1588      25.6         0.0    1588
+
+The worst paths show that these are not the hierarchy's own misses alone.
+The script reads only the top's constraints, so the partitions' crossings,
+which their own constraints bound with ``-ignore_clock_latency``, are timed
+as synchronous paths inside each copy (``u_link0/core_side_rst_n`` to
+``u_link0/u_reset.u_core_up_sync.stage1``, -768.2 ps), and the top's scan
+input budgets reach the partitions' scan flops in the functional mode
+(``scan_in[24]`` to ``u_link3/jd_deadline[4]``'s scan input, -373.5 ps).
+Until the script applies each partition's exceptions to its copies, flat
+timing is a measurement, not a check.
