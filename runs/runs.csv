@@ -22,3 +22,11 @@ link_route_global_balanced,mlrx_link,route_global,4.6,0.0,7.0,0 (global route),n
 link_route_repair_balanced,mlrx_link,route_global,11.4,0.0,9.9,0 (global route),not routed,4809,27876,after repair on global routes; 575 hold buffers (58.7 um2; 1.2%)
 top_cts_trial,mlrx_top,cts,-72.5,-6431.6,4.5,,not routed,9375,58590,scratch tree stage on top_hold_by_link with the partition clock-tree views; 2607 hold buffers (266 um2); register spread 268 ps slow; not a flow result
 link_final_balanced_drt1,mlrx_link,final,5.3,0.0,7.6,0 (global route),3818 router violations after two passes,4809,27876,detailed route stopped after two of 64 passes (-droute_end_iter 1); not the committed flow's result; sign-off slack passes in every mode and corner; port_buffers fails
+link_route_first,mlrx_link,place,69.7,0.0,9.8,,not routed,4439,26327,RTL of ac15bf8 and flow of 618f3e0; ports buffered; utilization 58.9%
+link_route_first,mlrx_link,cts,34.2,0.0,10.0,,not routed,4836,28298,476 hold buffers (48.6 um2); core_clk 342.2 ps latest and 62.3 ps spread slow (estimated wires); lclk 261.9 and 12.6 ps
+link_route_first,mlrx_link,route_global,14.2,0.0,9.4,0 (global route),not routed,4843,28363,after repair on global routes (before repair -9.9 ps); M2 0.45 M3 0.4 M4 0.15 M5 0.15; 534 hold buffers (54.4 um2)
+link_route_first,mlrx_link,final,9.8,0.0,2.7,0 (global route),185 router violations after four passes,4843,28363,committed detailed route (end iteration 3: 14236 / 3434 / 2823 / 185); slack from sign-off run link_signoff_first (worst of every mode and corner)
+top_route_first,mlrx_top,place,-114.9,-15268.2,-6.7,,not routed,,52908,RTL of ac15bf8; worst path in u_rob.u_pages; utilization 73.8%
+top_route_first,mlrx_top,cts,-87.4,-2685.8,2.5,,not routed,9311,58258,partition global-route views; SRAM clock buffers; no tree NDR; 2375 hold buffers (242 um2); registers 493 ps latest and 255 ps spread slow
+top_route_first,mlrx_top,route_global,-184.3,-8244.9,-58.6,0 (global route),not routed,9483,59373,after repair on global routes (before repair -378.8 ps setup and -127.3 ps hold); M4 0.15 M6 0.1; worst paths u_dec_in port buffers to dw_data registers across the band
+top_route_first,mlrx_top,final,-217.7,-17820,-45.1,0 (global route),167 router violations after four passes,9483,59373,committed detailed route (end iteration 3: 28473 / 5136 / 4077 / 167); slack from sign-off run top_signoff_first (func SS setup; hold worst FF)
