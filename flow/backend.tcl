@@ -20,9 +20,9 @@ switch $level {
     # of M5, and the detailed router left 3,818 violations after two passes,
     # four in five of them on M2 and M3.
     set layer_adjustment {M2 0.45 M3 0.4 M4 0.15 M5 0.15}
-    # Stop the detailed route after three passes. At this utilization on
-    # four layers a pass takes 35 to 50 minutes, and the second pass of an
-    # earlier run still left 3,818 violations.
+    # Stop the detailed route after four passes (end iteration 3, counted
+    # from pass 0). At this utilization on four layers a pass takes 30 to
+    # 50 minutes, and the fourth left 185 violations (runs/link_route.rst).
     set detail_iterations 3
     set tree_groups {link_tree u_lclk_mux.u_mux/Y}
     set early_clock_pins {}

@@ -27,8 +27,8 @@ set root_clock_net clk
 set partition_views route_global
 
 # Routing
-# Stop the detailed route after three passes, as in the partition, so that
-# this first pass reaches sign-off in one working day.
+# Stop the detailed route after four passes (end iteration 3), as in the
+# partition, so that this first pass reaches sign-off in one working day.
 set detail_iterations 3
 
 # The payload banks' read words cross the SRAM row, where only M6 runs
