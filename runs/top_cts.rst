@@ -110,3 +110,7 @@ Not done
 
 No top tree has been built with the routed partition views, no test-mode
 hold repair ran at the top, and the top has not been routed.
+
+The flow's own tree stage on the top of ``ac15bf8``, with an SRAM clock
+buffer each, and the route that followed are in ``runs/top_route.rst``
+(run ``top_route_first``).
