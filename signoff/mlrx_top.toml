@@ -65,3 +65,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps in scan flops at the floorplan and stitches the chains at placement; the synthesised netlist has plain flops and its scan outputs tied low."
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["job_fft_desc[16]", "job_fft_desc[17]", "job_fft_desc[18]", "job_fft_desc[19]", "job_fft_desc[20]", "job_fft_desc[21]", "job_fft_desc[22]", "job_fft_desc[23]", "job_fft_desc[24]", "job_fft_desc[25]", "job_fft_desc[26]", "job_fft_desc[27]", "job_fft_desc[28]", "job_fft_desc[29]", "job_fft_desc[30]", "job_fft_desc[31]", "job_fft_desc[32]", "job_fft_desc[33]", "job_fft_desc[34]", "job_fft_desc[35]", "job_fft_desc[36]", "job_fft_desc[37]", "job_fft_desc[38]", "job_fft_desc[39]", "job_eq_desc[16]", "job_eq_desc[17]", "job_eq_desc[18]", "job_eq_desc[19]", "job_eq_desc[20]", "job_eq_desc[21]", "job_eq_desc[22]", "job_eq_desc[23]", "job_eq_desc[24]", "job_eq_desc[25]", "job_eq_desc[26]", "job_eq_desc[27]", "job_eq_desc[28]", "job_eq_desc[29]", "job_eq_desc[30]", "job_eq_desc[31]", "job_eq_desc[32]", "job_eq_desc[33]", "job_eq_desc[34]", "job_eq_desc[35]", "job_eq_desc[36]", "job_eq_desc[37]", "job_eq_desc[39]", "job_ldpc_desc[16]", "job_ldpc_desc[17]", "job_ldpc_desc[18]", "job_ldpc_desc[19]", "job_ldpc_desc[20]", "job_ldpc_desc[21]", "job_ldpc_desc[22]", "job_ldpc_desc[23]", "job_ldpc_desc[24]", "job_ldpc_desc[25]", "job_ldpc_desc[26]", "job_ldpc_desc[27]", "job_ldpc_desc[28]", "job_ldpc_desc[29]", "job_ldpc_desc[30]", "job_ldpc_desc[31]", "job_ldpc_desc[32]", "job_ldpc_desc[33]", "job_ldpc_desc[34]", "job_ldpc_desc[35]", "job_ldpc_desc[36]", "job_ldpc_desc[37]", "job_ldpc_desc[38]"]
+reason = "Bits 37 to 16 of every job descriptor are reserved and 0, and bits 39 and 38 hold the port's fixed type (FFT 0, EQ 1, LDPC 2), so their zero bits are constant."
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stage1"]
+reason = "The core reset input is asynchronous and enters its own synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_regs.u_req_sync.stage1"]
+reason = "The register port's request is asynchronous to core_clk and is taken through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_wdata", "reg_addr"]
+reason = "Held while reg_req is high and captured once the synchronized request shows it"
+
+[[crossing]]
+scheme = "other"
+from = ["lnk*_rst_n"]
+to = ["u_link*.lnk_rst_n"]
+reason = "Each link reset input goes straight to its partition, which synchronizes it on its lclk; the partition's own sign-off checks that synchronizer"
