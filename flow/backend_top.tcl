@@ -19,6 +19,12 @@ set tree_root_buffer BUFx12_ASAP7_75t_SL
 # more spread (runs/top_closure.rst), so the builder's own clustering
 # stays.
 set tree_options {-apply_ndr none}
+# Route the top's clock on M5 to M7. The tree stage balances and repairs on
+# clock wires estimated at M5's resistance, and on the third build's global
+# routes the long nets of the clock gates' tree ran mostly on M4 through the
+# band's congested middle and arrived up to 153 ps later than estimated
+# (runs/top_closure.rst). M4 was also the most overflowed layer there.
+set clock_layers M5-M7
 # After the builder, each leaf net whose registers arrive on average more
 # than 20 ps before the mean of all the top's registers gets a buffer in
 # front of them, in up to six passes (flow/cts_top.tcl). Right after the

@@ -18,11 +18,15 @@ set unbudgeted_inputs {
 set unbudgeted_outputs {reg_ack reg_rdata*}
 
 # Floorplan
-# The die is as wide as the partitions' row and two side strips, 285 um for
-# partitions 62 um wide, and as tall as the plan's first die. The core margin
-# is a whole number of rows and of M5 tracks, so that the SRAMs stand flush
-# with the core edge.
-set die_height 240.0
+# The die is as wide as the partitions' row and two side strips, 312 um for
+# partitions 68.7 um wide. It was as tall as the plan's first die, 240 um,
+# which left the logic band between the SRAM row and the partitions 27.6 um
+# tall, and the third build's global route overflowed on the band's
+# horizontal layers (runs/top_closure.rst). The die now takes the outline's
+# limit in height, 245 um (76,440 um2), and the band gains the 5 um. The
+# core margin is a whole number of rows and of M5 tracks, so that the SRAMs
+# stand flush with the core edge.
+set die_height 245.0
 set die_area_limit 76500
 set core_margin 2.16
 set side_strip 1.3
@@ -117,7 +121,16 @@ set synchronizer_first_stage *.stage1*
 
 # Placement
 set routing_layers M2-M7
-set place_density 0.60
+# The global placer packed the band's middle, where the port buffers'
+# strip, the intake, the dispatch and the release engine meet, to the
+# target density while the band's ends and the SRAM row's side margins
+# stayed light, and the third build's global route overflowed there alone
+# (521 overflows at 25% use of all tracks). The target now sits nearer the
+# cells' own share of the free area (0.49 before repair), and the placer
+# runs routability-driven as well, so that it spreads the bins that its
+# congestion estimate finds short of tracks.
+set place_density 0.56
+set place_routability_driven 1
 set cell_padding 1
 # The top's north pins would otherwise drive the partitions' pins straight,
 # so every top port gets a buffer. The north ones are placed in the strip
@@ -137,6 +150,16 @@ proc remove_fences {} {
   }
   foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
+  }
+}
+
+# The shared global placement stage runs timing-driven; the top adds the
+# routability-driven mode to it
+if {$place_routability_driven && [info commands global_placement] ne "" &&
+    [info commands global_placement_timing_only] eq ""} {
+  rename global_placement global_placement_timing_only
+  proc global_placement {args} {
+    global_placement_timing_only -routability_driven {*}$args
   }
 }
 
