@@ -52,6 +52,13 @@ set detail_iterations 19
 # 3 to 7). Each pair now selects its own word. Give M4 and M6 more of their
 # tracks, and let the global route end with overflow so that its map can be
 # read; the detailed route is started only from a route without overflow.
-set layer_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.1 M7 0.25}
+# The fourth build's global route kept 270 overflows, 252 of them on M6 at
+# a 10% adjustment, while 2-D congestion stood at 13 in the pair channel's
+# mouth under the band's middle and M6 was 29% used: the router itself
+# proposed taking M6's adjustment to 0. A probe on the same tree-stage
+# database with M6 at 0 ended its passes with no overflow on any layer, 5%
+# less wire, and setup -137.0 ps before repair against -199.5 ps
+# (runs/top_closure.rst). Only the global route stage reads this setting.
+set layer_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.0 M7 0.25}
 set congestion_iterations 15
 set allow_congestion 1
