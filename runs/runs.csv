@@ -46,3 +46,7 @@ top_route_second,mlrx_top,cts,-92.4,-228.1,8.4,,not routed,9425,58780,four scan_
 top_route_second,mlrx_top,route_global,-170.4,-29727.3,-110.1,413 (global route),not routed,9428,58808,before repair; hold fell from +9 ps; stopped in the repair
 top_route_third,mlrx_top,cts,-4.1,-4.1,5.1,,not routed,9479,59423,d721ad4: early-leaf step and scan-port setup left to shift; registers 426.1 to 493.6 ps after the step; 2327 hold buffers (237.4 um2)
 top_route_third,mlrx_top,route_global,-220.2,-20316.2,-88.3,521 (global route),not routed,9479,59423,before repair; overflow on M2/M4/M6 in the band's middle; stopped in the repair
+top_route_fourth,mlrx_top,place,-343.6,-7500.0,,,not routed,,53586,c9de335: die 312 x 245 um; band 87.16 to 119.88 um; placement density 0.56 with routability mode (inflated 4.4 um2); utilization 72.7%
+top_route_fourth,mlrx_top,cts,-12.4,-63.8,7.3,,not routed,9437,58954,c9de335: clock on M5 to M7; registers 395.5 to 462.1 ps after the early-leaf step; 1985 hold buffers (202.5 um2)
+top_route_fourth,mlrx_top,route_global,-143.5,-11900.0,-15.8,0 (global route),not routed,9437,58954,c6cbf1b: before repair; M6 unadjusted (270 overflow with M6 at 10% in c9de335)
+top_route_fourth,mlrx_top,route_global,-34.9,-145.7,0.3,0 (global route),not routed,,59475,c6cbf1b: after repair; 2297 hold buffers (234.4 um2); detailed route cut off by a machine stop

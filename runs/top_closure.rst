@@ -488,3 +488,135 @@ can set ``clock_layers`` after the shared default), smaller clusters for
 the clock gates judged on global routes rather than on estimated wires
 (trial 2 judged them on estimates), and relief of the band's horizontal
 congestion around the port buffers' strip.
+
+Fourth build, band and clock layers
+-----------------------------------
+
+Run ``top_route_fourth`` rebuilt the top from its synthesis (``c9de335``,
+then ``c6cbf1b`` for the global route) with three changes aimed at the
+third build's global route:
+
+- The die takes the outline's limit in height, 245 um in place of 240 um
+  (312 x 245 um, 76,440 um2 against 76,500 um2), and the logic band
+  between the SRAM row and the partitions grows from 27.6 to 32.7 um
+  (87.16 to 119.88 um).
+- The global placer's target density falls from 0.60 to 0.56, nearer the
+  cells' own share of the free area (0.49 before repair), so that the
+  band's middle is packed less tightly against its light ends. The placer
+  also runs routability-driven, but its congestion estimate stood at 1.03
+  and it inflated 4.4 um2 (0.05%) of cells: that mode did next to nothing
+  here. A scratch trial with the router's own estimate
+  (``-routability_use_grt``) inflated 122 um2 (1.5%) at best and reverted
+  to its first congestion of 1.028; it was stopped in its tree stage and
+  is no flow result.
+- The top's clock routes on M5 to M7, where the tree stage estimates it on
+  M5's resistance, and leaves M4 to the signals.
+
+Placement density, as the share of each 20 x 10 um window's area that cells
+take, now runs 49 to 65% across the band's width (``place.odb``), with the
+SRAM row's east margin, where the release engine and the AXI4-Stream
+output sit, at 48 to 58%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (slow corner unless named)
+     - ``top_route_third``
+     - ``top_route_fourth``
+   * - global placement setup WNS, TNS
+     - -295.5 ps, -26.2 ns
+     - -386.1 ps, -7.1 ns
+   * - placement setup WNS, TNS
+     - -204.7 ps, -5.2 ns
+     - -343.6 ps, -7.5 ns
+   * - tree stage setup WNS, TNS
+     - -4.1 ps, -4.1 ps
+     - -12.4 ps, -63.8 ps
+   * - tree stage setup WNS (fast)
+     - +162.8 ps
+     - +155.3 ps
+   * - tree stage hold WNS (slow, fast)
+     - +5.1 ps, +6.2 ps
+     - +13.4 ps, +7.3 ps
+   * - hold buffers after the test-mode step
+     - 2,327, 237.4 um2
+     - 1,985, 202.5 um2
+   * - registers after the early-leaf step
+     - 426.1 to 493.6 ps, mean 452.9 ps
+     - 395.5 to 462.1 ps, mean 418.7 ps
+   * - partition pins, their registers
+     - 189.5 to 200.8 ps, 487 to 498 ps
+     - 187.1 to 199.1 ps, 484 to 496 ps
+   * - cells, utilization
+     - 59,423, 75.4%
+     - 58,954, 73.8%
+
+Its first global route (``c9de335``, M6 adjusted by 10%) ended the 15
+overflow passes with 270 overflows, 252 of them on M6, against 521 in the
+third build; M2 and M4 had 4 and 6 left. The router's two-dimensional map
+held only 13, in twelve cells at the mouth of payload pair 2's channel
+(x = 156 to 172 um, y = 84 to 90 um); M6 was 29% used over the die, and
+the router proposed::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 0%
+
+Before repair, setup was -199.5 ps (slow) and hold -22.0 and -42.8 ps,
+against -220.2, -69.9 and -88.3 ps in the third build. The repair was
+stopped. A probe routed the same tree-stage database globally in a scratch
+copy with M6 at its full track count and nothing else changed: no overflow
+on any layer, 932,706 um of wire against 983,027 um, setup -137.0 ps and
+hold -22.5 and -26.7 ps before repair. The flow now leaves M6 unadjusted
+(``c6cbf1b``). Only the global route stage reads the adjustments, so the
+tree stage's database was kept and its stamp renewed.
+
+The probe also read every top register's clock arrival on its global
+routes against the tree stage's estimated wires. With the clock on M5 to
+M7 and the band relieved, the late arrivals rose by 12.8 ps on average at
+the slow corner (at most 61.8 ps) and by 8.4 ps at the fast corner (at
+most 49.0 ps), against 49.7 and 39.1 ps on average, and 100 to 130 ps for
+908 registers, in the third build. 11,871 registers were read.
+
+The flow's own global route (``c6cbf1b``) then ran on the kept tree-stage
+database: no overflow on any layer after 6 min 38 s on eight threads.
+Before repair, setup was -143.5 ps (TNS -11.9 ns) at the slow corner and
+hold -15.8 and -13.6 ps at the slow and fast corners. After the repair on
+global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After repair on global routes
+     - ``top_route_fourth``
+   * - setup WNS, TNS (slow)
+     - -34.9 ps, -145.7 ps
+   * - setup WNS (fast)
+     - +137.6 ps
+   * - hold WNS (slow, fast)
+     - +4.3 ps, +0.3 ps
+   * - hold buffers
+     - 2,297, 234.4 um2
+   * - cells, utilization
+     - 59,475, 73.86%
+
+The repair ended with one endpoint it could not fix, the enable of the
+AXI4-Stream output's clock gate (``u_rob.u_axis.u_out_gate.u_icg/ENA``).
+A fresh timing session on ``route_global.odb`` read the worst setup paths
+as:
+
+- -27.7 ps: ``m_axis_tready`` through a hold buffer and a NOR2, OR4 and
+  inverter to that clock gate's enable. The gate's clock arrives at about
+  219 ps against about 441 ps at the registers the path starts from, and
+  its setup is 67.6 ps: the enable has half a cycle less the early gate
+  clock.
+- -20.4 ps: ``dec1_last`` through a hold buffer (``HB4xp67``, 251 ps,
+  395 ps of output slew on 16.9 fF, an electrical miss as well) to the
+  record queue's ``head_last``.
+- then -17.4, -15.9, -13.1 and -8.7 ps on the decoded-data ports.
+
+Hold in that session read -5.0 ps at the fast corner (``dec0_data`` to
+``u_buffer0.entry_data``), where the repair's own session had read +0.3 ps.
+The detailed route was started on this database and reached about 21,500
+router violations at 90% of its first pass when the machine stopped; it
+left no result, and the build folder did not survive. The next build of
+the top starts again from its synthesis on the partition's rebuilt final
+views.
