@@ -58,7 +58,6 @@ module mlrx_rob_axis #(
   logic [IW-1:0]            head_step;
   logic [CW-1:0]            count_kept;
   logic [CW-1:0]            count_popped;
-  logic                     out_clk;
 
   // Rotate the word to its beat position
   // Chunk c of a beat of an MPDU that starts in lane L comes from chunk
@@ -195,17 +194,18 @@ module mlrx_rob_axis #(
   assign head = info_q[head_q];
   assign head_keep = head.last && head.bytes != 4'd0 ? 16'hFFFF >> (5'd16 - {1'b0, head.bytes}) : 16'hFFFF;
 
-  mlrx_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (pop),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    m_axis_tdata <= data_q[head_q];
-    m_axis_tkeep <= head_keep;
-    m_axis_tuser <= head.user;
+  // The output register takes its load as a data enable on the free clock,
+  // not through a clock gate. The load depends on m_axis_tready, which
+  // arrives 520 ps into the cycle, and a clock gate's enable must settle
+  // before the gate's own clock, which the top's tree brings about 220 ps
+  // ahead of its registers: on the fourth build's global routes that enable
+  // missed setup by 27.7 ps at the slow corner.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      m_axis_tdata <= data_q[head_q];
+      m_axis_tkeep <= head_keep;
+      m_axis_tuser <= head.user;
+    end
   end
 
   // Reset the control bits, so that none is unknown after reset
