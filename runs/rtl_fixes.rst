@@ -437,3 +437,29 @@ off until the first reset as code that one tool reads and another does not,
 because it stood alone in a block outside synthesis. It now stands in one
 block with the assertion it serves, as in the other modules, and the check
 passes (run in a clean clone of ``68ff057``).
+
+The AXI4-Stream output register's load
+--------------------------------------
+
+On the global routes of run ``top_route_fourth`` (``c6cbf1b``) the repair
+ended with one setup endpoint it could not fix, and a fresh timing session
+read it as the worst path of the top at -27.7 ps (slow corner): from
+``m_axis_tready`` through a hold buffer, a NOR2, an OR4 and an inverter to
+the enable of the output stage's clock gate
+(``u_rob.u_axis.u_out_gate.u_icg/ENA``). The specification gives the ready
+an input delay of 520 ps from the registers' mean clock arrival, and a
+clock gate's enable must settle before the gate's own clock, which the
+top's tree brings about 220 ps ahead of the registers (its clock pin at
+about 219 ps against about 441 ps at the launching registers, with 67.6 ps
+of setup in ``ICGx1``). The enable thus had about 100 ps for the port's
+wire and three gates.
+
+The output register (``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``,
+162 flops) now loads through a data enable on the free clock, and the clock
+gate is gone. Its load is timed against the registers' own clock arrival,
+about 220 ps later. The register, its load condition and the stream's
+cycles are unchanged. The nine bench runs pass on the new RTL
+(``make bench``, same FIGURE values as before: ack latency 12.910 ns,
+release 98.2%). No formal equivalence of the old and the new module was
+run. Synthesis gives 49,650 cells against 49,630 before, with one clock
+gate fewer.

@@ -35,7 +35,7 @@ the current RTL (`make bench-findings`). Every miss is listed in
 The RTL of both levels is frozen at commit `ac15bf8`. An RTL change from
 now on needs a reason from a report, a review finding or a failing test,
 given in its commit message and in the run record that shows it. Since the
-freeze, three changes were made, each with its reason in
+freeze, four changes were made, each with its reason in
 `runs/rtl_fixes.rst` and its commit:
 
 - `ff961a6`: the partition holds its decoded words while its record queue
@@ -45,6 +45,9 @@ freeze, three changes were made, each with its reason in
   their own, so that one word per pair leaves the SRAM row (routed top).
 - `68ff057`: the top's intake keeps its reset flag beside its assertion
   (sign-off's design check).
+- `f145528`: the AXI4-Stream output register loads through a data enable
+  instead of a clock gate, whose early clock left the late `m_axis_tready`
+  too little time (global-route timing of the fourth top build).
 
 ## Targets and results
 
