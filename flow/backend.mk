@@ -18,7 +18,7 @@ $(1)/route.inputs: $(1)/cts.odb FORCE
 
 $(1)/eco.inputs: $(1)/route.odb FORCE
 	@flow/hash_inputs.sh $$@ $(1)/route.odb $(2) $(BACKEND_COMMON) \
-	  flow/$(3).tcl flow/eco.tcl $(4) "$$(TOOLS)"
+	  flow/$(3).tcl flow/eco.tcl $(4) $(6) "$$(TOOLS)"
 
 $(1)/finish.inputs: $(1)/eco.odb $(5) FORCE
 	@flow/hash_inputs.sh $$@ $(1)/eco.odb $(BACKEND_COMMON) \
@@ -34,10 +34,12 @@ LINK_ROUTE_VIEWS := $(foreach view,$(LINK_VIEW_NAMES),$(LINK)/route_global/mlrx_
 LINK_FINAL_VIEWS := $(foreach view,$(LINK_VIEW_NAMES),$(LINK)/final/mlrx_link_$(view).lib) \
   $(LINK)/final/mlrx_link.lef
 TOP_BACKEND := flow/backend_top.tcl flow/cts_top.tcl
+# The top's ECO also repairs hold, between the decision and apply steps
+TOP_ECO := flow/eco_hold.tcl
 
 $(eval $(call backend_inputs,$(LINK),$$(LINK_SDC),mlrx_link,,))
 $(eval $(call backend_inputs,$(TOP),$$(TOP_SDC),mlrx_top,$(LINK_FINAL_VIEWS) $(TOP_BACKEND),\
-  $(LINK)/final.gds))
+  $(LINK)/final.gds,$(TOP_ECO)))
 
 # Stages
 # The tree session repairs the functional mode, and a second session
@@ -57,6 +59,7 @@ $(1)/route.odb: $(1)/route_global.odb
 
 $(1)/eco.odb: $(1)/eco.inputs
 	LEVEL=$(2) STEP=swaps $$(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/eco.log
+	$(if $(3),LEVEL=$(2) $$(OPENROAD) $(3) 2>&1 | tee $(1)/eco_hold.log)
 	LEVEL=$(2) STEP=apply $$(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/eco_apply.log
 
 $(1)/final.odb: $(1)/finish.inputs
@@ -67,7 +70,7 @@ $(1)/final.gds $(1)/final.v: $(1)/final.odb
 endef
 
 $(eval $(call backend_stages,$(LINK),mlrx_link))
-$(eval $(call backend_stages,$(TOP),mlrx_top))
+$(eval $(call backend_stages,$(TOP),mlrx_top,$(TOP_ECO)))
 
 link-cts: $(LINK)/cts.odb
 link-route: $(LINK)/route.odb

@@ -31,14 +31,32 @@ set clock_layers M5-M7
 # builder the registers spread from 382.7 to 471.9 ps at the slow corner; a
 # trial with these settings brought them to 415.4 to 474.4 ps, 424 to 467 ps
 # for 98 in 100 of them (runs/top_closure.rst).
+# The delay buffer is a BUFx4: on the probe's global routes the BUFx2 delay
+# buffers left 12 of the 27 leaves over 60 ps of clock slew at the typical
+# corner (runs/top_closure.rst).
 set leaf_tolerance 20
-set leaf_delay_buffer BUFx2_ASAP7_75t_SL
+set leaf_delay_buffer BUFx4_ASAP7_75t_SL
 set leaf_passes 6
+# Before that step, every leaf whose registers spread over more than 60 um
+# (half-perimeter) is split in two, in up to three passes; on the probe's
+# global routes every builder leaf over 60 ps of clock slew at the typical
+# corner spanned 70 um or more.
+set leaf_span_um 60
+set leaf_split_passes 3
 set sram_clock_lead 30
 set sram_clock_reach 60
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_buffer_delay 20
 set partition_clock_buffer BUFx12_ASAP7_75t_SL
+# Once the trunk is built, the top's own tree goes behind delay buffers at
+# the root until the top's registers sit on average 25 ps ahead of the
+# partitions' registers at the slow corner (flow/cts_top.tcl). With a
+# partition's registers 258 to 322 ps behind its pin and the top's spread
+# about 23 ps before and 43 ps after their mean, this puts both levels
+# within about 75 ps on estimated wires.
+set top_tree_lag_buffer BUFx4_ASAP7_75t_SL
+set top_tree_lag_passes 8
+set top_register_lead_ps 25
 set root_clock_net clk
 
 # Routing

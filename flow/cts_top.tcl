@@ -162,11 +162,29 @@ proc hang_srams {srams lead_ps reach_um} {
   }
 }
 
-# Drive the partitions' clock pins from the root net through one buffer near
-# the root and one below each pin
+# Drive the partitions' clock pins from the root net through a buffered
+# trunk: a head buffer at the root, a rise buffer below the partitions' row,
+# one branch buffer for each half of the row, and one tap below each pin.
+# On the global routes of the fifth build's probe a single net from the head
+# to the four taps, about 290 um of wire, cost 155 to 170 ps at the slow
+# corner and put the pins 267 to 283 ps from the port (runs/top_closure.rst);
+# no net of this trunk spans more than about 160 um.
+proc new_trunk_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $output]
+}
+
 proc build_partition_trunk {root_net_name partitions master} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $master]
+  set row [$buffer_master getHeight]
   set root_net [$block findNet $root_net_name]
   set root_driver ""
   foreach iterm [$root_net getITerms] {
@@ -176,29 +194,88 @@ proc build_partition_trunk {root_net_name partitions master} {
   }
   lassign [$root_driver getLocation] root_x root_y
 
-  set trunk [odb::dbNet_create $block partition_clk_trunk]
-  $trunk setSigType CLOCK
-  set head [odb::dbInst_create $block $buffer_master partition_clk_head]
-  [$head findITerm A] connect $root_net
-  [$head findITerm Y] connect $trunk
-  $head setLocation $root_x $root_y
-  $head setPlacementStatus PLACED
-
+  # The partitions' pins, west to east, and the row below them
+  set pins {}
   foreach entry $partitions {
     lassign $entry name pin_name
-    set inst [$block findInst $name]
-    set pin [$inst findITerm $pin_name]
+    set pin [[$block findInst $name] findITerm $pin_name]
     set box [$pin getBBox]
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    set tap [odb::dbInst_create $block $buffer_master ${name}_clk_tap]
-    [$tap findITerm A] connect $trunk
-    [$tap findITerm Y] connect $net
-    $pin connect $net
-    $tap setLocation [$box xMin] [expr {[$box yMin] - 3 * [[$tap getMaster] getHeight]}]
-    $tap setPlacementStatus PLACED
+    lappend pins [list [$box xMin] [$box yMin] $name $pin]
+  }
+  set pins [lsort -integer -index 0 $pins]
+  set low [tcl::mathfunc::min {*}[lmap entry $pins {lindex $entry 1}]]
+  set branch_y [expr {$low - 6 * $row}]
+
+  lassign [new_trunk_buffer partition_clk_head $buffer_master $root_net $root_x $root_y] head trunk
+  lassign [new_trunk_buffer partition_clk_rise $buffer_master $trunk $root_x $branch_y] rise span
+  set half [expr {([llength $pins] + 1) / 2}]
+  foreach side {west east} group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+    if {![llength $group]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
+    lassign [new_trunk_buffer partition_clk_$side $buffer_master $span $x $branch_y] branch net
+    foreach entry $group {
+      lassign $entry pin_x pin_y name pin
+      lassign [new_trunk_buffer ${name}_clk_tap $buffer_master $net $pin_x [expr {$pin_y - 3 * $row}]] tap pin_net
+      $pin connect $pin_net
+    }
   }
   puts "Partition trunk: [llength $partitions] pins from $root_net_name"
+  lag_top_tree $root_net $head $partitions
+}
+
+# Delay the top's own tree behind the root net, one buffer at a time, until
+# the top's registers sit on average top_register_lead_ps ahead of the
+# partitions' registers at the slow corner, or as near to that as a whole
+# buffer comes. The trunk stays on the root net.
+# In the fourth build the top's registers lay from 395.5 to 462.1 ps (mean
+# 418.7 ps) after the early-leaf step and the partitions' from about 451 to
+# 515 ps (pins near 193 ps, each partition's own tree 258 to 322 ps): 120 ps
+# across the levels against 100 ps (runs/top_closure.rst).
+proc lag_top_tree {root_net head partitions} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::top_tree_lag_buffer]
+  set internal [dict get [partition_internal_mean mlrx_link] slow]
+  for {set pass 0} {$pass <= $::top_tree_lag_passes} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set registers 0
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks core_clk]] {
+      if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+      if {[catch {mean_arrival [get_full_name $pin] slow} mean]} continue
+      set sum [expr {$sum + $mean}]
+      incr registers
+    }
+    set top_mean [expr {$sum / $registers}]
+    set pins 0.0
+    foreach entry $partitions {
+      lassign $entry name pin_name
+      set pins [expr {$pins + [mean_arrival $name/$pin_name slow]}]
+    }
+    set target [expr {$pins / [llength $partitions] + $internal - $::top_register_lead_ps}]
+    puts [format "Top tree lag pass %d: top registers at %.1f ps, target %.1f ps at the slow corner" \
+      $pass $top_mean $target]
+    # Stop at the buffer count that comes nearest the target
+    if {$top_mean >= $target || $pass == $::top_tree_lag_passes} break
+    if {$pass > 0 && $target - $top_mean < ($top_mean - $previous) / 2.0} break
+    set previous $top_mean
+
+    # Move every sink of the root net but the trunk behind one more buffer
+    set buffer [odb::dbInst_create $block $master top_clk_lag_$pass]
+    set output [odb::dbNet_create $block top_clk_lag_$pass]
+    $output setSigType CLOCK
+    set moved 0
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getInst] getName] eq [$head getName]} continue
+      $iterm disconnect
+      $iterm connect $output
+      incr moved
+    }
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $output
+    place_near $buffer [$head getBBox]
+    puts "Top tree lag pass $pass: $moved sinks behind [$buffer getName]"
+  }
 }
 
 # The mean arrival at a partition's registers from its core_clk pin, by
@@ -298,29 +375,100 @@ proc balance_early_leaves {corner tolerance_ps master passes} {
       }
       if {$overall - $sum / [llength $entries] <= $tolerance_ps} continue
       set net [$block findNet $name]
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-          set driver [$iterm getInst]
-        }
-      }
       set label [regsub -all {[^A-Za-z0-9_]+} $name _]
       set buffer [odb::dbInst_create $block $buffer_master clkbuf_lag_$label]
       set output [odb::dbNet_create $block clknet_lag_$label]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output
-      place_near $buffer [$driver getBBox]
+      # Place the buffer among its registers. Placed at the leaf's driver,
+      # it left the leaf's wire up to 65 um long and the leaf over the clock
+      # slew limit on the probe's global routes (runs/top_closure.rst).
+      set sum_x 0
+      set sum_y 0
       foreach entry $entries {
         set iterm [lindex $entry 0]
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
         $iterm disconnect
         $iterm connect $output
       }
+      $buffer setLocation [expr {int($sum_x / [llength $entries])}] [expr {int($sum_y / [llength $entries])}]
+      $buffer setPlacementStatus PLACED
       incr delayed [llength $entries]
       incr inserted
     }
     puts "Leaf balance pass $pass: $delayed registers on $inserted leaves delayed by one buffer"
     if {!$inserted} break
+  }
+}
+
+# Split each leaf net whose registers spread over more than span_um (the
+# half-perimeter of their box) in two, with a copy of its buffer, of the same
+# cell, for the half of the registers farther along the box's longer side,
+# and each buffer at its half's centre. On the probe's global routes 27
+# leaves, with 195 register clock pins, had more than the 60 ps of clock slew
+# that sign-off allows at the typical corner; those behind the builder's
+# buffers spanned 70 to 138 um, behind registers of one clock gate spread
+# along the port buffers' strip (runs/top_closure.rst).
+proc split_wide_leaves {span_um passes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set split 0
+    foreach net [$block getNets] {
+      set driver ""
+      set sinks {}
+      set leaf 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver $inst
+          continue
+        }
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+            || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+          set leaf 0
+          break
+        }
+        lassign [$iterm getAvgXY] ok x y
+        lappend sinks [list $x $y $iterm]
+      }
+      if {!$leaf || $driver eq "" || [llength $sinks] < 2 || [llength [$net getBTerms]]} continue
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      set xs [lmap entry $sinks {lindex $entry 0}]
+      set ys [lmap entry $sinks {lindex $entry 1}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$width + $height <= $span_um * $dbu} continue
+
+      set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+      set half [expr {[llength $sorted] / 2}]
+      set near [lrange $sorted 0 [expr {$half - 1}]]
+      set far [lrange $sorted $half end]
+      set name [$driver getName]
+      set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split$pass]
+      set output [odb::dbNet_create $block [$net getName]_split$pass]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $output
+      foreach entry $far {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      foreach inst [list $driver $copy] group [list $near $far] {
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+      }
+      incr split
+    }
+    puts "Leaf split pass $pass: $split leaves wider than $span_um um split in two"
+    if {!$split} break
   }
 }
 
@@ -333,6 +481,7 @@ if {[info commands build_clock_tree] eq ""} {
 }
 proc clock_tree_synthesis {args} {
   build_clock_tree {*}$args
+  split_wide_leaves $::leaf_span_um $::leaf_split_passes
   set_propagated_clock [all_clocks]
   balance_early_leaves slow $::leaf_tolerance $::leaf_delay_buffer $::leaf_passes
 }

@@ -1,0 +1,137 @@
+# Hold repair on the routed top by threshold-voltage swaps
+#
+# Runs between the ECO's decision and apply steps (flow/eco.tcl) on the
+# top alone. It reads the routed database with the setup swaps of the
+# decision step, and times it on the same extracted parasitics
+# ($build/eco.spef) in the functional mode. While a hold path misses, the
+# cell on it with the most setup slack that has a slower flavour (SLVT to
+# LVT, LVT to RVT) is swapped, and the swap is taken back if the cell's own
+# setup slack or the worst setup slack then falls below the margin. The
+# flavours of a cell share their outline and pins, so no cell moves and the
+# routing stays as it is. The combined list replaces $build/eco_swaps.list,
+# which the apply step reads.
+
+source flow/common.tcl
+source flow/backend.tcl
+
+read_physical_views
+read_corner_views func
+read_db $build/route.odb
+set_backend_rc
+
+set hold_target 2
+set setup_floor 5
+set hold_rounds 600
+
+# The masters as routed, and the setup swaps of the decision step
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+set channel [open $build/eco_swaps.list]
+set setup_swaps [read $channel]
+close $channel
+foreach {name master} $setup_swaps {
+  set inst [$block findInst $name]
+  set new [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $new eq "NULL"} {
+    error "ECO hold: cannot swap $name to $master"
+  }
+  $inst swapMaster $new
+}
+puts "ECO hold: [expr {[llength $setup_swaps] / 2}] setup swaps taken from the decision step"
+
+foreach corner $backend_corners {
+  read_spef -corner $corner $build/eco.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+
+proc slower_flavour {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour]} {
+    return ""
+  }
+  set slower [[ord::get_db] findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
+  return [expr {$slower eq "NULL" ? "" : $slower}]
+}
+
+# Worst setup slack at a pin, in ps (the libraries' time unit)
+proc pin_setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO hold: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+set setup_limit [expr {min($setup_floor, $setup_before)}]
+
+# Each round takes the worst hold paths, one to an endpoint, and swaps on
+# the first of them that has a cell with setup room
+set refused {}
+set rounds 0
+set swapped 0
+while {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target && $rounds < $hold_rounds} {
+  incr rounds
+  set best ""
+  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 -endpoint_path_count 1] {
+    if {[get_property $path slack] >= $hold_target} break
+    set best_slack -1e9
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL"} continue
+      if {[dict exists $refused [$inst getName]]} continue
+      if {[[$inst getMaster] isSequential] || [slower_flavour [$inst getMaster]] eq ""} continue
+      set slack [pin_setup_slack $pin]
+      if {$slack >= $setup_limit && $slack > $best_slack} {
+        set best $inst
+        set best_pin $pin
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    puts "ECO hold: no cell with setup room on the 50 worst hold paths"
+    break
+  }
+  set old [$best getMaster]
+  $best swapMaster [slower_flavour $old]
+  set own [pin_setup_slack $best_pin]
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$own < $setup_limit || $worst < $setup_limit} {
+    $best swapMaster $old
+    dict set refused [$best getName] 1
+    continue
+  }
+  incr swapped
+}
+
+# Write the combined list: every cell whose master differs from the route
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} {
+    error "ECO hold: $name was added"
+  }
+  set old [[ord::get_db] findMaster [dict get $routed $name]]
+  set new [$inst getMaster]
+  if {[$old getName] eq [$new getName]} continue
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "ECO hold: $name went from [$old getName] to [$new getName], another outline"
+  }
+  lappend swaps $name [$new getName]
+}
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO hold: %d rounds, %d hold swaps kept, %d refused; setup WNS %.1f ps, hold WNS %.1f ps" \
+  $rounds $swapped [dict size $refused] $setup_after $hold_after]
+puts "ECO hold: [expr {[llength $swaps] / 2}] swaps in all"
+set channel [open $build/eco_swaps.list w]
+foreach {name master} $swaps {
+  puts $channel [list $name $master]
+}
+close $channel
