@@ -620,3 +620,101 @@ router violations at 90% of its first pass when the machine stopped; it
 left no result, and the build folder did not survive. The next build of
 the top starts again from its synthesis on the partition's rebuilt final
 views.
+
+Fifth build probe, clock structure
+----------------------------------
+
+The machine that held the fourth build was replaced, and its build folder
+with it, so the partition is rebuilt from its unchanged inputs (about four
+hours, most of it detailed routing). While it routed, a probe
+(``top_probe_fifth``) built the top in a scratch copy of ``4d07731`` up to
+global route, with the rebuilt partition's global-route views standing in
+for its final views. It is no flow result: sign-off reads the top only on
+the partition's final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (slow corner unless named)
+     - ``top_route_fourth``
+     - ``top_probe_fifth``
+   * - placement setup WNS, TNS
+     - -343.6 ps, -7.5 ns
+     - -276.5 ps, -7.2 ns
+   * - tree stage setup WNS
+     - -12.4 ps
+     - +5.5 ps
+   * - tree stage hold WNS (slow, fast)
+     - +13.4 ps, +7.3 ps
+     - -4.3 ps, -26.1 ps
+   * - global route overflow, wire
+     - 0, 932,706 um (probe)
+     - 0, 895,533 um
+   * - before repair: setup WNS; hold WNS (fast)
+     - -143.5 ps; -13.6 ps
+     - -289.3 ps; -28.7 ps
+   * - after repair: setup WNS, TNS
+     - -34.9 ps, -145.7 ps
+     - -14.9 ps, -15.3 ps
+   * - after repair: hold WNS (slow, fast)
+     - +4.3 ps, +0.3 ps
+     - +12.3 ps, -1.0 ps
+   * - hold buffers after repair
+     - 2,297, 234.4 um2
+     - 2,457, 250.6 um2 (2.7% of 9,365 um2)
+
+The probe's tree stage put the top's own tree behind delay buffers at the
+root (flow change of this build, one buffer too many in this probe: six of
+``BUFx4_ASAP7_75t_SL``, about 20.6 ps each), so that its registers lay near
+the partitions' registers. The worst paths left after the repair on global
+routes were the enable of the reorder window's clock gate
+(``u_rob.u_window.u_apply_gate``, -14.5 ps) and, before it, the
+AXI4-Stream output registers, now loaded through a data enable. On those
+registers the tree stage could not repair hold at the fast corner
+(``m_axis_tready`` to ``m_axis_tkeep[7]``, -26.1 ps), because the port's
+budget counts from a reference register behind a clock gate (chosen by
+sign-off's ``at_mean_arrival``) that arrives 57 ps earlier at the fast
+corner, derates included, than the ungated output registers, while the same
+path had +5.5 ps of setup at the slow corner with a 133 ps ``HB4xp67`` hold
+buffer on it.
+
+Clock arrivals on the probe's global routes (``mean_arrival`` of the tree
+stage's scripts, slow corner):
+
+- the partition pins at 251.4 to 266.5 ps, against 208 to 220 ps on the
+  tree stage's estimate. The head buffer drove one net to the four taps,
+  about 290 um of wire from (160, 62) um to the row at y = 117.5 um, and
+  that one stage took 155 to 170 ps;
+- the top's registers from 497.2 ps (1%) to 585.1 ps (99%), at most
+  597.6 ps, mean 525.3 ps, against 489.5 to 541.6 ps and at most 546.6 ps
+  on the estimate: the latest was past the 590 ps insertion limit. The late
+  tail is the reorder window's intake entries (up to 69 ps after the mean)
+  and the register port's configuration registers (up to 45 ps), behind
+  builder delay buffers that drive long nets (one took 66 ps);
+- at the typical corner, 195 register clock pins on 27 leaves had more than
+  the 60 ps of clock slew that sign-off allows, up to 112 ps. Twelve of the
+  leaves were the early-leaf step's ``BUFx2`` delay buffers, which that step
+  placed at the leaf's old driver, 26 to 66 um from their registers; the
+  others were builder buffers whose leaves spanned 70 to 138 um along the
+  port buffers' strip or sat up to 73 um from their registers.
+
+The tree stage now (``7d7840b``) builds the partition trunk with a rise
+buffer below the partitions' row and a branch buffer for each half of the
+row, splits every leaf whose registers span more than 60 um (half-perimeter)
+with a copy of its buffer at each half's centre, places the early-leaf
+delay buffers among their registers and makes them ``BUFx4``, and stops the
+top tree's delay at the buffer count nearest its target. A scratch run of
+only the tree building on the probe's placement, then a global route of it
+(``tree_only.tcl`` and ``gr_only.tcl`` in the scratch copy, not flow
+scripts), read:
+
+- 10 leaves split in three passes; five delay buffers at the root;
+- the partition pins at 224.5 to 225.4 ps on the estimate and 230.8 to
+  234.1 ps on global routes, against 251.4 to 266.5 ps with the single
+  trunk net;
+- the top's registers from 466.4 ps (470.4 ps at 1%) to 572.2 ps (564.5 ps
+  at 99%), mean 500.6 ps, on global routes at the slow corner, and the
+  partitions' registers at about 489 to 556 ps (pin plus 258 to 322 ps).
+  Every sink is inside 590 ps, but the top's own registers spread over
+  106 ps, above the 100 ps across levels, because of the same late tail.
+  That tail is open.
