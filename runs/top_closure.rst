@@ -718,3 +718,15 @@ scripts), read:
   Every sink is inside 590 ps, but the top's own registers spread over
   106 ps, above the 100 ps across levels, because of the same late tail.
   That tail is open.
+
+A further scratch step was tried on the same placement and not taken: after
+the trunk and the delay at the root, route the tree globally once, and give
+every leaf more than 15 ps early on those routes as many more ``BUFx4``
+delay buffers as come nearest the mean (``cts_top_routed_leaf.tcl`` in the
+scratch copy). On its own routes it read the top's registers at 458.6 to
+571.7 ps (mean 496.1 ps) and delayed 2,130 registers with 322 buffers of
+27.2 ps each. A fresh global route of the result then read them at 479.6 ps
+(486.5 ps at 1%) to 585.6 ps (576.6 ps at 99%), mean 510.5 ps, and the
+partition pins at 234.9 to 245.1 ps: the earliest registers rose by 13 ps,
+the latest by as much, and the latest came within 5 ps of the 590 ps limit.
+The spread stayed at 106 ps, so the step is not in the flow.
