@@ -79,7 +79,7 @@ foreach pair $sram_pairs {
     foreach name $column {
       set inst [$block findInst $name]
       place_macro -macro_name $name -location [list $x $y] -orientation $orient
-      set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu}]
+      set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu + $stack_gap_rows * $row_height}]
     }
     set x [expr {$x + [column_width $column] + ($orient eq "MY" ? $pair_channel : 0)}]
   }

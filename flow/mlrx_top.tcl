@@ -54,6 +54,11 @@ set descriptor_stack 2
 set pair_channel 15.0
 set group_gap 4.0
 set sram_halo 1.0
+# Stacked banks stand two rows apart. Abutted, each upper descriptor bank's
+# rdata[0] pin sat at its foot against the lower bank's M4 obstruction, and
+# the probe of the fifth build ended its detailed route with exactly these
+# two M4 spacing violations (runs/top_closure.rst).
+set stack_gap_rows 2
 
 # The decoded-data buffers' registers are fenced into a strip at the foot of
 # the logic band, centred under the partitions' row
@@ -126,9 +131,10 @@ set routing_layers M2-M7
 # target density while the band's ends and the SRAM row's side margins
 # stayed light, and the third build's global route overflowed there alone
 # (521 overflows at 25% use of all tracks). The target now sits nearer the
-# cells' own share of the free area (0.49 before repair), and the placer
-# runs routability-driven as well, so that it spreads the bins that its
-# congestion estimate finds short of tracks.
+# cells' own share of the free area (0.49 before repair). The placer also
+# runs routability-driven, but in the fourth build its congestion estimate
+# stood at 1.03 and it inflated 0.05% of the cells' area: next to nothing
+# (runs/top_closure.rst).
 set place_density 0.56
 set place_routability_driven 1
 set cell_padding 1
