@@ -7,6 +7,9 @@
 # cell on it with the most setup slack that has a slower flavour (SLVT to
 # LVT, LVT to RVT) is swapped, and the swap is taken back if the cell's own
 # setup slack or the worst setup slack then falls below the margin. The
+# launching register counts as a cell of the path, since on the routed
+# probe of the fifth build the hold buffers were already of the slowest
+# flavour and left nothing else to swap (runs/top_closure.rst). The
 # flavours of a cell share their outline and pins, so no cell moves and the
 # routing stays as it is. The combined list replaces $build/eco_swaps.list,
 # which the apply step reads.
@@ -84,7 +87,7 @@ while {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target && $rounds <
       if {[get_property $pin direction] ne "output"} continue
       if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL"} continue
       if {[dict exists $refused [$inst getName]]} continue
-      if {[[$inst getMaster] isSequential] || [slower_flavour [$inst getMaster]] eq ""} continue
+      if {[slower_flavour [$inst getMaster]] eq ""} continue
       set slack [pin_setup_slack $pin]
       if {$slack >= $setup_limit && $slack > $best_slack} {
         set best $inst
