@@ -6,12 +6,14 @@
 # ($build/eco.spef) in the functional mode. While a hold path misses, the
 # cell on it with the most setup slack that has a slower flavour (SLVT to
 # LVT, LVT to RVT) is swapped, and the swap is taken back if the cell's own
-# setup slack or the worst setup slack then falls below the margin. The
-# launching register counts as a cell of the path, since on the routed
-# probe of the fifth build the hold buffers were already of the slowest
-# flavour and left nothing else to swap (runs/top_closure.rst). The
-# flavours of a cell share their outline and pins, so no cell moves and the
-# routing stays as it is. The combined list replaces $build/eco_swaps.list,
+# setup slack or the worst setup slack then falls below the margin.
+# Registers are left out: on the routed probe of the fifth build, a run
+# that let the launching register be swapped as well took back all 15 of
+# its swaps and still ended with the worst setup slack at -854.6 ps, against
+# -3.9 ps before it; the run without registers kept its 7 swaps with setup
+# unchanged. The cause was not traced (runs/top_closure.rst). The flavours
+# of a cell share their outline and pins, so no cell moves and the routing
+# stays as it is. The combined list replaces $build/eco_swaps.list,
 # which the apply step reads.
 
 source flow/common.tcl
@@ -87,7 +89,7 @@ while {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target && $rounds <
       if {[get_property $pin direction] ne "output"} continue
       if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL"} continue
       if {[dict exists $refused [$inst getName]]} continue
-      if {[slower_flavour [$inst getMaster]] eq ""} continue
+      if {[[$inst getMaster] isSequential] || [slower_flavour [$inst getMaster]] eq ""} continue
       set slack [pin_setup_slack $pin]
       if {$slack >= $setup_limit && $slack > $best_slack} {
         set best $inst
