@@ -651,3 +651,22 @@ netlist.
 The full sign-off of the same GDS then ended ``SIGNOFF PASS`` (28 checks;
 frozen, macros, antenna, rebuilt, levels and faults not applicable), with
 the figures of ``link_signoff_eco`` above: run ``link_signoff_pass``.
+
+Rebuild on a new machine
+------------------------
+
+The build folder did not survive a change of machine, so the partition was
+rebuilt by ``make link-final`` from the same inputs (RTL of ``ff961a6``,
+flow of ``569f974``, which no commit since has changed for the partition)
+on eight pinned threads in about 3 h 35 min, of which the detailed route
+took 3 h 6 min and went to zero violations (14,407 after its first pass,
+then 3,491 and 2,704). The ECO stage made the same three swaps with
+the same figures (setup WNS 7.3 ps, hold WNS 5.9 ps). Its full sign-off run,
+``link_signoff_rebuilt`` (``signoff run signoff/mlrx_link.toml -j 4``, about
+an hour beside other runs), ended::
+
+   SIGNOFF PASS mlrx_link: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with the figures of ``link_signoff_pass`` to the last digit: setup slack
+7.319 ps, hold slack 5.542 ps, 4,947.6 um2 of cells, 206,400 um of wire,
+2.6663 mW, 26,599 cells after synthesis.

@@ -50,3 +50,4 @@ top_route_fourth,mlrx_top,place,-343.6,-7500.0,,,not routed,,53586,c9de335: die 
 top_route_fourth,mlrx_top,cts,-12.4,-63.8,7.3,,not routed,9437,58954,c9de335: clock on M5 to M7; registers 395.5 to 462.1 ps after the early-leaf step; 1985 hold buffers (202.5 um2)
 top_route_fourth,mlrx_top,route_global,-143.5,-11900.0,-15.8,0 (global route),not routed,9437,58954,c6cbf1b: before repair; M6 unadjusted (270 overflow with M6 at 10% in c9de335)
 top_route_fourth,mlrx_top,route_global,-34.9,-145.7,0.3,0 (global route),not routed,,59475,c6cbf1b: after repair; 2297 hold buffers (234.4 um2); detailed route cut off by a machine stop
+link_signoff_rebuilt,mlrx_link,final,7.3,0.0,5.5,0 (global route),0 router violations; DRC pass; LVS pass,4948,,rebuild from unchanged inputs on a new machine; SIGNOFF PASS (28 checks) with the figures of link_signoff_pass

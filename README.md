@@ -22,12 +22,17 @@ partition of run `link_route_second` is in `doc/images/mlrx_link_route.png`.
 `mlrx_link` was rebuilt from the RTL of `ff961a6`, routed to zero
 violations and brought to setup by the scripted ECO stage, and its full
 sign-off run `link_signoff_pass` ends `SIGNOFF PASS` (28 checks, gate-level
-simulation included). The top `mlrx_top` is not signed off: its second
-build on the routed partition (`top_route_second`) was stopped at global
-route with 413 overflows and hold misses, and its sign-off figures are
-still those of the first full pass (`SIGNOFF FAIL`). Two serious findings
-of the back-pressure review stay open, each with a bench run that fails on
-the current RTL (`make bench-findings`). Every miss is listed in
+simulation included). A rebuild of it from unchanged inputs on a new machine
+gave the same ECO figures (setup +7.3 ps, hold +5.9 ps) and passed every
+check that its new sign-off run reached (`runs/link_route.rst`). The top
+`mlrx_top` is not signed off: no flow build of it has been routed in detail
+since the first full pass, whose sign-off figures (`SIGNOFF FAIL`) still
+stand. Its fourth build and a probe of its fifth ended global route without
+overflow, and the probe was routed in detail to 2 violations, which a
+floorplan change now addresses; its clock tree, hold and setup after
+routing are still open (`runs/top_closure.rst`). Two serious findings of the
+back-pressure review stay open, each with a bench run that fails on the
+current RTL (`make bench-findings`). Every miss is listed in
 `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -69,7 +74,7 @@ figures come from `link_signoff_eco` and from a clean-clone run of
 | Top size, own cells | 17,000 (estimate); sign-off bar 1.5 times its locked 34,000 | 49,342 cells after synthesis, 52,908 placed, 2.9 times the estimate | run `top_route_first` |
 | Partition utilization | 58% | 58.9% placed, 63.2% routed | run `link_route_second` |
 | Partition die | 62 x 107 um (plan); at most 8,260 um2 (outline goal) | 68.688 x 117.720 um, 8,086 um2 | run `link_signoff_eco` |
-| Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 314 x 240 um, 75,360 um2 | run `top_route_first` |
+| Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 (first pass: 314 x 240 um, 75,360 um2) | runs `top_route_fourth` (`c9de335`), `top_signoff_first` |
 | Channels between partitions | at most 10 um | 9.99 um | targets table |
 | Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 800 (6,349 flops); top 8 of at most 1,482; the 8 chains of the routed partition (`link_route_second`) and the 40 of the first pass's routed top shift in `make scan-sim` | `runs/own_checks.rst`, `runs/link_route.rst` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns | 12.91 ns in the workload, 13.51 ns in the reset run (seed 1); 15.55 ns worst over seeds 1 to 30 of the reset run | run `link_signoff_eco`, `runs/rtl_fixes.rst` |
@@ -118,22 +123,18 @@ models Debian's `rumur` package.
 Every miss of a sign-off run stands in `signoff/pending` with its figure.
 In short:
 
-- The top is not signed off, and no top has been routed in detail since
-  the first full pass. Its second build on the routed partition
-  (`top_route_second`) met every functional path after the tree stage, but
-  its global route ended with 413 overflows, nearly all horizontal on M4
-  and M6 in the band around the port buffers' strip and over the SRAM
-  columns below it, and hold fell from +9 ps after the tree to -110.1 ps
-  on global routes (`runs/top_closure.rst`). The third build
-  (`top_route_third`) balances the early clock leaves and leaves the scan
-  ports' setup to shift: after its tree stage setup stood at -4.1 ps and
-  hold was met at both corners, with the registers within 426 to 494 ps,
-  but its global route again overflowed (521) in the same place and lost
-  setup (-220.2 ps) and hold (-88.3 ps) before repair. On global routes
-  the long nets of the clock gates' tree ran on M4 through the congested
-  band, up to 153 ps later than the tree stage's estimate at M5
-  (`runs/top_closure.rst`); routing the top's clock on M6 and M7 and
-  smaller gate clusters are the next steps, not yet tried.
+- The top is not signed off, and no flow build of it has been routed in
+  detail since the first full pass. The second and third builds overflowed
+  on global route in the band; the fourth (`top_route_fourth`: die 312 x
+  245 um, lower placement density, clock on M5 to M7, M6 unadjusted) routed
+  globally without overflow and met hold with setup at -34.9 ps after
+  repair. A probe of the fifth build, on the partition's global-route views
+  in a scratch copy, routed in detail to 2 violations in 19 passes; on its
+  extracted parasitics the ECO stage brought setup from -84.2 to -3.9 ps,
+  and hold stayed at -32.3 ps. The top's registers spread over 106 ps on
+  global routes, against 100 ps across levels, because the tree stage
+  underestimates the long nets of some clock-gate branches
+  (`runs/top_closure.rst`).
 - The top's sign-off figures are still those of the first pass: setup
   -217.7 ps, hold -45.1 ps, registers over 200 ps of skew, IR drop 3.42%,
   167 router violations. The new grid's drop has not been measured by
@@ -162,8 +163,12 @@ In short:
   functional constraints now leave to shift), -220.4 ps from the
   decoded-data buffers to `dw_data`, and hold by -40.2 ps inside the
   decoded-data buffers (`runs/own_checks.rst`).
-- The scripted ECO stage (`flow/eco.tcl`) serves both levels but has run
-  only on the partition.
+- The scripted ECO stage (`flow/eco.tcl`, with `flow/eco_hold.tcl` at the
+  top) has run on the partition and on the fifth build's probe of the top,
+  not on a flow build of the top. Threshold-voltage swaps cannot add the
+  delay that the probe's routed hold misses need where the hold buffers are
+  already of the slowest flavour; a repair that inserts buffers on the
+  routed database does not exist in the flow.
 - The top is about three times its size estimate (reorder buffer about
   30,000 cells, port buffers and job queues most of the rest), and its
   11,855 flops leave 145 to spare in its eight chains of 1,500.
