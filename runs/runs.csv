@@ -51,3 +51,5 @@ top_route_fourth,mlrx_top,cts,-12.4,-63.8,7.3,,not routed,9437,58954,c9de335: cl
 top_route_fourth,mlrx_top,route_global,-143.5,-11900.0,-15.8,0 (global route),not routed,9437,58954,c6cbf1b: before repair; M6 unadjusted (270 overflow with M6 at 10% in c9de335)
 top_route_fourth,mlrx_top,route_global,-34.9,-145.7,0.3,0 (global route),not routed,,59475,c6cbf1b: after repair; 2297 hold buffers (234.4 um2); detailed route cut off by a machine stop
 link_signoff_rebuilt,mlrx_link,final,7.3,0.0,5.5,0 (global route),0 router violations; DRC pass; LVS pass,4948,,rebuild from unchanged inputs on a new machine; SIGNOFF PASS (28 checks) with the figures of link_signoff_pass
+top_probe_fifth,mlrx_top,route_global,-14.9,-15.3,-1.0,0 (global route),not routed,9365,59233,scratch probe on the partition global-route views; after repair; 2457 hold buffers (250.6 um2)
+top_probe_fifth,mlrx_top,route,-84.2,,-32.3,0 (global route),2 router violations after 19 passes,,,scratch probe on the partition global-route views (4d07731 flow with the clock changes of 7d7840b); ECO setup -3.9 ps after 195 swaps; hold unchanged; not a flow result

@@ -730,3 +730,43 @@ scratch copy). On its own routes it read the top's registers at 458.6 to
 partition pins at 234.9 to 245.1 ps: the earliest registers rose by 13 ps,
 the latest by as much, and the latest came within 5 ps of the 590 ps limit.
 The spread stayed at 106 ps, so the step is not in the flow.
+
+The probe's detailed route and ECO
+----------------------------------
+
+The probe was then routed in detail by the flow's route stage (end
+iteration 19, eight threads) in 1 h 46 min. Violations after each pass::
+
+   31431  7598  6511  678  138  52  21  4  4  9  2  2  2  2  2  2  2  2  2  2
+
+The two left were M4 spacing, each between a lower descriptor bank's
+obstruction and the upper bank of its stack's ``rdata[0]`` route, at the
+upper bank's foot (for example at (253.28, 44.16) um, bank 0 against bank
+1's ``rdata[0]``). The stacked banks abutted; the floorplan now sets them
+two rows apart (``stack_gap_rows``, ``e473a3a``), which lowers the
+logic band's bottom edge by 0.54 um.
+
+The ECO stage then ran on the routed probe (``flow/eco.tcl`` and
+``flow/eco_hold.tcl``, extracted parasitics):
+
+- setup WNS -84.2 ps before, against -14.9 ps on the global routes after
+  repair; the decision step swapped 195 cells to SLVT and stopped at
+  -3.9 ps with no cell left to swap on the worst path;
+- hold WNS -32.3 ps, against -1.0 ps on the global routes after repair.
+  The worst is a scan hop into ``u_rob.u_write.g_link[3].page_r[5]``; then
+  -12.0 to -4.0 ps on about 30 inputs of the job queues' entries
+  (``u_dispatch.g_queue[*]``) and the decoded-data buffers' entries. The
+  hold step kept 7 swaps and then found no cell of another flavour with
+  setup room on the 50 worst hold paths: their hold buffers were already
+  RVT, the slowest flavour, and hold stayed at -32.3 ps.
+- A second run of the hold step that let the launching registers be
+  swapped too took back all 15 of its swaps and still ended with the
+  session's setup WNS at -854.6 ps; the step leaves registers out again.
+  The cause of that timing state was not traced, and the step's reversal
+  of a refused swap has not been seen to restore the timing in full.
+
+The flow's hold repair on global routes now keeps a 25 ps margin at the
+top, set through a wrapper of the repair command in the top's settings
+(the shared stages set their own 10 ps after reading them). A repair that
+inserts buffers on the routed database, with an incremental detailed
+route, is what the routed misses need, and the flow has none.
