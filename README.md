@@ -23,8 +23,9 @@ partition of run `link_route_second` is in `doc/images/mlrx_link_route.png`.
 violations and brought to setup by the scripted ECO stage, and its full
 sign-off run `link_signoff_pass` ends `SIGNOFF PASS` (28 checks, gate-level
 simulation included). A rebuild of it from unchanged inputs on a new machine
-gave the same ECO figures (setup +7.3 ps, hold +5.9 ps) and passed every
-check that its new sign-off run reached (`runs/link_route.rst`). The top
+gave the same ECO figures (setup +7.3 ps, hold +5.9 ps), and its new
+sign-off run `link_signoff_rebuilt` also ends `SIGNOFF PASS`, with the same
+figures (`runs/link_route.rst`). The top
 `mlrx_top` is not signed off: no flow build of it has been routed in detail
 since the first full pass, whose sign-off figures (`SIGNOFF FAIL`) still
 stand. Its fourth build and a probe of its fifth ended global route without
