@@ -53,3 +53,4 @@ top_route_fourth,mlrx_top,route_global,-34.9,-145.7,0.3,0 (global route),not rou
 link_signoff_rebuilt,mlrx_link,final,7.3,0.0,5.5,0 (global route),0 router violations; DRC pass; LVS pass,4948,,rebuild from unchanged inputs on a new machine; SIGNOFF PASS (28 checks) with the figures of link_signoff_pass
 top_probe_fifth,mlrx_top,route_global,-14.9,-15.3,-1.0,0 (global route),not routed,9365,59233,scratch probe on the partition global-route views; after repair; 2457 hold buffers (250.6 um2)
 top_probe_fifth,mlrx_top,route,-84.2,,-32.3,0 (global route),2 router violations after 19 passes,,,scratch probe on the partition global-route views (4d07731 flow with the clock changes of 7d7840b); ECO setup -3.9 ps after 195 swaps; hold unchanged; not a flow result
+top_route_fifth,mlrx_top,cts,3.8,0.0,9.3,,not routed,9480,59499,c18bfcc on the final partition views: trunk at 213.6 to 214.5 ps; top registers 482.8 ps mean after five root delay buffers; 2629 hold buffers (268.3 um2)

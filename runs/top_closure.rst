@@ -770,3 +770,26 @@ top, set through a wrapper of the repair command in the top's settings
 (the shared stages set their own 10 ps after reading them). A repair that
 inserts buffers on the routed database, with an incremental detailed
 route, is what the routed misses need, and the flow has none.
+
+Fifth build, tree stage
+-----------------------
+
+Run ``top_route_fifth`` builds the top on the rebuilt partition's final
+views with the flow of ``c18bfcc`` (clock tree changes, descriptor banks
+two rows apart, 25 ps hold margin on global routes). Figures so far, slow
+corner unless named:
+
+- placement: 53,594 cells, utilization 72.65%, setup WNS -448.3 ps, TNS
+  -36.3 ns (ideal clocks);
+- tree building: no leaf wider than 60 um, so none was split; the early-leaf
+  step delayed 1,142 registers on 157 leaves in its first pass and left the
+  registers at 365.5 to 413.8 ps (mean 389.1 ps); five delay buffers at the
+  root brought the top's registers to 482.8 ps against a target of
+  481.3 ps; the partition pins at 213.6 to 214.5 ps (130.2 to 131.1 ps
+  fast), their registers at about 511 to 512 ps on average;
+- after the tree stage's repair: setup WNS +3.8 ps (slow), +148.5 ps
+  (fast); hold WNS +12.3 ps (slow), +9.3 ps (fast); 2,629 hold buffers,
+  268.3 um2 (2.8% of 9,479.7 um2); 59,499 cells, utilization 73.82%.
+
+Its global route and detailed route had not run when this record was
+written.
