@@ -34,12 +34,15 @@ LINK_ROUTE_VIEWS := $(foreach view,$(LINK_VIEW_NAMES),$(LINK)/route_global/mlrx_
 LINK_FINAL_VIEWS := $(foreach view,$(LINK_VIEW_NAMES),$(LINK)/final/mlrx_link_$(view).lib) \
   $(LINK)/final/mlrx_link.lef
 TOP_BACKEND := flow/backend_top.tcl flow/cts_top.tcl
-# The top's ECO also repairs hold, between the decision and apply steps
+# The top's ECO also repairs hold: by threshold-voltage swaps between the
+# decision and apply steps, and then by delay cells with an incremental
+# route of the nets that they change
 TOP_ECO := flow/eco_hold.tcl
+TOP_ECO_ROUTE := flow/eco_hold_route.tcl
 
 $(eval $(call backend_inputs,$(LINK),$$(LINK_SDC),mlrx_link,,))
 $(eval $(call backend_inputs,$(TOP),$$(TOP_SDC),mlrx_top,$(LINK_FINAL_VIEWS) $(TOP_BACKEND),\
-  $(LINK)/final.gds,$(TOP_ECO)))
+  $(LINK)/final.gds,$(TOP_ECO) $(TOP_ECO_ROUTE)))
 
 # Stages
 # The tree session repairs the functional mode, and a second session
@@ -61,6 +64,8 @@ $(1)/eco.odb: $(1)/eco.inputs
 	LEVEL=$(2) STEP=swaps $$(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/eco.log
 	$(if $(3),LEVEL=$(2) $$(OPENROAD) $(3) 2>&1 | tee $(1)/eco_hold.log)
 	LEVEL=$(2) STEP=apply $$(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/eco_apply.log
+	$(if $(4),LEVEL=$(2) $$(OPENROAD) $(4) 2>&1 | tee $(1)/eco_route.log)
+	$(if $(4),mv $(1)/eco_route.odb $(1)/eco.odb)
 
 $(1)/final.odb: $(1)/finish.inputs
 	LEVEL=$(2) $$(OPENROAD) flow/finish.tcl 2>&1 | tee $(1)/finish.log
@@ -70,7 +75,7 @@ $(1)/final.gds $(1)/final.v: $(1)/final.odb
 endef
 
 $(eval $(call backend_stages,$(LINK),mlrx_link))
-$(eval $(call backend_stages,$(TOP),mlrx_top,$(TOP_ECO)))
+$(eval $(call backend_stages,$(TOP),mlrx_top,$(TOP_ECO),$(TOP_ECO_ROUTE)))
 
 link-cts: $(LINK)/cts.odb
 link-route: $(LINK)/route.odb
