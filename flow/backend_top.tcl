@@ -80,23 +80,11 @@ set detail_iterations 19
 set layer_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.0 M7 0.25}
 set congestion_iterations 15
 set allow_congestion 1
-# The hold repair on global routes keeps a 25 ps margin at the top, against
-# the 10 ps of the shared flow. On the fifth build's routed probe, hold fell
-# from -1.0 ps on global routes after repair to -32.3 ps on extracted
-# parasitics (a scan hop) and -4 to -12 ps on the job queues' and
-# decoded-data buffers' inputs, with its hold buffers already of the
-# slowest flavour (runs/top_closure.rst). The margin is set through the
-# repair command, since the shared flow sets its own after this file.
-set route_hold_margin 25
-if {[info commands repair_timing] ne "" && [info commands repair_timing_shared] eq ""} {
-  rename repair_timing repair_timing_shared
-  proc repair_timing {args} {
-    set at [lsearch -exact $args -hold_margin]
-    if {$at >= 0 && [lsearch -exact $args -hold] >= 0 && [info exists ::env(STEP)]
-        && $::env(STEP) eq "global"} {
-      lset args [expr {$at + 1}] $::route_hold_margin
-      puts "Hold repair on global routes with a $::route_hold_margin ps margin"
-    }
-    repair_timing_shared {*}$args
-  }
-}
+# The hold repair on global routes keeps the shared flow's 10 ps margin.
+# A 25 ps margin on the fifth build (top_route_fifth) found 11,624
+# endpoints under it, ran over two hours and added 10,182 hold buffers (13,090
+# in all, 1,334.5 um2, 12.6% of the cell area against the 10% budget); the
+# reroute of what moved ended with congestion, and setup fell from -56.9 to
+# -136.9 ps at the slow corner (runs/top_closure.rst). The routed probe's
+# hold misses came from registers clocked late, not from the data wires, so
+# the routed top is repaired by the ECO stage (flow/eco_hold_route.tcl).

@@ -793,3 +793,47 @@ corner unless named:
 
 Its global route and detailed route had not run when this record was
 written.
+
+Hold repair by delay cells on the routed probe
+----------------------------------------------
+
+``flow/eco_hold_route.tcl`` (``495604b``) was run on the fifth build's
+routed probe after its ECO (scratch copy, eight threads pinned, seven
+cores). It reads the decision step's extracted parasitics, times the
+functional mode at both corners with ``scan_en`` left free, and lets the
+resizer insert delay cells:
+
+- the resizer found 203 endpoints under its 5 ps hold margin and took the
+  worst hold slack from -32.3 ps to -3.3 ps on those parasitics (new nets
+  unrouted), with setup unchanged at -3.9 ps; 97 cells were added and
+  373 nets changed, 180 of which had wires to clear;
+- the first detailed route stopped with DRT-1231 (no access point) on the
+  scan-enable pins of two registers that the repair had not touched
+  (``u_rob.u_pages.g_page[55].next_r[3]``, ``u_rob.u_intake.entry[691]``);
+  the step cleared those two nets' wires and ran the route again, as it
+  now does by itself;
+- the second detailed route rerouted the whole top from its guides:
+  31,853 violations after its first pass and 7,291 after its second, the
+  course of a first detailed route (31,431 and 7,598). It was stopped
+  there, so the repaired hold was not measured on extracted parasitics.
+
+An incremental route that keeps the untouched wires is therefore as long
+as the first detailed route (1 h 46 min). The step passes the database on
+unchanged when hold is met after the threshold-voltage swaps.
+
+The worst miss of the probe is a port path: ``scan_in[38]`` is timed from
+the reference register of the mean clock arrival (``rob_pd_sn[37]``,
+305.6 ps at the fast corner), and its capturing register
+``u_rob.u_write.g_link[3].page_r[5]`` is clocked at 382.0 ps, behind a
+clock gate whose branch runs through two of the builder's delay buffers
+(``delaybuf_42_core_clk`` alone 64.1 ps, driving 32.9 fF). The miss comes
+from the top registers' late tail, not from the data wires, and a hold
+margin on every endpoint mends it only by buffering all of them.
+
+Fifth build, global route
+-------------------------
+
+The global route's hold repair with the 25 ps margin found 11,624
+endpoints under the margin; it advanced about 85 endpoints a minute on
+eight threads, with the worst hold slack held at +9.1 ps by one scan input
+(``u_rob.u_payload.lane_data_q[171]``) that setup left no room to delay.
