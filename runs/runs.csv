@@ -54,3 +54,6 @@ link_signoff_rebuilt,mlrx_link,final,7.3,0.0,5.5,0 (global route),0 router viola
 top_probe_fifth,mlrx_top,route_global,-14.9,-15.3,-1.0,0 (global route),not routed,9365,59233,scratch probe on the partition global-route views; after repair; 2457 hold buffers (250.6 um2)
 top_probe_fifth,mlrx_top,route,-84.2,,-32.3,0 (global route),2 router violations after 19 passes,,,scratch probe on the partition global-route views (4d07731 flow with the clock changes of 7d7840b); ECO setup -3.9 ps after 195 swaps; hold unchanged; not a flow result
 top_route_fifth,mlrx_top,cts,3.8,0.0,9.3,,not routed,9480,59499,c18bfcc on the final partition views: trunk at 213.6 to 214.5 ps; top registers 482.8 ps mean after five root delay buffers; 2629 hold buffers (268.3 um2)
+top_route_fifth,mlrx_top,route_global,-136.9,-1863.2,4.8,congestion after the repair's reroute (0 before),not routed,10591,70174,33a06af records it: c18bfcc flow with the 25 ps hold margin; 13090 hold cells (1334.5 um2 / 12.6%); not taken to detailed route
+top_probe_margin10,mlrx_top,route_global,-42.1,-56.2,-0.8,0 (global route),not routed,9578,60239,scratch probe of the 33a06af flow on the fifth build's tree; after repair; 3155 hold cells (321.3 um2 / 3.4%)
+top_probe_margin10,mlrx_top,route,-29.4,-633.3,-4.7,0 (global route),0 router violations after 14 passes; 0 antenna,,,scratch probe of the 33a06af flow; extracted after the ECO's 34 swaps (setup -107.6 ps before); hold misses on 8 endpoints; delay-cell step not run; not a flow result

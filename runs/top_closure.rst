@@ -833,7 +833,99 @@ margin on every endpoint mends it only by buffering all of them.
 Fifth build, global route
 -------------------------
 
+Global route (``route.log`` of ``top_route_fifth``): 61,598 nets, 0
+overflow on every layer after the congestion passes, 935,827 um of wire,
+M6 26.6% and M5 16.8% used. Before repair, setup WNS -56.9 ps (slow, TNS
+-3.0 ns), hold WNS -28.0 ps (slow) and -25.4 ps (fast); 2,908 hold cells
+from the tree stage.
+
 The global route's hold repair with the 25 ps margin found 11,624
-endpoints under the margin; it advanced about 85 endpoints a minute on
+endpoints under the margin; it advanced 60 to 85 endpoints a minute on
 eight threads, with the worst hold slack held at +9.1 ps by one scan input
-(``u_rob.u_payload.lane_data_q[171]``) that setup left no room to delay.
+(``u_rob.u_payload.lane_data_q[171]``) that setup left no room to delay,
+and ended after over two hours. After the repair and the reroute of what
+moved:
+
+- setup WNS -136.9 ps at the slow corner (TNS -1.86 ns), +169.6 ps fast;
+- hold WNS +25.0 ps (slow), +4.8 ps (fast);
+- 13,090 hold cells, 1,334.5 um2: 12.6% of the 10,590.9 um2 of cells,
+  over the top's 10% budget; 70,174 cells, utilization 75.3%;
+- the incremental global route ended with congestion (GRT-0115).
+
+The result was not routed in detail. The hold margin goes back to the
+shared 10 ps (``33a06af``), and the routed misses go to the ECO stage.
+
+Clock wires on the global routes. The top's registers arrive at 481.0 to
+568.5 ps at the slow corner on this build's global routes (1% 483.8,
+mean 509.4, 99% 544.5 ps), against 493.9 to 554.8 ps with the tree
+stage's estimate; 72 registers are more than 40 ps after the mean. Their
+branches' longest stage delays grow most on three nets of the ungated
+registers' tree: ``clknet_4_9_0_clk_regs`` (+20.2 ps over the estimate),
+``clknet_4_8_0_clk_regs`` (+17.0 ps) and ``clknet_5_16__leaf_clk_regs``
+(+15.8 ps). The first joins its driver at (212.1, 51.7) um to a buffer
+at (168.7, 66.8) um, 58.5 um apart, but its global route climbs north to
+about y = 99 um and comes back in a staircase of one-gcell M5 and M6
+steps: about 196 um of guides (M5 114, M6 60, M7 22 um). The clock may use
+only M5 to M7, and the core grid's M5 straps stand 2.7 um apart over the
+band; whether their tracks force the detour has not been measured.
+
+Clock nets across the SRAM row: two trials
+------------------------------------------
+
+Two scratch trials on the fifth build's placement (flow of ``33a06af``
+with one more step at the start of the tree stage) split every clock net
+whose pins lie in two or more of the SRAM row's channels (the spaces
+between the banks below the row's top edge), moving each channel's sinks,
+but the driver's own, to a copy of the driver fed from the same net:
+
+- copies at the channel's mouth, just above the row: the first pass moved
+  247 sinks to 75 copies, the second found none; the early-leaf step then
+  read the top's registers at 397.6 to 657.6 ps at the slow corner (mean
+  448.3 ps, 99% 517.2 ps), against 340.1 to 413.8 ps (mean 386.0 ps)
+  without the split;
+- copies among the channel's sinks, the nets above split in turn: eight
+  passes (80, 58, 36, 32, 29, 27, 18 and 9 copies) and still splitting,
+  with the registers at 708.4 to 990.6 ps (mean 797.9 ps).
+
+Both were stopped in the tree stage and the step is not in the flow. Why
+the second keeps splitting up the tree and adds about 400 ps was not
+traced. The crossings stay open (clock row of ``signoff/pending``).
+
+Probe with the 10 ps hold margin, routed
+----------------------------------------
+
+Run ``top_probe_margin10`` is a scratch copy of the flow of ``33a06af``
+(hold margin on global routes back at 10 ps) on the fifth build's tree
+stage database, which the flow rebuilds identically (the rerun of the tree
+stage in the build folder gave the same cells, hold cells and arrivals to
+the last digit). It is not a flow result: its stages were called by hand,
+in order, with the flow's scripts and eight threads.
+
+- Global route and repair (25 min): 0 overflow; after repair setup WNS
+  -42.1 ps at the slow corner on one endpoint (``dw_data[389]``, the next
+  -6.5 ps; TNS -56.2 ps), hold +1.9 ps (slow) and -0.8 ps (fast); 3,155
+  hold cells, 321.3 um2 (3.4% of 9,577.8 um2); 60,239 cells, utilization
+  73.95%. The repair found 439 endpoints under the margin and inserted 242
+  hold buffers.
+- Detailed route (1 h 23 min): violations after each pass::
+
+     33385  8491  7537  811  242  82  59  42  41  41  24  20  20  0
+
+  0 violations and 0 antenna violations.
+- ECO on extracted parasitics (``flow/eco.tcl``, ``flow/eco_hold.tcl``):
+  setup WNS -107.6 ps before, -29.4 ps after 30 swaps to SLVT, where no
+  cell was left to swap on the worst path (TNS -633.3 ps); the worst
+  endpoints are the page chain's release registers in ``u_rob.u_pages``
+  (-29.4 to -21.2 ps) and the partitions' decoded-data registers
+  ``dw_data`` (-28.6 ps). Hold WNS -4.7 ps on 8 endpoints, the same with
+  ``scan_en`` free: a scan hop into ``u_rob.u_pages.count_q[511]``
+  (-4.7 ps) and the release block's word counters ``u_rob.u_release.words_q``
+  (-2.8 to -2.0 ps), registers in the SRAM row's channels, then -0.8 ps
+  and above. The hold step kept 4 swaps and found no cell with setup room
+  on the 50 worst hold paths.
+
+The delay-cell step (``flow/eco_hold_route.tcl``) was not run on it: it
+would reroute the whole top (about 1 h 25 min), which did not fit the
+session. The layout picture of the routed probe, drawn by
+``scripts/layout_picture.py`` from its ECO database's DEF, is
+``doc/images/mlrx_top_probe_margin10_route.png``.

@@ -28,10 +28,12 @@ sign-off run `link_signoff_rebuilt` also ends `SIGNOFF PASS`, with the same
 figures (`runs/link_route.rst`). The top
 `mlrx_top` is not signed off: no flow build of it has been routed in detail
 since the first full pass, whose sign-off figures (`SIGNOFF FAIL`) still
-stand. Its fourth build and a probe of its fifth ended global route without
-overflow, and the probe was routed in detail to 2 violations, which a
-floorplan change now addresses; its clock tree, hold and setup after
-routing are still open (`runs/top_closure.rst`). Two serious findings of the
+stand. A scratch probe of the current flow (`top_probe_margin10`, flow of
+`33a06af` on the fifth build's tree) routed to 0 violations; on its
+extracted parasitics after the ECO's swaps setup is -29.4 ps and hold
+-4.7 ps on 8 endpoints, and its clock tree, IR drop, DRC and LVS have not
+been judged by sign-off (`runs/top_closure.rst`,
+`doc/images/mlrx_top_probe_margin10_route.png`). Two serious findings of the
 back-pressure review stay open, each with a bench run that fails on the
 current RTL (`make bench-findings`). Every miss is listed in
 `signoff/pending` with its figure.
@@ -125,7 +127,9 @@ Every miss of a sign-off run stands in `signoff/pending` with its figure.
 In short:
 
 - The top is not signed off, and no flow build of it has been routed in
-  detail since the first full pass. The second and third builds overflowed
+  detail since the first full pass; the scratch probe `top_probe_margin10`
+  routed to 0 violations with setup -29.4 ps and hold -4.7 ps after the
+  ECO's swaps. The second and third builds overflowed
   on global route in the band; the fourth (`top_route_fourth`: die 312 x
   245 um, lower placement density, clock on M5 to M7, M6 unadjusted) routed
   globally without overflow and met hold with setup at -34.9 ps after
@@ -164,12 +168,26 @@ In short:
   functional constraints now leave to shift), -220.4 ps from the
   decoded-data buffers to `dw_data`, and hold by -40.2 ps inside the
   decoded-data buffers (`runs/own_checks.rst`).
-- The scripted ECO stage (`flow/eco.tcl`, with `flow/eco_hold.tcl` at the
-  top) has run on the partition and on the fifth build's probe of the top,
-  not on a flow build of the top. Threshold-voltage swaps cannot add the
-  delay that the probe's routed hold misses need where the hold buffers are
-  already of the slowest flavour; a repair that inserts buffers on the
-  routed database does not exist in the flow.
+- The scripted ECO stage (`flow/eco.tcl`, with `flow/eco_hold.tcl` and
+  `flow/eco_hold_route.tcl` at the top) has run on the partition and on
+  probes of the top, not on a flow build of the top. Threshold-voltage
+  swaps cannot add the delay that the routed hold misses need where the
+  hold buffers are already of the slowest flavour, so the top's ECO now
+  inserts delay cells and routes the changed nets again. On the fifth
+  build's probe that repair took estimated hold from -32.3 to -3.3 ps, but
+  the detailed router then rerouted the whole top (31,853 violations after
+  its first pass), as long as the first detailed route; the step is skipped
+  when hold is met, and its routed result has not been measured.
+- A hold margin of 25 ps on the top's global routes (fifth build) added
+  10,182 hold buffers, 12.6% of the cell area against the 10% budget, and
+  left setup at -136.9 ps; the margin is back at the shared 10 ps.
+- The top's clock nets that join points on both sides of an SRAM bank are
+  routed up over the SRAM row, which the tree stage's estimate does not
+  see: on the fifth build's global routes 21 of the 31 clock arcs more
+  than 8 ps over the estimate cross a bank (up to 31.6 ps). Two trials
+  that split such nets by channel made the tree later (mean register
+  arrival 448.3 and 797.9 ps against 386.0 ps) and were not taken
+  (`runs/top_closure.rst`).
 - The top is about three times its size estimate (reorder buffer about
   30,000 cells, port buffers and job queues most of the rest), and its
   11,855 flops leave 145 to spare in its eight chains of 1,500.
