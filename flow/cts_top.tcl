@@ -260,9 +260,13 @@ proc lag_top_tree {root_net head partitions} {
     if {$pass > 0 && $target - $top_mean < ($top_mean - $previous) / 2.0} break
     set previous $top_mean
 
-    # Move every sink of the root net but the trunk behind one more buffer
+    # Move every sink of the root net but the trunk behind one more buffer.
+    # The net's name differs from the buffer's: a net and a cell of one name
+    # make the final netlist illegal Verilog and its SPEF ambiguous, which
+    # stopped sign-off's power and parasitics checks on the routed probe
+    # (runs/top_closure.rst).
     set buffer [odb::dbInst_create $block $master top_clk_lag_$pass]
-    set output [odb::dbNet_create $block top_clk_lag_$pass]
+    set output [odb::dbNet_create $block top_clk_lag_${pass}_out]
     $output setSigType CLOCK
     set moved 0
     foreach iterm [$root_net getITerms] {
