@@ -929,3 +929,36 @@ would reroute the whole top (about 1 h 25 min), which did not fit the
 session. The layout picture of the routed probe, drawn by
 ``scripts/layout_picture.py`` from its ECO database's DEF, is
 ``doc/images/mlrx_top_probe_margin10_route.png``.
+
+Sign-off's timing and layout groups on the routed probe
+-------------------------------------------------------
+
+The routed probe ``top_probe_margin10`` was finished (fill, netlist, GDS;
+``flow/finish.tcl``) and sign-off run on it with ``--only timing,layout``
+(``signoff 1.6d``, eight jobs, scratch copy; its pending list was that of
+``33a06af``). The verdict lines of the checks that ended within the
+session:
+
+- ``placement`` PASS (4 of 4), ``grid`` PASS (7 of 7), ``corners`` PASS
+  (14 of 14), ``antenna`` N/A (the kit has no antenna rules);
+- ``routing``: every item passed; it fails only on its pending row, under
+  which nothing fails. ``macros``: the same (15 of 16, the 16th the
+  pending row);
+- ``slack`` OPEN (47 of 54): func setup -29.4 ps at SS (47 endpoints,
+  ``u_rob.u_pages.turn_q[0]`` to ``release_link_q[1]``); hold -3.2 ps at SS
+  (``dec0_data[84]`` to ``u_dec_in.u_buffer0.entry_data[84]``) and -4.7 ps
+  at FF (into ``u_rob.u_pages.count_q[511]``'s scan input), -6.3 ps at SS
+  in shift and capture (7 to 9 endpoints);
+- ``electrical`` OPEN (9 of 19): 159 pins over the 320 ps slew limit at SS
+  (38 at TT, 37 at FF), worst the data inputs of
+  ``u_dec_in.u_buffer0.entry_data`` at 441 ps; ``scan_in[38]`` meets logic
+  with no buffer;
+- ``power`` ERROR and ``parasitics`` FAIL (0 of 3): the root delay buffers
+  of the top's tree and their nets shared names (``top_clk_lag_0`` to
+  ``_4``), so the final netlist was illegal Verilog for Yosys and the five
+  nets had no parasitics; ``ir`` OPEN for want of the power figure. The
+  nets are renamed in ``ccb3dae``.
+
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not ended when
+this record was written; ``drc``, ``lvs`` and the function and logic
+groups were not run on the probe.
