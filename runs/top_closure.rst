@@ -959,6 +959,16 @@ session:
   nets had no parasitics; ``ir`` OPEN for want of the power figure. The
   nets are renamed in ``ccb3dae``.
 
-``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not ended when
-this record was written; ``drc``, ``lvs`` and the function and logic
-groups were not run on the probe.
+- ``sdc`` PASS (34 of 34), ``exceptions`` PASS (3 of 3);
+- ``clocks`` OPEN (12 of 15): register clock latency 491.7 ps and skew
+  107.0 ps at the slow corner, port registers within 55.1 ps; at TT 29 of
+  11,855 register clock pins over the 60 ps slew limit, worst 145.3 ps at
+  ``u_rob.u_release.start_q[5]``, a register in the SRAM row's channels on
+  a clock net that crosses the banks;
+- ``constrained`` OPEN (19 of 26), under its ``tool:`` row.
+
+The run's verdict line: ``SIGNOFF FAIL mlrx_top (not signed off): 5
+passed; failed: macros, routing, power, parasitics; open: ir, slack,
+clocks, electrical, constrained`` (macros and routing only on their
+pending rows). ``drc``, ``lvs`` and the function and logic groups were not
+run on the probe.
