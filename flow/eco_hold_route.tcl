@@ -1,20 +1,37 @@
-# Hold repair on the routed top by buffer insertion and incremental routing
+# Setup, hold and electrical repair on the routed top, with an incremental
+# route of what it changes
 #
 # Runs on the top alone, after the ECO's apply step (flow/eco.tcl), and
-# replaces $build/eco.odb with the repaired database. Threshold-voltage
-# swaps alone could not mend the routed probe of the fifth build: its hold
-# paths (-32.3 ps on a scan hop, -4 to -12 ps on the job queues' and the
-# decoded-data buffers' inputs) ran through hold buffers that were already
-# of the slowest flavour (runs/top_closure.rst).
+# replaces $build/eco.odb with the repaired database. Four repairs, in this
+# order, each for a class of miss that threshold-voltage swaps cannot mend:
+#
+# - ports: an input port's loads beside its own buffer are moved behind it
+#   (scan_in[38] met a scan flop directly on the routed probe
+#   top_probe_margin10);
+# - setup: cells on the worst paths are upsized where the larger size fits
+#   in place (the probe kept -29.4 ps after the swaps, with no faster
+#   flavour left on its worst paths);
+# - slew and capacitance: buffers on the nets over the limits. The probe had
+#   159 data pins over the 320 ps slew limit at the slow corner: each south
+#   decoded-data port's buffer stands at its pin at the south edge and
+#   drives eight registers of u_dec_in about 86 um north, across the SRAM
+#   row (441 ps at the registers against 254 ps at the buffer), and only a
+#   buffer on the way mends that;
+# - hold: delay cells on the hold paths with setup room. On the routed
+#   probe of the fifth build, hold paths (-32.3 ps on a scan hop, -4 to
+#   -12 ps on the job queues' and the decoded-data buffers' inputs) ran
+#   through hold buffers that were already of the slowest flavour.
 #
 # The database is timed on the parasitics that the decision step extracted
 # ($build/eco.spef; a swap changes no wire), in the functional mode with
 # scan_en left free, so that the shift paths are repaired too, as on global
-# routes. The resizer then inserts delay cells on the hold paths with setup
-# room. Only the new cells are legalized, the existing ones locked in place;
-# every net that gained or lost a pin loses its wires, and those nets alone
-# are routed again, globally and in detail. Extraction is not run in this
-# session, because it rewrites the wires that it reads (flow/eco.tcl).
+# routes; nets that a repair changes are estimated on their incremental
+# global routes. Only the new cells are legalized, the existing ones locked
+# in place; every net that gained or lost a pin, or that meets a resized
+# cell, loses its wires, and those nets are routed again, globally and in
+# detail. Extraction is not run in this session, because it rewrites the
+# wires that it reads (flow/eco.tcl). The records are in
+# runs/top_closure.rst.
 
 source flow/common.tcl
 source flow/backend.tcl
@@ -28,7 +45,17 @@ set_dont_use $placement_dont_use
 # Repair hold to this margin, in ps, keeping this much setup slack
 set eco_hold_margin 5
 set eco_setup_margin 0
-# Stop if the repair would add more buffers than this
+# The specification's slew limit on every pin, in ps, which the kit's
+# Liberty also gives its own cells but not the partition's or the SRAMs'
+# pins; and the margin under it and under the capacitance limits to which
+# the electrical repair works, in percent
+set slew_limit 320
+set eco_slew_margin 10
+# Upsize cells on the setup paths up to this slack, in ps, in at most this
+# many rounds
+set eco_size_margin 5
+set eco_size_rounds 300
+# Stop if the repairs would add more cells than this
 set eco_hold_buffer_limit 400
 
 foreach corner $backend_corners {
@@ -38,18 +65,76 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+set_max_transition $slew_limit [current_design]
+
+# Pins over the slew and capacitance limits. The design has no fanout
+# limit, and the tool's fanout count stops with a segmentation fault on it.
+proc electrical_violations {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Input ports whose net meets a cell beside the port's own buffer. The
+# tree stage restitches the scan chains from each scan_in port's net
+# (flow/scan.tcl), so a chain whose first flop changed took its new first
+# flop onto the port's net, ahead of the port's buffer (scan_in[38] on the
+# routed probe top_probe_margin10). Those loads are moved behind the buffer.
+proc eco_unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set buffer ""
+    set others {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        set buffer $inst
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {$buffer ne "" && [llength $others] > 0} {
+      lappend found [list $bterm $buffer $others]
+    }
+  }
+  return $found
+}
+proc eco_buffer_ports {found} {
+  foreach item $found {
+    lassign $item bterm buffer others
+    set out ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out [$iterm getNet]
+      }
+    }
+    if {$out eq "" || $out eq "NULL"} {
+      error "ECO route: the buffer [$buffer getName] of [$bterm getName] drives no net"
+    }
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $out
+      puts "ECO route: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$bterm getName] behind [$buffer getName]"
+    }
+  }
+}
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO route: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+lassign [electrical_violations] slew_before cap_before
+set unbuffered [eco_unbuffered_ports]
+puts [format "ECO route: before, setup WNS %.1f ps, hold WNS %.1f ps, %d pins over slew, %d over capacitance, %d input ports with loads beside their buffer" \
+  $setup_before $hold_before $slew_before $cap_before [llength $unbuffered]]
 
 # The detailed router reroutes the whole top from its guides even when few
 # nets changed (31,853 violations after its first pass on the fifth build's
 # probe, as many as from global routes), which costs as long as the first
-# detailed route. With hold met at both corners there is nothing to repair,
+# detailed route. With setup and hold met at both corners, no pin over a
+# limit and every input port behind its buffer there is nothing to repair,
 # and the database is passed on unchanged.
-if {$hold_before >= 0} {
-  puts "ECO route: hold is met, no repair and no route; the database is passed on unchanged"
+if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0
+    && [llength $unbuffered] == 0} {
+  puts "ECO route: setup, hold, the electrical limits and the port buffers are met, no repair and no route; the database is passed on unchanged"
   write_db $build/eco_route.odb
   exit
 }
@@ -63,21 +148,273 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
   }
-  dict set before_insts [$inst getName] [list [$inst getLocation] $pins]
+  dict set before_insts [$inst getName] [list [$inst getLocation] $pins [[$inst getMaster] getName]]
 }
 set before_nets {}
 foreach net [$block getNets] {
   dict set before_nets [$net getName] 1
 }
 
-# Repair with the kit's hold cells freed, as on global routes
-# (flow/backend.tcl), with the global routes opened for incremental change
+# Free sites in the rows. A cell may only grow into the free sites on its
+# right, keeping the placement padding to the next cell, since only new
+# cells are legalized.
+proc eco_read_rows {} {
+  global cell_padding eco_rows eco_row_end eco_blocks eco_gap_min
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set eco_gap_min [expr {2 * $cell_padding * $site_width}]
+  set eco_row_end {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set eco_row_end [$box yMin] [$box xMax]
+  }
+  set eco_rows {}
+  set eco_blocks {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend eco_blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    dict set eco_rows [$box yMin] [$inst getName] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Whether the cell, at its place, fits in the given width
+proc eco_fits {inst width} {
+  global eco_rows eco_row_end eco_blocks eco_gap_min
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [expr {$x0 + $width}]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  if {![dict exists $eco_row_end $y0] || $x1 > [dict get $eco_row_end $y0]} {
+    return 0
+  }
+  set name [$inst getName]
+  dict for {other extent} [dict get $eco_rows $y0] {
+    lassign $extent xlo xhi
+    if {$other ne $name && $xhi + $eco_gap_min > $x0 && $xlo - $eco_gap_min < $x1} {
+      return 0
+    }
+  }
+  foreach b $eco_blocks {
+    lassign $b bx0 by0 bx1 by1
+    if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_note_extent {inst} {
+  global eco_rows
+  set box [$inst getBBox]
+  dict set eco_rows [$box yMin] [$inst getName] [list [$box xMin] [$box xMax]]
+}
+
+# Larger sizes of a cell's function and flavour with the same pins, the
+# narrowest first. Hold cells are left alone.
+proc eco_read_families {} {
+  global placement_dont_use eco_families
+  set eco_families {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(.+?)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $name -> base drive vt]} continue
+      set usable 1
+      foreach pattern $placement_dont_use {
+        if {[string match $pattern $name]} {
+          set usable 0
+        }
+      }
+      if {!$usable} continue
+      set terms [lsort [lmap term [$master getMTerms] {$term getName}]]
+      dict lappend eco_families "$base $vt $terms" $master
+    }
+  }
+}
+
+proc eco_larger {inst} {
+  global eco_families
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match HB* $name]
+      || ![regexp {^(.+?)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $name -> base drive vt]} {
+    return {}
+  }
+  set terms [lsort [lmap term [$master getMTerms] {$term getName}]]
+  set key "$base $vt $terms"
+  if {![dict exists $eco_families $key]} {
+    return {}
+  }
+  set list {}
+  foreach candidate [dict get $eco_families $key] {
+    if {[$candidate getWidth] > [$master getWidth]} {
+      lappend list [list [$candidate getWidth] $candidate]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $list] {lindex $item 1}]
+}
+
+# Setup repair by upsizing in place. The decision step's threshold-voltage
+# swaps leave the worst paths with no faster flavour on them (the routed
+# probe top_probe_margin10 kept -29.4 ps at the slow corner, on u_rob.u_pages'
+# release registers and on dw_data, where INVx1 and AO21x1 cells drive
+# 17 to 20 fF of routed wire at up to 265 ps of slew). Each round takes the
+# worst path that still has a candidate, and gives the cell with the longest
+# stage delay on it the larger size of its function and flavour that fits
+# in place; the size is kept if the path's endpoint gains and the worst
+# slack does not fall. A resized cell stays where it is, and its nets are
+# routed again with the others.
+proc upsize_setup {margin rounds} {
+  set tried {}
+  set exhausted {}
+  set resized {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$wns >= $margin} break
+    # The worst path whose endpoint still has a candidate
+    set chosen ""
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {[dict exists $exhausted $endpoint]} continue
+      set best ""
+      set best_delay -1.0
+      set previous_arrival 0.0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output"
+            && ![catch {[sta::sta_to_db_pin $pin] getInst} inst] && $inst ne "NULL"
+            && ![dict exists $tried [$inst getName]]
+            && $arrival - $previous_arrival > $best_delay} {
+          set sizes {}
+          foreach candidate [eco_larger $inst] {
+            if {[eco_fits $inst [$candidate getWidth]]} {
+              lappend sizes $candidate
+            }
+          }
+          if {$sizes ne ""} {
+            set best [list $inst $sizes]
+            set best_delay [expr {$arrival - $previous_arrival}]
+          }
+        }
+        set previous_arrival $arrival
+      }
+      if {$best eq ""} {
+        dict set exhausted $endpoint 1
+        continue
+      }
+      set chosen [list $endpoint {*}$best]
+      break
+    }
+    if {$chosen eq ""} {
+      puts "ECO route: no path below [format %.1f $margin] ps has a cell left to upsize"
+      break
+    }
+    lassign $chosen endpoint inst sizes
+    dict set tried [$inst getName] 1
+    set original [$inst getMaster]
+    set endpoint_pin [get_pins -quiet $endpoint]
+    if {$endpoint_pin eq ""} {
+      set endpoint_pin [get_ports $endpoint]
+    }
+    set slack_before [get_property $endpoint_pin slack_max]
+    set best_master ""
+    set best_slack $slack_before
+    foreach candidate $sizes {
+      $inst swapMaster $candidate
+      set slack [get_property $endpoint_pin slack_max]
+      set new_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      if {$slack > $best_slack + 0.5 && $new_wns >= $wns - 0.1} {
+        set best_slack $slack
+        set best_master $candidate
+      }
+    }
+    if {$best_master eq ""} {
+      $inst swapMaster $original
+      continue
+    }
+    $inst swapMaster $best_master
+    eco_note_extent $inst
+    dict set resized [$inst getName] [$best_master getName]
+    puts [format "ECO route: %s %s -> %s, %s slack %.1f -> %.1f ps" [$inst getName] \
+      [$original getName] [$best_master getName] $endpoint $slack_before $best_slack]
+  }
+  return $resized
+}
+
+proc eco_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  return $masters
+}
+# Keep each resize of a repair that fits in place, and undo the others
+proc eco_settle_resizes {masters_before resized_name} {
+  upvar $resized_name resized
+  set kept 0
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} continue
+    set old [dict get $masters_before $name]
+    set new [$inst getMaster]
+    if {[$old getName] eq [$new getName]} continue
+    if {[$new getWidth] <= [$old getWidth] || [eco_fits $inst [$new getWidth]]} {
+      eco_note_extent $inst
+      dict set resized $name [$new getName]
+      incr kept
+    } else {
+      $inst swapMaster $old
+      incr restored
+    }
+  }
+  return [list $kept $restored]
+}
+
+# Open the global routes for incremental change, put the ports' loads
+# behind their buffers, and upsize
 global_route -start_incremental
+eco_buffer_ports $unbuffered
+eco_read_rows
+eco_read_families
+set resized [upsize_setup $eco_size_margin $eco_size_rounds]
+puts [format "ECO route: %d cells upsized, setup WNS %.1f ps, hold WNS %.1f ps" [dict size $resized] \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Repair slew and capacitance, then hold with the kit's hold cells freed,
+# as on global routes (flow/backend.tcl).
+#
+# The electrical repair buffers nets and may resize their drivers. The
+# kit's Liberty gives no footprints (the resizer's footprint rule lets a
+# BUFx2 become a BUFx12f), and a cell kept from resizing stops any buffer
+# before its input pins (RSZ-3006 on the routed probe), so the repair runs
+# free; a cell that it resized keeps its new size where that fits in place,
+# and gets its old size back otherwise, keeping the buffers on its net.
+set masters [eco_masters]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
+lassign [eco_settle_resizes $masters resized] kept restored
+lassign [electrical_violations] slew_repaired cap_repaired
+puts [format "ECO route: after the electrical repair, %d resized cells kept and %d given their old size back; %d pins over slew, %d over capacitance (new nets unrouted)" \
+  $kept $restored $slew_repaired $cap_repaired]
+if {$slew_repaired + $cap_repaired > 0 && $slew_repaired + $cap_repaired <= 200} {
+  report_check_types -max_slew -max_capacitance -violators
+}
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
+set masters [eco_masters]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_buffer_percent 2 -verbose
 set_dont_use $delay_cells
+lassign [eco_settle_resizes $masters resized] kept restored
+if {$kept + $restored > 0} {
+  puts "ECO route: the hold repair resized $kept cells in place and $restored that were given their old size back"
+}
 puts [format "ECO route: after the repair, setup WNS %.1f ps, hold WNS %.1f ps (new nets unrouted)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
@@ -103,6 +440,16 @@ foreach inst [$block getInsts] {
     lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
   }
   set old_pins [lindex [dict get $before_insts $name] 1]
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before_insts $name] 2]} {
+    if {![dict exists $resized $name] || [dict get $resized $name] ne [[$inst getMaster] getName]} {
+      error "ECO route: $name was resized to [[$inst getMaster] getName] by the repair"
+    }
+    foreach {term net} $pins {
+      if {$net ne ""} {
+        dict set changed_nets $net 1
+      }
+    }
+  }
   if {$pins ne $old_pins} {
     foreach {term net} [concat $pins $old_pins] {
       if {$net ne ""} {

@@ -972,3 +972,102 @@ passed; failed: macros, routing, power, parasitics; open: ir, slack,
 clocks, electrical, constrained`` (macros and routing only on their
 pending rows). ``drc``, ``lvs`` and the function and logic groups were not
 run on the probe.
+
+The constrained row's tool reason, tried again
+----------------------------------------------
+
+Sign-off reads one Liberty view of a hardened block for each corner, in
+every mode, so the partition's test view cannot serve the shift and
+capture modes (the ``tool:`` row of ``mlrx_top:constrained``). A trial at
+``signoff 1.6d`` (run ``tool_mode_vars``, scratch copy of the routed probe)
+named the partition's views through a variable that each ``[[mode]]`` sets
+(``vars = { LINKVIEW = "_test" }`` in shift and capture, empty in func,
+and ``lib = { slow = "build/mlrx_link/final/mlrx_link$LINKVIEW_slow.lib",
+... }``). ``signoff validate`` accepted the file; the run of
+``--only constrained`` stopped at once::
+
+    ERROR constrained  0 of 1 items passed, 18 s
+            error run: corner SS: there is no file build/mlrx_link/final/mlrx_link$LINKVIEW_slow.lib
+
+A mode's variables reach its constraints (and Tcl), not the paths of a
+macro's views, so the row stays as it was, with this trial added to it.
+
+ECO stage: port buffers, upsizing and slew repair
+-------------------------------------------------
+
+The routed probe ``top_probe_margin10`` left four classes that the ECO's
+threshold-voltage swaps cannot mend: setup -29.4 ps at SS with no faster
+flavour left on the worst paths, 159 data pins over the 320 ps slew limit
+at SS, ``scan_in[38]`` meeting a scan flop with no buffer between, and
+hold -4.7 ps on 8 endpoints. The last step of the top's ECO
+(``flow/eco_hold_route.tcl``), which already inserted delay cells and
+routed the changed nets again, now repairs all four before its one
+incremental route, since the detailed router reroutes the whole top
+whatever the number of changed nets.
+
+Causes read on the probe's extracted parasitics (scratch, single-thread
+STA on ``eco.odb`` and ``eco.spef``):
+
+- Slew: each pin over the limit is a data input of
+  ``u_dec_in.u_buffer0.entry_data``. The worst, ``entry_data[178]``, sits
+  on ``net10588``, driven by the port buffer ``input10588`` (BUFx2) at the
+  south edge (216, 2 um), with its eight loads at (153 to 160, 88 um), on
+  the far side of the SRAM row: 33.9 fF of wire, 254 ps at the buffer and
+  441 ps at the registers (134 ps on the wire). The placement estimate of
+  the same net was 26.4 fF, and placement's repair saw no violation there.
+- Port buffer: the tree stage regroups the scan chains by clock gate
+  (``flow/scan.tcl``) and connects each chain's new first flop to the
+  ``scan_in`` port's own net, ahead of the port's buffer. In the probe all
+  eight of the top's ``scan_in`` ports (32 to 39) met a second load beside
+  their buffer: for seven it was a buffer that repair had put on the port's
+  net, which sign-off counts as a buffer, and for ``scan_in[38]`` the
+  scan input of ``job_ldpc_desc[9]``.
+- Setup: the worst ``dw_data`` path (-28.6 ps into ``dw_data[215]``) runs
+  from ``u_dec_in.u_buffer1.rd[5]`` through an INVx1 and an AO21x1 that
+  drive 19.8 and 16.8 fF of routed wire at 222 and 265 ps of slew
+  (107 and 160 ps of delay); the page chain's worst path (-29.4 ps,
+  ``u_rob.u_pages.turn_q[0]`` to ``release_link_q[1]``) has 22 cells,
+  all SLVT, with a launch clock 67 ps later than the capture clock.
+
+The step, in order:
+
+- moves every load of an input port other than the port's buffer behind
+  the buffer;
+- upsizes in place: each round takes the worst path whose endpoint still
+  has a candidate and gives the cell with the longest stage delay on it a
+  larger size of its function and flavour, if the larger outline fits in
+  the free sites on its right with the placement padding kept; the size is
+  kept if the endpoint gains at least 0.5 ps and the worst slack does not
+  fall;
+- repairs slew and capacitance to 10% under the limits, with the
+  specification's 320 ps set on every pin (the kit's Liberty gives it to
+  its own cells only). The resizer may resize drivers as it buffers; a
+  resize that fits in place is kept and any other is undone, since the
+  kit's Liberty has no footprints (the resizer's footprint rule let a
+  BUFx2 become any buffer up to BUFx12f) and a cell kept from resizing
+  stops any buffer before its inputs (RSZ-3006 in the first trial);
+- repairs hold to 5 ps with 0 ps of setup room, as before;
+- legalizes the new cells only, clears the wires of every net that gained
+  or lost a pin or meets a resized cell, and routes them again.
+
+On the routed probe (run ``top_probe_eco``, scratch copy of the probe's
+``eco.odb``, the step's first three parts without the port move, eight
+threads beside the flow's detailed route):
+
+- before: setup -29.4 ps, hold -4.7 ps, 267 pins over 320 ps of slew at
+  the slow and fast corners (every pin counted, partition and SRAM pins
+  included);
+- 68 cells upsized in 68 rounds, setup WNS -21.1 ps (``dw_data`` from
+  -28.6 to above 0, the page chain's release registers left at -21.1 ps,
+  where no cell on the path had room to grow);
+- electrical repair: 227 nets found, 206 buffers in 213 nets, 47 drivers
+  resized, of which 38 fit in place and 9 were given their old size back;
+  30 pins still over the limit on the estimates of the new nets;
+- hold repair: 109 endpoints under the 5 ps margin, 50 delay cells, hold
+  WNS +5.2 ps, setup WNS unchanged at -21.1 ps;
+- 256 cells added, 4,122 nets changed, 3,864 routed nets cleared; the
+  detailed router stopped once on a pin without access
+  (``u_dec_in.u_buffer0.entry_data[414]``'s ``SE``), the step cleared that
+  net (the scan enable's, ``net1736``) and ran it again: 0 violations after
+  the full reroute (1 h 37 min elapsed on eight threads beside the flow's
+  own detailed route).
