@@ -34,11 +34,16 @@ LINK_ROUTE_VIEWS := $(foreach view,$(LINK_VIEW_NAMES),$(LINK)/route_global/mlrx_
 LINK_FINAL_VIEWS := $(foreach view,$(LINK_VIEW_NAMES),$(LINK)/final/mlrx_link_$(view).lib) \
   $(LINK)/final/mlrx_link.lef
 TOP_BACKEND := flow/backend_top.tcl flow/cts_top.tcl
-# The top's ECO also repairs hold: by threshold-voltage swaps between the
-# decision and apply steps, and then by delay cells with an incremental
-# route of the nets that they change
+# The top's ECO also repairs hold by threshold-voltage swaps between the
+# decision and apply steps. Its last step, the repair with new cells and an
+# incremental route (flow/eco_hold_route.tcl), is left out of the flow:
+# the detailed router reroutes the whole top whatever it changes, and on
+# the routed probe top_probe_eco the step's slew repair placed buffers up
+# to 57 um from their nets' pins, which took setup from -29.4 to -99.0 ps
+# and left 192 pins over the slew limit (runs/top_closure.rst). Set
+# TOP_ECO_ROUTE to the script to run it.
 TOP_ECO := flow/eco_hold.tcl
-TOP_ECO_ROUTE := flow/eco_hold_route.tcl
+TOP_ECO_ROUTE ?=
 
 $(eval $(call backend_inputs,$(LINK),$$(LINK_SDC),mlrx_link,,))
 $(eval $(call backend_inputs,$(TOP),$$(TOP_SDC),mlrx_top,$(LINK_FINAL_VIEWS) $(TOP_BACKEND),\
