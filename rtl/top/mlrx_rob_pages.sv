@@ -52,8 +52,8 @@ module mlrx_rob_pages (
 
   logic [1:0]        turn_q;
   logic [6:0]        oldest;
-  logic              fenced;
-  logic              safe_past;
+  logic [127:0]      page_idle;
+  logic [3:0]        link_ok;
   logic              free_ok;
   logic              release_q;
   logic [1:0]        release_link_q;
@@ -155,6 +155,7 @@ module mlrx_rob_pages (
 
     assign next_q[p] = next_r;
     assign count_q[p] = count_r;
+    assign page_idle[p] = count_r == 4'd0;
   end
 
   assign chain_next = next_q[chain_page];
@@ -164,10 +165,18 @@ module mlrx_rob_pages (
   // the link's safe page has moved past it and no record on its way to the
   // window starts in it. Pages of a link that was reset are fenced and go
   // without the safe page. The newest page stays while the link writes.
+  // Each link's case is worked out beside the others, and the turn only
+  // picks one of the four results: the pick by the turn before the look-up
+  // of the page's count made the slowest path of the top (the first routed
+  // probe's worst setup path ran from turn_q to release_link_q).
+  for (genvar k = 0; k < 4; k++) begin : g_free
+    logic past;
+    assign past = first_q[k] != last_q[k] && safe_valid[k] && safe_page[k] != first_q[k];
+    assign link_ok[k] = owned_q[k] && page_idle[first_q[k]] && !hold[k] && (fence_q[k] || past);
+  end
+
   assign oldest = first_q[turn_q];
-  assign fenced = fence_q[turn_q];
-  assign safe_past = oldest != last_q[turn_q] && safe_valid[turn_q] && safe_page[turn_q] != oldest;
-  assign free_ok = !release_q && owned_q[turn_q] && count_q[oldest] == 4'd0 && !hold[turn_q] && (fenced || safe_past);
+  assign free_ok = !release_q && link_ok[turn_q];
   assign oldest_page = first_q;
 
   // Release the page a cycle after the decision
