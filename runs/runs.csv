@@ -57,3 +57,4 @@ top_route_fifth,mlrx_top,cts,3.8,0.0,9.3,,not routed,9480,59499,c18bfcc on the f
 top_route_fifth,mlrx_top,route_global,-136.9,-1863.2,4.8,congestion after the repair's reroute (0 before),not routed,10591,70174,33a06af records it: c18bfcc flow with the 25 ps hold margin; 13090 hold cells (1334.5 um2 / 12.6%); not taken to detailed route
 top_probe_margin10,mlrx_top,route_global,-42.1,-56.2,-0.8,0 (global route),not routed,9578,60239,scratch probe of the 33a06af flow on the fifth build's tree; after repair; 3155 hold cells (321.3 um2 / 3.4%)
 top_probe_margin10,mlrx_top,route,-29.4,-633.3,-4.7,0 (global route),0 router violations after 14 passes; 0 antenna,,,scratch probe of the 33a06af flow; extracted after the ECO's 34 swaps (setup -107.6 ps before); hold misses on 8 endpoints; delay-cell step not run; not a flow result
+top_place_pages,mlrx_top,place,-101.3,-30522.9,26.6,,not routed,,54714,scratch checkout of cae8f16 (page chain's free decision by link) on the flow of b1b129c; against -448.3 ps in top_route_sixth; 47454 cells after synthesis
