@@ -11,12 +11,14 @@
 # - setup: cells on the worst paths are upsized where the larger size fits
 #   in place (the probe kept -29.4 ps after the swaps, with no faster
 #   flavour left on its worst paths);
-# - slew and capacitance: buffers on the nets over the limits. The probe had
-#   159 data pins over the 320 ps slew limit at the slow corner: each south
-#   decoded-data port's buffer stands at its pin at the south edge and
-#   drives eight registers of u_dec_in about 86 um north, across the SRAM
-#   row (441 ps at the registers against 254 ps at the buffer), and only a
-#   buffer on the way mends that;
+# - slew and capacitance: buffers on the nets over the limits, now off
+#   (eco_electrical_repair). The probe had 159 data pins over the 320 ps
+#   slew limit at the slow corner: each south decoded-data port's buffer
+#   stands at its pin at the south edge and drives eight registers of
+#   u_dec_in about 86 um north, across the SRAM row (441 ps at the
+#   registers against 254 ps at the buffer), and only a buffer on the way
+#   mends that; but in the full band the repair's buffers were legalized
+#   far from their nets;
 # - hold: delay cells on the hold paths with setup room. On the routed
 #   probe of the fifth build, hold paths (-32.3 ps on a scan hop, -4 to
 #   -12 ps on the job queues' and the decoded-data buffers' inputs) ran
@@ -51,6 +53,11 @@ set eco_setup_margin 0
 # the electrical repair works, in percent
 set slew_limit 320
 set eco_slew_margin 10
+# The electrical repair is off: on the routed probe top_probe_eco its new
+# buffers were legalized up to 57 um from their nets' pins, in the full
+# band, and after the reroute setup fell from -29.4 to -99.0 ps with 192
+# pins over the slew limit (runs/top_closure.rst)
+set eco_electrical_repair 0
 # Upsize cells on the setup paths up to this slack, in ps, in at most this
 # many rounds
 set eco_size_margin 5
@@ -387,8 +394,8 @@ set resized [upsize_setup $eco_size_margin $eco_size_rounds]
 puts [format "ECO route: %d cells upsized, setup WNS %.1f ps, hold WNS %.1f ps" [dict size $resized] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Repair slew and capacitance, then hold with the kit's hold cells freed,
-# as on global routes (flow/backend.tcl).
+# Repair slew and capacitance (when it is on), then hold with the kit's
+# hold cells freed, as on global routes (flow/backend.tcl).
 #
 # The electrical repair buffers nets and may resize their drivers. The
 # kit's Liberty gives no footprints (the resizer's footprint rule lets a
@@ -396,14 +403,18 @@ puts [format "ECO route: %d cells upsized, setup WNS %.1f ps, hold WNS %.1f ps" 
 # before its input pins (RSZ-3006 on the routed probe), so the repair runs
 # free; a cell that it resized keeps its new size where that fits in place,
 # and gets its old size back otherwise, keeping the buffers on its net.
-set masters [eco_masters]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
-lassign [eco_settle_resizes $masters resized] kept restored
-lassign [electrical_violations] slew_repaired cap_repaired
-puts [format "ECO route: after the electrical repair, %d resized cells kept and %d given their old size back; %d pins over slew, %d over capacitance (new nets unrouted)" \
-  $kept $restored $slew_repaired $cap_repaired]
-if {$slew_repaired + $cap_repaired > 0 && $slew_repaired + $cap_repaired <= 200} {
-  report_check_types -max_slew -max_capacitance -violators
+if {$eco_electrical_repair} {
+  set masters [eco_masters]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
+  lassign [eco_settle_resizes $masters resized] kept restored
+  lassign [electrical_violations] slew_repaired cap_repaired
+  puts [format "ECO route: after the electrical repair, %d resized cells kept and %d given their old size back; %d pins over slew, %d over capacitance (new nets unrouted)" \
+    $kept $restored $slew_repaired $cap_repaired]
+  if {$slew_repaired + $cap_repaired > 0 && $slew_repaired + $cap_repaired <= 200} {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+} else {
+  puts "ECO route: the electrical repair is off; $slew_before pins over slew and $cap_before over capacitance stay"
 }
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
@@ -474,8 +485,25 @@ foreach inst [$block getInsts] {
 foreach inst $added {
   $inst setPlacementStatus PLACED
 }
+set intended {}
+foreach inst $added {
+  dict set intended [$inst getName] [$inst getLocation]
+}
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
+set far 0
+set farthest 0.0
+foreach inst $added {
+  lassign [dict get $intended [$inst getName]] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+  if {$moved > 10.0} {
+    incr far
+  }
+  set farthest [expr {max($farthest, $moved)}]
+}
+puts [format "ECO route: legalization moved %d of the %d new cells more than 10 um from where the repair put them, the farthest %.1f um" \
+  $far [llength $added] $farthest]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
