@@ -469,21 +469,22 @@ The page chain's free decision, link by link
 
 The top's worst path after placement runs from the page chain's turn
 register to its release registers in ``u_rob.u_pages``: -448.3 ps over 22
-cells in the sixth build (``top_route_sixth``, the flow of ``b1b129c``),
-and after routing and the ECO's swaps -29.4 ps on the routed probe
+cells in the placement of the sixth build (``top_route_sixth``, shared
+with the fifth), and after routing and the ECO's swaps -29.4 ps on the routed probe
 ``top_probe_margin10``, all its cells SLVT. The free decision picked the
 link's first page by the turn (a 4:1 select of seven bits), looked up that
 page's start count among the 128 pages (a 128:1 select of four bits), and
 compared it with zero, so the turn register led the whole chain.
 
-``cae8f16`` works each link's case out beside the others, from its own
+``5093052`` works each link's case out beside the others, from its own
 first page (a 128:1 select of one bit, the page's count compared with zero
 first), and the turn only picks one of the four results. Nothing else in
 the module changed, and no register was added.
 
 - Equivalence: Yosys (``read_slang``, ``equiv_make``, ``equiv_simple -seq
   2``, ``equiv_induct -seq 2``, ``equiv_status -assert``) proves all 2,123
-  equivalence points between the module of ``b1b129c`` and the new one,
+  equivalence points between the module before the change (as in
+  ``6259ee7``) and the new one,
   with the clock gates as black boxes. The same script on a copy of the new
   module with one term inverted (``hold[k]`` for ``!hold[k]``) leaves one
   point unproven and fails.
@@ -492,14 +493,15 @@ the module changed, and no register was added.
   72-byte MPDUs).
 - Placement (run ``top_place_pages``, a scratch checkout of the new RTL on
   the partition's final views, synthesis to placement with the flow of
-  ``b1b129c``): worst setup slack -101.3 ps (depth 17, from the first-page
+  ``4762f91``, whose stages up to placement are those of the sixth
+  build): worst setup slack -101.3 ps (depth 17, from the first-page
   registers ``u_rob.oldest_page`` to ``turn_q``), against -448.3 ps
-  (depth 22, from ``turn_q``) in the sixth build; TNS -30.5 ns against
+  (depth 22, from ``turn_q``) in the sixth build's placement; TNS -30.5 ns against
   -36.3 ns; 47,454 cells after synthesis against 46,786, 54,714 placed
   against 53,594, utilization 72.8% against 72.7%.
-- CI: ``.ci/run`` in a clean clone with an empty HOME passed (8 passed,
-  0 failed); the top's mutants 29 of 30 and 17 of 20 in control, coverage
+- CI: ``.ci/run`` in a clean clone with an empty HOME, of the same RTL
+  change on ``4762f91``, passed (8 passed, 0 failed); the top's mutants 29 of 30 and 17 of 20 in control, coverage
   99.65% of lines and 99.35% of branches.
 
 The top has not been built past placement on this RTL: the sixth build,
-routed and signed off in the same session, is of ``b1b129c``.
+routed and signed off at the same time, is of ``6259ee7``.

@@ -57,4 +57,10 @@ top_route_fifth,mlrx_top,cts,3.8,0.0,9.3,,not routed,9480,59499,c18bfcc on the f
 top_route_fifth,mlrx_top,route_global,-136.9,-1863.2,4.8,congestion after the repair's reroute (0 before),not routed,10591,70174,33a06af records it: c18bfcc flow with the 25 ps hold margin; 13090 hold cells (1334.5 um2 / 12.6%); not taken to detailed route
 top_probe_margin10,mlrx_top,route_global,-42.1,-56.2,-0.8,0 (global route),not routed,9578,60239,scratch probe of the 33a06af flow on the fifth build's tree; after repair; 3155 hold cells (321.3 um2 / 3.4%)
 top_probe_margin10,mlrx_top,route,-29.4,-633.3,-4.7,0 (global route),0 router violations after 14 passes; 0 antenna,,,scratch probe of the 33a06af flow; extracted after the ECO's 34 swaps (setup -107.6 ps before); hold misses on 8 endpoints; delay-cell step not run; not a flow result
-top_place_pages,mlrx_top,place,-101.3,-30522.9,26.6,,not routed,,54714,scratch checkout of cae8f16 (page chain's free decision by link) on the flow of b1b129c; against -448.3 ps in top_route_sixth; 47454 cells after synthesis
+top_place_pages,mlrx_top,place,-101.3,-30522.9,26.6,,not routed,,54714,scratch checkout of 5093052's RTL (page chain's free decision by link) on the flow of 4762f91; against -448.3 ps in top_route_sixth's placement; 47454 cells after synthesis
+top_route_sixth,mlrx_top,cts,3.8,0.0,9.3,,not routed,,59778,flow of 6259ee7 (tree of ccb3dae) on the RTL of b1b129c; the fifth build's tree to the last digit; 2908 hold cells (296.8 um2) after the test-mode session; utilization 73.9%
+top_route_sixth,mlrx_top,route_global,-42.1,-56.2,-0.8,0 (global route),not routed,9578,60239,after repair; 3155 hold cells (321.3 um2 / 3.4%); utilization 73.95%; the probe top_probe_margin10's figures
+top_route_sixth,mlrx_top,route,-107.5,,-4.4,0 (global route),0 router violations after 14 passes; 0 antenna,,60239,detailed route 1 h 29 min on eight threads; extracted before the ECO
+top_route_sixth,mlrx_top,eco,-29.4,-670,-4.4,0 (global route),0 router violations,9578,60239,ECO stage: 29 setup swaps to SLVT and 5 hold swaps; no cell left to swap on the worst path
+top_probe_eco,mlrx_top,eco,-99.0,-1045,2.3,0 (global route),0 router violations after full reroute,,,scratch: the repair-and-reroute step (b1b129c) on the routed probe; upsizing 68 cells; 206 slew buffers legalized up to 57 um from their nets; step left out of the flow (6259ee7)
+top_signoff_sixth,mlrx_top,final,-29.4,-670,-5.2,0 (global route),0 router violations; DRC pass; LVS pass,9578,60239,sign-off 1.6d on the sixth build: SIGNOFF FAIL; IR 0.564% VDD 0.565% VSS; latency 499.0 ps skew 106.6 ps; 159 slew pins at SS; 29 clock slew pins at TT; 32 unlisted scan_in crossings

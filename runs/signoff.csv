@@ -28,26 +28,26 @@ mlrx_link,wire_length_um,206404
 mlrx_top,bench_ack_latency_ns,12.91
 mlrx_top,bench_release_pct,98.2
 mlrx_top,bench_reset_core_ack_latency_ns,13.505
-mlrx_top,bench_short_idle_cycles_between_packets,31
-mlrx_top,bench_short_idle_cycles_within_packets,4
-mlrx_top,bench_short_link0_words_per_cycle,1
-mlrx_top,bench_short_link1_words_per_cycle,1
+mlrx_top,bench_short_idle_cycles_between_packets,31.0
+mlrx_top,bench_short_idle_cycles_within_packets,4.0
+mlrx_top,bench_short_link0_words_per_cycle,1.0
+mlrx_top,bench_short_link1_words_per_cycle,1.0
 mlrx_top,bench_short_release_pct,95.6
-mlrx_top,bench_short_write_words_per_cycle,2
-mlrx_top,bench_workload_idle_cycles_between_packets,2
-mlrx_top,bench_workload_idle_cycles_within_packets,105
+mlrx_top,bench_short_write_words_per_cycle,2.0
+mlrx_top,bench_workload_idle_cycles_between_packets,2.0
+mlrx_top,bench_workload_idle_cycles_within_packets,105.0
 mlrx_top,bench_workload_waiting_pct,88.4
 mlrx_top,bench_workload_words_per_cycle,0.872
-mlrx_top,cell_area_um2,9482.54
-mlrx_top,core_area_um2,72900.7
-mlrx_top,die_area_um2,75360
-mlrx_top,excepted_endpoints,528
-mlrx_top,exceptions,13
-mlrx_top,hold_slack_ns,-0.045055
+mlrx_top,cell_area_um2,9577.76238
+mlrx_top,core_area_um2,74008.47366
+mlrx_top,die_area_um2,76440.0
+mlrx_top,excepted_endpoints,608
+mlrx_top,exceptions,15
+mlrx_top,hold_slack_ns,-0.005201
 mlrx_top,max_delays_ns,0.941
 mlrx_top,period_ns,0.941
-mlrx_top,power_mw,88.8139
-mlrx_top,setup_slack_ns,-0.21765
-mlrx_top,synth_cells,49342
-mlrx_top,timed_endpoints,80004
-mlrx_top,wire_length_um,808433
+mlrx_top,power_mw,99.61901037076716
+mlrx_top,setup_slack_ns,-0.029424
+mlrx_top,synth_cells,49650
+mlrx_top,timed_endpoints,79924
+mlrx_top,wire_length_um,803781.324

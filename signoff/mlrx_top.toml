@@ -91,6 +91,12 @@ from = ["reg_write", "reg_wdata", "reg_addr"]
 reason = "Held while reg_req is high and captured once the synchronized request shows it"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_link*.scan_in"]
+reason = "With scan_en held at 0 in this mode a scan input selects no register's data: a partition's scan inputs reach only its scan flops' SI, which scan_en at 0 leaves unselected. The functional constraints cut the scan ports' setup for that reason and time it in shift on scan_clk; their hold stays timed"
+
+[[crossing]]
 scheme = "other"
 from = ["lnk*_rst_n"]
 to = ["u_link*.lnk_rst_n"]

@@ -11,12 +11,14 @@ sequence-number order on a 128-bit AXI4-Stream. It is built in ASAP7 at
 1.0625 GHz as one top level, `mlrx_top`, holding four copies of the
 hardened partition `mlrx_link` and all twelve SRAM macros.
 
-![Routed top level](doc/images/mlrx_top_route.png)
+![Routed top level](doc/images/mlrx_top_sixth_route.png)
 
-The picture shows the routed top level of run `top_route_first` (the four
-partitions along the north edge, drawn as their abstracts, and the SRAM
-row along the south edge), drawn by `scripts/layout_picture.py`. The routed
-partition of run `link_route_second` is in `doc/images/mlrx_link_route.png`.
+The picture shows the routed top level of the sixth build,
+`top_route_sixth` (the four partitions along the north edge, drawn as
+their abstracts, the band of top logic under them and the SRAM row along
+the south edge), drawn by `scripts/layout_picture.py` from its ECO
+database. The routed partition of run `link_route_second` is in
+`doc/images/mlrx_link_route.png`.
 
 **Status: the partition is signed off; the block is not.** The partition
 `mlrx_link` was rebuilt from the RTL of `ff961a6`, routed to zero
@@ -26,14 +28,17 @@ simulation included). A rebuild of it from unchanged inputs on a new machine
 gave the same ECO figures (setup +7.3 ps, hold +5.9 ps), and its new
 sign-off run `link_signoff_rebuilt` also ends `SIGNOFF PASS`, with the same
 figures (`runs/link_route.rst`). The top
-`mlrx_top` is not signed off: no flow build of it has been routed in detail
-since the first full pass, whose sign-off figures (`SIGNOFF FAIL`) still
-stand. A scratch probe of the current flow (`top_probe_margin10`, flow of
-`33a06af` on the fifth build's tree) routed to 0 violations; on its
-extracted parasitics after the ECO's swaps setup is -29.4 ps and hold
--4.7 ps on 8 endpoints, and its clock tree, IR drop, DRC and LVS have not
-been judged by sign-off (`runs/top_closure.rst`,
-`doc/images/mlrx_top_probe_margin10_route.png`). Two serious findings of the
+`mlrx_top` is not signed off. Its sixth flow build (`top_route_sixth`,
+flow of `6259ee7`, RTL of `b1b129c`) routed to 0 violations, and its
+sign-off run `top_signoff_sixth` ends `SIGNOFF FAIL`: the layout checks
+(routing, DRC, LVS, IR drop at 0.56%, macros) pass, while func setup misses
+by 29.4 ps at SS on 49 endpoints, hold by 2.1 ps at SS and 4.4 ps at FF
+(5.2 ps at SS in shift and capture), 159 pins break the slew limit and 29
+register clock pins the clock slew limit (`runs/top_closure.rst`). Its
+other failed checks named rows of `signoff/pending` that the run made
+obsolete, and 32 scan-input crossings, now listed in `signoff/mlrx_top.toml`
+but not run again. The page chain's change (`5093052`) is not yet in a
+routed top. Two serious findings of the
 back-pressure review stay open, each with a bench run that fails on the
 current RTL (`make bench-findings`). Every miss is listed in
 `signoff/pending` with its figure.
@@ -43,7 +48,7 @@ current RTL (`make bench-findings`). Every miss is listed in
 The RTL of both levels is frozen at commit `ac15bf8`. An RTL change from
 now on needs a reason from a report, a review finding or a failing test,
 given in its commit message and in the run record that shows it. Since the
-freeze, four changes were made, each with its reason in
+freeze, five changes were made, each with its reason in
 `runs/rtl_fixes.rst` and its commit:
 
 - `ff961a6`: the partition holds its decoded words while its record queue
@@ -56,6 +61,9 @@ freeze, four changes were made, each with its reason in
 - `f145528`: the AXI4-Stream output register loads through a data enable
   instead of a clock gate, whose early clock left the late `m_axis_tready`
   too little time (global-route timing of the fourth top build).
+- `5093052`: the page chain decides each link's page release beside the
+  others and its turn picks one result, shortening the top's worst path
+  at placement (-101.3 ps against -448.3 ps, run `top_place_pages`).
 
 ## Targets and results
 
@@ -64,17 +72,19 @@ Partition figures come from run `link_route_second` and its sign-off runs
 `link_signoff_eco` and `link_signoff_pass` (`build/signoff/mlrx_link`),
 on the RTL of `ff961a6` and the flow of `569f974`; the two runs share the
 GDS and differ only in the bench.
-Top figures come from the first full pass, runs `top_route_first` and
-`top_signoff_first`, on the RTL of `ac15bf8`. Bench, mutant and coverage
+Top figures come from the sixth flow build and its sign-off, runs
+`top_route_sixth` and `top_signoff_sixth`, on the RTL of `b1b129c` and the
+flow of `6259ee7`, where a row names no other run; rows from the first full
+pass (`top_route_first`, `top_signoff_first`, RTL of `ac15bf8`) say so. Bench, mutant and coverage
 figures come from `link_signoff_eco` and from a clean-clone run of
 `.ci/run` on `5daa7ef`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Partition timing, routed, extracted | setup and hold met in every mode and corner | met after the ECO stage: func setup +7.3 ps (SS), +148.4 (TT), +223.5 (FF); hold +18.4, +12.3, +5.9 ps; shift and capture setup +889.7 ps (SS), hold +5.5 ps (FF) | run `link_signoff_eco` |
-| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup -217.7 ps (SS, 431 endpoints), +41.8 ps (TT), +128.7 ps (FF); hold -37.3, -40.6 and -45.1 ps (490 endpoints at FF), the same in shift and capture; shift and capture setup +686 ps (SS) | run `top_signoff_first` |
+| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup -29.4 ps (SS, 49 endpoints, TNS -0.67 ns); func hold -2.1 ps (SS), +0.1 ps (TT), -4.4 ps (FF); shift and capture hold -5.2 ps (SS), -1.8 ps (TT), -4.4 ps (FF) | run `top_signoff_sixth` |
 | Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 26,599 cells after synthesis, 26,650 placed, at `JOBS` = 20 | run `link_route_second` |
-| Top size, own cells | 17,000 (estimate); sign-off bar 1.5 times its locked 34,000 | 49,342 cells after synthesis, 52,908 placed, 2.9 times the estimate | run `top_route_first` |
+| Top size, own cells | 17,000 (estimate, corrected to about 50,000 at its first synthesis); sign-off bar 1.5 times its locked 34,000 | 49,650 cells after synthesis, 60,239 placed and routed, 2.9 times the first estimate | run `top_signoff_sixth` |
 | Partition utilization | 58% | 58.9% placed, 63.2% routed | run `link_route_second` |
 | Partition die | 62 x 107 um (plan); at most 8,260 um2 (outline goal) | 68.688 x 117.720 um, 8,086 um2 | run `link_signoff_eco` |
 | Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 (first pass: 314 x 240 um, 75,360 um2) | runs `top_route_fourth` (`c9de335`), `top_signoff_first` |
@@ -83,15 +93,15 @@ figures come from `link_signoff_eco` and from a clean-clone run of
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns | 12.91 ns in the workload, 13.51 ns in the reset run (seed 1); 15.55 ns worst over seeds 1 to 30 of the reset run | run `link_signoff_eco`, `runs/rtl_fixes.rst` |
 | Release rate | at least 95% | 98.2% in the workload, 95.6% with 72-byte MPDUs | run `link_signoff_eco` |
 | Bench runs | every run passes | 9 of 9 in sign-off's list; the two runs of the open review findings, `hol_block` and `bar_race`, fail (`make bench-findings`) | run `link_signoff_pass` |
-| Gate-level simulation | the bench passes on both netlists | partition: 16 of 16; top (first pass): 15 of 16, the backpressure run's scan step, since changed, failed on the final netlist (`signoff/pending`) | runs `link_signoff_pass`, `top_signoff_first` |
+| Gate-level simulation | the bench passes on both netlists | partition: 16 of 16; top: the check's runs passed on the sixth build's final netlist, and the check failed only on its `signoff/pending` row, which the run made obsolete and which is removed | runs `link_signoff_pass`, `top_signoff_sixth` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; partition 30 of 30 and 20 of 20 in the first pass; survivors listed under Open items | `.ci/run` on `5daa7ef`, run `link_signoff_eco` |
 | Coverage | 90% of lines and branches | pass at both levels, in CI | `.ci/run` on `5daa7ef` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps, both trees within 20 ps in the test modes | `core_clk` 323.8 ps and 59.3 ps; `lclk` 248.3 ps and 14.3 ps; in capture mode the link tree's latest register 26.1 ps ahead of the partition's latest | targets table, run `link_signoff_eco` |
-| Top clock tree, slow corner, extracted | insertion 590 ps, skew 100 ps across levels | top registers 603.6 ps latest, 200.2 ps skew; partition `core_clk` pins 186 ps (the table's 438.2 ps came from the placed partition view); SRAMs 428.9 ps | targets table, run `top_signoff_first` |
-| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617 (1.27%); top 2,954 (3.18%: macro pins 1.17%, scan chain 1.11%, other 0.90%) | targets table (`link_signoff_eco`), `doc/hold_buffers.rst` (top, first pass) |
-| SLVT share | at most 32% of cells | partition 8.59%, top 12.62% | targets table |
-| IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.137%; top 3.42% (VDD) and 3.48% (VSS) on the first pass's grid, fed from its M7 pin shapes | runs `link_signoff_eco`, `top_signoff_first` |
-| Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top (first pass): 167 router violations, 26 DRC markers in 3 rules, 15 shorts in LVS | runs `link_signoff_eco`, `top_signoff_first` |
+| Top clock tree, slow corner, extracted | insertion 590 ps, skew 100 ps across levels | latency 499.0 ps, skew 106.6 ps; port registers within 39.3 ps of the mean arrival (limit 47.05 ps); 29 register clock pins over 60 ps of slew at TT (worst 145.3 ps) | sign-off's clocks check, run `top_signoff_sixth` |
+| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617 (1.27%); top 3,155 hold cells, 321.3 um2 (3.4%) after global-route repair in the sixth build; by cause only for the first pass: 2,954 (3.18%: macro pins 1.17%, scan chain 1.11%, other 0.90%) | targets table (`link_signoff_eco`), run `top_route_sixth`, `doc/hold_buffers.rst` (top, first pass) |
+| SLVT share | at most 32% of cells | partition 8.59%; top 12.62% in the first pass (the sixth build not yet measured by the targets table) | targets table |
+| IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.137%; top 0.564% (VDD) and 0.565% (VSS), 3.95 mV worst at the descriptor SRAMs | runs `link_signoff_eco`, `top_signoff_sixth` |
+| Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top: 0 router violations, 0 antenna violations, DRC pass (no marker outside the stock rules), LVS pass (metal traced, no device extraction) | runs `link_signoff_eco`, `top_signoff_sixth` |
 | Flat timing, both netlists | every mode, slow and fast corners | with each partition's exceptions in its copies, on the first pass's netlists: func setup -373.5 ps (a long top net into `u_link3`'s scan input), hold -40.2 ps (fast) inside the decoded-data buffers; crossings met (`runs/own_checks.rst`) | `make flat-timing` |
 
 ## Tools
@@ -126,24 +136,25 @@ models Debian's `rumur` package.
 Every miss of a sign-off run stands in `signoff/pending` with its figure.
 In short:
 
-- The top is not signed off, and no flow build of it has been routed in
-  detail since the first full pass; the scratch probe `top_probe_margin10`
-  routed to 0 violations with setup -29.4 ps and hold -4.7 ps after the
-  ECO's swaps. The second and third builds overflowed
-  on global route in the band; the fourth (`top_route_fourth`: die 312 x
-  245 um, lower placement density, clock on M5 to M7, M6 unadjusted) routed
-  globally without overflow and met hold with setup at -34.9 ps after
-  repair. A probe of the fifth build, on the partition's global-route views
-  in a scratch copy, routed in detail to 2 violations in 19 passes; on its
-  extracted parasitics the ECO stage brought setup from -84.2 to -3.9 ps,
-  and hold stayed at -32.3 ps. The top's registers spread over 106 ps on
-  global routes, against 100 ps across levels, because the tree stage
-  underestimates the long nets of some clock-gate branches
+- The top is not signed off. Its sixth build (`top_signoff_sixth`) misses
+  func setup by 29.4 ps at SS, on the page chain's turn (`u_rob.u_pages`,
+  22 SLVT cells, its launch clock 67 ps after its capture clock) and on
+  the decoded-data paths into `dw_data`; the page chain's change
+  (`5093052`) answers the first and has been measured only at placement.
+  Hold misses by up to 5.2 ps on a few endpoints at each corner, where the
+  threshold-voltage swaps of the ECO stage found no setup room; the ECO's
+  repair-and-reroute step met hold on a scratch copy but lost 70 ps of
+  setup to the long detours of its slew buffers, and is out of the flow.
+- 159 decoded-data inputs of `u_dec_in.u_buffer0` break the slew limit,
+  because each south port's buffer stands at its pin and drives registers
+  across the SRAM row, and `scan_in[38]` is joined ahead of its port buffer
+  by the tree stage's chain regrouping; 29 register clock pins in the SRAM
+  row's channels break the clock slew limit. The top's registers spread over
+  106.6 ps (latency 499.0 ps), against 100 ps across levels
   (`runs/top_closure.rst`).
-- The top's sign-off figures are still those of the first pass: setup
-  -217.7 ps, hold -45.1 ps, registers over 200 ps of skew, IR drop 3.42%,
-  167 router violations. The new grid's drop has not been measured by
-  sign-off.
+- The crossings check of `top_signoff_sixth` found 32 paths from the
+  `scan_in` ports to the partitions' `scan_in` pins with no entry; the
+  entry is added to `signoff/mlrx_top.toml` and has not been run again.
 - The design review of the record back-pressure left two serious findings
   open (`doc/design_review.rst`): a held word delays other links' words
   behind it in its port buffer without bound, and a keep record held
@@ -152,9 +163,6 @@ In short:
   RTL; they run by `make bench-findings`, outside sign-off's list. A
   prototype of the proposed fix lost other-TID MPDUs in bursts with the
   MAC ready and was not taken.
-- The page chain's turn logic in `u_rob.u_pages` is the top's worst path
-  after placement (-204.7 ps, 22 cells), closed by repair at the tree
-  stage in the second build.
 - The payload pairs' read select is built per pair, but the pairs are not
   fenced into their channels: fencing them emptied the channels of other
   logic and pushed the page chain apart (-520.4 ps after placement).
@@ -168,16 +176,13 @@ In short:
   functional constraints now leave to shift), -220.4 ps from the
   decoded-data buffers to `dw_data`, and hold by -40.2 ps inside the
   decoded-data buffers (`runs/own_checks.rst`).
-- The scripted ECO stage (`flow/eco.tcl`, with `flow/eco_hold.tcl` and
-  `flow/eco_hold_route.tcl` at the top) has run on the partition and on
-  probes of the top, not on a flow build of the top. Threshold-voltage
-  swaps cannot add the delay that the routed hold misses need where the
-  hold buffers are already of the slowest flavour, so the top's ECO now
-  inserts delay cells and routes the changed nets again. On the fifth
-  build's probe that repair took estimated hold from -32.3 to -3.3 ps, but
-  the detailed router then rerouted the whole top (31,853 violations after
-  its first pass), as long as the first detailed route; the step is skipped
-  when hold is met, and its routed result has not been measured.
+- The scripted ECO stage (`flow/eco.tcl`, with `flow/eco_hold.tcl` at the
+  top) swaps threshold-voltage flavours on the routed database; on the sixth
+  build it took setup from -107.5 to -29.4 ps in 34 swaps. The top's
+  repair-and-reroute step (`flow/eco_hold_route.tcl`, set by
+  `TOP_ECO_ROUTE`) is out of the flow: on the probe `top_probe_eco` it met
+  hold (+2.3 ps) but left setup at -99.0 ps, because its slew buffers were
+  legalized up to 57 um from their nets (`runs/top_closure.rst`).
 - A hold margin of 25 ps on the top's global routes (fifth build) added
   10,182 hold buffers, 12.6% of the cell area against the 10% budget, and
   left setup at -136.9 ps; the margin is back at the shared 10 ps.
