@@ -8,6 +8,13 @@ if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
+# The kit's cells carry a 320 ps slew limit in their Liberty views, the
+# partitions' and the SRAMs' views none. On the sixth build's routes about a
+# hundred partition and SRAM input pins were over 320 ps, which neither
+# repair nor sign-off's electrical check saw (runs/top_closure.rst). The
+# same limit on the whole design brings those pins under it too.
+set_max_transition 320 [current_design]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

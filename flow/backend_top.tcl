@@ -43,6 +43,9 @@ set leaf_passes 6
 # corner spanned 70 um or more.
 set leaf_span_um 60
 set leaf_split_passes 3
+# Then each leaf's buffer more than leaf_reach_um from the centre of its
+# registers moves to it (flow/cts_top.tcl).
+set leaf_reach_um 20
 set sram_clock_lead 30
 set sram_clock_reach 60
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
@@ -88,3 +91,57 @@ set allow_congestion 1
 # -136.9 ps at the slow corner (runs/top_closure.rst). The routed probe's
 # hold misses came from registers clocked late, not from the data wires, so
 # the routed top is repaired by the ECO stage (flow/eco_hold_route.tcl).
+
+# Input ports whose net meets a cell beside the port's own buffer. The
+# tree stage restitches the scan chains from each scan_in port's net
+# (flow/scan.tcl), so a chain whose first flop changed took its new first
+# flop onto the port's net, ahead of the port's buffer (scan_in[38] in the
+# sixth build, run top_signoff_sixth, over the slew limit). The tree stage
+# (flow/cts_top.tcl) and the ECO's repair step move those loads behind the
+# buffer: the scan inputs of a port net that has one buffer among its loads.
+proc unbuffered_port_loads {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set buffer ""
+    set others {}
+    set buffers 0
+    set scan_only 1
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set buffer $inst
+        incr buffers
+      } else {
+        lappend others $iterm
+        if {[[$iterm getMTerm] getName] ne "SI"} {
+          set scan_only 0
+        }
+      }
+    }
+    if {$buffers == 1 && $scan_only && [llength $others] > 0} {
+      lappend found [list $bterm $buffer $others]
+    }
+  }
+  return $found
+}
+proc move_behind_port_buffers {found} {
+  foreach item $found {
+    lassign $item bterm buffer others
+    set out ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out [$iterm getNet]
+      }
+    }
+    if {$out eq "" || $out eq "NULL"} {
+      error "Port buffers: the buffer [$buffer getName] of [$bterm getName] drives no net"
+    }
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $out
+      puts "Port buffers: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$bterm getName] behind [$buffer getName]"
+    }
+  }
+}

@@ -431,6 +431,8 @@ proc split_wide_leaves {span_um passes} {
           set driver $inst
           continue
         }
+        # The builder's dummy loads stay with the leaf's own buffer
+        if {[is_dummy_load $inst]} continue
         set master [$inst getMaster]
         if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
             || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
@@ -476,6 +478,77 @@ proc split_wide_leaves {span_um passes} {
   }
 }
 
+# The tree builder's dummy loads (clkload*), which it hangs on a leaf to
+# balance it and whose output drives nothing. On the probe of the seventh
+# build's flow they sat on eight of the decoded-data buffers' leaves, which
+# the split above then passed over at 70 um across, and those leaves had up
+# to 80 ps of clock slew at the typical corner on global routes.
+proc is_dummy_load {inst} {
+  if {![string match clkload* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Move each leaf buffer that stands more than reach_um (Manhattan) from the
+# centre of its registers to that centre, with its dummy loads. On the same
+# probe the builder left the buffer of a payload lane's leaf at its clock
+# gate, 98 um from its seven registers, at 138 ps of clock slew at the
+# typical corner on global routes.
+proc centre_leaf_buffers {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set xs {}
+    set ys {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $inst
+        continue
+      }
+      if {[is_dummy_load $inst]} {
+        lappend dummies $inst
+        continue
+      }
+      set master [$inst getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+          || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || $driver eq "" || [llength $xs] == 0} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance <= $reach_um * $dbu} continue
+    foreach inst [list $driver {*}$dummies] {
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+    puts [format "Leaf buffer %s moved %.1f um to its %d registers" [$driver getName] \
+      [expr {double($distance) / $dbu}] [llength $xs]]
+  }
+  puts "Leaf buffers moved to their registers: $moved"
+}
+
 # Balance the early leaves as soon as the builder is done, since the SRAMs
 # and the partitions then take their places on the tree from its arrivals.
 # The step wraps the builder's command, because the tree stage's script
@@ -486,6 +559,12 @@ if {[info commands build_clock_tree] eq ""} {
 proc clock_tree_synthesis {args} {
   build_clock_tree {*}$args
   split_wide_leaves $::leaf_span_um $::leaf_split_passes
+  centre_leaf_buffers $::leaf_reach_um
   set_propagated_clock [all_clocks]
   balance_early_leaves slow $::leaf_tolerance $::leaf_delay_buffer $::leaf_passes
 }
+
+# The chain regrouping just before this (flow/scan.tcl) joins each chain's
+# new first flop to its scan_in port's net, ahead of the port's buffer; move
+# such loads behind the buffer (flow/backend_top.tcl).
+move_behind_port_buffers [unbuffered_port_loads]

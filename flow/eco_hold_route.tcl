@@ -80,56 +80,13 @@ proc electrical_violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Input ports whose net meets a cell beside the port's own buffer. The
-# tree stage restitches the scan chains from each scan_in port's net
-# (flow/scan.tcl), so a chain whose first flop changed took its new first
-# flop onto the port's net, ahead of the port's buffer (scan_in[38] on the
-# routed probe top_probe_margin10). Those loads are moved behind the buffer.
-proc eco_unbuffered_ports {} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-    set buffer ""
-    set others {}
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-        set buffer $inst
-      } else {
-        lappend others $iterm
-      }
-    }
-    if {$buffer ne "" && [llength $others] > 0} {
-      lappend found [list $bterm $buffer $others]
-    }
-  }
-  return $found
-}
-proc eco_buffer_ports {found} {
-  foreach item $found {
-    lassign $item bterm buffer others
-    set out ""
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set out [$iterm getNet]
-      }
-    }
-    if {$out eq "" || $out eq "NULL"} {
-      error "ECO route: the buffer [$buffer getName] of [$bterm getName] drives no net"
-    }
-    foreach iterm $others {
-      $iterm disconnect
-      $iterm connect $out
-      puts "ECO route: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$bterm getName] behind [$buffer getName]"
-    }
-  }
-}
+# Input ports with loads beside their own buffer: unbuffered_port_loads
+# and move_behind_port_buffers (flow/backend_top.tcl)
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 lassign [electrical_violations] slew_before cap_before
-set unbuffered [eco_unbuffered_ports]
+set unbuffered [unbuffered_port_loads]
 puts [format "ECO route: before, setup WNS %.1f ps, hold WNS %.1f ps, %d pins over slew, %d over capacitance, %d input ports with loads beside their buffer" \
   $setup_before $hold_before $slew_before $cap_before [llength $unbuffered]]
 
@@ -387,7 +344,7 @@ proc eco_settle_resizes {masters_before resized_name} {
 # Open the global routes for incremental change, put the ports' loads
 # behind their buffers, and upsize
 global_route -start_incremental
-eco_buffer_ports $unbuffered
+move_behind_port_buffers $unbuffered
 eco_read_rows
 eco_read_families
 set resized [upsize_setup $eco_size_margin $eco_size_rounds]

@@ -144,6 +144,27 @@ set cell_padding 1
 set buffer_ports 1
 set slew_margin 20
 set cap_margin 20
+# An input port's buffer stands at its pin. Each south decoded-data port's
+# loads, eight registers of u_dec_in, lie about 86 um north across the SRAM
+# row, and in the sixth build the BUFx2 at the pin drove that wire: 159
+# register inputs at up to 441 ps of slew against 320 ps at the slow corner
+# (254 ps at the buffer), on nets estimated at 26.4 fF and routed at 33.9 fF
+# (run top_signoff_sixth, runs/top_closure.rst). Moving that buffer to its
+# loads only moves the long wire onto the port's net, which the placement
+# repair then buffered at the pin again (scratch probe). So each input port
+# whose loads are registers' data inputs, at most port_buffer_fanout of
+# them, on average more than port_buffer_reach um from its pin, gets a
+# strong buffer at the pin for the crossing and a second buffer at its
+# loads' centre for the registers. On a scratch probe that also split the
+# ports with logic among their loads, the decoded-data tags' second buffer
+# stood far from half its loads and their paths missed setup by 22 ps on
+# global routes. The scan inputs are left out: the tree stage restitches
+# the chains from their ports (flow/cts_top.tcl).
+set port_buffer_reach 40.0
+set port_buffer_fanout 16
+set port_pin_buffer BUFx6f_ASAP7_75t_L
+set port_load_buffer BUFx2_ASAP7_75t_L
+set port_split_skip {scan_in*}
 
 # Fences guide the global placement only. Detailed placement crashed in its
 # padding check on the fenced top, and without padding it kept 986 repair
@@ -174,5 +195,81 @@ if {[info commands detailed_placement] ne "" && [info commands detailed_placemen
   proc detailed_placement {args} {
     remove_fences
     detailed_placement_in_fences {*}$args
+  }
+}
+
+# Split each far input port buffer (port_buffer_reach above) into a strong
+# buffer at the pin and a buffer at the loads. The shared placement stage
+# calls buffer_ports; the top wraps it.
+proc split_far_port_buffers {reach_um max_fanout pin_master load_master skip} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_cell [[ord::get_db] findMaster $pin_master]
+  set load_cell [[ord::get_db] findMaster $load_master]
+  if {$pin_cell eq "NULL" || $load_cell eq "NULL"} {
+    error "Port buffers: no master $pin_master or $load_master"
+  }
+  set split 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    if {[matches_any [$bterm getName] $skip]} continue
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set out [[$buffer findITerm Y] getNet]
+    if {$out eq "NULL"} continue
+    set loads {}
+    set xs {}
+    set ys {}
+    set registers_only 1
+    foreach iterm [$out getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} {
+        set registers_only 0
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads $iterm
+      lappend xs $x
+      lappend ys $y
+    }
+    set count [llength $loads]
+    if {!$registers_only || $count == 0 || $count > $max_fanout} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / $count}]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance <= $reach_um * $dbu} continue
+
+    # The strong buffer at the pin drives the crossing to one input
+    $buffer swapMaster $pin_cell
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    set name [$buffer getName]
+    set far [odb::dbInst_create $block $load_cell ${name}_loads]
+    set net [odb::dbNet_create $block [$out getName]_loads]
+    [$far findITerm A] connect $out
+    [$far findITerm Y] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $far setLocation [expr {int($x)}] [expr {int($y)}]
+    $far setPlacementStatus PLACED
+    incr split
+    puts [format "Port buffer %s of %s: %s at the pin, %s at its %d loads %.1f um away" \
+      $name [$bterm getName] $pin_master [$far getName] $count [expr {double($distance) / $dbu}]]
+  }
+  puts "Port buffers split between pin and loads: $split"
+}
+
+if {[info commands buffer_ports] ne "" && [info commands buffer_ports_at_pins] eq ""} {
+  rename buffer_ports buffer_ports_at_pins
+  proc buffer_ports {args} {
+    buffer_ports_at_pins {*}$args
+    split_far_port_buffers $::port_buffer_reach $::port_buffer_fanout \
+      $::port_pin_buffer $::port_load_buffer $::port_split_skip
   }
 }
