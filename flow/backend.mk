@@ -40,8 +40,10 @@ TOP_BACKEND := flow/backend_top.tcl flow/cts_top.tcl
 # the detailed router reroutes the whole top whatever it changes, and on
 # the routed probe top_probe_eco the step's slew repair placed buffers up
 # to 57 um from their nets' pins, which took setup from -29.4 to -99.0 ps
-# and left 192 pins over the slew limit (runs/top_closure.rst). Set
-# TOP_ECO_ROUTE to the script to run it.
+# and left 192 pins over the slew limit (runs/top_closure.rst). With the
+# slew repair off, on the seventh build's ECO database, the detailed
+# reroute stalled at 1,194 violations after 14 passes. Set TOP_ECO_ROUTE to
+# the script to run it.
 TOP_ECO := flow/eco_hold.tcl
 TOP_ECO_ROUTE ?=
 

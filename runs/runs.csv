@@ -64,3 +64,13 @@ top_route_sixth,mlrx_top,route,-107.5,,-4.4,0 (global route),0 router violations
 top_route_sixth,mlrx_top,eco,-29.4,-670,-4.4,0 (global route),0 router violations,9578,60239,ECO stage: 29 setup swaps to SLVT and 5 hold swaps; no cell left to swap on the worst path
 top_probe_eco,mlrx_top,eco,-99.0,-1045,2.3,0 (global route),0 router violations after full reroute,,,scratch: the repair-and-reroute step (b1b129c) on the routed probe; upsizing 68 cells; 206 slew buffers legalized up to 57 um from their nets; step left out of the flow (6259ee7)
 top_signoff_sixth,mlrx_top,final,-29.4,-670,-5.2,0 (global route),0 router violations; DRC pass; LVS pass,9578,60239,sign-off 1.6d on the sixth build: SIGNOFF FAIL; IR 0.564% VDD 0.565% VSS; latency 499.0 ps skew 106.6 ps; 159 slew pins at SS; 29 clock slew pins at TT; 32 unlisted scan_in crossings
+link_signoff_rebuilt2,mlrx_link,final,7.3,0.0,5.5,0 (global route),0 router violations; DRC pass; LVS pass,4948,28803,rebuild from unchanged inputs on a replaced machine (4e5ab86); the same stage figures; SIGNOFF PASS (28 checks)
+top_probe_ports,mlrx_top,route_global,-30.7,-231.8,4.9,0 (global route),not routed,9662,60848,scratch on the partition's global-route views: RTL of 5093052; input port buffers moved to their loads; 2602 hold cells (263.1 um2); 84 register clock pins over 50 ps at TT on 16 leaves; 111 pins over 320 ps at SS with a design-wide limit
+top_probe_split,mlrx_top,route_global,-42.4,-962.1,-14.6,0 (global route),not routed,9696,61448,scratch as top_probe_ports with 97fe693's flow less the register-only rule: port buffers split between pin and loads; dummy-aware leaf split; leaf buffers centred; 320 ps design-wide slew limit; 2673 hold cells (272.8 um2); 7 register clock pins over 50 ps at TT (worst 58.9 ps); 17 pins over 320 ps at SS
+top_route_seventh,mlrx_top,place,-134.7,-53739.3,32.7,,not routed,,55139,flow of 97fe693 on the RTL of 5093052; 50318 cells after synthesis; 300 port buffers split between pin and loads; utilization 72.8%
+top_route_seventh,mlrx_top,cts,0.4,0.0,-21.5,,not routed,,,35 leaf splits and 65 leaf buffers moved; one functional hold endpoint left at FF (m_axis_tready to m_axis_tvalid) after the repair stopped (RSZ-0064); test-mode session +10.0 ps
+top_route_seventh,mlrx_top,route_global,-18.2,-132.2,-10.1,0 (global route),not routed,9727,61875,after repair (before -118.4 ps); hold -10.1 ps slow and -6.3 ps fast on decoded-data inputs; 3191 hold cells (325.4 um2 / 3.3%); utilization 74.16%
+top_route_seventh,mlrx_top,route,-101.6,,-16.4,0 (global route),0 router violations after 9 passes; 0 antenna,,61875,detailed route 40 min on eight threads (28233 9371 8807 985 158 56 51 51 0); extracted before the ECO
+top_route_seventh,mlrx_top,eco,-3.5,,0.9,0 (global route),0 router violations,9727,61875,ECO stage: 200 setup swaps and 16 hold swaps
+top_signoff_seventh,mlrx_top,final,-3.5,-46.6,0.8,0 (global route),0 router violations; DRC pass; LVS pass,9727,61875,sign-off 1.6d: SIGNOFF FAIL (25 passed; record failed on the old figures; open slack clocks electrical constrained); hold met everywhere; IR 0.565%; latency 514.1 ps skew 109.1 ps; 13 clock slew pins at TT (90.5 ps); port skew 52.5 ps; 97 slew pins at SS
+top_probe_eco_seventh,mlrx_top,eco,,,,,1194 router violations after 14 passes; stopped,,,scratch: the repair-and-reroute step (TOP_ECO_ROUTE; electrical repair off) on the seventh build's ECO database: 36 cells upsized (setup -3.5 to -3.3 ps est.) and 17 hold cells (hold +0.9 to +5.2 ps est.); the detailed reroute stalled at 1194 violations and was stopped; not a flow result

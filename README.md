@@ -11,14 +11,15 @@ sequence-number order on a 128-bit AXI4-Stream. It is built in ASAP7 at
 1.0625 GHz as one top level, `mlrx_top`, holding four copies of the
 hardened partition `mlrx_link` and all twelve SRAM macros.
 
-![Routed top level](doc/images/mlrx_top_sixth_route.png)
+![Routed top level](doc/images/mlrx_top_route.png)
 
-The picture shows the routed top level of the sixth build,
-`top_route_sixth` (the four partitions along the north edge, drawn as
-their abstracts, the band of top logic under them and the SRAM row along
-the south edge), drawn by `scripts/layout_picture.py` from its ECO
-database. The routed partition of run `link_route_second` is in
-`doc/images/mlrx_link_route.png`.
+The picture shows the routed top level of the seventh build,
+`top_route_seventh` (the four partitions along the north edge, drawn as
+their abstracts, the band of top logic under them, filled, and the SRAM row
+along the south edge), drawn by `scripts/layout_picture.py` from its final
+DEF. The sixth build's picture, drawn before fill, is
+`doc/images/mlrx_top_sixth_route.png`; the routed partition of run
+`link_route_second` is in `doc/images/mlrx_link_route.png`.
 
 **Status: the partition is signed off; the block is not.** The partition
 `mlrx_link` was rebuilt from the RTL of `ff961a6`, routed to zero
@@ -27,18 +28,18 @@ sign-off run `link_signoff_pass` ends `SIGNOFF PASS` (28 checks, gate-level
 simulation included). A rebuild of it from unchanged inputs on a new machine
 gave the same ECO figures (setup +7.3 ps, hold +5.9 ps), and its new
 sign-off run `link_signoff_rebuilt` also ends `SIGNOFF PASS`, with the same
-figures (`runs/link_route.rst`). The top
-`mlrx_top` is not signed off. Its sixth flow build (`top_route_sixth`,
-flow of `6259ee7`, RTL of `b1b129c`) routed to 0 violations, and its
-sign-off run `top_signoff_sixth` ends `SIGNOFF FAIL`: the layout checks
-(routing, DRC, LVS, IR drop at 0.56%, macros) pass, while func setup misses
-by 29.4 ps at SS on 49 endpoints, hold by 2.1 ps at SS and 4.4 ps at FF
-(5.2 ps at SS in shift and capture), 159 pins break the slew limit and 29
-register clock pins the clock slew limit (`runs/top_closure.rst`). Its
-other failed checks named rows of `signoff/pending` that the run made
-obsolete, and 32 scan-input crossings, now listed in `signoff/mlrx_top.toml`
-but not run again. The page chain's change (`5093052`) is not yet in a
-routed top. Two serious findings of the
+figures (`runs/link_route.rst`); so does a third rebuild on a replaced
+machine (`link_signoff_rebuilt2`, at `4e5ab86`). The top
+`mlrx_top` is not signed off. Its seventh flow build (`top_route_seventh`,
+flow of `97fe693`, RTL of `5093052`) routed to 0 violations, and its
+sign-off run `top_signoff_seventh` ends `SIGNOFF FAIL`: the layout checks
+(routing, DRC, LVS, IR drop at 0.57%, macros), gate-level simulation and
+crossings pass, and hold is met in every mode and corner, while func setup
+misses by 3.5 ps at SS on 28 endpoints, 97 pins break the slew limit (now
+set on the whole design, the partitions' and SRAMs' pins included), 13
+register clock pins the clock slew limit and 30 port registers the port
+skew limit (`runs/top_closure.rst`). Its `record` check failed on the sixth
+build's figures, renewed from this run. Two serious findings of the
 back-pressure review stay open, each with a bench run that fails on the
 current RTL (`make bench-findings`). Every miss is listed in
 `signoff/pending` with its figure.
@@ -72,9 +73,9 @@ Partition figures come from run `link_route_second` and its sign-off runs
 `link_signoff_eco` and `link_signoff_pass` (`build/signoff/mlrx_link`),
 on the RTL of `ff961a6` and the flow of `569f974`; the two runs share the
 GDS and differ only in the bench.
-Top figures come from the sixth flow build and its sign-off, runs
-`top_route_sixth` and `top_signoff_sixth`, on the RTL of `b1b129c` and the
-flow of `6259ee7`, where a row names no other run; rows from the first full
+Top figures come from the seventh flow build and its sign-off, runs
+`top_route_seventh` and `top_signoff_seventh`, on the RTL of `5093052` and
+the flow of `97fe693`, where a row names no other run; rows from the first full
 pass (`top_route_first`, `top_signoff_first`, RTL of `ac15bf8`) say so. Bench, mutant and coverage
 figures come from `link_signoff_eco` and from a clean-clone run of
 `.ci/run` on `5daa7ef`.
@@ -82,9 +83,9 @@ figures come from `link_signoff_eco` and from a clean-clone run of
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Partition timing, routed, extracted | setup and hold met in every mode and corner | met after the ECO stage: func setup +7.3 ps (SS), +148.4 (TT), +223.5 (FF); hold +18.4, +12.3, +5.9 ps; shift and capture setup +889.7 ps (SS), hold +5.5 ps (FF) | run `link_signoff_eco` |
-| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup -29.4 ps (SS, 49 endpoints, TNS -0.67 ns); func hold -2.1 ps (SS), +0.1 ps (TT), -4.4 ps (FF); shift and capture hold -5.2 ps (SS), -1.8 ps (TT), -4.4 ps (FF) | run `top_signoff_sixth` |
+| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup -3.5 ps (SS, 28 endpoints, TNS -0.047 ns), +101.4 ps (TT), +149.3 ps (FF); func hold +4.3, +8.7, +0.9 ps; shift and capture setup +602.1 ps (SS), hold +0.8, +6.2, +0.9 ps (SS, TT, FF) | run `top_signoff_seventh` |
 | Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 26,599 cells after synthesis, 26,650 placed, at `JOBS` = 20 | run `link_route_second` |
-| Top size, own cells | 17,000 (estimate, corrected to about 50,000 at its first synthesis); sign-off bar 1.5 times its locked 34,000 | 49,650 cells after synthesis, 60,239 placed and routed, 2.9 times the first estimate | run `top_signoff_sixth` |
+| Top size, own cells | 17,000 (estimate, corrected to about 50,000 at its first synthesis); sign-off bar 1.5 times its locked 34,000 | 50,318 cells after synthesis, 61,875 placed and routed, 3.0 times the first estimate | run `top_signoff_seventh` |
 | Partition utilization | 58% | 58.9% placed, 63.2% routed | run `link_route_second` |
 | Partition die | 62 x 107 um (plan); at most 8,260 um2 (outline goal) | 68.688 x 117.720 um, 8,086 um2 | run `link_signoff_eco` |
 | Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 (first pass: 314 x 240 um, 75,360 um2) | runs `top_route_fourth` (`c9de335`), `top_signoff_first` |
@@ -93,15 +94,15 @@ figures come from `link_signoff_eco` and from a clean-clone run of
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns | 12.91 ns in the workload, 13.51 ns in the reset run (seed 1); 15.55 ns worst over seeds 1 to 30 of the reset run | run `link_signoff_eco`, `runs/rtl_fixes.rst` |
 | Release rate | at least 95% | 98.2% in the workload, 95.6% with 72-byte MPDUs | run `link_signoff_eco` |
 | Bench runs | every run passes | 9 of 9 in sign-off's list; the two runs of the open review findings, `hol_block` and `bar_race`, fail (`make bench-findings`) | run `link_signoff_pass` |
-| Gate-level simulation | the bench passes on both netlists | partition: 16 of 16; top: the check's runs passed on the sixth build's final netlist, and the check failed only on its `signoff/pending` row, which the run made obsolete and which is removed | runs `link_signoff_pass`, `top_signoff_sixth` |
+| Gate-level simulation | the bench passes on both netlists | partition: 16 of 16; top: 18 of 18 on the seventh build's final netlist | runs `link_signoff_pass`, `top_signoff_seventh` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; partition 30 of 30 and 20 of 20 in the first pass; survivors listed under Open items | `.ci/run` on `5daa7ef`, run `link_signoff_eco` |
 | Coverage | 90% of lines and branches | pass at both levels, in CI | `.ci/run` on `5daa7ef` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps, both trees within 20 ps in the test modes | `core_clk` 323.8 ps and 59.3 ps; `lclk` 248.3 ps and 14.3 ps; in capture mode the link tree's latest register 26.1 ps ahead of the partition's latest | targets table, run `link_signoff_eco` |
-| Top clock tree, slow corner, extracted | insertion 590 ps, skew 100 ps across levels | latency 499.0 ps, skew 106.6 ps; port registers within 39.3 ps of the mean arrival (limit 47.05 ps); 29 register clock pins over 60 ps of slew at TT (worst 145.3 ps) | sign-off's clocks check, run `top_signoff_sixth` |
-| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617 (1.27%); top 3,155 hold cells, 321.3 um2 (3.4%) after global-route repair in the sixth build; by cause only for the first pass: 2,954 (3.18%: macro pins 1.17%, scan chain 1.11%, other 0.90%) | targets table (`link_signoff_eco`), run `top_route_sixth`, `doc/hold_buffers.rst` (top, first pass) |
-| SLVT share | at most 32% of cells | partition 8.59%; top 12.62% in the first pass (the sixth build not yet measured by the targets table) | targets table |
-| IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.137%; top 0.564% (VDD) and 0.565% (VSS), 3.95 mV worst at the descriptor SRAMs | runs `link_signoff_eco`, `top_signoff_sixth` |
-| Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top: 0 router violations, 0 antenna violations, DRC pass (no marker outside the stock rules), LVS pass (metal traced, no device extraction) | runs `link_signoff_eco`, `top_signoff_sixth` |
+| Top clock tree, slow corner, extracted | insertion 590 ps, skew 100 ps across levels | latency 514.1 ps, skew 109.1 ps; port registers up to 52.5 ps from the mean arrival at SS (30 of 2,942 over 47.05 ps); 13 register clock pins over 60 ps of slew at TT (worst 90.5 ps) | sign-off's clocks check, run `top_signoff_seventh` |
+| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617 (1.27%); top 3,191 hold cells, 325.4 um2 (3.3%) after global-route repair in the seventh build; by cause only for the first pass: 2,954 (3.18%: macro pins 1.17%, scan chain 1.11%, other 0.90%) | targets table (`link_signoff_eco`), run `top_route_seventh`, `doc/hold_buffers.rst` (top, first pass) |
+| SLVT share | at most 32% of cells | partition 8.59%; top 12.62% in the first pass (the seventh build not yet measured by the targets table) | targets table |
+| IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.137%; top 0.565% (3.95 mV) | runs `link_signoff_eco`, `top_signoff_seventh` |
+| Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top: 0 router violations, 0 antenna violations, DRC pass (no marker outside the stock rules), LVS pass (metal traced, no device extraction) | runs `link_signoff_eco`, `top_signoff_seventh` |
 | Flat timing, both netlists | every mode, slow and fast corners | with each partition's exceptions in its copies, on the first pass's netlists: func setup -373.5 ps (a long top net into `u_link3`'s scan input), hold -40.2 ps (fast) inside the decoded-data buffers; crossings met (`runs/own_checks.rst`) | `make flat-timing` |
 
 ## Tools
@@ -136,25 +137,21 @@ models Debian's `rumur` package.
 Every miss of a sign-off run stands in `signoff/pending` with its figure.
 In short:
 
-- The top is not signed off. Its sixth build (`top_signoff_sixth`) misses
-  func setup by 29.4 ps at SS, on the page chain's turn (`u_rob.u_pages`,
-  22 SLVT cells, its launch clock 67 ps after its capture clock) and on
-  the decoded-data paths into `dw_data`; the page chain's change
-  (`5093052`) answers the first and has been measured only at placement.
-  Hold misses by up to 5.2 ps on a few endpoints at each corner, where the
-  threshold-voltage swaps of the ECO stage found no setup room; the ECO's
-  repair-and-reroute step met hold on a scratch copy but lost 70 ps of
-  setup to the long detours of its slew buffers, and is out of the flow.
-- 159 decoded-data inputs of `u_dec_in.u_buffer0` break the slew limit,
-  because each south port's buffer stands at its pin and drives registers
-  across the SRAM row, and `scan_in[38]` is joined ahead of its port buffer
-  by the tree stage's chain regrouping; 29 register clock pins in the SRAM
-  row's channels break the clock slew limit. The top's registers spread over
-  106.6 ps (latency 499.0 ps), against 100 ps across levels
-  (`runs/top_closure.rst`).
-- The crossings check of `top_signoff_sixth` found 32 paths from the
-  `scan_in` ports to the partitions' `scan_in` pins with no entry; the
-  entry is added to `signoff/mlrx_top.toml` and has not been run again.
+- The top is not signed off. Its seventh build (`top_signoff_seventh`)
+  misses func setup by 3.5 ps at SS on 28 page-chain endpoints, after the
+  ECO's 216 threshold-voltage swaps; hold is met everywhere. The ECO's
+  repair-and-reroute step stays out of the flow: on the sixth build's probe
+  its slew buffers cost 70 ps of setup, and on the seventh build's ECO
+  database (scratch, electrical repair off) its detailed reroute stalled at
+  1,194 violations.
+- 97 pins break the 320 ps slew limit at SS, which the top's constraints
+  now set on the whole design so that the partitions' and SRAMs' pins are
+  held to it; the worst are register-port write-data inputs whose ports
+  were split between the pin and the centre of far-apart loads. 13
+  register clock pins break the 60 ps clock slew limit at TT behind the
+  early-leaf step's delay buffers, and 30 decoded-data buffer registers sit
+  more than 47.05 ps from the mean arrival at SS; the top's registers
+  spread over 109.1 ps against 100 ps across levels (`runs/top_closure.rst`).
 - The design review of the record back-pressure left two serious findings
   open (`doc/design_review.rst`): a held word delays other links' words
   behind it in its port buffer without bound, and a keep record held
@@ -178,7 +175,8 @@ In short:
   decoded-data buffers (`runs/own_checks.rst`).
 - The scripted ECO stage (`flow/eco.tcl`, with `flow/eco_hold.tcl` at the
   top) swaps threshold-voltage flavours on the routed database; on the sixth
-  build it took setup from -107.5 to -29.4 ps in 34 swaps. The top's
+  build it took setup from -107.5 to -29.4 ps in 34 swaps, and on the
+  seventh from -101.6 to -3.5 ps and hold from -16.4 to +0.9 ps in 216. The top's
   repair-and-reroute step (`flow/eco_hold_route.tcl`, set by
   `TOP_ECO_ROUTE`) is out of the flow: on the probe `top_probe_eco` it met
   hold (+2.3 ps) but left setup at -99.0 ps, because its slew buffers were
