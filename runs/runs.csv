@@ -74,3 +74,4 @@ top_route_seventh,mlrx_top,route,-101.6,,-16.4,0 (global route),0 router violati
 top_route_seventh,mlrx_top,eco,-3.5,,0.9,0 (global route),0 router violations,9727,61875,ECO stage: 200 setup swaps and 16 hold swaps
 top_signoff_seventh,mlrx_top,final,-3.5,-46.6,0.8,0 (global route),0 router violations; DRC pass; LVS pass,9727,61875,sign-off 1.6d: SIGNOFF FAIL (25 passed; record failed on the old figures; open slack clocks electrical constrained); hold met everywhere; IR 0.565%; latency 514.1 ps skew 109.1 ps; 13 clock slew pins at TT (90.5 ps); port skew 52.5 ps; 97 slew pins at SS
 top_probe_eco_seventh,mlrx_top,eco,,,,,1194 router violations after 14 passes; stopped,,,scratch: the repair-and-reroute step (TOP_ECO_ROUTE; electrical repair off) on the seventh build's ECO database: 36 cells upsized (setup -3.5 to -3.3 ps est.) and 17 hold cells (hold +0.9 to +5.2 ps est.); the detailed reroute stalled at 1194 violations and was stopped; not a flow result
+top_probe_eco_rounds,mlrx_top,eco,-3.0,,0.9,0 (global route),0 router violations,,61875,scratch: the ECO stage on the seventh build's routed database with its 200-swap cap raised to 500; 203 swaps then no cell left to swap on the worst path; 219 swaps with hold; the cap does not bind
