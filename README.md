@@ -99,8 +99,8 @@ figures come from `link_signoff_eco` and from a clean-clone run of
 | Coverage | 90% of lines and branches | pass at both levels, in CI | `.ci/run` on `5daa7ef` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps, both trees within 20 ps in the test modes | `core_clk` 323.8 ps and 59.3 ps; `lclk` 248.3 ps and 14.3 ps; in capture mode the link tree's latest register 26.1 ps ahead of the partition's latest | targets table, run `link_signoff_eco` |
 | Top clock tree, slow corner, extracted | insertion 590 ps, skew 100 ps across levels | latency 514.1 ps, skew 109.1 ps; port registers up to 52.5 ps from the mean arrival at SS (30 of 2,942 over 47.05 ps); 13 register clock pins over 60 ps of slew at TT (worst 90.5 ps) | sign-off's clocks check, run `top_signoff_seventh` |
-| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617 (1.27%); top 3,191 hold cells, 325.4 um2 (3.3%) after global-route repair in the seventh build; by cause only for the first pass: 2,954 (3.18%: macro pins 1.17%, scan chain 1.11%, other 0.90%) | targets table (`link_signoff_eco`), run `top_route_seventh`, `doc/hold_buffers.rst` (top, first pass) |
-| SLVT share | at most 32% of cells | partition 8.59%; top 12.62% in the first pass (the seventh build not yet measured by the targets table) | targets table |
+| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617 (1.27%); top 3,191, 325.4 um2 (3.35%): macro pins 673 (0.71%), scan chain 883 (0.93%), crossings 2, other 1,633 (1.71%) | targets table (`link_signoff_eco`; `make targets-top` on the seventh build) |
+| SLVT share | at most 32% of cells | partition 8.59%; top 14.92% (9,232 of 61,875 cells) | targets table (`make targets-top` on the seventh build) |
 | IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.137%; top 0.565% (3.95 mV) | runs `link_signoff_eco`, `top_signoff_seventh` |
 | Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top: 0 router violations, 0 antenna violations, DRC pass (no marker outside the stock rules), LVS pass (metal traced, no device extraction) | runs `link_signoff_eco`, `top_signoff_seventh` |
 | Flat timing, both netlists | every mode, slow and fast corners | with each partition's exceptions in its copies, on the first pass's netlists: func setup -373.5 ps (a long top net into `u_link3`'s scan input), hold -40.2 ps (fast) inside the decoded-data buffers; crossings met (`runs/own_checks.rst`) | `make flat-timing` |
@@ -173,6 +173,12 @@ In short:
   functional constraints now leave to shift), -220.4 ps from the
   decoded-data buffers to `dw_data`, and hold by -40.2 ps inside the
   decoded-data buffers (`runs/own_checks.rst`).
+- On the seventh build the targets table reads the top's latest register
+  at 592.2 ps at the slow corner against the 590 ps insertion target (skew
+  109.1 ps), and the project's hold-buffer table (`make hold-table`) stops
+  on the top's final database: the hold path that it lists for `hold14611`
+  (62.26 ps) is not that buffer's worst, which the script refuses. The
+  table of `doc/hold_buffers.rst` is still the first pass's.
 - The scripted ECO stage (`flow/eco.tcl`, with `flow/eco_hold.tcl` at the
   top) swaps threshold-voltage flavours on the routed database; on the sixth
   build it took setup from -107.5 to -29.4 ps in 34 swaps, and on the
