@@ -422,28 +422,10 @@ proc split_wide_leaves {span_um passes} {
   for {set pass 0} {$pass < $passes} {incr pass} {
     set split 0
     foreach net [$block getNets] {
-      set driver ""
-      set sinks {}
-      set leaf 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm getIoType] eq "OUTPUT"} {
-          set driver $inst
-          continue
-        }
-        # The builder's dummy loads stay with the leaf's own buffer
-        if {[is_dummy_load $inst]} continue
-        set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
-            || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-          set leaf 0
-          break
-        }
-        lassign [$iterm getAvgXY] ok x y
-        lappend sinks [list $x $y $iterm]
-      }
-      if {!$leaf || $driver eq "" || [llength $sinks] < 2 || [llength [$net getBTerms]]} continue
-      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      set found [leaf_of_net $net]
+      if {$found eq ""} continue
+      lassign $found driver sinks dummies
+      if {[llength $sinks] < 2} continue
       set xs [lmap entry $sinks {lindex $entry 0}]
       set ys [lmap entry $sinks {lindex $entry 1}]
       set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -495,6 +477,41 @@ proc is_dummy_load {inst} {
   return 1
 }
 
+# A leaf net of the tree: driven by a buffer, with no port, and loaded by
+# registers' clock pins and the builder's dummy loads alone. Returns the
+# driver, the registers' clock pins as {x y iterm} and the dummy loads, or
+# nothing for any other net.
+proc leaf_of_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return ""
+  }
+  set driver ""
+  set sinks {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $inst
+      continue
+    }
+    if {[is_dummy_load $inst]} {
+      lappend dummies $inst
+      continue
+    }
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+        || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      return ""
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return [list $driver $sinks $dummies]
+}
+
 # Move each leaf buffer that stands more than reach_um (Manhattan) from the
 # centre of its registers to that centre, with its dummy loads. On the same
 # probe the builder left the buffer of a payload lane's leaf at its clock
@@ -505,34 +522,11 @@ proc centre_leaf_buffers {reach_um} {
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-    set driver ""
-    set xs {}
-    set ys {}
-    set dummies {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver $inst
-        continue
-      }
-      if {[is_dummy_load $inst]} {
-        lappend dummies $inst
-        continue
-      }
-      set master [$inst getMaster]
-      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
-          || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-        set leaf 0
-        break
-      }
-      lassign [$iterm getAvgXY] ok x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {!$leaf || $driver eq "" || [llength $xs] == 0} continue
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set found [leaf_of_net $net]
+    if {$found eq ""} continue
+    lassign $found driver sinks dummies
+    set xs [lmap entry $sinks {lindex $entry 0}]
+    set ys [lmap entry $sinks {lindex $entry 1}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     lassign [$driver getLocation] dx dy
