@@ -25,14 +25,19 @@ buffer is given the worst hold path through its output over the three
 modes and both corners. This is the path that the buffer fixes, and its
 endpoint, its startpoint with the launch clock and its mode give the cause.
 
-The worst path is found in two ways. The script first lists the five worst
-hold paths of every endpoint with a slack under 200 ps. A path missing from
-that list is no worse than the last listed path of its endpoint (or 200 ps
-where the endpoint has fewer than five). A buffer's worst listed path is
-taken when it is no worse than that bound at every endpoint that the
-buffer's output reaches. Any other buffer is looked up on its own with
-``find_timing_paths -through``. Every 25th buffer settled by the list is
-looked up as well, and the script stops if the lookup finds a worse path.
+Every buffer is looked up on its own with ``find_timing_paths -through``
+its output, one path for each path group, and the worst of them is taken.
+Until the seventh top build the script first listed the five worst hold
+paths of every endpoint (``-endpoint_path_count 5
+-unique_paths_to_endpoint``) and settled a buffer from that list where a
+bound allowed it, checking every 25th such buffer by lookup. On the seventh
+top build that check stopped the table: the list gave the path from
+``u_rob.u_payload.lane_data_q[60]`` through ``hold14611`` to the SRAM pin
+``u_rob.u_payload.g_bank[5].u_sram.u_ram/wd_in[60]`` at 62.26 ps, while the
+lookup found the same start and end at 57.12 ps, and the endpoint had only
+four paths listed. Why the list kept the better of the two was not traced,
+so the list is no longer used. The lookup costs about 0.3 s a buffer on two
+threads at the top.
 Where two modes give the same slack, the first of ``func``, ``shift`` and
 ``capture`` is taken. In both levels every worst path found lies at the
 fast corner.

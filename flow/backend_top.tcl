@@ -145,3 +145,29 @@ proc move_behind_port_buffers {found} {
     }
   }
 }
+
+# A second slew and capacitance repair after the global routing stage's
+# setup and hold repair and its incremental reroute. On the seventh build's
+# route_global database, written after that reroute, 16 pins stood over the
+# 320 ps limit on the global routes themselves (worst cfg_wdata[6] at 711 ps,
+# behind a placement buffer left driving two registers 128 um away), and a
+# repair_design run on it found 29 violations and fixed them with 36
+# buffers (runs/top_closure.rst). The shared routing stage ends its repair
+# with "global_route -end_incremental"; the top wraps that call to repair
+# once more, legalize and reroute what moved.
+if {[info commands global_route] ne "" && [info commands global_route_once] eq ""} {
+  rename global_route global_route_once
+  proc global_route {args} {
+    global_route_once {*}$args
+    if {"-end_incremental" ni $args || [info exists ::second_repair_done]} {
+      return
+    }
+    set ::second_repair_done 1
+    estimate_parasitics -global_routing
+    puts "Second repair after the incremental reroute"
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    global_route_once -start_incremental
+    detailed_placement
+    global_route_once {*}$args
+  }
+}

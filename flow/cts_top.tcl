@@ -338,11 +338,19 @@ proc report_partition_clocks {partitions internal_mean} {
 }
 
 # Delay the registers of each leaf net that arrive on average more than the
-# tolerance before the mean of all the top's registers, one buffer in front
-# of them in each pass, until no leaf is that early. The builder clusters the
-# clock gates like macros and balances them coarsely, which left the
-# registers behind some gates, the AXI4-Stream output stage among them, 50
-# to 80 ps ahead of the mean.
+# tolerance before the mean of all the top's registers, one buffer in each
+# pass, until no leaf is that early. The builder clusters the clock gates
+# like macros and balances them coarsely, which left the registers behind
+# some gates, the AXI4-Stream output stage among them, 50 to 80 ps ahead of
+# the mean.
+# Where the leaf is a buffer's net of registers alone (leaf_of_net), the
+# delay buffer goes in front of that buffer, beside it, and drives nothing
+# but its input, so the leaf keeps the drive that the builder and the split
+# gave it. In the seventh build the delay buffer drove the leaf's registers
+# itself, and the 13 register clock pins over 60 ps of slew at the typical
+# corner all sat behind these BUFx4 buffers (run top_signoff_seventh,
+# runs/top_closure.rst). Any other leaf, such as a clock gate's registers,
+# keeps the buffer in front of its registers, at their centre.
 proc balance_early_leaves {corner tolerance_ps master passes} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $master]
@@ -369,9 +377,10 @@ proc balance_early_leaves {corner tolerance_ps master passes} {
       [lindex $sorted 0] [lindex $sorted end] $corner]
     if {$pass == $passes} break
 
-    # Put one buffer in front of the registers of each early leaf
+    # Put one buffer in front of each early leaf
     set delayed 0
     set inserted 0
+    set ahead 0
     dict for {name entries} $leaves {
       set sum 0.0
       foreach entry $entries {
@@ -380,30 +389,49 @@ proc balance_early_leaves {corner tolerance_ps master passes} {
       if {$overall - $sum / [llength $entries] <= $tolerance_ps} continue
       set net [$block findNet $name]
       set label [regsub -all {[^A-Za-z0-9_]+} $name _]
-      set buffer [odb::dbInst_create $block $buffer_master clkbuf_lag_$label]
-      set output [odb::dbNet_create $block clknet_lag_$label]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      # Place the buffer among its registers. Placed at the leaf's driver,
-      # it left the leaf's wire up to 65 um long and the leaf over the clock
-      # slew limit on the probe's global routes (runs/top_closure.rst).
-      set sum_x 0
-      set sum_y 0
-      foreach entry $entries {
-        set iterm [lindex $entry 0]
-        lassign [$iterm getAvgXY] ok x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        $iterm disconnect
-        $iterm connect $output
+      set found [leaf_of_net $net]
+      if {$found ne ""} {
+        # In front of the leaf's buffer
+        set driver [lindex $found 0]
+        set input [$driver findITerm A]
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_lag${pass}_$label]
+        set output [odb::dbNet_create $block clknet_lag${pass}_$label]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm Y] connect $output
+        $input disconnect
+        $input connect $output
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr ahead
+      } else {
+        # In front of the registers, at their centre. Placed at the leaf's
+        # driver, it left the leaf's wire up to 65 um long and the leaf over
+        # the clock slew limit on the probe's global routes
+        # (runs/top_closure.rst).
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_lag${pass}_$label]
+        set output [odb::dbNet_create $block clknet_lag${pass}_$label]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set sum_x 0
+        set sum_y 0
+        foreach entry $entries {
+          set iterm [lindex $entry 0]
+          lassign [$iterm getAvgXY] ok x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        $buffer setLocation [expr {int($sum_x / [llength $entries])}] [expr {int($sum_y / [llength $entries])}]
+        $buffer setPlacementStatus PLACED
       }
-      $buffer setLocation [expr {int($sum_x / [llength $entries])}] [expr {int($sum_y / [llength $entries])}]
-      $buffer setPlacementStatus PLACED
       incr delayed [llength $entries]
       incr inserted
     }
-    puts "Leaf balance pass $pass: $delayed registers on $inserted leaves delayed by one buffer"
+    puts "Leaf balance pass $pass: $delayed registers on $inserted leaves delayed by one buffer, $ahead of them in front of the leaf's buffer"
     if {!$inserted} break
   }
 }

@@ -142,7 +142,13 @@ set cell_padding 1
 # so every top port gets a buffer. The north ones are placed in the strip
 # above the partitions.
 set buffer_ports 1
-set slew_margin 20
+# Slew is repaired to 40% under the limit at placement and on the global
+# routes. On the seventh build the extracted slews of pins that stood between
+# 180 and 260 ps on the global routes came out up to 1.74 times higher (mean
+# 1.1), and 81 of its 97 pins over 320 ps at the slow corner had met the
+# 20% margin on the global routes (run top_signoff_seventh). Repaired to
+# 192 ps, none of them would have been left (runs/top_closure.rst).
+set slew_margin 40
 set cap_margin 20
 # An input port's buffer stands at its pin. Each south decoded-data port's
 # loads, eight registers of u_dec_in, lie about 86 um north across the SRAM

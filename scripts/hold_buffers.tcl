@@ -299,95 +299,13 @@ proc path_fields {end} {
     endpoint [get_full_name [$end pin]] end_kind [pin_kind [$end pin]] capture_clock $capture]
 }
 
-# Hold paths, the worst few of every endpoint under the slack limit
-set path_count 5
-set slack_limit 200
-set ends [find_timing_paths -path_delay min -group_path_count 10000000 \
-  -endpoint_path_count $path_count -unique_paths_to_endpoint -slack_max $slack_limit]
-note "[llength $ends] hold paths under $slack_limit ps, at most $path_count an endpoint"
-
-# The worst of these paths through each buffer
-set hold_names {}
-foreach inst $hold_buffers {
-  dict set hold_names [string map {\\ ""} [$inst getName]] 1
-}
-set endpoint_slacks {}
-set best {}
-foreach end $ends {
-  set slack [sta::time_sta_ui [$end slack]]
-  dict lappend endpoint_slacks [get_full_name [$end pin]] $slack
-  set crossed {}
-  foreach pin [[$end path] pins] {
-    set inst [$pin instance]
-    if {$inst eq "NULL"} continue
-    set name [get_full_name $inst]
-    if {[dict exists $hold_names $name] && $name ni $crossed} {
-      lappend crossed $name
-    }
-  }
-  foreach name $crossed {
-    if {![dict exists $best $name] || $slack < [dict get $best $name slack]} {
-      dict set best $name [dict create slack $slack fields [path_fields $end]]
-    }
-  }
-}
-note "[dict size $best] of [llength $hold_buffers] buffers lie on these paths"
-
-# A path left out of the list is no worse than the worst one left out at
-# any endpoint that the buffer reaches: the last listed path of an endpoint
-# with all its paths listed, or the slack limit. A buffer whose listed path
-# is not better than that bound is looked up on its own.
-proc endpoint_bound {name} {
-  global endpoint_slacks path_count slack_limit
-  if {![dict exists $endpoint_slacks $name]} {
-    return $slack_limit
-  }
-  set slacks [lsort -real [dict get $endpoint_slacks $name]]
-  if {[llength $slacks] < $path_count} {
-    return $slack_limit
-  }
-  return [lindex $slacks $path_count-1]
-}
-
-proc reach_bound {inst} {
-  global slack_limit
-  set bound $slack_limit
-  set nets [list [[$inst findITerm Y] getNet]]
-  set visited [dict create]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $visited $net]} continue
-    dict set visited $net 1
-    # Give up on a cone this large and look the buffer up on its own
-    if {[dict size $visited] > 5000} {
-      return -1e9
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        set bound [expr {min($bound, [endpoint_bound [$bterm getName]])}]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set load [$iterm getInst]
-      set master [$load getMaster]
-      set pin_name "[string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]"
-      # The SRAM and partition views have no combinational arcs, so a cone
-      # ends at their pins as at a register's
-      if {[$master isSequential] || [$master isBlock]} {
-        set bound [expr {min($bound, [endpoint_bound $pin_name])}]
-        continue
-      }
-      foreach output [$load getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $bound
-}
-
+# The worst hold path through each buffer's output, looked up on its own.
+# A list of the five worst paths of every endpoint (find_timing_paths with
+# -endpoint_path_count 5 -unique_paths_to_endpoint) gave, on the seventh top
+# build, the path from u_rob.u_payload.lane_data_q[60] through hold14611 to
+# the SRAM pin u_rob.u_payload.g_bank[5].u_sram.u_ram/wd_in[60] at 62.26 ps,
+# while the lookup through the buffer found the same start and end at
+# 57.12 ps (runs/top_closure.rst), so the list is not used to settle a buffer.
 proc worst_through {name} {
   set worst ""
   foreach end [find_timing_paths -through [get_pins $name/Y] -path_delay min \
@@ -399,12 +317,9 @@ proc worst_through {name} {
   return $worst
 }
 
-# Write one row for each buffer, looking up those that the list does not
-# settle
+# Write one row for each buffer
 set channel [open $output/$level.$mode.csv.part w]
 puts $channel [join [list {*}$columns cells_area_um2] ,]
-set looked_up 0
-set checked 0
 set unfound 0
 set index 0
 foreach inst $hold_buffers {
@@ -413,30 +328,12 @@ foreach inst $hold_buffers {
   set master [$inst getMaster]
   set fields {}
   set found none
-  if {[dict exists $best $name] && [dict get $best $name slack] <= [reach_bound $inst]} {
-    set fields [dict get $best $name fields]
-    set found listed
-
-    # Look up every 25th settled buffer too, and stop if the list missed
-    # a worse path through it
-    if {$index % 25 == 0} {
-      set worst [worst_through $name]
-      if {$worst eq "" || [dict get $fields slack_ps] - [dict get [path_fields $worst] slack_ps] > 0.01} {
-        stop "the listed hold path of $name ([dict get $fields slack_ps] ps) is not its worst"
-      }
-      incr checked
-    }
+  set worst [worst_through $name]
+  if {$worst ne ""} {
+    set fields [path_fields $worst]
+    set found looked_up
   } else {
-    incr looked_up
-    set worst [worst_through $name]
-    if {$worst ne ""} {
-      set fields [path_fields $worst]
-      set found looked_up
-    } else {
-      incr unfound
-    }
-  }
-  if {$found eq "none"} {
+    incr unfound
     foreach column [lrange $columns 5 end] {
       dict set fields $column ""
     }
@@ -449,12 +346,11 @@ foreach inst $hold_buffers {
   puts $channel [join [list {*}[lmap column $columns {dict get $fields $column}] \
     [format %.4f $cells_area]] ,]
   if {$index % 250 == 0} {
-    note "$index of [llength $hold_buffers] buffers, $looked_up looked up on their own"
+    note "$index of [llength $hold_buffers] buffers looked up"
   }
 }
 close $channel
-note "$looked_up buffers looked up on their own, $unfound with no constrained hold path in mode $mode"
-note "$checked settled buffers looked up again, each with the same worst path"
+note "[llength $hold_buffers] buffers looked up, $unfound with no constrained hold path in mode $mode"
 
 # Functional clocks of the registers and ports, which the test modes need
 # to tell a crossing from a path inside one domain
