@@ -152,8 +152,63 @@ stage, with the parasitics of sign-off run ``link_signoff_eco``, built by
      - 62.94
      - 1.27%, within the budget of under 8%
 
-The top's table below is still that of the first full pass, because the
-top has not been rebuilt on this partition.
+Top of the eighth build
+-----------------------
+
+The table of the top of run ``top_route_eighth`` (the flow of ``0f9eb7a``),
+with the parasitics of its sign-off run ``top_signoff_eighth``, built by
+``make hold-table`` after that sign-off, on the partition above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Buffers
+     - Area (um2)
+     - Share of 9,922.0 um2
+   * - Crossing
+     - 0
+     - 0.00
+     - 0.00%
+   * - Macro pin
+     - 2,245
+     - 228.16
+     - 2.30%
+   * - Scan chain
+     - 783
+     - 79.92
+     - 0.81%
+   * - Other
+     - 244
+     - 24.82
+     - 0.25%
+   * - Not attributed
+     - 2
+     - 0.20
+     - 0.00%
+   * - All
+     - 3,274
+     - 333.11
+     - 3.36%, within the budget of under 10%
+
+By the ends of each buffer's worst path: 1,257 macro pin buffers run from
+a partition output to a top register in ``func``, 529 from a top input
+port to a partition input in ``func``, 268 from a partition output to a
+top output port in ``shift``, and 191 from a top register to an SRAM
+input in ``func``; 778 scan chain buffers fix hops between two top flops
+and 5 from a ``scan_in`` port; of the other buffers, 152 run from an input
+port to a register in ``capture`` and 92 between two registers in
+``func``. The sessions took 692 s (``func``), 512 s (``shift``) and 661 s
+(``capture``) on two threads, every buffer looked up on its own.
+
+The same script on the seventh build's database (run
+``top_signoff_seventh``'s parasitics, a copy of the database kept outside
+the build folder) gave 3,191 buffers, 325.51 um2, 3.35%: crossing 2, macro
+pin 1,971, scan chain 885, other 331, not attributed 2. The targets table
+counts the same buffers by what their output reaches, not by their worst
+path, and so gives other shares (``runs/top_closure.rst``).
+
+The first full pass's tables follow.
 
 Results of the first full pass
 ------------------------------
@@ -241,9 +296,8 @@ and ``hold15510`` at the top. Each sits on the ``scan_en`` port net, which
 every mode holds constant, so no constrained path passes through it. Hold
 repair placed it while ``scan_en`` was free.
 
-The sessions ran on two threads. A buffer that the list does not settle
-is looked up on its own, and in ``shift`` most buffers have no path at all,
-so that mode takes longest at the top.
+The first full pass's sessions ran on two threads with the earlier method
+(a list of paths, and a lookup for the buffers that it did not settle):
 
 .. list-table::
    :header-rows: 1

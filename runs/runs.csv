@@ -75,3 +75,9 @@ top_route_seventh,mlrx_top,eco,-3.5,,0.9,0 (global route),0 router violations,97
 top_signoff_seventh,mlrx_top,final,-3.5,-46.6,0.8,0 (global route),0 router violations; DRC pass; LVS pass,9727,61875,sign-off 1.6d: SIGNOFF FAIL (25 passed; record failed on the old figures; open slack clocks electrical constrained); hold met everywhere; IR 0.565%; latency 514.1 ps skew 109.1 ps; 13 clock slew pins at TT (90.5 ps); port skew 52.5 ps; 97 slew pins at SS
 top_probe_eco_seventh,mlrx_top,eco,,,,,1194 router violations after 14 passes; stopped,,,scratch: the repair-and-reroute step (TOP_ECO_ROUTE; electrical repair off) on the seventh build's ECO database: 36 cells upsized (setup -3.5 to -3.3 ps est.) and 17 hold cells (hold +0.9 to +5.2 ps est.); the detailed reroute stalled at 1194 violations and was stopped; not a flow result
 top_probe_eco_rounds,mlrx_top,eco,-3.0,,0.9,0 (global route),0 router violations,,61875,scratch: the ECO stage on the seventh build's routed database with its 200-swap cap raised to 500; 203 swaps then no cell left to swap on the worst path; 219 swaps with hold; the cap does not bind
+top_route_eighth,mlrx_top,place,-108.5,-52635.6,32.7,,not routed,,55584,flow of 0f9eb7a on the RTL of 5093052; 50318 cells after synthesis; slew repaired to a 40% margin (442 violations; 573 buffers); 300 port buffers split; utilization 72.9%
+top_route_eighth,mlrx_top,cts,-2.6,-2.7,-22.4,,not routed,,61613,36 leaf splits and 66 leaf buffers moved; early-leaf delay buffers in front of the leaf's buffer (189 in 6 passes); 5 top lag buffers; one functional hold endpoint left at FF after RSZ-0064; test-mode session +10.0 ps
+top_route_eighth,mlrx_top,route_global,-4.7,-13.1,-14.0,0 (global route),not routed,9922,62970,after repair (before -112.2 ps) and a second slew repair after the incremental reroute (87 violations; 115 buffers); hold -14.0 ps slow and -9.2 ps fast; 3275 hold cells (333.1 um2); 0 register clock pins over 50 ps at TT (27 on the seventh); utilization 74.42%
+top_route_eighth,mlrx_top,route,-66.8,,-22.2,0 (global route),0 router violations after 12 passes; 0 antenna,,62970,detailed route 49 min on eight threads (30448 10319 8756 1139 210 83 40 40 1 1 1 0); extracted before the ECO
+top_route_eighth,mlrx_top,eco,-29.4,,-3.1,0 (global route),0 router violations,9922,62970,ECO stage: 38 setup swaps then no cell left to swap on the worst path (a clock gate's enable in u_rob.u_window); 25 hold swaps then no cell with setup room
+top_signoff_eighth,mlrx_top,final,-29.4,-826.0,-4.3,0 (global route),0 router violations; DRC pass; LVS pass,9922,62970,sign-off 1.6d: SIGNOFF FAIL (25 passed; record failed on the seventh's figures; open slack clocks electrical constrained); hold func FF -3.1 ps and shift/capture FF -4.3 ps; IR 0.565%; latency 541.4 ps skew 97.4 ps; clock slew passes (42.9 ps TT); port skew 56.6 ps (45 registers); 9 slew pins at SS
