@@ -1,15 +1,17 @@
 Goldfinch-MLRX integration
 ==========================
 
-Goldfinch-MLRX is delivered as one hard macro, ``mlrx_top``, of 314 x 240 um
+Goldfinch-MLRX is delivered as one hard macro, ``mlrx_top``, of 312 x 245 um
 in ASAP7. It holds four copies of the hardened link partition ``mlrx_link``
 in a row along its north edge and twelve SRAM macros along its south edge,
 and it routes on M1 to M7. You place it with its north edge toward the
 radios, its south edge toward the decoder pool and its east edge toward the
-MAC. The block is not signed off. Every figure below that comes from a run
-is from the first full pass through layout and sign-off (runs
-``link_route_first`` and ``top_route_first``, sign-off runs
-``link_signoff_first`` and ``top_signoff_first``), and the open items at the
+MAC. The block is not signed off. Each figure below that comes from a run names
+it: the top level's are from its eighth build (run ``top_route_eighth``,
+sign-off run ``top_signoff_eighth``), the partition's from its sign-off run
+``link_signoff_rebuilt2`` (``SIGNOFF PASS``), and a few older ones from the
+first full pass (runs ``link_route_first``, ``top_route_first``,
+``link_signoff_first`` and ``top_signoff_first``). The open items at the
 end say what is still missed.
 
 What the ports carry, cycle by cycle, is specified in the interface
@@ -62,9 +64,9 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are on M7 straps 0.544 um wide, running north to south
-over the whole core, which you connect from M8. The flow of this release
-puts them 10.8 um apart; the databases of the first full pass had them
-21.6 um apart, 15 straps for each rail. The block has one supply domain.
+over the whole core, which you connect from M8. The flow puts them
+10.8 um apart, 29 pin shapes for each rail (run ``top_signoff_eighth``); the
+databases of the first full pass had them 21.6 um apart. The block has one supply domain.
 
 The specification allows 2% static IR drop per rail inside the block,
 measured from its M7 supply pins. The block shares it as 1.5% in the top
@@ -72,11 +74,12 @@ level's grid, from those pins to its cells and to the partitions' M5 supply
 pins, and 0.5% inside each partition. Your grid's own drop up to the M7
 pins is outside this budget. The
 block's analysis assumes 3.0 mW for each of the eight 256x128 SRAMs and
-1.2 mW for each of the four 256x32 SRAMs. Sign-off found 3.42% on ``VDD``
-and 3.48% on ``VSS`` in the top level (run ``top_signoff_first``), well over
-the share, and 0.137% in the partition (run ``link_signoff_eco``, the
-second route). The block drew 88.8 mW in the bench's workload at
-the typical corner (run ``top_signoff_first``).
+1.2 mW for each of the four 256x32 SRAMs. Sign-off found 0.565% (3.96 mV)
+in the top level (run ``top_signoff_eighth``), within the share, after the
+top's grid was reworked (3.42% on ``VDD`` and 3.48% on ``VSS`` in the first
+pass), and 0.137% in the partition (run ``link_signoff_rebuilt2``). The
+block drew 99.7 mW in the bench's workload at the typical corner, 75.4 mW
+of it in the SRAM macros as assumed (run ``top_signoff_eighth``).
 
 Clocks
 ------
@@ -128,33 +131,34 @@ budget. The mean arrivals that sign-off measured are:
      - Fast
      - Run
    * - ``core_clk``, top
-     - 416.9 ps
-     - 319.1 ps
-     - 266.8 ps
-     - ``top_signoff_first``
+     - 508.7 ps
+     - 385.0 ps
+     - 317.1 ps
+     - ``top_signoff_eighth``
    * - ``scan_clk``, top, shift and capture
-     - 446.3 ps
-     - 340.8 ps
-     - 283.6 ps
-     - ``top_signoff_first``
+     - 541.4 ps
+     - 409.3 ps
+     - 336.3 ps
+     - ``top_signoff_eighth``
    * - ``lclk``, from the partition pin
-     - 223.9 ps
-     - 160.1 ps
-     - 124.3 ps
-     - ``link_signoff_first``
+     - 222.4 ps
+     - 159.0 ps
+     - 123.5 ps
+     - ``link_signoff_rebuilt2``
    * - ``core_clk``, from the partition pin
-     - 273.0 ps
-     - 197.4 ps
-     - 156.1 ps
-     - ``link_signoff_first``
+     - 277.6 ps
+     - 200.2 ps
+     - 157.9 ps
+     - ``link_signoff_rebuilt2``
 
 Each ``lclkN`` pin reaches its partition's ``lclk`` pin by wire alone, so
 the link budgets of the block count from the ``lclkN`` pin itself. These
-figures are from the first full pass and are not signed off. At the slow
-corner the latest top register sits at 603.6 ps and the registers' mean
-arrivals spread over 200.2 ps, against 590 ps and 100 ps in the
-specification, and single port registers lie up to 146 ps from the mean
-(``make targets`` and sign-off's clock check on the same databases).
+top figures are not signed off. At the slow corner the latest top register
+sits at 603.1 ps against 590 ps in the specification, the registers
+spread over 97.4 ps against 100 ps, and single port registers, all in the
+decoded-data port buffers, lie up to 56.6 ps from the mean against
+47.05 ps (``make targets-top`` and sign-off's clock check on the eighth
+build; 603.6 ps, 200.2 ps and 146 ps in the first pass).
 
 Resets
 ------
@@ -367,23 +371,20 @@ The SRAM macros have a typical view only, which serves every corner with a
 an SRAM, at the slow and fast corners alike, is therefore an estimate, and
 so is the IR drop, which rests on the assumed macro power above.
 
-The first full pass ended ``SIGNOFF FAIL`` at both levels, and each miss
-stands in ``signoff/pending`` with its figure. The ones that reach you are:
+The partition is signed off (run ``link_signoff_rebuilt2``, ``SIGNOFF
+PASS``). The top level's eighth build ends ``SIGNOFF FAIL`` (run
+``top_signoff_eighth``), and each miss stands in ``signoff/pending`` with
+its figure. The ones that reach you are:
 
-- The top level misses setup by 217.7 ps at the slow corner and hold by
-  45.1 ps at the fast corner (run ``top_signoff_first``), so its timing
-  models describe a block that does not yet close.
-- Its insertion, register spread and port register skew exceed the
+- The top level misses setup by 29.4 ps at the slow corner, on the enable
+  of a clock gate in the reorder buffer, and hold by 3.1 ps (functional)
+  and 4.3 ps (shift and capture) at the fast corner, so its timing models
+  describe a block that does not yet close.
+- Its latest register and its port register skew exceed the
   specification, as given under Clocks.
-- Its IR drop is 3.42% on ``VDD`` and 3.48% on ``VSS`` against its 1.5%.
-- The first pass's detailed route left 167 violations in the top level, so
-  its GDS is not clean for DRC or LVS. The partition's second route is
-  clean (run ``link_signoff_eco``), and its sign-off stays open only on
-  one gate-level simulation run.
-- The top level of the first pass was placed and routed with the
-  partition's placed abstract, which differs from the final one in its
-  obstructions. The flow now reads the routed partition's views at every
-  stage of the top.
-- The select input of the root clock mux, driven by ``test_mode``, sees a
-  728 ps slew at the slow corner, because ``test_mode`` was not buffered.
-  The flow now buffers it.
+- 9 pins exceed the 320 ps slew limit at the slow corner.
+- Its routing, DRC (no marker outside the stock rules) and LVS pass, and
+  its IR drop is 0.565% against its 1.5%.
+- The first full pass's figures (setup -217.7 ps, IR drop 3.42%, 167
+  router violations, a 728 ps slew on the clock mux's select) no longer
+  hold for the current flow.
