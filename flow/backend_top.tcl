@@ -171,3 +171,24 @@ if {[info commands global_route] ne "" && [info commands global_route_once] eq "
     global_route_once {*}$args
   }
 }
+
+# The setup repair on the global routes works to a 50 ps margin at the top
+# in place of the shared 10 ps. On the eighth build that repair reached its
+# 10 ps, the hold repair and the second slew repair after it left -4.7 ps on
+# the global routes, and the extracted routes then read -66.8 ps before the
+# ECO (-18.2 and -101.6 ps on the seventh build), whose swaps gained 37 ps
+# before no cell was left to swap on the worst path, a clock gate's enable
+# (runs/top_closure.rst). The shared routing stage passes its margin to
+# repair_timing; the top wraps that call in the global routing stage alone.
+set top_route_setup_margin 50
+if {[info commands repair_timing] ne "" && [info commands repair_timing_shared] eq ""} {
+  rename repair_timing repair_timing_shared
+  proc repair_timing {args} {
+    set at [lsearch -exact $args -setup_margin]
+    if {"-setup" in $args && $at >= 0 && [info exists ::env(STEP)] && $::env(STEP) eq "global"} {
+      lset args [expr {$at + 1}] $::top_route_setup_margin
+      puts "Setup repair on the global routes to the top's margin of $::top_route_setup_margin ps"
+    }
+    repair_timing_shared {*}$args
+  }
+}
