@@ -152,11 +152,11 @@ stage, with the parasitics of sign-off run ``link_signoff_eco``, built by
      - 62.94
      - 1.27%, within the budget of under 8%
 
-Top of the eighth build
------------------------
+Top of the ninth build
+----------------------
 
-The table of the top of run ``top_route_eighth`` (the flow of ``0f9eb7a``),
-with the parasitics of its sign-off run ``top_signoff_eighth``, built by
+The table of the top of run ``top_route_ninth`` (the flow of ``45986a5``),
+with the parasitics of its sign-off run ``top_signoff_ninth``, built by
 ``make hold-table`` after that sign-off, on the partition above:
 
 .. list-table::
@@ -165,41 +165,48 @@ with the parasitics of its sign-off run ``top_signoff_eighth``, built by
    * - Cause
      - Buffers
      - Area (um2)
-     - Share of 9,922.0 um2
+     - Share of 9,950.6 um2
    * - Crossing
-     - 0
-     - 0.00
-     - 0.00%
+     - 7
+     - 0.71
+     - 0.01%
    * - Macro pin
-     - 2,245
-     - 228.16
-     - 2.30%
+     - 2,239
+     - 227.52
+     - 2.29%
    * - Scan chain
-     - 783
-     - 79.92
-     - 0.81%
+     - 809
+     - 82.57
+     - 0.83%
    * - Other
-     - 244
-     - 24.82
+     - 246
+     - 25.07
      - 0.25%
    * - Not attributed
      - 2
      - 0.20
      - 0.00%
    * - All
-     - 3,274
-     - 333.11
-     - 3.36%, within the budget of under 10%
+     - 3,303
+     - 336.08
+     - 3.38%, within the budget of under 10%
 
-By the ends of each buffer's worst path: 1,257 macro pin buffers run from
+By the ends of each buffer's worst path: 1,250 macro pin buffers run from
 a partition output to a top register in ``func``, 529 from a top input
 port to a partition input in ``func``, 268 from a partition output to a
-top output port in ``shift``, and 191 from a top register to an SRAM
-input in ``func``; 778 scan chain buffers fix hops between two top flops
+top output port in ``shift``, and 192 from a top register to an SRAM
+input in ``func``; 804 scan chain buffers fix hops between two top flops
 and 5 from a ``scan_in`` port; of the other buffers, 152 run from an input
-port to a register in ``capture`` and 92 between two registers in
-``func``. The sessions took 692 s (``func``), 512 s (``shift``) and 661 s
-(``capture``) on two threads, every buffer looked up on its own.
+port to a register in ``capture`` and 94 between two registers in
+``func``; the 7 crossing buffers run from a partition output to a top
+register in ``shift``. The sessions took 1,143 s (``func``), 884 s
+(``shift``) and 1,165 s (``capture``) on one thread each, every buffer
+looked up on its own.
+
+The eighth build (run ``top_signoff_eighth``, the flow of ``0f9eb7a``)
+gave 3,274 buffers, 333.11 um2, 3.36%: crossing 0, macro pin 2,245, scan
+chain 783, other 244, not attributed 2, in 692, 512 and 661 s on two
+threads.
 
 The same script on the seventh build's database (run
 ``top_signoff_seventh``'s parasitics, a copy of the database kept outside

@@ -13,8 +13,8 @@ hardened partition `mlrx_link` and all twelve SRAM macros.
 
 ![Routed top level](doc/images/mlrx_top_route.png)
 
-The picture shows the routed top level of the eighth build,
-`top_route_eighth` (the four partitions along the north edge, drawn as
+The picture shows the routed top level of the ninth build,
+`top_route_ninth` (the four partitions along the north edge, drawn as
 their abstracts, the band of top logic under them, filled, and the SRAM row
 along the south edge), drawn by `scripts/layout_picture.py` from its final
 DEF. The sixth build's picture, drawn before fill, is
@@ -30,17 +30,18 @@ gave the same ECO figures (setup +7.3 ps, hold +5.9 ps), and its new
 sign-off run `link_signoff_rebuilt` also ends `SIGNOFF PASS`, with the same
 figures (`runs/link_route.rst`); so does a third rebuild on a replaced
 machine (`link_signoff_rebuilt2`, at `4e5ab86`). The top
-`mlrx_top` is not signed off. Its eighth flow build (`top_route_eighth`,
-flow of `0f9eb7a`, RTL of `5093052`) routed to 0 violations, and its
-sign-off run `top_signoff_eighth` ends `SIGNOFF FAIL`: the layout checks
+`mlrx_top` is not signed off. Its ninth flow build (`top_route_ninth`,
+flow of `45986a5`, RTL of `5093052`) routed to 0 violations, and its
+sign-off run `top_signoff_ninth` ends `SIGNOFF FAIL`: the layout checks
 (routing, DRC, LVS, IR drop at 0.57%, macros), gate-level simulation,
-crossings and the register clock slew pass, and the top's registers spread
-over 97.4 ps, while func setup misses by 29.4 ps at SS on 79 endpoints
-(a clock gate's enable), hold by 3.1 ps (func) and 4.3 ps (shift and
-capture) at FF, 9 pins break the slew limit (97 on the seventh build) and
-45 port registers the port skew limit (`runs/top_closure.rst`). Its
-`record` check failed on the seventh build's figures, renewed from this
-run. Two serious findings of the
+crossings and the register clock slew pass, while func setup misses by
+6.6 ps at SS on 7 endpoints (a clock gate's enable), hold by 7.7 ps at FF
+on partition outputs, 7 pins break the slew limit (97 on the seventh
+build) and 60 port registers the port skew limit at SS. Its `levels` and
+power checks were run again next to the partition's run (`record` failed
+on the older figures, renewed from these runs). The eighth build
+(`top_signoff_eighth`), on the same tree with the narrower setup margin,
+missed setup by 29.4 ps and hold by 4.3 ps (`runs/top_closure.rst`). Two serious findings of the
 back-pressure review stay open, each with a bench run that fails on the
 current RTL (`make bench-findings`). Every miss is listed in
 `signoff/pending` with its figure.
@@ -74,9 +75,9 @@ Partition figures come from run `link_route_second` and its sign-off runs
 `link_signoff_eco` and `link_signoff_pass` (`build/signoff/mlrx_link`),
 on the RTL of `ff961a6` and the flow of `569f974`; the two runs share the
 GDS and differ only in the bench.
-Top figures come from the eighth flow build and its sign-off, runs
-`top_route_eighth` and `top_signoff_eighth`, on the RTL of `5093052` and
-the flow of `0f9eb7a`, where a row names no other run; rows from the first full
+Top figures come from the ninth flow build and its sign-off, runs
+`top_route_ninth` and `top_signoff_ninth`, on the RTL of `5093052` and
+the flow of `45986a5`, where a row names no other run; rows from the first full
 pass (`top_route_first`, `top_signoff_first`, RTL of `ac15bf8`) say so. Bench, mutant and coverage
 figures come from `link_signoff_eco` and from a clean-clone run of
 `.ci/run` on `5daa7ef`.
@@ -84,9 +85,9 @@ figures come from `link_signoff_eco` and from a clean-clone run of
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Partition timing, routed, extracted | setup and hold met in every mode and corner | met after the ECO stage: func setup +7.3 ps (SS), +148.4 (TT), +223.5 (FF); hold +18.4, +12.3, +5.9 ps; shift and capture setup +889.7 ps (SS), hold +5.5 ps (FF) | run `link_signoff_eco` |
-| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup -29.4 ps (SS, 79 endpoints, TNS -0.826 ns), +100.1 ps (TT), +150.3 ps (FF); func hold +1.6, +5.0, -3.1 ps; shift and capture setup +613.5 ps (SS), hold -2.7, +1.9, -4.3 ps (SS, TT, FF); the seventh build (`top_signoff_seventh`) missed setup by 3.5 ps with hold met | run `top_signoff_eighth` |
+| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup -6.6 ps (SS, 7 endpoints, TNS -0.031 ns), +128.5 ps (TT), +170.7 ps (FF); func hold +2.1, +6.6, -7.7 ps; shift and capture setup +620.8 ps (SS), hold -3.1, +2.8, -7.7 ps (SS, TT, FF); the eighth build missed setup by 29.4 ps and hold by 4.3 ps, the seventh setup by 3.5 ps with hold met | run `top_signoff_ninth` |
 | Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 26,599 cells after synthesis, 26,650 placed, at `JOBS` = 20 | run `link_route_second` |
-| Top size, own cells | 17,000 (estimate, corrected to about 50,000 at its first synthesis); sign-off bar 1.5 times its locked 34,000 | 50,318 cells after synthesis, 62,970 placed and routed, 3.0 times the first estimate | run `top_signoff_eighth` |
+| Top size, own cells | 17,000 (estimate, corrected to about 50,000 at its first synthesis); sign-off bar 1.5 times its locked 34,000 | 50,318 cells after synthesis, 63,125 placed and routed, 3.0 times the first estimate | run `top_signoff_ninth` |
 | Partition utilization | 58% | 58.9% placed, 63.2% routed | run `link_route_second` |
 | Partition die | 62 x 107 um (plan); at most 8,260 um2 (outline goal) | 68.688 x 117.720 um, 8,086 um2 | run `link_signoff_eco` |
 | Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 (first pass: 314 x 240 um, 75,360 um2) | runs `top_route_fourth` (`c9de335`), `top_signoff_first` |
@@ -95,15 +96,15 @@ figures come from `link_signoff_eco` and from a clean-clone run of
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns | 12.91 ns in the workload, 13.51 ns in the reset run (seed 1); 15.55 ns worst over seeds 1 to 30 of the reset run | run `link_signoff_eco`, `runs/rtl_fixes.rst` |
 | Release rate | at least 95% | 98.2% in the workload, 95.6% with 72-byte MPDUs | run `link_signoff_eco` |
 | Bench runs | every run passes | 9 of 9 in sign-off's list; the two runs of the open review findings, `hol_block` and `bar_race`, fail (`make bench-findings`) | run `link_signoff_pass` |
-| Gate-level simulation | the bench passes on both netlists | partition: 16 of 16; top: 18 of 18 on the eighth build's final netlist | runs `link_signoff_pass`, `top_signoff_eighth` |
+| Gate-level simulation | the bench passes on both netlists | partition: 16 of 16; top: 18 of 18 on the ninth build's final netlist | runs `link_signoff_pass`, `top_signoff_ninth` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; partition 30 of 30 and 20 of 20 in the first pass; survivors listed under Open items | `.ci/run` on `5daa7ef`, run `link_signoff_eco` |
 | Coverage | 90% of lines and branches | pass at both levels, in CI | `.ci/run` on `5daa7ef` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps, both trees within 20 ps in the test modes | `core_clk` 323.8 ps and 59.3 ps; `lclk` 248.3 ps and 14.3 ps; in capture mode the link tree's latest register 26.1 ps ahead of the partition's latest | targets table, run `link_signoff_eco` |
-| Top clock tree, slow corner, extracted | insertion 590 ps, skew 100 ps across levels | latency 541.4 ps, skew 97.4 ps; latest register 603.1 ps, partition pins 231.9 ps, SRAMs 508.4 ps (targets table); port registers up to 56.6 ps from the mean arrival at SS (45 of 2,942 over 47.05 ps); register clock slew passes (42.9 ps at TT) | sign-off's clocks check, run `top_signoff_eighth`; `make targets-top` on the eighth build |
-| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617, 62.94 um2 (1.27%): crossing 11, macro pin 282, scan chain 252, other 71, not attributed 1; top 3,274, 333.11 um2 (3.36%): crossing 0, macro pin 2,245 (2.30%), scan chain 783 (0.81%), other 244 (0.25%), not attributed 2 | `make hold-table` on `link_signoff_rebuilt2` and `top_signoff_eighth` (`doc/hold_buffers.rst`) |
-| SLVT share | at most 32% of cells | partition 8.59%; top 14.54% | targets table (`make targets-top` on the eighth build) |
-| IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.137%; top 0.565% (3.96 mV) | runs `link_signoff_eco`, `top_signoff_eighth` |
-| Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top: 0 router violations, 0 antenna violations, DRC pass (no marker outside the stock rules), LVS pass (metal traced, no device extraction) | runs `link_signoff_eco`, `top_signoff_eighth` |
+| Top clock tree, slow corner, extracted | insertion 590 ps, skew 100 ps across levels | latency 549.1 ps, skew 107.9 ps; latest register 613.0 ps, partition pins 229.4 ps, SRAMs 505.6 ps (targets table); port registers up to 66.8 ps from the mean arrival at SS (60 of 2,942 over 47.05 ps), 57.6 ps at TT, 53.2 ps at FF; register clock slew passes (41.6 ps at TT); the eighth build, on the same tree: skew 97.4 ps, port skew 56.6 ps at SS alone | sign-off's clocks check, run `top_signoff_ninth`; `make targets-top` on the ninth build |
+| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617, 62.94 um2 (1.27%): crossing 11, macro pin 282, scan chain 252, other 71, not attributed 1; top 3,303, 336.08 um2 (3.38%): crossing 7, macro pin 2,239 (2.29%), scan chain 809 (0.83%), other 246 (0.25%), not attributed 2 | `make hold-table` on `link_signoff_rebuilt2` and `top_signoff_ninth` (`doc/hold_buffers.rst`) |
+| SLVT share | at most 32% of cells | partition 8.59%; top 16.24% | targets table (`make targets-top` on the ninth build) |
+| IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.137%; top 0.565% (3.96 mV) | runs `link_signoff_eco`, `top_signoff_ninth` |
+| Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top: 0 router violations, 0 antenna violations, DRC pass (no marker outside the stock rules), LVS pass (metal traced, no device extraction) | runs `link_signoff_eco`, `top_signoff_ninth` |
 | Flat timing, both netlists | every mode, slow and fast corners | with each partition's exceptions in its copies, on the first pass's netlists: func setup -373.5 ps (a long top net into `u_link3`'s scan input), hold -40.2 ps (fast) inside the decoded-data buffers; crossings met (`runs/own_checks.rst`) | `make flat-timing` |
 
 ## Tools
@@ -138,24 +139,26 @@ models Debian's `rumur` package.
 Every miss of a sign-off run stands in `signoff/pending` with its figure.
 In short:
 
-- The top is not signed off. Its eighth build (`top_signoff_eighth`)
-  misses func setup by 29.4 ps at SS on 79 endpoints, worst the enable of
+- The top is not signed off. Its ninth build (`top_signoff_ninth`)
+  misses func setup by 6.6 ps at SS on 7 endpoints, worst the enable of
   the clock gate `u_rob.u_window.u_record_gate`, launched by a register
-  130.7 ps behind that gate on its own tree, with every cell but the gate
-  already SLVT after the ECO's swaps; hold misses by 3.1 ps at FF in func
-  and by 4.3 ps in shift and capture, where the ECO's hold step does not
-  look. The seventh build missed setup by 3.5 ps with hold met. The ECO's
+  behind that gate on its own tree, with every cell but the gate already
+  SLVT after the ECO's swaps; hold misses by 7.7 ps at FF on partition
+  outputs whose paths already hold two delay cells of the slowest flavour,
+  and by 3.1 ps at SS in shift and capture, where the ECO's hold step does
+  not look. The eighth build missed setup by 29.4 ps and hold by 4.3 ps,
+  the seventh setup by 3.5 ps with hold met. The ECO's
   repair-and-reroute step stays out of the flow: on the sixth build's probe
   its slew buffers cost 70 ps of setup, and on the seventh build's ECO
   database (scratch, electrical repair off) its detailed reroute stalled at
   1,194 violations.
-- 9 pins break the 320 ps slew limit at SS (97 on the seventh build), all
-  already over on the saved global routes, where one more slew repair
-  would fix them; the register clock slew now passes. 45 decoded-data
-  buffer registers sit more than 47.05 ps from the mean arrival at SS
-  (worst 56.6 ps): their gated branches arrive after the mean already on
-  the tree stage's estimates, and the early-leaf step only delays early
-  leaves (`runs/top_closure.rst`).
+- 7 pins break the 320 ps slew limit at SS (97 on the seventh build),
+  over already on the saved global routes; a scratch probe with a third
+  slew repair left none there. The register clock slew now passes. 60
+  decoded-data buffer registers sit more than 47.05 ps from the mean
+  arrival at SS (worst 66.8 ps; also 8 at TT and 4 at FF): their gated
+  branches arrive after the mean already on the tree stage's estimates,
+  and the early-leaf step only delays early leaves (`runs/top_closure.rst`).
 - The design review of the record back-pressure left two serious findings
   open (`doc/design_review.rst`): a held word delays other links' words
   behind it in its port buffer without bound, and a keep record held
@@ -177,16 +180,17 @@ In short:
   functional constraints now leave to shift), -220.4 ps from the
   decoded-data buffers to `dw_data`, and hold by -40.2 ps inside the
   decoded-data buffers (`runs/own_checks.rst`).
-- On the eighth build the targets table reads the top's latest register
-  at 603.1 ps at the slow corner against the 590 ps insertion target (skew
-  97.4 ps): the top's tree took five lag buffers behind the root, one more
-  than on the seventh build.
+- On the ninth build the targets table reads the top's latest register
+  at 613.0 ps at the slow corner against the 590 ps insertion target, and
+  the registers spread over 107.9 ps against 100 ps: the top's tree took
+  five lag buffers behind the root, one more than on the seventh build.
 - The scripted ECO stage (`flow/eco.tcl`, with `flow/eco_hold.tcl` at the
   top) swaps threshold-voltage flavours on the routed database; on the sixth
   build it took setup from -107.5 to -29.4 ps in 34 swaps, on the
   seventh from -101.6 to -3.5 ps and hold from -16.4 to +0.9 ps in 216,
-  and on the eighth from -66.8 to -29.4 ps and hold from -22.2 to -3.1 ps
-  in 63, each time until no cell was left to swap. The top's
+  on the eighth from -66.8 to -29.4 ps and hold from -22.2 to -3.1 ps
+  in 63, and on the ninth from -38.5 to -6.6 ps and hold from -21.1 to
+  -7.7 ps in 62, each time until no cell was left to swap. The top's
   repair-and-reroute step (`flow/eco_hold_route.tcl`, set by
   `TOP_ECO_ROUTE`) is out of the flow: on the probe `top_probe_eco` it met
   hold (+2.3 ps) but left setup at -99.0 ps, because its slew buffers were
