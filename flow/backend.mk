@@ -35,7 +35,8 @@ LINK_FINAL_VIEWS := $(foreach view,$(LINK_VIEW_NAMES),$(LINK)/final/mlrx_link_$(
   $(LINK)/final/mlrx_link.lef
 TOP_BACKEND := flow/backend_top.tcl flow/cts_top.tcl
 # The top's ECO also repairs hold by threshold-voltage swaps between the
-# decision and apply steps. Its last step, the repair with new cells and an
+# decision and apply steps, in the functional mode and then in the test
+# modes. Its last step, the repair with new cells and an
 # incremental route (flow/eco_hold_route.tcl), is left out of the flow:
 # the detailed router reroutes the whole top whatever it changes, and on
 # the routed probe top_probe_eco the step's slew repair placed buffers up
@@ -69,7 +70,8 @@ $(1)/route.odb: $(1)/route_global.odb
 
 $(1)/eco.odb: $(1)/eco.inputs
 	LEVEL=$(2) STEP=swaps $$(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/eco.log
-	$(if $(3),LEVEL=$(2) $$(OPENROAD) $(3) 2>&1 | tee $(1)/eco_hold.log)
+	$(if $(3),LEVEL=$(2) ECO_MODE=func $$(OPENROAD) $(3) 2>&1 | tee $(1)/eco_hold.log)
+	$(if $(3),LEVEL=$(2) ECO_MODE=capture $$(OPENROAD) $(3) 2>&1 | tee $(1)/eco_hold_test.log)
 	LEVEL=$(2) STEP=apply $$(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/eco_apply.log
 	$(if $(4),LEVEL=$(2) $$(OPENROAD) $(4) 2>&1 | tee $(1)/eco_route.log)
 	$(if $(4),mv $(1)/eco_route.odb $(1)/eco.odb)

@@ -146,29 +146,53 @@ proc move_behind_port_buffers {found} {
   }
 }
 
-# A second slew and capacitance repair after the global routing stage's
-# setup and hold repair and its incremental reroute. On the seventh build's
-# route_global database, written after that reroute, 16 pins stood over the
-# 320 ps limit on the global routes themselves (worst cfg_wdata[6] at 711 ps,
-# behind a placement buffer left driving two registers 128 um away), and a
-# repair_design run on it found 29 violations and fixed them with 36
-# buffers (runs/top_closure.rst). The shared routing stage ends its repair
-# with "global_route -end_incremental"; the top wraps that call to repair
-# once more, legalize and reroute what moved.
+# Two more repairs after the global routing stage's setup and hold repair
+# and its incremental reroute, each followed by its own legalization and
+# reroute. On the seventh build's route_global database, written after
+# that reroute, 16 pins stood over the 320 ps limit on the global routes
+# themselves (worst cfg_wdata[6] at 711 ps, behind a placement buffer left
+# driving two registers 128 um away), and a repair_design run on it found 29
+# violations and fixed them with 36 buffers. On the ninth build, after one
+# such repair, a third found 24 violations (40 buffers) and left none on the
+# global routes (probe top_probe_repair3), and the routed top kept 7 pins
+# over the limit at the slow corner (run top_signoff_ninth). Each reroute
+# also moves hold: the ninth build left the global routing stage at -9.6 ps
+# (slow) and -5.9 ps (fast) after its first hold repair had reached its
+# 10 ps margin. The last pass therefore repairs hold as well, with the
+# registers that capture from the partitions' outputs held to
+# partition_hold_margin: on the ninth build those paths read 11.4 ps and
+# more at the fast corner on the saved global routes and down to -7.7 ps
+# on the extracted routes (run top_signoff_ninth; 17 to 19 ps lost on the
+# five that missed, 26.6 ps at most), all from u_link0 (runs/top_closure.rst).
+# 183 of the 940 such paths stood under 30 ps there. The margin is a
+# clock uncertainty on those registers' clock pins in the routing session
+# alone. The shared routing stage ends its repair with
+# "global_route -end_incremental"; the top wraps that call.
+set route_repair_passes 2
+set partition_hold_margin 30
 if {[info commands global_route] ne "" && [info commands global_route_once] eq ""} {
   rename global_route global_route_once
   proc global_route {args} {
     global_route_once {*}$args
-    if {"-end_incremental" ni $args || [info exists ::second_repair_done]} {
+    if {"-end_incremental" ni $args || [info exists ::route_repairs_done]} {
       return
     }
-    set ::second_repair_done 1
-    estimate_parasitics -global_routing
-    puts "Second repair after the incremental reroute"
-    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-    global_route_once -start_incremental
-    detailed_placement
-    global_route_once {*}$args
+    set ::route_repairs_done 1
+    for {set pass 1} {$pass <= $::route_repair_passes} {incr pass} {
+      estimate_parasitics -global_routing
+      puts "Repair pass $pass after the incremental reroute"
+      repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+      if {$pass == $::route_repair_passes} {
+        set pins [partition_capture_clock_pins]
+        set_clock_uncertainty -hold $::partition_hold_margin \
+          [get_pins [lmap pin $pins {string map {\\ ""} $pin}]]
+        puts "Hold margin of $::partition_hold_margin ps at [llength $pins] registers that capture from the partitions"
+        repair_hold $::hold_margin
+      }
+      global_route_once -start_incremental
+      detailed_placement
+      global_route_once {*}$args
+    }
   }
 }
 
@@ -191,4 +215,47 @@ if {[info commands repair_timing] ne "" && [info commands repair_timing_shared] 
     }
     repair_timing_shared {*}$args
   }
+}
+
+# The top's registers that capture from the partitions' outputs, as the
+# clock pins of those registers: every register reached from a partition's
+# output pins through logic alone
+proc partition_capture_clock_pins {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ni $::hardened_blocks} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set seen {}
+  set pins {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        foreach clock [$inst getITerms] {
+          if {[[$clock getMTerm] getSigType] eq "CLOCK"} {
+            dict set pins "[$inst getName]/[[$clock getMTerm] getName]" 1
+          }
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $pins]
 }

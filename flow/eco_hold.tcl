@@ -15,18 +15,36 @@
 # of a cell share their outline and pins, so no cell moves and the routing
 # stays as it is. The combined list replaces $build/eco_swaps.list,
 # which the apply step reads.
+#
+# A second session (ECO_MODE=capture) then repairs hold in the test modes,
+# which the functional session cannot see: on the ninth build hold missed
+# by 3.1 ps at the slow corner in shift and capture alone, from dec0_data
+# into the decoded-data buffers (run top_signoff_ninth). It times the
+# capture mode on the test views with the scan enable left free, so that
+# the shift paths are timed as well. Setup in those modes has a 10 ns
+# cycle, so a swap there must keep the functional setup instead: the
+# functional session writes each swappable cell's worst functional setup
+# slack after its own swaps ($build/eco_setup_room.txt), and the test
+# session swaps only cells left untouched that keep test_swap_room ps of it.
+# A swap to the next slower flavour adds a few picoseconds to a cell's
+# delay, well within that room.
 
 source flow/common.tcl
 source flow/backend.tcl
 
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$eco_mode ni {func capture}} {
+  error "ECO hold: unknown mode $eco_mode"
+}
 read_physical_views
-read_corner_views func
+read_corner_views [expr {$eco_mode eq "func" ? "func" : "test"}]
 read_db $build/route.odb
 set_backend_rc
 
 set hold_target 2
 set setup_floor 5
 set hold_rounds 600
+set test_swap_room 30
 
 # The masters as routed, and the setup swaps of the decision step
 set block [ord::get_db_block]
@@ -45,14 +63,30 @@ foreach {name master} $setup_swaps {
   }
   $inst swapMaster $new
 }
-puts "ECO hold: [expr {[llength $setup_swaps] / 2}] setup swaps taken from the decision step"
+puts "ECO hold: [expr {[llength $setup_swaps] / 2}] swaps taken from the earlier steps"
 
 foreach corner $backend_corners {
   read_spef -corner $corner $build/eco.spef
 }
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $eco_mode
 set_propagated_clock [all_clocks]
+if {$eco_mode eq "capture"} {
+  unset_case_analysis [get_ports scan_en]
+  # The functional setup slack of each cell, from the functional session
+  set room {}
+  set channel [open $build/eco_setup_room.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "ECO hold: unreadable line in $build/eco_setup_room.txt: $line"
+    }
+    dict set room {*}$line
+  }
+  close $channel
+  if {![dict size $room]} {
+    error "ECO hold: $build/eco_setup_room.txt lists no cell"
+  }
+}
 
 proc slower_flavour {master} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour]} {
@@ -68,10 +102,21 @@ proc pin_setup_slack {pin} {
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
 
+# Worst hold slack at each corner, in ps
+proc corner_hold_slacks {} {
+  set text {}
+  foreach corner $::backend_corners {
+    set path [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
+    lappend text [format "%s %.1f ps" $corner [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1e9}]]
+  }
+  return [join $text ", "]
+}
+
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO hold: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 set setup_limit [expr {min($setup_floor, $setup_before)}]
+puts "ECO hold: mode $eco_mode, hold WNS by corner: [corner_hold_slacks]"
 
 # Each round takes the worst hold paths, one to an endpoint, and swaps on
 # the first of them that has a cell with setup room
@@ -90,7 +135,14 @@ while {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target && $rounds <
       if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL"} continue
       if {[dict exists $refused [$inst getName]]} continue
       if {[[$inst getMaster] isSequential] || [slower_flavour [$inst getMaster]] eq ""} continue
-      set slack [pin_setup_slack $pin]
+      if {$eco_mode eq "func"} {
+        set slack [pin_setup_slack $pin]
+      } else {
+        # Functional setup room, in a cell that no step has swapped yet
+        set name [$inst getName]
+        if {![dict exists $room $name] || [[$inst getMaster] getName] ne [dict get $routed $name]} continue
+        set slack [expr {[dict get $room $name] - $test_swap_room}]
+      }
       if {$slack >= $setup_limit && $slack > $best_slack} {
         set best $inst
         set best_pin $pin
@@ -105,8 +157,13 @@ while {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target && $rounds <
   }
   set old [$best getMaster]
   $best swapMaster [slower_flavour $old]
-  set own [pin_setup_slack $best_pin]
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$eco_mode eq "func"} {
+    set own [pin_setup_slack $best_pin]
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  } else {
+    set own 1e9
+    set worst 1e9
+  }
   if {$own < $setup_limit || $worst < $setup_limit} {
     $best swapMaster $old
     dict set refused [$best getName] 1
@@ -134,9 +191,32 @@ set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO hold: %d rounds, %d hold swaps kept, %d refused; setup WNS %.1f ps, hold WNS %.1f ps" \
   $rounds $swapped [dict size $refused] $setup_after $hold_after]
+puts "ECO hold: hold WNS by corner after: [corner_hold_slacks]"
 puts "ECO hold: [expr {[llength $swaps] / 2}] swaps in all"
 set channel [open $build/eco_swaps.list w]
 foreach {name master} $swaps {
   puts $channel [list $name $master]
 }
 close $channel
+
+# The functional session writes each swappable cell's worst setup slack
+# over its outputs, in ps, for the test session
+if {$eco_mode eq "func"} {
+  set channel [open $build/eco_setup_room.txt w]
+  set listed 0
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isSequential] || [slower_flavour [$inst getMaster]] eq ""} continue
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] ne "output"} continue
+      set worst [expr {min($worst, [pin_setup_slack $pin])}]
+    }
+    if {$worst < 1e9} {
+      puts $channel [list [$inst getName] [format %.2f $worst]]
+      incr listed
+    }
+  }
+  close $channel
+  puts "ECO hold: functional setup slack of $listed cells written for the test modes"
+}
