@@ -166,10 +166,17 @@ proc move_behind_port_buffers {found} {
 # five that missed, 26.6 ps at most), all from u_link0 (runs/top_closure.rst).
 # 183 of the 940 such paths stood under 30 ps there. The margin is a
 # clock uncertainty on those registers' clock pins in the routing session
-# alone. The shared routing stage ends its repair with
+# alone. This hold repair keeps route_hold_setup_margin of setup slack: a
+# first run of it with the shared repair's margin of 0 (top_route_tenth_a,
+# stopped in its detailed route) inserted 745 hold buffers, and the reroute
+# after it left setup at -19.0 ps against +11.3 ps on the ninth build: a
+# hold buffer on one branch of a six-load net on the worst path took that
+# net from 21.0 to 34.0 fF and its load's input slew from 138 to 227 ps.
+# The shared routing stage ends its repair with
 # "global_route -end_incremental"; the top wraps that call.
 set route_repair_passes 2
 set partition_hold_margin 30
+set route_hold_setup_margin 30
 if {[info commands global_route] ne "" && [info commands global_route_once] eq ""} {
   rename global_route global_route_once
   proc global_route {args} {
@@ -187,7 +194,11 @@ if {[info commands global_route] ne "" && [info commands global_route_once] eq "
         set_clock_uncertainty -hold $::partition_hold_margin \
           [get_pins [lmap pin $pins {string map {\\ ""} $pin}]]
         puts "Hold margin of $::partition_hold_margin ps at [llength $pins] registers that capture from the partitions"
-        repair_hold $::hold_margin
+        set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+        unset_dont_use $delay_cells
+        repair_timing -hold -hold_margin $::hold_margin -setup_margin $::route_hold_setup_margin \
+          -max_buffer_percent 20 -verbose
+        set_dont_use $delay_cells
       }
       global_route_once -start_incremental
       detailed_placement

@@ -118,9 +118,92 @@ puts [format "ECO hold: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_befo
 set setup_limit [expr {min($setup_floor, $setup_before)}]
 puts "ECO hold: mode $eco_mode, hold WNS by corner: [corner_hold_slacks]"
 
+# Slew: the functional session first gives the driver of each pin within
+# slew_room ps of the slew limit at the slow corner the next faster flavour
+# (RVT to LVT, LVT to SLVT), up to twice, while the pin's slew improves. On
+# the ninth build 7 pins stood over the 320 ps limit at SS after the ECO
+# (run top_signoff_ninth), and a global route of the next flow left one
+# behind a delay cell of the slowest flavour that a late hold repair had
+# put before a 14.9 fF net, at 350 ps (runs/top_closure.rst). A faster
+# flavour only shortens paths, so setup gains; the hold steps below leave
+# these cells alone, and sign-off reads the hold that results.
+set slew_room 16
+proc faster_flavour {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavour]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${stem}[expr {$flavour eq "R" ? "L" : "SL"}]]
+  return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+proc pin_slew {pin} {
+  return [get_property $pin slew_max]
+}
+set refused {}
+set slew_cells {}
+if {$eco_mode eq "func"} {
+  # The violators against a limit lowered by the room, in this session
+  # alone
+  set limit 320
+  set_max_transition [expr {$limit - $slew_room}] [current_design]
+  tee -variable slew_report {report_check_types -max_slew -violators -corner slow}
+  set lines [regexp -all -line -inline {^\S+\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $slew_report]
+  if {[llength $lines] != [regexp -all -line {\(VIOLATED\)$} $slew_report]} {
+    error "ECO slew: unparsed lines in the slew report:\n$slew_report"
+  }
+  set slew_pins {}
+  foreach line $lines {
+    lappend slew_pins [lindex $line 0]
+  }
+  puts "ECO slew: [llength $slew_pins] pins within $slew_room ps of the limit or over it at the slow corner before the swaps"
+  set slew_swaps 0
+  foreach name $slew_pins {
+    set pin [get_pins -quiet [string map {\\ ""} $name]]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+      if {$pin ne ""} {
+        puts "ECO slew: $name is a port, left alone"
+        continue
+      }
+      error "ECO slew: cannot find the pin $name of the slew report"
+    }
+    set net [get_nets -of_objects $pin]
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net] {
+      if {[get_property $candidate direction] eq "output"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      puts "ECO slew: $name has no driving cell, left alone"
+      continue
+    }
+    set inst [sta::sta_to_db_pin $driver]
+    set inst [$inst getInst]
+    for {set step 0} {$step < 2} {incr step} {
+      set before [pin_slew $pin]
+      set faster [faster_flavour [$inst getMaster]]
+      if {$faster eq "" || [[$inst getMaster] isSequential]} break
+      set old [$inst getMaster]
+      $inst swapMaster $faster
+      set after [pin_slew $pin]
+      if {$after >= $before} {
+        $inst swapMaster $old
+        break
+      }
+      dict set slew_cells [$inst getName] 1
+      incr slew_swaps
+      puts [format "ECO slew: %s to %s, %s %.1f to %.1f ps" [$inst getName] [$faster getName] $name $before $after]
+      if {$after <= $limit - $slew_room} break
+    }
+  }
+  tee -variable slew_report {report_check_types -max_slew -violators -corner slow}
+  set left [llength [regexp -all -line -inline {\(VIOLATED\)$} $slew_report]]
+  puts "ECO slew: $slew_swaps swaps, $left pins within $slew_room ps of the limit or over it after them"
+  set_max_transition $limit [current_design]
+}
+
 # Each round takes the worst hold paths, one to an endpoint, and swaps on
 # the first of them that has a cell with setup room
-set refused {}
 set rounds 0
 set swapped 0
 while {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target && $rounds < $hold_rounds} {
@@ -133,7 +216,7 @@ while {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target && $rounds <
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL"} continue
-      if {[dict exists $refused [$inst getName]]} continue
+      if {[dict exists $refused [$inst getName]] || [dict exists $slew_cells [$inst getName]]} continue
       if {[[$inst getMaster] isSequential] || [slower_flavour [$inst getMaster]] eq ""} continue
       if {$eco_mode eq "func"} {
         set slack [pin_setup_slack $pin]

@@ -81,9 +81,11 @@ top_route_eighth,mlrx_top,route_global,-4.7,-13.1,-14.0,0 (global route),not rou
 top_route_eighth,mlrx_top,route,-66.8,,-22.2,0 (global route),0 router violations after 12 passes; 0 antenna,,62970,detailed route 49 min on eight threads (30448 10319 8756 1139 210 83 40 40 1 1 1 0); extracted before the ECO
 top_route_eighth,mlrx_top,eco,-29.4,,-3.1,0 (global route),0 router violations,9922,62970,ECO stage: 38 setup swaps then no cell left to swap on the worst path (a clock gate's enable in u_rob.u_window); 25 hold swaps then no cell with setup room
 top_signoff_eighth,mlrx_top,final,-29.4,-826.0,-4.3,0 (global route),0 router violations; DRC pass; LVS pass,9922,62970,sign-off 1.6d: SIGNOFF FAIL (25 passed; record failed on the seventh's figures; open slack clocks electrical constrained); hold func FF -3.1 ps and shift/capture FF -4.3 ps; IR 0.565%; latency 541.4 ps skew 97.4 ps; clock slew passes (42.9 ps TT); port skew 56.6 ps (45 registers); 9 slew pins at SS
-top_route_ninth,mlrx_top,route_global,11.3,0.0,-9.6,0 (global route),not routed,9951,63125,flow of 45986a5 on the eighth build's placement and tree-stage databases, copied because the change acts in the global routing stage alone and the stages repeat exactly; setup repair to a 50 ps margin reached +16.8 ps (before -112.2 ps); second slew repair 95 violations and 133 buffers; hold -9.6 ps slow and -5.9 ps fast; 3304 hold cells (336.1 um2); utilization 74.46%
+top_route_ninth,mlrx_top,route_global,11.3,0.0,-9.6,0 (global route),not routed,9951,63125,flow of 45986a5 on the eighth build's placement and tree-stage databases; copied because the change acts in the global routing stage alone and the stages repeat exactly; setup repair to a 50 ps margin reached +16.8 ps (before -112.2 ps); second slew repair 95 violations and 133 buffers; hold -9.6 ps slow and -5.9 ps fast; 3304 hold cells (336.1 um2); utilization 74.46%
 top_route_ninth,mlrx_top,route,-38.5,,-21.1,0 (global route),0 router violations after 15 passes; 0 antenna,,63125,detailed route 46 min on eight threads (30227 10229 9135 975 326 127 62 44 34 34 16 4 3 3 0); extracted before the ECO
 top_route_ninth,mlrx_top,eco,-6.6,,-7.7,0 (global route),0 router violations,9951,63125,ECO stage: 41 setup swaps then no cell left to swap on the worst path (the same clock gate's enable); 21 hold swaps then no cell with setup room
 top_probe_repair3,mlrx_top,route_global,11.3,0.0,-9.6,0 (global route),not routed,9957,,scratch: the ninth build's global routing stage with a third slew repair after a second incremental reroute; it found 24 violations and inserted 40 buffers; report_check_types then listed no slew or capacitance violation on the global routes; not a flow result
 top_signoff_ninth,mlrx_top,final,-6.6,-31.1,-7.7,0 (global route),0 router violations; DRC pass; LVS pass,9951,63125,sign-off 1.6d in a scratch copy: SIGNOFF FAIL (23 passed; levels failed there for want of the partition's run and record on older figures; open slack clocks electrical constrained); hold FF -7.7 ps in every mode; IR 0.565%; latency 549.1 ps skew 107.9 ps; clock slew passes (41.6 ps TT); port skew 66.8 ps SS (60 registers) 57.6 TT 53.2 FF; 7 slew pins at SS
 top_signoff_ninth_levels,mlrx_top,final,,,,,,,,sign-off 1.6d --only levels power in the build folder beside link_signoff_rebuilt2: SIGNOFF PARTIAL; levels and power pass; power 99.833 mW
+top_route_tenth_a,mlrx_top,route_global,-19.0,,-0.2,0 (global route),not routed,,,flow of e62df23 on the ninth build's placement and tree-stage databases: third slew repair 24 violations and 40 buffers; last hold repair with a 30 ps margin at the 644 registers that capture from the partitions and the shared setup margin of 0 inserted 745 hold buffers (4049 hold cells); hold -0.2 ps slow and +5.1 ps fast; setup -19.0 ps against +11.3 ps on the ninth: a hold buffer on one branch of the worst path's six-load net took it from 21.0 to 34.0 fF; stopped in its detailed route
+top_probe_gate_split,mlrx_top,cts,,,,,not routed,,,scratch: tree stage with each clock gate's inner tree nets over 60 um split in two (15 and 15 nets in two passes); latest register 600.8 ps against 429.9 ps after the leaf balance and the decoded-data buffers' late leaves 64.5 to 69.3 ps after the mean of the top's registers against 25 to 32 ps on the ninth's tree; one lag buffer fewer; stopped and not taken
