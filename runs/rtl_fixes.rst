@@ -505,3 +505,35 @@ the module changed, and no register was added.
 
 The top has not been built past placement on this RTL: the sixth build,
 routed and signed off at the same time, is of ``6259ee7``.
+
+The record stage's load
+-----------------------
+
+On the ninth build the top's worst setup path after the ECO (run
+``top_signoff_ninth``, -6.6 ps at the slow corner) ran from
+``u_rob.u_window.r_sn_q[1]`` through the window compares, the stall and
+``rec_take`` to the enable of the record stage's own clock gate
+(``u_rob.u_window.u_record_gate``). The launching register sat behind that
+gate, on its tree (130.7 ps after the gate's clock pin on the eighth
+build), and every cell of the path but the gate was SLVT after the ECO's
+swaps, so the ECO stopped there. The same path led the eighth build
+(-29.4 ps, run ``top_signoff_eighth``). A clock gate's enable is captured
+at the gate's clock, which the top's tree brings ahead of the registers
+behind it, so the loop through the gate's own registers loses that
+insertion in every cycle.
+
+The record stage's registers (``r_link_q``, ``r_addr_q``, ``r_lane_q``,
+``r_length_q``, ``r_sn_q``, ``r_tid_q``, ``r_verdict_q``) now load through a
+data enable (``rec_take``) on the free clock, as the AXI4-Stream output
+register does, and the clock gate is gone. Their load condition, their
+values and the stage's cycles are unchanged, and no register was added.
+
+- Bench: 9 of 9 runs pass (``make bench``), with the same FIGURE lines as
+  before (ack latency 12.910 ns in the workload and 13.505 ns in the reset
+  run, release 98.2%, 95.6% with 72-byte MPDUs).
+- No formal equivalence of the old and the new module was run: the old
+  one holds its value through the gated clock, the new one through the
+  enable, and the project's equivalence script compares modules with the
+  clock gates as black boxes.
+- Synthesis: 50,769 cells and 11,855 flops (50,318 and 11,855 before), one
+  clock gate fewer.

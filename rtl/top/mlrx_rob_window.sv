@@ -50,7 +50,6 @@ module mlrx_rob_window (
   logic [11:0] r_sn_q;
   logic [3:0]  r_tid_q;
   logic [2:0]  r_verdict_q;
-  logic        r_clk;
 
   logic        apply_store_q;
   logic        apply_other_q;
@@ -135,21 +134,24 @@ module mlrx_rob_window (
   assign done = r_valid_q && !stall;
   assign rec_take = rec_valid && (!r_valid_q || done);
 
-  mlrx_clock_gate u_record_gate (
-    .clk       (clk),
-    .enable    (rec_take),
-    .scan_en   (scan_en),
-    .gated_clk (r_clk)
-  );
-
-  always_ff @(posedge r_clk) begin
-    r_link_q <= rec_link;
-    r_addr_q <= rec_addr;
-    r_lane_q <= rec_lane;
-    r_length_q <= rec_length;
-    r_sn_q <= rec_sn;
-    r_tid_q <= rec_tid;
-    r_verdict_q <= rec_verdict;
+  // The record stage loads through a data enable on the free clock, not
+  // through a clock gate. Its load, rec_take, depends on the stage's own
+  // SN through the window compares and the stall, and a clock gate's enable
+  // must settle before the gate's clock, which the top's tree brings well
+  // ahead of the registers behind it: on the ninth build that enable, fed
+  // by these registers, was the top's worst setup path (-6.6 ps at the slow
+  // corner after the ECO; on the eighth its launch came 130.7 ps after the
+  // gate's clock).
+  always_ff @(posedge clk) begin
+    if (rec_take) begin
+      r_link_q <= rec_link;
+      r_addr_q <= rec_addr;
+      r_lane_q <= rec_lane;
+      r_length_q <= rec_length;
+      r_sn_q <= rec_sn;
+      r_tid_q <= rec_tid;
+      r_verdict_q <= rec_verdict;
+    end
   end
 
   always_ff @(posedge clk) begin
