@@ -89,3 +89,6 @@ top_signoff_ninth,mlrx_top,final,-6.6,-31.1,-7.7,0 (global route),0 router viola
 top_signoff_ninth_levels,mlrx_top,final,,,,,,,,sign-off 1.6d --only levels power in the build folder beside link_signoff_rebuilt2: SIGNOFF PARTIAL; levels and power pass; power 99.833 mW
 top_route_tenth_a,mlrx_top,route_global,-19.0,,-0.2,0 (global route),not routed,,,flow of e62df23 on the ninth build's placement and tree-stage databases: third slew repair 24 violations and 40 buffers; last hold repair with a 30 ps margin at the 644 registers that capture from the partitions and the shared setup margin of 0 inserted 745 hold buffers (4049 hold cells); hold -0.2 ps slow and +5.1 ps fast; setup -19.0 ps against +11.3 ps on the ninth: a hold buffer on one branch of the worst path's six-load net took it from 21.0 to 34.0 fF; stopped in its detailed route
 top_probe_gate_split,mlrx_top,cts,,,,,not routed,,,scratch: tree stage with each clock gate's inner tree nets over 60 um split in two (15 and 15 nets in two passes); latest register 600.8 ps against 429.9 ps after the leaf balance and the decoded-data buffers' late leaves 64.5 to 69.3 ps after the mean of the top's registers against 25 to 32 ps on the ninth's tree; one lag buffer fewer; stopped and not taken
+top_route_tenth,mlrx_top,route_global,-10.8,,-0.2,0 (global route),not routed,10033,,flow of 3b73fc1 on the ninth build's placement and tree-stage databases (the change acts in the global routing stage and the ECO alone); setup repair +16.8 ps of its 50 ps as on the ninth; first slew pass 95 violations 133 buffers; second 24 violations 40 buffers then hold repair on 838 endpoints with 746 buffers (30 ps setup margin); hold -0.2 ps slow +5.1 ps fast; 4050 hold cells (412.2 um2); 7 slew violators on the global routes (worst _50999_/A 412 ps); worst path dec1_tag[5] to u_dec_in.u_buffer1.entry_tag[21] through the hold buffer hold18751 (HB4xp67 RVT) driving 14.9 fF at 350 ps
+top_route_tenth,mlrx_top,route,-79.5,,,0 (global route),0 router violations; 0 antenna,,,detailed route about 40 min on eight threads; extracted before the ECO -79.5 ps (ninth -38.5 ps)
+top_route_tenth,mlrx_top,eco,-19.1,,0.5,0 (global route),0 router violations,,,ECO stage: 24 setup swaps then no cell left to swap on the worst path (-19.1 ps); functional hold step slow -21.6 to +1.5 ps and fast -8.0 to +0.5 ps (7 swaps); slew step 33 pins within 16 ps of the limit or over it then 21 swaps and 20 left; test-mode hold step slow -2.6 ps fast -1.9 ps (3 swaps); 54 cells in the combined list; finished to GDS; not signed off: the machine was replaced and the build folder lost before its sign-off ran
