@@ -18,7 +18,7 @@ $(1)/route.inputs: $(1)/cts.odb FORCE
 
 $(1)/eco.inputs: $(1)/route.odb FORCE
 	@flow/hash_inputs.sh $$@ $(1)/route.odb $(2) $(BACKEND_COMMON) \
-	  flow/$(3).tcl flow/eco.tcl $(4) $(6) "$$(TOOLS)"
+	  flow/$(3).tcl flow/eco.tcl flow/eco_common.tcl $(4) $(6) "$$(TOOLS)"
 
 $(1)/finish.inputs: $(1)/eco.odb $(5) FORCE
 	@flow/hash_inputs.sh $$@ $(1)/eco.odb $(BACKEND_COMMON) \

@@ -146,7 +146,7 @@ proc move_behind_port_buffers {found} {
   }
 }
 
-# Two more repairs after the global routing stage's setup and hold repair
+# Three more repairs after the global routing stage's setup and hold repair
 # and its incremental reroute, each followed by its own legalization and
 # reroute. On the seventh build's route_global database, written after
 # that reroute, 16 pins stood over the 320 ps limit on the global routes
@@ -158,7 +158,7 @@ proc move_behind_port_buffers {found} {
 # over the limit at the slow corner (run top_signoff_ninth). Each reroute
 # also moves hold: the ninth build left the global routing stage at -9.6 ps
 # (slow) and -5.9 ps (fast) after its first hold repair had reached its
-# 10 ps margin. The last pass therefore repairs hold as well, with the
+# 10 ps margin. The second pass therefore repairs hold as well, with the
 # registers that capture from the partitions' outputs held to
 # partition_hold_margin: on the ninth build those paths read 11.4 ps and
 # more at the fast corner on the saved global routes and down to -7.7 ps
@@ -172,9 +172,15 @@ proc move_behind_port_buffers {found} {
 # after it left setup at -19.0 ps against +11.3 ps on the ninth build: a
 # hold buffer on one branch of a six-load net on the worst path took that
 # net from 21.0 to 34.0 fF and its load's input slew from 138 to 227 ps.
-# The shared routing stage ends its repair with
+# With that margin the tenth build still left the global routing stage at
+# -10.8 ps, its worst path through a delay cell of the slowest flavour that
+# this hold repair had put before a 14.9 fF net, at 350 ps of slew (run
+# top_route_tenth). A third pass therefore repairs slew and capacitance
+# once more after the hold repair's reroute, on the hold buffers' nets
+# among others. The shared routing stage ends its repair with
 # "global_route -end_incremental"; the top wraps that call.
-set route_repair_passes 2
+set route_repair_passes 3
+set route_hold_pass 2
 set partition_hold_margin 30
 set route_hold_setup_margin 30
 if {[info commands global_route] ne "" && [info commands global_route_once] eq ""} {
@@ -189,7 +195,7 @@ if {[info commands global_route] ne "" && [info commands global_route_once] eq "
       estimate_parasitics -global_routing
       puts "Repair pass $pass after the incremental reroute"
       repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-      if {$pass == $::route_repair_passes} {
+      if {$pass == $::route_hold_pass} {
         set pins [partition_capture_clock_pins]
         set_clock_uncertainty -hold $::partition_hold_margin \
           [get_pins [lmap pin $pins {string map {\\ ""} $pin}]]

@@ -54,14 +54,7 @@ puts [format "ECO: setup WNS before %.1f ps" $before]
 # and pins, so the routing stays as it is and no cell moves. Each round
 # swaps the slowest cell of the worst path that is not yet SLVT; the
 # resizer's own swap crashed on the routed database without global routes.
-proc faster_flavour {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem flavour]} {
-    return ""
-  }
-  set faster [[ord::get_db] findMaster ${stem}SL]
-  return [expr {$faster eq "NULL" ? "" : $faster}]
-}
-
+source flow/eco_common.tcl
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -69,28 +62,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 set rounds 0
 while {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin && $rounds < $eco_rounds} {
   set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  set slowest ""
-  set slowest_delay -1.0
-  set previous_arrival 0.0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {[catch {[sta::sta_to_db_pin $pin] getInst} inst]} {
-      set inst NULL
-    }
-    if {[get_property $pin direction] eq "output" && $inst ne "NULL"
-        && [faster_flavour [$inst getMaster]] ne ""
-        && $arrival - $previous_arrival > $slowest_delay} {
-      set slowest $inst
-      set slowest_delay [expr {$arrival - $previous_arrival}]
-    }
-    set previous_arrival $arrival
-  }
+  set slowest [slowest_swappable_cell $path]
   if {$slowest eq ""} {
     puts "ECO: no cell left to swap on the worst path"
     break
   }
-  $slowest swapMaster [faster_flavour [$slowest getMaster]]
+  $slowest swapMaster [fastest_flavour [$slowest getMaster]]
   incr rounds
 }
 

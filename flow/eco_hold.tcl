@@ -31,6 +31,7 @@
 
 source flow/common.tcl
 source flow/backend.tcl
+source flow/eco_common.tcl
 
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 if {$eco_mode ni {func capture}} {
@@ -110,6 +111,47 @@ proc corner_hold_slacks {} {
     lappend text [format "%s %.1f ps" $corner [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1e9}]]
   }
   return [join $text ", "]
+}
+
+# Setup past the worst path: the decision step (flow/eco.tcl) swaps on the
+# worst path alone and stops once that path has no cell left to swap, which
+# on the ninth build left 7 endpoints under zero behind one clock gate's
+# enable (run top_signoff_ninth). The functional session goes on from
+# there, endpoint by endpoint in order of slack: each round swaps the
+# slowest cell with a faster flavour on the worst path that still has one,
+# and an endpoint whose path has none is set aside. Registers and hold-fixing
+# delay cells are swapped like any other cell, as in the decision step; the
+# hold steps below read the result.
+set eco_setup_margin 5
+set setup_rounds_limit 300
+set setup_stuck {}
+set setup_swaps 0
+if {$eco_mode eq "func"} {
+  puts [format "ECO setup: WNS %.1f ps before the steps past the worst path" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  while {$setup_swaps < $setup_rounds_limit} {
+    set target ""
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 \
+                    -endpoint_path_count 1 -slack_max [expr {$eco_setup_margin * 1.0}]] {
+      if {[get_property $path slack] >= $eco_setup_margin} break
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {[dict exists $setup_stuck $endpoint]} continue
+      set target [slowest_swappable_cell $path]
+      if {$target ne ""} break
+      dict set setup_stuck $endpoint [get_property $path slack]
+    }
+    if {$target eq ""} break
+    set from [[$target getMaster] getName]
+    $target swapMaster [fastest_flavour [$target getMaster]]
+    incr setup_swaps
+    puts [format "ECO setup: %s %s to %s, WNS %.1f ps" [$target getName] $from \
+      [[$target getMaster] getName] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  }
+  puts [format "ECO setup: %d swaps past the worst path, WNS %.1f ps; %d endpoints under %d ps with no cell left to swap" \
+    $setup_swaps [sta::time_sta_ui [sta::worst_slack_cmd max]] [dict size $setup_stuck] $eco_setup_margin]
+  dict for {endpoint slack} $setup_stuck {
+    puts [format "ECO setup: no cell left to swap before %s (%.1f ps when set aside)" $endpoint $slack]
+  }
 }
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
