@@ -152,6 +152,52 @@ stage, with the parasitics of sign-off run ``link_signoff_eco``, built by
      - 62.94
      - 1.27%, within the budget of under 8%
 
+Top of the eleventh build
+-------------------------
+
+The table of the top of run ``top_route_eleventh`` (the flow of
+``d661d43``, RTL of ``c3ae8e7``), with the parasitics of its sign-off run
+``top_signoff_eleventh``, built by ``make hold-table`` after that sign-off
+on the partition of run ``link_signoff_rebuilt3`` (whose own table is the
+one above, with the same counts and areas in every row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Buffers
+     - Area (um2)
+     - Share of 9,974.4 um2
+   * - Crossing
+     - 0
+     - 0.00
+     - 0.00%
+   * - Macro pin
+     - 2,621
+     - 265.65
+     - 2.66%
+   * - Scan chain
+     - 1,133
+     - 115.53
+     - 1.16%
+   * - Other
+     - 570
+     - 58.11
+     - 0.58%
+   * - Not attributed
+     - 2
+     - 0.20
+     - 0.00%
+   * - All
+     - 4,326
+     - 439.49
+     - 4.41%, within the budget of under 10%
+
+Against the ninth build the top holds 1,023 more buffers (+103.4 um2),
+most of them put in on the global routes, where this flow repairs hold
+once more after the incremental reroute and holds the registers that
+capture from the partitions to a 30 ps margin (``runs/top_closure.rst``).
+
 Top of the ninth build
 ----------------------
 

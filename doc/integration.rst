@@ -7,9 +7,9 @@ in a row along its north edge and twelve SRAM macros along its south edge,
 and it routes on M1 to M7. You place it with its north edge toward the
 radios, its south edge toward the decoder pool and its east edge toward the
 MAC. The block is not signed off. Each figure below that comes from a run names
-it: the top level's are from its ninth build (run ``top_route_ninth``,
-sign-off run ``top_signoff_ninth``), the partition's from its sign-off run
-``link_signoff_rebuilt2`` (``SIGNOFF PASS``), and a few older ones from the
+it: the top level's are from its eleventh build (run ``top_route_eleventh``,
+sign-off run ``top_signoff_eleventh``), the partition's from its sign-off run
+``link_signoff_rebuilt3`` (``SIGNOFF PASS``), and a few older ones from the
 first full pass (runs ``link_route_first``, ``top_route_first``,
 ``link_signoff_first`` and ``top_signoff_first``). The open items at the
 end say what is still missed.
@@ -65,7 +65,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are on M7 straps 0.544 um wide, running north to south
 over the whole core, which you connect from M8. The flow puts them
-10.8 um apart, 29 pin shapes for each rail (run ``top_signoff_ninth``); the
+10.8 um apart, 29 pin shapes for each rail (run ``top_signoff_eleventh``); the
 databases of the first full pass had them 21.6 um apart. The block has one supply domain.
 
 The specification allows 2% static IR drop per rail inside the block,
@@ -74,13 +74,13 @@ level's grid, from those pins to its cells and to the partitions' M5 supply
 pins, and 0.5% inside each partition. Your grid's own drop up to the M7
 pins is outside this budget. The
 block's analysis assumes 3.0 mW for each of the eight 256x128 SRAMs and
-1.2 mW for each of the four 256x32 SRAMs. Sign-off found 0.565% (3.96 mV)
-in the top level (run ``top_signoff_ninth``), within the share, after the
+1.2 mW for each of the four 256x32 SRAMs. Sign-off found 0.566% (3.96 mV)
+in the top level (run ``top_signoff_eleventh``), within the share, after the
 top's grid was reworked (3.42% on ``VDD`` and 3.48% on ``VSS`` in the first
-pass), and 0.137% in the partition (run ``link_signoff_rebuilt2``). The
-block drew 99.8 mW in the bench's workload at the typical corner, the
+pass), and 0.137% in the partition (run ``link_signoff_rebuilt3``). The
+block drew 99.7 mW in the bench's workload at the typical corner, the
 partitions counted at 2.67 mW each from their own run and the SRAM macros
-at the power assumed above (run ``top_signoff_ninth_levels``).
+at the power assumed above (run ``top_signoff_eleventh``).
 
 Clocks
 ------
@@ -132,33 +132,33 @@ budget. The mean arrivals that sign-off measured are:
      - Fast
      - Run
    * - ``core_clk``, top
-     - 507.8 ps
-     - 384.5 ps
-     - 316.8 ps
-     - ``top_signoff_ninth``
+     - 491.7 ps
+     - 376.9 ps
+     - 314.1 ps
+     - ``top_signoff_eleventh``
    * - ``scan_clk``, top, shift and capture
-     - 549.1 ps
-     - 414.6 ps
-     - 340.2 ps
-     - ``top_signoff_ninth``
+     - 517.4 ps
+     - 395.6 ps
+     - 328.9 ps
+     - ``top_signoff_eleventh``
    * - ``lclk``, from the partition pin
      - 222.4 ps
      - 159.0 ps
      - 123.5 ps
-     - ``link_signoff_rebuilt2``
+     - ``link_signoff_rebuilt3``
    * - ``core_clk``, from the partition pin
      - 277.6 ps
      - 200.2 ps
      - 157.9 ps
-     - ``link_signoff_rebuilt2``
+     - ``link_signoff_rebuilt3``
 
 Each ``lclkN`` pin reaches its partition's ``lclk`` pin by wire alone, so
 the link budgets of the block count from the ``lclkN`` pin itself. These
 top figures are not signed off. At the slow corner the latest top register
-sits at 613.0 ps against 590 ps in the specification, the registers
-spread over 107.9 ps against 100 ps, and single port registers, all in
-the decoded-data port buffers, lie up to 66.8 ps from the mean against
-47.05 ps (``make targets-top`` and sign-off's clock check on the ninth
+sits at 612.7 ps against 590 ps in the specification, the registers
+spread over 130.7 ps against 100 ps, and three port registers, all in
+the decoded-data port buffers, lie up to 49.5 ps from the mean against
+47.05 ps (``make targets-top`` and sign-off's clock check on the eleventh
 build; 603.6 ps, 200.2 ps and 146 ps in the first pass).
 
 Resets
@@ -372,20 +372,22 @@ The SRAM macros have a typical view only, which serves every corner with a
 an SRAM, at the slow and fast corners alike, is therefore an estimate, and
 so is the IR drop, which rests on the assumed macro power above.
 
-The partition is signed off (run ``link_signoff_rebuilt2``, ``SIGNOFF
-PASS``). The top level's ninth build ends ``SIGNOFF FAIL`` (run
-``top_signoff_ninth``), and each miss stands in ``signoff/pending`` with
+The partition is signed off (run ``link_signoff_rebuilt3``, ``SIGNOFF
+PASS``). The top level's eleventh build ends ``SIGNOFF FAIL`` (run
+``top_signoff_eleventh``), and each miss stands in ``signoff/pending`` with
 its figure. The ones that reach you are:
 
-- The top level misses setup by 6.6 ps at the slow corner, on the enable
-  of a clock gate in the reorder buffer, and hold by 7.7 ps at the fast
-  corner in every mode, on partition outputs, so its timing models
-  describe a block that does not yet close.
+- The top level meets setup in every mode and corner but misses hold by
+  13.3 ps (functional) and 14.5 ps (shift and capture) at the fast corner,
+  and by up to 5.0 ps at the slow corner, first on the decoded-data inputs
+  into the port buffers, so its timing models describe a block that does
+  not yet close.
 - Its latest register and its port register skew exceed the
   specification, as given under Clocks.
-- 7 pins exceed the 320 ps slew limit at the slow corner.
+- Slew and capacitance pass at every corner (worst slew 311.5 ps at the
+  slow corner against 320 ps).
 - Its routing, DRC (no marker outside the stock rules) and LVS pass, and
-  its IR drop is 0.565% against its 1.5%.
+  its IR drop is 0.566% against its 1.5%.
 - The first full pass's figures (setup -217.7 ps, IR drop 3.42%, 167
   router violations, a 728 ps slew on the clock mux's select) no longer
   hold for the current flow.

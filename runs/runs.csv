@@ -92,3 +92,12 @@ top_probe_gate_split,mlrx_top,cts,,,,,not routed,,,scratch: tree stage with each
 top_route_tenth,mlrx_top,route_global,-10.8,,-0.2,0 (global route),not routed,10033,,flow of 3b73fc1 on the ninth build's placement and tree-stage databases (the change acts in the global routing stage and the ECO alone); setup repair +16.8 ps of its 50 ps as on the ninth; first slew pass 95 violations 133 buffers; second 24 violations 40 buffers then hold repair on 838 endpoints with 746 buffers (30 ps setup margin); hold -0.2 ps slow +5.1 ps fast; 4050 hold cells (412.2 um2); 7 slew violators on the global routes (worst _50999_/A 412 ps); worst path dec1_tag[5] to u_dec_in.u_buffer1.entry_tag[21] through the hold buffer hold18751 (HB4xp67 RVT) driving 14.9 fF at 350 ps
 top_route_tenth,mlrx_top,route,-79.5,,,0 (global route),0 router violations; 0 antenna,,,detailed route about 40 min on eight threads; extracted before the ECO -79.5 ps (ninth -38.5 ps)
 top_route_tenth,mlrx_top,eco,-19.1,,0.5,0 (global route),0 router violations,,,ECO stage: 24 setup swaps then no cell left to swap on the worst path (-19.1 ps); functional hold step slow -21.6 to +1.5 ps and fast -8.0 to +0.5 ps (7 swaps); slew step 33 pins within 16 ps of the limit or over it then 21 swaps and 20 left; test-mode hold step slow -2.6 ps fast -1.9 ps (3 swaps); 54 cells in the combined list; finished to GDS; not signed off: the machine was replaced and the build folder lost before its sign-off ran
+link_signoff_rebuilt3,mlrx_link,final,7.3,0.0,5.5,0 (global route),0 router violations; DRC pass; LVS pass,4948,28803,rebuild from unchanged inputs on a replaced machine (d661d43); the same stage figures (14407 violations after the first detailed-route pass and 0 after 13; ECO -11.6 to +7.3 ps with the same 3 swaps); SIGNOFF PASS (28 checks) in build/signoff/mlrx_link
+top_route_eleventh,mlrx_top,place,-152.8,-32945.0,30.7,,not routed,,55549,make top-final in the build folder on the partition's final views (link_signoff_rebuilt3); RTL of c3ae8e7 and flow of d661d43; 50769 cells after synthesis; utilization 72.9%
+top_route_eleventh,mlrx_top,cts,2.8,0.0,7.9,,not routed,9687,61557,leaf splits 28 9 and 3; five lag buffers; 53 builder delay buffers; hold +14.1 ps slow +7.9 ps fast; 2808 hold cells (286.5 um2); top registers' mean arrival 500.5 ps slow
+top_route_eleventh,mlrx_top,route_global,4.5,0.0,-2.0,0 (global route),not routed,9974,63764,setup -66.9 ps before repair; setup repair +9.1 ps of its 50 ps; slew passes 496 37 6 and 43 violations (509 43 11 and 52 buffers); hold +2.7 ps slow -2.0 ps fast; 4327 hold cells (439.4 um2); utilization 74.49%; scratch read: port registers within 37.1 ps of their mean
+top_route_eleventh,mlrx_top,route,-50.6,,-20.6,0 (global route),0 router violations after 9 passes; 0 antenna,,63764,detailed route (35541 9474 7525 776 91 15 6 6 0); extracted before the ECO -50.6 ps setup; hold -20.6 ps at FF on 193 endpoints (scratch read without swaps) against -2.0 ps on the global routes
+top_route_eleventh,mlrx_top,eco,5.3,,-13.2,0 (global route),0 router violations,9974,63764,ECO stage: 32 setup swaps to +5.3 ps so the step past the worst path swapped nothing; functional hold step 72 swaps kept 12 refused: slow -24.6 to -5.1 ps and fast -20.6 to -13.2 ps then no cell with setup room on the 50 worst hold paths; slew step 6 swaps; test-mode hold step 13 swaps: slow -7.7 ps fast -14.6 ps; 102 swaps in all
+top_signoff_eleventh,mlrx_top,final,5.3,0.0,-14.5,0 (global route),0 router violations; DRC pass; LVS pass,9974,63764,sign-off 1.6d in the build folder beside link_signoff_rebuilt3: SIGNOFF FAIL (25 passed; electrical failed on its stale pending row and record on the ninth build's wire length; open slack clocks constrained); setup met in every mode and corner (func +5.3 +106.8 +148.5 ps); hold func -2.4 -6.2 -13.3 ps and test modes -5.0 -8.0 -14.5 ps; slew and capacitance pass (worst 311.5 ps SS); latency 517.4 ps skew 130.7 ps; port skew 49.5 ps SS (3 registers) 40.7 TT 36.5 FF; IR 0.566%; power 99.74 mW
+top_probe_grviews,mlrx_top,eco,-15.6,,-8.1,0 (global route),0 router violations after 10 passes,9948,63103,scratch: the RTL of c3ae8e7 and the flow of d661d43 on the partition's global-route views; setup -188.3 ps placed; -10.4 ps after the tree; global routes -9.6 ps (third pass 55 slew violations 71 buffers); extracted -81.3 ps; decision step 19 swaps to -15.4 ps then stopped on the enable of u_rob.u_release.g_read[0].u_gate (cloned); 58 swaps past it to -15.6 ps with only that endpoint under 5 ps; not signed off
+top_signoff_eleventh_electrical,mlrx_top,final,,,,,,,,sign-off 1.6d --only electrical record with its own output folder after the electrical pending row was removed: electrical PASS (19 of 19 items); record found no figure in such a run and failed; SIGNOFF FAIL

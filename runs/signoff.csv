@@ -38,16 +38,16 @@ mlrx_top,bench_workload_idle_cycles_between_packets,2.0
 mlrx_top,bench_workload_idle_cycles_within_packets,105.0
 mlrx_top,bench_workload_waiting_pct,88.4
 mlrx_top,bench_workload_words_per_cycle,0.872
-mlrx_top,cell_area_um2,9950.5584
+mlrx_top,cell_area_um2,9974.44044
 mlrx_top,core_area_um2,74008.47366
 mlrx_top,die_area_um2,76440.0
 mlrx_top,excepted_endpoints,608
 mlrx_top,exceptions,15
-mlrx_top,hold_slack_ns,-0.007722
+mlrx_top,hold_slack_ns,-0.014478
 mlrx_top,max_delays_ns,0.941
 mlrx_top,period_ns,0.941
-mlrx_top,power_mw,99.833
-mlrx_top,setup_slack_ns,-0.006628
-mlrx_top,synth_cells,50318
-mlrx_top,timed_endpoints,79924
-mlrx_top,wire_length_um,858122.539
+mlrx_top,power_mw,99.739273
+mlrx_top,setup_slack_ns,0.005251
+mlrx_top,synth_cells,50769
+mlrx_top,timed_endpoints,79921
+mlrx_top,wire_length_um,836279.118

@@ -13,8 +13,8 @@ hardened partition `mlrx_link` and all twelve SRAM macros.
 
 ![Routed top level](doc/images/mlrx_top_route.png)
 
-The picture shows the routed top level of the ninth build,
-`top_route_ninth` (the four partitions along the north edge, drawn as
+The picture shows the routed top level of the eleventh build,
+`top_route_eleventh` (the four partitions along the north edge, drawn as
 their abstracts, the band of top logic under them, filled, and the SRAM row
 along the south edge), drawn by `scripts/layout_picture.py` from its final
 DEF. The sixth build's picture, drawn before fill, is
@@ -28,20 +28,25 @@ sign-off run `link_signoff_pass` ends `SIGNOFF PASS` (28 checks, gate-level
 simulation included). A rebuild of it from unchanged inputs on a new machine
 gave the same ECO figures (setup +7.3 ps, hold +5.9 ps), and its new
 sign-off run `link_signoff_rebuilt` also ends `SIGNOFF PASS`, with the same
-figures (`runs/link_route.rst`); so does a third rebuild on a replaced
-machine (`link_signoff_rebuilt2`, at `4e5ab86`). The top
-`mlrx_top` is not signed off. Its ninth flow build (`top_route_ninth`,
-flow of `45986a5`, RTL of `5093052`) routed to 0 violations, and its
-sign-off run `top_signoff_ninth` ends `SIGNOFF FAIL`: the layout checks
+figures (`runs/link_route.rst`); so do a third and a fourth rebuild on
+replaced machines (`link_signoff_rebuilt2` at `4e5ab86`,
+`link_signoff_rebuilt3` at `d661d43`). The top
+`mlrx_top` is not signed off. Its eleventh flow build (`top_route_eleventh`,
+flow of `d661d43`, RTL of `c3ae8e7`) routed to 0 violations, and its
+sign-off run `top_signoff_eleventh` ends `SIGNOFF FAIL`: the layout checks
 (routing, DRC, LVS, IR drop at 0.57%, macros), gate-level simulation,
-crossings and the register clock slew pass, while func setup misses by
-6.6 ps at SS on 7 endpoints (a clock gate's enable), hold by 7.7 ps at FF
-on partition outputs, 7 pins break the slew limit (97 on the seventh
-build) and 60 port registers the port skew limit at SS. Its `levels` and
-power checks were run again next to the partition's run (`record` failed
-on the older figures, renewed from these runs). The eighth build
-(`top_signoff_eighth`), on the same tree with the narrower setup margin,
-missed setup by 29.4 ps and hold by 4.3 ps (`runs/top_closure.rst`). Two serious findings of the
+crossings, the register clock slew and, for the first time, setup in every
+mode and corner (+5.3 ps at SS) and the slew and capacitance limits pass,
+while hold misses by 13.3 ps at FF in the functional mode (159 endpoints)
+and by 14.5 ps in shift and capture, and 3 port registers miss the port
+skew limit at SS by 2.5 ps. The run's `electrical` check failed only on
+its stale pending row, since removed, and `record` on the ninth build's
+figures, since renewed from this run. The ninth build (`top_signoff_ninth`) missed setup
+by 6.6 ps and hold by 7.7 ps, with 7 slew pins and 60 port registers over;
+a tenth build (`top_route_tenth`, flow of `3b73fc1`) met functional hold
+on the ECO's extraction but left setup at -19.1 ps there, and its build
+folder was lost with the machine before its sign-off ran
+(`runs/top_closure.rst`). Two serious findings of the
 back-pressure review stay open, each with a bench run that fails on the
 current RTL (`make bench-findings`). Every miss is listed in
 `signoff/pending` with its figure.
@@ -51,7 +56,7 @@ current RTL (`make bench-findings`). Every miss is listed in
 The RTL of both levels is frozen at commit `ac15bf8`. An RTL change from
 now on needs a reason from a report, a review finding or a failing test,
 given in its commit message and in the run record that shows it. Since the
-freeze, five changes were made, each with its reason in
+freeze, six changes were made, each with its reason in
 `runs/rtl_fixes.rst` and its commit:
 
 - `ff961a6`: the partition holds its decoded words while its record queue
@@ -67,6 +72,10 @@ freeze, five changes were made, each with its reason in
 - `5093052`: the page chain decides each link's page release beside the
   others and its turn picks one result, shortening the top's worst path
   at placement (-101.3 ps against -448.3 ps, run `top_place_pages`).
+- `c3ae8e7`: the window's record stage loads through a data enable
+  instead of a clock gate, whose enable, fed back from the stage's own
+  registers behind that gate, was the top's worst setup path on the
+  eighth and ninth builds (runs `top_signoff_eighth`, `top_signoff_ninth`).
 
 ## Targets and results
 
@@ -75,9 +84,9 @@ Partition figures come from run `link_route_second` and its sign-off runs
 `link_signoff_eco` and `link_signoff_pass` (`build/signoff/mlrx_link`),
 on the RTL of `ff961a6` and the flow of `569f974`; the two runs share the
 GDS and differ only in the bench.
-Top figures come from the ninth flow build and its sign-off, runs
-`top_route_ninth` and `top_signoff_ninth`, on the RTL of `5093052` and
-the flow of `45986a5`, where a row names no other run; rows from the first full
+Top figures come from the eleventh flow build and its sign-off, runs
+`top_route_eleventh` and `top_signoff_eleventh`, on the RTL of `c3ae8e7`
+and the flow of `d661d43`, where a row names no other run; rows from the first full
 pass (`top_route_first`, `top_signoff_first`, RTL of `ac15bf8`) say so. Bench, mutant and coverage
 figures come from `link_signoff_eco` and from a clean-clone run of
 `.ci/run` on `5daa7ef`.
@@ -85,26 +94,26 @@ figures come from `link_signoff_eco` and from a clean-clone run of
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Partition timing, routed, extracted | setup and hold met in every mode and corner | met after the ECO stage: func setup +7.3 ps (SS), +148.4 (TT), +223.5 (FF); hold +18.4, +12.3, +5.9 ps; shift and capture setup +889.7 ps (SS), hold +5.5 ps (FF) | run `link_signoff_eco` |
-| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup -6.6 ps (SS, 7 endpoints, TNS -0.031 ns), +128.5 ps (TT), +170.7 ps (FF); func hold +2.1, +6.6, -7.7 ps; shift and capture setup +620.8 ps (SS), hold -3.1, +2.8, -7.7 ps (SS, TT, FF); the eighth build missed setup by 29.4 ps and hold by 4.3 ps, the seventh setup by 3.5 ps with hold met | run `top_signoff_ninth` |
+| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup +5.3 ps (SS), +106.8 ps (TT), +148.5 ps (FF); func hold -2.4, -6.2, -13.3 ps (SS, TT, FF; 159 endpoints at FF); shift and capture setup +609.0 ps (SS), hold -5.0, -8.0, -14.5 ps; the ninth build missed setup by 6.6 ps and hold by 7.7 ps, the seventh setup by 3.5 ps with hold met | run `top_signoff_eleventh` |
 | Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 26,599 cells after synthesis, 26,650 placed, at `JOBS` = 20 | run `link_route_second` |
-| Top size, own cells | 17,000 (estimate, corrected to about 50,000 at its first synthesis); sign-off bar 1.5 times its locked 34,000 | 50,318 cells after synthesis, 63,125 placed and routed, 3.0 times the first estimate | run `top_signoff_ninth` |
+| Top size, own cells | 17,000 (estimate, corrected to about 50,000 at its first synthesis); sign-off bar 1.5 times its locked 34,000 | 50,769 cells after synthesis, 63,764 placed and routed, 3.0 times the first estimate | run `top_signoff_eleventh` |
 | Partition utilization | 58% | 58.9% placed, 63.2% routed | run `link_route_second` |
 | Partition die | 62 x 107 um (plan); at most 8,260 um2 (outline goal) | 68.688 x 117.720 um, 8,086 um2 | run `link_signoff_eco` |
 | Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 (first pass: 314 x 240 um, 75,360 um2) | runs `top_route_fourth` (`c9de335`), `top_signoff_first` |
-| Channels between partitions | at most 10 um | 9.99 um | targets table |
+| Channels between partitions | at most 10 um | 9.98 um | targets table (`make targets-top` on the eleventh build) |
 | Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 800 (6,349 flops); top 8 of at most 1,482; the 8 chains of the routed partition (`link_route_second`) and the 40 of the first pass's routed top shift in `make scan-sim` | `runs/own_checks.rst`, `runs/link_route.rst` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns | 12.91 ns in the workload, 13.51 ns in the reset run (seed 1); 15.55 ns worst over seeds 1 to 30 of the reset run | run `link_signoff_eco`, `runs/rtl_fixes.rst` |
 | Release rate | at least 95% | 98.2% in the workload, 95.6% with 72-byte MPDUs | run `link_signoff_eco` |
 | Bench runs | every run passes | 9 of 9 in sign-off's list; the two runs of the open review findings, `hol_block` and `bar_race`, fail (`make bench-findings`) | run `link_signoff_pass` |
-| Gate-level simulation | the bench passes on both netlists | partition: 16 of 16; top: 18 of 18 on the ninth build's final netlist | runs `link_signoff_pass`, `top_signoff_ninth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; partition 30 of 30 and 20 of 20 in the first pass; survivors listed under Open items | `.ci/run` on `5daa7ef`, run `link_signoff_eco` |
+| Gate-level simulation | the bench passes on both netlists | partition: 16 of 16; top: 18 of 18 on the eleventh build's final netlist | runs `link_signoff_pass`, `top_signoff_eleventh` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; partition 30 of 30 and 20 of 20 in the first pass; top 29 of 30 and 18 of 20 on the RTL of `c3ae8e7`; survivors listed under Open items | `.ci/run` on `5daa7ef` and on `d661d43`, runs `link_signoff_eco`, `top_signoff_eleventh` |
 | Coverage | 90% of lines and branches | pass at both levels, in CI | `.ci/run` on `5daa7ef` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps, both trees within 20 ps in the test modes | `core_clk` 323.8 ps and 59.3 ps; `lclk` 248.3 ps and 14.3 ps; in capture mode the link tree's latest register 26.1 ps ahead of the partition's latest | targets table, run `link_signoff_eco` |
-| Top clock tree, slow corner, extracted | insertion 590 ps, skew 100 ps across levels | latency 549.1 ps, skew 107.9 ps; latest register 613.0 ps, partition pins 229.4 ps, SRAMs 505.6 ps (targets table); port registers up to 66.8 ps from the mean arrival at SS (60 of 2,942 over 47.05 ps), 57.6 ps at TT, 53.2 ps at FF; register clock slew passes (41.6 ps at TT); the eighth build, on the same tree: skew 97.4 ps, port skew 56.6 ps at SS alone | sign-off's clocks check, run `top_signoff_ninth`; `make targets-top` on the ninth build |
-| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617, 62.94 um2 (1.27%): crossing 11, macro pin 282, scan chain 252, other 71, not attributed 1; top 3,303, 336.08 um2 (3.38%): crossing 7, macro pin 2,239 (2.29%), scan chain 809 (0.83%), other 246 (0.25%), not attributed 2 | `make hold-table` on `link_signoff_rebuilt2` and `top_signoff_ninth` (`doc/hold_buffers.rst`) |
-| SLVT share | at most 32% of cells | partition 8.59%; top 16.24% | targets table (`make targets-top` on the ninth build) |
-| IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.137%; top 0.565% (3.96 mV) | runs `link_signoff_eco`, `top_signoff_ninth` |
-| Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top: 0 router violations, 0 antenna violations, DRC pass (no marker outside the stock rules), LVS pass (metal traced, no device extraction) | runs `link_signoff_eco`, `top_signoff_ninth` |
+| Top clock tree, slow corner, extracted | insertion 590 ps, skew 100 ps across levels | latency 517.4 ps, skew 130.7 ps; latest register 612.7 ps, partition pins 214.6 ps (within 12.3 ps), SRAMs 526.6 ps (targets table); port registers up to 49.5 ps from the mean arrival at SS (3 of 2,942 over 47.05 ps), 40.7 ps at TT, 36.5 ps at FF; register clock slew passes (43.7 ps at TT); the ninth build: skew 107.9 ps, port skew 66.8 ps at SS (60 over) | sign-off's clocks check, run `top_signoff_eleventh`; `make targets-top` on the eleventh build |
+| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617, 62.94 um2 (1.27%): crossing 11, macro pin 282, scan chain 252, other 71, not attributed 1; top 4,326, 439.49 um2 (4.41%): crossing 0, macro pin 2,621 (2.66%), scan chain 1,133 (1.16%), other 570 (0.58%), not attributed 2 | `make hold-table` on `link_signoff_rebuilt3` and `top_signoff_eleventh` (`doc/hold_buffers.rst`) |
+| SLVT share | at most 32% of cells | partition 8.59%; top 15.41% | targets table (`make targets-top` on the eleventh build) |
+| IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.137%; top 0.566% (3.96 mV) | runs `link_signoff_eco`, `top_signoff_eleventh` |
+| Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top: 0 router violations, 0 antenna violations, DRC pass (no marker outside the stock rules), LVS pass (metal traced, no device extraction) | runs `link_signoff_eco`, `top_signoff_eleventh` |
 | Flat timing, both netlists | every mode, slow and fast corners | with each partition's exceptions in its copies, on the first pass's netlists: func setup -373.5 ps (a long top net into `u_link3`'s scan input), hold -40.2 ps (fast) inside the decoded-data buffers; crossings met (`runs/own_checks.rst`) | `make flat-timing` |
 
 ## Tools
@@ -139,26 +148,26 @@ models Debian's `rumur` package.
 Every miss of a sign-off run stands in `signoff/pending` with its figure.
 In short:
 
-- The top is not signed off. Its ninth build (`top_signoff_ninth`)
-  misses func setup by 6.6 ps at SS on 7 endpoints, worst the enable of
-  the clock gate `u_rob.u_window.u_record_gate`, launched by a register
-  behind that gate on its own tree, with every cell but the gate already
-  SLVT after the ECO's swaps; hold misses by 7.7 ps at FF on partition
-  outputs whose paths already hold two delay cells of the slowest flavour,
-  and by 3.1 ps at SS in shift and capture, where the ECO's hold step does
-  not look. The eighth build missed setup by 29.4 ps and hold by 4.3 ps,
-  the seventh setup by 3.5 ps with hold met. The ECO's
-  repair-and-reroute step stays out of the flow: on the sixth build's probe
-  its slew buffers cost 70 ps of setup, and on the seventh build's ECO
-  database (scratch, electrical repair off) its detailed reroute stalled at
-  1,194 violations.
-- 7 pins break the 320 ps slew limit at SS (97 on the seventh build),
-  over already on the saved global routes; a scratch probe with a third
-  slew repair left none there. The register clock slew now passes. 60
-  decoded-data buffer registers sit more than 47.05 ps from the mean
-  arrival at SS (worst 66.8 ps; also 8 at TT and 4 at FF): their gated
-  branches arrive after the mean already on the tree stage's estimates,
-  and the early-leaf step only delays early leaves (`runs/top_closure.rst`).
+- The top is not signed off. Its eleventh build (`top_signoff_eleventh`)
+  meets setup in every mode and corner but misses hold by 13.3 ps at FF in
+  the functional mode (159 endpoints; -2.4 ps at SS, -6.2 ps at TT) and by
+  14.5 ps in shift and capture, worst `dec0_data[4]` into
+  `u_dec_in.u_buffer0`, then the job queues' `entry_param` registers and
+  SRAM write pins. Hold read -2.0 ps at FF on the global routes and
+  -20.6 ps on the extracted routes before the ECO: the global routes'
+  estimate gives short nets 1.25 to 1.7 times their extracted wire
+  capacitance (and long nets 0.85 to 0.9 times), so short hold paths look
+  slower there than routed; the ECO's swaps won back 7.4 ps and then
+  found no cell with setup room on the worst hold paths
+  (`runs/top_closure.rst`). The ECO's repair-and-reroute step stays out of
+  the flow: on the sixth build's probe its slew buffers cost 70 ps of
+  setup, and on the seventh build's ECO database (scratch, electrical
+  repair off) its detailed reroute stalled at 1,194 violations.
+- 3 decoded-data buffer registers sit more than 47.05 ps from the mean
+  arrival at SS (worst 49.5 ps; none at TT or FF; 60 on the ninth build):
+  their gated branches arrive after the mean, 37.1 ps at most on the
+  global routes. Slew and capacitance now pass at every corner (7 slew
+  pins on the ninth build, 97 on the seventh).
 - The design review of the record back-pressure left two serious findings
   open (`doc/design_review.rst`): a held word delays other links' words
   behind it in its port buffer without bound, and a keep record held
@@ -180,17 +189,21 @@ In short:
   functional constraints now leave to shift), -220.4 ps from the
   decoded-data buffers to `dw_data`, and hold by -40.2 ps inside the
   decoded-data buffers (`runs/own_checks.rst`).
-- On the ninth build the targets table reads the top's latest register
-  at 613.0 ps at the slow corner against the 590 ps insertion target, and
-  the registers spread over 107.9 ps against 100 ps: the top's tree took
-  five lag buffers behind the root, one more than on the seventh build.
+- The top's registers spread over 130.7 ps on the eleventh build (sign-off's
+  skew), against 100 ps across levels; the tree took five lag buffers
+  behind the root.
 - The scripted ECO stage (`flow/eco.tcl`, with `flow/eco_hold.tcl` at the
   top) swaps threshold-voltage flavours on the routed database; on the sixth
   build it took setup from -107.5 to -29.4 ps in 34 swaps, on the
   seventh from -101.6 to -3.5 ps and hold from -16.4 to +0.9 ps in 216,
   on the eighth from -66.8 to -29.4 ps and hold from -22.2 to -3.1 ps
   in 63, and on the ninth from -38.5 to -6.6 ps and hold from -21.1 to
-  -7.7 ps in 62, each time until no cell was left to swap. The top's
+  -7.7 ps in 62, each time until no cell was left to swap; on the tenth
+  from -79.5 to -19.1 ps, with hold met in the functional mode, and on the
+  eleventh from -50.6 to +5.3 ps (setup met) and hold from -20.6 to
+  -13.2 ps in 102. Its functional session now goes on past a worst path
+  with no cell left to swap, endpoint by endpoint (58 further swaps on the
+  probe `top_probe_grviews`, which left one endpoint under 5 ps). The top's
   repair-and-reroute step (`flow/eco_hold_route.tcl`, set by
   `TOP_ECO_ROUTE`) is out of the flow: on the probe `top_probe_eco` it met
   hold (+2.3 ps) but left setup at -99.0 ps, because its slew buffers were
