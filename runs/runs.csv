@@ -101,3 +101,4 @@ top_route_eleventh,mlrx_top,eco,5.3,,-13.2,0 (global route),0 router violations,
 top_signoff_eleventh,mlrx_top,final,5.3,0.0,-14.5,0 (global route),0 router violations; DRC pass; LVS pass,9974,63764,sign-off 1.6d in the build folder beside link_signoff_rebuilt3: SIGNOFF FAIL (25 passed; electrical failed on its stale pending row and record on the ninth build's wire length; open slack clocks constrained); setup met in every mode and corner (func +5.3 +106.8 +148.5 ps); hold func -2.4 -6.2 -13.3 ps and test modes -5.0 -8.0 -14.5 ps; slew and capacitance pass (worst 311.5 ps SS); latency 517.4 ps skew 130.7 ps; port skew 49.5 ps SS (3 registers) 40.7 TT 36.5 FF; IR 0.566%; power 99.74 mW
 top_probe_grviews,mlrx_top,eco,-15.6,,-8.1,0 (global route),0 router violations after 10 passes,9948,63103,scratch: the RTL of c3ae8e7 and the flow of d661d43 on the partition's global-route views; setup -188.3 ps placed; -10.4 ps after the tree; global routes -9.6 ps (third pass 55 slew violations 71 buffers); extracted -81.3 ps; decision step 19 swaps to -15.4 ps then stopped on the enable of u_rob.u_release.g_read[0].u_gate (cloned); 58 swaps past it to -15.6 ps with only that endpoint under 5 ps; not signed off
 top_signoff_eleventh_electrical,mlrx_top,final,,,,,,,,sign-off 1.6d --only electrical record with its own output folder after the electrical pending row was removed: electrical PASS (19 of 19 items); record found no figure in such a run and failed; SIGNOFF FAIL
+top_probe_eco_route,mlrx_top,eco,5.3,,5.1,,695 router violations after 20 passes; stopped,,,scratch: flow/eco_hold_route.tcl on the eleventh build's ECO database with the top's global-route wrapper limited to the routing stage (its first try stopped on RSZ-0074 from that wrapper); 150 hold cells with hold +5.1 ps and setup +5.3 ps on estimated new nets; incremental detailed route of the whole top stalled at 695 violations (36180 9505 8505 1320 750 700 696 then 695) in 40 min 47 s; not extracted; stopped

@@ -161,8 +161,13 @@ In short:
   found no cell with setup room on the worst hold paths
   (`runs/top_closure.rst`). The ECO's repair-and-reroute step stays out of
   the flow: on the sixth build's probe its slew buffers cost 70 ps of
-  setup, and on the seventh build's ECO database (scratch, electrical
-  repair off) its detailed reroute stalled at 1,194 violations.
+  setup, and on the seventh and eleventh builds' ECO databases (scratch,
+  electrical repair off) its detailed reroute stalled at 1,194 and 695
+  violations (probe `top_probe_eco_route`, 150 hold cells). The top's
+  wrapper of the global routing stage's last reroute (`flow/backend_top.tcl`)
+  also runs its repair passes in that step's session, where it stopped the
+  probe's first try (`RSZ-0074`); it must be limited to the routing stage
+  before the step can be used.
 - 3 decoded-data buffer registers sit more than 47.05 ps from the mean
   arrival at SS (worst 49.5 ps; none at TT or FF; 60 on the ninth build):
   their gated branches arrive after the mean, 37.1 ps at most on the
