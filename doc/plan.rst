@@ -281,6 +281,13 @@ Hold at the fast corner is closed with data buffers, not with clock delay,
 because the insertion cap leaves no room for it. The HB delay cells, which
 the platform bars by default, are freed for hold repair. Hold buffers must
 stay under 8% of the standard-cell area in a partition and 10% at the top.
+At the top, the global routes' estimate puts the gated ``core_clk`` tree's
+long nets 20 to 27% under their extracted capacitance, so capture clocks
+arrive up to about 20 ps later routed than estimated at the fast corner
+(``runs/top_closure.rst``). The top is therefore routed twice: the first
+detailed route is extracted, each hold endpoint's loss from the global
+routes to extraction becomes a margin on its register's clock pin, and the
+hold repair on the same global routes and a second detailed route follow.
 Without an early SRAM clock, the 1,272 SRAM input pins (8 x 138 and 4 x 42)
 would each need about two buffers, because a scan flop launches in about
 36 ps at the fast corner against 50 ps of macro hold and 10 ps of

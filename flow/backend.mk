@@ -65,8 +65,8 @@ $(1)/cts.odb: $(1)/cts.inputs
 $(1)/route_global.odb: $(1)/route.inputs
 	LEVEL=$(2) STEP=global $$(OPENROAD) flow/route.tcl 2>&1 | tee $(1)/route.log
 
-$(1)/route.odb: $(1)/route_global.odb
-	LEVEL=$(2) STEP=detail $$(OPENROAD) flow/route.tcl 2>&1 | tee $(1)/route_detail.log
+$(if $(5),,$(1)/route.odb: $(1)/route_global.odb
+	LEVEL=$(2) STEP=detail $$(OPENROAD) flow/route.tcl 2>&1 | tee $(1)/route_detail.log)
 
 $(1)/eco.odb: $(1)/eco.inputs
 	LEVEL=$(2) STEP=swaps $$(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/eco.log
@@ -84,7 +84,29 @@ $(1)/final.gds $(1)/final.v: $(1)/final.odb
 endef
 
 $(eval $(call backend_stages,$(LINK),mlrx_link))
-$(eval $(call backend_stages,$(TOP),mlrx_top,$(TOP_ECO),$(TOP_ECO_ROUTE)))
+$(eval $(call backend_stages,$(TOP),mlrx_top,$(TOP_ECO),$(TOP_ECO_ROUTE),twice))
+
+# The top is routed twice (flow/route_hold.tcl): its first detailed route
+# is extracted, and the hold misses' loss from the global routes to
+# extraction becomes a margin on their registers' clock pins in a second
+# hold repair on the same global routes, which the second detailed route
+# then routes. The first route's files keep their own names.
+$(TOP)/route_first.odb: $(TOP)/route_global.odb
+	LEVEL=mlrx_top STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/route_first_detail.log
+	mv $(TOP)/route_drc.rpt $(TOP)/route_first_drc.rpt
+	mv $(TOP)/route_drc.count $(TOP)/route_first_drc.count
+	mv $(TOP)/route.odb $@
+
+$(TOP)/route_hold.inputs: $(TOP)/route_first.odb FORCE
+	@flow/hash_inputs.sh $@ $(TOP)/route_first.odb $(TOP)/route_global.odb $(TOP_SDC) \
+	  $(BACKEND_COMMON) flow/mlrx_top.tcl flow/route_hold.tcl $(LINK_FINAL_VIEWS) $(TOP_BACKEND) "$(TOOLS)"
+
+$(TOP)/route_global_hold.odb: $(TOP)/route_hold.inputs
+	LEVEL=mlrx_top STEP=measure $(OPENROAD) flow/route_hold.tcl 2>&1 | tee $(TOP)/route_hold_measure.log
+	LEVEL=mlrx_top STEP=repair $(OPENROAD) flow/route_hold.tcl 2>&1 | tee $(TOP)/route_hold.log
+
+$(TOP)/route.odb: $(TOP)/route_global_hold.odb
+	LEVEL=mlrx_top STEP=detail $(OPENROAD) flow/route_detail_top.tcl 2>&1 | tee $(TOP)/route_detail.log
 
 link-cts: $(LINK)/cts.odb
 link-route: $(LINK)/route.odb

@@ -154,6 +154,168 @@ if {$eco_mode eq "func"} {
   }
 }
 
+# Port registers clocked late: the functional session gives the clock gate
+# on the branch of each port register that arrives more than
+# port_skew_limit - port_skew_room ps after the mean arrival of core_clk's
+# registers at the slow corner the fastest flavour of its cell. On the
+# eleventh build three registers of the decoded-data buffers sat 49.5 ps
+# after that mean at SS, over the 47.05 ps (5% of core_clk's cycle) that
+# sign-off allows, behind clock gates of RVT (33.9 ps at SS on the worst
+# branch) that the tree builder hangs at the end of a 48 fF level-3 net
+# (run top_signoff_eleventh). The
+# port registers are those that an input port reaches, or that reach an
+# output port, through logic alone; the clock ports, scan_en and test_mode
+# are left out. A swap is kept where the worst late register gains, the
+# setup WNS stays at or above the hold step's floor and the hold WNS does
+# not fall (below the hold target). The hold steps below see the result,
+# and the test session reads the swaps from the list.
+set port_skew_limit 47.05
+set port_skew_room 5
+proc port_register_clock_pins {} {
+  set block [ord::get_db_block]
+  set regs {}
+  foreach direction {INPUT OUTPUT} {
+    set nets {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne $direction || [$bterm getNet] eq "NULL"} continue
+      if {[regexp {^(core_clk|lclk[0-9]*|scan_clk|scan_en|test_mode)$} [$bterm getName]]} continue
+      lappend nets [$bterm getNet]
+    }
+    set seen {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          dict set regs [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal])
+              && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  set pins {}
+  dict for {name inst} $regs {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend pins [get_pins [string map {\\ ""} "$name/[[$iterm getMTerm] getName]"]]
+      }
+    }
+  }
+  return $pins
+}
+# The arrival of core_clk at each pin at the slow corner and the mean over
+# all of the clock's registers, both as sign-off's port budgets count them
+# (midway between the early and the late arrival; ::clock_arrival, which
+# the constraints source)
+proc port_arrivals {pins} {
+  lassign [::clock_arrival::measure core_clk] name all means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set by_name {}
+  dict for {pin corners} $all {
+    if {[dict exists $corners slow]} {
+      dict set by_name [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  set arrivals {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[dict exists $by_name $name]} {
+      lappend arrivals [list $pin [dict get $by_name $name]]
+    }
+  }
+  return [list $mean $arrivals]
+}
+proc worst_port_offset {pins} {
+  lassign [port_arrivals $pins] mean arrivals
+  set worst 0.0
+  foreach item $arrivals {
+    set worst [expr {max($worst, abs([lindex $item 1] - $mean))}]
+  }
+  return $worst
+}
+# The clock gate above a register's clock pin, through buffers alone
+proc clock_gate_above {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+# The port registers' clock gates (see above), before the hold swaps
+set wns_before_ports [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$eco_mode eq "func"} {
+  set port_pins [port_register_clock_pins]
+  lassign [port_arrivals $port_pins] mean arrivals
+  set late_gates {}
+  set late 0
+  set ungated 0
+  foreach item $arrivals {
+    lassign $item pin time
+    if {$time - $mean <= $port_skew_limit - $port_skew_room} continue
+    incr late
+    set gate [clock_gate_above $pin]
+    if {$gate eq ""} {
+      incr ungated
+      continue
+    }
+    dict set late_gates [$gate getName] $gate
+  }
+  set offset_before [worst_port_offset $port_pins]
+  puts [format "ECO port skew: %d port registers on core_clk, mean %.1f ps at SS, worst %.1f ps from it; %d more than %.1f ps late, behind %d clock gates (%d behind none)" \
+    [llength $arrivals] $mean $offset_before $late [expr {$port_skew_limit - $port_skew_room}] [dict size $late_gates] $ungated]
+  dict for {name gate} $late_gates {
+    set old [$gate getMaster]
+    set fast [fastest_flavour $old]
+    if {$fast eq "" || [$fast getName] eq [$old getName]} {
+      puts "ECO port skew: $name is [$old getName], no faster flavour"
+      continue
+    }
+    set before [worst_port_offset $port_pins]
+    set hold_was [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    $gate swapMaster $fast
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set after [worst_port_offset $port_pins]
+    if {$after < $before && $wns >= min($setup_floor, $wns_before_ports) && $hold_now >= min($hold_was, $hold_target)} {
+      puts [format "ECO port skew: %s %s to %s, worst offset %.1f to %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
+        $name [$old getName] [$fast getName] $before $after $wns $hold_now]
+    } else {
+      $gate swapMaster $old
+      puts [format "ECO port skew: %s to %s refused (worst offset %.1f to %.1f ps, setup WNS %.1f ps, hold WNS %.1f to %.1f ps)" \
+        $name [$fast getName] $before $after $wns $hold_was $hold_now]
+    }
+  }
+  puts [format "ECO port skew: worst offset %.1f ps after the swaps (%.1f ps before)" \
+    [worst_port_offset $port_pins] $offset_before]
+}
+
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO hold: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
