@@ -152,6 +152,55 @@ stage, with the parasitics of sign-off run ``link_signoff_eco``, built by
      - 62.94
      - 1.27%, within the budget of under 8%
 
+Top of the twelfth build
+------------------------
+
+The table of the top of run ``top_route_twelfth`` (RTL of ``c3ae8e7``,
+the flow of ``fd789d7``, which routes the top twice with a second hold
+repair between the routes), with the parasitics of its sign-off run
+``top_signoff_twelfth``, built by ``make hold-table`` after that sign-off
+on the partition of run ``link_signoff_rebuilt3`` (whose own table is the
+one above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Buffers
+     - Area (um2)
+     - Share of 10,037.9 um2
+   * - Crossing
+     - 2
+     - 0.20
+     - 0.00%
+   * - Macro pin
+     - 2,672
+     - 270.85
+     - 2.70%
+   * - Scan chain
+     - 1,534
+     - 156.48
+     - 1.56%
+   * - Other
+     - 718
+     - 73.22
+     - 0.73%
+   * - Not attributed
+     - 2
+     - 0.20
+     - 0.00%
+   * - All
+     - 4,928
+     - 500.96
+     - 4.99%, within the budget of under 10%
+
+Against the eleventh build the top holds 602 more buffers (+61.5 um2), the
+second hold repair's, which put margins on the clock pins of 597 registers
+and macros from the first route's extraction (``runs/top_closure.rst``):
+401 more on scan paths, 148 more on other paths, 51 more at macro pins.
+The stage report counts 4,930 hold cells, by name and by delay-cell
+master, two more than the table.
+
 Top of the eleventh build
 -------------------------
 

@@ -6,9 +6,10 @@ in ASAP7. It holds four copies of the hardened link partition ``mlrx_link``
 in a row along its north edge and twelve SRAM macros along its south edge,
 and it routes on M1 to M7. You place it with its north edge toward the
 radios, its south edge toward the decoder pool and its east edge toward the
-MAC. The block is not signed off. Each figure below that comes from a run names
-it: the top level's are from its eleventh build (run ``top_route_eleventh``,
-sign-off run ``top_signoff_eleventh``), the partition's from its sign-off run
+MAC. Both levels end ``SIGNOFF PASS`` in the project's build folder; no
+release has been made yet. Each figure below that comes from a run names
+it: the top level's are from its twelfth build (run ``top_route_twelfth``,
+sign-off run ``top_signoff_twelfth``), the partition's from its sign-off run
 ``link_signoff_rebuilt3`` (``SIGNOFF PASS``), and a few older ones from the
 first full pass (runs ``link_route_first``, ``top_route_first``,
 ``link_signoff_first`` and ``top_signoff_first``). The open items at the
@@ -65,7 +66,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are on M7 straps 0.544 um wide, running north to south
 over the whole core, which you connect from M8. The flow puts them
-10.8 um apart, 29 pin shapes for each rail (run ``top_signoff_eleventh``); the
+10.8 um apart, 29 pin shapes for each rail (run ``top_signoff_twelfth``); the
 databases of the first full pass had them 21.6 um apart. The block has one supply domain.
 
 The specification allows 2% static IR drop per rail inside the block,
@@ -75,12 +76,12 @@ pins, and 0.5% inside each partition. Your grid's own drop up to the M7
 pins is outside this budget. The
 block's analysis assumes 3.0 mW for each of the eight 256x128 SRAMs and
 1.2 mW for each of the four 256x32 SRAMs. Sign-off found 0.566% (3.96 mV)
-in the top level (run ``top_signoff_eleventh``), within the share, after the
+in the top level (run ``top_signoff_twelfth``), within the share, after the
 top's grid was reworked (3.42% on ``VDD`` and 3.48% on ``VSS`` in the first
 pass), and 0.137% in the partition (run ``link_signoff_rebuilt3``). The
-block drew 99.7 mW in the bench's workload at the typical corner, the
+block drew 99.8 mW in the bench's workload at the typical corner, the
 partitions counted at 2.67 mW each from their own run and the SRAM macros
-at the power assumed above (run ``top_signoff_eleventh``).
+at the power assumed above (run ``top_signoff_twelfth``).
 
 Clocks
 ------
@@ -132,15 +133,15 @@ budget. The mean arrivals that sign-off measured are:
      - Fast
      - Run
    * - ``core_clk``, top
-     - 491.7 ps
-     - 376.9 ps
-     - 314.1 ps
-     - ``top_signoff_eleventh``
+     - 492.2 ps
+     - 377.3 ps
+     - 314.4 ps
+     - ``top_signoff_twelfth``
    * - ``scan_clk``, top, shift and capture
-     - 517.4 ps
-     - 395.6 ps
-     - 328.9 ps
-     - ``top_signoff_eleventh``
+     - 518.8 ps
+     - 396.7 ps
+     - 329.8 ps
+     - ``top_signoff_twelfth``
    * - ``lclk``, from the partition pin
      - 222.4 ps
      - 159.0 ps
@@ -153,13 +154,14 @@ budget. The mean arrivals that sign-off measured are:
      - ``link_signoff_rebuilt3``
 
 Each ``lclkN`` pin reaches its partition's ``lclk`` pin by wire alone, so
-the link budgets of the block count from the ``lclkN`` pin itself. These
-top figures are not signed off. At the slow corner the latest top register
-sits at 612.7 ps against 590 ps in the specification, the registers
-spread over 130.7 ps against 100 ps, and three port registers, all in
-the decoded-data port buffers, lie up to 49.5 ps from the mean against
-47.05 ps (``make targets-top`` and sign-off's clock check on the eleventh
-build; 603.6 ps, 200.2 ps and 146 ps in the first pass).
+the link budgets of the block count from the ``lclkN`` pin itself. At the
+slow corner the latest top register sits at 614.1 ps against 590 ps in the
+specification and the registers spread over 133.8 ps against 100 ps
+(``make targets-top`` and sign-off's clock check on the twelfth build;
+603.6 ps and 200.2 ps in the first pass). The port registers lie within
+40.6 ps of the mean against the 47.05 ps that sign-off allows, once the
+ECO gave the clock gates of two decoded-data buffer entries the SLVT
+flavour (53.1 ps before).
 
 Resets
 ------
@@ -373,19 +375,19 @@ an SRAM, at the slow and fast corners alike, is therefore an estimate, and
 so is the IR drop, which rests on the assumed macro power above.
 
 The partition is signed off (run ``link_signoff_rebuilt3``, ``SIGNOFF
-PASS``). The top level's eleventh build ends ``SIGNOFF FAIL`` (run
-``top_signoff_eleventh``), and each miss stands in ``signoff/pending`` with
-its figure. The ones that reach you are:
+PASS``), and so is the top level's twelfth build in the build folder (run
+``top_signoff_twelfth``, ``SIGNOFF PASS``, ``signoff/pending`` empty). Sign-off
+times the shift and capture modes at corners of their own with the
+partition's test view. What reaches you:
 
-- The top level meets setup in every mode and corner but misses hold by
-  13.3 ps (functional) and 14.5 ps (shift and capture) at the fast corner,
-  and by up to 5.0 ps at the slow corner, first on the decoded-data inputs
-  into the port buffers, so its timing models describe a block that does
-  not yet close.
-- Its latest register and its port register skew exceed the
-  specification, as given under Clocks.
-- Slew and capacitance pass at every corner (worst slew 311.5 ps at the
+- Setup and hold are met in every mode and corner with little room: setup
+  +2.7 ps at the slow corner, hold +3.5 ps at the fast corner.
+- Its latest register and its register skew exceed the specification, as
+  given under Clocks.
+- Slew and capacitance pass at every corner (worst slew 314.7 ps at the
   slow corner against 320 ps).
+- No release has been made: one ``make signoff`` from a clean checkout and
+  the release runs are still to come.
 - Its routing, DRC (no marker outside the stock rules) and LVS pass, and
   its IR drop is 0.566% against its 1.5%.
 - The first full pass's figures (setup -217.7 ps, IR drop 3.42%, 167

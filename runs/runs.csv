@@ -102,3 +102,10 @@ top_signoff_eleventh,mlrx_top,final,5.3,0.0,-14.5,0 (global route),0 router viol
 top_probe_grviews,mlrx_top,eco,-15.6,,-8.1,0 (global route),0 router violations after 10 passes,9948,63103,scratch: the RTL of c3ae8e7 and the flow of d661d43 on the partition's global-route views; setup -188.3 ps placed; -10.4 ps after the tree; global routes -9.6 ps (third pass 55 slew violations 71 buffers); extracted -81.3 ps; decision step 19 swaps to -15.4 ps then stopped on the enable of u_rob.u_release.g_read[0].u_gate (cloned); 58 swaps past it to -15.6 ps with only that endpoint under 5 ps; not signed off
 top_signoff_eleventh_electrical,mlrx_top,final,,,,,,,,sign-off 1.6d --only electrical record with its own output folder after the electrical pending row was removed: electrical PASS (19 of 19 items); record found no figure in such a run and failed; SIGNOFF FAIL
 top_probe_eco_route,mlrx_top,eco,5.3,,5.1,,695 router violations after 20 passes; stopped,,,scratch: flow/eco_hold_route.tcl on the eleventh build's ECO database with the top's global-route wrapper limited to the routing stage (its first try stopped on RSZ-0074 from that wrapper); 150 hold cells with hold +5.1 ps and setup +5.3 ps on estimated new nets; incremental detailed route of the whole top stalled at 695 violations (36180 9505 8505 1320 750 700 696 then 695) in 40 min 47 s; not extracted; stopped
+top_probe_holdsplit,mlrx_top,route,-50.6,,-20.6,,,,,scratch read of the eleventh build: hold paths at FF split on the global routes against the ECO extraction; 193 endpoints miss extracted; mean loss 22.2 ps = capture clock +20.0 ps launch +2.9 ps data -5.0 ps; SS 29.3 ps = +24.0 +8.7 -14.0; capture clocks behind long gated core_clk tree nets (clknet_3_1_0_clk 39.4 fF estimated 49.8 fF extracted)
+top_probe_calrc,mlrx_top,route,,,,,,,,scratch: least-squares fit of extracted C and R per layer over 40106 routed nets of the eleventh build (M2 0.172 fF/um 29.7 ohm/um; M4 0.212; M6 0.214; M2 R 29.7 against 46.2 in setRC); with the fitted figures on the global routes the mean hold loss on the 193 endpoints fell from 22.2 to 16.9 ps (capture clock +12.2 ps) and its spread over 14400 endpoints from 4.9 to 4.0 ps; per-register clock arrival moved -13.6 to +22.4 ps (sd 7.2) to extraction; not taken
+top_route_twelfth,mlrx_top,route_hold,4.5,0.0,7.0,0 (global route),,10038,64380,flow of fd789d7 on the eleventh build tree and global routes; first detailed route = eleventh route.odb (same inputs; measure read setup -50.6 hold -24.6/-20.6 ps as before); 4654 endpoint slacks under 15 ps; loss median 0.6 ps largest 51.6 ps; margins on 597 clock pins; hold repair from -33.2 ps (fast with margins) to +10.0 ps: 603 hold cells; 10 slew violations 13 buffers; 4930 hold cells 501.0 um2; utilization 74.58%
+top_route_twelfth,mlrx_top,route,-73.0,,,0 (global route),0 router violations after 12 passes; 0 antenna,,64380,second detailed route (40040 11138 9089 1176 333 161 56 29 29 1 1 0) in 36 min 35 s; extracted setup -73.0 ps before the ECO
+top_route_twelfth,mlrx_top,eco,2.7,,2.9,0 (global route),0 router violations,,64380,ECO: 30 setup swaps to +2.7 ps then no cell on the worst path; 3 swaps past it (1 endpoint under 5 ps); port skew step: worst 53.1 ps from mean 492.5 ps (3038 port registers) to 40.6 ps by u_dec_in.u_buffer1.g_entry[2] and [3] clock gates RVT to SLVT; functional hold +10.3 ps slow +2.9 ps fast so no hold swap; 4 slew swaps; test-mode hold +7.6/+1.4 ps then 1 swap to +3.5 ps fast; 40 swaps in all
+top_trial_corners,mlrx_top,final,,,-14.5,,,,,sign-off 1.6d on the eleventh build with a trial configuration: test modes at corners SS_test TT_test FF_test with the kit libraries and the partition test view; --only constrained and slack: constrained PASS (26 of 26) slack as before (test-mode hold -5.0 -8.0 -14.5 ps); --only corners PASS (17 of 17)
+top_signoff_twelfth,mlrx_top,final,2.7,0.0,3.5,0 (global route),0 router violations; DRC pass; LVS pass,10038,64380,sign-off 1.6d with --record in the build folder beside link_signoff_rebuilt3 and the test modes at corners SS_test TT_test FF_test: SIGNOFF PASS (29 checks passed; pending empty); func setup +2.7 +113.4 +154.8 ps; func hold +9.7 +12.3 +3.5 ps; shift and capture setup +712.1 ps hold +6.9 +11.7 +3.5 ps; port skew 40.6 ps SS 35.1 TT 34.5 FF (0 over); latency 518.8 ps skew 133.8 ps; worst slew 314.7 ps SS; IR 0.566%; power 99.76 mW
