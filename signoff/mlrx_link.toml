@@ -56,8 +56,8 @@ load_ff = 5.0
 # Code that no input reaches
 [[coverage.exclude]]
 module = "mlrx_link_reset"
-text = ["default: core_next = CORE_FREEZE;", "default: link_next = LINK_CLEAR;"]
-reason = "Every arm of both state decoders assigns a named state, so an unused code (6 and 7 on the core side, 5 to 7 on the link side) can only be a power-up value of the state flops, which have no reset. No input leads to one."
+text = ["default: link_next = LINK_CLEAR;"]
+reason = "Every arm of the link side's state decoder assigns a named state, so an unused code (5 to 7) can only be a power-up value of the state flops before the core side's link reset reaches them. No input leads to one."
 
 # Scan, added after synthesis
 [[inserted]]
@@ -80,7 +80,7 @@ reason = "The register port carries the top's 32-bit write word, and the partiti
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_side_rst_n", "u_reset.request", "u_reset.acknowledge", "u_reset.hold"]
+from = ["core_side_rst_n", "u_reset.request", "u_reset.acknowledge", "u_reset.hold", "u_reset.link_reset_n", "u_reset.u_link_reset_sync.stage2"]
 reason = "Levels of the reset handshake between the core and link sides, each taken into the other side through two flops"
 
 [[crossing]]

@@ -134,8 +134,8 @@ output_ns = [0.0, 5.0]
 # Code that no input reaches
 [[coverage.exclude]]
 module = "mlrx_link_reset"
-text = ["default: core_next = CORE_FREEZE;", "default: link_next = LINK_CLEAR;"]
-reason = "Every arm of both state decoders assigns a named state, so an unused code (6 and 7 on the core side, 5 to 7 on the link side) can only be a power-up value of the state flops, which have no reset. No input leads to one."
+text = ["default: link_next = LINK_CLEAR;"]
+reason = "Every arm of the link side's state decoder assigns a named state, so an unused code (5 to 7) can only be a power-up value of the state flops before the core side's link reset reaches them. No input leads to one."
 
 [[coverage.exclude]]
 module = "mlrx_regs"

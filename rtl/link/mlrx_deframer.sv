@@ -364,7 +364,8 @@ module mlrx_deframer (
   always_comb begin
     parse_start_length = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      parse_start_length = parse_start_length | (parse_start_select[lane] ? parse_data[32*lane+2 +: 14] : 14'd0);
+      parse_start_length = parse_start_length
+                         | (parse_start_select[lane] ? {parse_data[32*lane+2 +: 2], parse_data[32*lane+4 +: 12]} : 14'd0);
     end
   end
 

@@ -34,6 +34,7 @@ module mlrx_delim_check (
   localparam logic [7:0] CRC8_PRESET = crc8_advance(8'hFF, 16);
 
   logic [7:0] crc;
+  logic [7:0] crc_sent;
   logic       length_ok;
 
   // Compute the CRC-8 of bytes 0 and 1 as a flat XOR per bit
@@ -42,9 +43,15 @@ module mlrx_delim_check (
     assign crc[register_bit] = CRC8_PRESET[register_bit] ^ ^(lane[15:0] & ROW);
   end
 
-  assign length = lane[15:2];
+  // Reverse the register into byte 2, which carries c7 in bit 16
+  for (genvar register_bit = 0; register_bit < 8; register_bit++) begin : g_sent
+    assign crc_sent[7 - register_bit] = ~crc[register_bit];
+  end
+
+  // Join the two high length bits in bits 3 and 2 to the low twelve
+  assign length = {lane[3:2], lane[15:4]};
   assign length_ok = length == 14'd0 || (length >= 14'd30 && length <= 14'd11454);
-  assign valid = lane[31:24] == SIGNATURE && lane[23:16] == ~crc && length_ok;
+  assign valid = lane[31:24] == SIGNATURE && lane[23:16] == crc_sent && length_ok;
   assign start = valid && length != 14'd0;
 
 endmodule

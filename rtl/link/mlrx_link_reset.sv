@@ -15,12 +15,14 @@ module mlrx_link_reset (
   output logic active
 );
 
-  localparam logic [2:0] CORE_RUN     = 3'd0;
-  localparam logic [2:0] CORE_FREEZE  = 3'd1;
-  localparam logic [2:0] CORE_CLEAR   = 3'd2;
-  localparam logic [2:0] CORE_SETTLE  = 3'd3;
-  localparam logic [2:0] CORE_SETTLED = 3'd4;
-  localparam logic [2:0] CORE_RELEASE = 3'd5;
+  localparam logic [2:0] CORE_RUN        = 3'd0;
+  localparam logic [2:0] CORE_FREEZE     = 3'd1;
+  localparam logic [2:0] CORE_CLEAR      = 3'd2;
+  localparam logic [2:0] CORE_SETTLE     = 3'd3;
+  localparam logic [2:0] CORE_SETTLED    = 3'd4;
+  localparam logic [2:0] CORE_RELEASE    = 3'd5;
+  localparam logic [2:0] CORE_AWAIT_LOW  = 3'd6;
+  localparam logic [2:0] CORE_AWAIT_HIGH = 3'd7;
 
   localparam logic [2:0] LINK_RUN     = 3'd0;
   localparam logic [2:0] LINK_REQUEST = 3'd1;
@@ -32,8 +34,10 @@ module mlrx_link_reset (
   logic [2:0] core_state;
   logic [2:0] core_next;
   logic       core_start;
-  logic       restart;
   logic       hold;
+  logic       link_reset_n;
+  logic       link_reset_at_link_n;
+  logic       link_reset_at_core_n;
   logic       hold_at_link;
   logic [2:0] link_state;
   logic [2:0] link_next;
@@ -53,6 +57,19 @@ module mlrx_link_reset (
     .clk       (link_clk),
     .rst_n_in  (lnk_rst_n),
     .rst_n_out (link_pin_rst_n)
+  );
+
+  // Reset the link side from the core side and return the reset
+  mlrx_reset_sync u_link_reset_sync (
+    .clk       (link_clk),
+    .rst_n_in  (link_reset_n),
+    .rst_n_out (link_reset_at_link_n)
+  );
+
+  mlrx_sync u_link_reset_echo_sync (
+    .clk (core_clk),
+    .d   (link_reset_at_link_n),
+    .q   (link_reset_at_core_n)
   );
 
   // Cross the handshake levels
@@ -81,39 +98,46 @@ module mlrx_link_reset (
   );
 
   // Step the core side through freeze, clear and release
-  // The core pointers clear only after the link side acknowledges that it is
-  // frozen, and the hold stays two cycles past the clear, so that the link
-  // side sees the cleared pointers before it sees the hold fall. A reset that
-  // comes while the hold falls is kept and served after the acknowledgement.
-  assign core_start = ~core_pin_rst_n | request_at_core | restart;
+  // The link side's state and acknowledgement may still hold power-up
+  // values, and its clock may be stopped. The core side therefore resets the
+  // link side through u_link_reset_sync and waits until that reset shows on
+  // the link clock, and then takes only an acknowledgement that it has seen
+  // rise from 0. The core pointers clear only after that acknowledgement,
+  // and the hold stays two cycles past the clear, so that the link side sees
+  // the cleared pointers before it sees the hold fall.
+  assign core_start = ~core_pin_rst_n | request_at_core;
 
   always_comb begin
     case (core_state)
-      CORE_RUN:     core_next = core_start ? CORE_FREEZE : CORE_RUN;
-      CORE_FREEZE:  core_next = acknowledge_at_core ? CORE_CLEAR : CORE_FREEZE;
-      CORE_CLEAR:   core_next = (core_pin_rst_n & acknowledge_at_core) ? CORE_SETTLE : CORE_CLEAR;
-      CORE_SETTLE:  core_next = CORE_SETTLED;
-      CORE_SETTLED: core_next = CORE_RELEASE;
+      CORE_RUN:        core_next = core_start ? CORE_FREEZE : CORE_RUN;
+      CORE_FREEZE:     core_next = link_reset_at_core_n ? CORE_FREEZE : CORE_AWAIT_LOW;
+      CORE_AWAIT_LOW:  core_next = acknowledge_at_core ? CORE_AWAIT_LOW : CORE_AWAIT_HIGH;
+      CORE_AWAIT_HIGH: core_next = acknowledge_at_core ? CORE_CLEAR : CORE_AWAIT_HIGH;
+      CORE_CLEAR:      core_next = CORE_SETTLE;
+      CORE_SETTLE:     core_next = CORE_SETTLED;
+      CORE_SETTLED:    core_next = CORE_RELEASE;
       CORE_RELEASE: begin
-        if (acknowledge_at_core) begin
-          core_next = CORE_RELEASE;
-        end else if (core_start) begin
+        if (core_start) begin
           core_next = CORE_FREEZE;
+        end else if (acknowledge_at_core) begin
+          core_next = CORE_RELEASE;
         end else begin
           core_next = CORE_RUN;
         end
       end
-      default:      core_next = CORE_FREEZE;
     endcase
+
+    // Hold the handshake at its start while the core reset is low
+    if (!core_pin_rst_n) begin
+      core_next = CORE_FREEZE;
+    end
   end
 
   always_ff @(posedge core_clk) begin
     core_state <= core_next;
     core_side_rst_n <= (core_next == CORE_RUN);
-    hold <= (core_next == CORE_FREEZE) | (core_next == CORE_CLEAR)
-          | (core_next == CORE_SETTLE) | (core_next == CORE_SETTLED);
-    restart <= core_start & (core_next != CORE_FREEZE)
-             & ((core_state == CORE_SETTLE) | (core_state == CORE_SETTLED) | (core_state == CORE_RELEASE));
+    hold <= (core_next != CORE_RUN) & (core_next != CORE_RELEASE);
+    link_reset_n <= (core_next != CORE_FREEZE);
   end
 
   // Keep the pointers cleared until the core side runs again
@@ -121,8 +145,9 @@ module mlrx_link_reset (
                     | (core_state == CORE_SETTLED) | (core_state == CORE_RELEASE);
 
   // Step the link side through request, clear and acknowledge
-  // The link pointers clear only once the hold shows the core side frozen,
-  // and the acknowledgement follows the clear by one cycle.
+  // The link pointers clear only once the hold or the core side's link reset
+  // shows the core side frozen, and the acknowledgement follows the clear by
+  // one cycle.
   always_comb begin
     case (link_state)
       LINK_RUN: begin
@@ -148,6 +173,11 @@ module mlrx_link_reset (
       end
       default:      link_next = LINK_CLEAR;
     endcase
+
+    // Clear the link side while the core side resets it
+    if (!link_reset_at_link_n) begin
+      link_next = LINK_CLEAR;
+    end
   end
 
   always_ff @(posedge link_clk) begin
