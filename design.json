@@ -127,7 +127,10 @@
       "+test=reset_link",
       "+test=backpressure",
       "+test=short_mpdu",
-      "+test=mac_stall"
+      "+test=mac_stall",
+      "+test=std_delim",
+      "+test=ack_drop,bar_ack",
+      "+test=reg_reset,bar_race"
     ]
   },
   "spec": "doc/interface.rst",

@@ -204,22 +204,18 @@ and 72-byte MPDUs.
        is late by the whole hold, and once A's next job moves to ``dec1``
        both ports can stop for all four links.
      - serious
-     - None in this change. The interface specification exempts only PPDUs
-       whose words were held, and B's words behind A's are held too. The
-       fix proposed, records that are never held (far moves merged into one
-       pending move, MPDUs of other TIDs dropped and counted when the top's
-       list is full, as words are when no page is free), is open. A
-       prototype of it in the top's reorder window (records taken every
-       cycle, far moves merged into one pending move, other-TID records
-       dropped when their queue is full) passed seven of the nine bench runs
-       but lost other-TID MPDUs whenever a burst outran the four-entry
-       other-TID queue, also with ``m_axis_tready`` at 1 (14 of 32 in the
-       burst of ``mac_stall``), and took the block-ack protocol model from
-       2.5 to 8.3 million states, past its five-minute limit. It was not
-       taken.
-     - bench ``hol_block``, which fails on the current RTL (ports silent for
-       4,007 cycles, 28 of 32 agreement PPDUs late, ack latency up to
-       58.4 ns); run by ``make bench-findings``, outside sign-off's list
+     - Partly fixed. Each port buffer is an eight-entry store that offers
+       its oldest word whose link may leave, so B's words pass A's held
+       words in either buffer. The pool may still spend every credit of a
+       port on A's words, which then fill the buffer, and B's words wait in
+       the pool. The interface specification states both. Records that are
+       never held (MPDUs of other TIDs dropped when the top's list is full)
+       would end it but lose MPDUs, which the specification forbids.
+     - bench ``hol_latency`` (B's ack latency within the limit, and both
+       ports moving while A is held), which fails on the current RTL in its
+       second part (12 of 28 PPDUs of the other links not taken in while A
+       is held), and ``hol_block``; both run by ``make bench-findings``,
+       outside sign-off's list
    * - 2
      - A word held at its buffer's head would count as a write candidate, so
        the release engine would avoid its bank forever and never release
@@ -237,13 +233,13 @@ and 72-byte MPDUs.
        after ``rel`` has passed it and is dropped. A far record of another
        link or a hole skip does the same.
      - serious
-     - None in this change. The same race existed for a few cycles before;
-       the hold makes the record's delay unbounded. Fixed by the proposal of
-       1, or by keeping the release walk behind the SN of every keep record
-       that a partition still holds.
-     - bench ``bar_race``, which fails on the current RTL (five of its eight
-       cases lose the acknowledged MPDU); run by ``make bench-findings``,
-       outside sign-off's list
+     - Fixed. After every move (BAR, far record, hole skip) the release walk
+       skips an unstored SN only once every record that a partition scored
+       before the move has reached the top, and a keep record that ``rel``
+       has not passed is stored. A far record's move waits as one pending
+       move, so no record stalls on it.
+     - benches ``bar_race`` and ``ack_drop`` (BAR, far MPDU of another link,
+       hole timeout)
    * - 4
      - The specification did not say when the flush count closes a job. If
        a job closed on its last word's arrival, a word held behind another

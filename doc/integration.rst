@@ -174,8 +174,13 @@ the top while MPDUs already complete are still released. You must hold a
 reset low for at least three cycles of its own domain's clock with that
 clock running. No port takes a transfer while the logic behind it is in
 reset. After a core reset the block returns eight credits on each
-decoded-data port before the pool may send a word, and a register request
-held high during the reset is served once it ends. The interface
+decoded-data port before the pool may send a word. A register request held
+high during the reset is served once it ends, unless the block had
+acknowledged it before the reset; then it is not served again, and the
+block waits for ``reg_req`` to fall before it takes another. At power-up,
+``lnkN_evt_ready`` and ``lnkN_bmp_valid`` can show their power-up values for
+the first 4 ``lclkN`` cycles after ``lclkN`` starts, so the link's
+transmitter must not take a bitmap word in that time. The interface
 specification gives what each reset does, when each output falls and the
 first access after it (Goldfinch-MLRX interface, Clocks and resets).
 

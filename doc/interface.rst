@@ -52,9 +52,17 @@ Every reset is synchronized into each clock domain by two flip-flops, so a
 reset must be held low for at least three cycles of the clock of its own
 domain (``core_clk`` for ``core_rst_n``, ``lclkN`` for ``lnkN_rst_n``), with
 that clock running. A core reset reaches the link sides by the handshake
-below, so it has no minimum length in ``lclkN`` cycles. A domain takes its reset only while its clock runs. A link side whose
-``lclkN`` is stopped takes a core reset when the clock starts again, and the
-core side of that partition waits for it.
+below, so it has no minimum length in ``lclkN`` cycles. A domain takes its
+reset only while its clock runs. A link side whose ``lclkN`` is stopped takes
+a core reset when the clock starts again, and the core side of that partition
+waits for it. From any power-up state, and also when ``lclkN`` is stopped at
+power-up, the link side (its event FIFO and bitmap output) is cleared before
+the partition's core side runs, so no event, job or counter update comes
+from a link before its PHY sends an event. The flip-flops have no
+asynchronous clear, so ``lnkN_evt_ready`` and ``lnkN_bmp_valid`` can show
+their power-up values for the first 4 ``lclkN`` cycles after ``lclkN``
+starts. The transmitter must not take a bitmap word in that time, for
+example by keeping its own side in reset for those cycles.
 
 Reset of the core domain (``core_rst_n``)
    Clears every core-domain state of the top and of the four partitions:
@@ -84,6 +92,11 @@ Reset of link N (``lnkN_rst_n``)
    is never taken for a new job. After the reset, the partition's scoreboard
    takes the shared window start from the top before it scores anything.
 
+   The partition's core side and its registers take the reset within 4
+   ``core_clk`` plus 3 ``lclkN`` cycles after ``lnkN_rst_n`` falls, and the
+   top has discarded link N's jobs with no descriptor offered and is flushing
+   its words within 7 ``core_clk`` plus 3 ``lclkN`` cycles.
+
 Transfers during reset
    No port accepts a transfer while the logic behind it is in reset:
    ``lnkN_evt_ready`` is 0 while the link side of partition N is in reset
@@ -97,11 +110,11 @@ Transfers during reset
    offered on a job port when a link reset came stays offered, unchanged,
    until it is accepted.
 
-   A core reset reaches a link side through two synchronizers, so
-   ``lnkN_evt_ready`` and ``lnkN_bmp_valid`` fall within 6 ``core_clk`` plus
-   4 ``lclkN`` cycles after ``core_rst_n`` falls. An event that the link side
-   accepts in that time, and a bitmap that it is sending, are cut off by the
-   reset: the event is discarded and the bitmap stops without its last word.
+   ``lnkN_evt_ready`` and ``lnkN_bmp_valid`` fall within 4 ``lclkN`` cycles
+   after ``lnkN_rst_n`` falls. A core reset reaches a link side through two
+   synchronizers, so they fall within 6 ``core_clk`` plus 4 ``lclkN`` cycles
+   after ``core_rst_n`` falls. An event accepted in that time is discarded,
+   and a bitmap being sent stops without its last word.
 
 Link events (north edge, ``lclkN`` domain)
 ------------------------------------------
@@ -155,9 +168,10 @@ deadline is ``time + 16 * budget`` modulo 65,536, where ``time`` is the
 16-bit time base (a free-running count of ``core_clk`` cycles since the core
 reset) when the event reaches the job sequencer. The job table has ``JOBS``
 slots (20 as built, of the 16 to 48 that the parameter takes) and the
-register ``JOB_LIMIT`` can lower the number in use.
-While every usable slot is taken, the event FIFO fills and
-``lnkN_evt_ready`` goes to 0. The event FIFO holds 8 events.
+register ``JOB_LIMIT`` can lower the number in use. While every usable slot
+is taken, the partition takes up to 11 more events before ``lnkN_evt_ready``
+goes to 0. They wait in the event FIFO, which holds 8, and in the registers
+on either side of it.
 
 Job ports (south edge, ``core_clk``)
 ------------------------------------
@@ -207,7 +221,8 @@ descriptor is accepted. The descriptor is:
      - the event's parameter field for this type
 
 The top holds the jobs of each link in a queue of two and takes a job from
-a partition only as a whole, with its three descriptors. Each job port
+a partition only as a whole, with its three descriptors. A job leaves the
+queue once each of its three descriptors has been offered. Each job port
 issues, among the four links, the descriptor of its type with the earliest
 deadline. Deadlines are compared as ``(deadline - time)`` read as a signed
 16-bit number; on a tie the lower link number goes first. Within one link,
@@ -265,19 +280,19 @@ bank, in which case the older one goes and the other waits one cycle.
 A partition stops taking words when the top stops taking its MPDU records,
 which happens when the MAC holds ``m_axis_tready`` at 0 for long while MPDUs
 arrive whose records wait for the release engine (MPDUs of another TID,
-which leave in arrival order, and MPDUs beyond the window end, which move
-the window). The top then keeps that link's words in the port buffer that
-holds them and returns no credit for them, so the pool soon runs out of
-credits on that port and stops. Words of other links behind them in the same
-buffer wait as well, and so can the other port, once it holds a later word
-of the held link. A held word is not a write candidate: it takes no part in
-the bank arbitration of the payload store until it is delivered. No word, record or MPDU is lost or dropped because of
-such a stall: once the MAC takes beats again, the records drain, the
-partition takes words again, and they follow in their order. The same hold
-can occur with ``m_axis_tready`` at 1 while such records arrive faster than
-the release engine places them. The ack latency of a PPDU whose words were
-held in this way is longer by the hold, so the ack latency limit applies to
-PPDUs whose words were taken without a hold. A run of one-word PPDUs whose
+which leave in arrival order). The top then keeps that link's words in the
+port buffer that holds them and returns no credit for them. A word of a
+link whose partition is ready is not held behind a held word, in the same
+buffer or in the other one. The pool may spend any credit on the held
+link's words, so a held link can take every entry of a buffer, and the pool
+then sends nothing on that port until the hold ends. A held word is not a write candidate: it takes
+no part in the bank arbitration of the payload store until it is delivered.
+No word, record or MPDU is lost or dropped because of such a stall: once the
+MAC takes beats again, the records drain, the partition takes words again,
+and they follow in their order. The same hold can occur with
+``m_axis_tready`` at 1 while such records arrive faster than the release
+engine places them. The ack latency of a PPDU of the held link is longer by
+the hold (see Latency and rate). A run of one-word PPDUs whose
 words each cut off an MPDU makes a record in every word, and such a link
 takes about one word every two cycles.
 
@@ -292,26 +307,46 @@ Decoded stream format
 The words of the jobs of one PPDU, in order, form the PPDU's A-MPDU. The
 A-MPDU starts at byte 0 of the PPDU's first word. It is a sequence of
 delimiters, each on a 4-byte boundary and followed by its MPDU, padded to the
-next 4-byte boundary.
+next 4-byte boundary. The delimiter is the MPDU delimiter of IEEE 802.11 for
+VHT, HE and EHT PPDUs. Its bits are numbered as in the 32-bit little-endian
+word of its four bytes, so bit B0 is bit 0 of byte 0 and B31 is bit 7 of
+byte 3, which is also the order in which they are sent.
 
 .. list-table::
    :header-rows: 1
 
-   * - Byte of the delimiter
-     - Content
-   * - 0, 1
-     - bit 0 of byte 0: end of frame (ignored); bit 1: reserved; bits 2 to 15
-       of the 16-bit little-endian value: MPDU length in bytes, FCS included
-   * - 2
-     - CRC-8 of bytes 0 and 1
-   * - 3
-     - signature, 0x4E
+   * - Bits
+     - Field
+     - Meaning
+   * - B0
+     - EOF
+     - end of frame, ignored
+   * - B1
+     - reserved
+     - ignored
+   * - B3:B2
+     - length high
+     - bits [13:12] of the MPDU length
+   * - B15:B4
+     - length low
+     - bits [11:0] of the MPDU length
+   * - B23:B16
+     - CRC
+     - CRC-8 of B0 to B15
+   * - B31:B24
+     - signature
+     - 0x4E
 
-The CRC-8 uses the polynomial x^8 + x^2 + x + 1. The register starts at
-0xFF and takes the 16 bits of bytes 0 and 1 in the order byte 0 bit 0 first,
-byte 1 bit 7 last: for each bit, the feedback is register bit 7 XOR the data
-bit, the register shifts left by one, and if the feedback is 1 it is XORed
-with 0x07. Byte 2 holds the ones' complement of the final register.
+The MPDU length is 14 bits and counts the MPDU's bytes, FCS included.
+
+The CRC-8 is the HT-SIG CRC, with the polynomial x^8 + x^2 + x + 1. The
+register (c7 to c0) is preset to ones and takes B0 to B15 in that order. For
+each bit, the feedback is c7 XOR the data bit, the register shifts left by
+one, and if the feedback is 1 it is XORed with 0x07. The final register is
+complemented and sent c7 first, so B16 is the complement of c7 and B23 the
+complement of c0. Because an octet is sent bit 0 first, byte 2 holds the
+complemented register in reversed bit order. The null delimiter (length 0,
+EOF 0) is thus the word 0x4E140000, bytes 00 00 14 4E.
 
 A delimiter is valid when its signature and CRC-8 match and its length is 0
 or lies in 30 to 11,454. A length of 0 is a padding delimiter: the parser
@@ -466,21 +501,30 @@ The window (``ws``) moves:
 - to ``SN - 1023`` when a record with the verdict far has an SN from
   ``ws + 1024`` to ``ws + 2047``;
 - to ``SSN`` when you write the ``BAR`` register with an ``SSN`` ahead of
-  ``ws``;
+  ``ws``, and ``reg_ack`` of that write comes once this move is made,
+  including any wait below;
 - past a hole, to the next stored SN, when a later SN of the window is
-  stored and either the SN at ``ws`` has been missing for
-  ``REORDER_TIMEOUT`` cycles or fewer than 8 pages are free.
+  stored and either the timeout of ``REORDER_TIMEOUT`` cycles has expired or
+  fewer than 8 pages are free. The timeout counts from the first cycle in
+  which a later SN of the window is stored while the SN at ``ws`` is missing.
 
 SNs that a move passes are released in SN order if stored, and skipped if
-not. Until the release engine has passed them, ``rel`` stays behind ``ws``,
-and a new MPDU whose SN is 1,024 or more ahead of ``rel`` is dropped
-unscored (verdict far), because its descriptor row is still in use. A
-duplicate is dropped however it was found, by a partition's scoreboard or by
-the top finding the SN already stored.
+not. A move never drops an SN whose keep record a partition still holds
+(its bit set in that link's bitmap, its record not yet at the top). After a
+move the release walk skips an SN only once every record that a partition
+scored before the move has reached the top, and a keep record that ``rel``
+has not passed is stored, so every acknowledged MPDU is released once, in
+SN order, before the SNs that the move leaves. Until the release engine has passed them,
+``rel`` stays behind ``ws``, and a new MPDU whose SN is 1,024 or more ahead
+of ``rel`` is dropped unscored (verdict far), because its descriptor row is
+still in use. A duplicate is dropped however it was found, by a partition's
+scoreboard or by the top finding the SN already stored.
 
 Two limits keep the partitions' view of the window safe. No move may leave
 ``ws`` 2,048 or more ahead of ``rel``: such a move, a BAR included, waits
-until the release engine has caught up. The window moves by a record, a
+until the release engine has caught up. A far record is dropped at once and
+its move waits as one pending move, which a later far record whose SN lies
+ahead of it replaces. The window moves by a record, a
 BAR or a hole skip at most once in three cycles, so that every partition
 has taken one broadcast value before the next.
 
@@ -590,8 +634,17 @@ The port uses a four-phase handshake. You raise ``reg_req`` with
 ``reg_ack``. A new request may start once ``reg_ack`` is 0. The block
 synchronizes ``reg_req`` into ``core_clk`` with two flip-flops and samples
 the other inputs after that. Every access is acknowledged, including one to
-an unmapped address, which reads 0 and ignores a write. A request that is
-high while the core domain is in reset is served after the reset ends.
+an unmapped address, which reads 0 and ignores a write. A request gets
+one acknowledge, and ``reg_ack`` never rises while ``reg_req`` is low. A
+request that is high while the core domain is in reset is served after the
+reset ends, unless it had been acknowledged before the reset. Such a request is
+not served again, and the block waits for ``reg_req`` to be low before it
+takes another. If a core reset cleared ``reg_ack`` before you lowered
+``reg_req``, hold ``reg_req`` low for at least two ``core_clk`` cycles, so
+that the block sees the end of the request.
+
+Bits outside the fields listed in the register tables read 0 and ignore
+writes.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -623,7 +676,9 @@ Top registers
      - ``BAR``
      - WO
      - --
-     - write [11:0] with the SSN of a block-ack request; reads 0
+     - write [11:0] with the SSN of a block-ack request; reads 0.
+       ``reg_ack`` rises once ``ws`` has moved to the SSN, or at once if the
+       SSN is not ahead of ``ws``
    * - 0x0010
      - ``WINDOW``
      - RO
@@ -644,7 +699,8 @@ Top registers
      - ``DROPPED``
      - RO
      - 0
-     - MPDU records not released, whatever the reason
+     - MPDU records that reached the top and were not released. Records
+       lost in a partition at its link reset are not counted.
    * - 0x0020
      - ``UNSTORED_WORDS``
      - RO
@@ -672,7 +728,8 @@ Link registers
 ~~~~~~~~~~~~~~
 
 The registers of link N are at ``0x1000 + 0x100 * N`` plus the offset below.
-They clear on a core reset and on a reset of link N.
+They clear on a core reset and on a reset of link N. A write while the
+partition is held in reset is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -691,12 +748,13 @@ They clear on a core reset and on a reset of link N.
      - ``JOB_LIMIT``
      - RW
      - ``JOBS``
-     - [5:0] slots in use, 1 to ``JOBS``; a write outside that range is clamped
+     - [5:0] slots in use, 1 to ``JOBS``. Only bits [5:0] are written. 0
+       reads 1, and a value above ``JOBS`` reads ``JOBS``.
    * - 0x08
      - ``EVENTS``
      - RO
      - 0
-     - job events accepted
+     - job events taken from the event FIFO by the job sequencer
    * - 0x0C
      - ``EVENT_ERRORS``
      - RO
@@ -769,7 +827,9 @@ Latency and rate
        85% for MPDUs of 72 bytes with both south ports writing at full rate
    * - release walk
      - ``rel`` passes at least one SN per cycle, and a group of eight SNs
-       (aligned to eight) with none stored in one cycle
+       (aligned to eight) with none stored in one cycle, except that after a
+       move it waits at an SN that is not stored until the records that the
+       partitions scored before the move have reached the top
    * - payload store
      - the south ports can write up to two words per cycle and the release
        engine reads one, so a sustained input of more than one word per
@@ -778,7 +838,9 @@ Latency and rate
      - from the rising ``core_clk`` edge that takes a PPDU's last decoded
        word at the south edge to the ``lclkN`` edge at which the first word
        of its bitmap (the header) is valid at the north edge: at most 9
-       ``core_clk`` and 5 ``lclkN`` cycles, 16.28 ns
+       ``core_clk`` and 5 ``lclkN`` cycles, 16.28 ns, for every PPDU except
+       one of a link whose own partition held ``dw_ready`` at 0 while the
+       PPDU's words waited
 
 Partition ports
 ---------------
@@ -818,7 +880,9 @@ on both sides of the boundary.
      - MPDU record
    * - ``pd_addr[10:0]``, ``pd_lane[1:0]``
      - out
-     - word address of the MPDU's first byte and its 4-byte lane in that word
+     - word address of the MPDU's first byte and its 4-byte lane in that
+       word. For an MPDU with no byte in the PPDU, they give its delimiter's
+       place.
    * - ``pd_length[13:0]``, ``pd_sn[11:0]``, ``pd_tid[3:0]``
      - out
      - MPDU length, FCS included, and its SN and TID
@@ -853,9 +917,15 @@ on both sides of the boundary.
        not been taken on ``pd_``; the top frees no page of this link from
        that page on
 
+``dw_ready`` and ``st_active`` fall within 4 ``core_clk`` cycles after
+``core_rst_n`` falls.
+
 On ``pd_`` and ``jd_`` the ready input of the partition is a grant. The
 partition sends a record, with valid at 1 for one cycle, only in the cycle
-after it has sampled ready at 1, and the top takes every record sent. Because
+after it has sampled ready at 1, and in that cycle it sends its oldest
+record if it holds one. The top takes every record sent. A partition scores
+an MPDU against the ``cfg_ws`` that it sampled in the cycle before, and the
+record enters its queue in the next cycle. Because
 ready is registered on both sides, up to three records can be on the way
 when the top lowers ready, and the top keeps room for them.
 

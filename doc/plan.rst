@@ -169,8 +169,9 @@ Only the last word of a PPDU can add a second record, for an MPDU that
 begins in it and is cut off, and the word before it then makes none. The
 partition takes every word that arrives, whatever ``dw_ready`` is. The top
 keeps a stopped link's words in their port buffer and returns no credit for
-them, so the pool runs out of credits on that port, and the words of other
-links behind them wait. Eight entries are the fewest that leave room for
+them. Each buffer offers its oldest word whose link may leave, so words of
+other links pass them, but once the stopped link's words fill a buffer the
+pool has no credit left on that port. Eight entries are the fewest that leave room for
 the two records that 30-byte MPDUs at one word per cycle can have inside
 the deframer, so such a link stops only while one of its records waits in
 the queue for a grant.
@@ -330,10 +331,10 @@ cycles, which keeps one more credit in the loop, so one word fewer can
 queue behind the conflicts. With a three-cycle hold a port buffer still held
 up to four words when a job's last word left it, and the ack latency reached
 16.6 ns on some seeds of the reset run (runs/rtl_fixes.rst). The bench measures the figure in its workload and
-reset runs. A word held because its partition's record queue is full, and
-every word behind it in the same port buffer, waits for as long as the hold
-lasts, which the budget does not cover (design review of the record
-back-pressure, finding 1).
+reset runs. A word held because its partition's record queue is full waits
+for as long as the hold lasts, which the budget does not cover. Words of
+other links pass it, unless the held link's words fill the port buffer
+(design review of the record back-pressure, finding 1).
 
 Floorplan
 ---------

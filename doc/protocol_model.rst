@@ -145,8 +145,9 @@ deadlock.
 Rules the models rely on
 ------------------------
 
-The interface specification is silent on the points below, and the models
-take the rule given here. The last column says which run fails without it.
+The models take the rules below. Where the interface specification states a
+rule of its own, the models follow it, except in the verdict order. The last
+column says which run fails without the rule.
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +180,10 @@ take the rule given here. The last column says which run fails without it.
        bank has priority and the read waits a cycle.
      - ``rob_pipeline rows``: release read the descriptor of another SN
    * - lag of ``rel``
-     - No move may leave ``ws`` 2,048 or more ahead of ``rel``. A record that
-       would do so waits in the check stage (``pd_ready`` 0), and a BAR waits
-       (``reg_ack`` later), until the release walk has caught up.
+     - No move may leave ``ws`` 2,048 or more ahead of ``rel``. The move of a
+       record that would do so waits as one pending move, while the record
+       is dropped as far, and a BAR waits (``reg_ack`` later), until the
+       release walk has caught up.
      - ``ba_messages window``: rel passes ws
    * - window broadcast
      - No move of ``ws`` is made until every partition has taken the previous
@@ -201,14 +203,17 @@ take the rule given here. The last column says which run fails without it.
        MPDUs would turn old.
      - (decision)
    * - verdict order
-     - In the window, a set bit gives *duplicate*. Otherwise an MPDU with a
-       word not stored gives *unstored* before the far test.
+     - In the window, a set bit gives *duplicate*. Otherwise the message
+       model checks *unstored* (a word not stored) before the far test. The
+       interface specification's scoring table, which the RTL follows, tests
+       far (``r >= 1,024``) first. Both orders drop the MPDU unscored, so they
+       differ only in the verdict code.
      - (decision)
    * - other TID, not stored
      - Dropped, without a window move.
      - (decision)
    * - moves in one cycle
-     - At most one move of ``ws`` a cycle, in the order BAR, record, hole
+     - At most one move of ``ws`` a cycle, in the order record, BAR, hole
        skip, in-order advance. A BAR is applied in a cycle without a record
        move.
      - (decision)
@@ -357,6 +362,3 @@ What the models leave out
   walk; and the release engine reads up to three words ahead of address
   order. The pipeline model still updates the tables in the decision cycle
   and reads in order.
-- The message model checks the verdicts in the order duplicate, unstored,
-  far; the specification's order puts far (``r >= 1,024``) before unstored.
-  Both drop the MPDU unscored, so only the verdict code differs.

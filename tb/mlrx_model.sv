@@ -96,17 +96,22 @@ package mlrx_model_pkg;
     return reference + d;
   endfunction
 
-  // Delimiter CRC-8: x^8 + x^2 + x + 1, start 0xFF, byte 0 bit 0 first, complemented
+  // Delimiter CRC-8 byte: x^8 + x^2 + x + 1 over B0 to B15, register preset
+  // to ones. The complemented register goes out c7 first and an octet goes out
+  // bit 0 first, so bit 0 of byte 2 carries the complement of c7.
   function automatic byte unsigned crc8_delim(byte unsigned b0, byte unsigned b1);
     bit [7:0] r = 8'hFF;
     bit [15:0] d = {b1, b0};
+    byte unsigned sent;
     for (int i = 0; i < 16; i++) begin
       bit feedback = r[7] ^ d[i];
       r = {r[6:0], 1'b0};
       if (feedback)
         r = r ^ 8'h07;
     end
-    return ~r;
+    for (int i = 0; i < 8; i++)
+      sent[i] = ~r[7 - i];
+    return sent;
   endfunction
 
   // FCS: IEEE 802.3 CRC-32, table driven
@@ -143,10 +148,21 @@ package mlrx_model_pkg;
     return ~c;
   endfunction
 
-  function automatic bit [31:0] delimiter(int length);
+  // MPDU delimiter: B0 EOF, B1 reserved, B2-B3 length bits 13:12, B4-B15 length bits 11:0
+  function automatic bit [31:0] delimiter(int length, bit eof = 0);
     bit [15:0] field;
-    field = 16'(length << 2);
+    field = {12'(length), 2'(length >> 12), 1'b0, eof};
     return {8'h4E, crc8_delim(field[7:0], field[15:8]), field[15:8], field[7:0]};
+  endfunction
+
+  function automatic int delimiter_length(bit [31:0] d);
+    return int'({d[3:2], d[15:4]});
+  endfunction
+
+  function automatic bit delimiter_valid(bit [31:0] d);
+    int length = delimiter_length(d);
+    return d[31:24] == 8'h4E && d[23:16] == crc8_delim(d[7:0], d[15:8])
+           && (length == 0 || (length >= MIN_MPDU && length <= MAX_MPDU));
   endfunction
 
   // Random streams
@@ -224,6 +240,7 @@ package mlrx_model_pkg;
     int tid;
     int length;
     bit fcs_bad;
+    bit eof = 0;
     int offset = -1;
   endclass
 
@@ -527,7 +544,7 @@ package mlrx_model_pkg;
             d = delimiter(e.length);
             d[31:24] = 8'h4F;
           end
-          default: d = delimiter(e.length);
+          default: d = delimiter(e.length, e.eof);
         endcase
         for (int b = 0; b < 4; b++)
           p.stream.push_back(d[8*b +: 8]);
@@ -573,9 +590,14 @@ package mlrx_model_pkg;
       byte unsigned m[$];
       bit [31:0] fcs;
       bit [31:0] noise;
+      // Redraw a payload word that reads as a valid delimiter, so that a
+      // parser stepping through the MPDU of a bad delimiter finds none there
       for (int i = 0; i < e.length - 4; i++) begin
-        if (i % 4 == 0)
+        if (i % 4 == 0) begin
           noise = payload_random.next();
+          while (delimiter_valid(noise))
+            noise = payload_random.next();
+        end
         m.push_back(noise[8*(i%4) +: 8]);
       end
       if (e.length - 4 > 24) begin
@@ -598,11 +620,9 @@ package mlrx_model_pkg;
       int pos = 0;
       int n = p.stream.size();
       while (pos + 4 <= n) begin
-        byte unsigned b0 = p.stream[pos];
-        byte unsigned b1 = p.stream[pos + 1];
-        int length = int'({b1, b0}) >> 2;
-        bit valid = p.stream[pos + 3] == 8'h4E && p.stream[pos + 2] == crc8_delim(b0, b1)
-                    && (length == 0 || (length >= MIN_MPDU && length <= MAX_MPDU));
+        bit [31:0] d = {p.stream[pos + 3], p.stream[pos + 2], p.stream[pos + 1], p.stream[pos]};
+        int length = delimiter_length(d);
+        bit valid = delimiter_valid(d);
         Copy c;
         int start;
         if (!valid) begin

@@ -37,13 +37,47 @@ module mlrx_model_test;
     bit [23:0] value;
     bit [15:0] data = {b1, b0};
     bit [15:0] reflected;
+    byte unsigned sent;
     for (int i = 0; i < 16; i++)
       reflected[15 - i] = data[i];
     value = {reflected, 8'h00} ^ {8'hFF, 16'h0000};
     for (int i = 23; i >= 8; i--)
       if (value[i])
         value[i -: 9] = value[i -: 9] ^ 9'h107;
-    return ~value[7:0];
+    for (int i = 0; i < 8; i++)
+      sent[i] = ~value[7 - i];
+    return sent;
+  endfunction
+
+  // Delimiter bit by bit, as the HT-SIG CRC circuit forms it: flops c0 to c7,
+  // B0 to B15 shifted in first, then the complement of c7 to c0 as B16 to B23
+  function automatic bit [31:0] delimiter_serial(int length, bit eof);
+    bit b[32];
+    bit c[8];
+    bit [31:0] word;
+    b[0] = eof;
+    b[1] = 0;
+    b[2] = length[12];
+    b[3] = length[13];
+    for (int i = 0; i < 12; i++)
+      b[4 + i] = length[i];
+    for (int i = 0; i < 8; i++)
+      c[i] = 1;
+    for (int i = 0; i < 16; i++) begin
+      bit feedback = c[7] ^ b[i];
+      for (int k = 7; k > 2; k--)
+        c[k] = c[k - 1];
+      c[2] = c[1] ^ feedback;
+      c[1] = c[0] ^ feedback;
+      c[0] = feedback;
+    end
+    for (int i = 0; i < 8; i++)
+      b[16 + i] = ~c[7 - i];
+    for (int i = 0; i < 8; i++)
+      b[24 + i] = (8'h4E >> i) & 1;
+    for (int i = 0; i < 32; i++)
+      word[i] = b[i];
+    return word;
   endfunction
 
   initial begin
@@ -72,18 +106,88 @@ module mlrx_model_test;
       end
     end
 
-    // CRC-8 against long division, every length field
+    // Delimiters against the bit-serial form and long division, every length
     for (int length = 0; length < 16384; length++) begin
       bit [31:0] d;
       d = delimiter(length);
+      expect_true(d == delimiter_serial(length, 0), $sformatf("delimiter of length %0d is 0x%08h, bit-serial 0x%08h", length, d,
+                                                              delimiter_serial(length, 0)));
+      expect_true(delimiter(length, 1) == delimiter_serial(length, 1), $sformatf("delimiter of length %0d with EOF", length));
       expect_true(d[23:16] == crc8_division(d[7:0], d[15:8]), $sformatf("CRC-8 of length %0d", length));
-      expect_true(d[31:24] == 8'h4E && (int'(d[15:0]) >> 2) == length, "delimiter layout");
+      expect_true(d[31:24] == 8'h4E && d[1:0] == 0 && d[3:2] == length[13:12] && d[15:4] == length[11:0]
+                  && delimiter_length(d) == length, $sformatf("delimiter layout of length %0d", length));
     end
     for (int length = 0; length < 40; length++) begin
       bit [31:0] d;
       d = delimiter(length * 401 % 16384);
       $display("DELIM %0d %02h %02h %02h %02h", length * 401 % 16384, d[7:0], d[15:8], d[23:16], d[31:24]);
     end
+
+    // Known delimiters, bytes 3 to 0
+    begin
+      int lengths[$];
+      bit eofs[$];
+      bit [31:0] words[$];
+      lengths = '{0, 0, 30, 100, 4200, 11454, 1};
+      eofs = '{0, 1, 0, 0, 0, 0, 0};
+      words = '{32'h4E140000, 32'h4E790001, 32'h4E5301E0, 32'h4EA40640, 32'h4E2D0684, 32'h4EC4CBE8, 32'h4E010010};
+      foreach (lengths[i]) begin
+        expect_true(delimiter_serial(lengths[i], eofs[i]) == words[i],
+                    $sformatf("bit-serial delimiter of length %0d, EOF %0d: 0x%08h, expected 0x%08h", lengths[i], eofs[i],
+                              delimiter_serial(lengths[i], eofs[i]), words[i]));
+        expect_true(delimiter(lengths[i], eofs[i]) == words[i],
+                    $sformatf("delimiter of length %0d, EOF %0d: 0x%08h, expected 0x%08h", lengths[i], eofs[i],
+                              delimiter(lengths[i], eofs[i]), words[i]));
+        expect_true(delimiter_valid(words[i]) == (lengths[i] != 1), $sformatf("delimiter 0x%08h validity", words[i]));
+      end
+    end
+    expect_true(delimiter(0) == 32'h4E140000, $sformatf("null delimiter 0x%08h, expected 0x4E140000", delimiter(0)));
+
+    // A bad CRC, signature or length is rejected, and so is the CRC byte without its bit reversal
+    begin
+      int lengths[$];
+      int rejected = 0;
+      int tried = 0;
+      lengths = '{0, 30, 100, 1500, 4200, 11454};
+      foreach (lengths[i]) begin
+        bit [31:0] d;
+        d = delimiter(lengths[i]);
+        for (int k = 16; k < 32; k++) begin
+          bit [31:0] bad;
+          bad = d;
+          bad[k] = ~bad[k];
+          tried++;
+          rejected += !delimiter_valid(bad);
+        end
+      end
+      expect_true(rejected == tried, $sformatf("%0d of %0d delimiters with one CRC or signature bit inverted rejected", rejected,
+                                               tried));
+      rejected = 0;
+      tried = 0;
+      for (int length = 30; length < 11455; length += 7) begin
+        bit [31:0] d;
+        bit [7:0] unreversed;
+        d = delimiter(length);
+        for (int i = 0; i < 8; i++)
+          unreversed[i] = d[23 - i];
+        if (unreversed == d[23:16])
+          continue;
+        d[23:16] = unreversed;
+        tried++;
+        rejected += !delimiter_valid(d);
+      end
+      expect_true(tried > 1000 && rejected == tried, $sformatf("%0d of %0d delimiters with an unreversed CRC byte rejected",
+                                                               rejected, tried));
+      expect_true(!delimiter_valid(delimiter(20)) && !delimiter_valid(delimiter(11455)),
+                  "delimiters with a length of 20 or 11,455 rejected");
+    end
+
+    // The parser counts a bad CRC as a delimiter error and finds no MPDU behind it
+    elems.delete();
+    elems.push_back(other_elem(E_BAD_CRC, 9, 0, 60));
+    p = model.build(0, elems);
+    expect_true(p.mpdus == 0 && p.delim_errors == p.stream.size() / 4,
+                $sformatf("PPDU with a bad delimiter CRC: %0d MPDUs, %0d delimiter errors", p.mpdus, p.delim_errors));
 
     // Generator and parser
     model.tid = 3;

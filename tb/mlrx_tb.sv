@@ -135,16 +135,25 @@ module mlrx_tb;
 
   string test_name = "workload";
   string test_names [$] = '{"workload", "errors", "window", "store_full", "reset_core", "reset_link", "backpressure", "short_mpdu",
-                            "mac_stall", "hol_block", "bar_race"};
+                            "mac_stall", "hol_block", "bar_race", "std_delim", "link_powerup", "ack_drop", "hol_latency",
+                            "bar_ack", "reg_reset"};
+  string test_queue [$];
+  string test_list = "workload";
+  string start_label = "after power-up";
   int seed = 1;
   real core_period = 0.941;
   real core_high = 0.470;
   real lclk_period [4] = '{1.5630, 1.5620, 1.5640, 1.5610};
+  // Longest period a link clock had before its last change back, and when
+  // that change came, for PPDUs whose latency spans it
+  real lclk_slow_period [4] = '{0.0, 0.0, 0.0, 0.0};
+  real lclk_slow_until [4] = '{0.0, 0.0, 0.0, 0.0};
   real lclk_phase [4] = '{0.11, 0.53, 0.97, 1.31};
   bit [3:0] lclk_run = 4'hF;
   bit core_run = 1;
   bit scan_run = 0;
   real watchdog_ns = 100000.0;
+  real watchdog_from = 0.0;
 
   Model model;
   RandomStream link_random [4];
@@ -158,7 +167,10 @@ module mlrx_tb;
   real worst_latency = 0.0;
   int latency_samples = 0;
   bit latency_waived = 0;
+  bit [3:0] latency_waived_links = 4'h0;
   int waived_samples = 0;
+  int link_latency_samples [4] = '{0, 0, 0, 0};
+  real link_worst_latency [4] = '{0.0, 0.0, 0.0, 0.0};
   bit det_mode = 1;
   bit armed = 0;
 
@@ -298,7 +310,7 @@ module mlrx_tb;
 
   task automatic finish_run();
     $display("SUMMARY test=%s checks=%0d errors=%0d packets=%0d beats=%0d words=%0d descriptors=%0d events=%0d bitmaps=%0d register_accesses=%0d",
-             test_name, checks, errors, total_packets, total_beats, total_words, total_descs, total_events,
+             test_list, checks, errors, total_packets, total_beats, total_words, total_descs, total_events,
              total_bitmaps, total_reg);
     if (errors > 0)
       $display("BENCH FAIL");
@@ -387,10 +399,15 @@ module mlrx_tb;
     end
   end
 
+  // Each test of a run has its own watchdog time
   initial begin
-    #(watchdog_ns);
-    fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
-    finish_run();
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_from + watchdog_ns) begin
+        fail($sformatf("watchdog: test %s did not finish within %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    end
   end
 
   // ---------------------------------------------------------------- jobs and events
@@ -805,16 +822,21 @@ module mlrx_tb;
     end
     first_end = ppdu_ends[n].items[0];
     time_pop(ppdu_ends[n]);
-    if (first_end > last_bitmap_done[n] && latency_waived) begin
+    if (first_end > last_bitmap_done[n] && (latency_waived || latency_waived_links[n])) begin
       waived_samples++;
     end else if (first_end > last_bitmap_done[n]) begin
       real latency = t - first_end;
       latency_samples++;
-      if (latency > worst_latency && lclk_period[n] <= 2.0)
+      link_latency_samples[n]++;
+      if (latency > link_worst_latency[n])
+        link_worst_latency[n] = latency;
+      if (latency > worst_latency && lclk_period[n] <= 2.0 && first_end >= lclk_slow_until[n])
         worst_latency = latency;
       limit = latency_limit;
       if (lclk_period[n] > 2.0)
         limit = 9.0 * core_period + 5.0 * lclk_period[n];
+      if (first_end < lclk_slow_until[n] && lclk_slow_period[n] > 2.0)
+        limit = 9.0 * core_period + 5.0 * lclk_slow_period[n];
       check(latency <= limit + 0.001,
             $sformatf("link %0d: ack latency %0.3f ns from the last decoded word at %0.3f ns, limit %0.3f ns",
                       n, latency, first_end, limit));
@@ -1768,7 +1790,7 @@ module mlrx_tb;
   // ---------------------------------------------------------------- tests
 
   task automatic start(int tid);
-    check_reset_values("after power-up");
+    check_reset_values(start_label);
     set_tid(tid);
     set_timeout(0);
     win_lo = model.ws;
@@ -2579,6 +2601,8 @@ module mlrx_tb;
     core_reset_after(4'hF);
     #200.0;
     off_edges();
+    lclk_slow_period[3] = lclk_period[3];
+    lclk_slow_until[3] = $realtime;
     lclk_period[3] = 1.5610;
     checkpoint("short core reset");
     set_tid(1);
@@ -3542,109 +3566,990 @@ module mlrx_tb;
     require_count("bar_race cases with the keep MPDU acknowledged before the BAR", exercised, 1);
   endtask
 
-  // Each test runs in its own process, which keeps the generated code of each small
+  // Read a link's DELIM_ERRORS and SCORED and see every MPDU of the PPDUs released
+  task automatic delimiter_result(string what, int link, int scored, Ppdu ppdus[$]);
+    reg_expect(link_reg(link, L_DELIM_ERRORS), 0, 32'hFFFFFFFF, $sformatf("%s: link %0d DELIM_ERRORS", what, link));
+    reg_expect(link_reg(link, L_SCORED), scored, 32'hFFFFFFFF, $sformatf("%s: link %0d SCORED", what, link));
+    foreach (ppdus[i])
+      foreach (ppdus[i].copies[c]) begin
+        Copy copy = ppdus[i].copies[c];
+        check(copy.released, $sformatf("std_delim: %s: MPDU SN %0d of %0d bytes on link %0d never released", what, copy.sn,
+                                       copy.length, link));
+      end
+  endtask
+
+  // Delimiters as IEEE 802.11 writes them: the null delimiter, the two high
+  // length bits, EOF set
+  task automatic test_std_delim();
+    int w;
+    int scored [4] = '{0, 0, 0, 0};
+    int lengths [$] = '{30, 255, 1024, 4095, 4096, 5000, 8191, 8192, 11454, 33, 3000, 6000};
+    Ppdu p;
+    PpduList sent [4];
+
+    phase("std_delim: reset values and setup");
+    start(2);
+    foreach (sent[l])
+      sent[l] = new;
+
+    phase("std_delim: link 0, the null delimiter 00 00 14 4E and a 30-byte MPDU");
+    w = model.ws;
+    win_lo = w;
+    p = send(0, '{other_elem(E_PAD), good(w, 30)});
+    check(p.stream[0] == 8'h00 && p.stream[1] == 8'h00 && p.stream[2] == 8'h14 && p.stream[3] == 8'h4E,
+          $sformatf("std_delim: stimulus begins %02h %02h %02h %02h, not the null delimiter", p.stream[0], p.stream[1],
+                    p.stream[2], p.stream[3]));
+    checkpoint("null delimiter and a 30-byte MPDU");
+    delimiter_result("null delimiter and a 30-byte MPDU", 0, 1, '{p});
+    scored[0] = 1;
+
+    phase("std_delim: link 1, MPDUs of 100 and 4,200 bytes");
+    w = model.ws;
+    win_lo = w;
+    p = send(1, '{good(w, 100), good(w + 1, 4200)});
+    checkpoint("MPDUs of 100 and 4,200 bytes");
+    delimiter_result("MPDUs of 100 and 4,200 bytes", 1, 2, '{p});
+    scored[1] = 2;
+
+    phase("std_delim: every link, lengths from 30 to 11,454 bytes, EOF set on some");
+    w = model.ws;
+    win_lo = w;
+    // Let each PPDU drain before the next, because four long MPDUs at once
+    // would overflow the 32 KiB payload store
+    foreach (lengths[i]) begin
+      Elem e = good(w + i, lengths[i]);
+      e.eof = i % 3 == 2;
+      ppdu_push(sent[i % 4], send(i % 4, '{e}, 64));
+      scored[i % 4]++;
+      wait_quiet($sformatf("MPDU of %0d bytes", lengths[i]), 20000, 1);
+    end
+    checkpoint("lengths over the whole field");
+    for (int l = 0; l < 4; l++)
+      delimiter_result("lengths over the whole field", l, scored[l], sent[l].items);
+  endtask
+
+  // Power-up values that the link side of a partition may take. Link-state
+  // codes: 0 LINK_RUN, 1 LINK_REQUEST, 2 LINK_CLEAR, 3 LINK_SETTLE, 4 LINK_ACK.
+  class StartState;
+    string name;
+    bit [2:0] link_state;
+    bit acknowledge;
+    bit link_side_rst_n;
+    bit request;
+    bit [1:0] hold_sync;
+    bit [1:0] core_up_sync;
+    bit [3:0] write_pointer;
+    bit [63:0] entry_word;
+    bit bitmap_valid;
+    bit bitmap_last;
+  endclass
+
+  StartState start_states [$];
+
+  localparam bit [63:0] JOB_ENTRY = {4'h1, 1'b1, 11'd100, 48'h0};
+  localparam bit [63:0] BAD_ENTRY = {4'hF, 60'h0};
+
+  function automatic void add_start_state(string name, bit [2:0] link_state, bit acknowledge, bit link_side_rst_n, bit request,
+                                          bit [1:0] hold_sync, bit [1:0] core_up_sync, bit [3:0] write_pointer,
+                                          bit [63:0] entry_word, bit bitmap_valid, bit bitmap_last);
+    StartState state = new;
+    state.name = name;
+    state.link_state = link_state;
+    state.acknowledge = acknowledge;
+    state.link_side_rst_n = link_side_rst_n;
+    state.request = request;
+    state.hold_sync = hold_sync;
+    state.core_up_sync = core_up_sync;
+    state.write_pointer = write_pointer;
+    state.entry_word = entry_word;
+    state.bitmap_valid = bitmap_valid;
+    state.bitmap_last = bitmap_last;
+    start_states.push_back(state);
+  endfunction
+
+  // The start states, in one place: eight chosen and eight drawn
+  function automatic void list_start_states();
+    RandomStream draw = new(seed, 7);
+    start_states.delete();
+    add_start_state("LINK_RUN, acknowledge 1, write pointer 3, bitmap word valid", 3'd0, 1, 1, 0, 2'b00, 2'b11, 4'd3, JOB_ENTRY, 1, 1);
+    add_start_state("LINK_ACK, acknowledge 1, write pointer 5", 3'd4, 1, 0, 0, 2'b00, 2'b00, 4'd5, BAD_ENTRY, 0, 0);
+    add_start_state("LINK_RUN, acknowledge 0, write pointer 3, bitmap word valid", 3'd0, 0, 1, 0, 2'b00, 2'b11, 4'd3, JOB_ENTRY, 1, 0);
+    add_start_state("LINK_RUN, acknowledge 1, hold seen, write pointer 3", 3'd0, 1, 1, 0, 2'b11, 2'b11, 4'd3, BAD_ENTRY, 1, 1);
+    add_start_state("LINK_ACK, acknowledge 1, link side out of reset, write pointer 3", 3'd4, 1, 1, 0, 2'b00, 2'b11, 4'd3, JOB_ENTRY, 1, 0);
+    add_start_state("LINK_REQUEST, request 1, write pointer 6", 3'd1, 0, 0, 1, 2'b01, 2'b10, 4'd6, BAD_ENTRY, 0, 0);
+    add_start_state("all ones", 3'd7, 1, 1, 1, 2'b11, 2'b11, 4'd15, 64'hFFFFFFFFFFFFFFFF, 1, 1);
+    add_start_state("LINK_SETTLE, acknowledge 0, write pointer 12", 3'd3, 0, 0, 0, 2'b10, 2'b01, 4'd12, JOB_ENTRY, 1, 1);
+    for (int i = 0; i < 8; i++) begin
+      bit [31:0] bits = draw.next();
+      bit [63:0] entry = {draw.next(), draw.next()};
+      add_start_state($sformatf("drawn state %0d (0x%08h)", i, bits), bits[2:0], bits[3], bits[4], bits[5], bits[7:6], bits[9:8],
+                      bits[13:10], entry, bits[14], bits[15]);
+    end
+  endfunction
+
+`ifdef MLRX_TB_DEPOSIT
+  // Set a start state into a partition. These deposits reach inside the
+  // design, so only the build with MLRX_TB_DEPOSIT holds them; the sign-off
+  // bench also runs on netlists and is built without. A renamed signal stops
+  // this build. The link reset's synchronizer starts released, since a link
+  // reset would clear the link side by itself.
+  `define MLRX_DEPOSIT_START(PARTITION, STATE) \
+    begin \
+      PARTITION.u_reset.link_state = STATE.link_state; \
+      PARTITION.u_reset.acknowledge = STATE.acknowledge; \
+      PARTITION.u_reset.link_side_rst_n = STATE.link_side_rst_n; \
+      PARTITION.u_reset.request = STATE.request; \
+      PARTITION.u_reset.u_hold_sync.stage1 = STATE.hold_sync[0]; \
+      PARTITION.u_reset.u_hold_sync.stage2 = STATE.hold_sync[1]; \
+      PARTITION.u_reset.u_core_up_sync.stage1 = STATE.core_up_sync[0]; \
+      PARTITION.u_reset.u_core_up_sync.stage2 = STATE.core_up_sync[1]; \
+      PARTITION.u_reset.u_link_rst_sync.stage1 = 1'b1; \
+      PARTITION.u_reset.u_link_rst_sync.stage2 = 1'b1; \
+      PARTITION.u_ingress.u_event_fifo.wr_binary = STATE.write_pointer; \
+      PARTITION.u_ingress.u_event_fifo.wr_gray = STATE.write_pointer ^ (STATE.write_pointer >> 1); \
+      PARTITION.u_ingress.u_event_fifo.g_entry[0].value = STATE.entry_word; \
+      PARTITION.u_ingress.u_event_fifo.g_entry[1].value = STATE.entry_word; \
+      PARTITION.u_ingress.u_event_fifo.g_entry[2].value = STATE.entry_word; \
+      PARTITION.u_ingress.u_event_fifo.g_entry[3].value = STATE.entry_word; \
+      PARTITION.u_ingress.u_event_fifo.g_entry[4].value = STATE.entry_word; \
+      PARTITION.u_ingress.u_event_fifo.g_entry[5].value = STATE.entry_word; \
+      PARTITION.u_ingress.u_event_fifo.g_entry[6].value = STATE.entry_word; \
+      PARTITION.u_ingress.u_event_fifo.g_entry[7].value = STATE.entry_word; \
+      PARTITION.u_block_ack.u_output.lnk_bmp_valid = STATE.bitmap_valid; \
+      PARTITION.u_block_ack.u_output.lnk_bmp_last = STATE.bitmap_last; \
+    end
+
+  localparam bit DEPOSITS_BUILT = 1;
+
+  task automatic deposit_start(int link, StartState state);
+    case (link)
+      0: `MLRX_DEPOSIT_START(dut.u_link0, state)
+      1: `MLRX_DEPOSIT_START(dut.u_link1, state)
+      2: `MLRX_DEPOSIT_START(dut.u_link2, state)
+      default: `MLRX_DEPOSIT_START(dut.u_link3, state)
+    endcase
+  endtask
+`else
+  localparam bit DEPOSITS_BUILT = 0;
+
+  task automatic deposit_start(int link, StartState state);
+    fail($sformatf("link_powerup: start state '%s' of link %0d not set: this build has no deposits (MLRX_TB_DEPOSIT)",
+                   state.name, link));
+  endtask
+`endif
+
+  // Edges of each lclk since it started after a power-up
+  int powerup_edges [4] = '{-1, -1, -1, -1};
+
+  for (genvar n = 0; n < 4; n++) begin : powerup_watch
+    always @(posedge lclk[n])
+      if (powerup_edges[n] >= 0) begin
+        powerup_edges[n]++;
+        if (powerup_edges[n] >= 5 && powerup_edges[n] <= 200)
+          check(!bmp_valid[n], $sformatf("link %0d: bitmap valid at lclk%0d edge %0d after the clock started, with no PPDU sent",
+                                         n, n, powerup_edges[n]));
+      end
+  end
+
+  int offers_seen = 0;
+  bit [63:0] first_offer = 0;
+
+  function automatic void early_offers();
+    for (int t = 0; t < 3; t++)
+      if (job_valid[t]) begin
+        if (offers_seen == 0)
+          first_offer = job_desc[t];
+        offers_seen++;
+      end
+  endfunction
+
+  // From a power-up, or a stop of the link clocks in links with their start
+  // states set: core_rst_n low for 10 cycles, the clocks start 200 ns later
+  task automatic stopped_powerup(bit [3:0] links, int first_state, string what);
+    bit [31:0] value;
+    real t_rise;
+    phase($sformatf("link_powerup: %s", what));
+    off_edges();
+    lclk_run = lclk_run & ~links;
+    phy_enable = phy_enable & ~links;
+    for (int l = 0; l < 4; l++)
+      if (links[l])
+        bmp_mode[l] = READY_HOLD;
+    if (armed) begin
+      #(4.0 * 1.6);
+
+      // The transmitter's ready changes on lclk edges, so lower it here
+      for (int l = 0; l < 4; l++)
+        if (links[l])
+          bmp_ready[l] = 0;
+      off_edges();
+      core_rst_n = 0;
+      core_reset_active = 1;
+      forget_core();
+    end else begin
+      lnk_rst_n = 4'hF;
+      armed = 1;
+    end
+    edges_after_core_fall = '{0, 0, 0, 0};
+    for (int l = 0; l < 4; l++)
+      if (links[l]) begin
+        StartState state = start_states[(first_state + l) % start_states.size()];
+        note($sformatf("link_powerup: link %0d starts from %s", l, state.name));
+        deposit_start(l, state);
+      end
+    repeat (10) @(posedge core_clk);
+    #0.37;
+    credit = '{0, 0};
+    credit_on = 1;
+    off_edges();
+    core_rst_n = 1;
+    time_ref_pending = 1;
+    t_rise = $realtime;
+    offers_seen = 0;
+    cycles(1);
+    core_reset_active = 0;
+
+    // Nothing may leave a stopped link, and its core side waits
+    cycles(60);
+    for (int l = 0; l < 4; l++)
+      if (links[l]) begin
+        reg_read32(link_reg(l, L_STATUS), value);
+        check(value[0] == 0, $sformatf("link_powerup: link %0d LINK_STATUS reads 0x%08h with lclk%0d stopped since power-up, expected bit 0 at 0",
+                                       l, value, l));
+      end
+    while ($realtime < t_rise + 200.0) begin
+      cycles(1);
+      early_offers();
+    end
+
+    // Start the clocks; the transmitter takes words from the fifth edge or the sixth
+    off_edges();
+    for (int l = 0; l < 4; l++)
+      if (links[l])
+        powerup_edges[l] = 0;
+    lclk_run = 4'hF;
+    for (int c = 0; c < 160; c++) begin
+      cycles(1);
+      for (int l = 0; l < 4; l++)
+        if (links[l] && powerup_edges[l] >= 4)
+          bmp_mode[l] = READY_ALWAYS;
+      early_offers();
+    end
+    check(offers_seen == 0, $sformatf("link_powerup: %0d descriptors offered before any PHY sent an event, the first 0x%016h",
+                                      offers_seen, first_offer));
+    for (int l = 0; l < 4; l++)
+      if (links[l]) begin
+        string p = $sformatf("link_powerup: link %0d after lclk%0d started", l, l);
+        check(evt_ready[l], {p, ": event ready low with no event offered"});
+        reg_expect(link_reg(l, L_EVENT_ERRORS), 0, 32'hFFFFFFFF, {p, ": EVENT_ERRORS"});
+        reg_expect(link_reg(l, L_EVENTS), 0, 32'hFFFFFFFF, {p, ": EVENTS"});
+        reg_expect(link_reg(l, L_JOBS_ISSUED), 0, 32'hFFFFFFFF, {p, ": JOBS_ISSUED"});
+        reg_expect(link_reg(l, L_JOBS_IN_FLIGHT), 0, 32'hFFFFFFFF, {p, ": JOBS_IN_FLIGHT"});
+        reg_expect(link_reg(l, L_BITMAPS), 0, 32'hFFFFFFFF, {p, ": BITMAPS"});
+        reg_expect(link_reg(l, L_STATUS), 1, 32'h00000001, {p, ": LINK_STATUS"});
+      end
+    powerup_edges = '{-1, -1, -1, -1};
+    phy_enable = 4'hF;
+
+    // Each link then works
+    start(1);
+    for (int l = 0; l < 4; l++)
+      void'(send_sns(l, '{model.ws + l}, 60));
+    checkpoint($sformatf("traffic after %s", what));
+  endtask
+
+  // A link clock stopped at power-up: the partition must clear its link side
+  // before its core side runs, from any start state
+  task automatic test_link_powerup();
+    list_start_states();
+    if (!DEPOSITS_BUILT)
+      fail("link_powerup: this build has no start-state deposits; build the bench with +define+MLRX_TB_DEPOSIT");
+    stopped_powerup(4'hF, 0, "power-up with lclk0 to lclk3 stopped");
+    stopped_powerup(4'hF, 4, "link sides of every partition from four more start states");
+    stopped_powerup(4'hF, 8, "link sides of every partition from four drawn start states");
+    stopped_powerup(4'hF, 12, "link sides of every partition from four more drawn start states");
+    stopped_powerup(4'h5, 1, "links 0 and 2 from two more start states, links 1 and 3 running");
+  endtask
+
+  // Wait until dec0 returns no credit for 64 cycles with words in its buffer,
+  // and let link n use at most four of its credits meanwhile
+  task automatic wait_port0_held(int n, string what);
+    int quiet_returns = 0;
+    longint returns_at = credit_returns[0];
+    for (int c = 0; c < 20000 && quiet_returns < 64 && !phase_broken; c++) begin
+      pool_hold[n] = credit[0] <= 4;
+      cycles(1);
+      if (credit_returns[0] == returns_at && credit[0] < 8)
+        quiet_returns++;
+      else
+        quiet_returns = 0;
+      returns_at = credit_returns[0];
+    end
+    pool_hold[n] = 1;
+    note($sformatf("%s: dec0 returned no credit for %0d cycles, credits %0d and %0d, %0d words taken", what, quiet_returns,
+                   credit[0], credit[1], total_words));
+    check(quiet_returns >= 64, $sformatf("%s: link %0d's partition never held its words on dec0", what, n));
+  endtask
+
+  // One move of the window past SNs that link 0 acknowledged while their keep
+  // records wait in partition 0 behind other-TID records (tready 0)
+  task automatic ack_drop_case(int move, string name);
+    int count = 24;
+    int base;
+    int acked = 0;
+    int lost = 0;
+    int target;
+    real t_move;
+    bit move_done = 1;
+    bit [31:0] value;
+    Elem elems [$];
+    Ppdu p;
+    Copy keeps [$];
+
+    phase($sformatf("ack_drop (%s): tready 0, link 0 sends an other-TID and an agreement MPDU in each PPDU until its partition holds",
+                    name));
+    det_mode = 1;
+    win_from_sends = 0;
+    win_span = 0;
+    sn_lead = 0;
+    pool_rate = 100;
+    switch_pct = 0;
+    lport = '{0, 1, 0, 1};
+    axi_mode = READY_HOLD;
+    model.other_may_drop = 1;
+    latency_waived_links = 4'h1;
+    cycles(4);
+    base = model.ws;
+    win_lo = base;
+    for (int i = 1; i <= count; i++) begin
+      elems.delete();
+      elems.push_back(mpdu_elem(rand_range(0, 4095), (model.tid + 1 + i % 15) % 16, 30));
+      elems.push_back(good(base + i, 30));
+      p = send(0, elems, 8);
+      foreach (p.jobs[j])
+        p.jobs[j].port = 0;
+      keeps.push_back(p.copies[1]);
+    end
+    wait_port0_held(0, $sformatf("ack_drop (%s)", name));
+    cycles(100);
+    while (acked < count && bitmap_acked(0, base + acked + 1, $realtime))
+      acked++;
+    note($sformatf("ack_drop (%s): link 0's bitmaps acknowledge SNs %0d to %0d", name, base + 1, base + acked));
+    check(acked >= 1, $sformatf("ack_drop (%s): no SN of link 0 acknowledged before the move", name));
+
+    phase($sformatf("ack_drop (%s): the window moves past SN %0d", name, base + acked));
+    t_move = $realtime;
+    target = base + acked + 1;
+    case (move)
+      0: begin
+        move_done = 0;
+        fork
+          begin
+            reg_write32(R_BAR, target & 12'hFFF);
+            move_done = 1;
+          end
+        join_none
+        model.bar(target & 12'hFFF);
+      end
+      1: begin
+        p = send_sns(1, '{target + 1023}, 40);
+        foreach (p.jobs[j])
+          p.jobs[j].port = 1;
+        wait_delivered(p, $sformatf("ack_drop (%s)", name), 2000);
+      end
+      default: begin
+        hole_skips_known = 0;
+        p = send_sns(1, '{base + count + 1}, 40);
+        foreach (p.jobs[j])
+          p.jobs[j].port = 1;
+        wait_delivered(p, $sformatf("ack_drop (%s)", name), 2000);
+        set_timeout(200);
+        model.skip_hole();
+        cycles(1500);
+        set_timeout(0);
+      end
+    endcase
+    cycles(200);
+    if (move_done) begin
+      reg_read32(R_WINDOW, value);
+      note($sformatf("ack_drop (%s): WINDOW reads ws %0d rel %0d before tready returns to 1", name, value[11:0], value[27:16]));
+    end else begin
+      note($sformatf("ack_drop (%s): the BAR is not acknowledged before tready returns to 1", name));
+    end
+
+    phase($sformatf("ack_drop (%s): tready at 1 again, every acknowledged MPDU is released", name));
+    axi_mode = READY_ALWAYS;
+    pool_hold[0] = 0;
+    for (int c = 0; c < 6000 && !move_done; c++)
+      cycles(1);
+    check(move_done, $sformatf("ack_drop (%s): the BAR not acknowledged within 6,000 cycles of tready returning to 1", name));
+    wait_quiet($sformatf("ack_drop (%s): drain", name), 20000, 0);
+    for (int i = 0; i < acked; i++)
+      if (!keeps[i].released) begin
+        lost++;
+        fail($sformatf("ack_drop (%s): SN %0d, acknowledged by link 0's bitmap before the move at %0.3f ns, never released",
+                       name, base + i + 1, t_move));
+      end
+    note($sformatf("ack_drop (%s): %0d of %0d acknowledged SNs released", name, acked - lost, acked));
+
+    // Count a lost MPDU as dropped, as the block did, so that the checkpoint
+    // judges the rest
+    foreach (keeps[i])
+      if (!keeps[i].released && keeps[i].outcome == 1 && keeps[i].abs_sn < model.ws) begin
+        keeps[i].outcome = 0;
+        model.exp_dropped++;
+        foreach (model.pending_release[k])
+          if (model.pending_release[k] == keeps[i].abs_sn) begin
+            model.pending_release.delete(k);
+            break;
+          end
+      end
+    checkpoint($sformatf("ack_drop (%s)", name));
+    model.other_may_drop = 0;
+    latency_waived_links = 4'h0;
+  endtask
+
+  // Acknowledged MPDUs whose records wait in their partition, and every kind of window move
+  task automatic test_ack_drop();
+    phase("ack_drop: reset values and setup");
+    start(7);
+    ack_drop_case(0, "BAR");
+    fresh_start(7);
+    ack_drop_case(1, "far MPDU of link 1");
+    fresh_start(7);
+    ack_drop_case(2, "hole timeout");
+  endtask
+
+  // Send one agreement MPDU per PPDU on a link and port, and give its bitmap time
+  task automatic latency_probe(int link, int port, int sn, ref Ppdu sent [$]);
+    Ppdu p = send_sns(link, '{sn}, 60, 8);
+    foreach (p.jobs[j])
+      p.jobs[j].port = port;
+    sent.push_back(p);
+  endtask
+
+  // Link 1's ack latency while link 0 holds words on the same port, and both
+  // ports with link 0 on each
+  task automatic test_hol_latency();
+    int w;
+    int undelivered = 0;
+    Ppdu p;
+    Ppdu sent [$];
+    Job next_job;
+
+    phase("hol_latency: reset values and setup");
+    start(5);
+    det_mode = 1;
+    win_from_sends = 0;
+    win_span = 0;
+    sn_lead = 0;
+    pool_rate = 100;
+    switch_pct = 0;
+    lport = '{0, 0, 1, 1};
+
+    phase("hol_latency: tready 0, link 0 sends other-TID MPDUs on dec0 until its partition holds");
+    axi_mode = READY_HOLD;
+    model.other_may_drop = 1;
+    latency_waived_links = 4'h1;
+    cycles(4);
+    w = model.ws;
+    win_lo = w;
+    for (int r = 0; r < 8; r++) begin
+      p = send_other(0, 12, 1);
+      foreach (p.jobs[j])
+        p.jobs[j].port = 0;
+    end
+    wait_port0_held(0, "hol_latency");
+
+    phase("hol_latency: link 1 sends one agreement MPDU per PPDU on dec0 behind link 0's held words");
+    for (int k = 0; k < 12; k++) begin
+      latency_probe(1, 0, w + k, sent);
+      cycles(60);
+    end
+
+    phase("hol_latency: link 0's next job moves to dec1, links 1 and 2 send on dec0 and dec1");
+    next_job = pool_q[0].items.size() > 0 ? pool_q[0].items[0] : null;
+    check(next_job != null && next_job.issued == 0, "hol_latency: link 0 has no whole job left for dec1");
+    if (next_job != null && next_job.issued == 0) begin
+      next_job.port = 1;
+      pool_hold[0] = 0;
+      for (int c = 0; c < 200 && next_job.issued == 0; c++)
+        cycles(1);
+      pool_hold[0] = 1;
+      check(next_job.issued == next_job.words, "hol_latency: link 0's job for dec1 not sent");
+    end
+    for (int k = 0; k < 8; k++) begin
+      latency_probe(1, 0, w + 12 + 2 * k, sent);
+      latency_probe(2, 1, w + 13 + 2 * k, sent);
+      cycles(60);
+    end
+    cycles(100);
+    foreach (sent[i])
+      if (sent[i].t_end < 0)
+        undelivered++;
+    check(undelivered == 0, $sformatf("hol_latency: %0d of %0d PPDUs of links 1 and 2 not taken in while link 0 was held",
+                                      undelivered, sent.size()));
+    for (int l = 1; l < 3; l++)
+      check(ppdu_ends[l].items.size() == 0, $sformatf("hol_latency: link %0d has %0d PPDU ends without a bitmap", l,
+                                                     ppdu_ends[l].items.size()));
+    note($sformatf("hol_latency: worst ack latency %0.3f ns on link 1 (%0d judged), %0.3f ns on link 2 (%0d judged), limit %0.3f ns",
+                   link_worst_latency[1], link_latency_samples[1], link_worst_latency[2], link_latency_samples[2], latency_limit));
+    $display("FIGURE hol_latency_ns %0.3f", link_worst_latency[1] > link_worst_latency[2] ? link_worst_latency[1]
+                                                                                         : link_worst_latency[2]);
+    require_count("hol_latency ack latencies judged on link 1", link_latency_samples[1], 16);
+    require_count("hol_latency ack latencies judged on link 2", link_latency_samples[2], 6);
+
+    phase("hol_latency: tready at 1 again");
+    axi_mode = READY_ALWAYS;
+    pool_hold[0] = 0;
+    checkpoint("after the hold");
+    model.other_may_drop = 0;
+    latency_waived_links = 4'h0;
+  endtask
+
+  // A BAR that would leave ws 2,048 or more ahead of rel, and a second BAR behind it
+  task automatic test_bar_ack();
+    int w;
+    int waited = 0;
+    bit first_done = 0;
+    bit [31:0] value;
+    Ppdu p;
+
+    phase("bar_ack: reset values and setup");
+    start(3);
+
+    phase("bar_ack: tready 0 with SNs 0 to 7 stored, a far MPDU (SN 2,053) moves ws to 1,030");
+    axi_mode = READY_HOLD;
+    cycles(4);
+    w = model.ws;
+    win_lo = w;
+    p = send_sns(0, '{w, w + 1, w + 2, w + 3, w + 4, w + 5, w + 6, w + 7}, 300);
+    wait_delivered(p, "bar_ack", 2000);
+    cycles(200);
+    p = send_sns(1, '{w + 2053}, 40);
+    wait_delivered(p, "bar_ack", 2000);
+    cycles(200);
+    reg_read32(R_WINDOW, value);
+    note($sformatf("bar_ack: WINDOW reads ws %0d rel %0d", value[11:0], value[27:16]));
+    check(value[11:0] == 12'(w + 1030), $sformatf("bar_ack: WINDOW ws %0d after the far MPDU, expected %0d", value[11:0],
+                                                  (w + 1030) & 12'hFFF));
+
+    phase("bar_ack: BAR to 2,530 while rel stays near 6");
+    fork
+      begin
+        reg_write32(R_BAR, (w + 2530) & 12'hFFF);
+        first_done = 1;
+      end
+    join_none
+    model.bar((w + 2530) & 12'hFFF);
+    while (!first_done && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (!first_done) begin
+      note("bar_ack: the BAR waits for the release walk, tready returns to 1");
+      axi_mode = READY_ALWAYS;
+      while (!first_done && waited < 6000) begin
+        cycles(1);
+        waited++;
+      end
+    end
+    check(first_done, "bar_ack: the BAR to 2,530 not acknowledged within 6,000 cycles");
+    reg_read32(R_WINDOW, value);
+    note($sformatf("bar_ack: BAR acknowledged after %0d cycles, tready %0d; WINDOW reads ws %0d rel %0d", waited,
+                   axi_mode == READY_ALWAYS, value[11:0], value[27:16]));
+    check(value[11:0] == 12'(w + 2530),
+          $sformatf("bar_ack: WINDOW read right after the BAR to 2,530 was acknowledged shows ws %0d, expected 2,530", value[11:0]));
+    check(sn_diff(value[11:0], value[27:16]) < 2048,
+          $sformatf("bar_ack: WINDOW shows ws %0d, 2,048 or more ahead of rel %0d", value[11:0], value[27:16]));
+
+    phase("bar_ack: BAR to 2,430 right after, behind ws, then tready 1");
+    reg_write32(R_BAR, (w + 2430) & 12'hFFF);
+    model.bar((w + 2430) & 12'hFFF);
+    axi_mode = READY_ALWAYS;
+    wait_quiet("bar_ack: drain", 20000, 1);
+    reg_read32(R_WINDOW, value);
+    check(value[11:0] == 12'(w + 2530),
+          $sformatf("bar_ack: the window ends at %0d, expected 2,530: the second BAR lies behind ws", value[11:0]));
+    checkpoint("two BARs");
+  endtask
+
+  // Register handshake watch: one acknowledge per request, none while reg_req is low
+  bit reg_watch = 0;
+  bit reg_acked = 0;
+
+  always @(posedge reg_req)
+    reg_acked = 0;
+
+  always @(posedge reg_ack)
+    if (reg_watch) begin
+      check(reg_req, $sformatf("register port: reg_ack rises while reg_req is low (address 0x%04h)", reg_addr));
+      check(!reg_acked || !reg_req, $sformatf("register port: second acknowledge of one request (address 0x%04h)", reg_addr));
+      reg_acked = 1;
+    end
+
+  // The master sees reg_ack through two flops of its own clock, which runs
+  // here on the falling core_clk edge
+  bit [1:0] master_ack = 2'b00;
+  bit [31:0] read_data = 0;
+
+  always @(negedge core_clk) begin
+    master_ack <= {master_ack[0], reg_ack};
+    if (reg_ack && !master_ack[0])
+      read_data <= reg_rdata;
+  end
+
+  // Wait until the master sees reg_ack at a level
+  task automatic reg_level(bit level, string what, output bit ok);
+    int waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (master_ack[1] != level && waited < 200);
+    ok = master_ack[1] == level;
+    check(ok, $sformatf("%s: reg_ack not seen at %0d within 200 cycles", what, level));
+  endtask
+
+  // A SCRATCH read that a core reset meets k cycles after reg_req rises
+  task automatic reg_timing(int k, int low, int delay);
+    string what = $sformatf("reg_reset (k %0d, reset %0d cycles, master delay %0d)", k, low, delay);
+    bit ok;
+    bit reset_done = 0;
+    bit [31:0] value;
+
+    @(negedge core_clk);
+    #0.13;
+    reg_write = 0;
+    reg_addr = R_SCRATCH;
+    reg_wdata = 0;
+    reg_req = 1;
+    fork
+      begin
+        repeat (k) @(posedge core_clk);
+        off_edges();
+        core_rst_n = 0;
+        core_reset_active = 1;
+        forget_core();
+        #(low * core_period);
+        off_edges();
+        core_rst_n = 1;
+        time_ref_pending = 1;
+        credit = '{0, 0};
+        cycles(1);
+        core_reset_active = 0;
+        reset_done = 1;
+      end
+    join_none
+
+    // the master lowers reg_req 1 to 3 cycles after it sees reg_ack, then reads ID once reg_ack is 0
+    reg_level(1, {what, ": SCRATCH read"}, ok);
+    repeat (delay) @(negedge core_clk);
+    #0.21;
+    reg_req = 0;
+    reg_level(0, {what, ": end of the SCRATCH read"}, ok);
+    #0.13;
+    reg_addr = R_ID;
+    reg_req = 1;
+    reg_level(1, {what, ": ID read"}, ok);
+    value = read_data;
+    check(!ok || value == ID_VALUE, $sformatf("%s: ID reads 0x%08h, expected 0x%08h", what, value, ID_VALUE));
+    @(negedge core_clk);
+    #0.21;
+    reg_req = 0;
+    reg_level(0, {what, ": end of the ID read"}, ok);
+    wait (reset_done);
+    cycles(12);
+    check(!reg_ack, $sformatf("%s: reg_ack high with no request", what));
+  endtask
+
+  // Register accesses that meet a core reset, 120 timings
+  task automatic test_reg_reset();
+    int timings = 0;
+    int faulty = 0;
+    phase("reg_reset: reset values and setup");
+    start(0);
+    wait (!reg_lock);
+    reg_lock = 1;
+    reg_watch = 1;
+    for (int k = 0; k <= 9; k++) begin
+      phase($sformatf("reg_reset: SCRATCH read, core reset %0d cycles after reg_req rises, 3 to 6 cycles long, master delay 1 to 3", k));
+      for (int low = 3; low <= 6; low++)
+        for (int delay = 1; delay <= 3; delay++) begin
+          int errors_before = errors;
+          reg_timing(k, low, delay);
+          timings++;
+          if (errors > errors_before)
+            faulty++;
+        end
+    end
+    reg_watch = 0;
+    reg_lock = 0;
+    note($sformatf("reg_reset: %0d of %0d timings broke the handshake or the ID read", faulty, timings));
+    check(timings == 120, $sformatf("reg_reset: %0d timings run, expected 120", timings));
+
+    phase("reg_reset: traffic after the resets");
+    set_tid(2);
+    set_timeout(0);
+    win_lo = model.ws;
+    for (int l = 0; l < 4; l++)
+      void'(send_sns(l, '{model.ws + l}, 80));
+    checkpoint("after the register resets");
+  endtask
+
+  // Each test runs in its own process, which keeps the generated code of each small.
+  // A run can hold several tests, each started again from a core reset.
   bit test_go = 0;
   bit test_finished = 0;
 
   initial begin
-    wait (test_go);
-    if (test_name == "workload") begin
-      test_workload();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "workload") begin
+        test_workload();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "errors") begin
-      test_errors();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "errors") begin
+        test_errors();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "window") begin
-      test_window();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "window") begin
+        test_window();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "store_full") begin
-      test_store_full();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "store_full") begin
+        test_store_full();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "reset_core") begin
+        test_reset_core();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "reset_link") begin
-      test_reset_link();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "reset_link") begin
+        test_reset_link();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "backpressure") begin
+        test_backpressure();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "short_mpdu") begin
-      test_short_mpdu();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "short_mpdu") begin
+        test_short_mpdu();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "mac_stall") begin
-      test_mac_stall();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "mac_stall") begin
+        test_mac_stall();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "hol_block") begin
-      test_hol_block();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "hol_block") begin
+        test_hol_block();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "bar_race") begin
-      test_bar_race();
-      test_finished = 1;
+    forever begin
+      wait (test_go);
+      if (test_name == "bar_race") begin
+        test_bar_race();
+        test_finished = 1;
+      end
+      wait (!test_go);
     end
   end
+
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "std_delim") begin
+        test_std_delim();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "link_powerup") begin
+        test_link_powerup();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "ack_drop") begin
+        test_ack_drop();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "hol_latency") begin
+        test_hol_latency();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "bar_ack") begin
+        test_bar_ack();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "reg_reset") begin
+        test_reg_reset();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
+  // Put the traffic controls back to their defaults
+  task automatic restore_defaults();
+    det_mode = 1;
+    win_from_sends = 0;
+    win_span = 0;
+    sn_lead = 0;
+    pool_rate = 100;
+    pool_stride = 0;
+    switch_pct = 10;
+    pool_hold = 4'h0;
+    lport = '{0, 1, 0, 1};
+    phy_rate = '{100, 100, 100, 100};
+    phy_enable = 4'hF;
+    bmp_mode = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
+    job_mode = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
+    axi_mode = READY_ALWAYS;
+    latency_waived = 0;
+    latency_waived_links = 4'h0;
+    model.other_may_drop = 0;
+    measure_on = 0;
+    require_enable = 1;
+    off_edges();
+    lclk_run = 4'hF;
+  endtask
+
+  // Start a test or a case from a core reset
+  task automatic fresh_start(int tid);
+    phase_broken = 0;
+    restore_defaults();
+    core_reset(8.0);
+    cycles(60);
+    start_label = "after a core reset";
+    start(tid);
+  endtask
 
   task automatic run_test();
-    bit known = 0;
-    foreach (test_names[i])
-      if (test_names[i] == test_name)
-        known = 1;
-    if (!known) begin
-      fail($sformatf("unknown test %s", test_name));
-      return;
+    foreach (test_queue[i]) begin
+      bit known = 0;
+      foreach (test_names[k])
+        if (test_names[k] == test_queue[i])
+          known = 1;
+      if (!known) begin
+        fail($sformatf("unknown test %s", test_queue[i]));
+        return;
+      end
     end
-    test_go = 1;
-    wait (test_finished);
+    foreach (test_queue[i]) begin
+      test_name = test_queue[i];
+      if (i > 0) begin
+        $display("PHASE next test %s at %0.3f ns (errors so far %0d)", test_name, $realtime, errors);
+        phase_broken = 0;
+        restore_defaults();
+        core_reset(8.0);
+        cycles(60);
+        start_label = "after a core reset";
+      end
+      watchdog_from = $realtime;
+      test_finished = 0;
+      test_go = 1;
+      wait (test_finished);
+      test_go = 0;
+    end
     require_count("packets in the run", total_packets, 1);
     require_count("bitmaps in the run", total_bitmaps, 1);
     require_count("descriptors in the run", total_descs, 3);
@@ -3678,7 +4583,21 @@ module mlrx_tb;
       dec_tag[p] = '0;
       credit[p] = 0;
     end
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
+    begin
+      string word = "";
+      for (int i = 0; i <= test_list.len(); i++)
+        if (i == test_list.len() || test_list[i] == ",") begin
+          if (word.len() > 0)
+            test_queue.push_back(word);
+          word = "";
+        end else begin
+          word = {word, test_list.substr(i, i)};
+        end
+      if (test_queue.size() == 0)
+        test_queue.push_back("workload");
+      test_name = test_queue[0];
+    end
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
@@ -3690,9 +4609,12 @@ module mlrx_tb;
     core_random = new(seed, 4);
     test_random = new(seed, 5);
     model = new(seed);
-    $display("BENCH start test=%s seed=%0d core period %0.3f ns, ack latency limit %0.3f ns", test_name, seed,
+    $display("BENCH start test=%s seed=%0d core period %0.3f ns, ack latency limit %0.3f ns", test_list, seed,
              core_period, latency_limit);
-    apply_initial_reset();
+
+    // link_powerup makes its own power-up
+    if (test_name != "link_powerup")
+      apply_initial_reset();
     run_test();
     finish_run();
   end

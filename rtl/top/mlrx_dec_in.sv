@@ -39,11 +39,15 @@ module mlrx_dec_in (
   output logic [1:0]        count_flushed
 );
 
+  logic [3:0]            deliver;
+  logic [3:0]            discard;
+  logic [3:0]            may_leave;
   logic [1:0]            head_valid;
-  logic [1:0]            head_ready;
-  // Only port 1 tracks its age against port 0
+  // Only port 1 orders its entries against port 0's
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0]            head_ahead_zero;
+  logic [1:0][7:0]       head_entry;
+  logic [1:0][7:0]       head_ahead;
+  logic [1:0][7:0]       write;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][1:0]       head_link;
   logic [1:0][5:0]       head_slot;
@@ -51,15 +55,19 @@ module mlrx_dec_in (
   logic [1:0][127:0]     head_data;
   logic [1:0]            remove;
   logic [1:0][3:0][3:0]  link_count;
-  logic [1:0][3:0]       fill;
 
-  logic [3:0]            deliver;
-  logic [3:0]            discard;
-  logic [1:0]            leave;
   logic [1:0]            drop;
   logic [1:0]            taken;
   logic [1:0][3:0]       credit_pending;
   logic [1:0][3:0]       credit_delay;
+
+  // Let words of delivered and discarded links leave
+  // A link that is active, not flushing and not ready holds its words in
+  // their buffers with their credits, while the words of other links pass
+  // them. Each buffer offers its oldest word that may leave.
+  assign deliver   = link_active & link_ready & ~flushing;
+  assign discard   = ~link_active | flushing;
+  assign may_leave = deliver | discard;
 
   // Port buffers
   mlrx_dec_buffer #(
@@ -72,22 +80,23 @@ module mlrx_dec_in (
     .in_data         (dec_data[0]),
     .in_tag          (dec_tag[0]),
     .in_last         (dec_last[0]),
+    .may_leave       (may_leave),
     .tie_valid       (1'b0),
     .tie_link        (2'd0),
     .other_count     (link_count[1]),
-    .other_fill      (fill[1]),
+    .other_write     (write[1]),
     .other_remove    (remove[1]),
     .other_link      (head_link[1]),
     .head_valid      (head_valid[0]),
-    .head_ready      (head_ready[0]),
-    .head_ahead_zero (head_ahead_zero[0]),
+    .head_entry      (head_entry[0]),
+    .head_ahead      (head_ahead[0]),
     .head_link       (head_link[0]),
     .head_slot       (head_slot[0]),
     .head_last       (head_last[0]),
     .head_data       (head_data[0]),
     .remove          (remove[0]),
     .link_count      (link_count[0]),
-    .fill            (fill[0])
+    .write           (write[0])
   );
 
   // Port 1 counts a port 0 word of the same cycle as older
@@ -101,45 +110,41 @@ module mlrx_dec_in (
     .in_data         (dec_data[1]),
     .in_tag          (dec_tag[1]),
     .in_last         (dec_last[1]),
+    .may_leave       (may_leave),
     .tie_valid       (dec_valid[0]),
     .tie_link        (dec_tag[0][7:6]),
     .other_count     (link_count[0]),
-    .other_fill      (fill[0]),
+    .other_write     (write[0]),
     .other_remove    (remove[0]),
     .other_link      (head_link[0]),
     .head_valid      (head_valid[1]),
-    .head_ready      (head_ready[1]),
-    .head_ahead_zero (head_ahead_zero[1]),
+    .head_entry      (head_entry[1]),
+    .head_ahead      (head_ahead[1]),
     .head_link       (head_link[1]),
     .head_slot       (head_slot[1]),
     .head_last       (head_last[1]),
     .head_data       (head_data[1]),
     .remove          (remove[1]),
     .link_count      (link_count[1]),
-    .fill            (fill[1])
+    .write           (write[1])
   );
 
-  // Deliver, drop or hold each head
-  // A head leaves only when no older word of its link is left in the other
-  // buffer. Two heads of one link therefore never leave together. A head
-  // whose partition is active but not ready stays in its buffer with its
-  // credit, and the words behind it wait.
-  assign deliver = link_active & link_ready & ~flushing;
-  assign discard = ~link_active | flushing;
-
+  // Deliver or drop each head
+  // A head whose link has become held since it was picked stays for a cycle
+  // and is not a write candidate.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      leave[p]      = head_valid[p] && head_ready[p];
-      drop[p]       = leave[p] && discard[head_link[p]];
-      cand_valid[p] = leave[p] && deliver[head_link[p]];
+      drop[p]       = head_valid[p] && discard[head_link[p]];
+      cand_valid[p] = head_valid[p] && deliver[head_link[p]];
       taken[p]      = cand_valid[p] && cand_take[p];
       remove[p]     = taken[p] || drop[p];
     end
   end
 
+  // Give the bank to port 1 unless port 0's head is older
   assign cand_link  = head_link;
   assign cand_data  = head_data;
-  assign cand_older = head_ahead_zero[1];
+  assign cand_older = !(|(head_ahead[1] & head_entry[0]));
 
   // Return credits
   // Eight credits go out after reset, then one for each word removed, held
@@ -174,7 +179,7 @@ module mlrx_dec_in (
 
     assign lane0_match = head_valid[0] && head_link[0] == 2'(n);
     assign lane1_match = head_valid[1] && head_link[1] == 2'(n);
-    assign lane_select = lane1_match && !(lane0_match && head_ready[0]);
+    assign lane_select = lane1_match;
 
     mlrx_clock_gate u_gate (
       .clk       (clk),

@@ -36,7 +36,8 @@ module mlrx_regs (
   output logic [3:0]       agreement_tid,
   output logic [19:0]      reorder_timeout,
   output logic             bar_valid,
-  output logic [11:0]      bar_ssn
+  output logic [11:0]      bar_ssn,
+  input  logic             bar_done
 );
 
   localparam logic [15:0] ADDR_ID        = 16'h0000;
@@ -62,6 +63,7 @@ module mlrx_regs (
 
   state_t      state;
   logic        req_sync;
+  logic        served;
   logic        start;
   logic        req_write;
   logic [15:0] req_addr;
@@ -70,6 +72,7 @@ module mlrx_regs (
   logic        link_access;
   logic [1:0]  link;
   logic        top_write;
+  logic        bar_write;
   logic [3:0]  wait_count;
   logic        link_done;
   logic        link_timeout;
@@ -101,10 +104,18 @@ module mlrx_regs (
     .q   (req_sync)
   );
 
+  // Remember an acknowledged request until it falls
+  // This flop has no reset. A core reset can clear reg_ack after the master
+  // has seen it but before its falling request has passed the synchronizer,
+  // and the request must not then be served a second time.
+  always_ff @(posedge clk) begin
+    served <= req_sync && (served || reg_ack);
+  end
+
   // Capture the request once it is stable
   // The other port inputs are held for as long as the request is high, so
   // they are sampled after the request has passed the synchronizer.
-  assign start = state == IDLE && req_sync && !reg_ack;
+  assign start = state == IDLE && req_sync && !served;
 
   mlrx_clock_gate u_req_gate (
     .clk       (clk),
@@ -122,6 +133,7 @@ module mlrx_regs (
   assign link_access = req_addr[15:10] == 6'b000100;
   assign link        = req_addr[9:8];
   assign top_write   = state == ACCESS && !link_access && req_write;
+  assign bar_write   = req_write && req_addr == ADDR_BAR;
 
   // Step the handshake
   always_ff @(posedge clk) begin
@@ -138,16 +150,17 @@ module mlrx_regs (
         end
         ACCESS: begin
           wait_count <= '0;
-          if (link_access) begin
+          if (link_access || bar_write) begin
             state <= WAIT;
           end else begin
             state   <= DONE;
             reg_ack <= 1'b1;
           end
         end
+        // A BAR write is acknowledged once the window has made its move
         WAIT: begin
           wait_count <= wait_count + 4'd1;
-          if (link_done || link_timeout) begin
+          if (link_access ? (link_done || link_timeout) : bar_done) begin
             state   <= DONE;
             reg_ack <= 1'b1;
           end

@@ -34,6 +34,7 @@ module mlrx_rob (
   input  logic [19:0]      reorder_timeout,
   input  logic             bar_valid,
   input  logic [11:0]      bar_ssn,
+  output logic             bar_done,
   output logic [11:0]      window_start,
   output logic [11:0]      release_sn,
   output logic [7:0]       free_pages,
@@ -114,6 +115,8 @@ module mlrx_rob (
   logic [3:0][6:0] oldest_page;
   logic [3:0]  intake_hold;
   logic [3:0]  window_hold;
+  logic        drain_arm;
+  logic        drain_owed;
 
   mlrx_rob_intake u_intake (
     .clk         (clk),
@@ -137,7 +140,9 @@ module mlrx_rob (
     .rec_verdict (rec_verdict),
     .rec_take    (rec_take),
     .oldest_page (oldest_page),
-    .hold        (intake_hold)
+    .hold        (intake_hold),
+    .drain_arm   (drain_arm),
+    .drain_owed  (drain_owed)
   );
 
   // Reorder window
@@ -166,6 +171,7 @@ module mlrx_rob (
     .reorder_timeout (reorder_timeout),
     .bar_valid       (bar_valid),
     .bar_ssn         (bar_ssn),
+    .bar_done        (bar_done),
     .free_pages      (free_pages),
     .other_room      (other_room),
     .desc_room       (desc_room),
@@ -180,7 +186,9 @@ module mlrx_rob (
     .count_dropped   (count_dropped),
     .count_hole_skip (count_hole_skip),
     .oldest_page     (oldest_page),
-    .hold            (window_hold)
+    .hold            (window_hold),
+    .drain_arm       (drain_arm),
+    .drain_owed      (drain_owed)
   );
 
   // Descriptor store

@@ -31,10 +31,15 @@ module mlrx_rob_intake #(
   // oldest page of each link, and the links with a record here that
   // starts in it
   input  logic [3:0][6:0] oldest_page,
-  output logic [3:0]      hold
+  output logic [3:0]      hold,
+
+  // records that the partitions may still hold from before a move
+  input  logic            drain_arm,
+  output logic            drain_owed
 );
 
   localparam int PW = $clog2(DEPTH);
+  localparam int PARTITION_RECORDS = 8;
 
   typedef struct packed {
     logic [10:0] addr;
@@ -52,6 +57,8 @@ module mlrx_rob_intake #(
   logic [3:0][PW:0]         count_q;
   logic [3:0][FLIGHT-1:0]   grant_q;
   logic [3:0]               pop;
+  logic [3:0][PW+1:0]       owed_q;
+  logic [3:0]               popped_q;
   logic [1:0]               turn_q;
   logic [1:0]               pick;
   logic                     found;
@@ -61,6 +68,8 @@ module mlrx_rob_intake #(
   for (genvar k = 0; k < 4; k++) begin : g_link
     record_t incoming;
     logic [$clog2(FLIGHT+1)-1:0] in_flight;
+    logic          empty;
+    logic [PW+1:0] owed_left;
 
     assign incoming.addr = pd_addr[k];
     assign incoming.lane = pd_lane[k];
@@ -106,6 +115,31 @@ module mlrx_rob_intake #(
       end
     end
 
+    // Bound the records of the link that are older than the drain
+    // A grant that brings no record shows the partition's queue empty two
+    // cycles after the grant reached it, so every older record is then here.
+    // Without that, the partition can still hold as many records as its
+    // queue has entries, whose sends start from drain_arm on. Pops count a
+    // cycle late, from a flop, which only lengthens the drain.
+    assign empty = grant_q[k][FLIGHT-1] && !pd_valid[k];
+    assign owed_left = owed_q[k] - (PW+2)'(popped_q[k] && owed_q[k] != '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed_q[k] <= '0;
+        popped_q[k] <= 1'b0;
+      end else begin
+        if (drain_arm) begin
+          owed_q[k] <= (PW+2)'(count_q[k]) + (empty ? (PW+2)'(0) : (PW+2)'(PARTITION_RECORDS));
+        end else if (empty && (PW+2)'(count_q[k]) < owed_left) begin
+          owed_q[k] <= (PW+2)'(count_q[k]);
+        end else begin
+          owed_q[k] <= owed_left;
+        end
+        popped_q[k] <= pop[k];
+      end
+    end
+
     // Grant only with room for every record that a grant may still bring
     always_comb begin
       in_flight = '0;
@@ -132,6 +166,8 @@ module mlrx_rob_intake #(
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pd_valid[k] && !pop[k] && count_q[k] == (PW+1)'(DEPTH)));
   end
 `endif
+
+  assign drain_owed = owed_q != '0;
 
   // Offer one link's oldest record, in turn
   always_comb begin

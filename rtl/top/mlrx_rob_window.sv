@@ -20,6 +20,7 @@ module mlrx_rob_window (
   input  logic [19:0] reorder_timeout,
   input  logic        bar_valid,
   input  logic [11:0] bar_ssn,
+  output logic        bar_done,
   input  logic [7:0]  free_pages,
   input  logic        other_room,
   input  logic        desc_room,
@@ -39,7 +40,11 @@ module mlrx_rob_window (
   // oldest page of each link, and the links with a record in these stages
   // that starts in it
   input  logic [3:0][6:0] oldest_page,
-  output logic [3:0]      hold
+  output logic [3:0]      hold,
+
+  // records that the partitions may still hold from before a move
+  output logic        drain_arm,
+  input  logic        drain_owed
 );
 
   logic        r_valid_q;
@@ -72,16 +77,17 @@ module mlrx_rob_window (
   logic        bar_pending_q;
   logic [11:0] bar_ssn_q;
   logic        bar_clk;
+  logic        far_pending_q;
+  logic [11:0] far_sn_q;
+  logic [2:0]  settle_q;
+  logic        drain_q;
 
   logic        is_keep;
   logic        is_other;
   logic        may_move;
   logic [11:0] ahead_ws;
   logic [11:0] ahead_rel;
-  logic [11:0] move_target;
-  logic        lag_exceeded;
   logic        beyond;
-  logic        passed;
   logic        row_free;
   logic        stored_at_sn;
   logic        pending_at_sn;
@@ -89,12 +95,18 @@ module mlrx_rob_window (
   logic        other_push;
   logic        stall;
   logic        done;
+  logic        far_load;
+  logic [11:0] far_ahead_ws;
+  logic [11:0] far_ahead_rel;
+  logic [11:0] far_gain;
+  logic        far_stale;
+  logic        far_lag;
   logic        record_move;
+  logic        fence;
 
   logic        stored_at_rel;
   logic        pending_at_rel;
   logic        pending_in_group;
-  logic        record_in_group;
   logic        stored_any;
   logic [7:0]  rel_group;
   logic [127:0] rel_row_q;
@@ -104,7 +116,7 @@ module mlrx_rob_window (
   logic [11:0] group_end;
   logic        reach_ws;
   logic        walk_jump;
-  logic        skip_jump;
+  logic [11:0] skip_next;
   logic [11:0] rel_next;
   logic [1:0]  move_gap_q;
   logic        move_wait;
@@ -170,27 +182,57 @@ module mlrx_rob_window (
   assign may_move = r_verdict_q == 3'd0 || r_verdict_q == 3'd3;
   assign ahead_ws = r_sn_q - ws_q;
   assign ahead_rel = r_sn_q - rel_q;
-  assign move_target = r_sn_q - 12'd1023;
-  // The move target SN - 1023 lies 2,048 or more ahead of rel exactly when
-  // SN - rel lies outside 1,023 to 3,070.
-  assign lag_exceeded = ahead_rel < 12'd1023 || ahead_rel >= 12'd3071;
   assign beyond = may_move && ahead_ws >= 12'd1024 && ahead_ws < 12'd2048;
-  assign passed = ahead_ws >= 12'd2048;
   assign row_free = ahead_rel < 12'd1024;
   assign pending_at_sn = apply_store_q && apply_sn_q[9:0] == r_sn_q[9:0];
   assign stored_at_sn = valid_q[r_sn_q[9:0]] || pending_at_sn;
 
-  // A move that would put ws 2,048 or more ahead of rel waits for the
-  // release walk, so that SN comparisons against rel stay unambiguous.
-  // Moves by a record, a BAR or a hole skip also keep three cycles apart,
-  // so that every partition takes each broadcast value before the next.
-  // An MPDU of another TID waits while its release queue is full.
-  assign move_wait = move_gap_q != 2'd0;
-  assign stall = (beyond && (lag_exceeded || move_wait)) || (is_other && !other_room);
-  assign record_move = done && beyond;
-  assign keep_store = done && is_keep && !beyond && !passed && row_free && !stored_at_sn;
+  // A kept SN behind ws is still stored while rel has not passed it, because
+  // a partition can score it against a window start that has not yet taken
+  // the move. Only an MPDU of another TID waits, while its release queue is
+  // full.
+  assign stall = is_other && !other_room;
+  assign keep_store = done && is_keep && row_free && !stored_at_sn;
   assign other_push = done && is_other;
   assign dropped = done && !keep_store && !other_push;
+
+  // Hold the move of a far record
+  // The record is dropped at once and its move waits here, so that a move
+  // held back by the lag of rel never stops the records that rel waits for.
+  // A later far SN replaces the pending one when it lies ahead of it.
+  assign far_ahead_ws = far_sn_q - ws_q;
+  assign far_ahead_rel = far_sn_q - rel_q;
+  assign far_gain = r_sn_q - far_sn_q;
+  assign far_stale = far_ahead_ws < 12'd1024 || far_ahead_ws >= 12'd2048;
+  assign far_load = done && beyond && (!far_pending_q || far_stale || (far_gain != 12'd0 && far_gain < 12'd2048));
+
+  // The SN loads through a data enable, because its load comes late from
+  // the window compares of the record stage.
+  always_ff @(posedge clk) begin
+    if (far_load) begin
+      far_sn_q <= r_sn_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_pending_q <= 1'b0;
+    end else if (far_load) begin
+      far_pending_q <= 1'b1;
+    end else if (record_move || far_stale) begin
+      far_pending_q <= 1'b0;
+    end
+  end
+
+  // A move that would put ws 2,048 or more ahead of rel waits for the
+  // release walk, so that SN comparisons against rel stay unambiguous. The
+  // target SN - 1023 lies 2,048 or more ahead of rel exactly when SN - rel
+  // lies outside 1,023 to 3,070. Moves by a record, a BAR or a hole skip
+  // also keep three cycles apart, so that every partition takes each
+  // broadcast value before the next.
+  assign move_wait = move_gap_q != 2'd0;
+  assign far_lag = far_ahead_rel < 12'd1023 || far_ahead_rel >= 12'd3071;
+  assign record_move = far_pending_q && !far_stale && !far_lag && !move_wait;
 
   // Apply the decision a cycle later
   // The row bit, the page start count, the descriptor write and the
@@ -253,16 +295,16 @@ module mlrx_rob_window (
   assign conflict = store && apply_sn_q[1:0] == rel_q[1:0];
   assign release_free = desc_room && !conflict;
   assign release_read = stored_at_rel && release_free;
-  assign walk = !at_ws && !stored_at_rel;
+  // Pass an SN that is not stored only once no partition can still hold an
+  // acknowledged record of it. After each move, the walk waits until the
+  // records that the partitions scored against the old window start have
+  // passed the record stage.
+  assign walk = !at_ws && !stored_at_rel && !drain_q;
 
   // Pass an empty rest of a group of eight in one step
-  // Stored SNs are never behind ws, so the walk stops at ws or at the group
-  // end. A row of the apply stage is not yet in the bits, so its group is
-  // never passed in one step. A hole skip moves ws with rel, so it also
-  // steps one SN while a kept record of the group is being checked or ws is
-  // loaded, which could land inside the jump.
+  // The walk stops at ws or at the group end. A row of the apply stage is
+  // not yet in the bits, so its group is never passed in one step.
   assign pending_in_group = apply_store_q && apply_sn_q[9:3] == rel_q[9:3];
-  assign record_in_group = r_valid_q && is_keep && r_sn_q[9:3] == rel_q[9:3];
   assign group_clear = (rel_group >> rel_q[2:0]) == 8'd0 && !pending_in_group;
 
   // Since rel never passes ws, ws lies within reach of the jump exactly
@@ -270,14 +312,11 @@ module mlrx_rob_window (
   assign group_end = {rel_q[11:3] + 9'd1, 3'd0};
   assign reach_ws = ws_q[11:3] == rel_q[11:3] || ws_q == group_end;
   assign walk_jump = walk && group_clear;
-  assign skip_jump = skip_step && group_clear && !record_in_group && !record_move && !bar_apply;
 
   always_comb begin
     rel_next = rel_q + 12'd1;
     if (walk_jump) begin
       rel_next = reach_ws ? ws_q : group_end;
-    end else if (skip_jump) begin
-      rel_next = group_end;
     end
   end
   assign ws_step = at_ws && release_read;
@@ -285,13 +324,17 @@ module mlrx_rob_window (
   assign window_start = ws_q;
 
   // Skip a hole by timeout or store pressure
-  // A kept record of the SN at ws closes the hole, so the skip waits a cycle
-  // rather than pass an SN whose bit is about to be set.
+  // A skip moves ws alone, past the empty rest of the group or by one SN,
+  // and rel follows once the walk may pass the hole. The skip goes on from
+  // there without a new timeout. A kept record of the SN at ws closes the
+  // hole, so the skip waits a cycle rather than pass an SN whose bit is
+  // about to be set.
   assign stored_any = stored_q != 11'd0 || apply_store_q;
   assign hole = at_ws && !stored_at_rel && stored_any && !(r_valid_q && is_keep && r_sn_q == rel_q);
   assign pressure = free_pages < 8'd8;
   assign skip_start = hole && !skipping_q && (pressure || expired_q) && !move_wait && !record_move && !bar_apply;
   assign skip_step = hole && (skipping_q || skip_start);
+  assign skip_next = group_clear ? group_end : rel_q + 12'd1;
 
   // Apply a block-ack request
   assign bar_ahead_ws = bar_ssn_q - ws_q;
@@ -310,13 +353,18 @@ module mlrx_rob_window (
     bar_ssn_q <= bar_ssn;
   end
 
+  // Report the request done once ws has its move, or once it needs none
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bar_pending_q <= 1'b0;
-    end else if (bar_valid) begin
-      bar_pending_q <= 1'b1;
-    end else if (bar_apply || bar_stale) begin
-      bar_pending_q <= 1'b0;
+      bar_done <= 1'b0;
+    end else begin
+      if (bar_valid) begin
+        bar_pending_q <= 1'b1;
+      end else if (bar_apply || bar_stale) begin
+        bar_pending_q <= 1'b0;
+      end
+      bar_done <= bar_pending_q && (bar_apply || bar_stale);
     end
   end
 
@@ -324,17 +372,17 @@ module mlrx_rob_window (
   always_comb begin
     ws_next = ws_q + 12'd1;
     if (record_move) begin
-      ws_next = move_target;
+      ws_next = far_sn_q - 12'd1023;
     end else if (bar_apply) begin
       ws_next = bar_ssn_q;
     end else if (skip_step) begin
-      ws_next = rel_next;
+      ws_next = skip_next;
     end
   end
 
   assign ws_load = record_move || bar_apply || ws_step || skip_step;
 
-  assign rel_step = release_read || walk || skip_step;
+  assign rel_step = release_read || walk;
 
   mlrx_clock_gate u_ws_gate (
     .clk       (clk),
@@ -379,7 +427,7 @@ module mlrx_rob_window (
     rel_row_next = rel_row_q;
     if (walk_jump && reach_ws) begin
       rel_row_next = ws_row;
-    end else if (walk_jump || skip_jump || rel_q[2:0] == 3'd7) begin
+    end else if (walk_jump || rel_q[2:0] == 3'd7) begin
       rel_row_next = {rel_row_q[126:0], rel_row_q[127]};
     end
   end
@@ -417,6 +465,30 @@ module mlrx_rob_window (
     end
   end
 
+  // Drain the records scored before a move
+  // A partition scores against ws two cycles after it moves, and a record
+  // scored against the old value is in its queue a cycle later. drain_arm
+  // marks the first cycle at which the intake can bound the records that
+  // each partition still holds from before the move, and the walk waits
+  // until drain_owed shows them taken. Counting from the move, drain_arm
+  // comes six cycles later.
+  assign fence = record_move || bar_apply || skip_step;
+  assign drain_arm = settle_q == 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_q <= 3'd0;
+      drain_q <= 1'b0;
+    end else begin
+      if (fence) begin
+        settle_q <= 3'd6;
+      end else if (settle_q != 3'd0) begin
+        settle_q <= settle_q - 3'd1;
+      end
+      drain_q <= fence || settle_q != 3'd0 || drain_owed;
+    end
+  end
+
   // Hole timer
   // The timeout is compared a cycle ahead against a registered copy of the
   // limit, so that the skip starts from a flop. A write of the timeout
@@ -449,7 +521,7 @@ module mlrx_rob_window (
       expired_q <= timeout_one_q || (counting && timeout_long_q && timer_q >= timeout_limit_q);
       if (skip_start) begin
         skipping_q <= 1'b1;
-      end else if (!hole) begin
+      end else if ((at_ws && !hole) || record_move || bar_apply) begin
         skipping_q <= 1'b0;
       end
     end

@@ -167,6 +167,7 @@ module mlrx_top (
   logic [19:0]       reorder_timeout;
   logic              bar_valid;
   logic [11:0]       bar_ssn;
+  logic              bar_done;
   logic [11:0]       window_start;
   logic [11:0]       release_sn;
   logic [7:0]        free_pages;
@@ -539,6 +540,7 @@ module mlrx_top (
     .reorder_timeout (reorder_timeout),
     .bar_valid       (bar_valid),
     .bar_ssn         (bar_ssn),
+    .bar_done        (bar_done),
     .window_start    (window_start),
     .release_sn      (release_sn),
     .free_pages      (free_pages),
@@ -585,7 +587,8 @@ module mlrx_top (
     .agreement_tid   (agreement_tid),
     .reorder_timeout (reorder_timeout),
     .bar_valid       (bar_valid),
-    .bar_ssn         (bar_ssn)
+    .bar_ssn         (bar_ssn),
+    .bar_done        (bar_done)
   );
 
 endmodule

@@ -102,7 +102,7 @@ figures come from `link_signoff_eco` and from a clean-clone run of
 | Channels between partitions | at most 10 um | 9.98 um | targets table (`make targets-top` on the twelfth build) |
 | Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 800 (6,349 flops); top 8 of at most 1,482; the 8 chains of the routed partition (`link_route_second`) and the 40 of the first pass's routed top shift in `make scan-sim` | `runs/own_checks.rst`, `runs/link_route.rst` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns | 12.91 ns in the workload, 13.51 ns in the reset run (seed 1); 15.55 ns worst over seeds 1 to 30 of the reset run | run `link_signoff_eco`, `runs/rtl_fixes.rst` |
-| Release rate | at least 95% | 98.2% in the workload, 95.6% with 72-byte MPDUs | run `link_signoff_eco` |
+| Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.2% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.872 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | run `link_signoff_eco`, `runs/rtl_fixes.rst` |
 | Bench runs | every run passes | 9 of 9 in sign-off's list; the two runs of the open review findings, `hol_block` and `bar_race`, fail (`make bench-findings`) | run `link_signoff_pass` |
 | Gate-level simulation | the bench passes on both netlists | partition: 16 of 16; top: 18 of 18 on the twelfth build's synthesized and final netlists | runs `link_signoff_pass`, `top_signoff_twelfth` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; partition 30 of 30 and 20 of 20 in the first pass; top 29 of 30 and 18 of 20 on the RTL of `c3ae8e7`; survivors listed under Open items | `.ci/run` on `5daa7ef` and on `d661d43`, runs `link_signoff_eco`, `top_signoff_twelfth` |
