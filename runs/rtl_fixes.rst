@@ -537,3 +537,85 @@ values and the stage's cycles are unchanged, and no register was added.
   clock gates as black boxes.
 - Synthesis: 50,769 cells and 11,855 flops (50,318 and 11,855 before), one
   clock gate fewer.
+
+Faults at the ports
+-------------------
+
+Six faults were seen at the block's ports with legal input. Each now has a
+bench case written from the specification, run on the RTL before the mend
+(``bf0d49b``) and after it (``10dc4d8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Mend
+     - Bench, before
+     - Bench, after
+   * - IEEE 802.11 delimiters rejected or misread
+     - ``mlrx_delim_check`` and the deframer read the length from bits 3:2
+       (high) and 15:4 (low) and compare byte 2 with the complemented,
+       bit-reversed CRC register
+     - ``std_delim``: link 0 DELIM_ERRORS reads 12, expected 0
+     - pass
+   * - power-up with a stopped link clock
+     - the core side resets the link side through a reset synchronizer on
+       ``lclk``, waits for that reset to show back on ``core_clk`` and takes
+       only an acknowledge seen low, then high
+     - ``link_powerup``: bitmap valid at ``lclk0`` edge 5 with no PPDU sent,
+       9 descriptors offered before any event, EVENT_ERRORS 16
+     - pass
+   * - acknowledged MPDUs dropped by a window move
+     - after every move the release walk skips an unstored SN only once the
+       records scored before the move have reached the top; a far record's
+       move waits as one pending move
+     - ``ack_drop``: SNs 11 to 14, acknowledged before a BAR, never released
+       (the same after a far MPDU); ``bar_race`` fails
+     - pass, 14 of 14 released in each case; ``bar_race`` passes
+   * - head-of-line blocking in a port buffer
+     - each port buffer offers its oldest word whose link may leave
+     - ``hol_latency``: 26 of 28 PPDUs of links 1 and 2 not taken in while
+       link 0 was held, link 1 ack latency 1,233.2 ns
+     - still fails: 12 of 28 not taken in; the 7 judged latencies are
+       within 16.28 ns (worst 11.8 ns)
+   * - BAR acknowledged before its move
+     - ``reg_ack`` of a BAR waits for the move, or for the SSN to prove
+       stale
+     - ``bar_ack``: WINDOW shows ``ws`` 1,030 after the first BAR's
+       acknowledge, the window ends at 2,430
+     - pass, ``ws`` 2,530
+   * - register acknowledge after a core reset
+     - a flop without reset remembers that the request in progress was
+       acknowledged, so it is not served again
+     - ``reg_reset``: 10 of 120 timings broken, ID read 0x00000000
+     - pass, 0 of 120
+
+On the RTL before the mend every traffic check fails on the delimiter
+format first, so the cases other than ``std_delim`` were run there against
+a scratch copy of the reference model with the old layout, which is not
+kept. The hole-timeout case of ``ack_drop`` did not lose an MPDU on the old
+RTL (all 14 released), so it does not show the fault in this form. The
+stand-alone checks written beside the mends gave the same picture: the old
+handshake failed 92 of 480 power-up starts of ``mlrx_link_reset`` with its
+FIFOs, and 20 of 120 of ``mlrx_link`` with no event ever sent; the new one
+failed none.
+
+What stays open:
+
+- A held link still fills a port buffer when the pool spends the port's
+  credits on its words, and the other links' words then wait in the pool.
+  Per-port credits leave the top no way to reserve entries for a link, so
+  ``hol_latency`` and ``hol_block`` stay in ``make bench-findings``.
+- With flip-flops that have no asynchronous clear, ``lnkN_evt_ready`` and
+  ``lnkN_bmp_valid`` show their power-up values for up to 4 ``lclkN``
+  cycles after the clock starts (at most edge 4 in the stand-alone check,
+  against up to edge 34 before). The interface specification states it.
+- A master that raises its next register request less than two
+  ``core_clk`` cycles after lowering one whose acknowledge a core reset
+  cleared is not seen to end the first; the block then waits. The interface
+  specification asks for the two cycles.
+- ``link_powerup`` deposits states inside the design, so it runs in a
+  build of its own (``make bench``) and not in sign-off's list, which also
+  runs on netlists.
+- The protocol models were not rerun, and they do not model the pending
+  far move or the wait after a move.

@@ -28,11 +28,15 @@ scan-sim-fault:
 	    || { echo "the fault $$fault did not fail exactly one chain in the simulation"; exit 1; }; \
 	done
 
-.PHONY: xcheck xcheck-fault
+.PHONY: xcheck xcheck-stopped xcheck-fault
 
 # Check that no control output of the top is unknown after reset
 xcheck:
 	scripts/xcheck.sh
+
+# The same with the link clocks stopped at power-up
+xcheck-stopped:
+	XCHECK_STARTS=200 scripts/xcheck.sh
 
 # A partition with the reset of its event ingress's hold flag taken out must
 # leave a control output unknown that the clean netlist keeps known

@@ -135,8 +135,8 @@ targets-link: $(REPORTS)/targets_mlrx_link.csv
 targets-top: $(REPORTS)/targets_mlrx_top.csv
 targets: targets-link targets-top
 
-# The table must fail on a database without a clock tree, and on one whose
-# hold buffers it cannot name
+# The table must fail on a database without a clock tree, on one whose hold
+# buffers it cannot name, and on one with a register clocked late
 TARGETS_FAULT_LEVEL ?= mlrx_link
 TARGETS_FAULT_DATABASE ?= $(LINK)/place.odb
 
@@ -153,6 +153,15 @@ targets-fault:
 	  > $(TARGETS)/fault/unnamed.log 2>&1; then \
 	  echo "targets table passed a database with no hold buffer found"; exit 1; fi
 	grep "FAIL: no cell is named like a hold buffer" $(TARGETS)/fault/unnamed.log
+	@echo "targets-fault: one register clocked through eight delay cells"
+	DATABASE=$(TARGETS_DATABASE_$(TARGETS_FAULT_LEVEL)) OUT=$(TARGETS)/fault/late_clock.odb LEVEL=$(TARGETS_FAULT_LEVEL) \
+	  $(OPENROAD_REPORT) scripts/late_clock.tcl > $(TARGETS)/fault/late_clock_db.log 2>&1 \
+	  || { tail -20 $(TARGETS)/fault/late_clock_db.log; exit 1; }
+	if TABLE=$(TARGETS)/fault/late_clock.csv \
+	  $(call targets_run,$(TARGETS_FAULT_LEVEL),func,$(TARGETS)/fault/late_clock.odb,placement) \
+	  > $(TARGETS)/fault/late_clock.log 2>&1; then \
+	  echo "targets table passed a register clocked late"; exit 1; fi
+	grep "MISS: skew_" $(TARGETS)/fault/late_clock.log
 
 .PHONY: hold-table hold-table-fault
 

@@ -254,19 +254,36 @@ dict for {clock port} $clock_ports {
   }
   note "clock $clock: $count sinks, $buffers tree buffers and inverters behind $port"
 }
+# Clock limits of the requirements: 590 ps from the block's port to any
+# sink, 350 ps of it within a partition, so a partition's clock pins at the
+# top may take the other 240 ps. Skew 80 ps within a partition and 100 ps
+# across the levels.
+proc insertion_limit {group} {
+  global level
+  if {$level eq "mlrx_link"} {
+    return 350
+  }
+  return [expr {$group eq "partitions" ? 590 - 350 : 590}]
+}
+set skew_limit [expr {$level eq "mlrx_link" ? 80 : 100}]
+
 foreach key [lsort [dict keys $latencies]] {
   lassign $key clock group
   set values [dict get $latencies $key]
   set latest [tcl::mathfunc::max {*}[lmap value $values {lindex $value 0}]]
   set means [lmap value $values {expr {([lindex $value 0] + [lindex $value 1]) / 2}}]
   set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
-  row insertion_$clock $group [format %.1f $latest] ps
-  row skew_$clock $group [format %.1f $spread] ps
+  set insertion_limit [insertion_limit $group]
+  row insertion_$clock $group [format %.1f $latest] ps $insertion_limit \
+    [expr {$latest <= $insertion_limit ? "yes" : "no"}]
+  row skew_$clock $group [format %.1f $spread] ps $skew_limit \
+    [expr {$spread <= $skew_limit ? "yes" : "no"}]
   row sinks_$clock $group [llength $values] count
   note [format "clock %-9s %-11s %6d sinks  insertion %6.1f ps  skew %6.1f ps" \
     $clock $group [llength $values] $latest $spread]
 }
 
+# Write the table, then fail on every row that misses its limit
 proc write_table {} {
   global rows table
   set channel [open $table w]
@@ -276,6 +293,20 @@ proc write_table {} {
   }
   close $channel
   note "wrote $table"
+  set misses 0
+  foreach row $rows {
+    lassign $row -> -> figure group value unit limit meets
+    if {$meets eq "no"} {
+      note "MISS: $figure $group $value $unit against $limit $unit"
+      incr misses
+    } elseif {$limit ne "" && $meets ne "yes"} {
+      stop "row $figure $group has the limit $limit and no verdict"
+    }
+  }
+  if {$misses} {
+    stop "$misses rows miss their limits"
+  }
+  note "every row with a limit meets it"
 }
 
 # The area figures and hold buffers come from the functional mode alone
@@ -289,7 +320,8 @@ set core [$block getCoreArea]
 set core_area [microns2 [expr {double([$core dx]) * [$core dy]}]]
 if {![llength $macros]} {
   set utilization [expr {($cells_area + $taps_area) / $core_area}]
-  row utilization core [format %.1f [expr {100 * $utilization}]] %
+  row utilization core [format %.1f [expr {100 * $utilization}]] % 58 \
+    [expr {100 * $utilization <= 58 ? "yes" : "no"}]
   note [format "utilization %.1f%% of %.0f um2" [expr {100 * $utilization}] $core_area]
 }
 
@@ -447,7 +479,7 @@ foreach inst $hold_buffers {
 set hold_limit [expr {$level eq "mlrx_link" ? 8 : 10}]
 set hold_share [expr {100 * $hold_area / $cells_area}]
 row hold_buffers all [llength $hold_buffers] count
-row hold_area_share all [format %.2f $hold_share] % $hold_limit [expr {$hold_share <= $hold_limit ? "yes" : "no"}]
+row hold_area_share all [format %.2f $hold_share] % $hold_limit [expr {$hold_share < $hold_limit ? "yes" : "no"}]
 note [format "hold buffers %d, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
   [llength $hold_buffers] $hold_area $hold_share $cells_area]
 dict for {class figures} $classes {

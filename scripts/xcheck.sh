@@ -1,11 +1,10 @@
 #!/bin/bash
 # Reset X check of the top's netlist
 
-# Every flop starts unknown, except the flops of each partition's reset
-# handshake (mlrx_link_reset), which have no reset and take a random known
-# value while the resets are low. Four-state simulation cannot show that
-# they settle from any start, so without the deposit they hold the whole
-# partition unknown. XCHECK_DEPOSIT=none runs without it.
+# Every flop starts unknown and no value is deposited. The clocks run
+# through the resets. XCHECK_STARTS=200 instead keeps the link clocks
+# stopped until 200 ns after the resets rise, as at a power-up before the
+# radios' PLLs lock.
 
 set -o pipefail
 cd "$(dirname "$0")/.." || exit 1
@@ -14,13 +13,7 @@ top_netlist=${TOP_NETLIST:-build/mlrx_top/synth.v}
 link_netlist=${LINK_NETLIST:-build/mlrx_link/synth.v}
 fault=${FAULT:-}
 seconds=${XCHECK_TIMEOUT:-1800}
-seed=${XCHECK_SEED:-1}
-deposit='^\\u_reset\.'
 name=xcheck${fault:+_$fault}
-if [ "${XCHECK_DEPOSIT:-}" = none ]; then
-  deposit=""
-  name=${name}_no_deposit
-fi
 python=${PYTHON_EXE:-python3}
 
 fail() {
@@ -60,7 +53,7 @@ fi
 run=$out/xcheck
 $python scripts/xcheck_ports.py "$top_netlist" mlrx_top $out/xcheck_ports.svh \
   "core_clk lclk0 lclk1 lclk2 lclk3 scan_clk core_rst_n lnk0_rst_n lnk1_rst_n lnk2_rst_n lnk3_rst_n" \
-  "$link_netlist" mlrx_link "$deposit" || fail "port list of $top_netlist"
+  || fail "port list of $top_netlist"
 echo "xcheck: writing cell models"
 MODELS=$out/cell_models.v yosys -q -c scripts/cell_models.tcl > $out/cell_models.log 2>&1 \
   || { tail -20 $out/cell_models.log; fail "cell models"; }
@@ -70,14 +63,19 @@ iverilog -g2012 -I $out -s xcheck_tb -o $run.vvp scripts/xcheck_tb.sv "$top_netl
   tb/models/fakeram7_256x32.sv > $run.compile.log 2>&1 \
   || { tail -20 $run.compile.log; fail "compilation"; }
 
-# Run
-echo "xcheck: simulating, log in $run.log"
-timeout "$seconds" vvp -n $run.vvp +seed=$seed 2>&1 | tee $run.log | grep --line-buffered "^xcheck\|^XCHECK"
-[ "${PIPESTATUS[0]}" -eq 124 ] && fail "time-out after $seconds s"
-verdicts=$(grep -c "^XCHECK" $run.log)
-[ "$verdicts" -eq 1 ] || fail "$verdicts verdicts in $run.log"
-if grep -q "^XCHECK PASS" $run.log; then
-  echo "xcheck: passed"
-else
-  fail "$(grep '^XCHECK' $run.log)"
-fi
+# Run once for each start of the link clocks
+status=0
+logs=""
+for start in ${XCHECK_STARTS:-0}; do
+  log=$run.log
+  [ "$start" -eq 0 ] || log=${run}_stopped.log
+  logs="$logs $log"
+  echo "xcheck: simulating with the link clocks starting at $start ns, log in $log"
+  timeout "$seconds" vvp -n $run.vvp +link_start_ns=$start 2>&1 | tee $log | grep --line-buffered "^xcheck\|^XCHECK"
+  [ "${PIPESTATUS[0]}" -eq 124 ] && fail "time-out after $seconds s"
+  verdicts=$(grep -c "^XCHECK" $log)
+  [ "$verdicts" -eq 1 ] || fail "$verdicts verdicts in $log"
+  grep -q "^XCHECK PASS" $log || status=1
+done
+[ "$status" -eq 0 ] || fail "$(grep -h '^XCHECK' $logs | tr '\n' ' ')"
+echo "xcheck: passed"

@@ -2,14 +2,14 @@
 
 # Reads the ports of the top module of a netlist and writes the testbench's
 # include file: idle input drivers, output wires, the instance, the list of
-# control outputs and the deposit task. Ready inputs idle at 1 and every
+# control outputs and their links. Ready inputs idle at 1 and every
 # other input at 0. Every one-bit output counts as a control output, and
-# wider outputs are data, which are only reported. The deposit task gives
-# each partition flop whose name matches the pattern a random known value.
+# wider outputs are data, which are only reported. An output named lnkN_*
+# belongs to link N's clock.
 import re
 import sys
 
-netlist, module, include, driven, partition_netlist, partition, pattern = sys.argv[1:8]
+netlist, module, include, driven = sys.argv[1:5]
 driven = set(driven.split())
 
 text = open(netlist).read()
@@ -59,6 +59,15 @@ lines += [f"    {index}: return \"{name}\";" for index, name in enumerate(contro
 lines.append("    default: return \"?\";")
 lines.append("  endcase")
 lines.append("endfunction")
+lines.append("function automatic int control_link(int index);")
+lines.append("  case (index)")
+for index, name in enumerate(controls):
+    link = re.match(r"lnk(\d)_", name)
+    if link:
+        lines.append(f"    {index}: return {link.group(1)};")
+lines.append("    default: return -1;")
+lines.append("  endcase")
+lines.append("endfunction")
 
 # Data outputs
 lines.append("task automatic report_data();")
@@ -66,31 +75,7 @@ for name, width in data:
     lines.append(f"  report_unknown(\"{name}\", {width}, {name});")
 lines.append("endtask")
 
-# Deposit task over the partitions' matching flops
-flops = []
-if pattern:
-    partition_text = open(partition_netlist).read()
-    body = re.search(r"^module\s+%s\s*\((.*?)^endmodule" % re.escape(partition), partition_text, re.S | re.M)
-    if not body:
-        sys.exit(f"xcheck ports: no module {partition} in {partition_netlist}")
-    cells = re.findall(r"^\s*((?:DFF|SDF)\w+)\s+(\\\S+|\w+)\s*\(", body.group(1), re.M)
-    flops = [name for _, name in cells if re.search(pattern, name)]
-    if not flops:
-        sys.exit(f"xcheck ports: no flop of {partition} matches {pattern}")
-instances = re.findall(r"^\s*%s\s+(\w+)\s*\(" % re.escape(partition), match.group(1), re.M)
-if pattern and not instances:
-    sys.exit(f"xcheck ports: {module} has no instance of {partition}")
-lines.append("task automatic deposit(inout int seed);")
-for instance in instances if pattern else []:
-    for flop in flops:
-        lines.append(f"  dut.{instance}.{flop} .IQN = $random(seed);")
-lines.append("endtask")
-lines.append(f"localparam int Deposits = {len(flops) * len(instances) if pattern else 0};")
-
 with open(include, "w") as channel:
     channel.write("\n".join(lines) + "\n")
 print(f"xcheck ports: {len(controls)} control outputs, {len(data)} data outputs of {module}")
 print("xcheck ports: control outputs " + " ".join(controls))
-if pattern:
-    print(f"xcheck ports: {len(flops)} flops of {partition} matching {pattern} in each of "
-          + " ".join(instances))

@@ -7,9 +7,9 @@ module xcheck_tb;
   localparam real CorePeriod = 0.941;
   localparam real LinkPeriod = 1.5625;
   localparam int ResetCycles = 16;
-  localparam int RunCycles = 400;
+  localparam int RunCycles = 600;
   localparam int Settle = 0;
-  localparam int DepositCycle = -8;
+  localparam int LinkSettle = 4;
 
   logic core_clk = 0;
   logic lclk0 = 0;
@@ -30,12 +30,21 @@ module xcheck_tb;
   int last_unknown [Controls];
   int unknown_samples [Controls];
   int failed;
-  int seed = 1;
+  real link_start_ns = 0.0;
+  int link_edges [4];
 
-  // Run the clocks, the links' out of phase with the core's and each other's
+  // Run the clocks, the links' out of phase with the core's and each other's.
+  // A link clock stopped at power-up starts link_start_ns after the resets
+  // rise.
   always #(CorePeriod / 2) core_clk = ~core_clk;
   always @(posedge core_clk) cycle++;
   initial begin
+    void'($value$plusargs("link_start_ns=%f", link_start_ns));
+    if (link_start_ns > 0) begin
+      wait (cycle == 0);
+      #(link_start_ns);
+      $display("xcheck: link clocks start at core cycle %0d", cycle);
+    end
     fork
       begin #0.13; forever #(LinkPeriod / 2) lclk0 = ~lclk0; end
       begin #0.29; forever #(LinkPeriod / 2) lclk1 = ~lclk1; end
@@ -43,10 +52,17 @@ module xcheck_tb;
       begin #0.61; forever #(LinkPeriod / 2) lclk3 = ~lclk3; end
     join
   end
+  always @(posedge lclk0) link_edges[0]++;
+  always @(posedge lclk1) link_edges[1]++;
+  always @(posedge lclk2) link_edges[2]++;
+  always @(posedge lclk3) link_edges[3]++;
 
-  // Sample every control output at each falling clock edge
+  // Sample every control output at each falling clock edge. An output of a
+  // link's own clock counts from a few edges after that clock starts, since
+  // nothing can take it before.
   task automatic sample();
     for (int index = 0; index < Controls; index++) begin
+      if (control_link(index) >= 0 && link_edges[control_link(index)] < LinkSettle) continue;
       if ($isunknown(controls[index])) begin
         last_unknown[index] = cycle;
         if (released && cycle >= Settle) begin
@@ -77,19 +93,8 @@ module xcheck_tb;
 
   initial begin
     foreach (last_unknown[index]) last_unknown[index] = -ResetCycles - 1;
-    $display("xcheck: %0d control outputs, every reset low for %0d core cycles", Controls,
+    $display("xcheck: %0d control outputs, every reset low for %0d core cycles, no flop set", Controls,
              ResetCycles);
-
-    // Give the flops that the reset never reaches a known value while the
-    // resets are low, as they take one in silicon
-    void'($value$plusargs("seed=%d", seed));
-    if (Deposits) begin
-      wait (cycle == DepositCycle);
-      @(negedge core_clk);
-      deposit(seed);
-      $display("xcheck: %0d flops without reset set to random values at core cycle %0d", Deposits,
-               DepositCycle);
-    end
 
     // Hold every reset, then release them together
     wait (cycle == 0);
