@@ -19,7 +19,7 @@ set unbudgeted_outputs {reg_ack reg_rdata*}
 
 # Floorplan
 # The die is as wide as the partitions' row and two side strips, 312 um for
-# partitions 68.7 um wide. It was as tall as the plan's first die, 240 um,
+# partitions 68.8 um wide. It was as tall as the plan's first die, 240 um,
 # which left the logic band between the SRAM row and the partitions 27.6 um
 # tall, and the third build's global route overflowed on the band's
 # horizontal layers (runs/top_closure.rst). The die now takes the outline's
@@ -29,7 +29,8 @@ set unbudgeted_outputs {reg_ack reg_rdata*}
 set die_height 245.0
 set die_area_limit 76500
 set core_margin 2.16
-set side_strip 1.3
+# Each side strip is as narrow as keeps the die at 312 um.
+set side_strip 1.2
 
 # Partitions
 # Four in a row along the north edge, in link order from the west, under a
