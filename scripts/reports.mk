@@ -17,16 +17,16 @@ FLAT_TOP_NETLIST ?= $(TOP)/final.v
 FLAT_LINK_NETLIST ?= $(LINK)/final.v
 FLAT_TOP_SPEF ?= build/signoff/mlrx_top/parasitics/%.spef
 FLAT_LINK_SPEF ?= build/signoff/mlrx_link/parasitics/%.spef
+FLAT := $(REPORTS)/flat_timing
 ifeq ($(FLAT_DESIGN),mlrx_top)
-FLAT_NETLISTS ?= $(FLAT_TOP_NETLIST) $(FLAT_LINK_NETLIST)
+FLAT_NETLISTS ?= $(FLAT)/names/mlrx_top.v $(FLAT_LINK_NETLIST)
 FLAT_BLOCKS ?= u_link0 u_link1 u_link2 u_link3
-FLAT_SPEF ?= $(FLAT_TOP_SPEF)
+FLAT_SPEF ?= $(FLAT)/names/mlrx_top_%.spef
 else
 FLAT_NETLISTS ?= $(FLAT_LINK_NETLIST)
 FLAT_BLOCKS ?=
 FLAT_SPEF ?= $(FLAT_LINK_SPEF)
 endif
-FLAT := $(REPORTS)/flat_timing
 
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,$(1)))
 flat_spef = $(subst %,$(call corner_code,$(2)),$(1))
@@ -34,13 +34,32 @@ flat_blocks = $(foreach block,$(FLAT_BLOCKS),$(block) $(call flat_spef,$(FLAT_LI
 flat_run = DESIGN=$(FLAT_DESIGN) MODE=$(1) CORNER=$(2) NETLISTS="$(FLAT_NETLISTS)" \
   SPEF=$(4) BLOCK_SPEFS="$(3)" LIBERTY_DIR=$(FLAT)/liberty timeout $(REPORT_TIMEOUT) $(STA) scripts/flat_timing.tcl
 
+# Copies of the top's netlist and SPEF with every '/' inside a cell or net
+# name turned into '_'. The payload pairs' cells keep their module's path in
+# their names (u_rob.u_payload.g_pair[0].u_pair/_0320_), and the SPEF's name
+# map leaves that '/' bare, so the reader took it for a hierarchy divider
+# and left those cells without parasitics.
+$(FLAT)/names/mlrx_top.v: FORCE
+	@mkdir -p $(@D)
+	@[ -f $(FLAT_TOP_NETLIST) ] || { echo "flat timing: FAIL: no $(FLAT_TOP_NETLIST)"; exit 1; }
+	perl -pe 's{(\\\S+)}{($$name = $$1) =~ tr#/#_#; $$name}ge' $(FLAT_TOP_NETLIST) > $@
+	@echo "flat timing: '/' on $$(grep -c '/' $(FLAT_TOP_NETLIST)) lines of $(FLAT_TOP_NETLIST), $$(grep -c '/' $@ || true) of the copy"
+
+$(FLAT)/names/mlrx_top_%.spef: FORCE
+	@mkdir -p $(@D)
+	@[ -f $(subst %,$*,$(FLAT_TOP_SPEF)) ] || { echo "flat timing: FAIL: no $(subst %,$*,$(FLAT_TOP_SPEF))"; exit 1; }
+	perl -pe 'tr#/#_# if /^\*\d+\s/' $(subst %,$*,$(FLAT_TOP_SPEF)) > $@
+
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode).$(corner).rpt))
 
 # One session for each mode and corner, since several corners in one
 # session mix their clock latencies
 $(FLAT)/%.rpt: mode = $(firstword $(subst ., ,$*))
 $(FLAT)/%.rpt: corner = $(lastword $(subst ., ,$*))
-$(FLAT)/%.rpt: FORCE
+FLAT_NAMES := $(if $(filter mlrx_top,$(FLAT_DESIGN)),$(FLAT)/names/mlrx_top.v \
+  $(foreach corner,$(FLAT_CORNERS),$(FLAT)/names/mlrx_top_$(call corner_code,$(corner)).spef))
+
+$(FLAT)/%.rpt: $(FLAT_NAMES) FORCE
 	@mkdir -p $(FLAT)
 	@echo "flat timing: session $*"
 	REPORT=$@ $(call flat_run,$(mode),$(corner),$(call flat_blocks,$(corner)),$(call flat_spef,$(FLAT_SPEF),$(corner))) \
@@ -64,7 +83,7 @@ FAULT_SPEF := $(call flat_spef,$(FLAT_SPEF),slow)
 FAULT_BLOCKS := $(call flat_blocks,slow)
 FAULT_SDC := $(FLAT)/fault/constraints
 
-flat-timing-fault:
+flat-timing-fault: $(FLAT_NAMES)
 	@mkdir -p $(FLAT)/fault
 	@echo "flat-timing-fault: top SPEF missing"
 	if REPORT=$(FLAT)/fault/missing.rpt $(call flat_run,func,slow,$(FAULT_BLOCKS),$(FLAT)/fault/absent.spef) \

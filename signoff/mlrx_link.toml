@@ -80,7 +80,7 @@ reason = "The register port carries the top's 32-bit write word, and the partiti
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_side_rst_n", "u_reset.request", "u_reset.acknowledge", "u_reset.hold", "u_reset.link_reset_n", "u_reset.u_link_reset_sync.stage2"]
+from = ["core_side_rst_n", "u_reset.request", "u_reset.acknowledge", "u_reset.hold", "u_reset.link_reset_n", "u_reset.link_reset_at_link_n"]
 reason = "Levels of the reset handshake between the core and link sides, each taken into the other side through two flops"
 
 [[crossing]]

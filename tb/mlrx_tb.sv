@@ -4107,7 +4107,20 @@ module mlrx_tb;
     latency_waived_links = 4'h0;
   endtask
 
-  // A BAR that would leave ws 2,048 or more ahead of rel, and a second BAR behind it
+  // Poll WINDOW until ws reads target or limit cycles have passed
+  task automatic expect_window_start(int target, int limit, string what);
+    bit [31:0] value;
+    longint deadline = cyc + limit;
+    reg_read32(R_WINDOW, value);
+    while (value[11:0] != 12'(target) && cyc < deadline)
+      reg_read32(R_WINDOW, value);
+    note($sformatf("%s: WINDOW reads ws %0d rel %0d", what, value[11:0], value[27:16]));
+    check(value[11:0] == 12'(target),
+          $sformatf("%s: WINDOW ws %0d, expected %0d within %0d cycles", what, value[11:0], target & 12'hFFF, limit));
+  endtask
+
+  // A BAR that would leave ws 2,048 or more ahead of rel, a second BAR behind
+  // it, and a far MPDU once ws has run 2,400 SNs past the previous far SN
   task automatic test_bar_ack();
     int w;
     int waited = 0;
@@ -4172,6 +4185,31 @@ module mlrx_tb;
     check(value[11:0] == 12'(w + 2530),
           $sformatf("bar_ack: the window ends at %0d, expected 2,530: the second BAR lies behind ws", value[11:0]));
     checkpoint("two BARs");
+
+    // The previous far SN now lies 1,696 ahead of ws, inside the far range
+    // of the window again, and must not stop the newer record's move.
+    phase("bar_ack: far MPDU at ws + 1,100, BARs to ws + 2,000 and ws + 3,500, then a far MPDU 1,500 ahead");
+    w = model.ws;
+    win_lo = w;
+    p = send_sns(0, '{w + 1100});
+    wait_delivered(p, "bar_ack", 2000);
+    expect_window_start(w + 77, 400, $sformatf("bar_ack: far MPDU %0d at ws %0d", (w + 1100) & 12'hFFF, w & 12'hFFF));
+    win_lo = model.ws;
+
+    bar(w + 2000);
+    expect_window_start(w + 2000, 0, $sformatf("bar_ack: BAR to %0d", (w + 2000) & 12'hFFF));
+    win_lo = model.ws;
+    bar(w + 3500);
+    expect_window_start(w + 3500, 0, $sformatf("bar_ack: BAR to %0d", (w + 3500) & 12'hFFF));
+    win_lo = model.ws;
+
+    p = send_sns(0, '{w + 5000});
+    wait_delivered(p, "bar_ack", 2000);
+    expect_window_start(w + 3977, 400,
+                        $sformatf("bar_ack: far MPDU %0d at ws %0d, previous far SN %0d", (w + 5000) & 12'hFFF,
+                                  (w + 3500) & 12'hFFF, (w + 1100) & 12'hFFF));
+    win_lo = model.ws;
+    checkpoint("far MPDU past the previous far SN");
   endtask
 
   // Register handshake watch: one acknowledge per request, none while reg_req is low
