@@ -109,3 +109,9 @@ top_route_twelfth,mlrx_top,route,-73.0,,,0 (global route),0 router violations af
 top_route_twelfth,mlrx_top,eco,2.7,,2.9,0 (global route),0 router violations,,64380,ECO: 30 setup swaps to +2.7 ps then no cell on the worst path; 3 swaps past it (1 endpoint under 5 ps); port skew step: worst 53.1 ps from mean 492.5 ps (3038 port registers) to 40.6 ps by u_dec_in.u_buffer1.g_entry[2] and [3] clock gates RVT to SLVT; functional hold +10.3 ps slow +2.9 ps fast so no hold swap; 4 slew swaps; test-mode hold +7.6/+1.4 ps then 1 swap to +3.5 ps fast; 40 swaps in all
 top_trial_corners,mlrx_top,final,,,-14.5,,,,,sign-off 1.6d on the eleventh build with a trial configuration: test modes at corners SS_test TT_test FF_test with the kit libraries and the partition test view; --only constrained and slack: constrained PASS (26 of 26) slack as before (test-mode hold -5.0 -8.0 -14.5 ps); --only corners PASS (17 of 17)
 top_signoff_twelfth,mlrx_top,final,2.7,0.0,3.5,0 (global route),0 router violations; DRC pass; LVS pass,10038,64380,sign-off 1.6d with --record in the build folder beside link_signoff_rebuilt3 and the test modes at corners SS_test TT_test FF_test: SIGNOFF PASS (29 checks passed; pending empty); func setup +2.7 +113.4 +154.8 ps; func hold +9.7 +12.3 +3.5 ps; shift and capture setup +712.1 ps hold +6.9 +11.7 +3.5 ps; port skew 40.6 ps SS 35.1 TT 34.5 FF (0 over); latency 518.8 ps skew 133.8 ps; worst slew 314.7 ps SS; IR 0.566%; power 99.76 mW
+link_route_delim,mlrx_link,place,81.1,0.0,9.5,,not routed,,26711,clean clone of fed0e63 (IEEE 802.11 delimiters and the mended reset handshake); 26724 cells and 6360 flops after synthesis; die 68.796 x 118.260 um (one site wider than 68.688)
+link_route_delim,mlrx_link,cts,14.6,0.0,10.0,,not routed,4954,28809,hold fast +10.0 ps; 566 hold cells 57.7 um2; utilization 62.92%
+link_route_delim,mlrx_link,route_global,10.1,0.0,10.0,0 (global route),,4964,28905,after repair at global route (-26.1 ps before); 662 hold cells 67.5 um2; utilization 63.04%
+link_route_delim,mlrx_link,route,0.1,,,0 (global route),0 router violations; 0 antenna,4964,28905,detailed route in about 73 min with make link-final on cores 0-7 beside a CI run; extracted setup +0.1 ps
+link_route_delim,mlrx_link,eco,5.7,,8.0,0 (global route),0 router violations,,28905,ECO: 2 swaps; setup +5.7 ps hold +8.0 ps
+link_signoff_delim,mlrx_link,final,5.7,0.0,6.8,0 (global route),0 router violations; DRC pass; LVS pass,4964,28905,sign-off 1.6d with --record in a clean clone of fed0e63 (sign-off settings of the next commit naming the echo flop; the first run failed crossings on that name and record on the moved figures): SIGNOFF PASS (26 checks); func setup +5.7 +206.5 +267.4 ps; func hold +28.1 +16.2 +8.0 ps; shift and capture setup +884.8 ps hold +6.8 ps FF; port skew 25.0 ps core_clk 10.6 ps lclk; IR 0.117%; power 2.564 mW; die 8135.8 um2; mutants 30 of 30 and 20 of 20 in CI
