@@ -670,3 +670,60 @@ an hour beside other runs), ended::
 with the figures of ``link_signoff_pass`` to the last digit: setup slack
 7.319 ps, hold slack 5.542 ps, 4,947.6 um2 of cells, 206,400 um of wire,
 2.6663 mW, 26,599 cells after synthesis.
+
+Build of the delimiter and reset-handshake mends
+------------------------------------------------
+
+The partition was built from a clean clone of ``fed0e63`` (IEEE 802.11
+delimiters, the reset handshake that reaches a cleared link side from any
+power-up state) by ``make link link-final`` on cores 0 to 7, beside a CI
+run: run ``link_route_delim``, in 1 h 41 min, of which the detailed route
+took 73 min (14,201 violations after its first pass, then 3,429, 2,945 and
+zero after seven stubborn-tile passes). Synthesis gave 26,724 cells and
+6,360 flops (26,599 and 6,349 before), and the floorplan, which sizes the
+core for 58% at placement, made the die one site wider, 68.796 x
+118.260 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow
+     - Hold WNS, fast
+     - Cells
+   * - placement
+     - +81.1 ps
+     - +9.5 ps (slow)
+     - 26,711
+   * - clock tree
+     - +14.6 ps
+     - +10.0 ps
+     - 28,809
+   * - global route, after repair
+     - +10.1 ps (-26.1 ps before)
+     - +10.0 ps
+     - 28,905
+   * - routed, extracted, after the ECO (2 swaps)
+     - +5.7 ps
+     - +8.0 ps
+     - 28,905
+
+The first sign-off run failed two checks. ``crossings`` named the echo of
+the core side's link reset by its flop, ``u_reset.link_reset_at_link_n``,
+where the settings had the synchronizer's stage name::
+
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_reset.link_reset_at_link_n (lclk) to u_reset.u_link_reset_echo_sync.stage1 (core_clk)
+
+and ``record`` found the figures moved (power 2.564 against 2.666 mW,
+312 excepted endpoints against 308). With the name mended, the run with
+``--record`` (``link_signoff_delim``) ended::
+
+   SIGNOFF PASS mlrx_link: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+Func setup +5.7, +206.5 and +267.4 ps and hold +28.1, +16.2 and +8.0 ps
+(SS, TT, FF); shift and capture hold +6.8 ps at FF; port skew 25.0 ps
+(``core_clk``) and 10.6 ps (``lclk``); IR drop 0.117%; 2.564 mW. The
+targets table gives ``core_clk`` 296.6 ps and 42.4 ps of skew, ``lclk``
+251.7 ps and 16.4 ps, SLVT 7.93%, and utilization 63.0%, over the
+specification's 58% (listed in ``signoff/pending``). The scan shift
+simulation passes on the final netlist (8 chains, 6,360 flops).

@@ -115,3 +115,10 @@ link_route_delim,mlrx_link,route_global,10.1,0.0,10.0,0 (global route),,4964,289
 link_route_delim,mlrx_link,route,0.1,,,0 (global route),0 router violations; 0 antenna,4964,28905,detailed route in about 73 min with make link-final on cores 0-7 beside a CI run; extracted setup +0.1 ps
 link_route_delim,mlrx_link,eco,5.7,,8.0,0 (global route),0 router violations,,28905,ECO: 2 swaps; setup +5.7 ps hold +8.0 ps
 link_signoff_delim,mlrx_link,final,5.7,0.0,6.8,0 (global route),0 router violations; DRC pass; LVS pass,4964,28905,sign-off 1.6d with --record in a clean clone of fed0e63 (sign-off settings of the next commit naming the echo flop; the first run failed crossings on that name and record on the moved figures): SIGNOFF PASS (26 checks); func setup +5.7 +206.5 +267.4 ps; func hold +28.1 +16.2 +8.0 ps; shift and capture setup +884.8 ps hold +6.8 ps FF; port skew 25.0 ps core_clk 10.6 ps lclk; IR 0.117%; power 2.564 mW; die 8135.8 um2; mutants 30 of 30 and 20 of 20 in CI
+top_route_thirteenth,mlrx_top,place,-126.5,-28491.3,30.3,,not routed,,55888,clean clone of 10dc4d8 (the six port-fault mends) with the flow of the next commit (side strips 1.2 um so the die stays 312 x 245 um beside partitions 68.796 um wide); 51516 cells and 11979 flops after synthesis; worst path cand_link to the payload banks' read select
+top_route_thirteenth,mlrx_top,cts,3.2,0.0,8.5,,not routed,,61904,hold +10.4 ps slow +8.5 ps fast; 2742 hold cells (279.8 um2); top registers' mean arrival 477.3 ps slow
+top_route_thirteenth,mlrx_top,route_global,-6.3,-7.4,-2.6,0 (global route),not routed,10016,64118,setup -88.7 ps before repair; hold -2.6 ps fast after it; 4084 hold cells 414.1 um2; utilization 74.82%
+top_route_thirteenth,mlrx_top,route_first,-86.9,,-2.2,0 (global route),0 router violations; 0 antenna,,64118,first detailed route; extracted: setup -86.9 ps (u_regs.link[0] to reg_rdata[7] launched 65 ps after its capture clock; dw_data from the port buffers -54 ps); hold -2.2 ps fast (3798 endpoints under 15 ps) and -13.5 ps slow (39)
+top_route_thirteenth,mlrx_top,route_hold,-6.3,-7.4,9.5,0 (global route),,10041,64357,3837 endpoint slacks measured; loss median 0.5 ps largest 36.1 ps; margins on 276 clock pins; with margins hold -8.5 ps slow -18.6 ps fast; repair added 222 cells; 4306 hold cells 436.8 um2; utilization 74.85%
+top_route_thirteenth,mlrx_top,route,-80.0,,,0 (global route),0 router violations after 10 passes; 0 antenna,,64357,second detailed route (37056 9735 8267 954 225 58 35 12 12 0) in 42 min 24 s; extracted setup -80.0 ps before the ECO
+top_route_thirteenth,mlrx_top,eco,-10.2,,2.8,0 (global route),0 router violations,,64357,ECO: 59 setup swaps to -10.2 ps then no cell left before u_dec_in.head_entry[8] (the port buffer's head pick; 6 endpoints under 5 ps); port skew worst 59.8 ps from a mean of 499.8 ps over 3140 port registers with 758 over 42 ps behind 8 clock gates of the port buffers; 1 gate swap to 59.6 ps and 8 refused; functional hold +6.5 ps slow +2.8 ps fast; test-mode hold +5.0 slow +2.7 fast; 115 swaps in all

@@ -42,7 +42,7 @@ trace() {
 }
 
 netlists=()
-models=(tb/models/ICGx1_ASAP7_75t_R.sv)
+models=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_SL.sv)
 if [ "$level" = mlrx_top ]; then
   trace mlrx_link ""
   trace mlrx_top "mlrx_link build/checks/mlrx_link$suffix/chains.txt"
