@@ -113,12 +113,12 @@ printed::
     hold fault: agreement_tid\[0\]$_DFF_P_ (SDFHx1_ASAP7_75t_L) renamed hold999999
     hold buffers: FAIL: hold999999 matches the hold buffer names (^hold[0-9]+$) but is a SDFHx1_ASAP7_75t_L
 
-Partition of the second route
------------------------------
+Partition
+---------
 
-The table of the partition of run ``link_route_second``, after its ECO
-stage, with the parasitics of sign-off run ``link_signoff_eco``, built by
-``make build/checks/hold_buffers/mlrx_link.csv``:
+The table of the partition of run ``link_route_delim`` (RTL of ``fed0e63``),
+after its ECO stage, with the parasitics of sign-off run
+``link_signoff_delim``, built by ``make build/checks/hold_buffers/mlrx_link.csv``:
 
 .. list-table::
    :header-rows: 1
@@ -126,41 +126,39 @@ stage, with the parasitics of sign-off run ``link_signoff_eco``, built by
    * - Cause
      - Buffers
      - Area (um2)
-     - Share of 4,947.6 um2
+     - Share of 4,964.1 um2
    * - Crossing
-     - 11
-     - 1.12
-     - 0.02%
+     - 15
+     - 1.53
+     - 0.03%
    * - Macro pin
-     - 282
-     - 28.73
-     - 0.58%
+     - 318
+     - 32.38
+     - 0.65%
    * - Scan chain
-     - 252
-     - 25.73
-     - 0.52%
+     - 300
+     - 30.63
+     - 0.62%
    * - Other
-     - 71
-     - 7.25
-     - 0.15%
+     - 28
+     - 2.86
+     - 0.06%
    * - Not attributed
      - 1
      - 0.10
      - 0.00%
    * - All
-     - 617
-     - 62.94
-     - 1.27%, within the budget of under 8%
+     - 662
+     - 67.50
+     - 1.36%, within the budget of under 8%
 
-Top of the twelfth build
-------------------------
+Top
+---
 
-The table of the top of run ``top_route_twelfth`` (RTL of ``c3ae8e7``,
-the flow of ``fd789d7``, which routes the top twice with a second hold
-repair between the routes), with the parasitics of its sign-off run
-``top_signoff_twelfth``, built by ``make hold-table`` after that sign-off
-on the partition of run ``link_signoff_rebuilt3`` (whose own table is the
-one above):
+The table of the top of run ``top_route_thirteenth`` (RTL of ``10dc4d8``,
+routed twice with a second hold repair between the routes), with the
+parasitics of its sign-off run ``top_signoff_thirteenth``, built by
+``make build/checks/hold_buffers/mlrx_top.csv``:
 
 .. list-table::
    :header-rows: 1
@@ -168,278 +166,28 @@ one above):
    * - Cause
      - Buffers
      - Area (um2)
-     - Share of 10,037.9 um2
+     - Share of 10,041.4 um2
    * - Crossing
-     - 2
-     - 0.20
-     - 0.00%
-   * - Macro pin
-     - 2,672
-     - 270.85
-     - 2.70%
-   * - Scan chain
-     - 1,534
-     - 156.48
-     - 1.56%
-   * - Other
-     - 718
-     - 73.22
-     - 0.73%
-   * - Not attributed
-     - 2
-     - 0.20
-     - 0.00%
-   * - All
-     - 4,928
-     - 500.96
-     - 4.99%, within the budget of under 10%
-
-Against the eleventh build the top holds 602 more buffers (+61.5 um2), the
-second hold repair's, which put margins on the clock pins of 597 registers
-and macros from the first route's extraction (``runs/top_closure.rst``):
-401 more on scan paths, 148 more on other paths, 51 more at macro pins.
-The stage report counts 4,930 hold cells, by name and by delay-cell
-master, two more than the table.
-
-Top of the eleventh build
--------------------------
-
-The table of the top of run ``top_route_eleventh`` (the flow of
-``d661d43``, RTL of ``c3ae8e7``), with the parasitics of its sign-off run
-``top_signoff_eleventh``, built by ``make hold-table`` after that sign-off
-on the partition of run ``link_signoff_rebuilt3`` (whose own table is the
-one above, with the same counts and areas in every row):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cause
-     - Buffers
-     - Area (um2)
-     - Share of 9,974.4 um2
-   * - Crossing
-     - 0
-     - 0.00
-     - 0.00%
-   * - Macro pin
-     - 2,621
-     - 265.65
-     - 2.66%
-   * - Scan chain
-     - 1,133
-     - 115.53
-     - 1.16%
-   * - Other
-     - 570
-     - 58.11
-     - 0.58%
-   * - Not attributed
-     - 2
-     - 0.20
-     - 0.00%
-   * - All
-     - 4,326
-     - 439.49
-     - 4.41%, within the budget of under 10%
-
-Against the ninth build the top holds 1,023 more buffers (+103.4 um2),
-most of them put in on the global routes, where this flow repairs hold
-once more after the incremental reroute and holds the registers that
-capture from the partitions to a 30 ps margin (``runs/top_closure.rst``).
-
-Top of the ninth build
-----------------------
-
-The table of the top of run ``top_route_ninth`` (the flow of ``45986a5``),
-with the parasitics of its sign-off run ``top_signoff_ninth``, built by
-``make hold-table`` after that sign-off, on the partition above:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cause
-     - Buffers
-     - Area (um2)
-     - Share of 9,950.6 um2
-   * - Crossing
-     - 7
-     - 0.71
+     - 9
+     - 0.92
      - 0.01%
    * - Macro pin
-     - 2,239
-     - 227.52
-     - 2.29%
+     - 2,253
+     - 227.43
+     - 2.26%
    * - Scan chain
-     - 809
-     - 82.57
-     - 0.83%
+     - 1,546
+     - 157.82
+     - 1.57%
    * - Other
-     - 246
-     - 25.07
-     - 0.25%
-   * - Not attributed
-     - 2
-     - 0.20
-     - 0.00%
-   * - All
-     - 3,303
-     - 336.08
-     - 3.38%, within the budget of under 10%
-
-By the ends of each buffer's worst path: 1,250 macro pin buffers run from
-a partition output to a top register in ``func``, 529 from a top input
-port to a partition input in ``func``, 268 from a partition output to a
-top output port in ``shift``, and 192 from a top register to an SRAM
-input in ``func``; 804 scan chain buffers fix hops between two top flops
-and 5 from a ``scan_in`` port; of the other buffers, 152 run from an input
-port to a register in ``capture`` and 94 between two registers in
-``func``; the 7 crossing buffers run from a partition output to a top
-register in ``shift``. The sessions took 1,143 s (``func``), 884 s
-(``shift``) and 1,165 s (``capture``) on one thread each, every buffer
-looked up on its own.
-
-The eighth build (run ``top_signoff_eighth``, the flow of ``0f9eb7a``)
-gave 3,274 buffers, 333.11 um2, 3.36%: crossing 0, macro pin 2,245, scan
-chain 783, other 244, not attributed 2, in 692, 512 and 661 s on two
-threads.
-
-The same script on the seventh build's database (run
-``top_signoff_seventh``'s parasitics, a copy of the database kept outside
-the build folder) gave 3,191 buffers, 325.51 um2, 3.35%: crossing 2, macro
-pin 1,971, scan chain 885, other 331, not attributed 2. The targets table
-counts the same buffers by what their output reaches, not by their worst
-path, and so gives other shares (``runs/top_closure.rst``).
-
-The first full pass's tables follow.
-
-Results of the first full pass
-------------------------------
-
-The tables come from the routed databases of runs ``link_route_first`` and
-``top_route_first``, with the parasitics that sign-off extracted from
-those databases. The partition's table was built by the ``hold-table``
-rules, and the top's sessions ran the same script with the same settings
-outside make.
-
-Both levels are well within their budgets:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cause
-     - ``mlrx_link`` buffers
-     - Area (um2)
-     - Share
-     - ``mlrx_top`` buffers
-     - Area (um2)
-     - Share
-   * - Crossing
-     - 16
-     - 1.63
-     - 0.03%
-     - 0
-     - 0.00
-     - 0.00%
-   * - Macro pin
-     - 280
-     - 28.50
-     - 0.59%
-     - 1,086
-     - 110.88
-     - 1.17%
-   * - Scan chain
-     - 192
-     - 19.60
-     - 0.40%
-     - 1,032
-     - 105.19
-     - 1.11%
-   * - Other
-     - 45
-     - 4.59
-     - 0.09%
-     - 835
-     - 84.99
-     - 0.90%
+     - 497
+     - 50.66
+     - 0.50%
    * - Not attributed
      - 1
      - 0.10
      - 0.00%
-     - 1
-     - 0.10
-     - 0.00%
    * - All
-     - 534
-     - 54.43
-     - 1.12% (budget under 8%)
-     - 2,954
-     - 301.17
-     - 3.18% (budget under 10%)
-
-The standard-cell area is 4,842.6 um2 in the partition and 9,482.5 um2 at
-the top.
-
-In the partition, macro pin buffers sit behind its input ports, whose
-budgets allow a minimum input delay of 0. Of the 280, 272 run from an
-input port to a register and 8 from a ``scan_in`` port to the first flop of
-its chain. The crossing buffers feed synchronizers' first stages in
-``shift``, where one scan clock takes both sides: 15 behind the FIFO
-pointer and reset handshake registers and one behind ``core_rst_n``. At the top, the macro pin buffers feed the partitions'
-inputs (789 from top ports, 185 from top registers) and the SRAMs' inputs
-(112). Scan chain buffers fix shift hops between neighbouring flops in both
-levels. Of the top's 835 other buffers, 421 follow an input port and 414
-lie between two registers. The worst hold paths of 62 top buffers still
-miss: 49 from input ports in ``capture`` (worst -46.3 ps, ``dec0_data[102]``
-to ``u_dec_in.u_buffer0``), and in ``func`` 11 scan hops, one partition
-input and one register to register path.
-
-One buffer in each level is not attributed: ``hold2836`` in the partition
-and ``hold15510`` at the top. Each sits on the ``scan_en`` port net, which
-every mode holds constant, so no constrained path passes through it. Hold
-repair placed it while ``scan_en`` was free.
-
-The first full pass's sessions ran on two threads with the earlier method
-(a list of paths, and a lookup for the buffers that it did not settle):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Session
-     - Time
-     - Looked up on their own
-     - Settled buffers checked by lookup
-   * - ``mlrx_link`` ``func``, ``shift``, ``capture``
-     - 148 s, 138 s, 139 s
-     - 17, 457, 2
-     - 21, 1, 21
-   * - ``mlrx_top`` ``func``
-     - 445 s
-     - 60
-     - 116
-   * - ``mlrx_top`` ``shift``
-     - 988 s
-     - 1,827
-     - 43
-   * - ``mlrx_top`` ``capture``
-     - 383 s
-     - 60
-     - 116
-
-Limits
-------
-
-- The modes are timed as their constraints define them, with ``scan_en``
-  held at 0 in ``func`` and ``capture``. The repair saw ``scan_en`` free,
-  so a buffer that it placed for a path from the ``scan_en`` port has no
-  constrained path here and is not attributed.
-- The domain test of the test modes covers registers and ports only. A
-  path between an SRAM or partition pin and a register of another
-  functional domain counts as a macro pin path.
-- Sign-off's own list of crossings is not read. Its synchronizers are
-  found by the ``*.stage1*`` names, and its qualified words by the domain
-  test.
-- One extraction serves both corners, as in sign-off.
-- The top is timed against the routed partition's views, while its tree
-  and route stages repaired hold against the views of the partition's
-  global route. A buffer at a partition pin can therefore show another
-  slack here than the repair saw.
+     - 4,306
+     - 436.93
+     - 4.35%, within the budget of under 10%

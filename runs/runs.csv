@@ -122,3 +122,4 @@ top_route_thirteenth,mlrx_top,route_first,-86.9,,-2.2,0 (global route),0 router 
 top_route_thirteenth,mlrx_top,route_hold,-6.3,-7.4,9.5,0 (global route),,10041,64357,3837 endpoint slacks measured; loss median 0.5 ps largest 36.1 ps; margins on 276 clock pins; with margins hold -8.5 ps slow -18.6 ps fast; repair added 222 cells; 4306 hold cells 436.8 um2; utilization 74.85%
 top_route_thirteenth,mlrx_top,route,-80.0,,,0 (global route),0 router violations after 10 passes; 0 antenna,,64357,second detailed route (37056 9735 8267 954 225 58 35 12 12 0) in 42 min 24 s; extracted setup -80.0 ps before the ECO
 top_route_thirteenth,mlrx_top,eco,-10.2,,2.8,0 (global route),0 router violations,,64357,ECO: 59 setup swaps to -10.2 ps then no cell left before u_dec_in.head_entry[8] (the port buffer's head pick; 6 endpoints under 5 ps); port skew worst 59.8 ps from a mean of 499.8 ps over 3140 port registers with 758 over 42 ps behind 8 clock gates of the port buffers; 1 gate swap to 59.6 ps and 8 refused; functional hold +6.5 ps slow +2.8 ps fast; test-mode hold +5.0 slow +2.7 fast; 115 swaps in all
+top_signoff_thirteenth,mlrx_top,final,-10.7,-31.7,2.8,0 (global route),0 router violations; DRC pass; LVS pass,10041,64357,sign-off 1.6d with --record in the clean clone beside link_signoff_delim: SIGNOFF FAIL (26 passed; failed slack and clocks); func setup -10.7 ps SS on 5 endpoints (dec1_tag[7] to u_dec_in.head_entry[8]) +110.3 TT +174.0 FF; func hold +8.5 +12.2 +2.8 ps; shift and capture setup +701.8 ps hold +5.9 +11.0 +2.8 ps; port skew 59.6 ps SS (473 of 3043 over) 44.7 TT 37.5 FF; latency 516.6 ps skew 115.1 ps; clock slew 43.9 ps TT; IR 0.565%; power 99.77 mW; gatesim 24 of 24; levels PASS

@@ -25,29 +25,29 @@ mlrx_link,setup_slack_ns,0.005706
 mlrx_link,synth_cells,26724
 mlrx_link,timed_endpoints,39180
 mlrx_link,wire_length_um,207889
-mlrx_top,bench_ack_latency_ns,12.91
-mlrx_top,bench_release_pct,98.2
-mlrx_top,bench_reset_core_ack_latency_ns,13.505
+mlrx_top,bench_ack_latency_ns,12.872
+mlrx_top,bench_release_pct,98.4
+mlrx_top,bench_reset_core_ack_latency_ns,12.835
 mlrx_top,bench_short_idle_cycles_between_packets,31
 mlrx_top,bench_short_idle_cycles_within_packets,4
 mlrx_top,bench_short_link0_words_per_cycle,1
 mlrx_top,bench_short_link1_words_per_cycle,1
 mlrx_top,bench_short_release_pct,95.6
 mlrx_top,bench_short_write_words_per_cycle,2
-mlrx_top,bench_workload_idle_cycles_between_packets,2
-mlrx_top,bench_workload_idle_cycles_within_packets,105
-mlrx_top,bench_workload_waiting_pct,88.4
-mlrx_top,bench_workload_words_per_cycle,0.872
-mlrx_top,cell_area_um2,10037.9
+mlrx_top,bench_workload_idle_cycles_between_packets,6
+mlrx_top,bench_workload_idle_cycles_within_packets,84
+mlrx_top,bench_workload_waiting_pct,77.8
+mlrx_top,bench_workload_words_per_cycle,0.766
+mlrx_top,cell_area_um2,10041.4
 mlrx_top,core_area_um2,74008.5
 mlrx_top,die_area_um2,76440
 mlrx_top,excepted_endpoints,608
 mlrx_top,exceptions,15
-mlrx_top,hold_slack_ns,0.003454
+mlrx_top,hold_slack_ns,0.002648
 mlrx_top,max_delays_ns,0.941
 mlrx_top,period_ns,0.941
-mlrx_top,power_mw,99.764
-mlrx_top,setup_slack_ns,0.0027
-mlrx_top,synth_cells,50769
-mlrx_top,timed_endpoints,81001
-mlrx_top,wire_length_um,839025
+mlrx_top,power_mw,99.7713
+mlrx_top,setup_slack_ns,-0.0107
+mlrx_top,synth_cells,51516
+mlrx_top,timed_endpoints,81745
+mlrx_top,wire_length_um,821266

@@ -13,49 +13,41 @@ hardened partition `mlrx_link` and all twelve SRAM macros.
 
 ![Routed top level](doc/images/mlrx_top_route.png)
 
-The picture shows the routed top level of the twelfth build,
-`top_route_twelfth` (the four partitions along the north edge, drawn as
+The picture shows the routed top level of the thirteenth build,
+`top_route_thirteenth` (the four partitions along the north edge, drawn as
 their abstracts, the band of top logic under them, filled, and the SRAM row
 along the south edge), drawn by `scripts/layout_picture.py` from its final
 DEF. The sixth build's picture, drawn before fill, is
 `doc/images/mlrx_top_sixth_route.png`; the routed partition of run
 `link_route_second` is in `doc/images/mlrx_link_route.png`.
 
-**Status: both levels end `SIGNOFF PASS` in the build folder; no release
-has been made.** The partition `mlrx_link` was rebuilt from the RTL of
-`ff961a6`, routed to zero violations and brought to setup by the scripted
-ECO stage, and its full sign-off run `link_signoff_pass` ends `SIGNOFF
-PASS` (28 checks, gate-level simulation included). Rebuilds of it from
-unchanged inputs on replaced machines gave the same figures, and their
-sign-off runs also end `SIGNOFF PASS` (`link_signoff_rebuilt`,
-`link_signoff_rebuilt2` at `4e5ab86`, `link_signoff_rebuilt3` at
-`d661d43`; `runs/link_route.rst`). The top `mlrx_top`, in its twelfth flow
-build (`top_route_twelfth`, RTL of `c3ae8e7`, flow of `fd789d7`, sign-off
-settings of `55c8ef4`), ends `SIGNOFF PASS` in run `top_signoff_twelfth`: 29 checks
-pass, among them setup and hold in all three modes at every corner (func
-setup +2.7 ps at SS, hold +3.5 ps at FF), the port skew (40.6 ps against
-47.05 ps), slew and capacitance, DRC, LVS, IR drop (0.57%), gate-level
-simulation and the partition's own pass (`levels`). The twelfth build
-routes the top twice: the first detailed route is extracted, and each hold
-endpoint's loss from the global routes to extraction (up to 51.6 ps,
-mostly in capture clocks behind the gated tree's long nets) becomes a
-margin on its register's clock pin in a second hold repair on the same
-global routes, before the second detailed route (`runs/top_closure.rst`).
-The test modes are now timed at corners of their own with the partition's
-test view, which closed the `constrained` row that stood as a tool
-limitation. Not yet done: one `make signoff` from a clean checkout (the
-twelfth build reused the eleventh build's tree, global routes and first
-detailed route, whose inputs are unchanged, and the partition's fourth
-rebuild), and the release runs of version 1.0. Two serious findings of the
-back-pressure review stay open, each with a bench run that fails on the
-current RTL (`make bench-findings`). `signoff/pending` is empty.
+**Status: not signed off; no release has been made.** The RTL of
+`10dc4d8` mends six faults seen at the ports (IEEE 802.11 delimiters, the
+reset handshake at power-up with a stopped link clock, acknowledged MPDUs
+dropped by a window move, head-of-line blocking in the port buffers, the
+BAR acknowledge, the register acknowledge after a core reset), each with a
+bench run that failed before the mend (`runs/rtl_fixes.rst`). Head-of-line
+blocking is only partly mended, and its two bench runs still fail. Both
+levels were then built from a clean clone: the partition `mlrx_link`
+(`link_route_delim`, RTL of `fed0e63`) ends `SIGNOFF PASS` in run
+`link_signoff_delim` (26 checks). The top `mlrx_top` (`top_route_thirteenth`, RTL of `10dc4d8`) ends
+`SIGNOFF FAIL` in run `top_signoff_thirteenth` (26 checks pass): setup
+misses by 10.7 ps at SS on five endpoints of the port buffers' head pick,
+which the head-of-line mend made deeper and the ECO's flavour swaps could
+not recover, and 473 port registers behind the port buffers' eight clock
+gates sit up to 59.6 ps from the mean arrival against 47.05 ps. Hold is met
+in every mode and corner (+2.8 ps at FF). `signoff/pending` lists
+the misses of the project's own scripts: the top's clock insertion and
+skew, the partition's utilization, flat timing, the failing bench runs of
+head-of-line blocking and the four-state check with stopped link clocks.
+While a row stands, the design is not signed off.
 
 ## RTL freeze
 
 The RTL of both levels is frozen at commit `ac15bf8`. An RTL change from
 now on needs a reason from a report, a review finding or a failing test,
 given in its commit message and in the run record that shows it. Since the
-freeze, six changes were made, each with its reason in
+freeze, eight changes were made, each with its reason in
 `runs/rtl_fixes.rst` and its commit:
 
 - `ff961a6`: the partition holds its decoded words while its record queue
@@ -75,45 +67,49 @@ freeze, six changes were made, each with its reason in
   instead of a clock gate, whose enable, fed back from the stage's own
   registers behind that gate, was the top's worst setup path on the
   eighth and ninth builds (runs `top_signoff_eighth`, `top_signoff_ninth`).
+- `fed0e63`: the partition reads IEEE 802.11 MPDU delimiters, and its
+  reset handshake reaches a cleared link side from any power-up state with
+  `lclk` stopped (bench runs `std_delim`, `link_powerup`).
+- `10dc4d8`: window moves wait for the records scored before them, a
+  BAR's acknowledge waits for its move, the register port does not serve
+  an acknowledged request again after a core reset, and the port buffers
+  let words of other links pass a held link's words (bench runs
+  `ack_drop`, `bar_race`, `bar_ack`, `reg_reset`, `hol_latency`).
 
 ## Targets and results
 
 Flow runs are listed in `runs/runs.csv` with their records in `runs/`.
-Partition figures come from run `link_route_second` and its sign-off runs
-`link_signoff_eco` and `link_signoff_pass` (`build/signoff/mlrx_link`),
-on the RTL of `ff961a6` and the flow of `569f974`; the two runs share the
-GDS and differ only in the bench.
-Top figures come from the twelfth flow build and its sign-off, runs
-`top_route_twelfth` and `top_signoff_twelfth`, on the RTL of `c3ae8e7`
-and the flow of `fd789d7`, where a row names no other run; rows from the first full
-pass (`top_route_first`, `top_signoff_first`, RTL of `ac15bf8`) say so. Bench, mutant and coverage
-figures come from `link_signoff_eco` and from a clean-clone run of
-`.ci/run` on `5daa7ef`.
+Partition figures come from run `link_route_delim` and its sign-off run
+`link_signoff_delim`, on the RTL of `fed0e63`. Top figures come from the
+thirteenth flow build and its sign-off, runs `top_route_thirteenth` and
+`top_signoff_thirteenth`, on the RTL of `10dc4d8`, both built in one clean
+clone. Rows from earlier builds name their runs. Bench, mutant and coverage
+figures come from a clean-clone run of `.ci/run` on `a512196`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Partition timing, routed, extracted | setup and hold met in every mode and corner | met after the ECO stage: func setup +7.3 ps (SS), +148.4 (TT), +223.5 (FF); hold +18.4, +12.3, +5.9 ps; shift and capture setup +889.7 ps (SS), hold +5.5 ps (FF) | run `link_signoff_eco` |
-| Top timing, routed, extracted | setup and hold met in every mode and corner | met: func setup +2.7 ps (SS), +113.4 ps (TT), +154.8 ps (FF); func hold +9.7, +12.3, +3.5 ps (SS, TT, FF); shift and capture setup +712.1 ps (SS), hold +6.9, +11.7, +3.5 ps; the eleventh build missed hold by 13.3 ps (func) and 14.5 ps (test modes) at FF | run `top_signoff_twelfth` |
-| Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 26,599 cells after synthesis, 26,650 placed, at `JOBS` = 20 | run `link_route_second` |
-| Top size, own cells | 17,000 (estimate, corrected to about 50,000 at its first synthesis); sign-off bar 1.5 times its locked 34,000 | 50,769 cells after synthesis, 64,380 placed and routed, 3.0 times the first estimate | run `top_signoff_twelfth` |
-| Partition utilization | 58% | 58.9% placed, 63.2% routed | run `link_route_second` |
-| Partition die | 62 x 107 um (plan); at most 8,260 um2 (outline goal) | 68.688 x 117.720 um, 8,086 um2 | run `link_signoff_eco` |
-| Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 (first pass: 314 x 240 um, 75,360 um2) | runs `top_route_fourth` (`c9de335`), `top_signoff_first` |
-| Channels between partitions | at most 10 um | 9.98 um | targets table (`make targets-top` on the twelfth build) |
-| Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 800 (6,349 flops); top 8 of at most 1,482; the 8 chains of the routed partition (`link_route_second`) and the 40 of the first pass's routed top shift in `make scan-sim` | `runs/own_checks.rst`, `runs/link_route.rst` |
-| Ack latency, last decoded word to bitmap header | at most 16.28 ns | 12.91 ns in the workload, 13.51 ns in the reset run (seed 1); 15.55 ns worst over seeds 1 to 30 of the reset run | run `link_signoff_eco`, `runs/rtl_fixes.rst` |
-| Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.2% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.872 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | run `link_signoff_eco`, `runs/rtl_fixes.rst` |
-| Bench runs | every run passes | 9 of 9 in sign-off's list; the two runs of the open review findings, `hol_block` and `bar_race`, fail (`make bench-findings`) | run `link_signoff_pass` |
-| Gate-level simulation | the bench passes on both netlists | partition: 16 of 16; top: 18 of 18 on the twelfth build's synthesized and final netlists | runs `link_signoff_pass`, `top_signoff_twelfth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; partition 30 of 30 and 20 of 20 in the first pass; top 29 of 30 and 18 of 20 on the RTL of `c3ae8e7`; survivors listed under Open items | `.ci/run` on `5daa7ef` and on `d661d43`, runs `link_signoff_eco`, `top_signoff_twelfth` |
-| Coverage | 90% of lines and branches | pass at both levels, in CI | `.ci/run` on `5daa7ef` |
-| Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps, both trees within 20 ps in the test modes | `core_clk` 323.8 ps and 59.3 ps; `lclk` 248.3 ps and 14.3 ps; in capture mode the link tree's latest register 26.1 ps ahead of the partition's latest | targets table, run `link_signoff_eco` |
-| Top clock tree, slow corner, extracted | insertion 590 ps, skew 100 ps across levels | latency 518.8 ps, skew 133.8 ps (over the 100 ps); latest register 614.1 ps (over the 590 ps), partition pins 215.7 ps (within 12.2 ps), SRAMs 525.7 ps (targets table); port registers within 40.6 ps of the mean arrival at SS after the ECO gave two clock gates the SLVT flavour (53.1 ps before), 35.1 ps at TT, 34.5 ps at FF, none over 47.05 ps; register clock slew passes (43.7 ps at TT) | sign-off's clocks check, run `top_signoff_twelfth`; `make targets-top` on the twelfth build |
-| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 617, 62.94 um2 (1.27%): crossing 11, macro pin 282, scan chain 252, other 71, not attributed 1; top 4,928, 500.96 um2 (4.99%): crossing 2, macro pin 2,672 (2.70%), scan chain 1,534 (1.56%), other 718 (0.73%), not attributed 2 | `make hold-table` on `link_signoff_rebuilt3` and `top_signoff_twelfth` (`doc/hold_buffers.rst`) |
-| SLVT share | at most 32% of cells | partition 8.59%; top 15.32% | targets table (`make targets-top` on the twelfth build) |
-| IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.137%; top 0.566% (3.96 mV) | runs `link_signoff_eco`, `top_signoff_twelfth` |
-| Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top: 0 router violations after the second detailed route's 12 passes, 0 antenna violations, DRC pass (no marker outside the stock rules), LVS pass (metal traced, no device extraction) | runs `link_signoff_eco`, `top_signoff_twelfth` |
-| Flat timing, both netlists | every mode, slow and fast corners | with each partition's exceptions in its copies, on the first pass's netlists: func setup -373.5 ps (a long top net into `u_link3`'s scan input), hold -40.2 ps (fast) inside the decoded-data buffers; crossings met (`runs/own_checks.rst`) | `make flat-timing` |
+| Partition timing, routed, extracted | setup and hold met in every mode and corner | met after the ECO stage: func setup +5.7 ps (SS), +206.5 (TT), +267.4 (FF); hold +28.1, +16.2, +8.0 ps; shift and capture setup +884.8 ps (SS), hold +6.8 ps (FF) | run `link_signoff_delim` |
+| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup -10.7 ps at SS on 5 endpoints (`dec1_tag[7]` to `u_dec_in.head_entry[8]`, the port buffers' head pick), hold met; func setup +110.3 ps (TT), +174.0 ps (FF); func hold +8.5, +12.2, +2.8 ps (SS, TT, FF); shift and capture setup +701.8 ps (SS), hold +5.9, +11.0, +2.8 ps | run `top_signoff_thirteenth` |
+| Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 26,724 cells after synthesis, 26,711 placed, at `JOBS` = 20 | run `link_route_delim` |
+| Top size, own cells | 17,000 (estimate, corrected to about 50,000 at its first synthesis); sign-off bar 1.5 times its locked 34,000 | 51,516 cells after synthesis, 64,357 placed and routed, 3.0 times the first estimate | run `top_route_thirteenth` |
+| Partition utilization | 58% | 58.7% placed, 63.0% routed (over; listed in `signoff/pending`) | run `link_route_delim`, `make targets-link` |
+| Partition die | 62 x 107 um (plan); at most 8,260 um2 (outline goal) | 68.796 x 118.260 um, 8,136 um2 | run `link_signoff_delim` |
+| Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 | run `top_route_thirteenth` |
+| Channels between partitions | at most 10 um | 9.97 um | `make targets-top` |
+| Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 801 (6,360 flops); top 8 of at most 1,498 (11,979 flops); the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's 40 chains (its own 8 and the four partitions' 32, 37,419 flops) shift on its final netlist | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth` |
+| Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.87 ns in the workload, 12.84 ns in the reset run (seed 1); `hol_latency` fails (see Open items) | `.ci/run` on `a512196` |
+| Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.4% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.766 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | run `link_signoff_delim` |
+| Bench runs | every run passes | 12 of 12 in sign-off's list (17 tests) and `link_powerup` in its own build; `hol_latency` and `hol_block` fail (`make bench-findings`) | `.ci/run` on `a512196`, `make bench` |
+| Gate-level simulation | the bench passes on both netlists | partition 16 of 16; top 24 of 24 on the synthesized and final netlists | runs `link_signoff_delim`, `top_signoff_thirteenth` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `a512196` |
+| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.2% | `.ci/run` on `a512196` |
+| Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps | `core_clk` 296.6 ps and 42.4 ps; `lclk` 251.7 ps and 16.4 ps | `make targets-link` after run `link_signoff_delim` |
+| Top clock tree, slow corner, extracted | insertion 590 ps (240 ps to a partition's pins), skew 100 ps across levels | registers 603.5 ps latest and 115.1 ps of skew (both over); partition pins 243.6 ps (over the 240 ps; with the partition's 296.6 ps its registers sit at 540.2 ps); SRAMs 503.8 ps; capture mode: registers 621.8 ps, partition pins 261.9 ps; port registers up to 59.6 ps from the mean arrival at SS, 473 of 3,043 over the 47.05 ps that sign-off allows (the port buffers' gated entries) | `make targets-top` after run `top_signoff_thirteenth`, sign-off's clocks check |
+| Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 662, 67.50 um2 (1.36%): crossing 15, macro pin 318, scan chain 300, other 28, not attributed 1; top 4,306, 436.93 um2 (4.35%): crossing 9, macro pin 2,253, scan chain 1,546, other 497, not attributed 1 | `make hold-table` (`doc/hold_buffers.rst`), `make targets-top` |
+| SLVT share | at most 32% of cells | partition 7.93%; top 16.57% | `make targets-link`, `make targets-top` |
+| IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.117%; top 0.565% (3.96 mV); power 99.77 mW (TT, workload) | runs `link_signoff_delim`, `top_signoff_thirteenth` |
+| Routing, DRC, LVS | clean | partition: 0 router violations, no DRC marker outside the stock rules, LVS clean; top: 0 router violations after the second detailed route's 10 passes, 0 antenna violations, DRC pass (no marker outside the stock rules), LVS pass (metal traced, no device extraction) | runs `link_signoff_delim`, `top_signoff_thirteenth` |
+| Flat timing, both netlists | every mode, slow and fast corners | on the thirteenth build's netlists, functional mode only: setup met (+5.1 ps slow), hold missed by 20.7 ps (slow) and 16.9 ps (fast) on `core_clk`; the shift and capture modes were not run | `make flat-timing FLAT_MODES=func` |
 
 ## Tools
 
@@ -128,15 +124,15 @@ models Debian's `rumur` package.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through global placement with its constraints and floorplan checks, and the early sign-off of both levels |
-| `make bench` | builds the bench with Verilator and runs every test |
-| `make bench-findings` | runs `hol_block` and `bar_race`, the bench runs of the two open review findings, which fail on the current RTL |
+| `make bench` | builds the bench with Verilator and runs every test; `link_powerup`, which sets power-up states inside the design, runs in a build of its own |
+| `make bench-findings` | runs `hol_latency` and `hol_block`, the bench runs of the head-of-line fault that is only partly mended, which fail on the current RTL |
 | `make model` | runs the Murphi models of the reorder protocol (outside CI, about ten minutes) |
 | `make link`, `make top`, `make` | synthesis, floorplan, power grid, scan and placement of each level, with timing reports in `build/` |
 | `make link-final`, `make top-final` | clock tree, routing, fill and GDS of each level; the partition's views from its routed database, which every stage of the top reads; the top is routed twice, with a hold repair between the routes on margins from the first route's extraction (`flow/route_hold.tcl`) |
 | `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, the hand-off views and the project's own scripts below (hours); `RECORD=1` renews `runs/signoff.csv` |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of the three modes (`doc/integration.rst`) |
 | `make hold-table` | each level's hold buffers by cause, from its final database (`doc/hold_buffers.rst`) |
-| `make scan-sim LEVEL=...`, `make xcheck` | the scan shift simulation through every chain of a level, and the four-state reset check of the top's netlist |
+| `make scan-sim LEVEL=...`, `make xcheck`, `make xcheck-stopped` | the scan shift simulation through every chain of a level, and the four-state reset check of the top's netlist with every flop unknown at the start, with the clocks running and with the link clocks stopped at power-up |
 | `make flat-timing`, `make targets` | flat timing of both netlists in every mode at the slow and fast corners, with each partition's own exceptions applied in its copies, and each level's table of utilization, insertion, skew, SLVT share and hold buffers |
 | `make scan-sim-fault`, `make xcheck-fault`, `make flat-timing-fault`, `make targets-fault`, `make hold-table-fault`, `make check-floorplan-fault` | each own check on a bad input, which it must fail; the inputs that the project writes for them are in `tests/cases/` |
 
@@ -144,30 +140,28 @@ models Debian's `rumur` package.
 
 ## Open items
 
-Every miss of a sign-off run stands in `signoff/pending` with its figure;
-the list is empty since run `top_signoff_twelfth`. In short:
+Every miss of a sign-off run and of the project's own scripts stands in
+`signoff/pending` with its figure. In short:
 
-- Neither level has yet been built and signed off by one `make signoff`
-  from a clean checkout, and the release runs of version 1.0 have not been
-  made. The top's `SIGNOFF PASS` (`top_signoff_twelfth`) comes from the
-  build folder, where the twelfth build reused the eleventh build's tree,
-  global routes and first detailed route (unchanged inputs; the first
-  route's extraction read the eleventh build's figures to 0.1 ps) and the
-  partition's fourth rebuild.
-- The top's hold closes with little room: +3.5 ps at FF (func, shift and
-  capture), +9.7 ps at SS, and setup +2.7 ps at SS after the ECO, whose
-  decision step ended with no cell left to swap on the worst path (a clock
-  gate's enable, `u_rob.u_release.g_read[1].u_gate`). The hold margins of
-  the second hold repair come from the first route's extraction; the
-  repaired paths' own new nets are not known ahead, and a 5 ps target
-  covers them (`runs/top_closure.rst`).
-- The top's registers spread over 133.8 ps (sign-off's skew) against the
-  plan's 100 ps across levels, and the latest sits at 614.1 ps against
-  the 590 ps target (targets table); the tree took five lag buffers behind
-  the root. The port registers sit within 40.6 ps of the mean at SS only
-  because the ECO gave the clock gates of `u_dec_in.u_buffer1.g_entry[2]`
-  and `g_entry[3]` the SLVT flavour: those gated branches hang at the end
-  of a 182 um level-3 net of the tree (53.1 ps late before the swaps).
+- The top misses setup by 10.7 ps at SS on the port buffers' head pick and
+  the port-skew limit at SS (59.6 ps against 47.05 ps) on the port buffers'
+  gated entries (run `top_signoff_thirteenth`). Both come with the
+  head-of-line mend; a further layout pass must shorten the head pick or
+  move its input path off the port, and balance the port buffers' gated
+  branches.
+- The top's registers sit at 603.5 ps latest against 590 ps and spread over
+  115.1 ps against 100 ps; the partitions' clock pins at 243.6 ps against
+  the 240 ps left beside the partition's 350 ps; the partition's
+  utilization is 63.0% routed against 58% (`make targets`).
+- Flat timing now reads every driver's parasitics (the copies of the top's
+  netlist and SPEF turn the '/' in the payload pairs' cell names into
+  '_'); in the functional mode it misses hold by 20.7 ps (slow) and
+  16.9 ps (fast) on `core_clk`, and its shift and capture sessions were
+  not run on this build.
+- No `make signoff` has run from start to end: both levels were built
+  and signed off step by step in one clean clone (link at `fed0e63`, top
+  at `10dc4d8` with the next commit's floorplan), and the hand-off views
+  (`make views`) and `make xcheck-fault` were not run on this build.
 - The ECO's functional session read a setup WNS of -1037.3 ps after some
   of its hold swaps in trials on the eleventh build's database, where a new
   session with the same swaps read +5.3 ps, and refused six swaps on that
@@ -182,14 +176,25 @@ the list is empty since run `top_signoff_twelfth`. In short:
   also runs its repair passes in that step's session, where it stopped the
   probe's first try (`RSZ-0074`); it must be limited to the routing stage
   before the step can be used.
-- The design review of the record back-pressure left two serious findings
-  open (`doc/design_review.rst`): a held word delays other links' words
-  behind it in its port buffer without bound, and a keep record held
-  during a BAR or window move can be dropped after it was acknowledged.
-  Bench runs `hol_block` and `bar_race` show both and fail on the current
-  RTL; they run by `make bench-findings`, outside sign-off's list. A
-  prototype of the proposed fix lost other-TID MPDUs in bursts with the
-  MAC ready and was not taken.
+- Head-of-line blocking is only partly mended (design review of the
+  record back-pressure, finding 1). Words of other links pass a held
+  link's words in a port buffer, but the pool may spend every credit of a
+  port on the held link's words, which then fill the buffer, and the other
+  links' words wait in the pool. Bench runs `hol_latency` (12 of 28 PPDUs
+  of links 1 and 2 not taken in while link 0 is held) and `hol_block`
+  fail and run by `make bench-findings`, outside sign-off's list.
+- At power-up, `lnkN_evt_ready` and `lnkN_bmp_valid` can show their
+  power-up values for up to 4 `lclkN` cycles after `lclkN` starts, because
+  no flip-flop has an asynchronous clear; the interface specification
+  states it. The four-state reset check with the link clocks stopped
+  (`make xcheck-stopped`) cannot settle the handshake's echo synchronizer
+  while `lclk` is stopped and leaves 15 of 20 control outputs unknown; the
+  bench's `link_powerup` case powers up from 16 known start states in
+  two-state simulation and passes.
+- The hole-timeout case of the bench run `ack_drop` did not lose an MPDU on
+  the RTL before the mend, so it does not show that fault; the BAR and
+  far-MPDU cases do. The protocol models do not model the pending far move
+  or the release walk's wait after a move.
 - The payload pairs' read select is built per pair, but the pairs are not
   fenced into their channels: fencing them emptied the channels of other
   logic and pushed the page chain apart (-520.4 ps after placement).
@@ -197,18 +202,6 @@ the list is empty since run `top_signoff_twelfth`. In short:
   because with the back-pressure the queue never fills, so no test can
   tell it apart. The control survivors in the port buffers' wait counts
   (`mlrx_dec_buffer`) and in the job table's slot match stay as before.
-- Flat timing (`make flat-timing`) does not run on the twelfth build's
-  netlists: it stops, as it must, on 4,460 drivers without parasitics, the
-  cells of the payload pairs' module (since `1dcab80`), whose names hold a
-  '/' (`u_rob.u_payload.g_pair[0].u_pair/_0320_`) that the top's SPEF
-  leaves unescaped. A copy of the SPEF with those names escaped was read
-  with the same result and was not kept; the naming is not yet solved.
-  Flat timing with the partitions' own exceptions was last run on the
-  first pass's netlists, where it missed func setup by -373.5 ps on a long
-  top net into `u_link3`'s `scan_in` (a scan-port setup that the
-  functional constraints now leave to shift), -220.4 ps from the
-  decoded-data buffers to `dw_data`, and hold by -40.2 ps inside the
-  decoded-data buffers (`runs/own_checks.rst`).
 - The scripted ECO stage (`flow/eco.tcl`, with `flow/eco_hold.tcl` at the
   top) swaps threshold-voltage flavours on the routed database; on the sixth
   build it took setup from -107.5 to -29.4 ps in 34 swaps, on the
@@ -241,8 +234,6 @@ the list is empty since run `top_signoff_twelfth`. In short:
 - The top is about three times its size estimate (reorder buffer about
   30,000 cells, port buffers and job queues most of the rest), and its
   11,855 flops leave 145 to spare in its eight chains of 1,500.
-- The four-state reset check deposits known values into the partitions'
-  reset-handshake flops, which have no reset (`runs/own_checks.rst`).
 - The bench's reset run passes on the earlier, faulty reset handshake,
   which fails only on link resets of one or two `lclk` cycles, shorter than
   the three cycles the interface specification requires
