@@ -5,6 +5,7 @@ module mlrx_dec_buffer #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // south port
   input  logic            in_valid,
@@ -44,6 +45,7 @@ module mlrx_dec_buffer #(
   logic [7:0][7:0]   entry_tag;
   logic [7:0][1:0]   entry_link;
   logic [7:0]        entry_last;
+  logic [7:0]        entry_gclk;
   logic [7:0][7:0]   older;
   logic [7:0][3:0]   wait_count;
   logic [7:0]        wait_zero;
@@ -62,7 +64,6 @@ module mlrx_dec_buffer #(
   logic            tie_same;
   logic [3:0]      wait_init;
   logic            wait_init_zero;
-  logic [3:0]      link_open;
   logic            arrival_ready;
 
   logic [7:0] eligible;
@@ -90,22 +91,25 @@ module mlrx_dec_buffer #(
   // Write entries straight from the port
   // The free entry at the write pointer takes the port's lines in every
   // cycle, valid or not, because it holds no word until the port's valid
-  // marks it used. This keeps the port's valid off the entries' enables.
-  // The entries are port registers, so they sit on the ungated tree with an
-  // enable on their data: behind clock gates their clock arrived up to 60 ps
-  // after the mean of the port registers, against the 47 ps that the port
-  // skew limit allows. The pointer is 0 while every entry is used.
+  // marks it used. This keeps the port's valid off the clock-gate enables,
+  // whose clock arrives ahead of the registers'. The pointer is 0 while
+  // every entry is used.
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic [127:0] data;
     logic [7:0]   tag;
     logic         last;
 
-    always_ff @(posedge clk) begin
-      if (wr[i]) begin
-        data <= in_data;
-        tag  <= in_tag;
-        last <= in_last;
-      end
+    mlrx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (wr[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_gclk[i])
+    );
+
+    always_ff @(posedge entry_gclk[i]) begin
+      data <= in_data;
+      tag  <= in_tag;
+      last <= in_last;
     end
 
     assign entry_data[i] = data;
@@ -279,23 +283,15 @@ module mlrx_dec_buffer #(
   // Fall back on the arriving word when no stored word may leave
   // The arriving word ignores a removal on the other port in this cycle, as
   // the stored entries do, so that it never passes an older entry of its
-  // link that waits for the same removal. Whether a word of each link could
-  // pass is prepared from registers, so that the port's tag only selects,
-  // and the tag reaches the next head through one AND-OR per entry.
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      link_open[n] = other_count[n] == 4'd0 && may_leave[n];
-    end
-  end
-
-  assign arrival_ready = in_valid && link_open[in_link] && !tie_same;
+  // link that waits for the same removal.
+  assign arrival_ready = in_valid && !tie_same && other_count[in_link] == 4'd0 && may_leave[in_link];
 
   assign stay_valid        = any_stay || arrival_ready;
-  assign stay_entry        = select_stay | (arrival_ready && !any_stay ? wr : 8'd0);
+  assign stay_entry        = any_stay ? select_stay : write;
   assign stay_next_tag     = any_stay ? stay_tag : in_tag;
   assign stay_next_last    = any_stay ? stay_last : in_last;
   assign advance_valid     = any_advance || arrival_ready;
-  assign advance_entry     = select_advance | (arrival_ready && !any_advance ? wr : 8'd0);
+  assign advance_entry     = any_advance ? select_advance : write;
   assign advance_next_tag  = any_advance ? advance_tag : in_tag;
   assign advance_next_last = any_advance ? advance_last : in_last;
 
@@ -345,13 +341,13 @@ module mlrx_dec_buffer #(
       head_last  <= 1'b0;
     end else if (remove) begin
       head_valid <= advance_valid;
-      head_entry <= advance_entry;
+      head_entry <= advance_valid ? advance_entry : 8'd0;
       head_link  <= advance_next_tag[7:6];
       head_slot  <= advance_next_tag[5:0];
       head_last  <= advance_next_last;
     end else begin
       head_valid <= stay_valid;
-      head_entry <= stay_entry;
+      head_entry <= stay_valid ? stay_entry : 8'd0;
       head_link  <= stay_next_tag[7:6];
       head_slot  <= stay_next_tag[5:0];
       head_last  <= stay_next_last;

@@ -75,6 +75,7 @@ module mlrx_dec_in (
   ) u_buffer0 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .in_valid        (dec_valid[0]),
     .in_data         (dec_data[0]),
     .in_tag          (dec_tag[0]),
@@ -104,6 +105,7 @@ module mlrx_dec_in (
   ) u_buffer1 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .in_valid        (dec_valid[1]),
     .in_data         (dec_data[1]),
     .in_tag          (dec_tag[1]),
