@@ -2,10 +2,11 @@ Protocol model
 ==============
 
 The reorder rules of ``mlrx_rob`` and ``mlrx_block_ack`` are checked with two
-Murphi models. The first setting of the message model (``window`` below)
-passed before the window, verdict and page-freeing logic of the RTL was
-written. The other settings and the pipeline model passed while that RTL was
-being written, and their findings were applied to it afterwards. ``model/ba_messages.m`` models the
+Murphi models. They follow the window's move rules of the RTL: the move of a
+far record waits as one pending move, a BAR waits with its ``reg_ack`` until
+its move is made, and after a move the release walk passes an SN that was
+never stored only once the records scored before the move have reached the
+top. ``model/ba_messages.m`` models the
 messages between the partitions' deframers and scoreboards, the reorder window
 in the top and the release engine. ``model/rob_pipeline.m`` models the reorder
 buffer cycle by cycle, with its tables and the stalls that this document and
@@ -20,11 +21,13 @@ compiler, and is not part of CI. Each run translates one setting of a model to
 C, compiles it with ``cc -O2 -mcx16`` and explores every reachable state with
 four threads. A run fails on any error, on a deadlock and on a run of more than
 five minutes. The output and any error trace are in ``build/model/NAME.log``.
+You set another folder with ``MODEL_BUILD`` and another thread count with
+``MODEL_RUMUR`` (for example ``MODEL_RUMUR="rumur --threads 2"``).
 Every trace is printed in rotated form: all SNs are shifted so that the
 window start is 0 after each move, because SN arithmetic is modulo the SN
 space and this folds states that differ only by an offset.
 
-.. list-table:: Runs, as measured with four threads
+.. list-table:: Runs, as measured with two threads
    :header-rows: 1
 
    * - Run
@@ -32,32 +35,37 @@ space and this folds states that differ only by an offset.
      - States
      - Time
    * - ``ba_messages window``
-     - 2 links, SN modulo 8, window 2, 3 pages of 1 word, BAR, hole skip,
-       link reset, late window broadcast
-     - 2,465,330
-     - 83 to 101 s
+     - 2 links, SN modulo 8, window 2, 3 pages of 1 word, pending far move,
+       hole skip, late window broadcast
+     - 2,142,622
+     - 74 to 77 s
+   * - ``ba_messages bar``
+     - as ``window`` with 1 link, BAR writes and link resets
+     - 801,012
+     - 19 s
    * - ``ba_messages lag``
      - 1 link, 3 pages of 2 words, MPDUs of 1 or 2 words, other-TID MPDUs,
-       link reset, late safe page
-     - 3,541,648
-     - 103 to 111 s
+       link reset, late safe page, new SNs at most 2 ahead of ``ws``
+     - 7,701,828
+     - 231 to 234 s
    * - ``ba_messages store``
      - 3 links, 3 pages of 2 words, MPDUs of 3 words, truncation
-     - 3,038,282
-     - 96 to 139 s
+     - 196,834
+     - 7 to 8 s
    * - ``rob_pipeline rows``
      - 1 writer, records with SN offsets 0 to 2, BAR, hole skip, one
        descriptor bank for both rows
-     - 115,375
-     - 2 to 3 s
+     - 681,707
+     - 25 s
    * - ``rob_pipeline banks``
      - 2 writers on 2 payload banks, 3 pages, MPDUs of 1 and 2 words,
        in-order SNs
-     - 4,795,775
-     - 148 s
+     - 1,906,679
+     - 82 to 85 s
 
-The times vary with the load of the machine. Every run above ended with "No
-error found".
+The figures are from ``make model MODEL_RUMUR="rumur --threads 2"``, and the
+times vary with the load of the machine. Every run above ended with "No error
+found". The ``lag`` run is the closest to the five-minute limit.
 
 Scaling
 ~~~~~~~
@@ -75,12 +83,25 @@ Each link has a source that sends decoded words, one at a time, and the top
 writes each word as it arrives into the link's chain of pages, or flags it as
 not stored when no page is free. The partition parses the words, scores each
 MPDU against its own window start and its copy of ``rel``, and queues one
-record. The top takes records in any order between links, moves its window,
-stores kept MPDUs in the descriptor rows and releases them in SN order. The
-window broadcast to each partition and the safe page reported back by each
-partition are messages that arrive late. A BAR, a link reset, a hole skip by
-the timer or by store pressure, and the end of a PPDU inside an MPDU can
-happen in any state.
+record. The top takes records in any order between links. It drops a far
+record at once and keeps its move as the one pending move, stores every kept
+MPDU that ``rel`` has not passed in the descriptor rows, also one behind
+``ws``, and releases them in SN order. As in the RTL, an in-order advance
+releases the SN at ``ws`` and moves ``ws`` and ``rel`` past it together, and a
+hole skip starts only at ``rel = ws``. Each partition counts the records in
+its queue when it takes a move as owed, and the release walk passes an SN
+that was never stored only while no link owes a record. The window broadcast
+to each partition and the safe page reported back by each partition are
+messages that arrive late. A BAR write, a link reset, a hole skip by the
+timer or by store pressure, and the end of a PPDU inside an MPDU can happen
+in any state. A BAR waits until ``ws - rel`` allows its move and is then
+acknowledged, or is acknowledged without a move once ``ws`` has passed its
+SSN, and the next BAR is written only after the acknowledge has fallen.
+
+A move of ``ws`` waits while it would leave an SN on its way in a partition
+half the SN space behind ``ws``. The intake takes each record within a few
+cycles, but the checker may leave a record waiting for ever, and a stale SN
+would then alias a new one.
 
 A message that a state does not expect stops the check: a word addressed to a
 free page or a page of another link, a word of another MPDU, a record that
@@ -100,13 +121,23 @@ The model checks:
 - acknowledgement: every SN whose bit is set in a scoreboard and that lies in
   that partition's window and at or after the top's ``ws`` is stored, or is on
   its way as a kept record;
+- acknowledged MPDU released once: the top stores every kept record whose SN
+  ``rel`` has not passed, or finds the SN already stored ("acknowledged MPDU
+  dropped"), and the release walk never passes an SN that was never stored
+  while a kept record of it waits in a partition ("release walk passes an
+  acknowledged MPDU"). A kept record whose SN ``rel`` has passed therefore
+  belongs to an SN that was released, and no SN is stored twice;
+- BAR acknowledge: ``reg_ack`` of a BAR is given only once ``ws`` has reached
+  or passed its SSN ("BAR acknowledged after its move");
 - deadlock: once the decoded stream stops, every run of the model ends in a
   state with no stored MPDU, no record, and at most one page held by each
   link, which holds no MPDU start.
 
 For the deadlock check, a ghost flag stops the stream, BAR writes and link
-resets. From then on every step consumes a record, a broadcast or a page, or
-moves ``ws`` towards a stored SN or ``rel`` towards ``ws``, so every run ends.
+resets. From then on every step consumes a record, a broadcast or a page,
+makes the pending move or the waiting BAR, or moves ``ws`` towards a stored
+SN or ``rel`` towards ``ws``, so every run ends. A drained state also has no
+pending move and no BAR.
 The only rule left in a drained state does nothing, and the checker reports a
 state with no rule left as a deadlock.
 
@@ -129,16 +160,20 @@ In each cycle:
 - the release engine waits for any writer on its payload bank, and for a
   record write on its descriptor bank;
 - the record check compares the SN with the ``ws``, ``rel`` and valid bits of
-  the cycle, and writes the row at the end of the cycle;
+  the cycle, drops a record beyond the window end and loads its move as the
+  pending move, and writes the row of a kept record that ``rel`` has not
+  passed at the end of the cycle;
 - the release engine walks ``rel`` up to ``ws``, skipping rows that are not
-  valid;
-- at most one of these moves ``ws``, in this order: BAR, the record's move,
-  hole skip, in-order advance by one;
+  valid, except in the cycle after a move in which a record handed over
+  during the move is checked;
+- at most one of these moves ``ws``, in this order: the pending record move,
+  a waiting BAR (its SSN is ``ws + 3`` when written), hole skip, in-order
+  advance by one;
 - the head page of each chain is freed when no MPDU starts in it, it is not
   the tail, and the safe page at the top's input flop lies after it.
 
-Besides the message model's properties, it checks that no payload bank and no
-descriptor bank is accessed twice in one cycle. A drained quiet state toggles a
+Besides the message model's properties, except the BAR acknowledge, it checks
+that no payload bank and no descriptor bank is accessed twice in one cycle. A drained quiet state toggles a
 ghost flag, so the checker reports a quiet state that no cycle can change as a
 deadlock.
 
@@ -184,18 +219,42 @@ column says which run fails without the rule.
        record that would do so waits as one pending move, while the record
        is dropped as far, and a BAR waits (``reg_ack`` later), until the
        release walk has caught up.
-     - ``ba_messages window``: rel passes ws
+     - ``ba_messages window`` with BAR writes: rel passes ws
    * - window broadcast
      - No move of ``ws`` is made until every partition has taken the previous
        one. In the RTL this means that ``ws`` moves by less than 2,048 in all
        within the broadcast latency. The model serializes every change of
        ``ws`` and ``rel`` with the broadcast.
-     - ``ba_messages window``: acknowledged MPDU kept
+     - ``ba_messages window`` with BAR writes: acknowledged MPDU kept
    * - top recheck
-     - The top checks a kept record against its own ``ws``, ``rel`` and
-       rows, and drops it as old, far or duplicate. It never overwrites a
-       valid row.
+     - The top checks a kept record against its own ``rel`` and rows, and
+       drops it when ``rel`` has passed it, when its row still waits for
+       release (far) or as a duplicate. It never overwrites a valid row.
      - (the check that finds an overwrite)
+   * - kept record behind ``ws``
+     - A kept record whose SN ``ws`` has passed but ``rel`` has not is
+       stored and released in SN order before the SNs that the move leaves.
+     - ``ba_messages window`` and ``rob_pipeline rows``: acknowledged MPDU
+       dropped
+   * - walk after a move
+     - After a move by a far record, a BAR or a hole skip, the release walk
+       passes an SN that was never stored only once every record that a
+       partition scored before the move has reached the top. The message
+       model counts a partition's queued records when it takes the move.
+       The pipeline model counts a record handed over in the cycle of the
+       move.
+     - ``ba_messages window`` and ``rob_pipeline rows``: release walk passes
+       an acknowledged MPDU
+   * - BAR acknowledge
+     - One BAR is written at a time. Its ``reg_ack`` comes once ``ws`` has
+       moved to the SSN, or once ``ws`` has passed the SSN, in which case
+       the BAR makes no move.
+     - ``ba_messages bar``: BAR acknowledged after its move
+   * - record latency
+     - A record reaches the top before ``ws`` has moved half the SN space
+       past its SN. The message model holds back a move that would break
+       this, because the checker may leave a record waiting for ever.
+     - (assumption of the model)
    * - store-pressure skip
      - A hole is skipped for store pressure only while a later SN of the
        window is stored, as for the timeout. Otherwise ``ws`` would run ahead
@@ -294,7 +353,9 @@ Checks seen to fail
 -------------------
 
 Each check was run once against a model with one rule broken, and the run
-failed as listed.
+failed as listed. The rows up to the ``safe page ignored`` row were run on
+the models before the present move rules, when the ``window`` run had BAR
+writes and link resets, and were not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +396,21 @@ failed as listed.
    * - safe page ignored when freeing
      - ``rob_pipeline banks``
      - page freed before its record was taken
+   * - release walk not waiting for owed records
+     - ``ba_messages window``
+     - release walk passes an acknowledged MPDU
+   * - kept record behind ``ws`` dropped as old
+     - ``ba_messages window``
+     - acknowledged MPDU dropped
+   * - BAR held back by the lag acknowledged at once
+     - ``ba_messages bar``
+     - BAR acknowledged after its move
+   * - walk not waiting for a record handed over during a move
+     - ``rob_pipeline rows``
+     - release walk passes an acknowledged MPDU
+   * - kept record behind ``ws`` dropped as old
+     - ``rob_pipeline rows``
+     - acknowledged MPDU dropped
 
 What the models leave out
 -------------------------
@@ -343,22 +419,30 @@ What the models leave out
   share a word, are not modelled.
 - A bad FCS is not modelled; it takes the same path as a dropped record.
 - Other-TID MPDUs appear only in the ``lag`` run, with one link.
-- Link resets appear in the ``window`` and ``lag`` runs, not in the ``store``
-  run or the pipeline model. A core reset is not modelled.
+- Link resets and BAR writes appear only in runs with one link (``bar``,
+  and ``lag`` for resets), so a reset or a BAR of one link is not checked
+  against the records of another. A core reset is not modelled.
+- A BAR asks for ``ws + 3`` when written. A BAR whose SSN is not ahead of
+  ``ws`` occurs only when ``ws`` passes a waiting BAR.
 - The pipeline model has no AXI4-Stream backpressure (``m_axis_tready`` is 1)
   and no scoreboard. Its records carry verdict *keep* or *unstored*.
 - A partition holds one record, not four, and the message model stops a
   link's words while that record waits. The specification does not say what
   a partition does with a fifth record, because the decoded path never waits.
 - The ``store`` run has every SN at the window start, so it checks pages,
-  chains and the full store, not the window rules, which the ``window`` run
-  checks with one-word MPDUs.
+  chains and the full store, not the window rules, which the ``window`` and
+  ``bar`` runs check with one-word MPDUs.
 - The message model releases an MPDU in one step. The pipeline model reads it
   word by word.
-- Since the models ran, the RTL has changed in two ways that they do not
-  follow, and they have not been rerun against them: the reorder buffer
-  applies a record's row bit, start count and descriptor write one cycle
-  after its decision, with a bypass for the duplicate check and the release
-  walk; and the release engine reads up to three words ahead of address
-  order. The pipeline model still updates the tables in the decision cycle
+- The pipeline model does not follow two features of the RTL. The reorder
+  buffer applies a record's row bit, start count and descriptor write one
+  cycle after its decision, with a bypass for the duplicate check and the
+  release walk, and the release engine reads up to three words ahead of
+  address order. The pipeline model updates the tables in the decision cycle
   and reads in order.
+- The pipeline model does not space moves by three cycles, and its walk
+  waits after a move only for the one record in the check register. The RTL
+  waits at least six cycles and then for the intake's owed counts, which is
+  longer. The pipeline model also lets ``ws`` advance by one and skip a hole
+  while ``rel`` lies behind ``ws``, which the RTL and the message model do
+  only at ``rel = ws``.

@@ -34,6 +34,7 @@ type
   size_t    : SHORTEST..LMAX;
   verdict_t : enum { KEEP, DUP, OLD, FAR, UNSTORED, OTHER, TRUNC };
   kind_t    : enum { WORD, PEND };
+  bar_t     : enum { BAR_IDLE, BAR_WAIT, BAR_ACK };
 
   page_rec_t : record
     owner  : link_t;
@@ -76,8 +77,10 @@ type
     fill    : 0..K;
     view    : page_t;
 
-    -- window broadcast on its way to the partition
+    -- window broadcast on its way to the partition, and whether it
+    -- carries a move
     bc_full : boolean;
+    bc_move : boolean;
 
     -- partition: scoreboard, deframer, record queue
     ws      : sn_t;
@@ -89,6 +92,9 @@ type
     last    : page_t;
     rq      : array [0..RQ-1] of record_t;
     rqn     : 0..RQ;
+
+    -- intake: records scored before the last move, not yet taken
+    owed    : 0..RQ;
   end;
 
   row_t : record
@@ -116,6 +122,15 @@ var
   ws    : sn_t;
   rel   : sn_t;
   quiet : boolean;
+
+  -- pending move of a far record
+  far_valid : boolean;
+  far_sn    : sn_t;
+
+  -- BAR register: request, its SSN, and whether ws has reached the SSN
+  bar       : bar_t;
+  bar_ssn   : sn_t;
+  bar_moved : boolean;
 
 -- SN arithmetic
 function dist(a : sn_t; b : sn_t) : sn_t;
@@ -164,7 +179,9 @@ begin
   undefine lnk[l].last;
   undefine lnk[l].rq;
   lnk[l].rqn := 0;
+  lnk[l].owed := 0;
   lnk[l].bc_full := false;
+  lnk[l].bc_move := false;
 end;
 
 -- move a partition window and clear the bits that leave it
@@ -181,6 +198,7 @@ begin
   for i := 0 to RQ-1 do if i + 1 < RQ then lnk[l].rq[i] := lnk[l].rq[i+1]; end; end;
   undefine lnk[l].rq[RQ-1];
   lnk[l].rqn := lnk[l].rqn - 1;
+  if lnk[l].owed > 0 then lnk[l].owed := lnk[l].owed - 1; end;
 end;
 
 -- keep only the record fields that the top uses for this verdict
@@ -320,33 +338,79 @@ begin
   return forall l : link_t do !lnk[l].bc_full end;
 end;
 
+-- take a broadcast in a partition; the records already in its queue
+-- were scored against the old window start
+procedure take_broadcast(l : link_t; move : boolean);
+begin
+  if dist(ws, lnk[l].ws) > 0 & dist(ws, lnk[l].ws) < HALF then
+    move_partition(l, ws);
+  end;
+  if move then lnk[l].owed := lnk[l].rqn; end;
+end;
+
 -- broadcast a new ws or rel to every partition; the value in flight is
 -- always the current one, because no move is made until every partition
 -- has taken the last
-procedure broadcast();
+procedure broadcast(move : boolean);
 begin
   for l : link_t do
     if BROADCAST_LATE then
       lnk[l].bc_full := true;
-    elsif dist(ws, lnk[l].ws) > 0 & dist(ws, lnk[l].ws) < HALF then
-      move_partition(l, ws);
+      lnk[l].bc_move := move;
+    else
+      take_broadcast(l, move);
     end;
   end;
 end;
 
--- window start after a record is taken
-function moved_ws(r : record_t) : sn_t;
+-- ws moves to t
+procedure move_ws(t : sn_t);
 var d : sn_t;
 begin
-  if r.verdict = KEEP | r.verdict = FAR | r.verdict = UNSTORED then
-    if !r.other then
-      d := dist(r.sn, ws);
-      if d >= W & d < HALF then
-        return plus(r.sn, SNS - (W - 1));
+  ws := t;
+
+  -- drop a pending move that no longer lies beyond the window end
+  if far_valid then
+    d := dist(far_sn, ws);
+    if d < W | d >= HALF then
+      far_valid := false;
+      undefine far_sn;
+    end;
+  end;
+
+  if bar = BAR_WAIT then
+    d := dist(bar_ssn, ws);
+    if d = 0 | d >= HALF then bar_moved := true; end;
+  end;
+end;
+
+-- An SN on its way stays less than HALF behind ws if it is moved to t.
+-- The intake takes a record within a few cycles, far less than the time
+-- in which ws moves by half the SN space, but the checker may leave a
+-- record waiting for ever.
+function in_reach(s : sn_t; t : sn_t) : boolean;
+begin
+  return dist(s, ws) < HALF | dist(ws, s) + dist(t, ws) < HALF;
+end;
+
+function recent(t : sn_t) : boolean;
+begin
+  for l : link_t do
+    if !isundefined(lnk[l].sn) then
+      if !in_reach(lnk[l].sn, t) then return false; end;
+    end;
+    if !isundefined(lnk[l].cur.sn) then
+      if !in_reach(lnk[l].cur.sn, t) then return false; end;
+    end;
+    for i := 0 to RQ-1 do
+      if i < lnk[l].rqn then
+        if !isundefined(lnk[l].rq[i].sn) then
+          if !in_reach(lnk[l].rq[i].sn, t) then return false; end;
+        end;
       end;
     end;
   end;
-  return ws;
+  return true;
 end;
 
 -- the MPDU of len words from page p, word w, has a word in page h
@@ -401,21 +465,21 @@ begin
     return;
   end;
 
-  -- move the window for an SN beyond its end
+  -- hold the move for an SN beyond the window end, or replace the
+  -- pending one when the SN lies ahead of it
   d := dist(r.sn, ws);
   if (r.verdict = KEEP | r.verdict = FAR | r.verdict = UNSTORED) & d >= W & d < HALF then
-    ws := plus(r.sn, SNS - (W - 1));
-    broadcast();
+    if !far_valid | (dist(r.sn, far_sn) > 0 & dist(r.sn, far_sn) < HALF) then
+      far_valid := true;
+      far_sn := r.sn;
+    end;
   end;
 
-  if r.verdict = FAR then
-  elsif r.verdict = KEEP then
-    d := dist(r.sn, ws);
+  -- store a kept SN that rel has not passed, also when ws has
+  if r.verdict = KEEP then
     i := r.sn % W;
-    if d >= HALF then
-      -- passed by the window while on its way
-    elsif dist(r.sn, rel) >= W then
-      -- row still in use by the release walk
+    if dist(r.sn, rel) >= W then
+      -- passed by rel, or row still in use by the release walk
     elsif row[i].valid & row[i].sn = r.sn then
       -- duplicate from another link
     elsif row[i].valid then
@@ -428,6 +492,9 @@ begin
       row[i].word := r.word;
       row[i].len := r.len;
       pg[r.page].starts := pg[r.page].starts + 1;
+    end;
+    if dist(r.sn, rel) < W then
+      assert row[i].valid & row[i].sn = r.sn "acknowledged MPDU dropped";
     end;
   end;
 end;
@@ -463,6 +530,8 @@ begin
       row[i] := rows[i];
       if row[i].valid then row[i].sn := shifted(row[i].sn, b); end;
     end;
+    if far_valid then far_sn := shifted(far_sn, b); end;
+    if bar = BAR_WAIT then bar_ssn := shifted(bar_ssn, b); end;
     rel := shifted(rel, b);
     ws := 0;
   end;
@@ -512,6 +581,11 @@ begin
   rel := 0;
   oqn := 0;
   quiet := false;
+  far_valid := false;
+  undefine far_sn;
+  bar := BAR_IDLE;
+  undefine bar_ssn;
+  bar_moved := false;
   for p : page_t do clear_page(p); end;
   for i : 0..W-1 do clear_row(i); end;
   for l : link_t do
@@ -685,10 +759,9 @@ ruleset l : link_t do
     lnk[l].bc_full
   ==>
   begin
-    if dist(ws, lnk[l].ws) > 0 & dist(ws, lnk[l].ws) < HALF then
-      move_partition(l, ws);
-    end;
+    take_broadcast(l, lnk[l].bc_move);
     lnk[l].bc_full := false;
+    lnk[l].bc_move := false;
   end;
 end;
 
@@ -723,34 +796,32 @@ end;
 ruleset l : link_t do
   rule "take record"
     lnk[l].rqn > 0 & (lnk[l].rq[0].verdict != OTHER | oqn < OQ)
-    & dist(moved_ws(lnk[l].rq[0]), rel) < HALF
-    & (moved_ws(lnk[l].rq[0]) = ws | settled())
   ==>
   var r : record_t;
   begin
     r := lnk[l].rq[0];
     pop_record(l);
     take_record(l, r);
-    rotate();
   end;
 end;
 
+-- release the SN at ws and move ws and rel past it together
 rule "advance window over stored SN"
-  row[ws % W].valid & row[ws % W].sn = ws & settled()
+  rel = ws & row[ws % W].valid & row[ws % W].sn = ws & settled() & recent(plus(ws, 1))
 ==>
+var i : 0..W-1;
 begin
-  ws := plus(ws, 1);
-  broadcast();
+  i := rel % W;
+  release(row[i].link, row[i].page, row[i].word, row[i].len);
+  clear_row(i);
+  rel := plus(rel, 1);
+  move_ws(plus(ws, 1));
+  broadcast(false);
   rotate();
 end;
 
-rule "skip hole"
-  !(row[ws % W].valid & row[ws % W].sn = ws)
-  & (TIMEOUT | free_pages() < LOW)
-  & exists i : 0..W-1 do row[i].valid & dist(row[i].sn, ws) < W end
-  & dist(plus(ws, 1), rel) < HALF
-  & settled()
-==>
+-- the nearest stored SN after the hole at ws, else the next SN
+function skip_target() : sn_t;
 var best : sn_t;
 begin
   best := plus(ws, 1);
@@ -759,37 +830,114 @@ begin
       best := plus(ws, j);
     end;
   end;
-  ws := best;
-  broadcast();
+  return best;
+end;
+
+rule "skip hole"
+  rel = ws & !(row[ws % W].valid & row[ws % W].sn = ws)
+  & (TIMEOUT | free_pages() < LOW)
+  & exists i : 0..W-1 do row[i].valid & dist(row[i].sn, ws) < W end
+  & dist(plus(ws, 1), rel) < HALF
+  & settled()
+  & recent(skip_target())
+==>
+begin
+  move_ws(skip_target());
+  broadcast(true);
   rotate();
 end;
 
-ruleset s : sn_t do
-  rule "block-ack request"
-    BARS & !quiet & dist(s, ws) > 0 & dist(s, ws) < HALF & dist(s, rel) < HALF & settled()
-  ==>
-  begin
-    ws := s;
-    broadcast();
-    rotate();
-  end;
+rule "make pending move"
+  far_valid
+  & dist(plus(far_sn, SNS - (W - 1)), rel) < HALF
+  & settled()
+  & recent(plus(far_sn, SNS - (W - 1)))
+==>
+begin
+  far_valid := false;
+  move_ws(plus(far_sn, SNS - (W - 1)));
+  undefine far_sn;
+  broadcast(true);
+  rotate();
 end;
 
-rule "release walk"
-  rel != ws & settled()
+-- BAR register: one request at a time, acknowledged once ws has its
+-- move. Every BAR asks for the furthest move, which waits for the walk
+-- whenever rel lies behind ws.
+rule "write BAR"
+  BARS & !quiet & bar = BAR_IDLE
+==>
+begin
+  bar := BAR_WAIT;
+  bar_ssn := plus(ws, HALF - 1);
+  bar_moved := false;
+end;
+
+rule "apply BAR"
+  bar = BAR_WAIT
+  & dist(bar_ssn, ws) > 0 & dist(bar_ssn, ws) < HALF
+  & dist(bar_ssn, rel) < HALF
+  & settled()
+  & recent(bar_ssn)
+==>
+begin
+  move_ws(bar_ssn);
+  broadcast(true);
+  bar := BAR_ACK;
+  undefine bar_ssn;
+  rotate();
+end;
+
+rule "acknowledge BAR passed by ws"
+  bar = BAR_WAIT
+  & (dist(bar_ssn, ws) = 0 | dist(bar_ssn, ws) >= HALF)
+==>
+begin
+  bar := BAR_ACK;
+  undefine bar_ssn;
+end;
+
+rule "lower BAR request"
+  bar = BAR_ACK
+==>
+begin
+  bar := BAR_IDLE;
+  bar_moved := false;
+end;
+
+rule "release stored SN"
+  rel != ws & row[rel % W].valid & settled()
 ==>
 var i : 0..W-1;
 begin
   i := rel % W;
-  if row[i].valid then
-    if row[i].sn != rel then
-      error "descriptor row holds another SN";
+  if row[i].sn != rel then
+    error "descriptor row holds another SN";
+  end;
+  release(row[i].link, row[i].page, row[i].word, row[i].len);
+  clear_row(i);
+  rel := plus(rel, 1);
+  broadcast(false);
+end;
+
+-- pass an SN that was never stored once every record scored before the
+-- last move has reached the top
+rule "walk past SN"
+  rel != ws & !row[rel % W].valid & settled()
+  & forall l : link_t do lnk[l].owed = 0 end
+==>
+begin
+  for l : link_t do
+    for i := 0 to RQ-1 do
+      if i < lnk[l].rqn then
+        if lnk[l].rq[i].verdict = KEEP then
+          assert lnk[l].rq[i].sn != rel "release walk passes an acknowledged MPDU";
+        end;
+      end;
     end;
-    release(row[i].link, row[i].page, row[i].word, row[i].len);
-    clear_row(i);
   end;
   rel := plus(rel, 1);
-  broadcast();
+  broadcast(false);
 end;
 
 rule "release other-TID MPDU"
@@ -957,9 +1105,13 @@ invariant "acknowledged MPDU kept"
     end
   end;
 
+-- reg_ack of a BAR comes once ws has reached its SSN
+invariant "BAR acknowledged after its move"
+  bar = BAR_ACK -> bar_moved;
+
 function drained() : boolean;
 begin
-  if oqn > 0 then return false; end;
+  if oqn > 0 | far_valid | bar != BAR_IDLE then return false; end;
   for i : 0..W-1 do
     if row[i].valid then return false; end;
   end;
@@ -974,8 +1126,9 @@ begin
 end;
 
 -- Once the pool is quiet every internal step makes progress (records,
--- broadcasts and pages run out, ws only moves up to a stored SN, rel only
--- up to ws), so every quiet run ends. The checker is run with stuck-state
+-- broadcasts and pages run out, a pending move and a BAR are made once,
+-- ws otherwise only moves up to a stored SN, rel only up to ws), so every
+-- quiet run ends. The checker is run with stuck-state
 -- deadlock detection, and this rule is the only one enabled in a quiet
 -- state that has drained, so a quiet state that cannot drain is reported.
 rule "quiet and drained"

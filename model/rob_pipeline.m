@@ -98,6 +98,14 @@ var
   quiet : boolean;
   done  : boolean;
 
+  -- pending move of a far record, pending BAR, and a record in the check
+  -- register that was handed over before the last move
+  far_valid   : boolean;
+  far_sn      : sn_t;
+  bar_pending : boolean;
+  bar_ssn     : sn_t;
+  owed        : boolean;
+
 function dist(a : sn_t; b : sn_t) : sn_t;
 begin
   return (a + SNS - b) % SNS;
@@ -179,6 +187,13 @@ begin
   return false;
 end;
 
+-- the row of SN s holds s
+function stored_at(s : sn_t) : boolean;
+begin
+  if !valid[s % W] then return false; end;
+  return desc[s % W].sn = s;
+end;
+
 procedure clear_page(p : page_t);
 begin
   undefine pg[p];
@@ -207,6 +222,8 @@ begin
     end;
     if !isundefined(chk.sn) then chk.sn := dist(chk.sn, b); end;
     if !isundefined(eng.sn) then eng.sn := dist(eng.sn, b); end;
+    if far_valid then far_sn := dist(far_sn, b); end;
+    if bar_pending then bar_ssn := dist(bar_ssn, b); end;
     rel := dist(rel, b);
     ws := 0;
   end;
@@ -228,8 +245,8 @@ ruleset word0 : boolean; word1 : boolean; source : 0..NL; offset : 0..SPREAD-1;
     & (source < NL -> !isundefined(lnk[source].ready.link))
     & (source = NL -> offset = 0)
     & (!(word0 & word1) -> older = 0)
-    & (skip -> (!valid[ws % W] & exists j : row_t do valid[j] end))
-    & (bar -> BARS & dist(plus(ws, HALF - 1), rel) < HALF)
+    & (skip -> (!stored_at(ws) & exists j : row_t do valid[j] end))
+    & (bar -> BARS & !bar_pending)
   ==>
   var offer    : array [link_t] of boolean;
       target   : array [link_t] of page_t;
@@ -239,6 +256,12 @@ ruleset word0 : boolean; word1 : boolean; source : 0..NL; offset : 0..SPREAD-1;
       n_ws     : sn_t;
       n_rel    : sn_t;
       moved    : boolean;
+      fence    : boolean;
+      loaded   : boolean;
+      n_far_valid : boolean;
+      n_far_sn : sn_t;
+      at_ws    : boolean;
+      later    : array [row_t] of boolean;
       d        : sn_t;
       r        : row_t;
       desc_bus : boolean;
@@ -254,9 +277,18 @@ ruleset word0 : boolean; word1 : boolean; source : 0..NL; offset : 0..SPREAD-1;
   begin
     offer[0] := word0;
     if NL > 1 then offer[NL-1] := word1; end;
+    -- rows of this cycle that hold ws and the SNs after it
+    at_ws := stored_at(ws);
+    for j : row_t do later[j] := stored_at(plus(ws, j)); end;
+
     n_ws := ws;
     n_rel := rel;
     moved := false;
+    fence := false;
+    loaded := false;
+    n_far_valid := far_valid;
+    undefine n_far_sn;
+    if far_valid then n_far_sn := far_sn; end;
     n_chk := chk;
     n_eng := eng;
     n_valid := valid;
@@ -303,20 +335,17 @@ ruleset word0 : boolean; word1 : boolean; source : 0..NL; offset : 0..SPREAD-1;
       n_chk.valid := false;
       undefine n_chk.sn;
       undefine n_chk.mpdu;
-      if d >= HALF then
-        -- old
-        starts_down[chk.mpdu.page] := starts_down[chk.mpdu.page] + 1;
-      elsif d >= W then
-        if dist(plus(chk.sn, SNS - (W - 1)), rel) >= HALF then
-          -- wait until the release walk has caught up
-          n_chk := chk;
-        else
-          n_ws := plus(chk.sn, SNS - (W - 1));
-          moved := true;
-          starts_down[chk.mpdu.page] := starts_down[chk.mpdu.page] + 1;
+      if d >= W & d < HALF then
+        -- beyond the window end: drop it and hold its move, unless the
+        -- pending move lies further ahead
+        if !far_valid | (dist(chk.sn, far_sn) > 0 & dist(chk.sn, far_sn) < HALF) then
+          n_far_valid := true;
+          n_far_sn := chk.sn;
+          loaded := true;
         end;
+        starts_down[chk.mpdu.page] := starts_down[chk.mpdu.page] + 1;
       elsif dist(chk.sn, rel) >= W then
-        -- far
+        -- passed by rel, or far
         starts_down[chk.mpdu.page] := starts_down[chk.mpdu.page] + 1;
       elsif valid[r] then
         if desc[r].sn != chk.sn then
@@ -329,6 +358,9 @@ ruleset word0 : boolean; word1 : boolean; source : 0..NL; offset : 0..SPREAD-1;
         desc[r].mpdu := chk.mpdu;
         desc_bus := true;
       end;
+      if dist(chk.sn, rel) < W then
+        assert n_valid[r] & desc[r].sn = chk.sn "acknowledged MPDU dropped";
+      end;
     end;
 
     -- release engine: walk rel up to ws, read the descriptor, then the words
@@ -340,7 +372,11 @@ ruleset word0 : boolean; word1 : boolean; source : 0..NL; offset : 0..SPREAD-1;
           n_eng.phase := DESC;
           n_eng.sn := rel;
           n_eng.mpdu := desc[r].mpdu;
-        else
+        elsif !owed then
+          -- pass an SN that was never stored
+          if chk.valid then
+            assert chk.sn != rel "release walk passes an acknowledged MPDU";
+          end;
           n_rel := plus(rel, 1);
         end;
       end;
@@ -408,25 +444,47 @@ ruleset word0 : boolean; word1 : boolean; source : 0..NL; offset : 0..SPREAD-1;
       end;
     end;
 
-    -- window: BAR, then a record's move, then a hole skip, then the
-    -- in-order advance, one move a cycle
-    if bar & !moved then
-      if dist(plus(ws, HALF - 1), rel) < HALF then
-        n_ws := plus(ws, HALF - 1);
-        moved := true;
+    -- window: a record's pending move, then a BAR, then a hole skip, then
+    -- the in-order advance, one move a cycle
+    if far_valid & dist(plus(far_sn, SNS - (W - 1)), rel) < HALF then
+      n_ws := plus(far_sn, SNS - (W - 1));
+      moved := true;
+      fence := true;
+      if !loaded then
+        n_far_valid := false;
+        undefine n_far_sn;
       end;
     end;
-    if skip & !moved & !valid[ws % W]
+    if bar_pending then
+      d := dist(bar_ssn, ws);
+      if d = 0 | d >= HALF then
+        -- passed by ws: acknowledged without a move
+        bar_pending := false;
+      elsif !moved & dist(bar_ssn, rel) < HALF then
+        n_ws := bar_ssn;
+        moved := true;
+        fence := true;
+        bar_pending := false;
+      end;
+      if !bar_pending then undefine bar_ssn; end;
+    end;
+    if bar then
+      bar_pending := true;
+      bar_ssn := plus(ws, HALF - 1);
+    end;
+    if skip & !moved & !at_ws
+       & !(chk.valid & chk.sn = ws)
        & (TIMEOUT | free_count() < LOW)
        & dist(plus(ws, 1), rel) < HALF then
       for j := 1 to W-1 do
-        if !moved & valid[plus(ws, j) % W] then
+        if !moved & later[j] then
           n_ws := plus(ws, j);
           moved := true;
+          fence := true;
         end;
       end;
     end;
-    if !moved & valid[ws % W] & dist(plus(ws, 1), rel) < HALF then
+    if !moved & at_ws & dist(plus(ws, 1), rel) < HALF then
       n_ws := plus(ws, 1);
       moved := true;
     end;
@@ -442,6 +500,10 @@ ruleset word0 : boolean; word1 : boolean; source : 0..NL; offset : 0..SPREAD-1;
       end;
       undefine lnk[source].ready;
     end;
+
+    -- a record handed over in the cycle of a move was scored against the
+    -- old ws, so the walk waits for its check
+    owed := fence & n_chk.valid;
 
     -- payload writes and page chains
     for l : link_t do
@@ -556,11 +618,23 @@ ruleset word0 : boolean; word1 : boolean; source : 0..NL; offset : 0..SPREAD-1;
       if !isundefined(safe) then lnk[l].safe_out := safe; end;
     end;
 
+    -- drop a pending move that no longer lies beyond the window end
+    if n_far_valid then
+      d := dist(n_far_sn, n_ws);
+      if d < W | d >= HALF then
+        n_far_valid := false;
+        undefine n_far_sn;
+      end;
+    end;
+
     valid := n_valid;
     chk := n_chk;
     eng := n_eng;
     ws := n_ws;
     rel := n_rel;
+    far_valid := n_far_valid;
+    undefine far_sn;
+    if n_far_valid then far_sn := n_far_sn; end;
     rotate();
   end;
 end;
@@ -574,7 +648,7 @@ end;
 
 function drained() : boolean;
 begin
-  if chk.valid | eng.phase != IDLE | rel != ws then return false; end;
+  if chk.valid | eng.phase != IDLE | rel != ws | far_valid | bar_pending then return false; end;
   for i : row_t do
     if valid[i] then return false; end;
   end;
@@ -618,6 +692,11 @@ begin
   rel := 0;
   quiet := false;
   done := false;
+  far_valid := false;
+  undefine far_sn;
+  bar_pending := false;
+  undefine bar_ssn;
+  owed := false;
 end;
 
 -- Properties
