@@ -123,3 +123,8 @@ top_route_thirteenth,mlrx_top,route_hold,-6.3,-7.4,9.5,0 (global route),,10041,6
 top_route_thirteenth,mlrx_top,route,-80.0,,,0 (global route),0 router violations after 10 passes; 0 antenna,,64357,second detailed route (37056 9735 8267 954 225 58 35 12 12 0) in 42 min 24 s; extracted setup -80.0 ps before the ECO
 top_route_thirteenth,mlrx_top,eco,-10.2,,2.8,0 (global route),0 router violations,,64357,ECO: 59 setup swaps to -10.2 ps then no cell left before u_dec_in.head_entry[8] (the port buffer's head pick; 6 endpoints under 5 ps); port skew worst 59.8 ps from a mean of 499.8 ps over 3140 port registers with 758 over 42 ps behind 8 clock gates of the port buffers; 1 gate swap to 59.6 ps and 8 refused; functional hold +6.5 ps slow +2.8 ps fast; test-mode hold +5.0 slow +2.7 fast; 115 swaps in all
 top_signoff_thirteenth,mlrx_top,final,-10.7,-31.7,2.8,0 (global route),0 router violations; DRC pass; LVS pass,10041,64357,sign-off 1.6d with --record in the clean clone beside link_signoff_delim: SIGNOFF FAIL (26 passed; failed slack and clocks); func setup -10.7 ps SS on 5 endpoints (dec1_tag[7] to u_dec_in.head_entry[8]) +110.3 TT +174.0 FF; func hold +8.5 +12.2 +2.8 ps; shift and capture setup +701.8 ps hold +5.9 +11.0 +2.8 ps; port skew 59.6 ps SS (473 of 3043 over) 44.7 TT 37.5 FF; latency 516.6 ps skew 115.1 ps; clock slew 43.9 ps TT; IR 0.565%; power 99.77 mW; gatesim 24 of 24; levels PASS
+top_route_fourteenth,mlrx_top,place,-335.7,-8932.1,30.5,,not routed,,61850,RTL of 9ddac4a (port-buffer entries ungated with an enable on their data; arrival pass prepared per link): 56318 synthesized cells against 51516; worst path u_rob.oldest_page to u_rob.u_pages.release_page_q
+top_route_fourteenth,mlrx_top,cts,-31.9,-276.3,-26.6,,not routed,,68949,m_axis_tready to m_axis_tkeep setup at SS; hold at FF on m_axis_tvalid whose leaf arrives late at the die's south-east corner; 3644 hold cells
+top_route_fourteenth,mlrx_top,route_global,-20.3,-122.4,-32.8,2 gcells overflow 1 (first pass) then 0,not routed,,71554,hold repair left m_axis_tvalid at -32.8 ps FF (RSZ-0064) with 89.5 ps of setup at SS since m_axis_tready also feeds m_axis_tkeep; port registers u_regs.req_wdata 61 ps ahead of the mean at SS
+top_route_fourteenth,mlrx_top,eco,-95.7,,-14.8,,15 router violations,,,second detailed route -112.4 ps extracted on u_rob.u_pages.release_page_q; ECO 300 setup swaps then no cell left to swap; port offset 71.3 ps; finished to GDS; top sign-off not completed before the session's landing point; RTL change taken back in 1baae48
+link_signoff_s16,mlrx_link,final,5.7,0.0,6.8,0 (global route),0 router violations,,,signoff run on the partition of run link_route_delim with the RTL of 9ddac4a in the tree (top-only change): SIGNOFF PASS 26 checks with the same figures as link_signoff_delim

@@ -146,9 +146,12 @@ Every miss of a sign-off run and of the project's own scripts stands in
 - The top misses setup by 10.7 ps at SS on the port buffers' head pick and
   the port-skew limit at SS (59.6 ps against 47.05 ps) on the port buffers'
   gated entries (run `top_signoff_thirteenth`). Both come with the
-  head-of-line mend; a further layout pass must shorten the head pick or
-  move its input path off the port, and balance the port buffers' gated
-  branches.
+  head-of-line mend. A build with the entries on the ungated tree and the
+  arriving word's pass prepared per link (run `top_route_fourteenth`,
+  `runs/runs.csv`) closed worse: 56,318 cells against 51,516, setup
+  -95.7 ps at SS after its ECO on the page chain's release registers, hold
+  -14.8 ps at FF on `m_axis_tvalid`, and port offset 71.3 ps. That change
+  was taken back; the head pick and the gated branches stay open.
 - The top's registers sit at 603.5 ps latest against 590 ps and spread over
   115.1 ps against 100 ps; the partitions' clock pins at 243.6 ps against
   the 240 ps left beside the partition's 350 ps; the partition's
