@@ -262,9 +262,17 @@ module mlrx_rob_window (
   // other-TID push all take effect from this stage, so that the check has a
   // whole cycle. Until the row bit is set, the duplicate check and the
   // release walk read the row of this stage as stored.
+  // The stage's data loads with every keep or other-TID record that leaves
+  // the record stage, whether or not it is stored, and is read only with
+  // apply_store_q or apply_other_q. The gate's enable therefore comes from
+  // the stage's registers and the release queue's room alone, not from the
+  // row read at the record's SN: the top's tree brings the gate's clock
+  // about 270 ps ahead of the registers, and on the fifteenth build the
+  // enable through the row read was the worst path after the tree
+  // (-388.8 ps before repair, -32.9 ps after).
   mlrx_clock_gate u_apply_gate (
     .clk       (clk),
-    .enable    (keep_store || other_push),
+    .enable    (done && (is_keep || is_other)),
     .scan_en   (scan_en),
     .gated_clk (apply_clk)
   );
