@@ -132,3 +132,5 @@ top_route_fifteenth_chain,mlrx_top,place,-961.3,-578727.6,,,not routed,,,clean c
 top_route_fifteenth,mlrx_top,place,-181.0,-44274.3,,,not routed,54552,59004,clean clone of 39e351e (port mends of 4189a9c and 39e351e; port buffer entries gated per 32-bit slice; dec0 and dec1 control pins together ahead of the data buses); 53461 cells and 11988 flops after synthesis; utilization 73.7%; worst paths u_rob.u_pages turn and release page (-181.0) then cand_link (-124.7) and u_dec_in.head_entry (-116.4); 356 page-chain next_r endpoints violated (worst -66.6)
 top_route_fifteenth,mlrx_top,cts,-32.9,-32.9,8.9,,not routed,,65281,one endpoint: u_rob.u_window.r_sn_q to the apply stage's clock-gate enable (the gate's clock 270 ps ahead of the registers'); hold +10.9 ps slow +8.9 ps fast then +16.7/+10.0 after the test modes; 2775 hold cells (283.2 um2); utilization 74.95%; top registers' mean arrival 458.2 ps slow (477.3 on the thirteenth build); the tree stage's setup repair over 2009 endpoints took about two hours
 top_route_fifteenth,mlrx_top,route_global,-14.5,-20.6,-4.2,0 (global route),not routed,10417,67287,setup -173.9 ps and hold -41.6 ps fast before repair; after repair hold +14.2 ps slow -4.2 ps fast; 3705 hold cells 377.1 um2; utilization 75.36%; first detailed route started and stopped at the landing of this pass
+top_route_sixteenth,mlrx_top,place,-228.9,-43697.7,31.3,,not routed,,58751,clean clone of 46dd225 (fifteenth build's RTL with 2637917 and the apply-stage gate enable from the stage's registers); 53211 cells and 11988 flops after synthesis; utilization 73.65%; 1193 endpoints violated with ideal clocks of which 889 in u_rob.u_pages (next pointers through the head pick and alloc_valid -59.6; oldest_page to release_link_q -228.9)
+top_route_sixteenth,mlrx_top,cts,-0.5,-0.5,-31.4,,not routed,10035,64832,tree stage repair from -271.5 ps (ws gate enable) over 1876 endpoints in about an hour; one endpoint left (u_regs.released[31]); hold -14.5 slow and -31.4 fast on m_axis_tvalid in the stage's two-corner session then +11.1/+10.0 after the test modes with 2737 hold cells (279.0 um2); mean register arrival 471.4 ps slow; port registers within 39.5 ps of the mean (slow alone; placement parasitics)
