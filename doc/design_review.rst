@@ -211,9 +211,16 @@ and 72-byte MPDUs.
        for it, so B's records pass A's waiting record. The pool may still
        spend every credit of a port on A's words, which then fill the
        buffer, and B's words wait in the pool. The interface specification
-       states it. Ending that needs either a record store at the top as
+       states it. Ending that needs one of three changes, each outside
+       what the block may decide alone. A record store at the top as
        large as the payload store's MPDU count, so that a partition never
-       holds, or per-link credits on the decoded-data ports.
+       holds: two MPDU ends lie at least 34 bytes apart, so the 32 KiB
+       store can hold about 960 MPDUs, and their records of 45 bits
+       (about 43,000 bits) need a memory beyond the twelve SRAM macros of
+       the requirements. Per-link credits on the decoded-data ports,
+       which changes the ports that the pool drives. Or dropping a record
+       of another TID that finds its release queue full, which loses
+       MPDUs that the interface specification keeps through a stall.
      - bench ``hol_latency`` and ``hol_record`` (B's records and words
        taken and acknowledged within the limit while A is held, on random
        ports), which pass; ``hol_credit`` (every job on ``dec0``) and

@@ -694,3 +694,26 @@ What stays open:
   gate-level simulation and mutants quick.
 - The protocol models were not rerun on these rules. Both already skip a
   hole in one move and take records in any order between links.
+
+Apply-stage gate enable (``46dd225``)
+-------------------------------------
+
+On the fifteenth top build (run ``top_route_fifteenth``) the worst path
+after the clock tree ran from the window's record stage
+(``u_rob.u_window.r_sn_q``) through the row read at the record's SN
+(``stored_at_sn``, a 1,024-way pick) and the store decision
+(``keep_store``) to the enable of the apply stage's clock gate, whose clock
+the top's tree brings about 270 ps ahead of the registers: -388.8 ps when
+the tree stage's repair started and -32.9 ps when it ended. The apply
+stage's data (descriptor, SN and TID) is read only together with
+``apply_store_q`` or ``apply_other_q``, so it may load on every keep or
+other-TID record that leaves the record stage, stored or not. The gate's
+enable is now ``done && (is_keep || is_other)``, which depends on the
+stage's registers and the release queue's room alone.
+
+Every run of ``make bench`` passed on ``46dd225`` (20 runs and
+``link_powerup``), and ``.ci/run`` on a clean clone of it passed (top
+mutants 29 of 30 and 20 of 20, lines 99.7%, branches 99.2%). On the
+sixteenth top build from that commit (run ``top_route_sixteenth``) the
+enable no longer appears among the failing endpoints of the tree stage;
+that stage's repair ended at -0.5 ps on one other endpoint.

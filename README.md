@@ -57,7 +57,7 @@ While a row stands, the design is not signed off.
 The RTL of both levels is frozen at commit `ac15bf8`. An RTL change from
 now on needs a reason from a report, a review finding or a failing test,
 given in its commit message and in the run record that shows it. Since the
-freeze, nine changes were made, each with its reason in
+freeze, ten changes were made, each with its reason in
 `runs/rtl_fixes.rst` and its commit:
 
 - `ff961a6`: the partition holds its decoded words while its record queue
@@ -93,6 +93,10 @@ freeze, nine changes were made, each with its reason in
   payload bank, and the port buffers' entries are gated per 32-bit slice
   (bench runs `hol_record`, `port_move`, `reg_cut`, `hole_skip`,
   `nopage_bank`).
+- `46dd225`: the window's apply stage loads on every keep or other-TID
+  record that leaves the record stage, so that its clock gate's enable no
+  longer runs through the row read at the record's SN (the fifteenth top
+  build's worst path after the tree, -32.9 ps).
 
 ## Targets and results
 
