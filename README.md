@@ -34,10 +34,11 @@ skip moved one group at a time, and words that found no page waited on a
 payload bank. Head-of-line blocking is still only partly mended: a held
 link can fill a port buffer with its words, and two bench runs fail on it.
 The layout figures below are of the thirteenth build, on the RTL of
-`10dc4d8`. A fifteenth top build from `39e351e` (run `top_route_fifteenth`,
-`runs/top_closure.rst`) was placed (-181.0 ps) and given its clock tree
-(-32.9 ps on one endpoint, hold met) and routed globally (-14.5 ps, hold
--4.2 ps at FF) but not routed in detail or signed off in this pass. Both
+`10dc4d8`. A sixteenth top build from `46dd225` (run `top_route_sixteenth`,
+`runs/top_closure.rst`), the current RTL, was placed (-228.9 ps), given its
+clock tree (-0.5 ps on one endpoint) and routed globally (one overflowed
+edge; -56.1 ps setup and -6.7 ps hold at FF after repair); its detailed
+routing, ECO and sign-off were not finished in this pass. Both
 levels were then built from a clean clone: the partition `mlrx_link`
 (`link_route_delim`, RTL of `fed0e63`) ends `SIGNOFF PASS` in run
 `link_signoff_delim` (26 checks). The top `mlrx_top` (`top_route_thirteenth`, RTL of `10dc4d8`) ends
@@ -106,7 +107,7 @@ Partition figures come from run `link_route_delim` and its sign-off run
 thirteenth flow build and its sign-off, runs `top_route_thirteenth` and
 `top_signoff_thirteenth`, on the RTL of `10dc4d8`, both built in one clean
 clone. Rows from earlier builds name their runs. Bench, mutant and coverage
-figures come from a clean-clone run of `.ci/run` on `d721018`.
+figures come from a clean-clone run of `.ci/run` on `46dd225`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -121,10 +122,10 @@ figures come from a clean-clone run of `.ci/run` on `d721018`.
 | Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 801 (6,360 flops); top 8 of at most 1,498 (11,979 flops); the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's 40 chains (its own 8 and the four partitions' 32, 37,419 flops) shift on its final netlist | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.83 ns in the workload, 12.70 ns in the reset run, 11.86 ns with a link moving between the ports, 13.55 ns with one to four links on random ports, 11.90 ns with the store full, 11.82 and 11.81 ns for the other links while one link is held (seed 1); `hol_credit` fails (see Open items) | `make bench` on `2637917` |
 | Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.4% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.766 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | run `link_signoff_delim` |
-| Bench runs | every run passes | 12 of 12 runs in sign-off's list (23 tests, 44 s of runs in the CI run of `d721018` against the 40 s that keeps gate-level simulation and mutants quick) and `link_powerup` in its own build; `hol_credit` and `hol_block` fail (`make bench-findings`) | `.ci/run` on `d721018`, `make bench` on `9a1928e` |
+| Bench runs | every run passes | 12 of 12 runs in sign-off's list (23 tests, 42.5 s of runs in the CI run of `46dd225` against the 40 s that keeps gate-level simulation and mutants quick) and `link_powerup` in its own build; `hol_credit` and `hol_block` fail (`make bench-findings`) | `.ci/run` on `d721018`, `make bench` on `9a1928e` |
 | Gate-level simulation | the bench passes on both netlists | partition 16 of 16; top 24 of 24 on the synthesized and final netlists | runs `link_signoff_delim`, `top_signoff_thirteenth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `d721018` |
-| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.2% | `.ci/run` on `d721018` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `46dd225` |
+| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.2% | `.ci/run` on `46dd225` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps | `core_clk` 296.6 ps and 42.4 ps; `lclk` 251.7 ps and 16.4 ps | `make targets-link` after run `link_signoff_delim` |
 | Top clock tree, slow corner, extracted | insertion 590 ps (240 ps to a partition's pins), skew 100 ps across levels | registers 603.5 ps latest and 115.1 ps of skew (both over); partition pins 243.6 ps (over the 240 ps; with the partition's 296.6 ps its registers sit at 540.2 ps); SRAMs 503.8 ps; capture mode: registers 621.8 ps, partition pins 261.9 ps; port registers up to 59.6 ps from the mean arrival at SS, 473 of 3,043 over the 47.05 ps that sign-off allows (the port buffers' gated entries) | `make targets-top` after run `top_signoff_thirteenth`, sign-off's clocks check |
 | Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 662, 67.50 um2 (1.36%): crossing 15, macro pin 318, scan chain 300, other 28, not attributed 1; top 4,306, 436.93 um2 (4.35%): crossing 9, macro pin 2,253, scan chain 1,546, other 497, not attributed 1 | `make hold-table` (`doc/hold_buffers.rst`), `make targets-top` |
@@ -165,15 +166,17 @@ models Debian's `rumur` package.
 Every miss of a sign-off run and of the project's own scripts stands in
 `signoff/pending` with its figure. In short:
 
-- The fifteenth top build (run `top_route_fifteenth`, RTL of `39e351e`,
-  without `2637917`) carries the port mends, the port buffers' entries
-  gated per 32-bit slice, and the decoded-data ports' control pins placed
-  together. It has 53,461 cells after synthesis and 59,004 placed
-  (73.7%), misses setup by 181.0 ps after placement (page chain), by
-  32.9 ps on one endpoint after the clock tree (the window's apply-stage
-  gate enable) and by 14.5 ps on the global routes after repair (hold
-  -4.2 ps at FF, no overflow), and was not routed or signed off. Its port
-  skew and head pick are therefore not yet measured.
+- The sixteenth top build (run `top_route_sixteenth`, RTL of `46dd225`)
+  carries every mend so far, the port buffers' entries gated per 32-bit
+  slice and the decoded-data ports' control pins placed together. It has
+  53,211 cells after synthesis and 58,751 placed (73.65%), misses setup by
+  228.9 ps after placement (889 of the 1,193 failing endpoints are the page
+  chains' next pointers), by 0.5 ps on one endpoint after the clock tree,
+  and by 56.1 ps on the global routes after repair, on the partitions'
+  decoded-word registers behind the port buffers' head pick (hold -6.7 ps
+  at FF, one overflowed edge). Its port registers lay within 39.5 ps of
+  the mean after the tree (placement parasitics), against 59.8 ps on the
+  thirteenth build. It was not routed in detail or signed off in this pass.
 - The top misses setup by 10.7 ps at SS on the port buffers' head pick and
   the port-skew limit at SS (59.6 ps against 47.05 ps) on the port buffers'
   gated entries (run `top_signoff_thirteenth`). Both come with the
@@ -218,8 +221,13 @@ Every miss of a sign-off run and of the project's own scripts stands in
   runs `hol_credit` (every job on `dec0`: link 1 gets 2 of at least 26
   PPDUs acknowledged in a 3 us stall) and `hol_block` fail and run by
   `make bench-findings`, outside sign-off's list. Ending it needs a record
-  store at the top as large as the payload store's MPDU count, so that a
-  partition never holds, or per-link credits on the decoded-data ports.
+  store at the top as large as the payload store's MPDU count (about 960
+  records of 45 bits, a memory beyond the twelve SRAM macros of the
+  requirements), per-link credits on the decoded-data ports (a change to
+  the ports that the pool drives), or dropping a record of another TID
+  that finds its release queue full (a loss that the interface
+  specification now rules out). Each is a change to the requirements or to
+  the specification's promise, and none is made here.
 - At power-up, `lnkN_evt_ready` and `lnkN_bmp_valid` can show their
   power-up values for up to 4 `lclkN` cycles after `lclkN` starts, because
   no flip-flop has an asynchronous clear; the interface specification
@@ -271,7 +279,7 @@ Every miss of a sign-off run and of the project's own scripts stands in
   (`runs/top_closure.rst`).
 - The top is about three times its size estimate (reorder buffer about
   30,000 cells, port buffers and job queues most of the rest), and its
-  11,988 flops (RTL of `39e351e`, run `top_route_fifteenth`) leave 12 to spare in its eight chains of 1,500.
+  11,988 flops (RTL of `46dd225`, run `top_route_sixteenth`) leave 12 to spare in its eight chains of 1,500.
 - The bench's reset run passes on the earlier, faulty reset handshake,
   which fails only on link resets of one or two `lclk` cycles, shorter than
   the three cycles the interface specification requires
