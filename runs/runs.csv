@@ -135,3 +135,4 @@ top_route_fifteenth,mlrx_top,route_global,-14.5,-20.6,-4.2,0 (global route),not 
 top_route_sixteenth,mlrx_top,place,-228.9,-43697.7,31.3,,not routed,,58751,clean clone of 46dd225 (fifteenth build's RTL with 2637917 and the apply-stage gate enable from the stage's registers); 53211 cells and 11988 flops after synthesis; utilization 73.65%; 1193 endpoints violated with ideal clocks of which 889 in u_rob.u_pages (next pointers through the head pick and alloc_valid -59.6; oldest_page to release_link_q -228.9)
 top_route_sixteenth,mlrx_top,cts,-0.5,-0.5,-31.4,,not routed,10035,64832,tree stage repair from -271.5 ps (ws gate enable) over 1876 endpoints in about an hour; one endpoint left (u_regs.released[31]); hold -14.5 slow and -31.4 fast on m_axis_tvalid in the stage's two-corner session then +11.1/+10.0 after the test modes with 2737 hold cells (279.0 um2); mean register arrival 471.4 ps slow; port registers within 39.5 ps of the mean (slow alone; placement parasitics)
 top_route_sixteenth,mlrx_top,route_global,-56.1,-401.8,-6.7,1 (global route),not routed,10520,68010,first routes 325 overflowed edges (318 on M6) and setup -261.9 / hold -102.3 ps fast before repair; after repair and the 30 ps hold margin on 644 partition-capture registers hold +13.4 slow -6.7 fast; 4127 hold cells 419.0 um2; utilization 75.50%; worst dw_data[242] (head pick fanout then an AO21x1 on a long net); stage took two hours
+top_route_sixteenth,mlrx_top,route_first,-142.3,,-1.9,,1,,,first detailed route 00:35 to 02:11 in 19 iterations with 1 violation left (a short of net8429 to VSS on M3 at x 81.5 y 113.4) and 0 antenna violations; extracted in the route-hold step's session setup -142.3 ps slow and hold +6.8 slow -1.9 fast (3179 endpoints under 15 ps at FF); the hold-repair step and the second route were started and stopped at the landing of this pass

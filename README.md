@@ -37,8 +37,11 @@ The layout figures below are of the thirteenth build, on the RTL of
 `10dc4d8`. A sixteenth top build from `46dd225` (run `top_route_sixteenth`,
 `runs/top_closure.rst`), the current RTL, was placed (-228.9 ps), given its
 clock tree (-0.5 ps on one endpoint) and routed globally (one overflowed
-edge; -56.1 ps setup and -6.7 ps hold at FF after repair); its detailed
-routing, ECO and sign-off were not finished in this pass. Both
+edge; -56.1 ps setup and -6.7 ps hold at FF after repair) and routed in
+detail once (one short left; extracted setup -142.3 ps in the flow's
+two-corner session and +44.2 ps worst on `core_clk` in a slow-only scratch
+session, not yet reconciled); its hold repair, second route, ECO and
+sign-off were not finished in this pass. Both
 levels were then built from a clean clone: the partition `mlrx_link`
 (`link_route_delim`, RTL of `fed0e63`) ends `SIGNOFF PASS` in run
 `link_signoff_delim` (26 checks). The top `mlrx_top` (`top_route_thirteenth`, RTL of `10dc4d8`) ends
@@ -176,7 +179,8 @@ Every miss of a sign-off run and of the project's own scripts stands in
   decoded-word registers behind the port buffers' head pick (hold -6.7 ps
   at FF, one overflowed edge). Its port registers lay within 39.5 ps of
   the mean after the tree (placement parasitics), against 59.8 ps on the
-  thirteenth build. It was not routed in detail or signed off in this pass.
+  thirteenth build. Its first detailed route left one short; its second
+  route, ECO and sign-off were not run in this pass.
 - The top misses setup by 10.7 ps at SS on the port buffers' head pick and
   the port-skew limit at SS (59.6 ps against 47.05 ps) on the port buffers'
   gated entries (run `top_signoff_thirteenth`). Both come with the
