@@ -43,8 +43,19 @@ if {[info exists ::env(JOBS)] && $::env(JOBS) ne ""} {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $design
 
+# Keep the register copy that the RTL makes to share out a fanout
+# (head_copy in port 1's buffer, mlrx_dec_buffer.sv) apart from the
+# register it copies (head_entry), which the generic passes would otherwise
+# merge. The count, the copy and each buffer's head_entry, stops synthesis
+# if the RTL's registers change.
+synth -top $design -flatten -noabc -run :coarse
+yosys proc
+set copy_cells {w:*head_copy* w:*head_entry* %u %ci1:+[Q] t:$dff %i}
+yosys select -assert-count [expr {$level eq "mlrx_top" ? 3 : 0}] {*}$copy_cells
+setattr -set keep 1 {*}$copy_cells
+
 # Run the generic passes, flat within this level
-synth -top $design -flatten -noabc -run :fine \
+synth -top $design -flatten -noabc -run coarse:fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -flatten -noabc -run fine:check
 opt_clean -purge

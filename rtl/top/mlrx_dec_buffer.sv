@@ -1,7 +1,8 @@
 // Decoded word port buffer
 
 module mlrx_dec_buffer #(
-  parameter bit TRACK_AHEAD = 1'b0
+  parameter bit TRACK_AHEAD = 1'b0,
+  parameter bit SPLIT_READ = 1'b0
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -68,6 +69,9 @@ module mlrx_dec_buffer #(
   logic [7:0] eligible;
   logic [7:0] eligible_freed;
   logic       arrival_ready_freed;
+
+  logic [6:0] head_copy;
+  logic [7:0] upper_select;
 
   logic [3:0]      pick_valid;
   logic [3:0][7:0] pick_entry;
@@ -330,6 +334,10 @@ module mlrx_dec_buffer #(
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    head_valid |-> $onehot(head_entry) && (head_entry & ~used) == 8'd0
                                   && (head_entry & ~wait_zero) == 8'd0 && head_older == 8'd0);
+
+  // The upper half's select is the pick whenever the head is valid
+  assert property (@(posedge clk) disable iff (!reset_seen) head_copy == head_entry[6:0]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_valid |-> upper_select == head_entry);
 `endif
 
   // Register the next head
@@ -352,11 +360,36 @@ module mlrx_dec_buffer #(
     end
   end
 
+  // Copy the pick for the upper half of the read
+  // One register drove all 128 bits of the read on the sixteenth build,
+  // through five buffers with 30 to 37 loads each, which took 411 ps of the
+  // top's worst setup path on port 1 after the first detailed route. With
+  // SPLIT_READ the upper 64 bits are read through a copy of the pick, which
+  // synthesis keeps apart (flow/synth.tcl). The copy leaves out entry 7,
+  // whose select is the absence of the others, because the scan chains
+  // (1,500 flops each) have no room for an eighth flop. With no valid head
+  // the upper half then reads entry 7, which nothing takes.
+  if (SPLIT_READ) begin : g_split
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_copy <= '0;
+      end else begin
+        head_copy <= pick_entry[pick_case][6:0];
+      end
+    end
+
+    assign upper_select = {~|head_copy, head_copy};
+  end else begin : g_whole
+    assign head_copy = head_entry[6:0];
+    assign upper_select = head_entry;
+  end
+
   // Read the head's data
   always_comb begin
     head_data = '0;
     for (int i = 0; i < 8; i++) begin
-      head_data = head_data | (entry_data[i] & {128{head_entry[i]}});
+      head_data[63:0] = head_data[63:0] | (entry_data[i][63:0] & {64{head_entry[i]}});
+      head_data[127:64] = head_data[127:64] | (entry_data[i][127:64] & {64{upper_select[i]}});
     end
   end
 

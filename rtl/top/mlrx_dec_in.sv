@@ -101,7 +101,8 @@ module mlrx_dec_in (
 
   // Port 1 counts a port 0 word of the same cycle as older
   mlrx_dec_buffer #(
-    .TRACK_AHEAD (1'b1)
+    .TRACK_AHEAD (1'b1),
+    .SPLIT_READ  (1'b1)
   ) u_buffer1 (
     .clk             (clk),
     .rst_n           (rst_n),

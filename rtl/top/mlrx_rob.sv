@@ -126,7 +126,6 @@ module mlrx_rob (
   mlrx_rob_intake u_intake (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .pd_valid    (pd_valid),
     .pd_ready    (pd_ready),
     .pd_addr     (pd_addr),
@@ -335,11 +334,21 @@ module mlrx_rob (
     .m_axis_tuser   (m_axis_tuser)
   );
 
+  // Records arriving from the partitions that start in a page
+  logic [3:0]      arrive_valid;
+  logic [3:0][6:0] arrive_page;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      arrive_valid[k] = pd_valid[k] && (pd_verdict[k] == 3'd0 || pd_verdict[k] == 3'd5);
+      arrive_page[k] = pd_addr[k][10:4];
+    end
+  end
+
   // Page chains and free list
   mlrx_rob_pages u_pages (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .alloc_valid    (alloc_valid),
     .alloc_link     (alloc_link),
     .free_available (free_available),
@@ -355,7 +364,9 @@ module mlrx_rob (
     .safe_page      (safe_page),
     .safe_valid     (safe_valid),
     .oldest_page    (oldest_page),
-    .hold           (intake_hold | window_hold)
+    .hold           (intake_hold | window_hold),
+    .arrive_valid   (arrive_valid),
+    .arrive_page    (arrive_page)
   );
 
 endmodule

@@ -6,7 +6,6 @@ module mlrx_rob_intake #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
 
   input  logic [3:0]      pd_valid,
   output logic [3:0]      pd_ready,
@@ -80,19 +79,18 @@ module mlrx_rob_intake #(
     assign incoming.tid = pd_tid[k];
     assign incoming.verdict = pd_verdict[k];
 
+    // Load each entry through a data enable on the free clock
+    // The entries start the paths through the offer and the pick to the
+    // window's record stage, and through the holds to the page release.
+    // Behind clock gates they were clocked up to 120 ps after the registers
+    // that capture those paths once the gated branches were routed.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      logic    entry_clk;
       record_t entry_r;
 
-      mlrx_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (pd_valid[k] && tail_q[k] == PW'(i)),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        entry_r <= incoming;
+      always_ff @(posedge clk) begin
+        if (pd_valid[k] && tail_q[k] == PW'(i)) begin
+          entry_r <= incoming;
+        end
       end
 
       assign entry[k][i] = entry_r;

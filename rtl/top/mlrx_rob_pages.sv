@@ -3,7 +3,6 @@
 module mlrx_rob_pages (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
 
   // page taken by a writer
   input  logic            alloc_valid,
@@ -27,7 +26,9 @@ module mlrx_rob_pages (
   input  logic [3:0][6:0] safe_page,
   input  logic [3:0]      safe_valid,
   output logic [3:0][6:0] oldest_page,
-  input  logic [3:0]      hold
+  input  logic [3:0]      hold,
+  input  logic [3:0]      arrive_valid,
+  input  logic [3:0][6:0] arrive_page
 );
 
   logic [127:0]      free_q;
@@ -54,6 +55,9 @@ module mlrx_rob_pages (
   logic [6:0]        oldest;
   logic [127:0]      page_idle;
   logic [3:0]        link_ok;
+  logic [3:0]        hold_q;
+  logic              moved_q;
+  logic [3:0]        arrive_hold;
   logic              free_ok;
   logic              release_q;
   logic [1:0]        release_link_q;
@@ -169,14 +173,33 @@ module mlrx_rob_pages (
   // picks one of the four results: the pick by the turn before the look-up
   // of the page's count made the slowest path of the top (the first routed
   // probe's worst setup path ran from turn_q to release_link_q).
+  // The holds come from the intake and the window and are registered here,
+  // because the round trip from the first pages to every record there and
+  // back made the top's worst path (24 cell levels after placement). A
+  // registered hold covers every record in the top in this cycle
+  // but those arriving now, which are compared here, as long as no link's
+  // first page moved in the last cycle. After a release or a page taken,
+  // either of which can move one, no decision is made for a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= '1;
+      moved_q <= 1'b1;
+    end else begin
+      hold_q <= hold;
+      moved_q <= release_q || alloc_valid;
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_free
     logic past;
     assign past = first_q[k] != last_q[k] && safe_valid[k] && safe_page[k] != first_q[k];
-    assign link_ok[k] = owned_q[k] && page_idle[first_q[k]] && !hold[k] && (fence_q[k] || past);
+    assign arrive_hold[k] = arrive_valid[k] && arrive_page[k] == first_q[k];
+    assign link_ok[k] = owned_q[k] && page_idle[first_q[k]] && !hold_q[k] && !arrive_hold[k]
+                      && (fence_q[k] || past);
   end
 
   assign oldest = first_q[turn_q];
-  assign free_ok = !release_q && link_ok[turn_q];
+  assign free_ok = !release_q && !moved_q && link_ok[turn_q];
   assign oldest_page = first_q;
 
   // Release the page a cycle after the decision
@@ -216,7 +239,6 @@ module mlrx_rob_pages (
     logic       taken;
     logic       emptied;
     logic       owned_next;
-    logic       link_clk;
     logic [6:0] first_r;
     logic [6:0] last_r;
     logic [6:0] fence_page_r;
@@ -226,14 +248,10 @@ module mlrx_rob_pages (
     assign emptied = chain_empties && release_link_q == 2'(k);
     assign owned_next = taken || (owned_q[k] && !emptied);
 
-    mlrx_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (mine || taken || (active_q[k] && !link_active[k])),
-      .scan_en   (scan_en),
-      .gated_clk (link_clk)
-    );
-
-    always_ff @(posedge link_clk) begin
+    // Load the chain ends on the free clock
+    // A link's first page starts the release decision's path through the
+    // holds, which a gated branch clocked late once routed.
+    always_ff @(posedge clk) begin
       if (taken && (!owned_q[k] || emptied)) begin
         first_r <= head_page_q;
       end else if (mine) begin

@@ -283,7 +283,8 @@ Every miss of a sign-off run and of the project's own scripts stands in
   (`runs/top_closure.rst`).
 - The top is about three times its size estimate (reorder buffer about
   30,000 cells, port buffers and job queues most of the rest), and its
-  11,988 flops (RTL of `46dd225`, run `top_route_sixteenth`) leave 12 to spare in its eight chains of 1,500.
+  11,996 flops (synthesis of the current RTL, which adds a copy of port 1's
+  head pick) leave 4 to spare in its eight chains of 1,500.
 - The bench's reset run passes on the earlier, faulty reset handshake,
   which fails only on link resets of one or two `lclk` cycles, shorter than
   the three cycles the interface specification requires
