@@ -159,10 +159,9 @@ the link budgets of the block count from the ``lclkN`` pin itself. At the
 slow corner the latest top register sits at 603.5 ps against 590 ps in the
 specification and the registers spread over 115.1 ps against 100 ps
 (``make targets-top`` after run ``top_signoff_thirteenth``). The port
-registers lie up to 59.6 ps from the mean at the slow corner against the
-47.05 ps that sign-off allows, 473 of them behind the decoded-data
-buffers' clock gates; at the typical and fast corners they lie within
-44.7 and 37.5 ps.
+registers lie within 32.6 ps of the mean at the slow corner against the
+47.05 ps that sign-off allows, and within 28.3 and 26.3 ps at the typical
+and fast corners (run ``top_signoff_sixteenth``).
 
 Resets
 ------
@@ -417,22 +416,25 @@ an SRAM, at the slow and fast corners alike, is therefore an estimate, and
 so is the IR drop, which rests on the assumed macro power above.
 
 The partition is signed off (run ``link_signoff_delim``, ``SIGNOFF
-PASS``). The top level's thirteenth build is not (run
-``top_signoff_thirteenth``, ``SIGNOFF FAIL``; ``signoff/pending`` lists the
-misses). Sign-off times the shift and capture modes at corners of their own
-with the partition's test view. What reaches you:
+PASS``). The top level is not: its latest sign-off run,
+``top_signoff_sixteenth`` on the RTL of ``46dd225``, ends ``SIGNOFF FAIL``,
+and ``signoff/pending`` lists the misses. Sign-off times the shift and
+capture modes at corners of their own with the partition's test view. What
+reaches you:
 
-- Setup misses by 10.7 ps at the slow corner on five endpoints of the
-  decoded-data buffers' head pick (``dec1_tag[7]`` to
-  ``u_dec_in.head_entry[8]``), and the port skew misses as given under
-  Clocks. Hold is met in every mode and corner, with +2.8 ps at the fast
-  corner.
+- Setup misses by 92.2 ps at the slow corner on 68 endpoints, from the
+  record intake into the window's record stage, and hold by 6.4 ps at the
+  fast corner on three endpoints (seven in the shift and capture modes).
+- The port registers lie within 32.6 ps of the mean arrival at the slow
+  corner, against the 47.05 ps that sign-off allows.
 - Its latest register and its register skew exceed the specification, as
   given under Clocks.
-- Slew and capacitance pass at every corner.
+- One pin exceeds the slew limit at the slow corners (326.2 ps against
+  320 ps). Capacitance passes.
+- Routing, DRC and LVS fail in one spot beside the record intake (41 rule
+  violations, 4 DRC markers and 2 shorts). The IR drop is 0.565% against
+  its 1.5%.
 - No release has been made.
-- Its routing, DRC (no marker outside the stock rules) and LVS pass, and
-  its IR drop is 0.565% against its 1.5%.
 - The first full pass's figures (setup -217.7 ps, IR drop 3.42%, 167
   router violations, a 728 ps slew on the clock mux's select) no longer
   hold for the current flow.

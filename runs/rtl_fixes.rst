@@ -717,3 +717,78 @@ mutants 29 of 30 and 20 of 20, lines 99.7%, branches 99.2%). On the
 sixteenth top build from that commit (run ``top_route_sixteenth``) the
 enable no longer appears among the failing endpoints of the tree stage;
 that stage's repair ended at -0.5 ps on one other endpoint.
+
+Late launches, the page release decision and the head pick's fan-out
+---------------------------------------------------------------------
+
+The sixteenth top build's first detailed route (run
+``top_route_sixteenth``) missed setup by 142.3 ps at the slow corner on 266
+endpoints (Top closure, causes and first trials, section "Sixteenth
+build"). The changes below take on its three largest groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group on the first route
+     - Cause
+     - Change
+   * - ``dw_data``, 117 endpoints, -142.3 ps
+     - ``head_entry`` selects all 128 bits of its buffer's head and drives
+       them through five buffers (411 ps)
+     - Port 1's buffer reads the upper 64 bits of its head through a copy
+       of the pick (``head_copy``), which synthesis keeps apart
+   * - Record stage (``r_sn_q`` and the rest), 45 endpoints, -87.0 ps
+     - The intake's 16 entries sat behind clock gates whose routed branches
+       clocked them up to 170 ps after the record stage's early arrival
+     - The entries load through a data enable on the free clock
+   * - Page release decision, 12 endpoints, -121.3 ps
+     - The links' first pages sat behind four gated branches (545 ps
+       against 443 ps at the decision's registers), and the decision
+       reached every record of the intake and the window and came back in
+       one cycle (24 cell levels after placement)
+     - The chain ends load on the free clock, and the holds are registered
+       in the page chains; a record arriving from a partition in the
+       decision's cycle is compared there, and no decision is made in the
+       cycle after a release or a page taken
+
+A registered hold covers the records that were in the intake or the window,
+or arrived, one cycle earlier, against the first pages of that cycle. Every
+record in the top now is among those or arrives now, so while no first page
+has moved the registered hold and the comparison with the arriving records
+cover them all, as the combinational hold did. A first page moves only on a
+release or a page taken, hence the idle cycle after each.
+
+The changes add twelve flops: the copy of port 1's pick (seven, since entry
+7's select in the upper half is the absence of the other seven), the four
+holds and the idle flag. The top then has 12,000 flops, exactly its eight
+scan chains of 1,500, so port 0's buffer gets no copy; its pick led paths
+of -94.3 ps on the first route.
+
+``make bench`` passed every run (20 runs and ``link_powerup``) with the
+same figures as before, since no change moves a cycle of the records or
+the words. Each new guard was taken out in turn in a scratch copy of the
+RTL, and ``make bench`` failed each time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taken out
+     - Result
+   * - The registered hold (``!hold_q[k]``)
+     - 8 of 20 runs fail (``workload``, ``reset_core``, ``reset_link``,
+       ``backpressure``, ``mac_stall``, ``bar_ack``, ``port_move`` and
+       ``nopage_bank``)
+   * - The idle cycle after a release or a page taken (``!moved_q``)
+     - ``backpressure`` fails with 4 data errors
+   * - The copy's load (``head_copy`` loaded from ``head_entry``, a cycle
+       late)
+     - The copy's assertion fires in ``workload`` at 744 ns
+   * - The comparison with arriving records (``!arrive_hold[k]``)
+     - Every run passes: this guard survives
+
+The comparison with arriving records mirrors the term that the intake's
+hold had for them. A link's first page is freed only once the partition's
+safe page has moved past it, or once the link was reset, and in neither case
+does the bench send a record that starts in that page, so no run reaches the
+guard. Whether any legal input can is not settled. The guard stays, and the
+surviving case is listed among the open items.

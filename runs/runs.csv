@@ -136,3 +136,11 @@ top_route_sixteenth,mlrx_top,place,-228.9,-43697.7,31.3,,not routed,,58751,clean
 top_route_sixteenth,mlrx_top,cts,-0.5,-0.5,-31.4,,not routed,10035,64832,tree stage repair from -271.5 ps (ws gate enable) over 1876 endpoints in about an hour; one endpoint left (u_regs.released[31]); hold -14.5 slow and -31.4 fast on m_axis_tvalid in the stage's two-corner session then +11.1/+10.0 after the test modes with 2737 hold cells (279.0 um2); mean register arrival 471.4 ps slow; port registers within 39.5 ps of the mean (slow alone; placement parasitics)
 top_route_sixteenth,mlrx_top,route_global,-56.1,-401.8,-6.7,1 (global route),not routed,10520,68010,first routes 325 overflowed edges (318 on M6) and setup -261.9 / hold -102.3 ps fast before repair; after repair and the 30 ps hold margin on 644 partition-capture registers hold +13.4 slow -6.7 fast; 4127 hold cells 419.0 um2; utilization 75.50%; worst dw_data[242] (head pick fanout then an AO21x1 on a long net); stage took two hours
 top_route_sixteenth,mlrx_top,route_first,-142.3,,-1.9,,1,,,first detailed route 00:35 to 02:11 in 19 iterations with 1 violation left (a short of net8429 to VSS on M3 at x 81.5 y 113.4) and 0 antenna violations; extracted in the route-hold step's session setup -142.3 ps slow and hold +6.8 slow -1.9 fast (3179 endpoints under 15 ps at FF); the hold-repair step and the second route were started and stopped at the landing of this pass
+top_route_sixteenth,mlrx_top,route_hold,-41.2,-353.3,2.5,,not routed,10531,68117,hold repair on the saved global routes with margins on 60 clock pins measured on the first route (loss from global routes to extraction median 0.5 ps and largest 34.8 ps); 49 cells added; 4176 hold cells 424.0 um2; utilization 75.51%; figures on global-route parasitics
+top_route_sixteenth,mlrx_top,route,,,,,79,,,second detailed route 03:27 to 05:26 in 19 iterations; 79 violations left (22 metal spacing; 11 end-of-line keep-out; 5 shorts; 3 cut spacing; 2 end-of-line spacing; 36 recheck) and 0 antenna violations
+top_route_sixteenth,mlrx_top,eco,-92.2,,-6.4,,79,,,extracted second route -127.7 ps before the ECO; 15 setup swaps then no cell left to swap on the worst path; 307 hold swaps (func and capture) to hold +7.4 SS and -6.4 FF; 311 swaps applied; the routing is unchanged so its 79 violations stay
+top_probe_clock_m4,mlrx_top,route_global,-260.7,-61276.0,-136.5,7 (global route),not routed,10064,65111,scratch global route of top_route_sixteenth's tree-stage database with clocks on M4 to M7 (the build: M5 to M7); read before repair; hold at FF; intake entries' mean late arrival 681.6 ps against 658.6 ps; not taken
+top_probe_clock_m8,mlrx_top,route_global,-258.8,-36981.7,-8.2,0 (global route),not routed,10064,65111,scratch global route of the same database with clocks on M5 to M8 and an estimated M8 of 8.4 mohm/um and 0.147 fF/um; read before repair; hold at FF; route 57 s against 7 min 38 s; intake entries at 608.5 ps; not taken because the specification limits the top to M7
+top_route_seventeenth,mlrx_top,place,-145.8,-88349.2,32.5,,not routed,,61019,placed in a scratch copy whose inputs equal 7cad76f and taken up by make top in a clean clone of it by content hash (intake entries and page chain ends on the free clock; registered page holds; port 1 head read split); 55206 cells and 12000 flops after synthesis; utilization 74.01%; worst the page chains' next pointers through free_available (996 endpoints); window -69.4 intake -92.4
+top_route_sixteenth,mlrx_top,finish,-92.2,,-6.4,,79,10531,68117,final GDS from the ECO database; 0 antenna violations
+top_signoff_sixteenth,mlrx_top,signoff,-92.2,-2928.0,-6.4,,41,10531,,SIGNOFF FAIL: 21 checks pass; fail routing (41 rule violations and 5 shorts beside the record intake) drc (4 M4.AUX.3) lvs (2 shorts) clocks (only its stale pending row: port skew 32.6 ps at SS against 47.05 ps) electrical (one pin at 326.2 ps) levels (partition report predates the top's RTL) record; open slack (setup 68 endpoints at SS; hold 3 at FF)

@@ -34,15 +34,17 @@ skip moved one group at a time, and words that found no page waited on a
 payload bank. Head-of-line blocking is still only partly mended: a held
 link can fill a port buffer with its words, and two bench runs fail on it.
 The layout figures below are of the thirteenth build, on the RTL of
-`10dc4d8`. A sixteenth top build from `46dd225` (run `top_route_sixteenth`,
-`runs/top_closure.rst`), the current RTL, was placed (-228.9 ps), given its
-clock tree (-0.5 ps on one endpoint) and routed globally (one overflowed
-edge; -56.1 ps setup and -6.7 ps hold at FF after repair) and routed in
-detail once (one short left; extracted setup -142.3 ps in the flow's
-two-corner session and +44.2 ps worst on `core_clk` in a slow-only scratch
-session, not yet reconciled); its hold repair, second route, ECO and
-sign-off were not finished in this pass. Both
-levels were then built from a clean clone: the partition `mlrx_link`
+`10dc4d8`, unless a row names another run. A sixteenth top build from `46dd225` (run `top_route_sixteenth`,
+`runs/top_closure.rst`) was routed to GDS and signed off as run
+`top_signoff_sixteenth`, which ends `SIGNOFF FAIL` on setup (-92.2 ps at
+SS), hold (-6.4 ps at FF), one slew and a routing hotspot (41 rule
+violations, 2 shorts), while its port registers now pass the port-skew
+check. The
+current RTL, `7cad76f`, takes its three worst groups of paths off late gated
+clock branches and splits port 1's head read (`runs/rtl_fixes.rst`); its
+seventeenth build (run `top_route_seventeenth`) placed at -145.8 ps against
+-228.9 ps and was in its tree stage when this pass landed. The figures
+below come from earlier builds, each from a clean clone: the partition `mlrx_link`
 (`link_route_delim`, RTL of `fed0e63`) ends `SIGNOFF PASS` in run
 `link_signoff_delim` (26 checks). The top `mlrx_top` (`top_route_thirteenth`, RTL of `10dc4d8`) ends
 `SIGNOFF FAIL` in run `top_signoff_thirteenth` (26 checks pass): setup
@@ -61,7 +63,7 @@ While a row stands, the design is not signed off.
 The RTL of both levels is frozen at commit `ac15bf8`. An RTL change from
 now on needs a reason from a report, a review finding or a failing test,
 given in its commit message and in the run record that shows it. Since the
-freeze, ten changes were made, each with its reason in
+freeze, eleven changes were made, each with its reason in
 `runs/rtl_fixes.rst` and its commit:
 
 - `ff961a6`: the partition holds its decoded words while its record queue
@@ -101,6 +103,11 @@ freeze, ten changes were made, each with its reason in
   record that leaves the record stage, so that its clock gate's enable no
   longer runs through the row read at the record's SN (the fifteenth top
   build's worst path after the tree, -32.9 ps).
+- `7cad76f`: the record intake's entries and the page chains' ends load
+  through data enables, the page release decision reads registered holds,
+  and port 1's buffer reads the upper half of its head through a copy of
+  the pick (the sixteenth top build's three worst groups after its first
+  detailed route, -142.3 ps).
 
 ## Targets and results
 
@@ -109,13 +116,13 @@ Partition figures come from run `link_route_delim` and its sign-off run
 `link_signoff_delim`, on the RTL of `fed0e63`. Top figures come from the
 thirteenth flow build and its sign-off, runs `top_route_thirteenth` and
 `top_signoff_thirteenth`, on the RTL of `10dc4d8`, both built in one clean
-clone. Rows from earlier builds name their runs. Bench, mutant and coverage
+clone. Rows from other builds name their runs. Bench, mutant and coverage
 figures come from a clean-clone run of `.ci/run` on `46dd225`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Partition timing, routed, extracted | setup and hold met in every mode and corner | met after the ECO stage: func setup +5.7 ps (SS), +206.5 (TT), +267.4 (FF); hold +28.1, +16.2, +8.0 ps; shift and capture setup +884.8 ps (SS), hold +6.8 ps (FF) | run `link_signoff_delim` |
-| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup -10.7 ps at SS on 5 endpoints (`dec1_tag[7]` to `u_dec_in.head_entry[8]`, the port buffers' head pick), hold met; func setup +110.3 ps (TT), +174.0 ps (FF); func hold +8.5, +12.2, +2.8 ps (SS, TT, FF); shift and capture setup +701.8 ps (SS), hold +5.9, +11.0, +2.8 ps | run `top_signoff_thirteenth` |
+| Top timing, routed, extracted | setup and hold met in every mode and corner | func setup -92.2 ps at SS on 68 endpoints (`u_rob.u_intake.entry[138]` to `u_rob.u_window.r_sn_q[3]`), +87.8 ps (TT), +159.3 ps (FF); func hold +7.7, +5.3, -6.4 ps (SS, TT, FF; 3 endpoints at FF); shift and capture setup +565.6 ps (SS_test), hold -6.4 ps (FF_test). The thirteenth build: func setup -10.7 ps at SS, hold met | run `top_signoff_sixteenth` (RTL of `46dd225`); run `top_signoff_thirteenth` |
 | Partition size | 26,000 placed cells, `JOBS` 16 to 48 | 26,724 cells after synthesis, 26,711 placed, at `JOBS` = 20 | run `link_route_delim` |
 | Top size, own cells | 17,000 (estimate, corrected to about 50,000 at its first synthesis); sign-off bar 1.5 times its locked 34,000 | 51,516 cells after synthesis, 64,357 placed and routed, 3.0 times the first estimate | run `top_route_thirteenth` |
 | Partition utilization | 58% | 58.7% placed, 63.0% routed (over; listed in `signoff/pending`) | run `link_route_delim`, `make targets-link` |
@@ -130,7 +137,7 @@ figures come from a clean-clone run of `.ci/run` on `46dd225`.
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `46dd225` |
 | Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.2% | `.ci/run` on `46dd225` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps | `core_clk` 296.6 ps and 42.4 ps; `lclk` 251.7 ps and 16.4 ps | `make targets-link` after run `link_signoff_delim` |
-| Top clock tree, slow corner, extracted | insertion 590 ps (240 ps to a partition's pins), skew 100 ps across levels | registers 603.5 ps latest and 115.1 ps of skew (both over); partition pins 243.6 ps (over the 240 ps; with the partition's 296.6 ps its registers sit at 540.2 ps); SRAMs 503.8 ps; capture mode: registers 621.8 ps, partition pins 261.9 ps; port registers up to 59.6 ps from the mean arrival at SS, 473 of 3,043 over the 47.05 ps that sign-off allows (the port buffers' gated entries) | `make targets-top` after run `top_signoff_thirteenth`, sign-off's clocks check |
+| Top clock tree, slow corner, extracted | insertion 590 ps (240 ps to a partition's pins), skew 100 ps across levels | registers 603.5 ps latest and 115.1 ps of skew (both over); partition pins 243.6 ps (over the 240 ps; with the partition's 296.6 ps its registers sit at 540.2 ps); SRAMs 503.8 ps; capture mode: registers 621.8 ps, partition pins 261.9 ps; port registers up to 59.6 ps from the mean arrival at SS on the thirteenth build, 473 of 3,043 over the 47.05 ps that sign-off allows; on the sixteenth build (entries gated per 32-bit slice) up to 32.6 ps, none over | `make targets-top` after run `top_signoff_thirteenth`, sign-off's clocks check in runs `top_signoff_thirteenth` and `top_signoff_sixteenth` |
 | Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 662, 67.50 um2 (1.36%): crossing 15, macro pin 318, scan chain 300, other 28, not attributed 1; top 4,306, 436.93 um2 (4.35%): crossing 9, macro pin 2,253, scan chain 1,546, other 497, not attributed 1 | `make hold-table` (`doc/hold_buffers.rst`), `make targets-top` |
 | SLVT share | at most 32% of cells | partition 7.93%; top 16.57% | `make targets-link`, `make targets-top` |
 | IR drop, static | 0.5% in a partition, 1.5% in the top | partition 0.117%; top 0.565% (3.96 mV); power 99.77 mW (TT, workload) | runs `link_signoff_delim`, `top_signoff_thirteenth` |
@@ -169,27 +176,26 @@ models Debian's `rumur` package.
 Every miss of a sign-off run and of the project's own scripts stands in
 `signoff/pending` with its figure. In short:
 
-- The sixteenth top build (run `top_route_sixteenth`, RTL of `46dd225`)
-  carries every mend so far, the port buffers' entries gated per 32-bit
-  slice and the decoded-data ports' control pins placed together. It has
-  53,211 cells after synthesis and 58,751 placed (73.65%), misses setup by
-  228.9 ps after placement (889 of the 1,193 failing endpoints are the page
-  chains' next pointers), by 0.5 ps on one endpoint after the clock tree,
-  and by 56.1 ps on the global routes after repair, on the partitions'
-  decoded-word registers behind the port buffers' head pick (hold -6.7 ps
-  at FF, one overflowed edge). Its port registers lay within 39.5 ps of
-  the mean after the tree (placement parasitics), against 59.8 ps on the
-  thirteenth build. Its first detailed route left one short; its second
-  route, ECO and sign-off were not run in this pass.
-- The top misses setup by 10.7 ps at SS on the port buffers' head pick and
-  the port-skew limit at SS (59.6 ps against 47.05 ps) on the port buffers'
-  gated entries (run `top_signoff_thirteenth`). Both come with the
-  head-of-line mend. A build with the entries on the ungated tree and the
-  arriving word's pass prepared per link (run `top_route_fourteenth`,
-  `runs/runs.csv`) closed worse: 56,318 cells against 51,516, setup
-  -95.7 ps at SS after its ECO on the page chain's release registers, hold
-  -14.8 ps at FF on `m_axis_tvalid`, and port offset 71.3 ps. That change
-  was taken back; the head pick and the gated branches stay open.
+- The sixteenth top build (runs `top_route_sixteenth` and
+  `top_signoff_sixteenth`, RTL of `46dd225`) misses setup by 92.2 ps at SS
+  on 68 endpoints after its ECO and hold by 6.4 ps at FF on 3, has one pin
+  over the slew limit (326.2 ps), and its second detailed route left 41
+  rule violations with 2 shorts beside the record intake. Its port
+  registers pass sign-off's port-skew check, which the thirteenth build
+  missed (59.6 ps against 47.05 ps): the port buffers' entries are gated
+  per 32-bit slice. Its worst paths ran from registers behind clock gates
+  whose branches the router took 2 to 3 times their span on M6, the only
+  horizontal clock layer among M5 to M7, into registers on the ungated
+  tree; clocks up to M8 ended the detours in a scratch global route, but
+  the specification limits the top to M7 (`runs/top_closure.rst`).
+- The RTL of `7cad76f` takes the intake entries and the page chains' ends
+  off their gated branches, registers the page release decision's holds
+  and splits port 1's head read. Its seventeenth build placed at -145.8 ps
+  (the page chains' next pointers now lead) and was in its tree stage when
+  this pass landed. The top's 12,000 flops fill its eight scan chains of
+  1,500, so port 0's buffer has no copy of its pick. The new comparison of
+  arriving records in the page release decision survives its removal in
+  every bench run (`runs/rtl_fixes.rst`).
 - The top's registers sit at 603.5 ps latest against 590 ps and spread over
   115.1 ps against 100 ps; the partitions' clock pins at 243.6 ps against
   the 240 ps left beside the partition's 350 ps; the partition's
