@@ -336,7 +336,7 @@ module mlrx_dec_buffer #(
                                   && (head_entry & ~wait_zero) == 8'd0 && head_older == 8'd0);
 
   // The upper half's select is the pick whenever the head is valid
-  assert property (@(posedge clk) disable iff (!reset_seen) head_copy == head_entry[6:0]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_copy == head_entry[6:0]);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_valid |-> upper_select == head_entry);
 `endif
 
