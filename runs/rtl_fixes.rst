@@ -786,6 +786,15 @@ RTL, and ``make bench`` failed each time:
    * - The comparison with arriving records (``!arrive_hold[k]``)
      - Every run passes: this guard survives
 
+The copy's assertion was at first disabled only until the first reset was
+seen. The partition's sign-off in the seventeenth build's clone runs the
+bench on the partition's netlists with random initial values, and every
+test failed there at 0 ns (seed 3), where that flag is itself random. A
+bench build with ``--x-initial unique`` fails ``workload`` the same way on
+``7cad76f``. Since ``c43c05d`` the assertion is also off while the core
+reset is asserted, like the buffer's other assertions, and that build
+passes.
+
 The comparison with arriving records mirrors the term that the intake's
 hold had for them. A link's first page is freed only once the partition's
 safe page has moved past it, or once the link was reset, and in neither case

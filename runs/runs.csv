@@ -144,3 +144,6 @@ top_probe_clock_m8,mlrx_top,route_global,-258.8,-36981.7,-8.2,0 (global route),n
 top_route_seventeenth,mlrx_top,place,-145.8,-88349.2,32.5,,not routed,,61019,placed in a scratch copy whose inputs equal 7cad76f and taken up by make top in a clean clone of it by content hash (intake entries and page chain ends on the free clock; registered page holds; port 1 head read split); 55206 cells and 12000 flops after synthesis; utilization 74.01%; worst the page chains' next pointers through free_available (996 endpoints); window -69.4 intake -92.4
 top_route_sixteenth,mlrx_top,finish,-92.2,,-6.4,,79,10531,68117,final GDS from the ECO database; 0 antenna violations
 top_signoff_sixteenth,mlrx_top,signoff,-92.2,-2928.0,-6.4,,41,10531,,SIGNOFF FAIL: 21 checks pass; fail routing (41 rule violations and 5 shorts beside the record intake) drc (4 M4.AUX.3) lvs (2 shorts) clocks (only its stale pending row: port skew 32.6 ps at SS against 47.05 ps) electrical (one pin at 326.2 ps) levels (partition report predates the top's RTL) record; open slack (setup 68 endpoints at SS; hold 3 at FF)
+top_route_seventeenth,mlrx_top,cts,-9.5,-42.7,-13.7,,not routed,10317,67170,tree stage repair from -315.5 ps (release engine read gate enable) over 1907 endpoints to -8.4 ps on 11 in about 50 minutes; hold +11.4 slow and +10.0 fast after the test modes with 2980 hold cells (304.1 um2) 67453 cells and 75.26%; mean register arrival 490.2 ps slow (latest 596.6 ps)
+top_route_seventeenth,mlrx_top,route_global,5.2,0.0,-25.4,1 (global route),not routed,10641,69570,first routes with no overflow and setup -128.1 / hold -33.1 ps fast before repair (sixteenth build: 325 edges and -261.9 / -102.3); setup repair to +19.0 on its own count then hold repair; after the incremental reroutes one overflowed edge (x 197.2 y 106.6) and hold -1.5 slow -25.4 fast (TNS -59.2); 4165 hold cells 421.6 um2; utilization 75.66%; stage 06:55 to 07:50; first detailed route started 07:50
+link_signoff_seventeenth,mlrx_link,signoff,5.7,,6.8,,0,4964,26724,SIGNOFF PASS (27 passed) on the unchanged partition of link_route_delim in the clean clone of the seventeenth top build at c43c05d; the first run there at 7cad76f failed gatesim (the top's new copy assertion at 0 ns with random initial values) and passed the other 26 checks

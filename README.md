@@ -34,7 +34,8 @@ skip moved one group at a time, and words that found no page waited on a
 payload bank. Head-of-line blocking is still only partly mended: a held
 link can fill a port buffer with its words, and two bench runs fail on it.
 The layout figures below are of the thirteenth build, on the RTL of
-`10dc4d8`, unless a row names another run. A sixteenth top build from `46dd225` (run `top_route_sixteenth`,
+`10dc4d8`, unless a row names another run. A sixteenth top build from
+`46dd225` (run `top_route_sixteenth`,
 `runs/top_closure.rst`) was routed to GDS and signed off as run
 `top_signoff_sixteenth`, which ends `SIGNOFF FAIL` on setup (-92.2 ps at
 SS), hold (-6.4 ps at FF), one slew and a routing hotspot (41 rule
@@ -43,7 +44,9 @@ check. The
 current RTL, `7cad76f`, takes its three worst groups of paths off late gated
 clock branches and splits port 1's head read (`runs/rtl_fixes.rst`); its
 seventeenth build (run `top_route_seventeenth`) placed at -145.8 ps against
--228.9 ps and was in its tree stage when this pass landed. The figures
+-228.9 ps, and on its global routes after repair met setup (+5.2 ps) with
+hold -25.4 ps at FF (the sixteenth: -56.1 and -6.7 ps); its first detailed
+route was running when this pass landed. The figures
 below come from earlier builds, each from a clean clone: the partition `mlrx_link`
 (`link_route_delim`, RTL of `fed0e63`) ends `SIGNOFF PASS` in run
 `link_signoff_delim` (26 checks). The top `mlrx_top` (`top_route_thirteenth`, RTL of `10dc4d8`) ends
@@ -117,7 +120,7 @@ Partition figures come from run `link_route_delim` and its sign-off run
 thirteenth flow build and its sign-off, runs `top_route_thirteenth` and
 `top_signoff_thirteenth`, on the RTL of `10dc4d8`, both built in one clean
 clone. Rows from other builds name their runs. Bench, mutant and coverage
-figures come from a clean-clone run of `.ci/run` on `46dd225`.
+figures come from a clean-clone run of `.ci/run` on `7cad76f`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -132,10 +135,10 @@ figures come from a clean-clone run of `.ci/run` on `46dd225`.
 | Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 801 (6,360 flops); top 8 of at most 1,498 (11,979 flops); the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's 40 chains (its own 8 and the four partitions' 32, 37,419 flops) shift on its final netlist | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.83 ns in the workload, 12.70 ns in the reset run, 11.86 ns with a link moving between the ports, 13.55 ns with one to four links on random ports, 11.90 ns with the store full, 11.82 and 11.81 ns for the other links while one link is held (seed 1); `hol_credit` fails (see Open items) | `make bench` on `2637917` |
 | Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.4% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.766 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | run `link_signoff_delim` |
-| Bench runs | every run passes | 12 of 12 runs in sign-off's list (23 tests, 42.5 s of runs in the CI run of `46dd225` against the 40 s that keeps gate-level simulation and mutants quick) and `link_powerup` in its own build; `hol_credit` and `hol_block` fail (`make bench-findings`) | `.ci/run` on `d721018`, `make bench` on `9a1928e` |
+| Bench runs | every run passes | 12 of 12 runs in sign-off's list (23 tests, 30.6 s of runs in the CI run of `7cad76f` against the 40 s that keeps gate-level simulation and mutants quick) and `link_powerup` in its own build; `hol_credit` and `hol_block` fail (`make bench-findings`) | `.ci/run` on `d721018`, `make bench` on `9a1928e` |
 | Gate-level simulation | the bench passes on both netlists | partition 16 of 16; top 24 of 24 on the synthesized and final netlists | runs `link_signoff_delim`, `top_signoff_thirteenth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `46dd225` |
-| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.2% | `.ci/run` on `46dd225` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `7cad76f` |
+| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.2% | `.ci/run` on `7cad76f` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps | `core_clk` 296.6 ps and 42.4 ps; `lclk` 251.7 ps and 16.4 ps | `make targets-link` after run `link_signoff_delim` |
 | Top clock tree, slow corner, extracted | insertion 590 ps (240 ps to a partition's pins), skew 100 ps across levels | registers 603.5 ps latest and 115.1 ps of skew (both over); partition pins 243.6 ps (over the 240 ps; with the partition's 296.6 ps its registers sit at 540.2 ps); SRAMs 503.8 ps; capture mode: registers 621.8 ps, partition pins 261.9 ps; port registers up to 59.6 ps from the mean arrival at SS on the thirteenth build, 473 of 3,043 over the 47.05 ps that sign-off allows; on the sixteenth build (entries gated per 32-bit slice) up to 32.6 ps, none over | `make targets-top` after run `top_signoff_thirteenth`, sign-off's clocks check in runs `top_signoff_thirteenth` and `top_signoff_sixteenth` |
 | Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 662, 67.50 um2 (1.36%): crossing 15, macro pin 318, scan chain 300, other 28, not attributed 1; top 4,306, 436.93 um2 (4.35%): crossing 9, macro pin 2,253, scan chain 1,546, other 497, not attributed 1 | `make hold-table` (`doc/hold_buffers.rst`), `make targets-top` |
@@ -191,8 +194,10 @@ Every miss of a sign-off run and of the project's own scripts stands in
 - The RTL of `7cad76f` takes the intake entries and the page chains' ends
   off their gated branches, registers the page release decision's holds
   and splits port 1's head read. Its seventeenth build placed at -145.8 ps
-  (the page chains' next pointers now lead) and was in its tree stage when
-  this pass landed. The top's 12,000 flops fill its eight scan chains of
+  (the page chains' next pointers now lead), routed globally with one
+  overflowed edge, setup +5.2 ps and hold -25.4 ps at FF after repair, and
+  was in its first detailed route when this pass landed; its hold, ECO and
+  sign-off are still to run. The top's 12,000 flops fill its eight scan chains of
   1,500, so port 0's buffer has no copy of its pick. The new comparison of
   arriving records in the page release decision survives its removal in
   every bench run (`runs/rtl_fixes.rst`).
