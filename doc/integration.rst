@@ -282,8 +282,9 @@ lowers ``reg_ack``. Every access is acknowledged, including one to an
 unmapped address. Once ``reg_ack`` has risen it stays at 1 until the block
 sees ``reg_req`` low, through a core reset too, so you never miss an
 acknowledge. A request held high during a core reset that was not yet
-acknowledged is served once the reset ends (Goldfinch-MLRX interface,
-Register port).
+acknowledged is served once the reset ends. At power-up, ``reg_req`` must
+stay low for the first cycles of the power-up reset (Goldfinch-MLRX
+interface, Register port, which gives the limit).
 
 Scan
 ----

@@ -647,6 +647,9 @@ core reset does not cut an acknowledge: once ``reg_ack`` has risen it stays
 at 1, through a core reset, until the block sees ``reg_req`` low, with
 ``reg_rdata`` unchanged. A request that is high while the core domain is in
 reset and has not been acknowledged is served after the reset ends.
+At power-up, keep ``reg_req`` low until ``core_rst_n`` has been low for 4
+``core_clk`` cycles: a request already high can find ``reg_ack`` at its
+power-up value of 1 and keep it as an acknowledge.
 
 Bits outside the fields listed in the register tables read 0 and ignore
 writes.
