@@ -32,8 +32,9 @@ foreach link {0 1 2 3} {
 # South ports: job ports, decoded-data ports and the core-side scan ports
 set core [at_mean_arrival core_clk]
 set south_inputs [get_ports {job_*_ready dec*_valid dec*_data[*] dec*_tag[*] dec*_last}]
-set south_outputs [get_ports {job_*_valid job_*_desc[*] dec*_credit}]
-for {set bit 0} {$bit < 40} {incr bit} {
+set south_outputs [get_ports {job_*_valid job_*_desc[*] dec*_credit[*]}]
+set scan_bits [llength [get_ports {scan_in[*]}]]
+for {set bit 0} {$bit < $scan_bits} {incr bit} {
   if {$bit % 8 != 7 || $bit >= 32} {
     set south_inputs [concat $south_inputs [get_ports "scan_in\[$bit\]"]]
     set south_outputs [concat $south_outputs [get_ports "scan_out\[$bit\]"]]

@@ -27,7 +27,7 @@ set inputs [get_ports {
 }]
 set outputs [get_ports {
   lnk*_evt_ready lnk*_bmp_valid lnk*_bmp_data[*] lnk*_bmp_last
-  job_*_valid job_*_desc[*] dec*_credit scan_out[*]
+  job_*_valid job_*_desc[*] dec*_credit[*] scan_out[*]
   m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*]
 }]
 set_input_delay {*}$scan -max 5000 $inputs

@@ -204,28 +204,18 @@ and 72-byte MPDUs.
        is late by the whole hold, and once A's next job moves to ``dec1``
        both ports can stop for all four links.
      - serious
-     - Partly fixed. Each port buffer is an eight-entry store that offers
-       its oldest word whose link may leave, so B's words pass A's held
-       words in either buffer, and the top's record intake offers a link's
-       oldest record of another TID only while the release queue has room
-       for it, so B's records pass A's waiting record. The pool may still
-       spend every credit of a port on A's words, which then fill the
-       buffer, and B's words wait in the pool. The interface specification
-       states it. Ending that needs one of three changes, each outside
-       what the block may decide alone. A record store at the top as
-       large as the payload store's MPDU count, so that a partition never
-       holds: two MPDU ends lie at least 34 bytes apart, so the 32 KiB
-       store can hold about 960 MPDUs, and their records of 45 bits
-       (about 43,000 bits) need a memory beyond the twelve SRAM macros of
-       the requirements. Per-link credits on the decoded-data ports,
-       which changes the ports that the pool drives. Or dropping a record
-       of another TID that finds its release queue full, which loses
-       MPDUs that the interface specification keeps through a stall.
+     - Fixed. Each port buffer offers its oldest word whose link may
+       leave, so B's words pass A's held words in either buffer, and the
+       top's record intake offers a link's oldest record of another TID
+       only while the release queue has room for it, so B's records pass
+       A's waiting record. Credits are kept for each link and port, three
+       each in a buffer of twelve entries, so A's words fill at most A's
+       own three entries of each buffer and the pool goes on sending B's
+       words on both ports.
      - bench ``hol_latency`` and ``hol_record`` (B's records and words
        taken and acknowledged within the limit while A is held, on random
-       ports), which pass; ``hol_credit`` (every job on ``dec0``) and
-       ``hol_block``, which fail and run by ``make bench-findings``,
-       outside sign-off's list
+       ports), ``hol_credit`` (every job on ``dec0``) and ``hol_block``
+       (random ports)
    * - 2
      - A word held at its buffer's head would count as a write candidate, so
        the release engine would avoid its bank forever and never release
@@ -269,4 +259,98 @@ and 72-byte MPDUs.
      - The interface specification states this rate exception. Ten or
        eleven entries would remove it, at about 46 flops each, which the
        partition's outline does not allow.
+     - not covered by a bench run
+
+Review of the per-link credits
+------------------------------
+
+The decoded-data ports first returned one credit per port, and a held
+link's words could take all eight entries of a buffer. Keeping the credits
+for each link and port changed the ports that the pool drives, so the change
+was reviewed like the plan: by a reviewer with no part in it, given the
+requirements, the changed plan and the interface specification, without the
+RTL. The first version had twelve entries, three credits for each link and
+port, and returned each credit in the cycle after its word left. The
+reviewer worked these cases through and found them to hold: twelve entries
+against four links of three credits, two links sharing a port without
+stalls, one held link released, a held link on both ports, three held links
+during their hold, a ready link moving between the ports, a link reset of a
+held link, a core reset during a hold, a link reset while the first credits
+go out, a word dropped at a flush, and the record queue's bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Links A, B and C are held on ``dec0`` with three words each, and D
+       runs on ``dec0`` at one word per cycle. When the three are released,
+       their nine older words leave first, D's words wait ten cycles in the
+       buffer, and D's ack latency reaches 20.4 ns. With four links busy
+       on one port the buffer stays full, since each link refills its
+       entries as soon as its credits return.
+     - serious
+     - Partly fixed. A port returns a credit only while fewer than four
+       words of links that may leave are stored, arriving or called by the
+       credit that it returns in that cycle, so that words of a busy port
+       wait in the pool and not in the buffer. The words that a hold
+       released still leave ahead of the words that arrive after them, so
+       D's words that reach the port in the cycles after the release can
+       wait behind up to nine of them. This stays open.
+     - bench ``workload``, ``reset_core`` and ``port_move`` (ack latency
+       with several links on a port); the release case is open
+   * - 2
+     - After a core reset every page chain starts at bank 0. With A and B
+       alternating word by word on ``dec0`` and C and D on ``dec1``, the
+       two heads need the same bank two cycles in three, each buffer fills
+       to its credits, and the words wait seven cycles (17.5 ns).
+     - serious
+     - Fixed for the latency by the credit rule of finding 1, which keeps
+       at most four words ahead of a word that a pool without spare
+       credits sends. The rate of that case stays below two words per
+       cycle (finding 3).
+     - bench ``reset_core`` (ack latency after a core reset)
+   * - 3
+     - In the case of finding 2 the top takes 1.33 words per cycle, not
+       two. The plan's statement that the two writers walk the banks in
+       step holds only while each port carries one link's words in a row.
+     - serious
+     - Not fixed. A head that loses its bank would have to offer a word of
+       another link and bank in its place, a change to the head pick that
+       has not been made. The pool's usual order, one job's words in a row
+       on one port, is not affected.
+     - open
+   * - 4
+     - The credit loop covers one word per cycle only if the pool sends in
+       the cycle after the edge that samples a credit. A pool that needs
+       one cycle more gets 0.75 words per cycle for one link on one port.
+     - serious
+     - The interface specification states the pool's turnaround.
+     - bench ``short_mpdu`` (one word per cycle for each link)
+   * - 5
+     - The credit timing around a core reset was not stated, so a pool
+       could count a credit given in the cycles after ``core_rst_n`` falls,
+       or miss the first credits after it rises.
+     - serious
+     - The interface specification states that the pool clears its counts
+       while ``core_rst_n`` is low and counts the credits after it rises.
+     - bench ``reset_core`` (credit counts checked after each reset)
+   * - 6
+     - "Three credits of each link, one per cycle" could be read as all
+       four bits for three cycles or as twelve cycles with one link at a
+       time.
+     - minor
+     - Each port returns at most one credit per cycle, taking the owed
+       links in turn, and the specification states it.
+     - every bench run (the pool checks each link's count)
+   * - 7
+     - "The older one goes" did not decide between two heads that arrived
+       in the same cycle and need the same bank.
+     - minor
+     - The word of ``dec0`` goes, and the specification states it.
      - not covered by a bench run

@@ -262,17 +262,19 @@ that large.
 Decoded data and the register port
 ----------------------------------
 
-Each decoded-data port (``dec0``, ``dec1``) has an 8-entry buffer in the
-block and is credited. The pool sends a word only while it holds a credit
-for that port, and one ``decN_credit`` cycle returns one credit. The pool's
-count is 0 after a core reset, and no credit is returned while the core
-domain is in reset. The block then returns eight credits on each port, and
-one more for every word it takes out of a buffer, whether it keeps or drops
-the word. A link's words must arrive in job issue order, on one port at a
-time. When the MAC holds ``m_axis_tready`` low for long, the block can hold
-a link's words in the buffer and return no credit for them. The pool may
-spend every credit of a port on the held link's words, and that port then
-takes nothing until the hold ends. The full rules are in the interface
+Each decoded-data port (``dec0``, ``dec1``) has a 12-entry buffer in the
+block, and its credits are kept for each link. Your pool keeps a count for
+each link and port and sends a word of link N on a port only while it holds
+a credit of link N for that port. A cycle with bit N of ``decN_credit[3:0]``
+at 1 returns one credit of link N. The pool's counts are 0 after a core
+reset, and no credit is returned while the core domain is in reset. The
+block then returns three credits of each link on each port, and one more
+for every word of that link it takes out of the buffer, whether it keeps or
+drops the word. A link's words must arrive in job issue order, on one port
+at a time. When the MAC holds ``m_axis_tready`` low for long, the block can
+hold a link's words in the buffer and return no credit of that link for
+them. The held link then runs out of credits, while the other links' words
+go on flowing on both ports. The full rules are in the interface
 specification (Goldfinch-MLRX interface, Decoded data ports).
 
 The register port is a four-phase handshake without a clock. You raise
@@ -289,13 +291,16 @@ interface, Register port, which gives the limit).
 Scan
 ----
 
-The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``.
-Bits 8N to 8N+7 belong to partition N and bits 32 to 39 to the top level.
+The block has 41 scan chains on ``scan_in[40:0]`` and ``scan_out[40:0]``.
+Bits 8N to 8N+7 belong to partition N and bits 32 to 40 to the top level.
 Each chain holds the flops of one clock domain, and chain 8N+7 holds
-partition N's link-side flops. The lengths below were traced and shifted
-on the final netlists of runs ``link_route_delim`` and
-``top_route_thirteenth`` (``make scan-sim``), 37,419 flops in all. An
-inverted chain gives out the complement of what was shifted in.
+partition N's link-side flops. The partition's lengths below were traced
+and shifted on the final netlist of run ``link_route_delim`` (``make
+scan-sim``). The top's rows are those of run ``top_route_thirteenth``,
+whose RTL had eight top chains. The present RTL has 13,263 top flops after
+synthesis, for nine chains of about 1,474 each, and no finished layout of it
+has been traced yet. An inverted chain gives out the complement of what was
+shifted in.
 
 .. list-table::
    :header-rows: 1

@@ -44,9 +44,9 @@ Clocks and resets
    * - ``scan_en``
      - in
      - scan shift enable, 0 in functional operation
-   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+   * - ``scan_in[40:0]``, ``scan_out[40:0]``
      - in, out
-     - scan chains; bits 8N+7 to 8N belong to link partition N, bits 39 to 32 to the top
+     - scan chains; bits 8N+7 to 8N belong to link partition N, bits 40 to 32 to the top
 
 Every reset is synchronized into each clock domain by two flip-flops, so a
 reset must be held low for at least three cycles of the clock of its own
@@ -88,7 +88,7 @@ Reset of link N (``lnkN_rst_n``)
    pool and not yet closed by their last decoded word, which closes a job when
    it leaves its port buffer, kept or dropped. While that count is not
    zero after a link reset, the top drops every decoded word of link N and
-   returns its credit, and issues no new job of link N, so that an old return
+   returns its credit of link N, and issues no new job of link N, so that an old return
    is never taken for a new job. After the reset, the partition's scoreboard
    takes the shared window start from the top before it scores anything.
 
@@ -254,16 +254,33 @@ Decoded data ports (south edge, ``core_clk``)
    * - ``dec0_last``, ``dec1_last``
      - in
      - last word of the job
-   * - ``dec0_credit``, ``dec1_credit``
+   * - ``dec0_credit[3:0]``, ``dec1_credit[3:0]``
      - out
-     - one credit returned per cycle in which it is 1
+     - bit N returns one credit of link N for that port in each cycle in
+       which it is 1
 
-Each port has an 8-entry buffer. The pool may send a word on a port only
-while it holds a credit for that port, and spends one credit for each word.
-The pool's credit count of each port is 0 after a core reset. The top
-returns eight credits on each port after the core domain leaves reset, and
-one more for every word that it takes out of a buffer, whether it keeps or
-drops the word.
+Credits are kept for each link and port. Each port has a 12-entry buffer,
+and each link has three credits on each port. The pool may send a word of
+link N on a port only while it holds a credit of link N for that port, and
+spends one of them for each such word. The pool clears its counts while
+``core_rst_n`` is low and counts the credits that come after it rises.
+After the core domain leaves reset, the top owes every link three credits
+on each port, and it owes one more credit of link N on a port for every
+word of link N that it takes out of that port's buffer, whether it keeps or
+drops the word. A link's words can therefore never fill more than three
+entries of a buffer, and the entries and credits of the other links stay
+free for them.
+
+Each port returns at most one credit per cycle, with one bit of
+``decN_credit`` at 1. Among the links that it owes, it takes them in turn
+(link 0, 1, 2, 3, then 0 again, starting after the link last served), and a
+word that leaves the buffer makes its link owed in the same cycle, so that
+credit can be returned in the next cycle. The port returns a credit only
+while fewer than four words are stored in its buffer (not counting words of
+held links), arriving on the port, or called by the credit it returns in
+that cycle. The initial credits therefore take twelve cycles. With a pool
+that can send a word in the cycle after the edge at which it samples a
+credit, three credits carry one link at one word per cycle on one port.
 
 The pool returns each link's words in job issue order (the order of the LDPC
 descriptors), and sends a link's words on one port at a time. It may move a
@@ -276,7 +293,8 @@ the cycle after that word leaves. Words of different links are independent.
 Each partition takes one word per cycle and the top writes up to two words
 per cycle into the payload store. Two words of different links in the two
 buffer heads are taken in the same cycle unless they need the same payload
-bank, in which case the older one goes and the other waits one cycle. A word
+bank, in which case the older one goes and the other waits one cycle. Of two
+such words that arrived in the same cycle, the word of ``dec0`` goes. A word
 that finds no page needs no bank.
 
 A partition stops taking words when the top stops taking its MPDU records,
@@ -284,12 +302,13 @@ which happens when the MAC holds ``m_axis_tready`` at 0 for long while MPDUs
 arrive whose records wait for the release engine (MPDUs of another TID,
 which leave in arrival order). Records of the other links pass a record
 that waits so. The top then keeps that link's words in the
-port buffer that holds them and returns no credit for them. A word of a
-link whose partition is ready is not held behind a held word, in the same
-buffer or in the other one. The pool may spend any credit on the held
-link's words, so a held link can take every entry of a buffer, and the pool
-then sends nothing on that port until the hold ends. A held word is not a write candidate: it takes
-no part in the bank arbitration of the payload store until it is delivered.
+port buffer that holds them and returns no credit of that link for them.
+A word of a link whose partition is ready is not held behind a held word,
+in the same buffer or in the other one. The held link's words fill at most
+its own three entries of each buffer, so the pool runs out of that link's
+credits and goes on sending the other links' words on both ports. A held
+word is not a write candidate: it takes no part in the bank arbitration of
+the payload store until it is delivered.
 No word, record or MPDU is lost or dropped because of such a stall: once the
 MAC takes beats again, the records drain, the partition takes words again,
 and they follow in their order. The same hold can occur with

@@ -168,10 +168,12 @@ ends at most one MPDU, because two MPDU ends lie at least 34 bytes apart.
 Only the last word of a PPDU can add a second record, for an MPDU that
 begins in it and is cut off, and the word before it then makes none. The
 partition takes every word that arrives, whatever ``dw_ready`` is. The top
-keeps a stopped link's words in their port buffer and returns no credit for
-them. Each buffer offers its oldest word whose link may leave, so words of
-other links pass them, but once the stopped link's words fill a buffer the
-pool has no credit left on that port. Eight entries are the fewest that leave room for
+keeps a stopped link's words in their port buffer and returns no credit of
+that link for them. Each buffer offers its oldest word whose link may
+leave, so words of other links pass them. Credits are kept for each link
+and port, three each, so a stopped link's words fill at most three of a
+buffer's twelve entries and the pool goes on sending the other links'
+words. Eight record entries are the fewest that leave room for
 the two records that 30-byte MPDUs at one word per cycle can have inside
 the deframer, so such a link stops only while one of its records waits in
 the queue for a grant.
@@ -193,7 +195,8 @@ Top ``mlrx_top``
    * - Unit
      - Function
    * - ``mlrx_dec_in``
-     - two credited input ports with 8-entry buffers, per-link arrival order
+     - two input ports with 12-entry buffers and three credits for each
+       link on each port, per-link arrival order
        across the ports, flush of a reset link's returns, routing to the
        partitions, candidate words for the payload store, credit return
    * - ``mlrx_dispatch``
@@ -324,16 +327,14 @@ first bitmap word (the header) at the north edge.
 
 That is at most 8 core and 4 lclk cycles, 13.78 ns, which leaves one cycle
 of each. A word reaches its partition from the head of its port buffer, so
-it waits there behind a bank conflict. In the reset storm two links share a
-port and a head stops at a bank conflict about every third cycle, so a port
-removes two words in three cycles. The top holds each returned credit four
-cycles, which keeps one more credit in the loop, so one word fewer can
-queue behind the conflicts. With a three-cycle hold a port buffer still held
-up to four words when a job's last word left it, and the ack latency reached
-16.6 ns on some seeds of the reset run (runs/rtl_fixes.rst). The bench measures the figure in its workload and
-reset runs. A word held because its partition's record queue is full waits
-for as long as the hold lasts, which the budget does not cover. Words of
-other links pass it, unless the held link's words fill the port buffer
+it waits there behind a bank conflict and behind the older words of other
+links. A link's three credits on a port keep at most three of its words in
+that buffer, and a credit returns in the cycle after its word leaves, so
+that three credits cover the loop through the pool at one word per cycle.
+The bench measures the figure in its workload and reset runs. A word held
+because its partition's record queue is full waits for as long as the hold
+lasts, which the budget does not cover. Words of other links pass it, and
+the held link's words take only that link's entries
 (design review of the record back-pressure, finding 1).
 
 Floorplan
@@ -412,18 +413,20 @@ root net, one buffer near the mux and one under each partition's
 ``core_clk`` pin, so that their sinks land near the top's registers.
 
 Scan chains stay within one level and one clock domain and hold at most
-1,500 flops: eight in each partition and eight in the top, 40 in all. No
+1,500 flops: eight in each partition and nine in the top, 41 in all. No
 chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``mlrx_clock_gate``, with ``SE`` on
 ``scan_en``, on every register group of eight bits or more that has an
 enable.
 
-Eight chains of 1,500 bound the top at 12,000 flops. The first full top
-needed 12,422, so the per-link job queues were cut from four jobs to two,
-which removes about 690 flops. The queue only orders the links' jobs by
-deadline, and the partition's job table still holds the rest, so the
-bench's release and latency figures held (run ``top_queue2`` in
-``runs/top_placement.rst``).
+Nine chains of 1,500 bound the top at 13,500 flops. The first full top
+needed 12,422 flops against the eight chains it then had, so the per-link
+job queues were cut from four jobs to two, which removes about 690 flops.
+The queue only orders the links' jobs by deadline, and the partition's job
+table still holds the rest, so the bench's release and latency figures held
+(run ``top_queue2``). The port buffers' per-link credits then took the top
+from 12,000 flops to 13,263, and the top gained its ninth chain on
+``scan_in[40]`` and ``scan_out[40]``.
 
 Each partition has M1 and M2 rails and M5 straps, with its supply pins on
 M5. The top has rails in its own rows and M5, M6 and M7 straps. M6 straps

@@ -95,8 +95,8 @@ set south_pins {
   job_eq_valid job_eq_ready job_eq_desc*
   job_ldpc_valid job_ldpc_ready job_ldpc_desc*
   test_mode scan_en scan_clk core_clk core_rst_n
-  dec0_valid dec0_last dec0_credit dec0_tag*
-  dec1_valid dec1_last dec1_credit dec1_tag*
+  dec0_valid dec0_last dec0_credit* dec0_tag*
+  dec1_valid dec1_last dec1_credit* dec1_tag*
   dec0_data* dec1_data*
 }
 set east_pins {
@@ -124,7 +124,7 @@ set straps {
 set sram_strap_pitch 4.0
 
 # Scan
-set scan_chains 8
+set scan_chains 9
 set first_scan_port 32
 set max_chain_length 1500
 set chain_band 5.4
@@ -157,7 +157,7 @@ set buffer_ports 1
 set slew_margin 40
 set cap_margin 20
 # An input port's buffer stands at its pin. Each south decoded-data port's
-# loads, eight registers of u_dec_in, lie about 86 um north across the SRAM
+# loads, twelve registers of u_dec_in, lie about 86 um north across the SRAM
 # row, and in the sixth build the BUFx2 at the pin drove that wire: 159
 # register inputs at up to 441 ps of slew against 320 ps at the slow corner
 # (254 ps at the buffer), on nets estimated at 26.4 fF and routed at 33.9 fF

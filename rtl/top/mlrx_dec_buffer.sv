@@ -1,6 +1,7 @@
 // Decoded word port buffer
 
 module mlrx_dec_buffer #(
+  parameter int ENTRIES = 12,
   parameter bit TRACK_AHEAD = 1'b0,
   parameter bit SPLIT_READ = 1'b0
 ) (
@@ -20,77 +21,77 @@ module mlrx_dec_buffer #(
   // other port
   input  logic            tie_valid,
   input  logic [1:0]      tie_link,
-  input  logic [3:0][3:0] other_count,
+  input  logic [3:0][1:0] other_count,
   // Port 0 leaves other_write unread, because only port 1 tracks age
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]      other_write,
+  input  logic [ENTRIES-1:0] other_write,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic            other_remove,
   input  logic [1:0]      other_link,
 
   // buffer head
   output logic            head_valid,
-  output logic [7:0]      head_entry,
-  output logic [7:0]      head_ahead,
+  output logic [ENTRIES-1:0] head_entry,
+  output logic [ENTRIES-1:0] head_ahead,
   output logic [1:0]      head_link,
   output logic [5:0]      head_slot,
   output logic            head_last,
   output logic [127:0]    head_data,
   input  logic            remove,
 
-  output logic [3:0][3:0] link_count,
-  output logic [7:0]      write
+  output logic [3:0][1:0] link_count,
+  output logic [ENTRIES-1:0] write,
+  output logic [$clog2(ENTRIES+1)-1:0] queued
 );
 
-  logic [7:0][127:0] entry_data;
-  logic [7:0][7:0]   entry_tag;
-  logic [7:0][1:0]   entry_link;
-  logic [7:0]        entry_last;
-  logic [7:0][7:0]   older;
-  logic [7:0][3:0]   wait_count;
-  logic [7:0]        wait_zero;
-  logic [7:0]        used;
+  logic [ENTRIES-1:0][127:0]        entry_data;
+  logic [ENTRIES-1:0][7:0]          entry_tag;
+  logic [ENTRIES-1:0][1:0]          entry_link;
+  logic [ENTRIES-1:0]               entry_last;
+  logic [ENTRIES-1:0][ENTRIES-1:0]  older;
+  logic [ENTRIES-1:0][1:0]          wait_count;
+  logic [ENTRIES-1:0]               wait_zero;
+  logic [ENTRIES-1:0]               used;
 
-  logic [7:0] wr;
-  logic [7:0] taken;
-  logic [7:0] free;
-  logic [7:0] wr_next;
-  logic [1:0] in_link;
+  logic [ENTRIES-1:0] wr;
+  logic [ENTRIES-1:0] taken;
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] wr_next;
+  logic [1:0]         in_link;
 
   logic [3:0]      link_remove;
-  logic [3:0][3:0] link_wait;
-  logic [3:0][3:0] link_wait_up;
+  logic [3:0][1:0] link_wait;
+  logic [3:0][1:0] link_wait_up;
   logic [3:0]      link_zero;
   logic            tie_same;
-  logic [3:0]      wait_init;
+  logic [1:0]      wait_init;
   logic            wait_init_zero;
   logic            arrival_ready;
 
-  logic [7:0] eligible;
-  logic [7:0] eligible_freed;
-  logic       arrival_ready_freed;
+  logic [ENTRIES-1:0] eligible;
+  logic [ENTRIES-1:0] eligible_freed;
+  logic               arrival_ready_freed;
 
-  logic [6:0] head_copy;
-  logic [7:0] upper_select;
+  logic [ENTRIES-1:0] upper_select;
 
-  logic [3:0]      pick_valid;
-  logic [3:0][7:0] pick_entry;
-  logic [3:0][7:0] pick_tag;
-  logic [3:0]      pick_last;
-  logic [1:0]      pick_case;
+  logic [3:0]                    pick_valid;
+  logic [3:0][ENTRIES-1:0]       pick_entry;
+  logic [3:0][7:0]               pick_tag;
+  logic [3:0]                    pick_last;
+  logic [1:0]                    pick_case;
 
   assign in_link = in_tag[7:6];
-  assign write   = in_valid ? wr : 8'd0;
+  assign write   = in_valid ? wr : '0;
 
   // Write entries straight from the port
   // The free entry at the write pointer takes the port's lines in every
   // cycle, valid or not, because it holds no word until the port's valid
   // marks it used. This keeps the port's valid off the clock-gate enables,
   // whose clock arrives ahead of the registers'. The pointer is 0 while
-  // every entry is used. Each entry has a gate for each 32-bit slice, so
+  // every entry is used, which the credits never allow. Each entry has a gate for each 32-bit slice, so
   // that the branch below a gate stays shallow and the entries, which take
   // the port's inputs, are clocked near the other port registers.
-  for (genvar i = 0; i < 8; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic [127:0] data;
     logic [7:0]   tag;
     logic         last;
@@ -125,7 +126,7 @@ module mlrx_dec_buffer #(
     if (!rst_n) begin
       used <= '0;
     end else begin
-      used <= (used & ~(remove ? head_entry : 8'd0)) | write;
+      used <= (used & ~(remove ? head_entry : '0)) | write;
     end
   end
 
@@ -138,16 +139,16 @@ module mlrx_dec_buffer #(
 
   always_comb begin
     wr_next = '0;
-    for (int i = 7; i >= 0; i--) begin
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (free[i]) begin
-        wr_next = 8'(1) << i;
+        wr_next = ENTRIES'(1) << i;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr <= 8'd1;
+      wr <= ENTRIES'(1);
     end else begin
       wr <= wr_next;
     end
@@ -156,9 +157,9 @@ module mlrx_dec_buffer #(
   // Order the entries by arrival
   // older[i][j] is 1 when entry j holds an older word than entry i. A
   // written entry becomes younger than every other.
-  for (genvar i = 0; i < 8; i++) begin : g_age_row
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_age_row
     assign older[i][i] = 1'b0;
-    for (genvar j = i + 1; j < 8; j++) begin : g_age_column
+    for (genvar j = i + 1; j < ENTRIES; j++) begin : g_age_column
       logic first;
 
       always_ff @(posedge clk) begin
@@ -182,9 +183,9 @@ module mlrx_dec_buffer #(
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       link_remove[n]  = other_remove && other_link == 2'(n);
-      link_wait[n]    = link_remove[n] ? other_count[n] - 4'd1 : other_count[n];
-      link_wait_up[n] = link_remove[n] ? other_count[n] : other_count[n] + 4'd1;
-      link_zero[n]    = other_count[n] == 4'd0 || (other_count[n] == 4'd1 && link_remove[n]);
+      link_wait[n]    = link_remove[n] ? other_count[n] - 2'd1 : other_count[n];
+      link_wait_up[n] = link_remove[n] ? other_count[n] : other_count[n] + 2'd1;
+      link_zero[n]    = other_count[n] == 2'd0 || (other_count[n] == 2'd1 && link_remove[n]);
     end
   end
 
@@ -193,14 +194,17 @@ module mlrx_dec_buffer #(
   assign wait_init_zero = !tie_same && link_zero[in_link];
 
   // Track per entry how many older words it waits for
+  // A link has three credits on each port, so at most three of its words
+  // are in the other buffer, and two bits count them. A word of the other
+  // port arriving in the same cycle finds at most two there.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (write[i]) begin
         wait_count[i] <= wait_init;
         wait_zero[i]  <= wait_init_zero;
       end else if (other_remove && other_link == entry_link[i] && !wait_zero[i]) begin
-        wait_count[i] <= wait_count[i] - 4'd1;
-        wait_zero[i]  <= wait_count[i] == 4'd1;
+        wait_count[i] <= wait_count[i] - 2'd1;
+        wait_zero[i]  <= wait_count[i] == 2'd1;
       end
     end
   end
@@ -209,11 +213,11 @@ module mlrx_dec_buffer #(
   // ahead[i][j] is 1 when entry j of port 0 holds an older word than entry i
   // of port 1. A port 0 word of the same cycle counts as older.
   if (TRACK_AHEAD) begin : g_ahead
-    logic [7:0][7:0] ahead;
+    logic [ENTRIES-1:0][ENTRIES-1:0] ahead;
 
     always_ff @(posedge clk) begin
-      for (int i = 0; i < 8; i++) begin
-        for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        for (int j = 0; j < ENTRIES; j++) begin
           if (write[i]) begin
             ahead[i][j] <= 1'b1;
           end else if (other_write[j]) begin
@@ -225,8 +229,8 @@ module mlrx_dec_buffer #(
 
     always_comb begin
       head_ahead = '0;
-      for (int i = 0; i < 8; i++) begin
-        head_ahead = head_ahead | (ahead[i] & {8{head_entry[i]}});
+      for (int i = 0; i < ENTRIES; i++) begin
+        head_ahead = head_ahead | (ahead[i] & {ENTRIES{head_entry[i]}});
       end
     end
   end else begin : g_no_ahead
@@ -240,11 +244,19 @@ module mlrx_dec_buffer #(
     end else begin
       for (int n = 0; n < 4; n++) begin
         if (in_valid && in_link == 2'(n)) begin
-          link_count[n] <= remove && head_link == 2'(n) ? link_count[n] : link_count[n] + 4'd1;
+          link_count[n] <= remove && head_link == 2'(n) ? link_count[n] : link_count[n] + 2'd1;
         end else begin
-          link_count[n] <= remove && head_link == 2'(n) ? link_count[n] - 4'd1 : link_count[n];
+          link_count[n] <= remove && head_link == 2'(n) ? link_count[n] - 2'd1 : link_count[n];
         end
       end
+    end
+  end
+
+  // Count the stored words whose link may leave
+  always_comb begin
+    queued = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      queued = queued + ($clog2(ENTRIES+1))'(used[i] && may_leave[entry_link[i]]);
     end
   end
 
@@ -257,10 +269,10 @@ module mlrx_dec_buffer #(
   // present head and the other port's removal, so that the two late
   // removals only select.
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       eligible[i]       = used[i] && wait_zero[i] && may_leave[entry_link[i]];
       eligible_freed[i] = eligible[i]
-                       || (used[i] && !wait_zero[i] && wait_count[i] == 4'd1
+                       || (used[i] && !wait_zero[i] && wait_count[i] == 2'd1
                            && entry_link[i] == other_link && may_leave[entry_link[i]]);
     end
   end
@@ -268,27 +280,27 @@ module mlrx_dec_buffer #(
   // Fall back on the arriving word when no stored word may leave
   // A stored entry of the arriving word's link that waits for the same
   // removal is eligible in the same case, and stored entries go first.
-  assign arrival_ready       = in_valid && !tie_same && other_count[in_link] == 4'd0 && may_leave[in_link];
+  assign arrival_ready       = in_valid && !tie_same && other_count[in_link] == 2'd0 && may_leave[in_link];
   assign arrival_ready_freed = in_valid && !tie_same && may_leave[in_link]
-                            && (other_count[in_link] == 4'd0 || (other_count[in_link] == 4'd1 && other_link == in_link));
+                            && (other_count[in_link] == 2'd0 || (other_count[in_link] == 2'd1 && other_link == in_link));
 
   // Pick for each case: 0 stay, 1 advance, 2 stay freed, 3 advance freed
   for (genvar c = 0; c < 4; c++) begin : g_pick
-    logic [7:0] candidates;
-    logic [7:0] select;
+    logic [ENTRIES-1:0] candidates;
+    logic [ENTRIES-1:0] select;
     logic       any;
     logic       arrival;
     logic [7:0] tag;
     logic       last;
 
-    assign candidates = (c >= 2 ? eligible_freed : eligible) & (c % 2 == 1 ? ~head_entry : 8'hff);
+    assign candidates = (c >= 2 ? eligible_freed : eligible) & (c % 2 == 1 ? ~head_entry : '1);
     assign arrival    = c >= 2 ? arrival_ready_freed : arrival_ready;
     assign any        = |candidates;
 
     always_comb begin
       tag  = '0;
       last = 1'b0;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         select[i] = candidates[i] && !(|(candidates & older[i]));
         tag       = tag | (entry_tag[i] & {8{select[i]}});
         last      = last | (entry_last[i] && select[i]);
@@ -296,7 +308,7 @@ module mlrx_dec_buffer #(
     end
 
     assign pick_valid[c] = any || arrival;
-    assign pick_entry[c] = any ? select : (arrival ? write : 8'd0);
+    assign pick_entry[c] = any ? select : (arrival ? write : '0);
     assign pick_tag[c]   = any ? tag : in_tag;
     assign pick_last[c]  = any ? last : in_last;
   end
@@ -314,30 +326,32 @@ module mlrx_dec_buffer #(
   end
 
   // Credits keep a word from arriving at a full buffer
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(in_valid && wr == 8'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(in_valid && wr == '0));
+
+  // A link's three credits keep its words to three entries
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(in_valid && link_count[in_link] == 2'd3));
 
   // The head is a used entry with no older word of its link in either buffer
-  logic [7:0] head_older;
+  logic [ENTRIES-1:0] head_older;
 
   always_comb begin
     head_older = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (head_entry[i]) begin
         head_older = older[i];
       end
     end
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < ENTRIES; j++) begin
       head_older[j] = head_older[j] && used[j] && entry_link[j] == head_link;
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-                   head_valid |-> $onehot(head_entry) && (head_entry & ~used) == 8'd0
-                                  && (head_entry & ~wait_zero) == 8'd0 && head_older == 8'd0);
+                   head_valid |-> $onehot(head_entry) && (head_entry & ~used) == '0
+                                  && (head_entry & ~wait_zero) == '0 && head_older == '0);
 
-  // The upper half's select is the pick whenever the head is valid
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_copy == head_entry[6:0]);
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_valid |-> upper_select == head_entry);
+  // The upper half's select is the pick
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) upper_select == head_entry);
 `endif
 
   // Register the next head
@@ -365,29 +379,27 @@ module mlrx_dec_buffer #(
   // through five buffers with 30 to 37 loads each, which took 411 ps of the
   // top's worst setup path on port 1 after the first detailed route. With
   // SPLIT_READ the upper 64 bits are read through a copy of the pick, which
-  // synthesis keeps apart (flow/synth.tcl). The copy leaves out entry 7,
-  // whose select is the absence of the others, because the scan chains
-  // (1,500 flops each) have no room for an eighth flop. With no valid head
-  // the upper half then reads entry 7, which nothing takes.
+  // synthesis keeps apart (flow/synth.tcl).
   if (SPLIT_READ) begin : g_split
+    logic [ENTRIES-1:0] head_copy;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_copy <= '0;
       end else begin
-        head_copy <= pick_entry[pick_case][6:0];
+        head_copy <= pick_entry[pick_case];
       end
     end
 
-    assign upper_select = {~|head_copy, head_copy};
+    assign upper_select = head_copy;
   end else begin : g_whole
-    assign head_copy = head_entry[6:0];
     assign upper_select = head_entry;
   end
 
   // Read the head's data
   always_comb begin
     head_data = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       head_data[63:0] = head_data[63:0] | (entry_data[i][63:0] & {64{head_entry[i]}});
       head_data[127:64] = head_data[127:64] | (entry_data[i][127:64] & {64{upper_select[i]}});
     end

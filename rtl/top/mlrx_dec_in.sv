@@ -10,7 +10,7 @@ module mlrx_dec_in (
   input  logic [1:0][127:0] dec_data,
   input  logic [1:0][7:0]   dec_tag,
   input  logic [1:0]        dec_last,
-  output logic [1:0]        dec_credit,
+  output logic [1:0][3:0]   dec_credit,
 
   // link state
   input  logic [3:0]        link_active,
@@ -39,27 +39,36 @@ module mlrx_dec_in (
   output logic [1:0]        count_flushed
 );
 
+  localparam int Credits = 3;
+  localparam int Entries = 4 * Credits;
+  localparam int QueueLimit = 4;
+
   logic [3:0]            deliver;
   logic [3:0]            discard;
   logic [3:0]            may_leave;
   logic [1:0]            head_valid;
   // Only port 1 orders its entries against port 0's
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0][7:0]       head_entry;
-  logic [1:0][7:0]       head_ahead;
-  logic [1:0][7:0]       write;
+  logic [1:0][Entries-1:0] head_entry;
+  logic [1:0][Entries-1:0] head_ahead;
+  logic [1:0][Entries-1:0] write;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][1:0]       head_link;
   logic [1:0][5:0]       head_slot;
   logic [1:0]            head_last;
   logic [1:0][127:0]     head_data;
   logic [1:0]            remove;
-  logic [1:0][3:0][3:0]  link_count;
+  logic [1:0][3:0][1:0]  link_count;
 
   logic [1:0]            drop;
   logic [1:0]            taken;
-  logic [1:0][3:0]       credit_pending;
-  logic [1:0][3:0]       credit_delay;
+  logic [1:0][3:0][1:0]  credit_owed;
+  logic [1:0][1:0]       credit_turn;
+  logic [1:0][3:0]       credit_removed;
+  logic [1:0][3:0]       credit_due;
+  logic [1:0][3:0]       credit_grant;
+  logic [1:0]            credit_open;
+  logic [1:0][3:0]       queued;
 
   // Let words of delivered and discarded links leave
   // A link that is active, not flushing and not ready holds its words in
@@ -71,6 +80,7 @@ module mlrx_dec_in (
 
   // Port buffers
   mlrx_dec_buffer #(
+    .ENTRIES     (Entries),
     .TRACK_AHEAD (1'b0)
   ) u_buffer0 (
     .clk             (clk),
@@ -96,11 +106,13 @@ module mlrx_dec_in (
     .head_data       (head_data[0]),
     .remove          (remove[0]),
     .link_count      (link_count[0]),
-    .write           (write[0])
+    .write           (write[0]),
+    .queued          (queued[0])
   );
 
   // Port 1 counts a port 0 word of the same cycle as older
   mlrx_dec_buffer #(
+    .ENTRIES     (Entries),
     .TRACK_AHEAD (1'b1),
     .SPLIT_READ  (1'b1)
   ) u_buffer1 (
@@ -127,7 +139,8 @@ module mlrx_dec_in (
     .head_data       (head_data[1]),
     .remove          (remove[1]),
     .link_count      (link_count[1]),
-    .write           (write[1])
+    .write           (write[1]),
+    .queued          (queued[1])
   );
 
   // Deliver or drop each head
@@ -147,26 +160,51 @@ module mlrx_dec_in (
   assign cand_data  = head_data;
   assign cand_older = !(|(head_ahead[1] & head_entry[0]));
 
-  // Return credits
-  // Eight credits go out after reset, then one for each word removed, held
-  // four cycles first. The hold keeps more of the eight credits in the loop,
-  // so fewer words can queue in a port buffer while repeated bank conflicts
-  // slow it, and the last word of a PPDU waits less for its partition. A
-  // fifth cycle would cost the loop its rate of one word per cycle.
+  // Return credits by link
+  // Each link has three credits on each port, so that a held link's words
+  // fill at most three entries and leave the others to the ready links. A
+  // port returns at most one credit per cycle, the next owed one in turn
+  // from link to link, and only while fewer than QueueLimit words of links
+  // that may leave are stored, arriving or called by the credit now out.
+  // This keeps a word that reaches the port within a few cycles of its
+  // partition, while a lone link gets its credit in the cycle after its
+  // word leaves, as its rate of one word per cycle needs. After reset each
+  // link is owed its three.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int n = 0; n < 4; n++) begin
+        credit_removed[p][n] = remove[p] && head_link[p] == 2'(n);
+        credit_due[p][n]     = |credit_owed[p][n] || credit_removed[p][n];
+      end
+      credit_open[p] = 32'(queued[p]) + 32'(dec_valid[p]) + 32'(|dec_credit[p]) < QueueLimit;
+      credit_grant[p] = '0;
+      for (int k = 3; k >= 0; k--) begin
+        if (credit_due[p][2'(credit_turn[p] + 2'(k))]) begin
+          credit_grant[p] = 4'(1) << (credit_turn[p] + 2'(k));
+        end
+      end
+      if (!credit_open[p]) begin
+        credit_grant[p] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_pending <= {4'd8, 4'd8};
-      credit_delay   <= '0;
-      dec_credit     <= '0;
+      credit_owed <= {8{2'(Credits)}};
+      credit_turn <= '0;
+      dec_credit  <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        credit_delay[p] <= {credit_delay[p][2:0], remove[p]};
-        case ({credit_delay[p][3], |credit_pending[p]})
-          2'b10:   credit_pending[p] <= credit_pending[p] + 4'd1;
-          2'b01:   credit_pending[p] <= credit_pending[p] - 4'd1;
-          default: credit_pending[p] <= credit_pending[p];
-        endcase
-        dec_credit[p] <= |credit_pending[p];
+        for (int n = 0; n < 4; n++) begin
+          credit_owed[p][n] <= credit_owed[p][n] + 2'(credit_removed[p][n]) - 2'(credit_grant[p][n]);
+        end
+        for (int n = 0; n < 4; n++) begin
+          if (credit_grant[p][n]) begin
+            credit_turn[p] <= 2'(n + 1);
+          end
+        end
+        dec_credit[p] <= credit_grant[p];
       end
     end
   end

@@ -15,11 +15,11 @@ module mlrx_top (
   input  logic         lnk3_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  // Scan insertion connects scan_in[39:32] to the top's own chains
+  // Scan insertion connects scan_in[40:32] to the top's own chains
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0]  scan_in,
+  input  logic [40:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [39:0]  scan_out,
+  output logic [40:0]  scan_out,
 
   // link 0
   input  logic         lnk0_evt_valid,
@@ -73,12 +73,12 @@ module mlrx_top (
   input  logic [127:0] dec0_data,
   input  logic [7:0]   dec0_tag,
   input  logic         dec0_last,
-  output logic         dec0_credit,
+  output logic [3:0]   dec0_credit,
   input  logic         dec1_valid,
   input  logic [127:0] dec1_data,
   input  logic [7:0]   dec1_tag,
   input  logic         dec1_last,
-  output logic         dec1_credit,
+  output logic [3:0]   dec1_credit,
 
   // MPDU output
   output logic         m_axis_tvalid,
@@ -409,7 +409,7 @@ module mlrx_top (
   );
 
   // Leave the top's own chains to scan insertion
-  assign scan_out[39:32] = '0;
+  assign scan_out[40:32] = '0;
 
   // Time base
   mlrx_timebase u_timebase (
