@@ -131,7 +131,8 @@
       "+test=mac_stall,hol_latency,hol_record",
       "+test=std_delim,port_move",
       "+test=ack_drop,bar_ack,reg_cut",
-      "+test=reg_reset,bar_race"
+      "+test=reg_reset,bar_race",
+      "+test=hol_credit,hol_block"
     ]
   },
   "spec": "doc/interface.rst",

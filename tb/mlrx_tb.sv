@@ -15,8 +15,8 @@ module mlrx_tb;
   logic [3:0] lnk_rst_n = 4'h0;
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [39:0] scan_in = '0;
-  logic [39:0] scan_out;
+  logic [40:0] scan_in = '0;
+  logic [40:0] scan_out;
 
   logic [3:0] evt_valid = 4'h0;
   logic [3:0] evt_ready;
@@ -34,7 +34,7 @@ module mlrx_tb;
   logic [127:0] dec_data [2];
   logic [7:0] dec_tag [2];
   logic [1:0] dec_last = 2'h0;
-  logic [1:0] dec_credit;
+  logic [1:0][3:0] dec_credit;
 
   logic m_tvalid;
   logic m_tready = 0;
@@ -205,8 +205,11 @@ module mlrx_tb;
   PpduList open_ppdu [4];
   int next_id = 1;
 
-  int credit [2];
-  longint credit_returns [2] = '{0, 0};
+  localparam int LINK_CREDITS = 3;
+
+  // Pool credits and credit returns of each port and link
+  int credit [2][4];
+  longint credit_returns [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
   Job drive_job [2];
   int lport [4] = '{0, 1, 0, 1};
   int rr [2] = '{0, 0};
@@ -275,11 +278,17 @@ module mlrx_tb;
   longint measure_words = 0;
   longint measure_link_words [4];
 
-  // Arrival times of the words in each port buffer, matched in order to
-  // the credits that come back
+  // Arrival times of each link's words in each port buffer, matched in
+  // order to that link's credits that come back
   bit wait_track = 0;
-  TimeList word_arrival [2];
+  TimeList word_arrival [2][4];
   real worst_word_wait = 0.0;
+
+  // Port view of each link's credits since the last core reset, and the
+  // fewest that the pool held once the first three had come back
+  int port_credit [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+  longint port_returns [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+  int port_fewest [2][4] = '{'{3, 3, 3, 3}, '{3, 3, 3, 3}};
 
   bit reg_busy = 0;
   bit credit_on = 0;
@@ -898,23 +907,63 @@ module mlrx_tb;
 
     // credits
     if (core_rst_n && !core_reset_active && !core_cut && credit_on)
-      for (int p = 0; p < 2; p++)
-        if (dec_credit[p]) begin
-          credit[p]++;
-          credit_returns[p]++;
-          if (wait_track && word_arrival[p].items.size() > 0) begin
-            if ($realtime - word_arrival[p].items[0] > worst_word_wait)
-              worst_word_wait = $realtime - word_arrival[p].items[0];
-            time_pop(word_arrival[p]);
+      for (int p = 0; p < 2; p++) begin
+        if (dec_credit[p] != 0)
+          check($onehot(dec_credit[p]),
+                $sformatf("port dec%0d: credits 0x%01h in one cycle, at most one a cycle", p, dec_credit[p]));
+        for (int l = 0; l < 4; l++)
+          if (dec_credit[p][l]) begin
+            credit[p][l]++;
+            credit_returns[p][l]++;
+            if (wait_track && word_arrival[p][l].items.size() > 0) begin
+              if ($realtime - word_arrival[p][l].items[0] > worst_word_wait)
+                worst_word_wait = $realtime - word_arrival[p][l].items[0];
+              time_pop(word_arrival[p][l]);
+            end
+            check(credit[p][l] <= LINK_CREDITS,
+                  $sformatf("port dec%0d: pool holds %0d credits of link %0d, above the link's %0d", p, credit[p][l], l,
+                            LINK_CREDITS));
           end
-          check(credit[p] <= 8, $sformatf("port dec%0d: pool credit count %0d above the 8-entry buffer", p, credit[p]));
+      end
+
+    // Count each link's credits from the port signals alone, apart from the
+    // pool. A word of a link taken with none left would take a fourth entry.
+    if (!core_rst_n || core_reset_active || core_cut || !credit_on) begin
+      port_credit = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+      port_returns = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        bit [3:0] moved;
+        moved = dec_credit[p];
+        for (int l = 0; l < 4; l++)
+          if (dec_credit[p][l]) begin
+            port_credit[p][l]++;
+            port_returns[p][l]++;
+          end
+        if (dec_valid[p]) begin
+          port_credit[p][dec_tag[p][7:6]]--;
+          moved[dec_tag[p][7:6]] = 1;
         end
+        for (int l = 0; l < 4; l++)
+          if (moved[l]) begin
+            check(port_credit[p][l] >= 0,
+                  $sformatf("port dec%0d: word of link %0d taken with none of its credits left, %0d of its words not credited back, at most %0d",
+                            p, l, LINK_CREDITS - port_credit[p][l], LINK_CREDITS));
+            check(port_credit[p][l] <= LINK_CREDITS,
+                  $sformatf("port dec%0d: %0d credits of link %0d returned and not spent, at most %0d", p, port_credit[p][l], l,
+                            LINK_CREDITS));
+            if (port_returns[p][l] >= LINK_CREDITS && port_credit[p][l] < port_fewest[p][l])
+              port_fewest[p][l] = port_credit[p][l];
+          end
+      end
+    end
 
     if (armed) begin
       if (quiet) begin
         check(job_valid == 0, "job port valid during core reset");
         check(!m_tvalid, "m_axis_tvalid during core reset");
-        check(dec_credit == 0, "decoded-data credit returned during core reset");
+        check(dec_credit == 0, $sformatf("decoded-data credits 0x%01h and 0x%01h returned during core reset", dec_credit[0],
+                                         dec_credit[1]));
         // An acknowledge that rose before the reset stays until the block sees reg_req low
         check(!reg_ack || (reg_ack_before && reg_req_low_cycles <= 4), "reg_ack during core reset");
       end
@@ -924,7 +973,7 @@ module mlrx_tb;
       for (int p = 0; p < 2; p++)
         if (dec_valid[p] && drive_job[p] != null) begin
           if (wait_track)
-            time_push(word_arrival[p], $realtime);
+            time_push(word_arrival[p][drive_job[p].link], $realtime);
           word_taken(p);
         end
 
@@ -1091,10 +1140,50 @@ module mlrx_tb;
     end
     if (!core_reset_active && core_rst_n)
       for (int q = 0; q < 2; q++) begin
-        if (credit[(cyc % 2 == 0) ? q : 1 - q] > 0 && pool_roll[q] < pool_rate)
+        if (port_credits((cyc % 2 == 0) ? q : 1 - q) > 0 && pool_roll[q] < pool_rate)
           pool_send((cyc % 2 == 0) ? q : 1 - q);
       end
   end
+
+  function automatic int port_credits(int p);
+    return credit[p][0] + credit[p][1] + credit[p][2] + credit[p][3];
+  endfunction
+
+  function automatic string credit_text();
+    return $sformatf("credits of links 0 to 3 on dec0 %0d %0d %0d %0d, on dec1 %0d %0d %0d %0d", credit[0][0], credit[0][1],
+                     credit[0][2], credit[0][3], credit[1][0], credit[1][1], credit[1][2], credit[1][3]);
+  endfunction
+
+  // Words of link l in port p's buffer at most, by the port view
+  function automatic int most_entries(int p, int l);
+    return LINK_CREDITS - port_fewest[p][l];
+  endfunction
+
+  // Start the port view's record of the fewest credits again
+  function automatic void clear_fewest();
+    for (int p = 0; p < 2; p++)
+      for (int l = 0; l < 4; l++)
+        port_fewest[p][l] = LINK_CREDITS;
+  endfunction
+
+  // A link whose next word has no credit of its port, or no port yet and no credit of either
+  function automatic bit link_out_of_credits(int l);
+    Job job;
+    if (pool_q[l].items.size() == 0)
+      return 0;
+    job = pool_q[l].items[0];
+    if (job.port < 0)
+      return credit[0][l] == 0 && credit[1][l] == 0;
+    return credit[job.port][l] == 0;
+  endfunction
+
+  function automatic bit link_sendable(int l);
+    Job job;
+    if (pool_q[l].items.size() == 0)
+      return 0;
+    job = pool_q[l].items[0];
+    return job.accepted_type[T_FFT] && job.accepted_type[T_EQ] && job.accepted_type[T_LDPC] && !job.pool_hold;
+  endfunction
 
   function automatic void pool_send(int p);
     for (int k = 0; k < 4; k++) begin
@@ -1114,7 +1203,7 @@ module mlrx_tb;
           lport[l] = 1 - lport[l];
         job.port = lport[l];
       end
-      if (job.port != p)
+      if (job.port != p || credit[p][l] == 0)
         continue;
       dec_valid[p] <= 1;
       dec_data[p] <= job.ppdu.words[job.first_word + job.issued];
@@ -1122,7 +1211,7 @@ module mlrx_tb;
       dec_last[p] <= job.issued == job.words - 1;
       drive_job[p] = job;
       job.issued++;
-      credit[p]--;
+      credit[p][l]--;
       link_busy[l] = 1;
       if (job.issued == job.words)
         void'(job_pop(pool_q[l]));
@@ -1503,7 +1592,10 @@ module mlrx_tb;
     forget_merged(3);
     if (need_releases)
       for (int p = 0; p < 2; p++)
-        check(credit[p] == 8, $sformatf("%s: pool holds %0d credits of port dec%0d, expected all 8", what, credit[p], p));
+        for (int l = 0; l < 4; l++)
+          check(credit[p][l] == LINK_CREDITS,
+                $sformatf("%s: pool holds %0d credits of link %0d on port dec%0d, expected all %0d", what, credit[p][l], l, p,
+                          LINK_CREDITS));
     check_registers(what, window_exact);
     win_lo = model.ws;
   endtask
@@ -1569,7 +1661,7 @@ module mlrx_tb;
     off_edges();
     lnk_rst_n = 4'hF;
     #0.37;
-    credit = '{0, 0};
+    credit = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
     credit_on = 1;
     off_edges();
     core_rst_n = 1;
@@ -1617,7 +1709,7 @@ module mlrx_tb;
       if (!job_by_id[id].closed)
         job_by_id[id].discarded = 1;
     drive_job = '{null, null};
-    credit = '{0, 0};
+    credit = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
     axi_bytes.delete();
     axi_beats_in_packet = 0;
     exp_flushed = 0;
@@ -1656,7 +1748,7 @@ module mlrx_tb;
     off_edges();
     core_rst_n = 1;
     time_ref_pending = 1;
-    credit = '{0, 0};
+    credit = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
     cycles(1);
     core_reset_active = 0;
   endtask
@@ -1867,6 +1959,35 @@ module mlrx_tb;
         return 1;
     end
     return 0;
+  endfunction
+
+  // Check each PPDU's ack latency, from its last word to the first later
+  // header of its link, or to now while none has come, and return the worst
+  function automatic real ppdu_ack_worst(string what, Ppdu list [$], output int answered);
+    real worst = 0.0;
+    answered = 0;
+    foreach (list[i]) begin
+      Ppdu p = list[i];
+      real header = -1.0;
+      real latency;
+      if (p.t_end < 0)
+        continue;
+      foreach (model.bitmaps[b])
+        if (model.bitmaps[b].link == p.link && model.bitmaps[b].t_header >= p.t_end + 0.3
+            && (header < 0 || model.bitmaps[b].t_header < header))
+          header = model.bitmaps[b].t_header;
+      if (header < 0 && bmp_cur[p.link] != null && bmp_cur[p.link].t_header >= p.t_end + 0.3)
+        header = bmp_cur[p.link].t_header;
+      if (header >= 0)
+        answered++;
+      latency = (header >= 0 ? header : $realtime) - p.t_end;
+      check(latency <= latency_limit + 0.001,
+            $sformatf("%s: PPDU %0d of link %0d, last word at %0.3f ns, %s after %0.3f ns, limit %0.3f ns", what, p.id, p.link,
+                      p.t_end, header >= 0 ? "acknowledged" : "no header", latency, latency_limit));
+      if (latency > worst)
+        worst = latency;
+    end
+    return worst;
   endfunction
 
   function automatic void require_count(string what, longint seen, longint minimum);
@@ -2607,7 +2728,7 @@ module mlrx_tb;
     off_edges();
     core_rst_n = 1;
     time_ref_pending = 1;
-    credit = '{0, 0};
+    credit = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
     cycles(1);
     core_reset_active = 0;
     wait_read_done("register read held through the core reset");
@@ -2957,28 +3078,42 @@ module mlrx_tb;
   // chains, each entry, the port word and the hold word load the word at
   // the event port on every shift cycle, and the events queued before the
   // shift never come out. A level with chains (a netlist) shifts them
-  // instead, so each of its eight scan outputs must carry the pattern after
+  // instead, so each of its scan outputs must carry the pattern after
   // at most 1,500 flops. The marker is judged only when no level has chains,
   // and otherwise the state is judged after the next reset. Ports are driven
   // and sampled at the falling edge of scan_clk, which clocks both sides in
   // the test modes.
   localparam int SHIFT_CYCLES = 1600;
   localparam int CHAIN_LIMIT = 1500;
+  localparam int SCAN_BITS = 41;
 
-  bit [SHIFT_CYCLES-1:0] scan_sent [40];
-  bit [SHIFT_CYCLES-1:0] scan_seen [40];
-  int chain_length [40];
-  bit chain_inverted [40];
+  bit [SHIFT_CYCLES-1:0] scan_sent [SCAN_BITS];
+  bit [SHIFT_CYCLES-1:0] scan_seen [SCAN_BITS];
+  int chain_length [SCAN_BITS];
+  bit chain_inverted [SCAN_BITS];
 
-  // Find the scan input of the same group of eight and the length that
-  // give output o its pattern, either polarity
+  // Scan bits 8N+7 to 8N belong to partition N, the rest to the top (level 4)
+  function automatic int scan_level(int bit_index);
+    return bit_index < 32 ? bit_index / 8 : 4;
+  endfunction
+
+  function automatic int scan_first(int level);
+    return 8 * level;
+  endfunction
+
+  function automatic int scan_last(int level);
+    return level == 4 ? SCAN_BITS - 1 : 8 * level + 7;
+  endfunction
+
+  // Find the scan input of the same level and the length that give output
+  // o its pattern, either polarity
   function automatic bit find_chain(int o);
     bit [SHIFT_CYCLES-1:0] ones = '1;
-    int group = o / 8;
+    int group = scan_level(o);
     for (int s = 0; s < CHAIN_LIMIT; s++) begin
       bit [SHIFT_CYCLES-1:0] mask = ones >> s;
       bit [SHIFT_CYCLES-1:0] moved = scan_seen[o] >> s;
-      for (int i = 8 * group; i < 8 * group + 8; i++) begin
+      for (int i = scan_first(group); i <= scan_last(group); i++) begin
         bit [SHIFT_CYCLES-1:0] diff = (moved ^ scan_sent[i]) & mask;
         if (diff == 0 || diff == mask) begin
           chain_length[o] = s + 1;
@@ -3038,40 +3173,41 @@ module mlrx_tb;
     scan_en = 1;
     for (int k = 0; k < SHIFT_CYCLES; k++) begin
       bit [63:0] pattern = {pattern_random.next(), pattern_random.next()};
-      for (int b = 0; b < 40; b++)
+      for (int b = 0; b < SCAN_BITS; b++)
         scan_sent[b][k] = pattern[b];
-      scan_in <= pattern[39:0];
+      scan_in <= pattern[SCAN_BITS-1:0];
       @(negedge scan_clk);
-      for (int b = 0; b < 40; b++)
+      for (int b = 0; b < SCAN_BITS; b++)
         scan_seen[b][k] = scan_out[b];
     end
     scan_en = 0;
     scan_in <= '0;
 
     // learn from the scan outputs which levels have chains
-    for (int o = 0; o < 40; o++) begin
+    for (int o = 0; o < SCAN_BITS; o++) begin
+      int level = scan_level(o);
       chain_length[o] = 0;
       chain_inverted[o] = 0;
       if (!find_chain(o))
         continue;
       chains++;
-      group_chains[o / 8]++;
-      if (shortest[o / 8] == 0 || chain_length[o] < shortest[o / 8])
-        shortest[o / 8] = chain_length[o];
-      if (chain_length[o] > longest[o / 8])
-        longest[o / 8] = chain_length[o];
+      group_chains[level]++;
+      if (shortest[level] == 0 || chain_length[o] < shortest[level])
+        shortest[level] = chain_length[o];
+      if (chain_length[o] > longest[level])
+        longest[level] = chain_length[o];
     end
-    note($sformatf("shift: %0d shift cycles with event 0x%03h at the port, %0d events queued, %0d of 40 scan outputs carried the pattern",
-                   SHIFT_CYCLES, marker_id, queued_ids.size(), chains));
+    note($sformatf("shift: %0d shift cycles with event 0x%03h at the port, %0d events queued, %0d of %0d scan outputs carried the pattern",
+                   SHIFT_CYCLES, marker_id, queued_ids.size(), chains, SCAN_BITS));
     @(negedge scan_clk);
     job_ready <= 3'h7;
 
-    // a level has all eight chains or none
+    // a level has all its chains or none
     for (int g = 0; g < 5; g++) begin
       string level = g == 4 ? "top" : $sformatf("partition %0d", g);
       if (group_chains[g] > 0)
         note($sformatf("shift: %s has chains of %0d to %0d flops", level, shortest[g], longest[g]));
-      for (int o = 8 * g; o < 8 * g + 8; o++)
+      for (int o = scan_first(g); o <= scan_last(g); o++)
         if (group_chains[g] > 0 && chain_length[o] == 0)
           fail($sformatf("shift: scan_out[%0d] of the %s did not carry the pattern of any scan input of its level within %0d flops",
                          o, level, CHAIN_LIMIT));
@@ -3231,6 +3367,8 @@ module mlrx_tb;
     Ppdu moved;
     int quiet_returns;
     longint returns_at;
+    int stopped_links;
+    int moved_words;
 
     phase("mac_stall: reset values and setup");
     start(5);
@@ -3287,16 +3425,23 @@ module mlrx_tb;
         idle_cycles++;
       words_at = total_words;
     end
-    note($sformatf("mac_stall: %0d cycles at tready 0, %0d words taken, none in the last %0d cycles, credits %0d and %0d, jobs in the pool %0d %0d %0d %0d",
-                   stall_cycles, total_words, idle_cycles, credit[0], credit[1], pool_q[0].items.size(),
+    note($sformatf("mac_stall: %0d cycles at tready 0, %0d words taken, none in the last %0d cycles, %s, jobs in the pool %0d %0d %0d %0d",
+                   stall_cycles, total_words, idle_cycles, credit_text(), pool_q[0].items.size(),
                    pool_q[1].items.size(), pool_q[2].items.size(), pool_q[3].items.size()));
     check(total_packets == packets_at, "mac_stall: a packet left while tready was 0");
     check(traffic_pending(0), "mac_stall: every word went in during the stall, so the stall did not reach the pool");
     check(idle_cycles >= 1000,
           $sformatf("mac_stall: words still taken %0d cycles before the stall ended, expected the pool stopped by its credits",
                     idle_cycles));
-    check(credit[0] == 0 || credit[1] == 0,
-          $sformatf("mac_stall: pool stopped with credits %0d and %0d, expected one port out of credits", credit[0], credit[1]));
+    stopped_links = 0;
+    for (int l = 0; l < 4; l++)
+      if (link_sendable(l)) begin
+        stopped_links++;
+        check(link_out_of_credits(l),
+              $sformatf("mac_stall: link %0d has a word for dec%0d and credits of it left, expected it stopped by its own credits (%s)",
+                        l, pool_q[l].items[0].port, credit_text()));
+      end
+    check(stopped_links > 0, "mac_stall: no link has a word left in the pool, expected the links stopped by their credits");
 
     phase("mac_stall: tready at 1 again, every record drains and the partitions take words again");
     axi_mode = READY_ALWAYS;
@@ -3322,11 +3467,11 @@ module mlrx_tb;
     require_count("mac_stall packets", total_packets - packets_at, 24 + 30 + 480 + 64);
 
     // Link 2 sends other-TID MPDUs on port 0 with tready at 0 until its
-    // partition stops taking words. It may use only half of the port's
-    // credits, so that link 0 can then put a word behind the held head and
-    // move to port 1 for its next job. That word of port 1 must wait while
-    // the word of port 0 is held.
-    phase("mac_stall: a link moves to port 1 while its word in port 0 waits behind a held link");
+    // partition stops taking words and its three credits of port 0 are
+    // spent. Link 0 then sends one-word jobs on port 0 and port 1 by turns.
+    // Its words in port 0 pass the held words, and each word in port 1
+    // waits for the word of port 0 before it.
+    phase("mac_stall: a link moves between the ports at every job while a held link's words stay in port 0");
     axi_mode = READY_HOLD;
     latency_waived = 1;
     cycles(4);
@@ -3342,29 +3487,38 @@ module mlrx_tb;
     foreach (moved.jobs[j])
       moved.jobs[j].port = j % 2;
     quiet_returns = 0;
-    returns_at = credit_returns[0];
+    returns_at = credit_returns[0][2];
     for (int c = 0; c < 20000 && quiet_returns < 64; c++) begin
-      pool_hold[2] = credit[0] <= 4;
       cycles(1);
-      if (credit_returns[0] == returns_at && credit[0] < 8)
+      if (credit_returns[0][2] == returns_at && credit[0][2] < LINK_CREDITS)
         quiet_returns++;
       else
         quiet_returns = 0;
-      returns_at = credit_returns[0];
+      returns_at = credit_returns[0][2];
     end
-    note($sformatf("mac_stall: port 0 returned no credit for %0d cycles, credits %0d and %0d, link 0 jobs in the pool %0d",
-                   quiet_returns, credit[0], credit[1], pool_q[0].items.size()));
+    note($sformatf("mac_stall: port 0 returned no credit of link 2 for %0d cycles, %s, link 0 jobs in the pool %0d",
+                   quiet_returns, credit_text(), pool_q[0].items.size()));
     check(quiet_returns >= 64, "mac_stall: link 2 was never held on port 0");
-    check(credit[0] >= 2, $sformatf("mac_stall: port 0 has %0d credits, too few for link 0's words", credit[0]));
-    pool_hold = 4'h4;
+    check(credit[0][2] == 0, $sformatf("mac_stall: link 2 held with %0d of its credits of dec0 left, expected all spent", credit[0][2]));
+    check(credit[0][0] == LINK_CREDITS && credit[1][0] == LINK_CREDITS,
+          $sformatf("mac_stall: link 0 has %0d and %0d of its credits of dec0 and dec1, expected all %0d", credit[0][0],
+                    credit[1][0], LINK_CREDITS));
+
+    // Release link 0 and keep link 2 unheld, so that only its spent credits stop it
+    pool_hold = 4'h0;
     cycles(300);
-    note($sformatf("mac_stall: link 0 sent %0d of %0d words while link 2 was held", moved.jobs.size() - pool_q[0].items.size(),
-                   moved.jobs.size()));
-    check(pool_q[0].items.size() <= moved.jobs.size() - 2, "mac_stall: link 0 did not reach port 1 while link 2 was held");
+    moved_words = 0;
+    foreach (moved.jobs[j])
+      moved_words += moved.jobs[j].sent;
+    note($sformatf("mac_stall: link 0 sent %0d of %0d words while link 2 was held", moved_words, moved.words.size()));
+    check(moved_words == moved.words.size(),
+          $sformatf("mac_stall: %0d of link 0's %0d one-word jobs on dec0 and dec1 by turns taken while link 2 was held, expected all",
+                    moved_words, moved.words.size()));
+    check(credit_returns[0][2] == returns_at && credit[0][2] == 0,
+          $sformatf("mac_stall: link 2 got %0d credits of dec0 back while its partition was held", credit_returns[0][2] - returns_at));
 
     phase("mac_stall: tready at 1 again, link 0's words leave in their order");
     axi_mode = READY_ALWAYS;
-    pool_hold = 4'h0;
     checkpoint("after the port move behind a held link");
     latency_waived = 0;
   endtask
@@ -3376,19 +3530,23 @@ module mlrx_tb;
     int rounds = 16;
     int round_cycles = 250;
     int tail_cycles = 300;
-    // A word leaves an unheld port buffer within a few cycles, so a port
-    // that returns no credit for 100 cycles has a held head
+    // A word of a ready link leaves its port buffer within a few cycles, so
+    // a link that gets no credit of a port back for 100 cycles is held there
     int silence_limit = 100;
     int other_per_ppdu = 12;
-    int silent [2] = '{0, 0};
-    int worst_silent [2] = '{0, 0};
-    longint returns_at [2];
+    int silent [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+    int worst_silent [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+    int worst_ready = 0;
+    longint returns_at [2][4];
     longint packets_at;
     int dropped_at;
     int other_sent = 0;
     int other_released = 0;
     int late_ppdus = 0;
+    int answered;
+    int held_port;
     int w;
+    real ppdu_worst;
     bit [31:0] pages;
     Ppdu agreement [$];
     Ppdu other [$];
@@ -3413,6 +3571,7 @@ module mlrx_tb;
     phase("hol_block: tready held at 0 while link 2's other-TID MPDUs pile up ahead of links 0 and 1");
     axi_mode = READY_HOLD;
     model.other_may_drop = 1;
+    clear_fewest();
     cycles(4);
     packets_at = total_packets;
     dropped_at = model.exp_dropped;
@@ -3435,43 +3594,64 @@ module mlrx_tb;
         p.jobs[j].port = 1;
       agreement.push_back(p);
 
-      // watch each port's credit returns
+      // watch each link's credit returns on each port
       for (int c = 0; c < round_cycles + (r == rounds - 1 ? tail_cycles : 0); c++) begin
         cycles(1);
-        for (int q = 0; q < 2; q++) begin
-          if (credit_returns[q] != returns_at[q] || credit[q] == 8)
-            silent[q] = 0;
-          else
-            silent[q]++;
-          if (silent[q] > worst_silent[q])
-            worst_silent[q] = silent[q];
-          returns_at[q] = credit_returns[q];
-        end
+        for (int q = 0; q < 2; q++)
+          for (int l = 0; l < 4; l++) begin
+            if (credit_returns[q][l] != returns_at[q][l] || credit[q][l] == LINK_CREDITS)
+              silent[q][l] = 0;
+            else
+              silent[q][l]++;
+            if (silent[q][l] > worst_silent[q][l])
+              worst_silent[q][l] = silent[q][l];
+            returns_at[q][l] = credit_returns[q][l];
+          end
+
+        // Judge link 2's ack latency until its partition holds its words
+        if (silent[0][2] > silence_limit || silent[1][2] > silence_limit)
+          latency_waived_links = 4'h4;
       end
     end
     reg_read32(R_FREE_PAGES, pages);
-    note($sformatf("hol_block: %0d cycles at tready 0, longest credit silence %0d cycles on dec0 and %0d on dec1, %0d words taken, FREE_PAGES %0d",
-                   rounds * round_cycles + tail_cycles, worst_silent[0], worst_silent[1], total_words, pages[7:0]));
-    $display("FIGURE hol_credit_silence_cycles %0d", worst_silent[0] > worst_silent[1] ? worst_silent[0] : worst_silent[1]);
+    for (int q = 0; q < 2; q++)
+      for (int l = 0; l < 2; l++)
+        if (worst_silent[q][l] > worst_ready)
+          worst_ready = worst_silent[q][l];
+    held_port = pool_q[2].items.size() > 0 && pool_q[2].items[0].port >= 0 ? pool_q[2].items[0].port : 0;
+    note($sformatf("hol_block: %0d cycles at tready 0, longest credit silence of links 0 and 1 %0d cycles, of link 2 %0d on dec0 and %0d on dec1, %0d words taken, FREE_PAGES %0d",
+                   rounds * round_cycles + tail_cycles, worst_ready, worst_silent[0][2], worst_silent[1][2], total_words,
+                   pages[7:0]));
+    note($sformatf("hol_block: %s; at most %0d and %0d words of link 2 in the dec0 and dec1 buffers", credit_text(),
+                   most_entries(0, 2), most_entries(1, 2)));
+    $display("FIGURE hol_block_ready_silence_cycles %0d", worst_ready);
+    $display("FIGURE hol_block_held_entries %0d", most_entries(held_port, 2));
     check(total_packets == packets_at, "hol_block: a packet left while tready was 0");
     for (int q = 0; q < 2; q++)
-      check(worst_silent[q] <= silence_limit,
-            $sformatf("hol_block: port dec%0d returned no credit for %0d cycles with words in its buffer while tready was 0, limit %0d",
-                      q, worst_silent[q], silence_limit));
+      for (int l = 0; l < 2; l++)
+        check(worst_silent[q][l] <= silence_limit,
+              $sformatf("hol_block: port dec%0d returned no credit of link %0d for %0d cycles with its words in the buffer while tready was 0, limit %0d",
+                        q, l, worst_silent[q][l], silence_limit));
+    check(link_sendable(2) && link_out_of_credits(2) && most_entries(held_port, 2) == LINK_CREDITS
+          && worst_silent[held_port][2] > 1000,
+          $sformatf("hol_block: link 2 at the end of the stall with its next word for dec%0d, %s, at most %0d of its words in that buffer, %0d cycles without its credit, expected it held with its %0d credits spent",
+                    held_port, credit_text(), most_entries(held_port, 2), worst_silent[held_port][2], LINK_CREDITS));
     foreach (agreement[i])
       if (agreement[i].t_end < 0)
         late_ppdus++;
     check(late_ppdus == 0,
           $sformatf("hol_block: %0d of %0d agreement PPDUs of links 0 and 1 not delivered by the end of the stall",
                     late_ppdus, agreement.size()));
-    for (int l = 0; l < 3; l++)
-      check(ppdu_ends[l].items.size() == 0 || ppdu_ends[l].items[0] > $realtime - 100.0,
-            $sformatf("hol_block: link %0d has %0d PPDU ends without a bitmap at the end of the stall, the oldest from %0.3f ns",
-                      l, ppdu_ends[l].items.size(), ppdu_ends[l].items.size() > 0 ? ppdu_ends[l].items[0] : 0.0));
+    ppdu_worst = ppdu_ack_worst("hol_block: links 0 and 1 during the stall", agreement, answered);
+    note($sformatf("hol_block: %0d of %0d agreement PPDUs of links 0 and 1 acknowledged, worst ack latency %0.3f ns, limit %0.3f ns",
+                   answered, agreement.size(), ppdu_worst, latency_limit));
+    $display("FIGURE hol_block_latency_ns %0.3f", ppdu_worst);
+    require_count("hol_block: agreement PPDUs of links 0 and 1 acknowledged during the stall", answered, agreement.size());
 
     phase("hol_block: tready at 1 again, the queued other-TID MPDUs leave");
     axi_mode = READY_ALWAYS;
     checkpoint("after the stall");
+    latency_waived_links = 4'h0;
     model.other_may_drop = 0;
     foreach (other[i])
       foreach (other[i].copies[c])
@@ -3823,7 +4003,7 @@ module mlrx_tb;
       end
     repeat (10) @(posedge core_clk);
     #0.37;
-    credit = '{0, 0};
+    credit = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
     credit_on = 1;
     off_edges();
     core_rst_n = 1;
@@ -3895,24 +4075,24 @@ module mlrx_tb;
     stopped_powerup(4'h5, 1, "links 0 and 2 from two more start states, links 1 and 3 running");
   endtask
 
-  // Wait until dec0 returns no credit for 64 cycles with words in its buffer,
-  // and let link n use at most four of its credits meanwhile
+  // Wait until dec0 returns no credit of link n for 64 cycles with its words
+  // in the buffer, and the pool has spent the link's three credits of dec0
   task automatic wait_port0_held(int n, string what);
     int quiet_returns = 0;
-    longint returns_at = credit_returns[0];
+    longint returns_at = credit_returns[0][n];
     for (int c = 0; c < 20000 && quiet_returns < 64 && !phase_broken; c++) begin
-      pool_hold[n] = credit[0] <= 4;
       cycles(1);
-      if (credit_returns[0] == returns_at && credit[0] < 8)
+      if (credit_returns[0][n] == returns_at && credit[0][n] < LINK_CREDITS)
         quiet_returns++;
       else
         quiet_returns = 0;
-      returns_at = credit_returns[0];
+      returns_at = credit_returns[0][n];
     end
-    pool_hold[n] = 1;
-    note($sformatf("%s: dec0 returned no credit for %0d cycles, credits %0d and %0d, %0d words taken", what, quiet_returns,
-                   credit[0], credit[1], total_words));
+    note($sformatf("%s: dec0 returned no credit of link %0d for %0d cycles, %s, %0d words taken", what, n, quiet_returns,
+                   credit_text(), total_words));
     check(quiet_returns >= 64, $sformatf("%s: link %0d's partition never held its words on dec0", what, n));
+    check(credit[0][n] == 0, $sformatf("%s: link %0d held with %0d of its credits of dec0 left, expected all spent", what, n,
+                                       credit[0][n]));
   endtask
 
   // One move of the window past SNs that link 0 acknowledged while their keep
@@ -4096,10 +4276,8 @@ module mlrx_tb;
     check(next_job != null && next_job.issued == 0, "hol_latency: link 0 has no whole job left for dec1");
     if (next_job != null && next_job.issued == 0) begin
       next_job.port = 1;
-      pool_hold[0] = 0;
       for (int c = 0; c < 200 && next_job.issued == 0; c++)
         cycles(1);
-      pool_hold[0] = 1;
       check(next_job.issued == next_job.words, "hol_latency: link 0's job for dec1 not sent");
     end
     for (int k = 0; k < 8; k++) begin
@@ -4283,7 +4461,7 @@ module mlrx_tb;
     off_edges();
     core_rst_n = 1;
     time_ref_pending = 1;
-    credit = '{0, 0};
+    credit = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
     cycles(1);
     core_reset_active = 0;
   endtask
@@ -4377,20 +4555,21 @@ module mlrx_tb;
 
   // Link 1 sends one agreement MPDU per PPDU from SN first on, each once its
   // bitmap has acknowledged the previous one, until until_ns. With feed set,
-  // link 0 gets PPDUs of three other-TID MPDUs back to back meanwhile. Unless
-  // every job goes on dec0, the pool leaves four credits of each port to
-  // link 1, whose PPDU is one job of four words.
-  task automatic ack_chain(int first, real until_ns, bit dec0_only, bit feed, ref Ppdu other [$], output int acked);
+  // link 0 gets PPDUs of three other-TID MPDUs back to back meanwhile. The
+  // pool keeps no credit back for link 1, whose PPDU is one job of four
+  // words, so link 1 has only its own three credits of each port.
+  task automatic ack_chain(int first, real until_ns, bit dec0_only, bit feed, ref Ppdu other [$], ref Ppdu chain [$],
+                           output int acked);
     int sn = first;
     Ppdu p;
     acked = 0;
     while ($realtime < until_ns && !phase_broken) begin
       p = send_sns(1, '{sn}, 60, 8);
       p.jobs[0].port = dec0_only ? 0 : rand_range(0, 1);
+      chain.push_back(p);
       while (!bitmap_acked(1, sn, $realtime) && $realtime < until_ns) begin
         if (feed && phy_q[0].items.size() < 4)
           other.push_back(send_other_short(0, 3, dec0_only));
-        pool_hold[0] = !dec0_only && (credit[0] <= 4 || credit[1] <= 4);
         cycles(1);
       end
       if (!bitmap_acked(1, sn, $realtime))
@@ -4415,7 +4594,12 @@ module mlrx_tb;
     int other_released = 0;
     real oldest = 0.0;
     real worst;
+    real ppdu_worst;
+    int answered;
+    int held_port;
     Ppdu other [$];
+    Ppdu alone [$];
+    Ppdu chain [$];
     Ppdu p;
 
     phase({name, ": reset values and setup"});
@@ -4431,7 +4615,7 @@ module mlrx_tb;
                     name, reference_cycles));
     w = model.ws;
     win_lo = w;
-    ack_chain(w + 1, $realtime + reference_cycles * core_period, dec0_only, 0, other, reference_acked);
+    ack_chain(w + 1, $realtime + reference_cycles * core_period, dec0_only, 0, other, alone, reference_acked);
     p = send_sns(1, '{w}, 60, 8);
     p.jobs[0].port = dec0_only ? 0 : rand_range(0, 1);
     checkpoint({name, ": link 1 alone"});
@@ -4449,24 +4633,36 @@ module mlrx_tb;
     win_lo = w;
     samples_at = link_latency_samples[1];
     link_worst_latency[1] = 0.0;
-    ack_chain(w + 1, $realtime + stall_cycles * core_period, dec0_only, 1, other, acked);
+    clear_fewest();
+    ack_chain(w + 1, $realtime + stall_cycles * core_period, dec0_only, 1, other, chain, acked);
     foreach (other[i])
       other_sent += other[i].copies.size();
     if (ppdu_ends[1].items.size() > 0)
       oldest = $realtime - ppdu_ends[1].items[0];
+    ppdu_worst = ppdu_ack_worst({name, ": link 1 during the stall"}, chain, answered);
     worst = link_worst_latency[1] > oldest ? link_worst_latency[1] : oldest;
-    note($sformatf("%s: link 1 had %0d PPDUs acknowledged during the stall, %0d required; worst ack latency %0.3f ns, oldest PPDU end without a bitmap %0.3f ns ago",
-                   name, acked, minimum, link_worst_latency[1], oldest));
-    note($sformatf("%s: link 0 sent %0d other-TID MPDUs, its last bitmap at %0.3f ns; credits %0d and %0d, jobs in the pool %0d and %0d, events queued %0d and %0d",
-                   name, other_sent, last_bitmap_done[0], credit[0], credit[1], pool_q[0].items.size(), pool_q[1].items.size(),
+    if (ppdu_worst > worst)
+      worst = ppdu_worst;
+    held_port = pool_q[0].items.size() > 0 && pool_q[0].items[0].port >= 0 ? pool_q[0].items[0].port : 0;
+    note($sformatf("%s: link 1 had %0d PPDUs acknowledged during the stall, %0d required, %0d of %0d sent with a header; worst ack latency %0.3f ns, oldest PPDU end without a bitmap %0.3f ns ago",
+                   name, acked, minimum, answered, chain.size(), link_worst_latency[1], oldest));
+    note($sformatf("%s: link 0 sent %0d other-TID MPDUs, its last bitmap at %0.3f ns; %s, jobs in the pool %0d and %0d, events queued %0d and %0d",
+                   name, other_sent, last_bitmap_done[0], credit_text(), pool_q[0].items.size(), pool_q[1].items.size(),
                    phy_q[0].items.size(), phy_q[1].items.size()));
+    note($sformatf("%s: at most %0d and %0d words of link 0 and %0d and %0d of link 1 in the dec0 and dec1 buffers", name,
+                   most_entries(0, 0), most_entries(1, 0), most_entries(0, 1), most_entries(1, 1)));
     $display("FIGURE %s_acked_ppdus %0d", name, acked);
     $display("FIGURE %s_latency_ns %0.3f", name, worst);
+    $display("FIGURE %s_held_entries %0d", name, most_entries(held_port, 0));
     check(last_bitmap_done[0] < $realtime - 1000.0 && pool_q[0].items.size() + phy_q[0].items.size() > 0,
           $sformatf("%s: link 0 had a bitmap at %0.3f ns and %0d jobs in the pool at the end of the stall, so its partition was not held",
                     name, last_bitmap_done[0], pool_q[0].items.size()));
+    check(link_sendable(0) && link_out_of_credits(0) && most_entries(held_port, 0) == LINK_CREDITS,
+          $sformatf("%s: link 0 held with its next word for dec%0d, %s, at most %0d of its words in that buffer, expected its %0d credits spent",
+                    name, held_port, credit_text(), most_entries(held_port, 0), LINK_CREDITS));
     require_count({name, ": link 1 PPDUs acknowledged during the stall"}, acked, minimum);
     require_count({name, ": link 1 ack latencies judged during the stall"}, link_latency_samples[1] - samples_at, minimum);
+    require_count({name, ": link 1 PPDUs with a header after their last word during the stall"}, answered, acked);
     check(worst <= latency_limit + 0.001,
           $sformatf("%s: link 1 ack latency %0.3f ns during the stall, limit %0.3f ns", name, worst, latency_limit));
 
@@ -4543,7 +4739,11 @@ module mlrx_tb;
     sn_lead = 0;
     pool_rate = 100;
     switch_pct = 0;
-    check(credit[0] == 8 && credit[1] == 8, $sformatf("port_move: pool holds %0d and %0d credits at the start", credit[0], credit[1]));
+    for (int q = 0; q < 2; q++)
+      for (int l = 0; l < 4; l++)
+        check(credit[q][l] == LINK_CREDITS,
+              $sformatf("port_move: pool holds %0d credits of link %0d on dec%0d at the start, expected %0d", credit[q][l], l, q,
+                        LINK_CREDITS));
 
     // Jobs of 3 to 8 words at most split a PPDU into jobs of 2 to 8 words
     phase($sformatf("port_move: link 0 alone, bursts of %0d PPDUs of one MPDU of 100 to 1,020 bytes until %0d are judged, jobs of 2 to 8 words, job k on dec(k mod 2)",
@@ -4567,9 +4767,11 @@ module mlrx_tb;
       end_burst("port_move: one link");
     end
     wait_track = 0;
-    check(word_arrival[0].items.size() == 0 && word_arrival[1].items.size() == 0,
-          $sformatf("port_move: %0d and %0d words without a credit back after the drain", word_arrival[0].items.size(),
-                    word_arrival[1].items.size()));
+    for (int q = 0; q < 2; q++)
+      for (int l = 0; l < 4; l++)
+        check(word_arrival[q][l].items.size() == 0,
+              $sformatf("port_move: %0d words of link %0d on dec%0d without a credit back after the drain",
+                        word_arrival[q][l].items.size(), l, q));
     note($sformatf("port_move: one link, %0d PPDUs, %0d ack latencies judged, worst %0.3f ns, limit %0.3f ns; longest from a word's arrival to a credit back %0.1f cycles",
                    sent, link_latency_samples[0] - samples_at, link_worst_latency[0], latency_limit, worst_word_wait / core_period));
     $display("FIGURE port_move_one_link_latency_ns %0.3f", link_worst_latency[0]);
@@ -5271,10 +5473,12 @@ module mlrx_tb;
       clear_link_expect(l);
     end
     for (int p = 0; p < 2; p++) begin
-      word_arrival[p] = new;
+      for (int l = 0; l < 4; l++) begin
+        word_arrival[p][l] = new;
+        credit[p][l] = 0;
+      end
       dec_data[p] = '0;
       dec_tag[p] = '0;
-      credit[p] = 0;
     end
     void'($value$plusargs("test=%s", test_list));
     begin

@@ -21,44 +21,31 @@ DEF. The sixth build's picture, drawn before fill, is
 `doc/images/mlrx_top_sixth_route.png`; the routed partition of run
 `link_route_second` is in `doc/images/mlrx_link_route.png`.
 
-**Status: not signed off; no release has been made.** The RTL of
-`10dc4d8` mends six faults seen at the ports (IEEE 802.11 delimiters, the
-reset handshake at power-up with a stopped link clock, acknowledged MPDUs
-dropped by a window move, head-of-line blocking in the port buffers, the
-BAR acknowledge, the register acknowledge after a core reset), each with a
-bench run that failed before the mend (`runs/rtl_fixes.rst`). The RTL of
-`2637917` mends five more port faults: a held link's waiting record stopped
-every link's records, a link moving between the port buffers lost a cycle
-at each move, a core reset could cut a register acknowledge for good, a hole
-skip moved one group at a time, and words that found no page waited on a
-payload bank. Head-of-line blocking is still only partly mended: a held
-link can fill a port buffer with its words, and two bench runs fail on it.
-The layout figures below are of the thirteenth build, on the RTL of
-`10dc4d8`, unless a row names another run. A sixteenth top build from
-`46dd225` (run `top_route_sixteenth`,
-`runs/top_closure.rst`) was routed to GDS and signed off as run
-`top_signoff_sixteenth`, which ends `SIGNOFF FAIL` on setup (-92.2 ps at
-SS), hold (-6.4 ps at FF), one slew and a routing hotspot (41 rule
-violations, 2 shorts), while its port registers now pass the port-skew
-check. The
-current RTL, `7cad76f`, takes its three worst groups of paths off late gated
-clock branches and splits port 1's head read (`runs/rtl_fixes.rst`); its
-seventeenth build (run `top_route_seventeenth`) placed at -145.8 ps against
--228.9 ps, and on its global routes after repair met setup (+5.2 ps) with
-hold -25.4 ps at FF (the sixteenth: -56.1 and -6.7 ps); its first detailed
-route was running when this pass landed. The figures
-below come from earlier builds, each from a clean clone: the partition `mlrx_link`
-(`link_route_delim`, RTL of `fed0e63`) ends `SIGNOFF PASS` in run
-`link_signoff_delim` (26 checks). The top `mlrx_top` (`top_route_thirteenth`, RTL of `10dc4d8`) ends
-`SIGNOFF FAIL` in run `top_signoff_thirteenth` (26 checks pass): setup
-misses by 10.7 ps at SS on five endpoints of the port buffers' head pick,
-which the head-of-line mend made deeper and the ECO's flavour swaps could
-not recover, and 473 port registers behind the port buffers' eight clock
-gates sit up to 59.6 ps from the mean arrival against 47.05 ps. Hold is met
-in every mode and corner (+2.8 ps at FF). `signoff/pending` lists
-the misses of the project's own scripts: the top's clock insertion and
-skew, the partition's utilization, flat timing, the failing bench runs of
-head-of-line blocking and the four-state check with stopped link clocks.
+**Status: not signed off; no release has been made.** The current RTL,
+`705afc7`, keeps the decoded-data credits per link and port (three per
+link in 12-entry port buffers), so a held link's words can no longer take
+every entry and credit of a port buffer; `hol_credit` and `hol_block` now
+pass and are in sign-off's bench list. It also carries every earlier mend
+seen at the ports (`10dc4d8`, `2637917`: IEEE 802.11 delimiters, the reset
+handshake at power-up, acknowledged MPDUs dropped by a window move, the BAR
+acknowledge, the register acknowledge through a core reset, a held link's
+waiting record, port moves, hole skips and words that find no page), each
+with a bench run that failed before its mend (`runs/rtl_fixes.rst`). No
+layout of this RTL has finished: its top build (run
+`top_route_eighteenth`) was started from a clean clone and had not reached
+sign-off when this pass landed. The last finished top layout is the
+sixteenth build (run `top_route_sixteenth`, RTL of `46dd225`), routed to GDS
+and ending `SIGNOFF FAIL` in run `top_signoff_sixteenth` on setup (-92.2 ps
+at SS), hold (-6.4 ps at FF), one slew and a routing hotspot (41 rule
+violations, 2 shorts). The last top layout whose routing, DRC and LVS are
+clean is the thirteenth build (run `top_route_thirteenth`, RTL of
+`10dc4d8`), which ends `SIGNOFF FAIL` on setup (-10.7 ps at SS) and on the
+port-register skew and carries none of the later mends. The partition
+`mlrx_link`, whose RTL is unchanged since `fed0e63`, ends `SIGNOFF PASS` in
+run `link_signoff_delim` (26 checks) and again in the clone of `c43c05d`
+(run `link_signoff_seventeenth`, 27 checks). Layout figures below are of
+the thirteenth build unless a row names another run. `signoff/pending`
+lists every miss of the sign-off runs and of the project's own scripts.
 While a row stands, the design is not signed off.
 
 ## RTL freeze
@@ -66,7 +53,7 @@ While a row stands, the design is not signed off.
 The RTL of both levels is frozen at commit `ac15bf8`. An RTL change from
 now on needs a reason from a report, a review finding or a failing test,
 given in its commit message and in the run record that shows it. Since the
-freeze, eleven changes were made, each with its reason in
+freeze, twelve changes were made, each with its reason in
 `runs/rtl_fixes.rst` and its commit:
 
 - `ff961a6`: the partition holds its decoded words while its record queue
@@ -111,6 +98,10 @@ freeze, eleven changes were made, each with its reason in
   and port 1's buffer reads the upper half of its head through a copy of
   the pick (the sixteenth top build's three worst groups after its first
   detailed route, -142.3 ps).
+- `705afc7`: the decoded-data ports keep their credits per link, three
+  for each link and port in 12-entry buffers, and return at most one per
+  cycle while fewer than four deliverable words wait (failing bench runs
+  `hol_credit` and `hol_block`); the top gains a ninth scan chain.
 
 ## Targets and results
 
@@ -133,9 +124,9 @@ figures come from a clean-clone run of `.ci/run` on `7cad76f`.
 | Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 | run `top_route_thirteenth` |
 | Channels between partitions | at most 10 um | 9.97 um | `make targets-top` |
 | Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 801 (6,360 flops); top 8 of at most 1,498 (11,979 flops); the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's 40 chains (its own 8 and the four partitions' 32, 37,419 flops) shift on its final netlist | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth` |
-| Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.83 ns in the workload, 12.70 ns in the reset run, 11.86 ns with a link moving between the ports, 13.55 ns with one to four links on random ports, 11.90 ns with the store full, 11.82 and 11.81 ns for the other links while one link is held (seed 1); `hol_credit` fails (see Open items) | `make bench` on `2637917` |
-| Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.4% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.766 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | run `link_signoff_delim` |
-| Bench runs | every run passes | 12 of 12 runs in sign-off's list (23 tests, 30.6 s of runs in the CI run of `7cad76f` against the 40 s that keeps gate-level simulation and mutants quick) and `link_powerup` in its own build; `hol_credit` and `hol_block` fail (`make bench-findings`) | `.ci/run` on `d721018`, `make bench` on `9a1928e` |
+| Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.79 ns in the workload, 12.81 ns in the reset run, 11.86 ns with a link moving between the ports, 14.62 ns with one to four links on random ports, 11.90 ns with the store full, 11.81 to 13.72 ns for the ready links while one link is held (`hol_record`, `hol_credit`, `hol_block`), all at seed 1; over seeds 1 to 30 at most 15.36 ns (`reset_core`), 15.02 ns (`port_move`), 13.75 ns (`workload`) | `make bench` on `705afc7` with the bench of the next commit |
+| Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.6% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.886 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | `make bench` on `705afc7` with the bench of the next commit |
+| Bench runs | every run passes | all 22 runs of `make bench` (32.8 s) and `link_powerup` in its own build; sign-off's list holds all 22 in 13 runs | `make bench` on `705afc7` with the bench of the next commit |
 | Gate-level simulation | the bench passes on both netlists | partition 16 of 16; top 24 of 24 on the synthesized and final netlists | runs `link_signoff_delim`, `top_signoff_thirteenth` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `7cad76f` |
 | Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.2% | `.ci/run` on `7cad76f` |
@@ -161,7 +152,6 @@ models Debian's `rumur` package.
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through global placement with its constraints and floorplan checks, and the early sign-off of both levels |
 | `make bench` | builds the bench with Verilator and runs every test; `link_powerup`, which sets power-up states inside the design, runs in a build of its own |
-| `make bench-findings` | runs `hol_credit` and `hol_block`, the bench runs of the head-of-line fault that is only partly mended, which fail on the current RTL |
 | `make model` | runs the Murphi models of the reorder protocol (outside CI, about ten minutes) |
 | `make link`, `make top`, `make` | synthesis, floorplan, power grid, scan and placement of each level, with timing reports in `build/` |
 | `make link-final`, `make top-final` | clock tree, routing, fill and GDS of each level; the partition's views from its routed database, which every stage of the top reads; the top is routed twice, with a hold repair between the routes on margins from the first route's extraction (`flow/route_hold.tcl`) |
@@ -194,13 +184,12 @@ Every miss of a sign-off run and of the project's own scripts stands in
 - The RTL of `7cad76f` takes the intake entries and the page chains' ends
   off their gated branches, registers the page release decision's holds
   and splits port 1's head read. Its seventeenth build placed at -145.8 ps
-  (the page chains' next pointers now lead), routed globally with one
-  overflowed edge, setup +5.2 ps and hold -25.4 ps at FF after repair, and
-  was in its first detailed route when this pass landed; its hold, ECO and
-  sign-off are still to run. The top's 12,000 flops fill its eight scan chains of
-  1,500, so port 0's buffer has no copy of its pick. The new comparison of
-  arriving records in the page release decision survives its removal in
-  every bench run (`runs/rtl_fixes.rst`).
+  (the page chains' next pointers now lead) and routed globally with one
+  overflowed edge, setup +5.2 ps and hold -25.4 ps at FF after repair. It
+  stopped in its first detailed route, when the machine that held its build
+  folder was replaced, and was not resumed, since `705afc7` changes the
+  RTL. The new comparison of arriving records in the page release decision
+  survives its removal in every bench run (`runs/rtl_fixes.rst`).
 - The top's registers sit at 603.5 ps latest against 590 ps and spread over
   115.1 ps against 100 ps; the partitions' clock pins at 243.6 ps against
   the 240 ps left beside the partition's 350 ps; the partition's
@@ -228,21 +217,15 @@ Every miss of a sign-off run and of the project's own scripts stands in
   also runs its repair passes in that step's session, where it stopped the
   probe's first try (`RSZ-0074`); it must be limited to the routing stage
   before the step can be used.
-- Head-of-line blocking is only partly mended (design review of the
-  record back-pressure, finding 1). Records and words of other links pass
-  a held link's (bench runs `hol_latency` and `hol_record` pass), but the
-  pool may spend every credit of a port on the held link's words, which
-  then fill the buffer, and the other links' words wait in the pool. Bench
-  runs `hol_credit` (every job on `dec0`: link 1 gets 2 of at least 26
-  PPDUs acknowledged in a 3 us stall) and `hol_block` fail and run by
-  `make bench-findings`, outside sign-off's list. Ending it needs a record
-  store at the top as large as the payload store's MPDU count (about 960
-  records of 45 bits, a memory beyond the twelve SRAM macros of the
-  requirements), per-link credits on the decoded-data ports (a change to
-  the ports that the pool drives), or dropping a record of another TID
-  that finds its release queue full (a loss that the interface
-  specification now rules out). Each is a change to the requirements or to
-  the specification's promise, and none is made here.
+- The review of the per-link credits (design review, section "Review of
+  the per-link credits") leaves two findings open. When several held
+  links are released together on one port, a ready link's words that reach
+  that port in the next cycles wait behind up to nine released words, and
+  its ack latency can exceed 16.28 ns (about 20.4 ns in the review's case of
+  three links). When one port carries two links' words alternately, as
+  can happen after a core reset, the two heads need the same payload bank
+  two cycles in three and the top writes about 1.33 words per cycle, not
+  two. Neither case is in a bench run yet.
 - At power-up, `lnkN_evt_ready` and `lnkN_bmp_valid` can show their
   power-up values for up to 4 `lclkN` cycles after `lclkN` starts, because
   no flip-flop has an asynchronous clear; the interface specification
@@ -294,8 +277,8 @@ Every miss of a sign-off run and of the project's own scripts stands in
   (`runs/top_closure.rst`).
 - The top is about three times its size estimate (reorder buffer about
   30,000 cells, port buffers and job queues most of the rest), and its
-  11,996 flops (synthesis of the current RTL, which adds a copy of port 1's
-  head pick) leave 4 to spare in its eight chains of 1,500.
+  13,267 flops (synthesis of `705afc7`) leave 233 to spare in its nine
+  chains of 1,500.
 - The bench's reset run passes on the earlier, faulty reset handshake,
   which fails only on link resets of one or two `lclk` cycles, shorter than
   the three cycles the interface specification requires
