@@ -62,10 +62,15 @@ set sram_halo 1.0
 set stack_gap_rows 2
 
 # The decoded-data buffers' registers are fenced into a strip at the foot of
-# the logic band, centred under the partitions' row
+# the logic band, centred under the partitions' row. With the per-link
+# credits' twelve entries a port, 3,872 registers at a density of 0.5 took a
+# strip 20.25 um tall, two thirds of the band, and the placer pushed the
+# window's record logic into the north strip, 125 um from its registers
+# (-579.9 ps after placement, run top_route_eighteenth). At 0.75 the strip is
+# about 13.5 um tall again, as it was for the eight-entry buffers.
 set band_fence_registers u_dec_in.*
 set band_fence_width 140.0
-set band_fence_density 0.5
+set band_fence_density 0.75
 # Fencing each payload pair's muxes into its channel emptied the channels of
 # other logic in global placement, and the page chain's registers spread
 # until its paths missed by 520 ps after placement (runs/top_closure.rst)
