@@ -801,3 +801,80 @@ safe page has moved past it, or once the link was reset, and in neither case
 does the bench send a record that starts in that page, so no run reaches the
 guard. Whether any legal input can is not settled. The guard stays, and the
 surviving case is listed among the open items.
+
+Credits by link on the decoded-data ports (``705afc7``)
+-------------------------------------------------------
+
+A held link's words could take every entry of a port buffer. Each port had
+eight entries and returned one credit for each word that left it, and the
+pool may spend any credit on any link. Once a link's partition held
+``dw_ready`` at 0, its words stayed in the buffer with their credits, and
+the pool went on spending the port's credits on that link until all eight
+entries were its words. The ready links then got no word on that port
+until the hold ended. On the RTL of ``31b5fa8`` the bench's ``hol_credit``
+run (every job on ``dec0``) failed with 2 of at least 26 of link 1's PPDUs
+acknowledged during a 3 us stall, and ``hol_block`` failed with ``dec1``
+returning no credit for 4,007 cycles and 14 of 32 agreement PPDUs not
+delivered by the end of the stall.
+
+The credits are now kept for each link and port, three each, and each
+buffer has twelve entries, so a held link fills at most its own three and
+the pool runs out of that link's credits alone. The first version returned
+each credit in the cycle after its word left. Its review (design review,
+section "Review of the per-link credits") showed that a buffer shared by
+busy links then stays full, since each link refills its entries as soon as
+its credits return, and the bench agreed: ``port_move`` failed on that
+version with an ack latency of 16.317 ns, link 3's last word having waited
+behind four older words and a bank conflict, six cycles in all. The port
+now returns at most one credit per cycle, to the owed links in turn, and
+only while fewer than four words of links that may leave are stored,
+arriving or called by the credit that it returns in that cycle. A removal
+makes its link owed in the same cycle, so a lone link still gets its
+credit in the next cycle and runs at one word per cycle on three credits.
+The old four-cycle hold of every credit is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run (seed 1)
+     - ``31b5fa8``, old bench
+     - ``705afc7``, bench of ``027af32``
+   * - ``hol_credit``
+     - fails, 2 PPDUs of link 1 acknowledged in the stall
+     - passes, 55 acknowledged, latency 11.812 ns
+   * - ``hol_block``
+     - fails, ``dec1`` silent for 4,007 cycles
+     - passes, latency 13.720 ns, ready links silent at most 4 cycles
+   * - ``workload`` ack latency, words per cycle
+     - 12.826 ns, 0.766
+     - 12.791 ns, 0.886
+   * - ``reset_core`` ack latency
+     - 12.704 ns
+     - 12.814 ns
+   * - ``port_move`` latency with one to four links
+     - 13.551 ns
+     - 14.617 ns
+
+Over seeds 1 to 30 the worst ack latencies were 15.356 ns in
+``reset_core``, 15.022 ns in ``port_move`` and 13.749 ns in ``workload``,
+and every run passed. The bench now keeps its pool's credits by link and
+port and checks from the ports that each link's credits returned less its
+words taken stays within 0 to 3 and that a port returns at most one credit
+per cycle. An overspending pool and extra credits forced onto ``dec1`` each
+made it fail in scratch copies.
+
+The buffers' registers and clock gates grew from 2,579 to 3,872, and the
+top from 12,000 flops to 13,267 after synthesis, so the top has a ninth
+scan chain
+(``scan_in[40]``, ``scan_out[40]``). The first placement of the change
+(run ``top_route_eighteenth``) missed setup by 579.9 ps: the fence strip
+that holds the buffers' registers at a density of 0.5 grew to 20.25 um, two
+thirds of the band's height, and the window's record logic was placed in
+the north strip, 125 um from its registers. The strip now has a density of
+0.75 (``5d65617``).
+
+Two of the review's findings stay open: words released by a hold of several
+links leave ahead of a ready link's words that reach the port after them,
+and when one port carries two links' words alternately after a core reset
+the two heads need the same bank two cycles in three, so the top writes
+about 1.33 words per cycle.

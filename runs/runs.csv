@@ -147,3 +147,5 @@ top_signoff_sixteenth,mlrx_top,signoff,-92.2,-2928.0,-6.4,,41,10531,,SIGNOFF FAI
 top_route_seventeenth,mlrx_top,cts,-9.5,-42.7,-13.7,,not routed,10317,67170,tree stage repair from -315.5 ps (release engine read gate enable) over 1907 endpoints to -8.4 ps on 11 in about 50 minutes; hold +11.4 slow and +10.0 fast after the test modes with 2980 hold cells (304.1 um2) 67453 cells and 75.26%; mean register arrival 490.2 ps slow (latest 596.6 ps)
 top_route_seventeenth,mlrx_top,route_global,5.2,0.0,-25.4,1 (global route),not routed,10641,69570,first routes with no overflow and setup -128.1 / hold -33.1 ps fast before repair (sixteenth build: 325 edges and -261.9 / -102.3); setup repair to +19.0 on its own count then hold repair; after the incremental reroutes one overflowed edge (x 197.2 y 106.6) and hold -1.5 slow -25.4 fast (TNS -59.2); 4165 hold cells 421.6 um2; utilization 75.66%; stage 06:55 to 07:50; first detailed route started 07:50
 link_signoff_seventeenth,mlrx_link,signoff,5.7,,6.8,,0,4964,26724,SIGNOFF PASS (27 passed) on the unchanged partition of link_route_delim in the clean clone of the seventeenth top build at c43c05d; the first run there at 7cad76f failed gatesim (the top's new copy assertion at 0 ns with random initial values) and passed the other 26 checks
+top_route_seventeenth,mlrx_top,route_first,,,,,not finished,,,first detailed route stopped when the machine that held the clone's build folder was replaced; not resumed since 705afc7 changes the RTL
+top_route_eighteenth,mlrx_top,place,-579.9,-166695.7,20.1,,not routed,,66833,clean clone of 705afc7 (per-link credits; 12-entry port buffers); 58305 cells and 13267 flops after synthesis in nine chains of 1474 or 1475; the decoded-data fence strip at density 0.5 took 20.25 of the band's 31.6 um and the window's record logic went to the north strip (u_rob.u_select.other_count to u_rob.u_window.r_sn_q; 26 levels); utilization 75.39%; stopped in its tree stage

@@ -3,9 +3,10 @@
 # Reads the ports of the top module of a netlist and writes the testbench's
 # include file: idle input drivers, output wires, the instance, the list of
 # control outputs and their links. Ready inputs idle at 1 and every
-# other input at 0. Every one-bit output counts as a control output, and
-# wider outputs are data, which are only reported. An output named lnkN_*
-# belongs to link N's clock.
+# other input at 0. Every one-bit output counts as a control output, and so
+# does every bit of a credit bus (one credit bit for each link); other wider
+# outputs are data, which are only reported. An output named lnkN_* belongs
+# to link N's clock.
 import re
 import sys
 
@@ -37,6 +38,8 @@ for direction, high, low, name in ports:
         lines.append(f"wire {vector}{name};")
         if width == 1:
             controls.append(name)
+        elif name.endswith("_credit"):
+            controls += [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
         else:
             data.append((name, width))
 

@@ -123,7 +123,7 @@ figures come from a clean-clone run of `.ci/run` on `7cad76f`.
 | Partition die | 62 x 107 um (plan); at most 8,260 um2 (outline goal) | 68.796 x 118.260 um, 8,136 um2 | run `link_signoff_delim` |
 | Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 | run `top_route_thirteenth` |
 | Channels between partitions | at most 10 um | 9.97 um | `make targets-top` |
-| Scan chains | at most 1,500 flops each, 8 per level | partition 8 chains of at most 801 (6,360 flops); top 8 of at most 1,498 (11,979 flops); the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's 40 chains (its own 8 and the four partitions' 32, 37,419 flops) shift on its final netlist | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth` |
+| Scan chains | at most 1,500 flops each, 8 per partition; the top as many as its flops need | partition 8 chains of at most 801 (6,360 flops); top 9 of 1,474 or 1,475 (13,267 flops) as stitched at global placement in run `top_route_eighteenth`; the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's chains were last shifted on the thirteenth build (its own 8 and the four partitions' 32, 37,419 flops) | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth`, `top_route_eighteenth` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.79 ns in the workload, 12.81 ns in the reset run, 11.86 ns with a link moving between the ports, 14.62 ns with one to four links on random ports, 11.90 ns with the store full, 11.81 to 13.72 ns for the ready links while one link is held (`hol_record`, `hol_credit`, `hol_block`), all at seed 1; over seeds 1 to 30 at most 15.36 ns (`reset_core`), 15.02 ns (`port_move`), 13.75 ns (`workload`) | `make bench` on `705afc7` with the bench of the next commit |
 | Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.6% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.886 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | `make bench` on `705afc7` with the bench of the next commit |
 | Bench runs | every run passes | all 22 runs of `make bench` (32.8 s) and `link_powerup` in its own build; sign-off's list holds all 22 in 13 runs | `make bench` on `705afc7` with the bench of the next commit |
