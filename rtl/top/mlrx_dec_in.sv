@@ -64,9 +64,12 @@ module mlrx_dec_in (
   logic [1:0]            taken;
   logic [1:0][3:0][1:0]  credit_owed;
   logic [1:0][1:0]       credit_turn;
-  logic [1:0][3:0]       credit_removed;
+  logic [1:0][3:0]       credit_head;
   logic [1:0][3:0]       credit_due;
-  logic [1:0][3:0]       credit_grant;
+  logic [1:0][3:0]       credit_grant_kept;
+  logic [1:0][3:0]       credit_grant_removed;
+  logic [1:0][3:0][1:0]  credit_owed_kept;
+  logic [1:0][3:0][1:0]  credit_owed_removed;
   logic [1:0]            credit_open;
   logic [1:0][3:0]       queued;
 
@@ -170,21 +173,44 @@ module mlrx_dec_in (
   // partition, while a lone link gets its credit in the cycle after its
   // word leaves, as its rate of one word per cycle needs. After reset each
   // link is owed its three.
+  function automatic logic [3:0] next_in_turn(logic [3:0] due, logic [1:0] turn);
+    logic [3:0] pick;
+    pick = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (due[2'(turn + 2'(k))]) begin
+        pick = 4'(1) << (turn + 2'(k));
+      end
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [1:0] turn_after(logic [3:0] pick, logic [1:0] turn);
+    logic [1:0] next;
+    next = turn;
+    for (int n = 0; n < 4; n++) begin
+      if (pick[n]) begin
+        next = 2'(n + 1);
+      end
+    end
+    return next;
+  endfunction
+
+  // Prepare both outcomes of the head's removal
+  // The removal is decided late, by the payload store's bank arbitration,
+  // so the grant, the owed counts and the turn are worked out for a removal
+  // and for none from registers, and the removal only selects.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      for (int n = 0; n < 4; n++) begin
-        credit_removed[p][n] = remove[p] && head_link[p] == 2'(n);
-        credit_due[p][n]     = |credit_owed[p][n] || credit_removed[p][n];
-      end
       credit_open[p] = 32'(queued[p]) + 32'(dec_valid[p]) + 32'(|dec_credit[p]) < QueueLimit;
-      credit_grant[p] = '0;
-      for (int k = 3; k >= 0; k--) begin
-        if (credit_due[p][2'(credit_turn[p] + 2'(k))]) begin
-          credit_grant[p] = 4'(1) << (credit_turn[p] + 2'(k));
-        end
+      for (int n = 0; n < 4; n++) begin
+        credit_head[p][n] = head_valid[p] && head_link[p] == 2'(n);
+        credit_due[p][n]  = |credit_owed[p][n];
       end
-      if (!credit_open[p]) begin
-        credit_grant[p] = '0;
+      credit_grant_kept[p]    = credit_open[p] ? next_in_turn(credit_due[p], credit_turn[p]) : '0;
+      credit_grant_removed[p] = credit_open[p] ? next_in_turn(credit_due[p] | credit_head[p], credit_turn[p]) : '0;
+      for (int n = 0; n < 4; n++) begin
+        credit_owed_kept[p][n]    = credit_owed[p][n] - 2'(credit_grant_kept[p][n]);
+        credit_owed_removed[p][n] = credit_owed[p][n] + 2'(credit_head[p][n]) - 2'(credit_grant_removed[p][n]);
       end
     end
   end
@@ -196,15 +222,15 @@ module mlrx_dec_in (
       dec_credit  <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        for (int n = 0; n < 4; n++) begin
-          credit_owed[p][n] <= credit_owed[p][n] + 2'(credit_removed[p][n]) - 2'(credit_grant[p][n]);
+        if (remove[p]) begin
+          credit_owed[p] <= credit_owed_removed[p];
+          credit_turn[p] <= turn_after(credit_grant_removed[p], credit_turn[p]);
+          dec_credit[p]  <= credit_grant_removed[p];
+        end else begin
+          credit_owed[p] <= credit_owed_kept[p];
+          credit_turn[p] <= turn_after(credit_grant_kept[p], credit_turn[p]);
+          dec_credit[p]  <= credit_grant_kept[p];
         end
-        for (int n = 0; n < 4; n++) begin
-          if (credit_grant[p][n]) begin
-            credit_turn[p] <= 2'(n + 1);
-          end
-        end
-        dec_credit[p] <= credit_grant[p];
       end
     end
   end
