@@ -303,7 +303,9 @@ go out, a word dropped at a flush, and the record queue's bound.
        D's words that reach the port in the cycles after the release can
        wait behind up to nine of them. This stays open.
      - bench ``workload``, ``reset_core`` and ``port_move`` (ack latency
-       with several links on a port); the release case is open
+       with several links on a port); ``hol_release`` (three holds
+       released at once), which fails (20.3 ns) and runs by ``make
+       bench-findings``, outside sign-off's list
    * - 2
      - After a core reset every page chain starts at bank 0. With A and B
        alternating word by word on ``dec0`` and C and D on ``dec1``, the
@@ -324,7 +326,8 @@ go out, a word dropped at a flush, and the record queue's bound.
        another link and bank in its place, a change to the head pick that
        has not been made. The pool's usual order, one job's words in a row
        on one port, is not affected.
-     - open
+     - bench ``bank_step``, which fails (1.335 words per cycle) and runs by
+       ``make bench-findings``, outside sign-off's list
    * - 4
      - The credit loop covers one word per cycle only if the pool sends in
        the cycle after the edge that samples a credit. A pool that needs

@@ -877,4 +877,20 @@ Two of the review's findings stay open: words released by a hold of several
 links leave ahead of a ready link's words that reach the port after them,
 and when one port carries two links' words alternately after a core reset
 the two heads need the same bank two cycles in three, so the top writes
-about 1.33 words per cycle.
+about 1.33 words per cycle. The bench runs ``hol_release`` and
+``bank_step`` were written for them from the specification, and both fail
+on ``4cfa89e`` (``make bench-findings``)::
+
+    CHECK FAIL at 5209.018 ns: link 3: ack latency 16.330 ns from the last decoded word at 5192.688 ns, limit 16.282 ns
+    CHECK FAIL at 10148.465 ns: bank_step: top took 1.335 decoded words per cycle with two links alternating on each port, expected two
+
+``hol_release`` reaches 20.29 ns at seed 1 (20.16 to 20.29 ns over seeds
+1 to 10), and nothing is lost. ``bank_step`` meets the ack latency
+(13.78 ns) at 1.335 words per cycle on every seed from 1 to 10.
+
+The tree stage of the eighteenth build's second try stopped its repair at
+-161.7 ps on the credit logic's owed counts, which the late removal from
+the payload store's bank arbitration reached through the grant. Since
+``4cfa89e`` the grant, the owed counts and the turn are worked out from
+registers for a removal and for none, and the removal only selects. The
+bench gave the same figures in all 22 runs.

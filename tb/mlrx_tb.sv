@@ -137,7 +137,7 @@ module mlrx_tb;
   string test_names [$] = '{"workload", "errors", "window", "store_full", "reset_core", "reset_link", "backpressure", "short_mpdu",
                             "mac_stall", "hol_block", "bar_race", "std_delim", "link_powerup", "ack_drop", "hol_latency",
                             "bar_ack", "reg_reset", "hol_record", "hol_credit", "port_move", "reg_cut", "hole_skip",
-                            "nopage_bank"};
+                            "nopage_bank", "hol_release", "bank_step"};
   string test_queue [$];
   string test_list = "workload";
   string start_label = "after power-up";
@@ -5123,6 +5123,364 @@ module mlrx_tb;
     checkpoint("nopage_bank: after the full store", 0, 0);
   endtask
 
+  // Words of the PPDU at the head of link l's pool queue still to be sent,
+  // or -1 while the pool has no job of that link
+  function automatic int ppdu_words_left(int l);
+    Job job;
+    if (pool_q[l].items.size() == 0)
+      return -1;
+    job = pool_q[l].items[0];
+    return job.ppdu.words.size() - job.first_word - job.issued;
+  endfunction
+
+  // A PPDU of twelve 30-byte other-TID MPDUs of link l on dec0, jobs of four
+  // words. The shortest MPDUs leave the release engine fastest, so the
+  // links that such records hold are released within a few cycles.
+  function automatic Ppdu send_other_least(int l);
+    Elem elems [$];
+    Ppdu p;
+    for (int i = 0; i < 12; i++)
+      elems.push_back(mpdu_elem(rand_range(0, 4095), (model.tid + rand_range(1, 15)) % 16, 30));
+    p = send(l, elems, 4);
+    foreach (p.jobs[j])
+      p.jobs[j].port = 0;
+    return p;
+  endfunction
+
+  Ppdu stream_sent [$];
+  Ppdu held_sent [$];
+  int stream_sn = 0;
+  int stream_shift = 0;
+
+  // Keep three PPDUs of link 3 open on dec0, each of four agreement MPDUs
+  // and 976 bytes. The shift moves the end of the third MPDU, and so the
+  // time of its record, against the end of the PPDU.
+  function automatic void feed_stream();
+    Elem elems [$];
+    Ppdu p;
+    if (open_ppdu[3].items.size() >= 3)
+      return;
+    elems.push_back(good(stream_sn, 240));
+    elems.push_back(good(stream_sn + 1, 240));
+    elems.push_back(good(stream_sn + 2, 240 + stream_shift));
+    elems.push_back(good(stream_sn + 3, 240 - stream_shift));
+    p = send(3, elems, 16);
+    foreach (p.jobs[j])
+      p.jobs[j].port = 0;
+    stream_sn += 4;
+    stream_sent.push_back(p);
+  endfunction
+
+  // Links 0 to 2 are held on dec0 with their entries full while link 3
+  // streams on dec0, and the MAC then releases all three at once. Link 3's
+  // PPDU end meets the release at a different point in each case: the first
+  // cases step it through the whole PPDU, the others aim it at the cycle in
+  // which the last case saw link 3's credits stop after the release.
+  task automatic test_hol_release();
+    int sweep_cases = 16;
+    int aimed_cases = 30;
+    int cases = sweep_cases + aimed_cases;
+    int hold_quiet = 64;
+    int hold_limit = 8000;
+    int after_cycles = 200;
+    // A word of a ready link leaves its port buffer within a few cycles, so
+    // a link that gets no credit of a port back for 100 cycles is held there
+    int silence_limit = 100;
+    int silent [4];
+    int worst_silent = 0;
+    longint returns_at [4];
+    bit [3:0] held;
+    int lead;
+    int length;
+    int first;
+    int answered;
+    int judged = 0;
+    int near_release = 0;
+    int other_sent = 0;
+    int other_released = 0;
+    int dropped_at;
+    int worst_lead = -1;
+    int stop_at;
+    int stop_seen = -1;
+    int w;
+    real t_ready;
+    real ppdu_worst;
+    real worst = 0.0;
+    Ppdu p;
+    Ppdu case_stream [$];
+
+    phase("hol_release: reset values and setup");
+    start(5);
+    det_mode = 1;
+    win_from_sends = 0;
+    win_span = 0;
+    sn_lead = 0;
+    pool_rate = 100;
+    switch_pct = 0;
+    lport = '{0, 0, 0, 0};
+    stream_sent.delete();
+    held_sent.delete();
+
+    for (int k = 0; k < cases && !phase_broken; k++) begin
+      phase($sformatf("hol_release: case %0d, tready 0, links 0 to 2 send other-TID MPDUs on dec0 until all three are held, link 3 streams behind a hole",
+                      k));
+      axi_mode = READY_HOLD;
+      model.other_may_drop = 1;
+      latency_waived_links = 4'h7;
+      cycles(4);
+      w = model.ws;
+      win_lo = w;
+      stream_sn = w + 1;
+      stream_shift = 16 * (k / 2 % 7);
+      dropped_at = model.exp_dropped;
+      first = stream_sent.size();
+      clear_fewest();
+      silent = '{0, 0, 0, 0};
+      returns_at[0] = credit_returns[0][0];
+      returns_at[1] = credit_returns[0][1];
+      returns_at[2] = credit_returns[0][2];
+      returns_at[3] = credit_returns[0][3];
+      held = 4'h0;
+
+      // hold links 0 to 2
+      for (int c = 0; c < hold_limit && held != 4'h7; c++) begin
+        for (int l = 0; l < 3; l++)
+          if (!held[l] && phy_q[l].items.size() < 4 && open_ppdu[l].items.size() < 3)
+            held_sent.push_back(send_other_least(l));
+        feed_stream();
+        cycles(1);
+        for (int l = 0; l < 4; l++) begin
+          if (credit_returns[0][l] != returns_at[l] || credit[0][l] == LINK_CREDITS)
+            silent[l] = 0;
+          else
+            silent[l]++;
+          returns_at[l] = credit_returns[0][l];
+          if (l < 3)
+            held[l] = silent[l] >= hold_quiet && credit[0][l] == 0;
+        end
+        if (silent[3] > worst_silent)
+          worst_silent = silent[3];
+      end
+      for (int l = 0; l < 3; l++)
+        check(held[l] && link_out_of_credits(l) && most_entries(0, l) == LINK_CREDITS,
+              $sformatf("hol_release: case %0d, link %0d not held on dec0 with its %0d entries after %0d cycles (%s, at most %0d of its words in the buffer)",
+                        k, l, LINK_CREDITS, hold_limit, credit_text(), most_entries(0, l)));
+      if (held != 4'h7) begin
+        broken($sformatf("hol_release: case %0d, links 0 to 2 not held together", k));
+        break;
+      end
+      pool_hold = 4'h7;
+
+      // Release when link 3 has lead words of its PPDU still to send
+      length = stream_sent[stream_sent.size() - 1].words.size();
+      if (k < sweep_cases || stop_seen < 0)
+        lead = 1 + (4 * k + seed) % length;
+      else
+        lead = stop_seen - 1 + k % 2;
+      if (lead < 1)
+        lead = 1;
+      if (lead > length)
+        lead = length;
+      for (int c = 0; c < 4 * length && ppdu_words_left(3) != lead; c++) begin
+        feed_stream();
+        cycles(1);
+      end
+      check(ppdu_words_left(3) == lead,
+            $sformatf("hol_release: case %0d, link 3 never had %0d words of its PPDU left to send", k, lead));
+      note($sformatf("hol_release: case %0d, tready to 1 with %0d words of link 3's PPDU still to send, %s", k, lead,
+                     credit_text()));
+      axi_mode = READY_ALWAYS;
+      t_ready = $realtime;
+      stop_at = -1;
+      for (int c = 1; c <= after_cycles; c++) begin
+        feed_stream();
+        cycles(1);
+        if (credit_returns[0][3] != returns_at[3] || credit[0][3] == LINK_CREDITS) begin
+          silent[3] = 0;
+        end else begin
+          silent[3]++;
+          if (stop_at < 0)
+            stop_at = c;
+        end
+        returns_at[3] = credit_returns[0][3];
+        if (silent[3] > worst_silent)
+          worst_silent = silent[3];
+      end
+
+      // Let link 3's last PPDUs finish and their bitmaps come
+      for (int c = 0; c < 2000 && open_ppdu[3].items.size() > 0; c++)
+        cycles(1);
+      check(open_ppdu[3].items.size() == 0,
+            $sformatf("hol_release: case %0d, %0d PPDUs of link 3 not taken within 2,000 cycles", k, open_ppdu[3].items.size()));
+      cycles(100);
+      case_stream.delete();
+      for (int i = first; i < stream_sent.size(); i++) begin
+        case_stream.push_back(stream_sent[i]);
+        if (stream_sent[i].t_end >= t_ready - 4.0 * core_period && stream_sent[i].t_end < t_ready + 120.0 * core_period)
+          near_release++;
+      end
+      ppdu_worst = ppdu_ack_worst($sformatf("hol_release: case %0d, link 3", k), case_stream, answered);
+      judged += answered;
+      if (stop_at > 0)
+        stop_seen = stop_at;
+      note($sformatf("hol_release: case %0d, link 3's credits first stopped %0d cycles after tready rose; %0d of %0d PPDUs of link 3 acknowledged, worst ack latency %0.3f ns, limit %0.3f ns",
+                     k, stop_at, answered, case_stream.size(), ppdu_worst, latency_limit));
+      require_count($sformatf("hol_release: case %0d, PPDUs of link 3 acknowledged", k), answered, case_stream.size());
+      if (ppdu_worst > worst) begin
+        worst = ppdu_worst;
+        worst_lead = lead;
+      end
+
+      phase($sformatf("hol_release: case %0d, the hole filled, every MPDU leaves", k));
+      pool_hold = 4'h0;
+
+      // Fill the hole with 4 to 11 words, which moves link 3's page position for the next case
+      p = send_sns(3, '{w}, 60 + 16 * (k % 8), 16);
+      p.jobs[0].port = 0;
+      checkpoint($sformatf("hol_release: case %0d", k));
+      latency_waived_links = 4'h0;
+      model.other_may_drop = 0;
+      check(model.exp_dropped == dropped_at,
+            $sformatf("hol_release: case %0d, %0d records dropped", k, model.exp_dropped - dropped_at));
+    end
+
+    foreach (held_sent[i]) begin
+      other_sent += held_sent[i].copies.size();
+      foreach (held_sent[i].copies[c])
+        if (held_sent[i].copies[c].released)
+          other_released++;
+    end
+    note($sformatf("hol_release: %0d PPDUs of link 3 judged, %0d of them ending from 4 cycles before to 120 after tready rose, worst ack latency %0.3f ns with %0d words left at the release",
+                   judged, near_release, worst, worst_lead));
+    note($sformatf("hol_release: %0d of %0d other-TID MPDUs of links 0 to 2 released, longest credit silence of link 3 %0d cycles",
+                   other_released, other_sent, worst_silent));
+    $display("FIGURE hol_release_latency_ns %0.3f", worst);
+    check(other_released == other_sent,
+          $sformatf("hol_release: %0d of %0d other-TID MPDUs of links 0 to 2 never released", other_sent - other_released,
+                    other_sent));
+    check(worst_silent <= silence_limit,
+          $sformatf("hol_release: dec0 returned no credit of link 3 for %0d cycles with its words in the buffer, limit %0d",
+                    worst_silent, silence_limit));
+    require_count("hol_release: PPDUs of link 3 acknowledged", judged, 5 * cases);
+    require_count("hol_release: PPDUs of link 3 ending around the release", near_release, cases);
+    check(worst <= latency_limit + 0.001,
+          $sformatf("hol_release: link 3 ack latency %0.3f ns around the release of links 0 to 2, limit %0.3f ns", worst,
+                    latency_limit));
+  endtask
+
+  // After a core reset every link's page chain starts at bank 0. Links 0
+  // and 1 alternate word by word on dec0 and links 2 and 3 on dec1, so the
+  // two buffer heads ask for the same bank in step.
+  task automatic test_bank_step();
+    int rounds = 3;
+    int ppdus = 3;
+    int mpdus = 4;
+    int settle_cycles = 40;
+    int window_cycles = 400;
+    int sn;
+    int answered;
+    int starved;
+    int repeats [2];
+    int words_seen [2];
+    int last_link [2];
+    real rate;
+    real lowest_rate = 2.0;
+    real ppdu_worst;
+    real worst = 0.0;
+    Elem elems [$];
+    Ppdu p;
+    Ppdu sent [$];
+
+    for (int r = 0; r < rounds; r++) begin
+      phase($sformatf("bank_step: round %0d, core reset", r));
+      fresh_start(2);
+      det_mode = 0;
+      win_from_sends = 1;
+      win_lo = model.ws;
+      sn_lead = 0;
+      pool_rate = 100;
+      switch_pct = 0;
+      lport = '{0, 0, 1, 1};
+
+      phase($sformatf("bank_step: round %0d, links 0 and 1 alternate on dec0 and links 2 and 3 on dec1, %0d PPDUs of %0d MPDUs of 400 to 600 bytes each",
+                      r, ppdus, mpdus));
+      pool_hold = 4'hF;
+      sn = model.ws;
+      sent.delete();
+      for (int i = 0; i < ppdus; i++) begin
+        for (int l = 0; l < 4; l++) begin
+          elems.delete();
+          for (int m = 0; m < mpdus; m++)
+            elems.push_back(good(sn + 4 * m + l, rand_range(400, 600)));
+          p = send(l, elems, 16);
+          foreach (p.jobs[j])
+            p.jobs[j].port = l / 2;
+          sent.push_back(p);
+        end
+        sn += 4 * mpdus;
+      end
+
+      // Start all four links in one cycle
+      for (int c = 0; c < 2000 && !(link_sendable(0) && link_sendable(1) && link_sendable(2) && link_sendable(3)); c++)
+        cycles(1);
+      check(link_sendable(0) && link_sendable(1) && link_sendable(2) && link_sendable(3),
+            $sformatf("bank_step: round %0d, the first jobs of the four links not in the pool within 2,000 cycles", r));
+      pool_hold = 4'h0;
+      cycles(settle_cycles);
+
+      // Count the words taken over a steady window
+      measure_on = 1;
+      measure_cycles = 0;
+      measure_words = 0;
+      measure_link_words = '{0, 0, 0, 0};
+      starved = 0;
+      repeats = '{0, 0};
+      words_seen = '{0, 0};
+      last_link = '{-1, -1};
+      for (int c = 0; c < window_cycles; c++) begin
+        cycles(1);
+        for (int q = 0; q < 2; q++) begin
+          if (dec_valid[q] && drive_job[q] != null) begin
+            words_seen[q]++;
+            if (drive_job[q].link == last_link[q])
+              repeats[q]++;
+            last_link[q] = drive_job[q].link;
+          end
+          if (!link_sendable(2 * q) || !link_sendable(2 * q + 1))
+            starved++;
+        end
+      end
+      measure_on = 0;
+      rate = 1.0 * measure_words / measure_cycles;
+      if (rate < lowest_rate)
+        lowest_rate = rate;
+      note($sformatf("bank_step: round %0d, %0d words in %0d cycles, %0.3f a cycle, links 0 to 3 %0d %0d %0d %0d; the same link twice in a row in %0d of %0d words on dec0 and %0d of %0d on dec1",
+                     r, measure_words, measure_cycles, rate, measure_link_words[0], measure_link_words[1],
+                     measure_link_words[2], measure_link_words[3], repeats[0], words_seen[0], repeats[1], words_seen[1]));
+      check(starved == 0,
+            $sformatf("bank_step: round %0d, a link had no job ready in the pool in %0d port cycles of the window", r, starved));
+
+      phase($sformatf("bank_step: round %0d, drain and check", r));
+      wait_quiet($sformatf("bank_step: round %0d", r), 20000, 0);
+      ppdu_worst = ppdu_ack_worst($sformatf("bank_step: round %0d", r), sent, answered);
+      note($sformatf("bank_step: round %0d, %0d of %0d PPDUs acknowledged, worst ack latency %0.3f ns, limit %0.3f ns",
+                     r, answered, sent.size(), ppdu_worst, latency_limit));
+      require_count($sformatf("bank_step: round %0d, PPDUs acknowledged", r), answered, sent.size());
+      if (ppdu_worst > worst)
+        worst = ppdu_worst;
+      checkpoint($sformatf("bank_step: round %0d", r), 0);
+    end
+
+    $display("FIGURE bank_step_words_per_cycle %0.3f", lowest_rate);
+    $display("FIGURE bank_step_latency_ns %0.3f", worst);
+    check(worst <= latency_limit + 0.001,
+          $sformatf("bank_step: ack latency %0.3f ns with two links alternating on each port, limit %0.3f ns", worst,
+                    latency_limit));
+    check(lowest_rate >= 1.9,
+          $sformatf("bank_step: top took %0.3f decoded words per cycle with two links alternating on each port, expected two",
+                    lowest_rate));
+  endtask
+
   // Each test runs in its own process, which keeps the generated code of each small.
   // A run can hold several tests, each started again from a core reset.
   bit test_go = 0;
@@ -5375,6 +5733,28 @@ module mlrx_tb;
       wait (test_go);
       if (test_name == "nopage_bank") begin
         test_nopage_bank();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "hol_release") begin
+        test_hol_release();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "bank_step") begin
+        test_bank_step();
         test_finished = 1;
       end
       wait (!test_go);

@@ -152,6 +152,7 @@ models Debian's `rumur` package.
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through global placement with its constraints and floorplan checks, and the early sign-off of both levels |
 | `make bench` | builds the bench with Verilator and runs every test; `link_powerup`, which sets power-up states inside the design, runs in a build of its own |
+| `make bench-findings` | runs `hol_release` and `bank_step`, the bench runs of the two open findings of the review of the per-link credits, which fail on the current RTL |
 | `make model` | runs the Murphi models of the reorder protocol (outside CI, about ten minutes) |
 | `make link`, `make top`, `make` | synthesis, floorplan, power grid, scan and placement of each level, with timing reports in `build/` |
 | `make link-final`, `make top-final` | clock tree, routing, fill and GDS of each level; the partition's views from its routed database, which every stage of the top reads; the top is routed twice, with a hold repair between the routes on margins from the first route's extraction (`flow/route_hold.tcl`) |
@@ -225,7 +226,9 @@ Every miss of a sign-off run and of the project's own scripts stands in
   three links). When one port carries two links' words alternately, as
   can happen after a core reset, the two heads need the same payload bank
   two cycles in three and the top writes about 1.33 words per cycle, not
-  two. Neither case is in a bench run yet.
+  two. The bench runs `hol_release` (20.29 ns at seed 1) and `bank_step`
+  (1.335 words per cycle) show them and fail; they run by `make
+  bench-findings`, outside sign-off's list.
 - At power-up, `lnkN_evt_ready` and `lnkN_bmp_valid` can show their
   power-up values for up to 4 `lclkN` cycles after `lclkN` starts, because
   no flip-flop has an asynchronous clear; the interface specification
