@@ -198,10 +198,12 @@ module mlrx_dec_in (
   // Prepare both outcomes of the head's removal
   // The removal is decided late, by the payload store's bank arbitration,
   // so the grant, the owed counts and the turn are worked out for a removal
-  // and for none from registers, and the removal only selects.
+  // and for none from registers, and the removal only selects. The port's
+  // valid arrives late too and only selects between two limits.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      credit_open[p] = 32'(queued[p]) + 32'(dec_valid[p]) + 32'(|dec_credit[p]) < QueueLimit;
+      credit_open[p] = dec_valid[p] ? 32'(queued[p]) + 32'(|dec_credit[p]) < QueueLimit - 1
+                                    : 32'(queued[p]) + 32'(|dec_credit[p]) < QueueLimit;
       for (int n = 0; n < 4; n++) begin
         credit_head[p][n] = head_valid[p] && head_link[p] == 2'(n);
         credit_due[p][n]  = |credit_owed[p][n];
