@@ -149,3 +149,7 @@ top_route_seventeenth,mlrx_top,route_global,5.2,0.0,-25.4,1 (global route),not r
 link_signoff_seventeenth,mlrx_link,signoff,5.7,,6.8,,0,4964,26724,SIGNOFF PASS (27 passed) on the unchanged partition of link_route_delim in the clean clone of the seventeenth top build at c43c05d; the first run there at 7cad76f failed gatesim (the top's new copy assertion at 0 ns with random initial values) and passed the other 26 checks
 top_route_seventeenth,mlrx_top,route_first,,,,,not finished,,,first detailed route stopped when the machine that held the clone's build folder was replaced; not resumed since 705afc7 changes the RTL
 top_route_eighteenth,mlrx_top,place,-579.9,-166695.7,20.1,,not routed,,66833,clean clone of 705afc7 (per-link credits; 12-entry port buffers); 58305 cells and 13267 flops after synthesis in nine chains of 1474 or 1475; the decoded-data fence strip at density 0.5 took 20.25 of the band's 31.6 um and the window's record logic went to the north strip (u_rob.u_select.other_count to u_rob.u_window.r_sn_q; 26 levels); utilization 75.39%; stopped in its tree stage
+top_route_eighteenth,mlrx_top,place,-300.3,-90519.0,30.3,,not routed,,65313,second try at 5d65617: fence strip at density 0.75 (140.0 x 13.50 um); utilization 75.12%; worst the page release decision (u_rob.oldest_page to u_rob.u_pages.turn_q; 27 levels); tree stage repair from -335.5 ps stopped improving at -161.7 ps on u_dec_in.credit_owed and was killed
+top_route_eighteenth,mlrx_top,place,-433.9,-124755.3,15.6,,not routed,,64872,third try at 4cfa89e (credit grant prepared from registers); utilization 75.00%; worst u_rob.u_intake.head_q to u_rob.u_window.r_length_q (27 levels); 5243 um2 of cells in the band and 4717 um2 among the SRAMs
+top_route_eighteenth,mlrx_top,cts,-199.2,-15547.1,,,not routed,,,third try at 4cfa89e: tree stage setup repair from -335.5 ps stopped at -199.2 ps on u_dec_in.credit_owed (1804 endpoints) from dec1_valid through the credit limit's adder; killed in its hold repair
+link_signoff_eighteenth,mlrx_link,signoff,5.7,,6.8,,0,4964,26724,SIGNOFF PASS (26 passed) with --record on the partition rebuilt from unchanged inputs in the clone of the eighteenth top build; the first run there failed only record (the bench of 027af32 changed the workload figures and power 2.564 to 2.653 mW); runs/signoff.csv renewed for mlrx_link
