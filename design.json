@@ -128,11 +128,10 @@
       "+test=reset_link,hole_skip",
       "+test=backpressure",
       "+test=short_mpdu",
-      "+test=mac_stall,hol_latency,hol_record",
+      "+test=mac_stall,hol_latency,hol_record,hol_credit,hol_block",
       "+test=std_delim,port_move",
       "+test=ack_drop,bar_ack,reg_cut",
-      "+test=reg_reset,bar_race",
-      "+test=hol_credit,hol_block"
+      "+test=reg_reset,bar_race"
     ]
   },
   "spec": "doc/interface.rst",
