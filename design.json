@@ -128,7 +128,7 @@
       "+test=reset_link,hole_skip",
       "+test=backpressure",
       "+test=short_mpdu",
-      "+test=mac_stall,hol_latency,hol_record,hol_credit,hol_block",
+      "+test=mac_stall,hol_latency,hol_record,hol_credit,hol_block,hol_three",
       "+test=std_delim,port_move",
       "+test=ack_drop,bar_ack,reg_cut",
       "+test=reg_reset,bar_race"

@@ -137,7 +137,7 @@ module mlrx_tb;
   string test_names [$] = '{"workload", "errors", "window", "store_full", "reset_core", "reset_link", "backpressure", "short_mpdu",
                             "mac_stall", "hol_block", "bar_race", "std_delim", "link_powerup", "ack_drop", "hol_latency",
                             "bar_ack", "reg_reset", "hol_record", "hol_credit", "port_move", "reg_cut", "hole_skip",
-                            "nopage_bank", "hol_release", "bank_step"};
+                            "nopage_bank", "hol_release", "bank_step", "hol_three"};
   string test_queue [$];
   string test_list = "workload";
   string start_label = "after power-up";
@@ -5368,6 +5368,207 @@ module mlrx_tb;
                     latency_limit));
   endtask
 
+  // A PPDU of sixteen 30-byte agreement MPDUs of link 3 on dec0, from the
+  // next stream SN on. Records come every two or three words, so link 3's
+  // partition takes fewer words than arrive and they queue in the entries
+  // that the held links leave free instead of passing straight to the head.
+  function automatic void feed_three();
+    Elem elems [$];
+    Ppdu p;
+    if (open_ppdu[3].items.size() >= 3)
+      return;
+    for (int i = 0; i < 16; i++)
+      elems.push_back(good(stream_sn + i, 30));
+    p = send(3, elems, 16);
+    foreach (p.jobs[j])
+      p.jobs[j].port = 0;
+    stream_sn += 16;
+    stream_sent.push_back(p);
+  endfunction
+
+  // Links 0 to 2 stay held on dec0 together, each with its three entries,
+  // while link 3 streams agreement PPDUs on dec0 through the three entries
+  // left. The holds end only after link 3's traffic has stopped and every
+  // one of its PPDUs is acknowledged.
+  task automatic test_hol_three();
+    int rounds = 3;
+    int hold_quiet = 64;
+    int hold_limit = 8000;
+    int stream_cycles = 480;
+    int drain_limit = 2000;
+    // A word of a ready link leaves its port buffer within a few cycles, so
+    // a link that gets no credit of a port back for 100 cycles is held there
+    int silence_limit = 100;
+    int silent [4];
+    int worst_silent = 0;
+    longint returns_at [4];
+    longint held_returns [3];
+    longint words_taken = 0;
+    longint hold_cycles = 0;
+    bit [3:0] held;
+    int first;
+    int w;
+    int answered;
+    int ended;
+    int judged = 0;
+    int ended_in_hold = 0;
+    int other_sent = 0;
+    int other_released = 0;
+    int dropped_at;
+    real t_hold;
+    real t_release;
+    real ppdu_worst;
+    real worst = 0.0;
+    Ppdu p;
+    Ppdu round_stream [$];
+
+    phase("hol_three: reset values and setup");
+    start(5);
+    det_mode = 1;
+    win_from_sends = 0;
+    win_span = 0;
+    sn_lead = 0;
+    pool_rate = 100;
+    switch_pct = 0;
+    lport = '{0, 0, 0, 0};
+    stream_sent.delete();
+    held_sent.delete();
+
+    for (int r = 0; r < rounds && !phase_broken; r++) begin
+      phase($sformatf("hol_three: round %0d, tready 0, links 0 to 2 send other-TID MPDUs on dec0 until all three are held, link 3 streams behind a hole",
+                      r));
+      axi_mode = READY_HOLD;
+      model.other_may_drop = 1;
+      latency_waived_links = 4'h7;
+      cycles(4);
+      w = model.ws;
+      win_lo = w;
+      stream_sn = w + 1;
+      dropped_at = model.exp_dropped;
+      first = stream_sent.size();
+      clear_fewest();
+      silent = '{0, 0, 0, 0};
+      for (int l = 0; l < 4; l++)
+        returns_at[l] = credit_returns[0][l];
+      held = 4'h0;
+
+      // Hold links 0 to 2
+      for (int c = 0; c < hold_limit && held != 4'h7; c++) begin
+        for (int l = 0; l < 3; l++)
+          if (!held[l] && phy_q[l].items.size() < 4 && open_ppdu[l].items.size() < 3)
+            held_sent.push_back(send_other_least(l));
+        feed_three();
+        cycles(1);
+        for (int l = 0; l < 4; l++) begin
+          if (credit_returns[0][l] != returns_at[l] || credit[0][l] == LINK_CREDITS)
+            silent[l] = 0;
+          else
+            silent[l]++;
+          returns_at[l] = credit_returns[0][l];
+          if (l < 3)
+            held[l] = silent[l] >= hold_quiet && credit[0][l] == 0;
+        end
+        if (silent[3] > worst_silent)
+          worst_silent = silent[3];
+      end
+      for (int l = 0; l < 3; l++)
+        check(held[l] && link_out_of_credits(l) && most_entries(0, l) == LINK_CREDITS,
+              $sformatf("hol_three: round %0d, link %0d not held on dec0 with its %0d entries after %0d cycles (%s, at most %0d of its words in the buffer)",
+                        r, l, LINK_CREDITS, hold_limit, credit_text(), most_entries(0, l)));
+      if (held != 4'h7) begin
+        broken($sformatf("hol_three: round %0d, links 0 to 2 not held together", r));
+        break;
+      end
+      pool_hold = 4'h7;
+      t_hold = $realtime;
+      for (int l = 0; l < 3; l++)
+        held_returns[l] = credit_returns[0][l];
+
+      // Stream link 3 while the three holds last
+      phase($sformatf("hol_three: round %0d, links 0 to 2 held, link 3 streams for %0d cycles", r, stream_cycles));
+      for (int c = 0; c < stream_cycles + drain_limit; c++) begin
+        if (c < stream_cycles)
+          feed_three();
+        else if (open_ppdu[3].items.size() == 0)
+          break;
+        cycles(1);
+        hold_cycles++;
+        words_taken += credit_returns[0][3] - returns_at[3];
+        if (credit_returns[0][3] != returns_at[3] || credit[0][3] == LINK_CREDITS)
+          silent[3] = 0;
+        else
+          silent[3]++;
+        returns_at[3] = credit_returns[0][3];
+        if (silent[3] > worst_silent)
+          worst_silent = silent[3];
+      end
+      check(open_ppdu[3].items.size() == 0,
+            $sformatf("hol_three: round %0d, %0d PPDUs of link 3 not taken within %0d cycles of its last send", r,
+                      open_ppdu[3].items.size(), drain_limit));
+
+      // Let the last bitmaps of link 3 come
+      cycles(100);
+      for (int l = 0; l < 3; l++)
+        check(credit_returns[0][l] == held_returns[l] && credit[0][l] == 0 && link_out_of_credits(l),
+              $sformatf("hol_three: round %0d, link %0d not held through link 3's stream (%0d credits returned, %s)", r, l,
+                        credit_returns[0][l] - held_returns[l], credit_text()));
+      t_release = $realtime;
+      round_stream.delete();
+      ended = 0;
+      for (int i = first; i < stream_sent.size(); i++) begin
+        round_stream.push_back(stream_sent[i]);
+        if (stream_sent[i].t_end >= t_hold && stream_sent[i].t_end < t_release)
+          ended++;
+      end
+      ended_in_hold += ended;
+      ppdu_worst = ppdu_ack_worst($sformatf("hol_three: round %0d, link 3", r), round_stream, answered);
+      judged += answered;
+      note($sformatf("hol_three: round %0d, %0d of %0d PPDUs of link 3 acknowledged, %0d of them ending during the hold, worst ack latency %0.3f ns, limit %0.3f ns",
+                     r, answered, round_stream.size(), ended, ppdu_worst, latency_limit));
+      require_count($sformatf("hol_three: round %0d, PPDUs of link 3 acknowledged", r), answered, round_stream.size());
+      require_count($sformatf("hol_three: round %0d, PPDUs of link 3 ending during the hold", r), ended, 6);
+      if (ppdu_worst > worst)
+        worst = ppdu_worst;
+
+      // Release the holds and fill the hole
+      phase($sformatf("hol_three: round %0d, tready at 1 again, the hole filled, every MPDU leaves", r));
+      axi_mode = READY_ALWAYS;
+      pool_hold = 4'h0;
+      p = send_sns(3, '{w}, 60 + 16 * r, 16);
+      p.jobs[0].port = 0;
+      checkpoint($sformatf("hol_three: round %0d", r));
+      latency_waived_links = 4'h0;
+      model.other_may_drop = 0;
+      check(model.exp_dropped == dropped_at,
+            $sformatf("hol_three: round %0d, %0d records dropped", r, model.exp_dropped - dropped_at));
+    end
+
+    // Judge the whole run
+    foreach (held_sent[i]) begin
+      other_sent += held_sent[i].copies.size();
+      foreach (held_sent[i].copies[c])
+        if (held_sent[i].copies[c].released)
+          other_released++;
+    end
+    note($sformatf("hol_three: %0d PPDUs of link 3 judged, %0d ending during the holds, %0d words of link 3 taken in %0d cycles of the holds, worst ack latency %0.3f ns",
+                   judged, ended_in_hold, words_taken, hold_cycles, worst));
+    note($sformatf("hol_three: %0d of %0d other-TID MPDUs of links 0 to 2 released, longest credit silence of link 3 %0d cycles",
+                   other_released, other_sent, worst_silent));
+    $display("FIGURE hol_three_latency_ns %0.3f", worst);
+    $display("FIGURE hol_three_silence_cycles %0d", worst_silent);
+    $display("FIGURE hol_three_acked_ppdus %0d", judged);
+    $display("FIGURE hol_three_words_per_cycle %0.3f", hold_cycles > 0 ? 1.0 * words_taken / hold_cycles : 0.0);
+    check(other_released == other_sent,
+          $sformatf("hol_three: %0d of %0d other-TID MPDUs of links 0 to 2 never released", other_sent - other_released,
+                    other_sent));
+    check(worst_silent <= silence_limit,
+          $sformatf("hol_three: dec0 returned no credit of link 3 for %0d cycles with its words in the buffer, limit %0d",
+                    worst_silent, silence_limit));
+    require_count("hol_three: PPDUs of link 3 acknowledged", judged, 6 * rounds);
+    check(worst <= latency_limit + 0.001,
+          $sformatf("hol_three: link 3 ack latency %0.3f ns while links 0 to 2 were held, limit %0.3f ns", worst, latency_limit));
+  endtask
+
   // After a core reset every link's page chain starts at bank 0. Links 0
   // and 1 alternate word by word on dec0 and links 2 and 3 on dec1, so the
   // two buffer heads ask for the same bank in step.
@@ -5755,6 +5956,17 @@ module mlrx_tb;
       wait (test_go);
       if (test_name == "bank_step") begin
         test_bank_step();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "hol_three") begin
+        test_hol_three();
         test_finished = 1;
       end
       wait (!test_go);
