@@ -153,3 +153,5 @@ top_route_eighteenth,mlrx_top,place,-300.3,-90519.0,30.3,,not routed,,65313,seco
 top_route_eighteenth,mlrx_top,place,-433.9,-124755.3,15.6,,not routed,,64872,third try at 4cfa89e (credit grant prepared from registers); utilization 75.00%; worst u_rob.u_intake.head_q to u_rob.u_window.r_length_q (27 levels); 5243 um2 of cells in the band and 4717 um2 among the SRAMs
 top_route_eighteenth,mlrx_top,cts,-199.2,-15547.1,,,not routed,,,third try at 4cfa89e: tree stage setup repair from -335.5 ps stopped at -199.2 ps on u_dec_in.credit_owed (1804 endpoints) from dec1_valid through the credit limit's adder; killed in its hold repair
 link_signoff_eighteenth,mlrx_link,signoff,5.7,,6.8,,0,4964,26724,SIGNOFF PASS (26 passed) with --record on the partition rebuilt from unchanged inputs in the clone of the eighteenth top build; the first run there failed only record (the bench of 027af32 changed the workload figures and power 2.564 to 2.653 mW); runs/signoff.csv renewed for mlrx_link
+top_route_eighteenth,mlrx_top,place,-453.9,-167978.8,11.0,,not routed,,64922,fourth try at 28229e5 (port valid selects between two credit limits); utilization 74.93%; worst u_rob.u_select.other_count to u_rob.u_window.r_sn_q (24 levels) then the page release decision (-236.3 ps)
+top_route_eighteenth,mlrx_top,cts,-40.7,-3862.0,,,not routed,,,fourth try: tree registers at a mean of 586.6 ps slow before repair (latest 685.0 earliest 258.5); setup repair from -507.3 ps to -40.7 ps by iteration 2500 (2522 endpoints at the start) and still running at landing; hold repair test modes global and detailed routes not reached

@@ -31,9 +31,10 @@ handshake at power-up, acknowledged MPDUs dropped by a window move, the BAR
 acknowledge, the register acknowledge through a core reset, a held link's
 waiting record, port moves, hole skips and words that find no page), each
 with a bench run that failed before its mend (`runs/rtl_fixes.rst`). No
-layout of this RTL has finished: its top build (run
-`top_route_eighteenth`) was started from a clean clone and had not reached
-sign-off when this pass landed. The last finished top layout is the
+layout of this RTL has finished. Its top build (run `top_route_eighteenth`,
+the RTL of `28229e5` on its fourth try) placed at -453.9 ps and was in its
+tree stage's setup repair, at -40.7 ps, when this pass landed; it has no
+routes yet (`runs/top_closure.rst`). The last finished top layout is the
 sixteenth build (run `top_route_sixteenth`, RTL of `46dd225`), routed to GDS
 and ending `SIGNOFF FAIL` in run `top_signoff_sixteenth` on setup (-92.2 ps
 at SS), hold (-6.4 ps at FF), one slew and a routing hotspot (41 rule
@@ -113,7 +114,7 @@ Partition figures come from run `link_route_delim` and its sign-off run
 thirteenth flow build and its sign-off, runs `top_route_thirteenth` and
 `top_signoff_thirteenth`, on the RTL of `10dc4d8`, both built in one clean
 clone. Rows from other builds name their runs. Bench, mutant and coverage
-figures come from a clean-clone run of `.ci/run` on `7cad76f`.
+figures come from a clean-clone run of `.ci/run` on `41a863b`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -130,8 +131,8 @@ figures come from a clean-clone run of `.ci/run` on `7cad76f`.
 | Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.6% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.886 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | `make bench` on `705afc7` with the bench of the next commit |
 | Bench runs | every run passes | all 23 runs of `make bench` (35.9 s) and `link_powerup` in its own build; sign-off's list holds all 23 in 12 runs (its limit) | `make bench` on `28229e5` with the bench of the next commit |
 | Gate-level simulation | the bench passes on both netlists | partition 16 of 16; top 24 of 24 on the synthesized and final netlists | runs `link_signoff_delim`, `top_signoff_thirteenth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `7cad76f` |
-| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.2% | `.ci/run` on `7cad76f` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `41a863b` |
+| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.2% | `.ci/run` on `41a863b` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps | `core_clk` 296.6 ps and 42.4 ps; `lclk` 251.7 ps and 16.4 ps | `make targets-link` after run `link_signoff_delim` |
 | Top clock tree, slow corner, extracted | insertion 590 ps (240 ps to a partition's pins), skew 100 ps across levels | registers 603.5 ps latest and 115.1 ps of skew (both over); partition pins 243.6 ps (over the 240 ps; with the partition's 296.6 ps its registers sit at 540.2 ps); SRAMs 503.8 ps; capture mode: registers 621.8 ps, partition pins 261.9 ps; port registers up to 59.6 ps from the mean arrival at SS on the thirteenth build, 473 of 3,043 over the 47.05 ps that sign-off allows; on the sixteenth build (entries gated per 32-bit slice) up to 32.6 ps, none over | `make targets-top` after run `top_signoff_thirteenth`, sign-off's clocks check in runs `top_signoff_thirteenth` and `top_signoff_sixteenth` |
 | Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 662, 67.50 um2 (1.36%): crossing 15, macro pin 318, scan chain 300, other 28, not attributed 1; top 4,306, 436.93 um2 (4.35%): crossing 9, macro pin 2,253, scan chain 1,546, other 497, not attributed 1 | `make hold-table` (`doc/hold_buffers.rst`), `make targets-top` |
