@@ -17,7 +17,12 @@ The picture shows the routed top level of the thirteenth build,
 `top_route_thirteenth` (the four partitions along the north edge, drawn as
 their abstracts, the band of top logic under them, filled, and the SRAM row
 along the south edge), drawn by `scripts/layout_picture.py` from its final
-DEF. The sixth build's picture, drawn before fill, is
+DEF. The placed top of the eighteenth build's fourth try (run
+`top_route_eighteenth`, the current RTL, with the decoded-data registers'
+fence strip at the foot of the band) is
+`doc/images/mlrx_top_eighteenth_place.png`, drawn by the same script from
+a DEF of its placed database (`scripts/write_def.tcl`). The sixth build's
+picture, drawn before fill, is
 `doc/images/mlrx_top_sixth_route.png`; the routed partition of run
 `link_route_second` is in `doc/images/mlrx_link_route.png`.
 
