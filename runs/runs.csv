@@ -154,4 +154,5 @@ top_route_eighteenth,mlrx_top,place,-433.9,-124755.3,15.6,,not routed,,64872,thi
 top_route_eighteenth,mlrx_top,cts,-199.2,-15547.1,,,not routed,,,third try at 4cfa89e: tree stage setup repair from -335.5 ps stopped at -199.2 ps on u_dec_in.credit_owed (1804 endpoints) from dec1_valid through the credit limit's adder; killed in its hold repair
 link_signoff_eighteenth,mlrx_link,signoff,5.7,,6.8,,0,4964,26724,SIGNOFF PASS (26 passed) with --record on the partition rebuilt from unchanged inputs in the clone of the eighteenth top build; the first run there failed only record (the bench of 027af32 changed the workload figures and power 2.564 to 2.653 mW); runs/signoff.csv renewed for mlrx_link
 top_route_eighteenth,mlrx_top,place,-453.9,-167978.8,11.0,,not routed,,64922,fourth try at 28229e5 (port valid selects between two credit limits); utilization 74.93%; worst u_rob.u_select.other_count to u_rob.u_window.r_sn_q (24 levels) then the page release decision (-236.3 ps)
-top_route_eighteenth,mlrx_top,cts,-22.5,-595.6,-75.0,,not routed,,,fourth try: tree registers at a mean of 586.6 ps slow before repair (latest 685.0 earliest 258.5); setup repair from -507.3 ps (2522 endpoints) to -22.5 ps on 169 (worst u_dec_in.u_buffer1.g_split.head_copy); hold repair from -75.0 ps on 2595 endpoints running at landing; test modes and routes not reached
+top_route_eighteenth,mlrx_top,cts,-22.5,-595.6,-75.0,,not routed,,,fourth try: tree registers at a mean of 586.6 ps slow before repair (latest 685.0 earliest 258.5); setup repair from -507.3 ps (2522 endpoints) to -22.5 ps on 169 (worst u_dec_in.u_buffer1.g_split.head_copy); hold repair from -75.0 ps on 2595 endpoints; stage end -22.7 ps setup and hold +10.4 slow +9.9 fast after the test modes with 3901 hold cells (397.3 um2) 72324 cells 76.38%
+top_route_eighteenth,mlrx_top,route_global,,,,662 (global route before repair),not routed,,,fourth try: first global routes with 662 overflowed edges (M6 444 M5 118 M4 55 M2 38); worst at x 83 to 87 um y 92 to 118 um at the west end of the decoded-data fence strip (density 0.75); repair running at landing

@@ -39,8 +39,10 @@ with a bench run that failed before its mend (`runs/rtl_fixes.rst`). No
 layout of this RTL has finished. Its top build (run `top_route_eighteenth`,
 the RTL of `28229e5` on its fourth try) placed at -453.9 ps, and its tree
 stage's setup repair ended at -22.5 ps on 169 endpoints (ideal routes,
-slow corner); its hold repair was running when this pass landed, and it
-has no routes yet (`runs/top_closure.rst`). The last finished top layout is the
+slow corner); the stage ended with hold met after the
+test modes (+9.9 ps at FF), and its first global routes had 662
+overflowed edges, most on M6 at the west end of the decoded-data fence
+strip, when this pass landed (`runs/top_closure.rst`). The last finished top layout is the
 sixteenth build (run `top_route_sixteenth`, RTL of `46dd225`), routed to GDS
 and ending `SIGNOFF FAIL` in run `top_signoff_sixteenth` on setup (-92.2 ps
 at SS), hold (-6.4 ps at FF), one slew and a routing hotspot (41 rule
