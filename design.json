@@ -123,7 +123,7 @@
       "+test=workload",
       "+test=errors",
       "+test=window",
-      "+test=store_full,nopage_bank",
+      "+test=store_full,nopage_bank,upper_pages",
       "+test=reset_core",
       "+test=reset_link,hole_skip",
       "+test=backpressure",

@@ -87,7 +87,7 @@
       "+test=workload",
       "+test=errors",
       "+test=window",
-      "+test=store_full",
+      "+test=store_full,upper_pages",
       "+test=reset_core",
       "+test=reset_link",
       "+test=backpressure",

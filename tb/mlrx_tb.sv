@@ -137,7 +137,7 @@ module mlrx_tb;
   string test_names [$] = '{"workload", "errors", "window", "store_full", "reset_core", "reset_link", "backpressure", "short_mpdu",
                             "mac_stall", "hol_block", "bar_race", "std_delim", "link_powerup", "ack_drop", "hol_latency",
                             "bar_ack", "reg_reset", "hol_record", "hol_credit", "port_move", "reg_cut", "hole_skip",
-                            "nopage_bank", "hol_release", "bank_step", "hol_three"};
+                            "nopage_bank", "hol_release", "bank_step", "hol_three", "upper_pages"};
   string test_queue [$];
   string test_list = "workload";
   string start_label = "after power-up";
@@ -3341,11 +3341,11 @@ module mlrx_tb;
     require_count("short packets", total_packets, 4000);
   endtask
 
-  // A PPDU of MPDUs of other TIDs, 30 to 64 bytes, with random SNs
-  function automatic Ppdu send_other(int link, int count, int words_per_job = 8);
+  // A PPDU of MPDUs of other TIDs, 30 to 64 bytes unless given, with random SNs
+  function automatic Ppdu send_other(int link, int count, int words_per_job = 8, int min_length = 30, int max_length = 64);
     Elem elems [$];
     for (int i = 0; i < count; i++)
-      elems.push_back(mpdu_elem(rand_range(0, 4095), (model.tid + rand_range(1, 15)) % 16, rand_range(30, 64)));
+      elems.push_back(mpdu_elem(rand_range(0, 4095), (model.tid + rand_range(1, 15)) % 16, rand_range(min_length, max_length)));
     return send(link, elems, words_per_job);
   endfunction
 
@@ -5569,6 +5569,113 @@ module mlrx_tb;
           $sformatf("hol_three: link 3 ack latency %0.3f ns while links 0 to 2 were held, limit %0.3f ns", worst, latency_limit));
   endtask
 
+  // Link 3 keeps the lowest 72 pages of the store behind a hole, and the
+  // store hands out its lowest free page first, so links 0 to 2 write only
+  // pages 72 and up. In each round, with tready at 0, each of the three
+  // links sends an other-TID MPDU that starts on word 0 of a page and fills
+  // two. Until it leaves, the store must keep both pages.
+  task automatic test_upper_pages();
+    int rounds = 24;
+    int occupier_mpdus = 8;
+    // 2,300 bytes and the delimiter make 144 words, so link 3 fills 72 pages
+    int occupier_length = 2300;
+    int occupier_pages = 72;
+    // 508 bytes and the delimiter make 32 words. After the core reset each
+    // link writes from word 0 of a page, so every held MPDU starts a page.
+    int held_length = 508;
+    int held_pages = 2;
+    int held_free;
+    int fewest = 128;
+    int held_sent = 0;
+    int held_released = 0;
+    int early = 0;
+    int w;
+    bit [31:0] pages;
+    Ppdu p;
+    Ppdu occupier [$];
+    Ppdu held [$];
+    Ppdu round_sent [$];
+
+    phase("upper_pages: reset values and setup");
+    start(6);
+    det_mode = 1;
+    win_from_sends = 0;
+    win_span = 0;
+    sn_lead = 0;
+    pool_rate = 100;
+
+    phase("upper_pages: link 3 stores eight 2,300-byte MPDUs behind a hole at the window start");
+    w = model.ws;
+    win_lo = w;
+    for (int k = 0; k < occupier_mpdus; k += 2)
+      occupier.push_back(send_sns(3, '{w + 1 + k, w + 2 + k}, occupier_length, 48));
+    foreach (occupier[i])
+      wait_delivered(occupier[i], "upper_pages: link 3 behind the hole");
+    cycles(32);
+    reg_read32(R_FREE_PAGES, pages);
+    note($sformatf("upper_pages: FREE_PAGES %0d with link 3's MPDUs stored", pages[7:0]));
+    check(pages[7:0] == 128 - occupier_pages,
+          $sformatf("upper_pages: FREE_PAGES reads %0d with link 3's MPDUs stored, expected %0d", pages[7:0],
+                    128 - occupier_pages));
+
+    held_free = 128 - occupier_pages - 3 * held_pages;
+    for (int r = 0; r < rounds && !phase_broken; r++) begin
+      phase($sformatf("upper_pages: round %0d, tready 0, links 0 to 2 each send a 508-byte other-TID MPDU", r));
+      axi_mode = READY_HOLD;
+      round_sent.delete();
+
+      // Stagger the links by a few random cycles, so that each held MPDU
+      // ends at a random turn of the page release
+      for (int l = 0; l < 3; l++) begin
+        cycles(rand_range(1, 4));
+        p = send_other(l, 1, 16, held_length, held_length);
+        held.push_back(p);
+        round_sent.push_back(p);
+      end
+      foreach (round_sent[i])
+        wait_delivered(round_sent[i], $sformatf("upper_pages: round %0d", r));
+
+      // Let the last words reach the store and the partitions
+      cycles(32);
+      reg_read32(R_FREE_PAGES, pages);
+      if (pages[7:0] < fewest)
+        fewest = pages[7:0];
+      note($sformatf("upper_pages: round %0d, FREE_PAGES %0d with the held MPDUs stored, expected %0d", r, pages[7:0],
+                     held_free));
+      check(pages[7:0] <= held_free,
+            $sformatf("upper_pages: round %0d, FREE_PAGES reads %0d with three held MPDUs stored, so a page in which one starts was freed (at most %0d)",
+                      r, pages[7:0], held_free));
+      check(pages[7:0] >= held_free,
+            $sformatf("upper_pages: round %0d, FREE_PAGES reads %0d, expected %0d once the previous round's pages are freed, 32 cycles after the last word",
+                      r, pages[7:0], held_free));
+      axi_mode = READY_ALWAYS;
+      wait_releases($sformatf("upper_pages: round %0d", r));
+    end
+
+    phase("upper_pages: the hole filled, link 3's MPDUs leave");
+    foreach (occupier[i])
+      foreach (occupier[i].copies[c])
+        if (occupier[i].copies[c].released)
+          early++;
+    check(early == 0, $sformatf("upper_pages: %0d of link 3's MPDUs left before their hole was filled", early));
+    p = send_sns(3, '{w}, 60);
+    checkpoint("upper_pages: after the hole");
+
+    // Judge the run
+    foreach (held[i]) begin
+      held_sent += held[i].copies.size();
+      foreach (held[i].copies[c])
+        if (held[i].copies[c].released)
+          held_released++;
+    end
+    note($sformatf("upper_pages: %0d rounds, %0d of %0d held MPDUs released, fewest free pages %0d", rounds, held_released,
+                   held_sent, fewest));
+    $display("FIGURE upper_pages_rounds %0d", rounds);
+    $display("FIGURE upper_pages_fewest_free %0d", fewest);
+    check(held_sent == 3 * rounds && held_released == held_sent,
+          $sformatf("upper_pages: %0d of %0d held MPDUs released, %0d expected", held_released, held_sent, 3 * rounds));
+  endtask
+
   // After a core reset every link's page chain starts at bank 0. Links 0
   // and 1 alternate word by word on dec0 and links 2 and 3 on dec1, so the
   // two buffer heads ask for the same bank in step.
@@ -5967,6 +6074,17 @@ module mlrx_tb;
       wait (test_go);
       if (test_name == "hol_three") begin
         test_hol_three();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "upper_pages") begin
+        test_upper_pages();
         test_finished = 1;
       end
       wait (!test_go);
