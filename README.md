@@ -122,7 +122,7 @@ Partition figures come from run `link_route_delim` and its sign-off run
 thirteenth flow build and its sign-off, runs `top_route_thirteenth` and
 `top_signoff_thirteenth`, on the RTL of `10dc4d8`, both built in one clean
 clone. Rows from other builds name their runs. Bench, mutant and coverage
-figures come from a clean-clone run of `.ci/run` on `41a863b`.
+figures come from a clean-clone run of `.ci/run` on `b164ffd`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -137,10 +137,10 @@ figures come from a clean-clone run of `.ci/run` on `41a863b`.
 | Scan chains | at most 1,500 flops each, 8 per partition; the top as many as its flops need | partition 8 chains of at most 801 (6,360 flops); top 9 of 1,474 or 1,475 (13,267 flops) as stitched at global placement in run `top_route_eighteenth`; the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's chains were last shifted on the thirteenth build (its own 8 and the four partitions' 32, 37,419 flops) | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth`, `top_route_eighteenth` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.79 ns in the workload, 12.81 ns in the reset run, 11.86 ns with a link moving between the ports, 14.62 ns with one to four links on random ports, 11.90 ns with the store full, 11.81 to 13.72 ns for the ready links while one link is held (`hol_record`, `hol_credit`, `hol_block`), all at seed 1; over seeds 1 to 30 at most 15.36 ns (`reset_core`), 15.02 ns (`port_move`), 13.75 ns (`workload`) | `make bench` on `705afc7` with the bench of the next commit |
 | Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.6% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.886 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | `make bench` on `705afc7` with the bench of the next commit |
-| Bench runs | every run passes | all 24 runs of `make bench` (28.1 s) and `link_powerup` in its own build; sign-off's list holds all 24 in 12 runs (its limit), the partition's list 9 of them in 8 | `make bench` on `28229e5` with the bench of `upper_pages` |
+| Bench runs | every run passes | all 24 runs of `make bench` (28.1 s) and `link_powerup` in its own build; sign-off's list holds all 24 in 12 runs (its limit), which took 38.7 s in its bench check, and the partition's list 9 of them in 8 | `make bench` and `.ci/run` on `b164ffd` |
 | Gate-level simulation | the bench passes on both netlists | partition 16 of 16; top 24 of 24 on the synthesized and final netlists | runs `link_signoff_delim`, `top_signoff_thirteenth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `41a863b` |
-| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.2% | `.ci/run` on `41a863b` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `b164ffd` |
+| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.4% | `.ci/run` on `b164ffd` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps | `core_clk` 296.6 ps and 42.4 ps; `lclk` 251.7 ps and 16.4 ps | `make targets-link` after run `link_signoff_delim` |
 | Top clock tree, slow corner, extracted | insertion 590 ps (240 ps to a partition's pins), skew 100 ps across levels | registers 603.5 ps latest and 115.1 ps of skew (both over); partition pins 243.6 ps (over the 240 ps; with the partition's 296.6 ps its registers sit at 540.2 ps); SRAMs 503.8 ps; capture mode: registers 621.8 ps, partition pins 261.9 ps; port registers up to 59.6 ps from the mean arrival at SS on the thirteenth build, 473 of 3,043 over the 47.05 ps that sign-off allows; on the sixteenth build (entries gated per 32-bit slice) up to 32.6 ps, none over | `make targets-top` after run `top_signoff_thirteenth`, sign-off's clocks check in runs `top_signoff_thirteenth` and `top_signoff_sixteenth` |
 | Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 662, 67.50 um2 (1.36%): crossing 15, macro pin 318, scan chain 300, other 28, not attributed 1; top 4,306, 436.93 um2 (4.35%): crossing 9, macro pin 2,253, scan chain 1,546, other 497, not attributed 1 | `make hold-table` (`doc/hold_buffers.rst`), `make targets-top` |
