@@ -129,7 +129,7 @@ set straps {
 set sram_strap_pitch 4.0
 
 # Scan
-set scan_chains 9
+set scan_chains 10
 set first_scan_port 32
 set max_chain_length 1500
 set chain_band 5.4

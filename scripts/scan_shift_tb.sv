@@ -5,7 +5,7 @@
 module scan_shift_tb;
 
 `ifdef LEVEL_TOP
-  localparam int Chains = 41;
+  localparam int Chains = 42;
 `else
   localparam int Chains = 8;
 `endif

@@ -15,8 +15,8 @@ module mlrx_tb;
   logic [3:0] lnk_rst_n = 4'h0;
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [40:0] scan_in = '0;
-  logic [40:0] scan_out;
+  logic [41:0] scan_in = '0;
+  logic [41:0] scan_out;
 
   logic [3:0] evt_valid = 4'h0;
   logic [3:0] evt_ready;
@@ -132,12 +132,13 @@ module mlrx_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLD = 2;
+  localparam int READY_DELAY = 3;
 
   string test_name = "workload";
   string test_names [$] = '{"workload", "errors", "window", "store_full", "reset_core", "reset_link", "backpressure", "short_mpdu",
                             "mac_stall", "hol_block", "bar_race", "std_delim", "link_powerup", "ack_drop", "hol_latency",
                             "bar_ack", "reg_reset", "hol_record", "hol_credit", "port_move", "reg_cut", "hole_skip",
-                            "nopage_bank", "hol_release", "bank_step", "hol_three", "upper_pages"};
+                            "nopage_bank", "hol_release", "bank_step", "hol_three", "upper_pages", "alt_release"};
   string test_queue [$];
   string test_list = "workload";
   string start_label = "after power-up";
@@ -185,6 +186,7 @@ module mlrx_tb;
   int pool_stride = 0;
   int switch_pct = 10;
   bit [3:0] pool_hold = 4'h0;
+  bit pool_stick = 0;
 
   // window bounds for bitmap checks
   int win_lo = 0;
@@ -211,6 +213,7 @@ module mlrx_tb;
   int credit [2][4];
   longint credit_returns [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
   Job drive_job [2];
+  Job drive_last [2];
   int lport [4] = '{0, 1, 0, 1};
   int rr [2] = '{0, 0};
 
@@ -1104,6 +1107,8 @@ module mlrx_tb;
   int unsigned job_roll [3];
   int unsigned axi_roll;
   int unsigned pool_roll [2];
+  int job_age [3] = '{0, 0, 0};
+  int job_delay [3] = '{1, 1, 1};
 
   always @(negedge core_clk) begin
     // draw every roll every cycle
@@ -1121,9 +1126,21 @@ module mlrx_tb;
         if (job_by_id.exists(held_id) && job_by_id[held_id].hold_type[t])
           hold = 1;
       end
+
+      // Count the cycles since the descriptor on the port appeared
+      if (!job_valid[t])
+        job_age[t] = 0;
+      else if (job_age[t] == 0 || job_ready[t])
+        job_age[t] = 1;
+      else
+        job_age[t]++;
+      if (job_mode[t] == READY_DELAY && job_age[t] == 1)
+        job_delay[t] = 1 + int'(core_random.below(3));
+
       case (job_mode[t])
         READY_ALWAYS: job_ready[t] <= !hold;
         READY_RANDOM: job_ready[t] <= !hold && job_roll[t] < 50;
+        READY_DELAY: job_ready[t] <= !hold && job_age[t] >= job_delay[t];
         default: job_ready[t] <= 0;
       endcase
     end
@@ -1185,7 +1202,33 @@ module mlrx_tb;
     return job.accepted_type[T_FFT] && job.accepted_type[T_EQ] && job.accepted_type[T_LDPC] && !job.pool_hold;
   endfunction
 
+  function automatic void drive_word(int p, Job job);
+    int l = job.link;
+    dec_valid[p] <= 1;
+    dec_data[p] <= job.ppdu.words[job.first_word + job.issued];
+    dec_tag[p] <= {2'(l), 6'(job.slot)};
+    dec_last[p] <= job.issued == job.words - 1;
+    drive_job[p] = job;
+    drive_last[p] = job;
+    job.issued++;
+    credit[p][l]--;
+    link_busy[l] = 1;
+    if (job.issued == job.words)
+      void'(job_pop(pool_q[l]));
+    rr[p] = (l + 1) % 4;
+  endfunction
+
   function automatic void pool_send(int p);
+    // Stay on the job of the port's last word while its link has a credit there
+    if (pool_stick && drive_last[p] != null) begin
+      Job job = drive_last[p];
+      int l = job.link;
+      if (!link_busy[l] && !pool_hold[l] && !job.pool_hold && credit[p][l] > 0 && pool_q[l].items.size() > 0
+          && pool_q[l].items[0] == job) begin
+        drive_word(p, job);
+        return;
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       int l = (rr[p] + k) % 4;
       Job job;
@@ -1205,17 +1248,7 @@ module mlrx_tb;
       end
       if (job.port != p || credit[p][l] == 0)
         continue;
-      dec_valid[p] <= 1;
-      dec_data[p] <= job.ppdu.words[job.first_word + job.issued];
-      dec_tag[p] <= {2'(l), 6'(job.slot)};
-      dec_last[p] <= job.issued == job.words - 1;
-      drive_job[p] = job;
-      job.issued++;
-      credit[p][l]--;
-      link_busy[l] = 1;
-      if (job.issued == job.words)
-        void'(job_pop(pool_q[l]));
-      rr[p] = (l + 1) % 4;
+      drive_word(p, job);
       return;
     end
   endfunction
@@ -5789,6 +5822,188 @@ module mlrx_tb;
                     lowest_rate));
   endtask
 
+  Ppdu alt_sent [$];
+
+  // One PPDU of four agreement MPDUs on every link, jobs of up to 8 words.
+  // The group's 16 SNs are dealt to the links in turn or in a shuffled order.
+  function automatic void alt_group(int min_length, int max_length, bit shuffle);
+    int sns [16];
+    Elem elems [$];
+    foreach (sns[i])
+      sns[i] = next_abs + i;
+    if (shuffle)
+      for (int i = 15; i > 0; i--) begin
+        int j = rand_range(0, i);
+        int swap = sns[i];
+        sns[i] = sns[j];
+        sns[j] = swap;
+      end
+    for (int l = 0; l < 4; l++) begin
+      elems.delete();
+      for (int m = 0; m < 4; m++)
+        elems.push_back(good(sns[4 * m + l], rand_range(min_length, max_length)));
+      alt_sent.push_back(send(l, elems, 8));
+    end
+    next_abs += 16;
+  endfunction
+
+  // Keep every link's PHY busy
+  function automatic void alt_feed(int min_length, int max_length, bit shuffle);
+    while (phy_q[0].items.size() < 8 || phy_q[1].items.size() < 8 || phy_q[2].items.size() < 8
+           || phy_q[3].items.size() < 8)
+      alt_group(min_length, max_length, shuffle);
+  endfunction
+
+  // Links 0 and 1 share dec0 and links 2 and 3 share dec1, and the pool
+  // stays on a job while its link has credits, so a link's words alternate
+  // with the other link's only when its credits run out. The MAC holds
+  // tready at 0 until a backlog is stored, and the release rate is then
+  // counted while both ports keep writing.
+  task automatic test_alt_release();
+    int rounds = 3;
+    int hold_cycles = 3000;
+    int settle_cycles = 40;
+    int window_cycles = 900;
+    int min_length [3] = '{200, 200, 200};
+    int max_length [3] = '{200, 200, 600};
+    bit shuffle [3] = '{0, 1, 0};
+    // At tready 0 the pool holds back every PPDU whose lowest SN lies more
+    // than this many SNs past the last release, which stores about 620
+    // words. The limit is lifted while the beats are counted.
+    int backlog_sns [3] = '{48, 48, 24};
+    real min_write_share = 0.5;
+    real min_switch_share = 0.1;
+    int first_sn;
+    int backlog;
+    int backlog_words;
+    int sent;
+    int released;
+    string order;
+    int written [2];
+    int repeats [2];
+    int switches [2];
+    int last_link [2];
+    int both;
+    longint beats_at;
+    longint beats;
+    real rate;
+    real lowest_rate = 2.0;
+
+    for (int r = 0; r < rounds; r++) begin
+      phase($sformatf("alt_release: round %0d, core reset", r));
+      fresh_start(0);
+      det_mode = 0;
+      win_from_sends = 1;
+      win_lo = model.ws;
+      pool_rate = 100;
+      switch_pct = 0;
+      lport = '{0, 0, 1, 1};
+      pool_stick = 1;
+      job_mode = '{READY_DELAY, READY_DELAY, READY_DELAY};
+      next_abs = model.ws;
+      alt_sent.delete();
+
+      order = "in turn";
+      if (shuffle[r])
+        order = "in shuffled order";
+      phase($sformatf("alt_release: round %0d, tready 0 for %0d cycles, PPDUs of four MPDUs of %0d to %0d bytes with SNs dealt %s, links 0 and 1 on dec0, links 2 and 3 on dec1",
+                      r, hold_cycles, min_length[r], max_length[r], order));
+      axi_mode = READY_HOLD;
+      sn_lead = backlog_sns[r];
+      for (int c = 0; c < hold_cycles && !phase_broken; c++) begin
+        alt_feed(min_length[r], max_length[r], shuffle[r]);
+        cycles(1);
+      end
+
+      // Count the complete MPDUs from the next SN to release on
+      first_sn = model.any_agree_released ? model.last_agree_abs + 1 : model.ws;
+      backlog = 0;
+      while (model.first_seen.exists(first_sn + backlog))
+        backlog++;
+      backlog_words = 0;
+      foreach (alt_sent[i])
+        foreach (alt_sent[i].copies[k])
+          if (alt_sent[i].copies[k].abs_sn >= first_sn && alt_sent[i].copies[k].abs_sn < first_sn + backlog)
+            backlog_words += (alt_sent[i].copies[k].length + 15) / 16;
+      note($sformatf("alt_release: round %0d, %0d MPDUs of %0d beats waiting in SN order from SN %0d on, %s", r, backlog,
+                     backlog_words, first_sn, credit_text()));
+      check(backlog >= backlog_sns[r],
+            $sformatf("alt_release: round %0d, %0d MPDUs stored in order at tready 0, expected %0d", r, backlog,
+                      backlog_sns[r]));
+
+      // Count beats and writes while both ports keep writing
+      axi_mode = READY_ALWAYS;
+      sn_lead = 0;
+      for (int c = 0; c < settle_cycles; c++) begin
+        alt_feed(min_length[r], max_length[r], shuffle[r]);
+        cycles(1);
+      end
+      measure_on = 1;
+      measure_cycles = 0;
+      release_cycles = 0;
+      measure_beats = 0;
+      beats_at = total_beats;
+      written = '{0, 0};
+      repeats = '{0, 0};
+      switches = '{0, 0};
+      last_link = '{-1, -1};
+      both = 0;
+      for (int c = 0; c < window_cycles; c++) begin
+        alt_feed(min_length[r], max_length[r], shuffle[r]);
+        cycles(1);
+        for (int q = 0; q < 2; q++)
+          if (dec_valid[q] && drive_job[q] != null) begin
+            written[q]++;
+            if (drive_job[q].link == last_link[q])
+              repeats[q]++;
+            else if (last_link[q] >= 0)
+              switches[q]++;
+            last_link[q] = drive_job[q].link;
+          end
+        if (dec_valid == 2'b11)
+          both++;
+      end
+      measure_on = 0;
+      sn_lead = backlog_sns[r];
+      beats = total_beats - beats_at;
+      rate = 1.0 * beats / measure_cycles;
+      if (rate < lowest_rate)
+        lowest_rate = rate;
+      note($sformatf("alt_release: round %0d, %0d beats in %0d cycles, %0.3f a cycle, an MPDU waiting in %0d cycles",
+                     r, beats, measure_cycles, rate, release_cycles));
+      note($sformatf("alt_release: round %0d, dec0 wrote in %0d cycles and dec1 in %0d, both in %0d; the same link twice in a row in %0d of %0d words on dec0 and %0d of %0d on dec1",
+                     r, written[0], written[1], both, repeats[0], written[0], repeats[1], written[1]));
+      check(release_cycles == measure_cycles,
+            $sformatf("alt_release: round %0d, an MPDU waited in only %0d of %0d cycles", r, release_cycles, measure_cycles));
+      for (int q = 0; q < 2; q++) begin
+        check(written[q] >= min_write_share * measure_cycles,
+              $sformatf("alt_release: round %0d, dec%0d wrote in only %0d of %0d cycles", r, q, written[q], measure_cycles));
+        check(switches[q] >= min_switch_share * written[q],
+              $sformatf("alt_release: round %0d, dec%0d changed links in only %0d of %0d words", r, q, switches[q],
+                        written[q]));
+      end
+      check(rate >= 0.95,
+            $sformatf("alt_release: round %0d, %0.3f beats per cycle while MPDUs of %0d to %0d bytes wait, expected 0.95",
+                      r, rate, min_length[r], max_length[r]));
+
+      phase($sformatf("alt_release: round %0d, drain and check", r));
+      wait_quiet($sformatf("alt_release: round %0d", r), 20000, 0);
+      checkpoint($sformatf("alt_release: round %0d", r), 0);
+      sent = 0;
+      released = 0;
+      foreach (alt_sent[i])
+        foreach (alt_sent[i].copies[k]) begin
+          sent++;
+          if (alt_sent[i].copies[k].released)
+            released++;
+        end
+      note($sformatf("alt_release: round %0d, %0d of %0d MPDUs released", r, released, sent));
+      check(released == sent, $sformatf("alt_release: round %0d, %0d of %0d MPDUs never released", r, sent - released, sent));
+    end
+
+    $display("FIGURE alt_release_beats_per_cycle %0.3f", lowest_rate);
+  endtask
+
   // Each test runs in its own process, which keeps the generated code of each small.
   // A run can hold several tests, each started again from a core reset.
   bit test_go = 0;
@@ -6091,6 +6306,17 @@ module mlrx_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "alt_release") begin
+        test_alt_release();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+
   // Put the traffic controls back to their defaults
   task automatic restore_defaults();
     det_mode = 1;
@@ -6101,6 +6327,7 @@ module mlrx_tb;
     pool_stride = 0;
     switch_pct = 10;
     pool_hold = 4'h0;
+    pool_stick = 0;
     wait_track = 0;
     lport = '{0, 1, 0, 1};
     phy_rate = '{100, 100, 100, 100};

@@ -29,6 +29,10 @@ module mlrx_dec_buffer #(
   input  logic            other_remove,
   input  logic [1:0]      other_link,
 
+  // links with a candidate, and links preferred for their bank, by case
+  output logic [3:0][3:0] case_links,
+  input  logic [3:0][3:0] prefer_link,
+
   // buffer head
   output logic            head_valid,
   output logic [ENTRIES-1:0] head_entry,
@@ -72,12 +76,26 @@ module mlrx_dec_buffer #(
   logic [ENTRIES-1:0] eligible_freed;
   logic               arrival_ready_freed;
 
+  logic [ENTRIES-1:0] late;
+  logic [ENTRIES-1:0] fresh;
+  logic [3:0]         link_late;
+  logic [1:0]         late_passed;
+  logic               late_due;
+  logic               late_waiting;
+  logic               late_stored;
+  logic               head_late;
+
   logic [ENTRIES-1:0] upper_select;
 
   logic [3:0]                    pick_valid;
   logic [3:0][ENTRIES-1:0]       pick_entry;
   logic [3:0][7:0]               pick_tag;
   logic [3:0]                    pick_last;
+  logic [3:0]                    pick_late;
+  logic [3:0]                    pick_passed;
+  logic                          head_passed;
+  logic [3:0]                    arrival_link;
+  logic [3:0]                    arrival_link_freed;
   logic [1:0]                    pick_case;
 
   assign in_link = in_tag[7:6];
@@ -252,12 +270,58 @@ module mlrx_dec_buffer #(
     end
   end
 
-  // Count the stored words whose link may leave
+  // Mark the words that waited for a held link
+  // A word stored while its link is held is late. Late words leave after
+  // the other links' words, so that the words that a hold released do not
+  // delay a ready link, and a later word of a late link waits for them.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (write[i]) begin
+        late[i] <= !may_leave[in_link];
+      end else if (!may_leave[entry_link[i]]) begin
+        late[i] <= 1'b1;
+      end
+    end
+  end
+
   always_comb begin
+    link_late = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (used[i] && late[i]) begin
+        link_late[entry_link[i]] = 1'b1;
+      end
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      fresh[i] = !late[i] && !link_late[entry_link[i]];
+    end
+  end
+
+  // Let a late word pass every fourth removal
+  // A late word leaves at least once in four removals while other links'
+  // words keep the port busy, so that a released link cannot wait for ever.
+  assign late_waiting = |(eligible & late);
+  assign late_due     = late_passed == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_passed <= '0;
+    end else if (remove && head_late) begin
+      late_passed <= '0;
+    end else if (remove && late_waiting && !late_due) begin
+      late_passed <= late_passed + 2'd1;
+    end
+  end
+
+  // Count the stored words that may leave ahead of a new word
+  // Late words count as one, for the turn that they may take.
+  always_comb begin
+    late_stored = 1'b0;
     queued = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      queued = queued + ($clog2(ENTRIES+1))'(used[i] && may_leave[entry_link[i]]);
+      late_stored = late_stored || (used[i] && late[i] && may_leave[entry_link[i]]);
+      queued = queued + ($clog2(ENTRIES+1))'(used[i] && !late[i] && may_leave[entry_link[i]]);
     end
+    queued = queued + ($clog2(ENTRIES+1))'(late_stored);
   end
 
   // Find the oldest entry that may leave
@@ -280,37 +344,85 @@ module mlrx_dec_buffer #(
   // Fall back on the arriving word when no stored word may leave
   // A stored entry of the arriving word's link that waits for the same
   // removal is eligible in the same case, and stored entries go first.
-  assign arrival_ready       = in_valid && !tie_same && other_count[in_link] == 2'd0 && may_leave[in_link];
-  assign arrival_ready_freed = in_valid && !tie_same && may_leave[in_link]
-                            && (other_count[in_link] == 2'd0 || (other_count[in_link] == 2'd1 && other_link == in_link));
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      arrival_link[n]       = other_count[n] == 2'd0 && may_leave[n] && !link_late[n];
+      arrival_link_freed[n] = (other_count[n] == 2'd0 || (other_count[n] == 2'd1 && other_link == 2'(n)))
+                           && may_leave[n] && !link_late[n];
+    end
+  end
+
+  assign arrival_ready       = in_valid && !tie_same && arrival_link[in_link];
+  assign arrival_ready_freed = in_valid && !tie_same && arrival_link_freed[in_link];
 
   // Pick for each case: 0 stay, 1 advance, 2 stay freed, 3 advance freed
+  // Stored words of ready links go first, then the arriving word, then late
+  // words, except that a late word goes first when its turn is due. Among
+  // the ready links' words, those whose next bank neither the other port
+  // nor the release engine needs go first, so that two links alternating on
+  // each port do not meet on one bank. A port that passed an older word so
+  // picks by age in the next cycle.
   for (genvar c = 0; c < 4; c++) begin : g_pick
     logic [ENTRIES-1:0] candidates;
+    logic [ENTRIES-1:0] fresh_candidates;
+    logic [ENTRIES-1:0] late_candidates;
+    logic [ENTRIES-1:0] preferred;
+    logic [ENTRIES-1:0] chosen;
     logic [ENTRIES-1:0] select;
-    logic       any;
+    logic       any_fresh;
+    logic       any_preferred;
+    logic       any_late;
+    logic       take_late;
     logic       arrival;
     logic [7:0] tag;
     logic       last;
 
-    assign candidates = (c >= 2 ? eligible_freed : eligible) & (c % 2 == 1 ? ~head_entry : '1);
-    assign arrival    = c >= 2 ? arrival_ready_freed : arrival_ready;
-    assign any        = |candidates;
+    assign candidates       = (c >= 2 ? eligible_freed : eligible) & (c % 2 == 1 ? ~head_entry : '1);
+    assign fresh_candidates = candidates & fresh;
+    assign late_candidates  = candidates & late;
+    assign arrival          = c >= 2 ? arrival_ready_freed : arrival_ready;
+    assign any_fresh        = |fresh_candidates;
+    assign any_preferred    = |preferred;
+    assign any_late         = |late_candidates;
+    assign take_late        = any_late && (late_due || (!any_fresh && !arrival));
+
+    always_comb begin
+      case_links[c] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        preferred[i] = fresh_candidates[i] && prefer_link[c][entry_link[i]] && !head_passed;
+        if (candidates[i]) begin
+          case_links[c][entry_link[i]] = 1'b1;
+        end
+      end
+    end
+
+    // Choose the class first, so that one pick by age serves all three
+    always_comb begin
+      if (take_late) begin
+        chosen = late_candidates;
+      end else if (any_preferred) begin
+        chosen = preferred;
+      end else begin
+        chosen = fresh_candidates;
+      end
+    end
 
     always_comb begin
       tag  = '0;
       last = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
-        select[i] = candidates[i] && !(|(candidates & older[i]));
+        select[i] = chosen[i] && !(|(chosen & older[i]));
         tag       = tag | (entry_tag[i] & {8{select[i]}});
         last      = last | (entry_last[i] && select[i]);
       end
     end
 
-    assign pick_valid[c] = any || arrival;
-    assign pick_entry[c] = any ? select : (arrival ? write : '0);
-    assign pick_tag[c]   = any ? tag : in_tag;
-    assign pick_last[c]  = any ? last : in_last;
+    assign pick_valid[c]  = any_fresh || any_late || arrival;
+    assign pick_entry[c]  = take_late || any_fresh ? select : (arrival ? write : '0);
+    assign pick_tag[c]    = take_late || any_fresh ? tag : in_tag;
+    assign pick_last[c]   = take_late || any_fresh ? last : in_last;
+    assign pick_late[c]   = take_late;
+    assign pick_passed[c] = !take_late && any_preferred && |(fresh_candidates & ~preferred);
   end
 
   assign pick_case = {other_remove, remove};
@@ -361,12 +473,16 @@ module mlrx_dec_buffer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      head_late  <= 1'b0;
+      head_passed <= 1'b0;
       head_entry <= '0;
       head_link  <= '0;
       head_slot  <= '0;
       head_last  <= 1'b0;
     end else begin
       head_valid <= pick_valid[pick_case];
+      head_late  <= pick_late[pick_case];
+      head_passed <= pick_passed[pick_case];
       head_entry <= pick_entry[pick_case];
       head_link  <= pick_tag[pick_case][7:6];
       head_slot  <= pick_tag[pick_case][5:0];

@@ -24,6 +24,9 @@ module mlrx_dec_in (
   input  logic [1:0]        cand_take,
   input  logic [1:0]        cand_stored,
   input  logic [1:0][10:0]  cand_addr,
+  input  logic [3:0][2:0]   link_bank,
+  input  logic [3:0]        link_room,
+  input  logic [7:0]        read_next,
   output logic [1:0][127:0] cand_data,
 
   // partition ports
@@ -72,6 +75,8 @@ module mlrx_dec_in (
   logic [1:0][3:0][1:0]  credit_owed_removed;
   logic [1:0]            credit_open;
   logic [1:0][3:0]       queued;
+  logic [1:0][3:0][3:0]  case_links;
+  logic [1:0][3:0][3:0]  prefer_link;
 
   // Let words of delivered and discarded links leave
   // A link that is active, not flushing and not ready holds its words in
@@ -100,6 +105,8 @@ module mlrx_dec_in (
     .other_write     (write[1]),
     .other_remove    (remove[1]),
     .other_link      (head_link[1]),
+    .case_links      (case_links[0]),
+    .prefer_link     (prefer_link[0]),
     .head_valid      (head_valid[0]),
     .head_entry      (head_entry[0]),
     .head_ahead      (head_ahead[0]),
@@ -133,6 +140,8 @@ module mlrx_dec_in (
     .other_write     (write[0]),
     .other_remove    (remove[0]),
     .other_link      (head_link[0]),
+    .case_links      (case_links[1]),
+    .prefer_link     (prefer_link[1]),
     .head_valid      (head_valid[1]),
     .head_entry      (head_entry[1]),
     .head_ahead      (head_ahead[1]),
@@ -145,6 +154,38 @@ module mlrx_dec_in (
     .write           (write[1]),
     .queued          (queued[1])
   );
+
+  // Steer each port off the banks that the other port and the reader need
+  // For each outcome of this cycle's removals, a port prefers the words of
+  // links whose next bank differs from the next bank of every link that the
+  // other port may offer and from the release engine's next reads. Case c
+  // of port p is {remove[1-p], remove[p]}.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 4; c++) begin
+        logic [1:0]      removed;
+        logic [3:0][2:0] bank_next;
+        logic [7:0]      other_banks;
+
+        removed[p]     = c[0];
+        removed[1 - p] = c[1];
+        for (int n = 0; n < 4; n++) begin
+          bank_next[n] = link_bank[n]
+                       + 3'(removed[0] && cand_valid[0] && head_link[0] == 2'(n))
+                       + 3'(removed[1] && cand_valid[1] && head_link[1] == 2'(n));
+        end
+        other_banks = read_next;
+        for (int n = 0; n < 4; n++) begin
+          if (case_links[1 - p][{c[0], c[1]}][n] && link_room[n]) begin
+            other_banks[bank_next[n]] = 1'b1;
+          end
+        end
+        for (int n = 0; n < 4; n++) begin
+          prefer_link[p][c][n] = !link_room[n] || !other_banks[bank_next[n]];
+        end
+      end
+    end
+  end
 
   // Deliver or drop each head
   // A head whose link has become held since it was picked stays for a cycle

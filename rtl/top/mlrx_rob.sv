@@ -12,6 +12,9 @@ module mlrx_rob (
   output logic [1:0]       cand_take,       // lane's word is taken this cycle
   output logic [1:0]       cand_stored,     // taken word is written to the store
   output logic [1:0][10:0] cand_addr,       // its word address {page, word}
+  output logic [3:0][2:0]  link_bank,       // bank of each link's next word
+  output logic [3:0]       link_room,       // link's next word finds a page
+  output logic [7:0]       read_next,       // banks that the next read may need
   input  logic [1:0][127:0] cand_data,
 
   // link state from the partitions
@@ -72,6 +75,8 @@ module mlrx_rob (
     .cand_stored    (cand_stored),
     .cand_addr      (cand_addr),
     .cand_room      (cand_room),
+    .link_bank      (link_bank),
+    .link_room      (link_room),
     .link_active    (link_active),
     .free_available (free_available),
     .free_head      (free_head),
@@ -246,7 +251,12 @@ module mlrx_rob (
   );
 
   // Release engine
-  localparam int BEATS = 8;
+  // Ten beat places, not eight: a beat holds its place from the read's
+  // start, through the three read stages, to the output register, and with
+  // two links alternating on each port the reads wait on written banks
+  // often enough that eight places stopped the reader and cut the rate of
+  // 200-byte MPDUs to 0.90 beats per cycle.
+  localparam int BEATS = 10;
 
   logic [6:0]               chain_page;
   logic [6:0]               chain_next;
@@ -290,6 +300,7 @@ module mlrx_rob (
     .write_bank   (write_bank),
     .read_valid   (read_valid),
     .read_addr    (read_addr),
+    .read_next    (read_next),
     .alloc_valid  (place_valid),
     .alloc_bytes  (place_bytes),
     .alloc_last   (place_last),

@@ -22,6 +22,7 @@ module mlrx_rob_release #(
   input  logic [1:0][2:0]          write_bank,
   output logic                     read_valid,
   output logic [10:0]              read_addr,
+  output logic [7:0]               read_next,
 
   output logic                     alloc_valid,
   output logic [3:0]               alloc_bytes,
@@ -247,6 +248,19 @@ module mlrx_rob_release #(
 
   assign read_valid = waiting_read || pick_new;
   assign read_addr = picked.addr;
+
+  // Name the banks that the next cycle's read will likely need
+  // The port buffers steer their next words off these banks: the oldest
+  // waiting read and the word after the one taken now.
+  always_comb begin
+    read_next = '0;
+    if (read_count_q != '0) begin
+      read_next[read_q[0].addr[2:0]] = 1'b1;
+    end
+    if (active_q) begin
+      read_next[word_q[2:0] + 3'd1] = 1'b1;
+    end
+  end
 
   // Keep the waiting reads in age order
   assign new_read.addr = {page_q, word_q};

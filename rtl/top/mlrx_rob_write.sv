@@ -12,6 +12,8 @@ module mlrx_rob_write (
   output logic [1:0]       cand_stored,
   output logic [1:0][10:0] cand_addr,
   output logic [1:0]       cand_room,
+  output logic [3:0][2:0]  link_bank,
+  output logic [3:0]       link_room,
 
   input  logic [3:0]       link_active,
 
@@ -30,7 +32,6 @@ module mlrx_rob_write (
   logic [1:0]      lane_active;
   logic [1:0]      lane_new_page;
   logic [1:0]      lane_room;
-  logic [3:0]      link_room;
   logic            same_bank;
 
   // Look up each lane's link
@@ -50,6 +51,13 @@ module mlrx_rob_write (
   end
 
   assign cand_room = lane_room;
+
+  // Tell the port buffers where each link writes next
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      link_bank[k] = word_q[k][2:0];
+    end
+  end
 
   // Give a shared bank to the older word
   // Only two stored words can need one bank, since a word that finds no

@@ -15,11 +15,11 @@ module mlrx_top (
   input  logic         lnk3_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  // Scan insertion connects scan_in[40:32] to the top's own chains
+  // Scan insertion connects scan_in[41:32] to the top's own chains
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [40:0]  scan_in,
+  input  logic [41:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [40:0]  scan_out,
+  output logic [41:0]  scan_out,
 
   // link 0
   input  logic         lnk0_evt_valid,
@@ -152,6 +152,9 @@ module mlrx_top (
   logic [1:0]        cand_take;
   logic [1:0]        cand_stored;
   logic [1:0][10:0]  cand_addr;
+  logic [3:0][2:0]   link_bank;
+  logic [3:0]        link_room;
+  logic [7:0]        read_next;
   logic [1:0][127:0] cand_data;
   logic [3:0]        rob_pd_valid;
   logic [3:0]        rob_pd_ready;
@@ -409,7 +412,7 @@ module mlrx_top (
   );
 
   // Leave the top's own chains to scan insertion
-  assign scan_out[40:32] = '0;
+  assign scan_out[41:32] = '0;
 
   // Time base
   mlrx_timebase u_timebase (
@@ -476,6 +479,9 @@ module mlrx_top (
     .cand_take      (cand_take),
     .cand_stored    (cand_stored),
     .cand_addr      (cand_addr),
+    .link_bank      (link_bank),
+    .link_room      (link_room),
+    .read_next      (read_next),
     .cand_data      (cand_data),
     .dw_valid       (dw_valid),
     .dw_data        (dw_data),
@@ -524,6 +530,9 @@ module mlrx_top (
     .cand_take       (cand_take),
     .cand_stored     (cand_stored),
     .cand_addr       (cand_addr),
+    .link_bank       (link_bank),
+    .link_room       (link_room),
+    .read_next       (read_next),
     .cand_data       (cand_data),
     .link_active     (link_active),
     .pd_valid        (rob_pd_valid),
