@@ -295,17 +295,17 @@ go out, a word dropped at a flush, and the record queue's bound.
        on one port the buffer stays full, since each link refills its
        entries as soon as its credits return.
      - serious
-     - Partly fixed. A port returns a credit only while fewer than four
-       words of links that may leave are stored, arriving or called by the
-       credit that it returns in that cycle, so that words of a busy port
-       wait in the pool and not in the buffer. The words that a hold
-       released still leave ahead of the words that arrive after them, so
-       D's words that reach the port in the cycles after the release can
-       wait behind up to nine of them. This stays open.
+     - Fixed. A port returns a credit only while fewer than four words of
+       links that may leave are stored, arriving or called by the credit
+       that it returns in that cycle, so that words of a busy port wait in
+       the pool and not in the buffer. Words stored while their link was
+       held are marked late and leave after the ready links' words, with
+       one removal in four kept for them, and the credit rule counts them
+       as one word.
      - bench ``workload``, ``reset_core`` and ``port_move`` (ack latency
        with several links on a port); ``hol_release`` (three holds
-       released at once), which fails (20.3 ns) and runs by ``make
-       bench-findings``, outside sign-off's list
+       released at once, 11.87 ns at seed 1 against 20.29 ns before the
+       fix)
    * - 2
      - After a core reset every page chain starts at bank 0. With A and B
        alternating word by word on ``dec0`` and C and D on ``dec1``, the
@@ -314,20 +314,25 @@ go out, a word dropped at a flush, and the record queue's bound.
      - serious
      - Fixed for the latency by the credit rule of finding 1, which keeps
        at most four words ahead of a word that a pool without spare
-       credits sends. The rate of that case stays below two words per
-       cycle (finding 3).
-     - bench ``reset_core`` (ack latency after a core reset)
+       credits sends, and for the rate by the bank preference of finding 3.
+     - bench ``reset_core`` (ack latency after a core reset) and
+       ``bank_step`` (11.88 ns, 13.78 ns before the bank preference)
    * - 3
      - In the case of finding 2 the top takes 1.33 words per cycle, not
        two. The plan's statement that the two writers walk the banks in
        step holds only while each port carries one link's words in a row.
      - serious
-     - Not fixed. A head that loses its bank would have to offer a word of
-       another link and bank in its place, a change to the head pick that
-       has not been made. The pool's usual order, one job's words in a row
-       on one port, is not affected.
-     - bench ``bank_step``, which fails (1.335 words per cycle) and runs by
-       ``make bench-findings``, outside sign-off's list
+     - Fixed. Each port buffer prefers, for every outcome of the cycle's
+       removals, the words of links whose next bank no candidate of the
+       other port and neither of the release engine's next two reads
+       needs, and takes the oldest word in the cycle after it passed one.
+       The same alternation at full rate on both ports held the release of
+       200-byte MPDUs to 0.90 beats per cycle against 0.95, because the
+       reader, waiting on written banks, ran out of its eight beat places.
+       It has ten.
+     - bench ``bank_step`` (2.000 words per cycle, 1.335 before the fix)
+       and ``alt_release`` (0.976 to 0.980 beats per cycle at seeds 1 to 3,
+       0.853 to 0.900 before)
    * - 4
      - The credit loop covers one word per cycle only if the pool sends in
        the cycle after the edge that samples a credit. A pool that needs

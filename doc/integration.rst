@@ -291,14 +291,14 @@ interface, Register port, which gives the limit).
 Scan
 ----
 
-The block has 41 scan chains on ``scan_in[40:0]`` and ``scan_out[40:0]``.
-Bits 8N to 8N+7 belong to partition N and bits 32 to 40 to the top level.
+The block has 42 scan chains on ``scan_in[41:0]`` and ``scan_out[41:0]``.
+Bits 8N to 8N+7 belong to partition N and bits 32 to 41 to the top level.
 Each chain holds the flops of one clock domain, and chain 8N+7 holds
 partition N's link-side flops. The partition's lengths below were traced
 and shifted on the final netlist of run ``link_route_delim`` (``make
 scan-sim``). The top's rows are those of run ``top_route_thirteenth``,
-whose RTL had eight top chains. The present RTL has 13,263 top flops after
-synthesis, for nine chains of about 1,474 each, and no finished layout of it
+whose RTL had eight top chains. The present RTL has 13,631 top flops after
+synthesis, for ten chains of about 1,363 each, and no finished layout of it
 has been traced yet. An inverted chain gives out the complement of what was
 shifted in.
 

@@ -44,9 +44,9 @@ Clocks and resets
    * - ``scan_en``
      - in
      - scan shift enable, 0 in functional operation
-   * - ``scan_in[40:0]``, ``scan_out[40:0]``
+   * - ``scan_in[41:0]``, ``scan_out[41:0]``
      - in, out
-     - scan chains; bits 8N+7 to 8N belong to link partition N, bits 40 to 32 to the top
+     - scan chains; bits 8N+7 to 8N belong to link partition N, bits 41 to 32 to the top
 
 Every reset is synchronized into each clock domain by two flip-flops, so a
 reset must be held low for at least three cycles of the clock of its own
@@ -277,8 +277,8 @@ Each port returns at most one credit per cycle, with one bit of
 word that leaves the buffer makes its link owed in the same cycle, so that
 credit can be returned in the next cycle. The port returns a credit only
 while fewer than four words are stored in its buffer (not counting words of
-held links), arriving on the port, or called by the credit it returns in
-that cycle. The initial credits therefore take twelve cycles. With a pool
+held links, and counting the late words described below as one), arriving
+on the port, or called by the credit it returns in that cycle. The initial credits therefore take twelve cycles. With a pool
 that can send a word in the cycle after the edge at which it samples a
 credit, three credits carry one link at one word per cycle on one port.
 
@@ -295,7 +295,10 @@ per cycle into the payload store. Two words of different links in the two
 buffer heads are taken in the same cycle unless they need the same payload
 bank, in which case the older one goes and the other waits one cycle. Of two
 such words that arrived in the same cycle, the word of ``dec0`` goes. A word
-that finds no page needs no bank.
+that finds no page needs no bank. To keep such meetings rare when a port
+carries two links in turn, a buffer that holds words of several ready links
+may deliver a younger word whose bank is free ahead of an older one, but
+never twice in a row.
 
 A partition stops taking words when the top stops taking its MPDU records,
 which happens when the MAC holds ``m_axis_tready`` at 0 for long while MPDUs
@@ -304,7 +307,12 @@ which leave in arrival order). Records of the other links pass a record
 that waits so. The top then keeps that link's words in the
 port buffer that holds them and returns no credit of that link for them.
 A word of a link whose partition is ready is not held behind a held word,
-in the same buffer or in the other one. The held link's words fill at most
+in the same buffer or in the other one. A word that was in a buffer while
+its link was held is late. Once its link is ready again, the buffer
+delivers the other links' words ahead of it, except that one of every four
+words that leave the buffer is a late word while late words wait, so the
+words that a hold released neither delay a ready link nor wait for ever. A later
+word of the same link follows that link's late words. The held link's words fill at most
 its own three entries of each buffer, so the pool runs out of that link's
 credits and goes on sending the other links' words on both ports. A held
 word is not a write candidate: it takes no part in the bank arbitration of
@@ -619,7 +627,8 @@ unchanged until the beat is taken.
 
 The release engine reads up to one payload word per cycle, up to three words
 ahead of address order, and never reads a bank that a write candidate can
-take. It sends one beat for each word it reads, except that an MPDU which
+take. It holds up to ten beats between their first read and the output
+register. It sends one beat for each word it reads, except that an MPDU which
 starts in lane 1, 2 or 3 needs one more read than it has beats when its
 last bytes spill into a further word. An
 MPDU is

@@ -169,8 +169,11 @@ Only the last word of a PPDU can add a second record, for an MPDU that
 begins in it and is cut off, and the word before it then makes none. The
 partition takes every word that arrives, whatever ``dw_ready`` is. The top
 keeps a stopped link's words in their port buffer and returns no credit of
-that link for them. Each buffer offers its oldest word whose link may
-leave, so words of other links pass them. Credits are kept for each link
+that link for them. Words stored while their link is stopped are marked
+late. Each buffer offers the words of the other links first, oldest first,
+and the late words after them, except that one removal in four is kept for
+a late word, so that a stopped link's words neither block the ready links
+while it is stopped nor get ahead of them when it is released. Credits are kept for each link
 and port, three each, so a stopped link's words fill at most three of a
 buffer's twelve entries and the pool goes on sending the other links'
 words. Eight record entries are the fewest that leave room for
@@ -221,8 +224,16 @@ partition returns one record per
 MPDU, which the top writes as the descriptor of that SN. The release engine
 reads one word each cycle, follows the page chain, and realigns the MPDU to
 byte 0 of the AXI4-Stream in 4-byte steps. Writers have priority over the
-reader, and a writer that loses a bank to the other writer waits one cycle,
-after which the two walk the banks in step.
+reader, and a writer that loses a bank to the other writer waits one cycle.
+A port that carries two links in turn writes two page chains at half speed
+each, so its banks do not advance in step with the other port's or with the
+reader's. Each port buffer therefore prefers, among the words that may
+leave, those whose link's next bank no candidate of the other port and
+neither of the reader's next two reads needs, and it takes the oldest word
+in the cycle after it passed one for its bank. The reader holds ten beat
+places. A beat keeps its place from its read through the three read stages
+to the output register, and with eight places a reader that waited on
+written banks ran out of places and fell to 0.90 beats per cycle.
 
 Memories
 --------
@@ -327,8 +338,9 @@ first bitmap word (the header) at the north edge.
 
 That is at most 8 core and 4 lclk cycles, 13.78 ns, which leaves one cycle
 of each. A word reaches its partition from the head of its port buffer, so
-it waits there behind a bank conflict and behind the older words of other
-links. A link's three credits on a port keep at most three of its words in
+it waits there behind a bank conflict, behind the older words of other
+ready links, and for at most one late word in four removals, which a port
+counts as one waiting word before it returns a credit. A link's three credits on a port keep at most three of its words in
 that buffer, and a credit returns in the cycle after its word leaves, so
 that three credits cover the loop through the pool at one word per cycle.
 The bench measures the figure in its workload and reset runs. A word held
@@ -413,20 +425,22 @@ root net, one buffer near the mux and one under each partition's
 ``core_clk`` pin, so that their sinks land near the top's registers.
 
 Scan chains stay within one level and one clock domain and hold at most
-1,500 flops: eight in each partition and nine in the top, 41 in all. No
+1,500 flops: eight in each partition and ten in the top, 42 in all. No
 chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``mlrx_clock_gate``, with ``SE`` on
 ``scan_en``, on every register group of eight bits or more that has an
 enable.
 
-Nine chains of 1,500 bound the top at 13,500 flops. The first full top
+Ten chains of 1,500 bound the top at 15,000 flops. The first full top
 needed 12,422 flops against the eight chains it then had, so the per-link
 job queues were cut from four jobs to two, which removes about 690 flops.
 The queue only orders the links' jobs by deadline, and the partition's job
 table still holds the rest, so the bench's release and latency figures held
 (run ``top_queue2``). The port buffers' per-link credits then took the top
 from 12,000 flops to 13,263, and the top gained its ninth chain on
-``scan_in[40]`` and ``scan_out[40]``.
+``scan_in[40]`` and ``scan_out[40]``. The late marks, the bank preference
+and the reader's two further beat places then took it to 13,631 flops, and
+the top gained its tenth chain on ``scan_in[41]`` and ``scan_out[41]``.
 
 Each partition has M1 and M2 rails and M5 straps, with its supply pins on
 M5. The top has rails in its own rows and M5, M6 and M7 straps. M6 straps
