@@ -894,3 +894,77 @@ the payload store's bank arbitration reached through the grant. Since
 ``4cfa89e`` the grant, the owed counts and the turn are worked out from
 registers for a removal and for none, and the removal only selects. The
 bench gave the same figures in all 22 runs.
+
+Late words, bank preference and ten beat places (``aff0bf8``)
+--------------------------------------------------------------
+
+Three faults of the per-link credits were seen at the ports of the RTL of
+``428b828`` with legal input. Words that a hold released left ahead of a
+ready link's words that reached the port after them, because each buffer
+offered its oldest word whose link could leave, and the credit rule could
+not reach words already in the buffer (``hol_release``, 20.29 ns against
+16.28 ns). Two links alternating on each port after a core reset kept all
+four page chains on the same banks, so the two heads met on a bank two
+cycles in three (``bank_step``, 1.335 words per cycle). The same
+alternation at full rate on both ports left the release engine waiting on
+written banks until its eight beat places were all taken, and it then
+stopped taking words (``alt_release``, a new run written from the
+specification, 0.853 to 0.900 beats per cycle against 0.95).
+
+The buffers now mark a word late when it is stored while its link is held.
+Late words leave after the ready links' words, one removal in four is kept
+for them while they wait, and the credit rule counts them as one word. For
+each outcome of the cycle's removals, each buffer prefers the words of
+links whose next bank is not needed by a candidate of the other port or by
+the release engine's oldest waiting read and next word, and it picks by
+age in the cycle after it passed an older word. The release engine has ten
+beat places. A probe of the reader on ``alt_release`` (scratch, seed 1,
+900 cycles) counted 827 reads, 58 cycles lost to written banks and 15 to
+full beat places with eight places. With 10, 12 and 16 places the rate was
+0.976, 0.976 and 0.981 beats per cycle, and more waiting reads (five in
+place of three) changed nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run (seed 1)
+     - ``428b828``
+     - ``aff0bf8``
+   * - ``hol_release`` ack latency
+     - 20.291 ns, fails
+     - 11.870 ns (11.870 to 12.780 ns over seeds 1 to 10)
+   * - ``bank_step`` words per cycle, ack latency
+     - 1.335, 13.778 ns, fails
+     - 2.000, 11.876 ns (2.000 at seeds 1 to 10)
+   * - ``alt_release`` beats per cycle
+     - 0.853, fails
+     - 0.976 (0.974 to 0.981 over seeds 1 to 10)
+   * - ``workload`` release, ack latency
+     - 98.6%, 12.791 ns
+     - 98.8%, 12.650 ns
+   * - ``reset_core`` ack latency
+     - 12.814 ns
+     - 12.814 ns (at most 13.695 ns over seeds 1 to 10)
+   * - ``port_move`` latency with one to four links
+     - 14.617 ns
+     - 13.170 ns (at most 14.416 ns over seeds 1 to 10)
+
+The workload's words per cycle fell from 0.886 to 0.685 at seed 1 (0.678 to
+0.932 over seeds 1 to 10). Its measured window opens at the first round
+that ends after 1,500 released beats, and with the faster release that
+round came later, so the window holds a different stretch of the run; the
+release rate, the figure that the specification bounds, rose.
+
+The buffers' pick first chose among three classes with one pick by age for
+each class, which gave 66,117 cells after synthesis; choosing the class
+before a single pick by age gave 63,193 cells and the same bench figures.
+The top then had 13,631 flops after synthesis, over the 13,500 of nine
+chains, and gained a tenth chain (``scan_in[41]``, ``scan_out[41]``).
+
+What these mends leave, found by reasoning and not run: a word of a
+released link that arrives after the release waits for that link's late
+words, which leave in one removal of four while other ready links keep the
+port busy, and its PPDU is not covered by the specification's exemption for
+held links. The bank preference only chooses among stored words, so a word
+that arrives at an empty buffer and goes straight to the head is not
+steered.
