@@ -123,12 +123,12 @@
       "+test=workload",
       "+test=errors",
       "+test=window",
-      "+test=store_full,nopage_bank,upper_pages",
+      "+test=store_full,nopage_bank,upper_pages,bank_step",
       "+test=reset_core",
       "+test=reset_link,hole_skip",
-      "+test=backpressure",
+      "+test=backpressure,alt_release",
       "+test=short_mpdu",
-      "+test=mac_stall,hol_latency,hol_record,hol_credit,hol_block,hol_three",
+      "+test=mac_stall,hol_latency,hol_record,hol_credit,hol_block,hol_three,hol_release +hol_release_cases=12",
       "+test=std_delim,port_move",
       "+test=ack_drop,bar_ack,reg_cut",
       "+test=reg_reset,bar_race"

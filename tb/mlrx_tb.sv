@@ -5207,12 +5207,13 @@ module mlrx_tb;
   // Links 0 to 2 are held on dec0 with their entries full while link 3
   // streams on dec0, and the MAC then releases all three at once. Link 3's
   // PPDU end meets the release at a different point in each case: the first
-  // cases step it through the whole PPDU, the others aim it at the cycle in
-  // which the last case saw link 3's credits stop after the release.
+  // third of the cases step it through the whole PPDU, the others aim it at
+  // the cycle in which the last case saw link 3's credits stop after the
+  // release. +hol_release_cases=N shortens the run from its 46 cases, and
+  // the sweep then takes longer steps.
   task automatic test_hol_release();
-    int sweep_cases = 16;
-    int aimed_cases = 30;
-    int cases = sweep_cases + aimed_cases;
+    int cases = 46;
+    int sweep_cases;
     int hold_quiet = 64;
     int hold_limit = 8000;
     int after_cycles = 200;
@@ -5242,7 +5243,14 @@ module mlrx_tb;
     Ppdu p;
     Ppdu case_stream [$];
 
-    phase("hol_release: reset values and setup");
+    void'($value$plusargs("hol_release_cases=%d", cases));
+    if (cases < 2)
+      cases = 2;
+    sweep_cases = (cases + 2) / 3;
+    if (sweep_cases > 16)
+      sweep_cases = 16;
+
+    phase($sformatf("hol_release: reset values and setup, %0d cases, the first %0d of them a sweep", cases, sweep_cases));
     start(5);
     det_mode = 1;
     win_from_sends = 0;
@@ -5307,7 +5315,7 @@ module mlrx_tb;
       // Release when link 3 has lead words of its PPDU still to send
       length = stream_sent[stream_sent.size() - 1].words.size();
       if (k < sweep_cases || stop_seen < 0)
-        lead = 1 + (4 * k + seed) % length;
+        lead = 1 + ((length + sweep_cases - 1) / sweep_cases * k + seed) % length;
       else
         lead = stop_seen - 1 + k % 2;
       if (lead < 1)
