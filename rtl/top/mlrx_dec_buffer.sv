@@ -29,8 +29,7 @@ module mlrx_dec_buffer #(
   input  logic            other_remove,
   input  logic [1:0]      other_link,
 
-  // links with a candidate, and links preferred for their bank, by case
-  output logic [3:0][3:0] case_links,
+  // links preferred for their bank, by case
   input  logic [3:0][3:0] prefer_link,
 
   // buffer head
@@ -373,6 +372,7 @@ module mlrx_dec_buffer #(
     logic       any_preferred;
     logic       any_late;
     logic       take_late;
+    logic       stored_first;
     logic       arrival;
     logic [7:0] tag;
     logic       last;
@@ -387,23 +387,23 @@ module mlrx_dec_buffer #(
     assign take_late        = any_late && (late_due || (!any_fresh && !arrival));
 
     always_comb begin
-      case_links[c] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
         preferred[i] = fresh_candidates[i] && prefer_link[c][entry_link[i]] && !head_passed;
-        if (candidates[i]) begin
-          case_links[c][entry_link[i]] = 1'b1;
-        end
       end
     end
 
     // Choose the class first, so that one pick by age serves all three
+    // The arriving word's valid and tag come late from the south edge, so
+    // they only select between this pick and the arriving word at the end.
     always_comb begin
-      if (take_late) begin
+      if (late_due && any_late) begin
         chosen = late_candidates;
       end else if (any_preferred) begin
         chosen = preferred;
-      end else begin
+      end else if (any_fresh) begin
         chosen = fresh_candidates;
+      end else begin
+        chosen = late_candidates;
       end
     end
 
@@ -417,10 +417,11 @@ module mlrx_dec_buffer #(
       end
     end
 
+    assign stored_first   = any_fresh || (any_late && late_due);
     assign pick_valid[c]  = any_fresh || any_late || arrival;
-    assign pick_entry[c]  = take_late || any_fresh ? select : (arrival ? write : '0);
-    assign pick_tag[c]    = take_late || any_fresh ? tag : in_tag;
-    assign pick_last[c]   = take_late || any_fresh ? last : in_last;
+    assign pick_entry[c]  = stored_first || (any_late && !arrival) ? select : (arrival ? write : '0);
+    assign pick_tag[c]    = stored_first || (any_late && !arrival) ? tag : in_tag;
+    assign pick_last[c]   = stored_first || (any_late && !arrival) ? last : in_last;
     assign pick_late[c]   = take_late;
     assign pick_passed[c] = !take_late && any_preferred && |(fresh_candidates & ~preferred);
   end

@@ -75,13 +75,12 @@ module mlrx_dec_in (
   logic [1:0][3:0][1:0]  credit_owed_removed;
   logic [1:0]            credit_open;
   logic [1:0][3:0]       queued;
-  logic [1:0][3:0][3:0]  case_links;
   logic [1:0][3:0][3:0]  prefer_link;
 
   // Let words of delivered and discarded links leave
   // A link that is active, not flushing and not ready holds its words in
   // their buffers with their credits, while the words of other links pass
-  // them. Each buffer offers its oldest word that may leave.
+  // them.
   assign deliver   = link_active & link_ready & ~flushing;
   assign discard   = ~link_active | flushing;
   assign may_leave = deliver | discard;
@@ -105,7 +104,6 @@ module mlrx_dec_in (
     .other_write     (write[1]),
     .other_remove    (remove[1]),
     .other_link      (head_link[1]),
-    .case_links      (case_links[0]),
     .prefer_link     (prefer_link[0]),
     .head_valid      (head_valid[0]),
     .head_entry      (head_entry[0]),
@@ -140,7 +138,6 @@ module mlrx_dec_in (
     .other_write     (write[0]),
     .other_remove    (remove[0]),
     .other_link      (head_link[0]),
-    .case_links      (case_links[1]),
     .prefer_link     (prefer_link[1]),
     .head_valid      (head_valid[1]),
     .head_entry      (head_entry[1]),
@@ -157,9 +154,9 @@ module mlrx_dec_in (
 
   // Steer each port off the banks that the other port and the reader need
   // For each outcome of this cycle's removals, a port prefers the words of
-  // links whose next bank differs from the next bank of every link that the
-  // other port may offer and from the release engine's next reads. Case c
-  // of port p is {remove[1-p], remove[p]}.
+  // links whose next bank differs from the next bank of every link that has
+  // words in the other buffer and from the release engine's next reads.
+  // Case c of port p is {remove[1-p], remove[p]}.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int c = 0; c < 4; c++) begin
@@ -176,7 +173,7 @@ module mlrx_dec_in (
         end
         other_banks = read_next;
         for (int n = 0; n < 4; n++) begin
-          if (case_links[1 - p][{c[0], c[1]}][n] && link_room[n]) begin
+          if (link_count[1 - p][n] != 2'd0 && link_room[n]) begin
             other_banks[bank_next[n]] = 1'b1;
           end
         end
