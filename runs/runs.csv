@@ -156,3 +156,7 @@ link_signoff_eighteenth,mlrx_link,signoff,5.7,,6.8,,0,4964,26724,SIGNOFF PASS (2
 top_route_eighteenth,mlrx_top,place,-453.9,-167978.8,11.0,,not routed,,64922,fourth try at 28229e5 (port valid selects between two credit limits); utilization 74.93%; worst u_rob.u_select.other_count to u_rob.u_window.r_sn_q (24 levels) then the page release decision (-236.3 ps)
 top_route_eighteenth,mlrx_top,cts,-22.5,-595.6,-75.0,,not routed,,,fourth try: tree registers at a mean of 586.6 ps slow before repair (latest 685.0 earliest 258.5); setup repair from -507.3 ps (2522 endpoints) to -22.5 ps on 169 (worst u_dec_in.u_buffer1.g_split.head_copy); hold repair from -75.0 ps on 2595 endpoints; stage end -22.7 ps setup and hold +10.4 slow +9.9 fast after the test modes with 3901 hold cells (397.3 um2) 72324 cells 76.38%
 top_route_eighteenth,mlrx_top,route_global,,,,662 (global route before repair),not routed,,,fourth try: first global routes with 662 overflowed edges (M6 444 M5 118 M4 55 M2 38); worst at x 83 to 87 um y 92 to 118 um at the west end of the decoded-data fence strip (density 0.75); repair running at landing
+link_route_nineteenth,mlrx_link,final,,,,,,,26711,partition rebuilt from unchanged inputs (RTL of fed0e63) for the nineteenth top build by make link-final at 8 threads in about 75 minutes; its views written one session per corner and view
+top_route_nineteenth,mlrx_top,place,-570.6,-530535.9,20.4,,not routed,,74482,first try at aff0bf8 (late words and bank preference; ten beat places; ten top scan chains of 1363 flops); fence strip 140.0 x 13.50 um at 0.75; utilization 76.35%; worst dec1_tag[6] to u_dec_in.head_slot (25 levels) through the late word class; -455.4 ps register to register from the link state through port 0's candidates into port 1's preference
+top_route_nineteenth_wide,mlrx_top,place,-523.0,-474962.4,19.8,,not routed,,74735,same RTL with the fence strip 200.0 x 14.31 um at 0.5 (scratch flow setting); utilization 76.52%; same worst path
+top_probe_gr_strip,mlrx_top,route_global,,,,0 (after 17 extra passes; 1194421 um),not routed,,,scratch global routes without a clock tree on the placed first try of top_route_nineteenth (strip 140 um at 0.75); the 200 um strip at 0.5 needed 30 extra passes and 1255606 um for 0 overflow; the 140 um strip was kept
