@@ -961,10 +961,19 @@ before a single pick by age gave 63,193 cells and the same bench figures.
 The top then had 13,631 flops after synthesis, over the 13,500 of nine
 chains, and gained a tenth chain (``scan_in[41]``, ``scan_out[41]``).
 
-What these mends leave, found by reasoning and not run: a word of a
-released link that arrives after the release waits for that link's late
-words, which leave in one removal of four while other ready links keep the
-port busy, and its PPDU is not covered by the specification's exemption for
-held links. The bank preference only chooses among stored words, so a word
-that arrives at an empty buffer and goes straight to the head is not
-steered.
+Reasoning about these mends found a case that the bench run
+``hol_rejoin`` then measured: a link released after a hold that at once
+sends a new in-window PPDU. Its header came up to 47.6 ns after the PPDU's
+last word (seeds 1 to 5, 54 cases each), and the run fails
+(``make bench-findings``). In every case over the limit the header came
+straight after the held PPDU's own 17-word bitmap, which is sent first, so
+a PPDU that ends within about 24 ns of that bitmap cannot meet 16.28 ns in
+any design; the specification's exemption covers the held PPDU and not the
+one behind it. The new PPDU's words also waited for their link's late
+words, which left behind two other links' older late words: 12.2 to
+13.2 ns when the new PPDU came on ``dec1``, at most 4.7 ns otherwise::
+
+    CHECK FAIL at 7689.163 ns: hol_rejoin: case 3, link 0's new PPDU, last word at 7641.170 ns, answered by the header after the held PPDU's after 47.564 ns, limit 16.282 ns
+
+The bank preference chooses only among stored words, so a word that goes
+straight from an empty buffer to its head is not steered.

@@ -138,7 +138,8 @@ module mlrx_tb;
   string test_names [$] = '{"workload", "errors", "window", "store_full", "reset_core", "reset_link", "backpressure", "short_mpdu",
                             "mac_stall", "hol_block", "bar_race", "std_delim", "link_powerup", "ack_drop", "hol_latency",
                             "bar_ack", "reg_reset", "hol_record", "hol_credit", "port_move", "reg_cut", "hole_skip",
-                            "nopage_bank", "hol_release", "bank_step", "hol_three", "upper_pages", "alt_release"};
+                            "nopage_bank", "hol_release", "bank_step", "hol_three", "upper_pages", "alt_release",
+                            "hol_rejoin"};
   string test_queue [$];
   string test_list = "workload";
   string start_label = "after power-up";
@@ -5610,6 +5611,388 @@ module mlrx_tb;
           $sformatf("hol_three: link 3 ack latency %0.3f ns while links 0 to 2 were held, limit %0.3f ns", worst, latency_limit));
   endtask
 
+  // A PPDU of one 30-byte other-TID MPDU of link l on dec0, three words in one job
+  function automatic Ppdu send_other_three(int l);
+    Elem elems [$];
+    Ppdu p;
+    elems.push_back(mpdu_elem(rand_range(0, 4095), (model.tid + rand_range(1, 15)) % 16, 30));
+    p = send(l, elems, 4);
+    foreach (p.jobs[j])
+      p.jobs[j].port = 0;
+    return p;
+  endfunction
+
+  // Keep three PPDUs of link l open on dec0, each of four 240-byte agreement MPDUs
+  function automatic void feed_rejoin(int l);
+    Elem elems [$];
+    Ppdu p;
+    if (open_ppdu[l].items.size() >= 3)
+      return;
+    for (int i = 0; i < 4; i++)
+      elems.push_back(good(stream_sn + i, 240));
+    p = send(l, elems, 16);
+    foreach (p.jobs[j])
+      p.jobs[j].port = 0;
+    stream_sn += 4;
+    stream_sent.push_back(p);
+  endfunction
+
+  // The new agreement PPDU of link 0, held in the pool until it is let go
+  function automatic Ppdu send_rejoin(int shape, int port, int sn);
+    Elem elems [$];
+    Ppdu p;
+    case (shape)
+      0: elems.push_back(good(sn, 30));
+      1: begin
+        elems.push_back(good(sn, 30));
+        elems.push_back(good(sn + 1, 30));
+      end
+      default:
+        for (int i = 0; i < 3; i++)
+          elems.push_back(good(sn + i, rand_range(30, 100)));
+    endcase
+    p = send(0, elems, 16);
+    foreach (p.jobs[j]) begin
+      p.jobs[j].port = port;
+      p.jobs[j].pool_hold = 1;
+    end
+    return p;
+  endfunction
+
+  // Headers of link l's bitmaps from time t on, in order
+  function automatic void headers_since(int l, real t, ref real headers [$]);
+    headers.delete();
+    foreach (model.bitmaps[b])
+      if (model.bitmaps[b].link == l && model.bitmaps[b].t_header >= t)
+        headers.push_back(model.bitmaps[b].t_header);
+    if (bmp_cur[l] != null && bmp_cur[l].t_header >= t)
+      headers.push_back(bmp_cur[l].t_header);
+    headers.sort();
+  endfunction
+
+  // Held links send one three-word PPDU at a time on dec0, each only once
+  // every credit of the last one is back, so a link's partition holds with
+  // its last PPDU whole in the buffer and nothing of the link left in the
+  // pool
+  Ppdu rejoin_held [$];
+
+  task automatic hold_one_by_one(bit [3:0] mask, int hold_quiet, int hold_limit, string what);
+    int silent [4] = '{0, 0, 0, 0};
+    longint returns_at [4];
+    bit [3:0] held = 4'h0;
+    for (int l = 0; l < 4; l++)
+      returns_at[l] = credit_returns[0][l];
+    for (int c = 0; c < hold_limit && held != mask && !phase_broken; c++) begin
+      for (int l = 0; l < 4; l++)
+        if (mask[l] && !held[l] && open_ppdu[l].items.size() == 0 && phy_q[l].items.size() == 0
+            && pool_q[l].items.size() == 0 && credit[0][l] == LINK_CREDITS)
+          rejoin_held.push_back(send_other_three(l));
+      cycles(1);
+      for (int l = 0; l < 4; l++) begin
+        if (credit_returns[0][l] != returns_at[l] || credit[0][l] == LINK_CREDITS)
+          silent[l] = 0;
+        else
+          silent[l]++;
+        returns_at[l] = credit_returns[0][l];
+        if (mask[l])
+          held[l] = silent[l] >= hold_quiet && open_ppdu[l].items.size() == 0 && pool_q[l].items.size() == 0;
+      end
+    end
+    for (int l = 0; l < 4; l++)
+      if (mask[l])
+        check(held[l], $sformatf("%s: link %0d not held on dec0 after %0d cycles (%s)", what, l, hold_limit, credit_text()));
+    if (held != mask)
+      broken($sformatf("%s: links 0x%01h not all held", what, mask));
+  endtask
+
+  // Links 0 to 2 (or 0 and 1) are held on dec0 with their last PPDU in the
+  // buffer, link 0 after the others, so that its late words are the
+  // youngest, or before them. Once the MAC takes beats again, link 0 gets a
+  // new agreement PPDU, on dec1 or dec0 once its first dec0 credit is back,
+  // or on dec1 once its held MPDUs have left on the AXI4-Stream port. The
+  // new words wait for link 0's late words, which follow the older late
+  // words and leave only on their turn while streaming links keep dec0
+  // busy. +hol_rejoin_cases=N runs the first N of the 54 cases.
+  task automatic test_hol_rejoin();
+    string load_name [3] = '{"link 3 streams on dec0", "dec0 has no ready traffic", "links 2 and 3 stream on dec0"};
+    string start_name [3] = '{"dec1 once link 0's held MPDUs have left", "dec1 at link 0's first dec0 credit",
+                              "dec0 at link 0's first dec0 credit"};
+    string order_name [2] = '{"link 0 last", "link 0 first"};
+    string shape_name [3] = '{"one 30-byte MPDU", "two 30-byte MPDUs", "three MPDUs of 30 to 100 bytes"};
+    int cases = 54;
+    int hold_quiet = 64;
+    int hold_limit = 20000;
+    int lead_cycles = 100;
+    int feed_cycles = 400;
+    int answer_limit = 2000;
+    int order;
+    int load;
+    int start_at;
+    int shape;
+    int port;
+    int w;
+    int dropped_at;
+    int answered;
+    int late_count [4];
+    int late_ahead;
+    int fresh_ahead;
+    int last_index;
+    int worst_case = -1;
+    int other_sent = 0;
+    int other_released = 0;
+    int judged = 0;
+    int settle;
+    bit [3:0] held_mask;
+    bit [3:0] stream_mask;
+    bit let_go;
+    bit records_out;
+    longint ready_returns [2][4];
+    longint seen_returns [2][4];
+    real t_ready;
+    real t_let_go;
+    real t_back;
+    real held_header;
+    real answer_header;
+    real first_latency;
+    real order_latency;
+    real worst_first = 0.0;
+    real worst_order = 0.0;
+    real headers [$];
+    TimeList returned [2][4];
+    Ppdu held_case [$];
+    Ppdu held_last;
+    Ppdu fresh;
+    Ppdu p;
+    Ppdu one [$];
+
+    void'($value$plusargs("hol_rejoin_cases=%d", cases));
+    if (cases < 1)
+      cases = 1;
+    if (cases > 54)
+      cases = 54;
+
+    phase($sformatf("hol_rejoin: reset values and setup, %0d cases", cases));
+    // Allow for 54 cases of about 2 us each
+    watchdog_ns = 250000.0;
+    start(5);
+    det_mode = 1;
+    win_from_sends = 0;
+    win_span = 0;
+    sn_lead = 0;
+    pool_rate = 100;
+    switch_pct = 0;
+    lport = '{0, 0, 0, 0};
+    stream_sent.delete();
+    held_sent.delete();
+
+    for (int k = 0; k < cases && !phase_broken; k++) begin
+      order = k / 27;
+      load = k / 9 % 3;
+      start_at = k / 3 % 3;
+      shape = k % 3;
+      port = start_at == 2 ? 0 : 1;
+      held_mask = load == 2 ? 4'h3 : 4'h7;
+      stream_mask = load == 0 ? 4'h8 : (load == 1 ? 4'h0 : 4'hC);
+
+      phase($sformatf("hol_rejoin: case %0d, tready 0, links 0x%01h held on dec0 one PPDU at a time, %s (%s; new PPDU of %s on %s)",
+                      k, held_mask, order_name[order], load_name[load], shape_name[shape], start_name[start_at]));
+      axi_mode = READY_HOLD;
+      model.other_may_drop = 1;
+      latency_waived_links = held_mask;
+      cycles(4);
+      w = model.ws;
+      win_lo = w;
+      stream_sn = w + 2 + shape;
+      dropped_at = model.exp_dropped;
+      rejoin_held.delete();
+
+      // Hold link 0 after or before the others
+      if (order == 0) begin
+        hold_one_by_one(held_mask & 4'hE, hold_quiet, hold_limit, $sformatf("hol_rejoin: case %0d", k));
+        hold_one_by_one(4'h1, hold_quiet, hold_limit, $sformatf("hol_rejoin: case %0d", k));
+      end else begin
+        hold_one_by_one(4'h1, hold_quiet, hold_limit, $sformatf("hol_rejoin: case %0d", k));
+        hold_one_by_one(held_mask & 4'hE, hold_quiet, hold_limit, $sformatf("hol_rejoin: case %0d", k));
+      end
+      if (phase_broken)
+        break;
+      held_case = rejoin_held;
+      foreach (held_case[i])
+        held_sent.push_back(held_case[i]);
+      held_last = null;
+      foreach (held_case[i])
+        if (held_case[i].link == 0)
+          held_last = held_case[i];
+      for (int l = 0; l < 4; l++)
+        late_count[l] = held_mask[l] ? LINK_CREDITS - credit[0][l] : 0;
+      // Drop the ends that a merged header answered before the hold
+      while (held_last != null && ppdu_ends[0].items.size() > 1 && ppdu_ends[0].items[0] < held_last.t_end - 0.001)
+        time_pop(ppdu_ends[0]);
+      check(ppdu_ends[0].items.size() == 1,
+            $sformatf("hol_rejoin: case %0d, link 0 has %0d PPDU ends without a bitmap at the hold, expected its last PPDU's only",
+                      k, ppdu_ends[0].items.size()));
+      note($sformatf("hol_rejoin: case %0d, held with late words of links 0 to 2: %0d %0d %0d, %s", k, late_count[0],
+                     late_count[1], late_count[2], credit_text()));
+
+      // Queue the new PPDU and start the streams
+      fresh = send_rejoin(shape, port, w + 1);
+      for (int c = 0; c < lead_cycles || !(fresh.jobs[fresh.jobs.size() - 1].accepted_type[T_LDPC]); c++) begin
+        for (int l = 0; l < 4; l++)
+          if (stream_mask[l])
+            feed_rejoin(l);
+        cycles(1);
+        if (c > 2000) begin
+          broken($sformatf("hol_rejoin: case %0d, the new PPDU's descriptors not accepted within 2,000 cycles", k));
+          break;
+        end
+      end
+      if (phase_broken)
+        break;
+
+      phase($sformatf("hol_rejoin: case %0d, tready to 1, link 0's new PPDU of %0d words waits in the pool", k,
+                      fresh.words.size()));
+      for (int q = 0; q < 2; q++)
+        for (int l = 0; l < 4; l++) begin
+          ready_returns[q][l] = credit_returns[q][l];
+          seen_returns[q][l] = credit_returns[q][l];
+          returned[q][l] = new;
+        end
+      axi_mode = READY_ALWAYS;
+      t_ready = $realtime;
+      let_go = 0;
+      settle = -1;
+      t_let_go = -1.0;
+      for (int c = 0; c < answer_limit; c++) begin
+        if (c < feed_cycles)
+          for (int l = 0; l < 4; l++)
+            if (stream_mask[l])
+              feed_rejoin(l);
+        cycles(1);
+        for (int q = 0; q < 2; q++)
+          for (int l = 0; l < 4; l++)
+            if (credit_returns[q][l] != seen_returns[q][l]) begin
+              time_push(returned[q][l], $realtime);
+              seen_returns[q][l] = credit_returns[q][l];
+            end
+
+        // Let the new PPDU go
+        if (!let_go) begin
+          if (start_at == 0) begin
+            records_out = 1;
+            foreach (held_case[i])
+              if (held_case[i].link == 0 && held_case[i] != held_last)
+                foreach (held_case[i].copies[m])
+                  if (!held_case[i].copies[m].released)
+                    records_out = 0;
+            if (records_out && settle < 0)
+              settle = 4;
+            if (settle > 0)
+              settle--;
+            let_go = settle == 0;
+          end else begin
+            let_go = credit_returns[0][0] != ready_returns[0][0];
+          end
+          if (let_go) begin
+            t_let_go = $realtime;
+            foreach (fresh.jobs[j])
+              fresh.jobs[j].pool_hold = 0;
+          end
+        end
+
+        // Stop waiving link 0 once the held PPDU's header is in
+        headers_since(0, t_ready, headers);
+        if (headers.size() > 0)
+          latency_waived_links[0] = 0;
+        if (fresh.t_end >= 0 && headers.size() >= 2 && headers[headers.size() - 1] >= fresh.t_end + 0.3)
+          break;
+      end
+      check(fresh.t_end >= 0, $sformatf("hol_rejoin: case %0d, link 0's new PPDU not taken within %0d cycles", k, answer_limit));
+
+      // Measure the new PPDU
+      // The held PPDU's end comes first, so the first header after the new
+      // PPDU's end can be the held PPDU's. The new PPDU is answered by the
+      // header after that one.
+      headers_since(0, t_ready, headers);
+      held_header = headers.size() > 0 ? headers[0] : -1.0;
+      answer_header = -1.0;
+      foreach (headers[i])
+        if (i > 0 && answer_header < 0 && headers[i] >= fresh.t_end + 0.3)
+          answer_header = headers[i];
+      one.delete();
+      one.push_back(fresh);
+      first_latency = ppdu_ack_worst($sformatf("hol_rejoin: case %0d, link 0's new PPDU, first header after its end", k), one,
+                                     answered);
+      order_latency = (answer_header >= 0 ? answer_header : $realtime) - fresh.t_end;
+      last_index = (port == 0 ? late_count[0] : 0) + fresh.words.size() - 1;
+      t_back = returned[port][0].items.size() > last_index ? returned[port][0].items[last_index] : -1.0;
+      late_ahead = 0;
+      fresh_ahead = 0;
+      for (int l = 0; l < 4; l++)
+        foreach (returned[0][l].items[i])
+          if (returned[0][l].items[i] > fresh.t_end && (t_back < 0 || returned[0][l].items[i] < t_back)) begin
+            if (held_mask[l])
+              late_ahead++;
+            else
+              fresh_ahead++;
+          end
+      note($sformatf("hol_rejoin: case %0d, tready rose at %0.3f ns, new PPDU let go %0.3f ns later, its last word taken %0.3f ns after tready on dec%0d",
+                     k, t_ready, t_let_go - t_ready, fresh.t_end - t_ready, port));
+      note($sformatf("hol_rejoin: case %0d, its last word's credit back %0.3f ns after it was taken, %0d credits of held links and %0d of streaming links returned on dec0 meanwhile",
+                     k, t_back >= 0 ? t_back - fresh.t_end : -1.0, late_ahead, fresh_ahead));
+      note($sformatf("hol_rejoin: case %0d, link 0's held PPDU answered %0.3f ns after tready, new PPDU answered %0.3f ns after tready",
+                     k, held_header - t_ready, answer_header - t_ready));
+      note($sformatf("hol_rejoin: case %0d, ack latency of the new PPDU %0.3f ns to the first header after its end, %0.3f ns to the header after the held PPDU's, limit %0.3f ns",
+                     k, first_latency, order_latency, latency_limit));
+      note($sformatf("hol_rejoin: case %0d result: seed %0d, %s, %s, %0d words on dec%0d, start %0d, end %0.3f ns after tready, wait %0.3f ns, late %0d, fresh %0d, first header %0.3f ns, in order %0.3f ns",
+                     k, seed, order_name[order], load_name[load], fresh.words.size(), port, start_at, fresh.t_end - t_ready,
+                     t_back >= 0 ? t_back - fresh.t_end : -1.0, late_ahead, fresh_ahead, first_latency, order_latency));
+      check(answer_header >= 0, $sformatf("hol_rejoin: case %0d, link 0's new PPDU not answered within %0d cycles", k,
+                                          answer_limit));
+      check(order_latency <= latency_limit + 0.001,
+            $sformatf("hol_rejoin: case %0d, link 0's new PPDU, last word at %0.3f ns, answered by the header after the held PPDU's after %0.3f ns, limit %0.3f ns",
+                      k, fresh.t_end, order_latency, latency_limit));
+      judged += answered;
+      if (first_latency > worst_first)
+        worst_first = first_latency;
+      if (order_latency > worst_order) begin
+        worst_order = order_latency;
+        worst_case = k;
+      end
+
+      // Let the streams finish
+      for (int c = 0; c < 2000 && (open_ppdu[2].items.size() > 0 || open_ppdu[3].items.size() > 0); c++)
+        cycles(1);
+      check(open_ppdu[2].items.size() == 0 && open_ppdu[3].items.size() == 0,
+            $sformatf("hol_rejoin: case %0d, streaming PPDUs not taken within 2,000 cycles", k));
+      cycles(100);
+
+      phase($sformatf("hol_rejoin: case %0d, the hole filled, every MPDU leaves", k));
+      p = send_sns(3, '{w}, 60, 16);
+      p.jobs[0].port = 0;
+      checkpoint($sformatf("hol_rejoin: case %0d", k));
+      latency_waived_links = 4'h0;
+      model.other_may_drop = 0;
+      check(model.exp_dropped == dropped_at,
+            $sformatf("hol_rejoin: case %0d, %0d records dropped", k, model.exp_dropped - dropped_at));
+    end
+
+    foreach (held_sent[i]) begin
+      other_sent += held_sent[i].copies.size();
+      foreach (held_sent[i].copies[c])
+        if (held_sent[i].copies[c].released)
+          other_released++;
+    end
+    note($sformatf("hol_rejoin: %0d new PPDUs of link 0 answered, worst ack latency %0.3f ns to the first header after the end, %0.3f ns in order (case %0d)",
+                   judged, worst_first, worst_order, worst_case));
+    note($sformatf("hol_rejoin: %0d of %0d other-TID MPDUs of the held links released", other_released, other_sent));
+    $display("FIGURE hol_rejoin_latency_ns %0.3f", worst_order);
+    check(other_released == other_sent,
+          $sformatf("hol_rejoin: %0d of %0d other-TID MPDUs of the held links never released", other_sent - other_released,
+                    other_sent));
+    require_count("hol_rejoin: new PPDUs of link 0 answered", judged, cases);
+    watchdog_ns = 100000.0;
+  endtask
+
   // Link 3 keeps the lowest 72 pages of the store behind a hole, and the
   // store hands out its lowest free page first, so links 0 to 2 write only
   // pages 72 and up. In each round, with tready at 0, each of the three
@@ -6319,6 +6702,16 @@ module mlrx_tb;
       wait (test_go);
       if (test_name == "alt_release") begin
         test_alt_release();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "hol_rejoin") begin
+        test_hol_rejoin();
         test_finished = 1;
       end
       wait (!test_go);

@@ -135,9 +135,9 @@ figures come from a clean-clone run of `.ci/run` on `b164ffd`.
 | Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 | run `top_route_thirteenth` |
 | Channels between partitions | at most 10 um | 9.97 um | `make targets-top` |
 | Scan chains | at most 1,500 flops each, 8 per partition; the top as many as its flops need | partition 8 chains of at most 801 (6,360 flops); top 9 of 1,474 or 1,475 (13,267 flops) as stitched at global placement in run `top_route_eighteenth`; the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's chains were last shifted on the thirteenth build (its own 8 and the four partitions' 32, 37,419 flops) | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth`, `top_route_eighteenth` |
-| Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.79 ns in the workload, 12.81 ns in the reset run, 11.86 ns with a link moving between the ports, 14.62 ns with one to four links on random ports, 11.90 ns with the store full, 11.81 to 13.72 ns for the ready links while one link is held (`hol_record`, `hol_credit`, `hol_block`), all at seed 1; over seeds 1 to 30 at most 15.36 ns (`reset_core`), 15.02 ns (`port_move`), 13.75 ns (`workload`) | `make bench` on `705afc7` with the bench of the next commit |
-| Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.6% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit, 0.886 words per cycle taken); 95.6% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); both with `m_axis_tready` at 1, seed 1, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | `make bench` on `705afc7` with the bench of the next commit |
-| Bench runs | every run passes | all 24 runs of `make bench` (28.1 s) and `link_powerup` in its own build; sign-off's list holds all 24 in 12 runs (its limit), which took 38.7 s in its bench check, and the partition's list 9 of them in 8 | `make bench` and `.ci/run` on `b164ffd` |
+| Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.65 ns in the workload, 12.81 ns in the reset run, 11.86 ns with a link moving between the ports, 13.17 ns with one to four links on random ports, 11.90 ns with the store full, 11.61 to 13.59 ns for the ready links while one link is held (`hol_record`, `hol_credit`, `hol_block`), 12.75 ns while three are held (`hol_three`), 11.87 ns for a ready link while three held links are released on its port (`hol_release`), 11.88 ns with two links alternating on each port (`bank_step`), all at seed 1; over seeds 1 to 10 at most 13.70 ns (`reset_core`), 14.42 ns (`port_move`), 12.82 ns (`workload`), 12.78 ns (`hol_release`), 12.71 ns (`bank_step`) | `make bench` on `43d3e45`, seeds 2 to 10 by single runs of its build |
+| Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.8% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit); 96.5% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); 0.976 beats per cycle in `+test=alt_release` (200-byte MPDUs, two links alternating on each port, both ports writing in every cycle; 0.974 to 0.981 over seeds 1 to 10); all with `m_axis_tready` at 1, seed 1 unless stated, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | `make bench` on `43d3e45` |
+| Bench runs | every run passes | all 27 runs of `make bench` (47.7 s) and `link_powerup` in its own build; sign-off's list holds all 27 in 12 runs (its limit), `hol_release` there with 12 of its 46 cases, which took 32.7 to 35.4 s on the build machine run by run; the partition's list holds 9 of them in 8 | `make bench` on `43d3e45` |
 | Gate-level simulation | the bench passes on both netlists | partition 16 of 16; top 24 of 24 on the synthesized and final netlists | runs `link_signoff_delim`, `top_signoff_thirteenth` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `b164ffd` |
 | Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.4% | `.ci/run` on `b164ffd` |
@@ -163,7 +163,7 @@ models Debian's `rumur` package.
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through global placement with its constraints and floorplan checks, and the early sign-off of both levels |
 | `make bench` | builds the bench with Verilator and runs every test; `link_powerup`, which sets power-up states inside the design, runs in a build of its own |
-| `make bench-findings` | runs `hol_release` and `bank_step`, the bench runs of the two open findings of the review of the per-link credits, which fail on the current RTL |
+| `make bench-findings` | runs `hol_rejoin`, the bench run of an open finding, which fails on the current RTL |
 | `make model` | runs the Murphi models of the reorder protocol (outside CI, about ten minutes) |
 | `make link`, `make top`, `make` | synthesis, floorplan, power grid, scan and placement of each level, with timing reports in `build/` |
 | `make link-final`, `make top-final` | clock tree, routing, fill and GDS of each level; the partition's views from its routed database, which every stage of the top reads; the top is routed twice, with a hold repair between the routes on margins from the first route's extraction (`flow/route_hold.tcl`) |
@@ -229,21 +229,26 @@ Every miss of a sign-off run and of the project's own scripts stands in
   also runs its repair passes in that step's session, where it stopped the
   probe's first try (`RSZ-0074`); it must be limited to the routing stage
   before the step can be used.
-- The review of the per-link credits (design review, section "Review of
-  the per-link credits") leaves two findings open. When several held
-  links are released together on one port, a ready link's words that reach
-  that port in the next cycles wait behind up to nine released words, and
-  its ack latency can exceed 16.28 ns (about 20.4 ns in the review's case of
-  three links). When one port carries two links' words alternately, as
-  can happen after a core reset, the two heads need the same payload bank
-  two cycles in three and the top writes about 1.33 words per cycle, not
-  two. The bench runs `hol_release` (20.29 ns at seed 1) and `bank_step`
-  (1.335 words per cycle) show them and fail; they run by `make
-  bench-findings`, outside sign-off's list. In one bench trial with three
-  links held on `dec0` and the fourth sending PPDUs of four 30-byte MPDUs,
-  the fourth link's ack latency reached 18.8 to 26.7 ns during the hold.
-  Whether its own partition held `dw_ready` at 0 then (which the
-  specification exempts) was not traced, and no bench run covers that case.
+- A link released after a hold that at once sends a new in-window PPDU
+  gets its bitmap late: in the bench run `hol_rejoin` (`make
+  bench-findings`, outside sign-off's list) the new PPDU's header came up
+  to 47.6 ns after its last word (seeds 1 to 5, 8 or 9 of 45 or 46
+  judged cases over 16.28 ns by the first header after the PPDU, 23 or 24
+  by the header after the held PPDU's). Two causes add up. The held PPDU's
+  own 17-word bitmap is sent first, so a PPDU that ends within about 24 ns
+  of it cannot meet 16.28 ns in any design, and the specification's
+  exemption does not name that case. The new PPDU's words also wait for
+  their link's late words, which leave behind other links' older late
+  words (up to 13.2 ns when the new PPDU came on `dec1`). Both are open.
+  The bank preference chooses only among stored words, so a word that goes
+  straight from an empty buffer to its head is not steered. The change to
+  the buffers' order (`aff0bf8`, `7bb14f2`) was checked by the bench runs
+  named above and was not reviewed apart from them. In one bench trial on
+  an earlier RTL with three links held on `dec0` and the fourth sending
+  PPDUs of four 30-byte MPDUs, the fourth link's ack latency reached 18.8
+  to 26.7 ns during the hold. Whether its own partition held `dw_ready` at
+  0 then (which the specification exempts) was not traced, and no bench
+  run covers that case.
 - At power-up, `lnkN_evt_ready` and `lnkN_bmp_valid` can show their
   power-up values for up to 4 `lclkN` cycles after `lclkN` starts, because
   no flip-flop has an asynchronous clear; the interface specification
@@ -295,8 +300,8 @@ Every miss of a sign-off run and of the project's own scripts stands in
   (`runs/top_closure.rst`).
 - The top is about three times its size estimate (reorder buffer about
   30,000 cells, port buffers and job queues most of the rest), and its
-  13,267 flops (synthesis of `705afc7`) leave 233 to spare in its nine
-  chains of 1,500.
+  13,631 flops (synthesis of `aff0bf8`, 63,194 cells) fill its ten chains
+  of 1,500 to 91%.
 - The bench's reset run passes on the earlier, faulty reset handshake,
   which fails only on link resets of one or two `lclk` cycles, shorter than
   the three cycles the interface specification requires
