@@ -76,7 +76,8 @@ module mlrx_dec_buffer #(
   logic               arrival_ready_freed;
 
   logic [ENTRIES-1:0] late;
-  logic [ENTRIES-1:0] fresh;
+  logic [ENTRIES-1:0] behind;
+  logic [3:0]         link_new;
   logic [3:0]         link_late;
   logic [1:0]         late_passed;
   logic               late_due;
@@ -272,7 +273,9 @@ module mlrx_dec_buffer #(
   // Mark the words that waited for a held link
   // A word stored while its link is held is late. Late words leave after
   // the other links' words, so that the words that a hold released do not
-  // delay a ready link, and a later word of a late link waits for them.
+  // delay a ready link. Once a word of the link that arrived after the hold
+  // is stored behind them, the link's late words rejoin the others by age,
+  // so that a link's new words never wait on its late words' turn.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (write[i]) begin
@@ -284,21 +287,25 @@ module mlrx_dec_buffer #(
   end
 
   always_comb begin
-    link_late = '0;
+    link_new = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (used[i] && late[i]) begin
-        link_late[entry_link[i]] = 1'b1;
+      if (used[i] && !late[i]) begin
+        link_new[entry_link[i]] = 1'b1;
       end
     end
+    link_late = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      fresh[i] = !late[i] && !link_late[entry_link[i]];
+      behind[i] = late[i] && !link_new[entry_link[i]];
+      if (used[i] && behind[i]) begin
+        link_late[entry_link[i]] = 1'b1;
+      end
     end
   end
 
   // Let a late word pass every fourth removal
   // A late word leaves at least once in four removals while other links'
   // words keep the port busy, so that a released link cannot wait for ever.
-  assign late_waiting = |(eligible & late);
+  assign late_waiting = |(eligible & behind);
   assign late_due     = late_passed == 2'd3;
 
   always_ff @(posedge clk) begin
@@ -317,8 +324,8 @@ module mlrx_dec_buffer #(
     late_stored = 1'b0;
     queued = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      late_stored = late_stored || (used[i] && late[i] && may_leave[entry_link[i]]);
-      queued = queued + ($clog2(ENTRIES+1))'(used[i] && !late[i] && may_leave[entry_link[i]]);
+      late_stored = late_stored || (used[i] && behind[i] && may_leave[entry_link[i]]);
+      queued = queued + ($clog2(ENTRIES+1))'(used[i] && !behind[i] && may_leave[entry_link[i]]);
     end
     queued = queued + ($clog2(ENTRIES+1))'(late_stored);
   end
@@ -378,8 +385,8 @@ module mlrx_dec_buffer #(
     logic       last;
 
     assign candidates       = (c >= 2 ? eligible_freed : eligible) & (c % 2 == 1 ? ~head_entry : '1);
-    assign fresh_candidates = candidates & fresh;
-    assign late_candidates  = candidates & late;
+    assign fresh_candidates = candidates & ~behind;
+    assign late_candidates  = candidates & behind;
     assign arrival          = c >= 2 ? arrival_ready_freed : arrival_ready;
     assign any_fresh        = |fresh_candidates;
     assign any_preferred    = |preferred;
