@@ -300,11 +300,11 @@ go out, a word dropped at a flush, and the record queue's bound.
        that it returns in that cycle, so that words of a busy port wait in
        the pool and not in the buffer. Words stored while their link was
        held are marked late and leave after the ready links' words, with
-       one removal in four kept for them, and the credit rule counts them
-       as one word.
+       one removal in four kept for them, until a newer word of their link
+       is stored behind them, and the credit rule counts them as one word.
      - bench ``workload``, ``reset_core`` and ``port_move`` (ack latency
        with several links on a port); ``hol_release`` (three holds
-       released at once, 11.87 ns at seed 1 against 20.29 ns before the
+       released at once, 11.89 ns at seed 1 against 20.29 ns before the
        fix)
    * - 2
      - After a core reset every page chain starts at bank 0. With A and B

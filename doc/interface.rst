@@ -311,8 +311,9 @@ in the same buffer or in the other one. A word that was in a buffer while
 its link was held is late. Once its link is ready again, the buffer
 delivers the other links' words ahead of it, except that one of every four
 words that leave the buffer is a late word while late words wait, so the
-words that a hold released neither delay a ready link nor wait for ever. A later
-word of the same link follows that link's late words. The held link's words fill at most
+words that a hold released neither delay a ready link nor wait for ever. Once a
+word of the same link that arrived after the hold is stored behind them, that
+link's late words are delivered with the other links' words in arrival order. The held link's words fill at most
 its own three entries of each buffer, so the pool runs out of that link's
 credits and goes on sending the other links' words on both ports. A held
 word is not a write candidate: it takes no part in the bank arbitration of

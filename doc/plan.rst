@@ -173,7 +173,10 @@ that link for them. Words stored while their link is stopped are marked
 late. Each buffer offers the words of the other links first, oldest first,
 and the late words after them, except that one removal in four is kept for
 a late word, so that a stopped link's words neither block the ready links
-while it is stopped nor get ahead of them when it is released. Credits are kept for each link
+while it is stopped nor get ahead of them when it is released. A link's late
+words rejoin the others by age as soon as a word of that link that arrived
+after the stop is stored behind them, so that a link stopped for a few cycles
+does not keep its next words waiting. Credits are kept for each link
 and port, three each, so a stopped link's words fill at most three of a
 buffer's twelve entries and the pool goes on sending the other links'
 words. Eight record entries are the fewest that leave room for

@@ -932,7 +932,8 @@ place of three) changed nothing.
      - ``aff0bf8``
    * - ``hol_release`` ack latency
      - 20.291 ns, fails
-     - 11.870 ns (11.870 to 12.780 ns over seeds 1 to 10)
+     - 11.870 ns (11.870 to 12.780 ns over seeds 1 to 10); 11.894 ns on
+       ``7400b8f``
    * - ``bank_step`` words per cycle, ack latency
      - 1.335, 13.778 ns, fails
      - 2.000, 11.876 ns (2.000 at seeds 1 to 10)
@@ -977,3 +978,25 @@ words, which left behind two other links' older late words: 12.2 to
 
 The bank preference chooses only among stored words, so a word that goes
 straight from an empty buffer to its head is not steered.
+
+Two corrections followed (``7bb14f2``, ``7400b8f``). The first placement of
+``aff0bf8`` (run ``top_route_nineteenth``) missed setup by 570.6 ps, because
+the arriving word's valid chose the late class ahead of the pick by age and
+port 0's candidates fed port 1's preference; the pick by age now reads
+registers only, and the preference reads which links have words in the
+other buffer. A trial that picked with the links' state of the cycle
+before failed ``short_mpdu`` (16.915 ns) and was not kept. A sweep of
+every run over seeds 2 to 10 then showed that a link held briefly by its
+record queue kept its next PPDU waiting behind its own late words
+(``short_mpdu`` 17.248 ns at seed 5 on ``7bb14f2``, and at seed 7 on
+``aff0bf8``; ``428b828`` passes seeds 1 to 15). A disabled late mark
+passed all 15 seeds and a disabled bank preference did not, so a link's
+late words now rejoin the others by age once a newer word of that link is
+stored behind them. On ``7400b8f`` ``short_mpdu`` passes seeds 1 to 15 and
+``make bench`` passes all 27 runs. Over seeds 2 to 10 only ``mac_stall``
+fails, at seeds 7 and 8, on a PPDU whose partition held ``dw_ready`` at 0
+for 22.6 and 42.3 ns while its last word waited (a scratch probe of
+``mlrx_dec_in``'s ports), which the specification exempts and that run's
+phase after the stall judges::
+
+    CHECK FAIL at 9467.812 ns: link 1: ack latency 54.739 ns from the last decoded word at 9413.073 ns, limit 16.282 ns

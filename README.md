@@ -135,9 +135,9 @@ figures come from a clean-clone run of `.ci/run` on `b164ffd`.
 | Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 | run `top_route_thirteenth` |
 | Channels between partitions | at most 10 um | 9.97 um | `make targets-top` |
 | Scan chains | at most 1,500 flops each, 8 per partition; the top as many as its flops need | partition 8 chains of at most 801 (6,360 flops); top 9 of 1,474 or 1,475 (13,267 flops) as stitched at global placement in run `top_route_eighteenth`; the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's chains were last shifted on the thirteenth build (its own 8 and the four partitions' 32, 37,419 flops) | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth`, `top_route_eighteenth` |
-| Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.65 ns in the workload, 12.81 ns in the reset run, 11.86 ns with a link moving between the ports, 13.17 ns with one to four links on random ports, 11.90 ns with the store full, 11.61 to 13.59 ns for the ready links while one link is held (`hol_record`, `hol_credit`, `hol_block`), 12.75 ns while three are held (`hol_three`), 11.87 ns for a ready link while three held links are released on its port (`hol_release`), 11.88 ns with two links alternating on each port (`bank_step`), all at seed 1; over seeds 1 to 10 at most 13.70 ns (`reset_core`), 14.42 ns (`port_move`), 12.82 ns (`workload`), 12.78 ns (`hol_release`), 12.71 ns (`bank_step`) | `make bench` on `43d3e45`, seeds 2 to 10 by single runs of its build |
-| Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.8% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit); 96.5% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); 0.976 beats per cycle in `+test=alt_release` (200-byte MPDUs, two links alternating on each port, both ports writing in every cycle; 0.974 to 0.981 over seeds 1 to 10); all with `m_axis_tready` at 1, seed 1 unless stated, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | `make bench` on `43d3e45` |
-| Bench runs | every run passes | all 27 runs of `make bench` (47.7 s) and `link_powerup` in its own build; sign-off's list holds all 27 in 12 runs (its limit), `hol_release` there with 12 of its 46 cases, which took 32.7 to 35.4 s on the build machine run by run; the partition's list holds 9 of them in 8 | `make bench` on `43d3e45` |
+| Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.65 ns in the workload, 12.81 ns in the reset run, 11.86 ns with a link moving between the ports, 12.82 ns with one to four links on random ports, 11.90 ns with the store full, 11.61 to 13.72 ns for the ready links while one link is held (`hol_record`, `hol_credit`, `hol_block`), 11.86 ns while three are held (`hol_three`), 11.89 ns for a ready link while three held links are released on its port (`hol_release`), 11.88 ns with two links alternating on each port (`bank_step`), all at seed 1; over seeds 1 to 10 at most 13.70 ns (`reset_core`), 14.67 ns (`port_move`), 12.82 ns (`workload`), 12.78 ns (`hol_release`), 12.71 ns (`bank_step`); `mac_stall` fails at seeds 7 and 8 (40.5 and 54.7 ns) on PPDUs whose partition held `dw_ready` at 0 while they waited, which its last phase judges (Open items) | `make bench` on `7400b8f`, seeds 2 to 10 by single runs of its build |
+| Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.8% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit); 96.5% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); 0.976 beats per cycle in `+test=alt_release` (200-byte MPDUs, two links alternating on each port, both ports writing in every cycle; 0.974 to 0.981 over seeds 1 to 10); all with `m_axis_tready` at 1, seed 1 unless stated, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | `make bench` on `7400b8f` |
+| Bench runs | every run passes | all 27 runs of `make bench` (40.5 s) and `link_powerup` in its own build; `hol_rejoin` (`make bench-findings`) fails (Open items); sign-off's list holds the 27 in 12 runs (its limit), `hol_release` there with 12 of its 46 cases, which took 32.7 to 35.4 s on the build machine run by run on `43d3e45`; the partition's list holds 9 of them in 8 | `make bench` on `7400b8f` |
 | Gate-level simulation | the bench passes on both netlists | partition 16 of 16; top 24 of 24 on the synthesized and final netlists | runs `link_signoff_delim`, `top_signoff_thirteenth` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `b164ffd` |
 | Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.4% | `.ci/run` on `b164ffd` |
@@ -232,17 +232,24 @@ Every miss of a sign-off run and of the project's own scripts stands in
 - A link released after a hold that at once sends a new in-window PPDU
   gets its bitmap late: in the bench run `hol_rejoin` (`make
   bench-findings`, outside sign-off's list) the new PPDU's header came up
-  to 47.6 ns after its last word (seeds 1 to 5, 8 or 9 of 45 or 46
-  judged cases over 16.28 ns by the first header after the PPDU, 23 or 24
-  by the header after the held PPDU's). Two causes add up. The held PPDU's
+  to 47.6 ns after its last word (seeds 1 to 5 on `7bb14f2`, 8 or 9 of 45
+  or 46 judged cases over 16.28 ns by the first header after the PPDU, 23
+  or 24 by the header after the held PPDU's; 47.6 ns again at seed 1 on
+  `7400b8f`). Two causes add up. The held PPDU's
   own 17-word bitmap is sent first, so a PPDU that ends within about 24 ns
   of it cannot meet 16.28 ns in any design, and the specification's
   exemption does not name that case. The new PPDU's words also wait for
   their link's late words, which leave behind other links' older late
-  words (up to 13.2 ns when the new PPDU came on `dec1`). Both are open.
+  words (up to 13.2 ns when the new PPDU came on `dec1`; 14.1 ns on
+  `7400b8f`). Both are open. The bench run `mac_stall` judges every PPDU in
+  its phase after the stall, where other-TID records can still hold a
+  partition; at seeds 7 and 8 (not the default seed) it fails on a PPDU
+  whose partition held `dw_ready` at 0 for 22.6 and 42.3 ns while its last
+  word waited, which the specification exempts (seen with a scratch probe
+  of the ports of `mlrx_dec_in`).
   The bank preference chooses only among stored words, so a word that goes
   straight from an empty buffer to its head is not steered. The change to
-  the buffers' order (`aff0bf8`, `7bb14f2`) was checked by the bench runs
+  the buffers' order (`aff0bf8`, `7bb14f2`, `7400b8f`) was checked by the bench runs
   named above and was not reviewed apart from them. In one bench trial on
   an earlier RTL with three links held on `dec0` and the fourth sending
   PPDUs of four 30-byte MPDUs, the fourth link's ack latency reached 18.8
