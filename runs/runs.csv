@@ -160,3 +160,4 @@ link_route_nineteenth,mlrx_link,final,,,,,,,26711,partition rebuilt from unchang
 top_route_nineteenth,mlrx_top,place,-570.6,-530535.9,20.4,,not routed,,74482,first try at aff0bf8 (late words and bank preference; ten beat places; ten top scan chains of 1363 flops); fence strip 140.0 x 13.50 um at 0.75; utilization 76.35%; worst dec1_tag[6] to u_dec_in.head_slot (25 levels) through the late word class; -455.4 ps register to register from the link state through port 0's candidates into port 1's preference
 top_route_nineteenth_wide,mlrx_top,place,-523.0,-474962.4,19.8,,not routed,,74735,same RTL with the fence strip 200.0 x 14.31 um at 0.5 (scratch flow setting); utilization 76.52%; same worst path
 top_probe_gr_strip,mlrx_top,route_global,,,,0 (after 17 extra passes; 1194421 um),not routed,,,scratch global routes without a clock tree on the placed first try of top_route_nineteenth (strip 140 um at 0.75); the 200 um strip at 0.5 needed 30 extra passes and 1255606 um for 0 overflow; the 140 um strip was kept
+top_route_nineteenth,mlrx_top,place,-590.0,-349083.9,20.0,,not routed,,72376,second try at 7400b8f (pick by age from registers; preference from the other buffer's link counts; late words rejoin by age); utilization 76.17%; worst u_rob.u_window.r_verdict_q to r_length_q (29 levels); port 1 head pick -365.3 ps

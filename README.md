@@ -17,46 +17,44 @@ The picture shows the routed top level of the thirteenth build,
 `top_route_thirteenth` (the four partitions along the north edge, drawn as
 their abstracts, the band of top logic under them, filled, and the SRAM row
 along the south edge), drawn by `scripts/layout_picture.py` from its final
-DEF. The placed top of the eighteenth build's fourth try (run
-`top_route_eighteenth`, the current RTL, with the decoded-data registers'
-fence strip at the foot of the band) is
-`doc/images/mlrx_top_eighteenth_place.png`, drawn by the same script from
-a DEF of its placed database (`scripts/write_def.tcl`). The sixth build's
+DEF. The placed top of the current RTL (run `top_route_nineteenth`, second
+try, with the decoded-data registers' fence strip at the foot of the band)
+is `doc/images/mlrx_top_nineteenth_place.png`, drawn by the same script
+from a DEF of its placed database (`make picture`). The sixth build's
 picture, drawn before fill, is
 `doc/images/mlrx_top_sixth_route.png`; the routed partition of run
 `link_route_second` is in `doc/images/mlrx_link_route.png`.
 
 **Status: not signed off; no release has been made.** The current RTL,
-`705afc7`, keeps the decoded-data credits per link and port (three per
-link in 12-entry port buffers), so a held link's words can no longer take
-every entry and credit of a port buffer; `hol_credit` and `hol_block` now
-pass and are in sign-off's bench list. It also carries every earlier mend
-seen at the ports (`10dc4d8`, `2637917`: IEEE 802.11 delimiters, the reset
-handshake at power-up, acknowledged MPDUs dropped by a window move, the BAR
+`7400b8f`, keeps the decoded-data credits per link and port (three per link
+in 12-entry port buffers). Its port buffers deliver a ready link's words
+ahead of the words that a hold released, steer each port off the payload
+banks that the other port and the release engine need, and its release
+engine holds ten beat places, so `hol_release`, `bank_step` and the new
+`alt_release` pass and are in sign-off's bench list
+(`runs/rtl_fixes.rst`). It also carries every earlier mend seen at the
+ports (`10dc4d8` to `28229e5`: IEEE 802.11 delimiters, the reset handshake
+at power-up, acknowledged MPDUs dropped by a window move, the BAR
 acknowledge, the register acknowledge through a core reset, a held link's
-waiting record, port moves, hole skips and words that find no page), each
-with a bench run that failed before its mend (`runs/rtl_fixes.rst`). No
-layout of this RTL has finished. Its top build (run `top_route_eighteenth`,
-the RTL of `28229e5` on its fourth try) placed at -453.9 ps, and its tree
-stage's setup repair ended at -22.5 ps on 169 endpoints (ideal routes,
-slow corner); the stage ended with hold met after the
-test modes (+9.9 ps at FF), and its first global routes had 662
-overflowed edges, most on M6 at the west end of the decoded-data fence
-strip, when this pass landed (`runs/top_closure.rst`). The last finished top layout is the
-sixteenth build (run `top_route_sixteenth`, RTL of `46dd225`), routed to GDS
-and ending `SIGNOFF FAIL` in run `top_signoff_sixteenth` on setup (-92.2 ps
-at SS), hold (-6.4 ps at FF), one slew and a routing hotspot (41 rule
+waiting record, port moves, hole skips, words that find no page and the
+per-link credits), each with a bench run that failed before its mend.
+No layout of this RTL has finished. Its top build (run
+`top_route_nineteenth`, second try) placed at -590.0 ps on the reorder
+buffer's record stage and was in its tree stage when this pass landed
+(`runs/top_closure.rst`). The last finished top layout is the sixteenth
+build (run `top_route_sixteenth`, RTL of `46dd225`), routed to GDS and
+ending `SIGNOFF FAIL` in run `top_signoff_sixteenth` on setup (-92.2 ps at
+SS), hold (-6.4 ps at FF), one slew and a routing hotspot (41 rule
 violations, 2 shorts). The last top layout whose routing, DRC and LVS are
 clean is the thirteenth build (run `top_route_thirteenth`, RTL of
 `10dc4d8`), which ends `SIGNOFF FAIL` on setup (-10.7 ps at SS) and on the
 port-register skew and carries none of the later mends. The partition
 `mlrx_link`, whose RTL is unchanged since `fed0e63`, ends `SIGNOFF PASS` in
-run `link_signoff_delim` (26 checks) and again in the clone of `c43c05d`
-(run `link_signoff_seventeenth`, 27 checks) and in the clone of the
-eighteenth top build (run `link_signoff_eighteenth`, 26 checks, whose
-figures now stand in `runs/signoff.csv`). Layout figures below are of
-the thirteenth build unless a row names another run. `signoff/pending`
-lists every miss of the sign-off runs and of the project's own scripts.
+run `link_signoff_delim` (26 checks) and again in the clones of later top
+builds (runs `link_signoff_seventeenth` and `link_signoff_eighteenth`, whose
+figures stand in `runs/signoff.csv`). Layout figures below are of the
+thirteenth build unless a row names another run. `signoff/pending` lists
+every miss of the sign-off runs and of the project's own scripts.
 While a row stands, the design is not signed off.
 
 ## RTL freeze
@@ -134,7 +132,7 @@ figures come from a clean-clone run of `.ci/run` on `b164ffd`.
 | Partition die | 62 x 107 um (plan); at most 8,260 um2 (outline goal) | 68.796 x 118.260 um, 8,136 um2 | run `link_signoff_delim` |
 | Top die | 285 x 240 um (plan, first estimate); at most 76,500 um2 | 312 x 245 um, 76,440 um2 | run `top_route_thirteenth` |
 | Channels between partitions | at most 10 um | 9.97 um | `make targets-top` |
-| Scan chains | at most 1,500 flops each, 8 per partition; the top as many as its flops need | partition 8 chains of at most 801 (6,360 flops); top 9 of 1,474 or 1,475 (13,267 flops) as stitched at global placement in run `top_route_eighteenth`; the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's chains were last shifted on the thirteenth build (its own 8 and the four partitions' 32, 37,419 flops) | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth`, `top_route_eighteenth` |
+| Scan chains | at most 1,500 flops each, 8 per partition; the top as many as its flops need | partition 8 chains of at most 801 (6,360 flops); top 10 of 1,363 or 1,364 (13,631 flops) as stitched at global placement in run `top_route_nineteenth`; the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's chains were last shifted on the thirteenth build (its own 8 and the four partitions' 32, 37,419 flops) | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth`, `top_route_nineteenth` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.65 ns in the workload, 12.81 ns in the reset run, 11.86 ns with a link moving between the ports, 12.82 ns with one to four links on random ports, 11.90 ns with the store full, 11.61 to 13.72 ns for the ready links while one link is held (`hol_record`, `hol_credit`, `hol_block`), 11.86 ns while three are held (`hol_three`), 11.89 ns for a ready link while three held links are released on its port (`hol_release`), 11.88 ns with two links alternating on each port (`bank_step`), all at seed 1; over seeds 1 to 10 at most 13.70 ns (`reset_core`), 14.67 ns (`port_move`), 12.82 ns (`workload`), 12.78 ns (`hol_release`), 12.71 ns (`bank_step`); `mac_stall` fails at seeds 7 and 8 (40.5 and 54.7 ns) on PPDUs whose partition held `dw_ready` at 0 while they waited, which its last phase judges (Open items) | `make bench` on `7400b8f`, seeds 2 to 10 by single runs of its build |
 | Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.8% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit); 96.5% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); 0.976 beats per cycle in `+test=alt_release` (200-byte MPDUs, two links alternating on each port, both ports writing in every cycle; 0.974 to 0.981 over seeds 1 to 10); all with `m_axis_tready` at 1, seed 1 unless stated, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | `make bench` on `7400b8f` |
 | Bench runs | every run passes | all 27 runs of `make bench` (40.5 s) and `link_powerup` in its own build; `hol_rejoin` (`make bench-findings`) fails (Open items); sign-off's list holds the 27 in 12 runs (its limit), `hol_release` there with 12 of its 46 cases, which took 32.7 to 35.4 s on the build machine run by run on `43d3e45`; the partition's list holds 9 of them in 8 | `make bench` on `7400b8f` |
@@ -307,7 +305,7 @@ Every miss of a sign-off run and of the project's own scripts stands in
   (`runs/top_closure.rst`).
 - The top is about three times its size estimate (reorder buffer about
   30,000 cells, port buffers and job queues most of the rest), and its
-  13,631 flops (synthesis of `aff0bf8`, 63,194 cells) fill its ten chains
+  13,631 flops (synthesis of `7400b8f`, 62,613 cells) fill its ten chains
   of 1,500 to 91%.
 - The bench's reset run passes on the earlier, faulty reset handshake,
   which fails only on link resets of one or two `lclk` cycles, shorter than
