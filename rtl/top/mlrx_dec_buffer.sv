@@ -77,7 +77,7 @@ module mlrx_dec_buffer #(
 
   logic [ENTRIES-1:0] late;
   logic [ENTRIES-1:0] behind;
-  logic [3:0]         link_new;
+  logic [3:0]         link_behind;
   logic [3:0]         link_late;
   logic [1:0]         late_passed;
   logic               late_due;
@@ -286,19 +286,27 @@ module mlrx_dec_buffer #(
     end
   end
 
-  always_comb begin
-    link_new = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (used[i] && !late[i]) begin
-        link_new[entry_link[i]] = 1'b1;
+  // Keep a link's late words behind until a newer word of it arrives
+  // The link's flag is set while the link is held and cleared by its next
+  // word, so that it comes from a register and not from the entries.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (!rst_n) begin
+        link_behind[n] <= 1'b0;
+      end else if (!may_leave[n]) begin
+        link_behind[n] <= 1'b1;
+      end else if (in_valid && in_link == 2'(n)) begin
+        link_behind[n] <= 1'b0;
       end
     end
-    link_late = '0;
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      link_late[n] = link_behind[n] && link_count[n] != 2'd0;
+    end
     for (int i = 0; i < ENTRIES; i++) begin
-      behind[i] = late[i] && !link_new[entry_link[i]];
-      if (used[i] && behind[i]) begin
-        link_late[entry_link[i]] = 1'b1;
-      end
+      behind[i] = late[i] && link_behind[entry_link[i]];
     end
   end
 
@@ -319,13 +327,15 @@ module mlrx_dec_buffer #(
   end
 
   // Count the stored words that may leave ahead of a new word
-  // Late words count as one, for the turn that they may take.
+  // Late words count as one, for the turn that they may take. A link whose
+  // flag is set holds late words only, so the per-link counts give the sum
+  // without a count over the entries.
   always_comb begin
     late_stored = 1'b0;
     queued = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      late_stored = late_stored || (used[i] && behind[i] && may_leave[entry_link[i]]);
-      queued = queued + ($clog2(ENTRIES+1))'(used[i] && !behind[i] && may_leave[entry_link[i]]);
+    for (int n = 0; n < 4; n++) begin
+      late_stored = late_stored || (may_leave[n] && link_late[n]);
+      queued = queued + ($clog2(ENTRIES+1))'(may_leave[n] && !link_behind[n] ? link_count[n] : 2'd0);
     end
     queued = queued + ($clog2(ENTRIES+1))'(late_stored);
   end
@@ -469,6 +479,21 @@ module mlrx_dec_buffer #(
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    head_valid |-> $onehot(head_entry) && (head_entry & ~used) == '0
                                   && (head_entry & ~wait_zero) == '0 && head_older == '0);
+
+  // A link whose flag is set holds late words only, which the count of
+  // waiting words relies on
+  logic [3:0] link_fresh;
+
+  always_comb begin
+    link_fresh = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (used[i] && !late[i]) begin
+        link_fresh[entry_link[i]] = 1'b1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (link_behind & link_fresh) == '0);
 
   // The upper half's select is the pick
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) upper_select == head_entry);
