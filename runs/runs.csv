@@ -161,3 +161,6 @@ top_route_nineteenth,mlrx_top,place,-570.6,-530535.9,20.4,,not routed,,74482,fir
 top_route_nineteenth_wide,mlrx_top,place,-523.0,-474962.4,19.8,,not routed,,74735,same RTL with the fence strip 200.0 x 14.31 um at 0.5 (scratch flow setting); utilization 76.52%; same worst path
 top_probe_gr_strip,mlrx_top,route_global,,,,0 (after 17 extra passes; 1194421 um),not routed,,,scratch global routes without a clock tree on the placed first try of top_route_nineteenth (strip 140 um at 0.75); the 200 um strip at 0.5 needed 30 extra passes and 1255606 um for 0 overflow; the 140 um strip was kept
 top_route_nineteenth,mlrx_top,place,-590.0,-349083.9,20.0,,not routed,,72376,second try at 7400b8f (pick by age from registers; preference from the other buffer's link counts; late words rejoin by age); utilization 76.17%; worst u_rob.u_window.r_verdict_q to r_length_q (29 levels); port 1 head pick -365.3 ps
+top_route_nineteenth,mlrx_top,cts,-195.8,-169837.8,-16.2,,not routed,12154.4,80297,second try at 7400b8f: tree stage setup repair from -623.7 ps to -195.8 ps at SS (worst u_dec_in.u_buffer1.entry_link through the count of waiting words into u_dec_in.credit_owed; the head pick at -188.9 ps); hold -16.2 ps at FF after the functional repair; after the test modes hold +10.3 slow +8.6 fast with 3554 hold cells (360.5 um2); 77.70%
+top_route_nineteenth,mlrx_top,route_global,-385.5,-445431.6,-71.0,539 (global route before repair),not routed,,,second try: first global routes with 539 overflowed edges (M6 414 M4 66 M2 48) at x 80 to 90 um and y 80 to 126 um (the west end of the decoded-data fence strip again); setup -385.5 ps and hold -71.0 ps (FF) on the global routes; the stage's setup repair stayed at -272.3 ps on u_dec_in.head_slot after 581 passes and the run was stopped there, since d2cd225 changes the RTL
+top_route_nineteenth,mlrx_top,place,-480.7,-439039.4,20.1,,not routed,,72986,third try at d2cd225 (per-link late flag; credit count from the per-link counts); utilization 76.15%
