@@ -129,7 +129,7 @@
       "+test=backpressure,alt_release",
       "+test=short_mpdu",
       "+test=mac_stall,hol_latency,hol_record,hol_credit,hol_block,hol_three,hol_release +hol_release_cases=12",
-      "+test=std_delim,port_move",
+      "+test=std_delim,port_move,port_fill",
       "+test=ack_drop,bar_ack,reg_cut",
       "+test=reg_reset,bar_race"
     ]

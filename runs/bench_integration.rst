@@ -207,3 +207,83 @@ agrees: in all nine runs with the mutant switched on, at most four records
 were queued in any partition, no record met a full queue, and every run
 passed. This argument rests on the partition's count of five words on the
 way, which the RTL states and no run measured directly.
+
+Port buffer survivors in a full buffer
+--------------------------------------
+
+Sign-off's mutant check left two mutants of the port buffers alive beside
+mutant 22. Mutant 5 sets ``chosen[3]`` to 0 in the term that decides
+whether entry 11 of port 1 is the oldest candidate, in the case in which
+port 0 removes its head and port 1 keeps its own. Mutant 93 loads bit 0 of
+entry 7's wait count in port 0 as 1 in every cycle in which the entry is
+neither written nor counted down. Each was simulated with the mutated
+expression switched on in a copy of the RTL, with the RTL's assertions left
+out as sign-off leaves them out, and every run of sign-off's list passed
+with either. Set to 0 in the term of every entry, ``chosen[3]`` fails six
+of the twelve runs. In one term at a time it fails some run for entries 0,
+1, 2 and 4 and none for entries 5 to 11, whose words are stored only while
+most credits of dec1 are spent.
+
+Mutant 5 needs the two oldest candidates of port 1 in entries 3 and 11, and
+both must become ready when port 0 removes the word that they wait for
+while port 1 has no head. Entry 11 is written only while every other entry
+is in use, so all twelve credits of dec1 must be spent. Both words then
+leave in one removal and the link gets one credit back for the two. Its
+count of words in dec1 stays one too high, so its later words on dec0 wait
+for ever. Mutant 93 needs a word in entry 7 of port 0 that arrives while
+two older words of its link wait in dec1. Its count turns from 2 to 3 in
+the next cycle without a removal, so it waits for one removal more than
+dec1 can give, and its link stops on both ports. A probe in the simulation
+copy showed both: entries 3 and 11 of port 1 selected together for link 3,
+and entry 7's count going from 2 to 3 and then stopping at 1.
+
+The new run ``port_fill`` holds each link in turn with ``m_axis_tready`` at
+0 by other-TID MPDUs in one-word jobs. It sends a link's next word only
+once the previous word's credit is back, until a credit stays out for 64
+cycles, so each held link has one word in the buffers. Sixteen more words
+follow one at a time in a fixed order until dec1 holds twelve. The fourth
+and the last word stored in dec1 belong to link 3 and wait for its one word
+in dec0, and link 1's word in dec0 waits for two of its three words in
+dec1. The run checks the credits that the pool holds after the fill and
+requires every credit back within 3,000 cycles of ``m_axis_tready`` rising,
+with no word sent meanwhile. Every MPDU must then leave and every other-TID
+MPDU must be released. It is the third test of sign-off's
+``std_delim,port_move`` run, so the list keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Bench before
+     - With ``port_fill``
+   * - 5, ``chosen[3]`` at 0 in port 1's pick for entry 11
+     - survived
+     - caught by ``std_delim,port_move,port_fill``
+   * - 93, bit 0 of entry 7's wait count in port 0 held at 1
+     - survived
+     - caught by ``std_delim,port_move,port_fill``
+   * - 22, ``pop`` inverted in the record queue's push
+     - survived
+     - survived
+   * - Whole draw
+     - 28 of 30, control 19 of 20
+     - 29 of 30, control 20 of 20
+
+Sign-off's own runs of mutants 5 and 93 failed with::
+
+    CHECK FAIL at 32316.074 ns: port_fill: credits still out 3000 cycles after tready rose with no word sent since (credits of links 0 to 3 on dec0 3 3 3 3, on dec1 3 3 3 2)
+    CHECK FAIL at 32316.074 ns: port_fill: credits still out 3000 cycles after tready rose with no word sent since (credits of links 0 to 3 on dec0 3 2 3 3, on dec1 3 2 3 3)
+
+Both runs then failed the checkpoint after 20,000 cycles, with 33
+descriptors owed to link 3 and to link 1, and 9 and 16 of 104 other-TID
+MPDUs never released.
+
+Without a mutant, ``port_fill`` passes at seeds 1 to 8 and ``make bench``
+passes all 28 runs (43.85 s) and ``link_powerup``. The new test starts at
+28,128 ns of its list run and ends it at 30,556 ns, and took 0.21 s in
+``make bench``. On a shared and loaded machine, six alternating runs of
+the list run took 2.91 to 4.21 s before (median 3.92 s) and 3.58 to
+4.51 s after (median 4.18 s). Under that load the whole list took 51.8
+and 52.2 s before and 47.7 and 49.3 s after, against 32.6 s before on a
+quieter machine, so its total was not compared under equal load.
+Gate-level simulation of the new run was not done.

@@ -139,7 +139,7 @@ module mlrx_tb;
                             "mac_stall", "hol_block", "bar_race", "std_delim", "link_powerup", "ack_drop", "hol_latency",
                             "bar_ack", "reg_reset", "hol_record", "hol_credit", "port_move", "reg_cut", "hole_skip",
                             "nopage_bank", "hol_release", "bank_step", "hol_three", "upper_pages", "alt_release",
-                            "hol_rejoin"};
+                            "hol_rejoin", "port_fill"};
   string test_queue [$];
   string test_list = "workload";
   string start_label = "after power-up";
@@ -4851,6 +4851,159 @@ module mlrx_tb;
     checkpoint("port_move: several links");
   endtask
 
+  // PPDUs that port_fill sent
+  Ppdu fill_sent [$];
+
+  // A PPDU of eight 30-byte other-TID MPDUs of link l in one-word jobs, each
+  // kept in the pool until the test lets it go
+  function automatic void send_fill(int l, int p);
+    Elem elems [$];
+    Ppdu pp;
+    for (int i = 0; i < 8; i++)
+      elems.push_back(mpdu_elem(rand_range(0, 4095), (model.tid + rand_range(1, 15)) % 16, 30));
+    pp = send(l, elems, 1);
+    foreach (pp.jobs[j]) begin
+      pp.jobs[j].port = p;
+      pp.jobs[j].pool_hold = 1;
+    end
+    fill_sent.push_back(pp);
+  endfunction
+
+  function automatic void feed_fill(int l, int p);
+    if (open_ppdu[l].items.size() < 2 && phy_q[l].items.size() == 0)
+      send_fill(l, p);
+  endfunction
+
+  // Let the next job of link l go to port p once the pool has it
+  function automatic bit let_word(int l, int p);
+    Job job;
+    if (pool_q[l].items.size() == 0)
+      return 0;
+    job = pool_q[l].items[0];
+    if (!(job.accepted_type[T_FFT] && job.accepted_type[T_EQ] && job.accepted_type[T_LDPC]) || !job.pool_hold)
+      return 0;
+    job.port = p;
+    job.pool_hold = 0;
+    return 1;
+  endfunction
+
+  // Send link l one word at a time on port p, each once the previous one has
+  // its credit back, until a word's credit stays out. That word is then the
+  // link's only word in the buffers.
+  task automatic hold_one_word(int l, int p, int hold_quiet, int hold_limit);
+    int quiet = 0;
+    int sent = 0;
+    for (int c = 0; c < hold_limit && quiet < hold_quiet && !phase_broken; c++) begin
+      feed_fill(l, p);
+      if (credit[p][l] == LINK_CREDITS && let_word(l, p))
+        sent++;
+      cycles(1);
+      quiet = credit[p][l] < LINK_CREDITS ? quiet + 1 : 0;
+    end
+    note($sformatf("port_fill: link %0d sent %0d words on dec%0d, the last one's credit out for %0d cycles, %s", l, sent, p,
+                   quiet, credit_text()));
+    if (quiet < hold_quiet || credit[p][l] != LINK_CREDITS - 1)
+      broken($sformatf("port_fill: link %0d not held on dec%0d with one word within %0d cycles (%s)", l, p, hold_limit,
+                       credit_text()));
+  endtask
+
+  // Send the next word of link l on port p and see it taken
+  task automatic place_word(int l, int p);
+    int credits = credit[p][l];
+    feed_fill(l, p);
+    for (int c = 0; c < 400 && !let_word(l, p); c++) begin
+      cycles(1);
+      feed_fill(l, p);
+    end
+    for (int c = 0; c < 400 && credit[p][l] == credits; c++)
+      cycles(1);
+    cycles(2);
+    if (credit[p][l] != credits - 1)
+      broken($sformatf("port_fill: no word of link %0d taken on dec%0d (%s)", l, p, credit_text()));
+  endtask
+
+  // Every link is held with one word, and their next words go to the
+  // buffers one at a time in a fixed order until dec1 holds twelve. The
+  // fourth and the last word stored in dec1 are link 3's and both wait for
+  // its one word in dec0, and link 1's word in dec0 waits for two of its
+  // three in dec1. Once tready is 1, every word must leave in its link's
+  // order and give its credit back before the pool sends another.
+  task automatic test_port_fill();
+    int hold_quiet = 64;
+    int hold_limit = 6000;
+    int drain_limit = 3000;
+    int drained_at = -1;
+    int other_sent = 0;
+    int other_released = 0;
+    int fill_link [$] = '{3, 3, 0, 0, 0, 1, 0, 0, 2, 2, 2, 1, 1, 2, 2, 3};
+    int fill_port [$] = '{0, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1};
+    int dec0_left [4] = '{0, 2, 0, 2};
+    bit all_back;
+
+    phase("port_fill: reset values and setup");
+    start(6);
+    det_mode = 1;
+    win_from_sends = 0;
+    win_span = 0;
+    sn_lead = 0;
+    pool_rate = 100;
+    switch_pct = 0;
+    fill_sent.delete();
+
+    phase("port_fill: tready 0, links 0 to 3 held in turn with one word each, link 0 on dec0 and links 1 to 3 on dec1");
+    axi_mode = READY_HOLD;
+    latency_waived = 1;
+    cycles(4);
+    hold_one_word(0, 0, hold_quiet, hold_limit);
+    hold_one_word(1, 1, hold_quiet, hold_limit);
+    hold_one_word(2, 1, hold_quiet, hold_limit);
+    hold_one_word(3, 1, hold_quiet, hold_limit);
+
+    phase("port_fill: the held links' next words sent one at a time until dec1 holds twelve");
+    foreach (fill_link[i])
+      if (!phase_broken)
+        place_word(fill_link[i], fill_port[i]);
+    cycles(20);
+    for (int l = 0; l < 4; l++)
+      check(credit[0][l] == dec0_left[l] && credit[1][l] == 0,
+            $sformatf("port_fill: link %0d holds %0d credits of dec0 and %0d of dec1 with the buffers filled, expected %0d and 0",
+                      l, credit[0][l], credit[1][l], dec0_left[l]));
+
+    phase("port_fill: tready at 1, every held word leaves and gives its credit back before another word is sent");
+    axi_mode = READY_ALWAYS;
+    for (int c = 1; c <= drain_limit && drained_at < 0; c++) begin
+      cycles(1);
+      all_back = 1;
+      for (int p = 0; p < 2; p++)
+        for (int l = 0; l < 4; l++)
+          if (credit[p][l] != LINK_CREDITS)
+            all_back = 0;
+      if (all_back)
+        drained_at = c;
+    end
+    if (drained_at >= 0)
+      note($sformatf("port_fill: every credit back %0d cycles after tready rose", drained_at));
+    check(drained_at >= 0,
+          $sformatf("port_fill: credits still out %0d cycles after tready rose with no word sent since (%s)", drain_limit,
+                    credit_text()));
+
+    phase("port_fill: the links' remaining words sent, every MPDU leaves");
+    foreach (fill_sent[i])
+      foreach (fill_sent[i].jobs[j])
+        fill_sent[i].jobs[j].pool_hold = 0;
+    checkpoint("port_fill: after the fill");
+    latency_waived = 0;
+    foreach (fill_sent[i]) begin
+      other_sent += fill_sent[i].copies.size();
+      foreach (fill_sent[i].copies[c])
+        if (fill_sent[i].copies[c].released)
+          other_released++;
+    end
+    note($sformatf("port_fill: %0d of %0d other-TID MPDUs released", other_released, other_sent));
+    check(other_released == other_sent,
+          $sformatf("port_fill: %0d of %0d other-TID MPDUs never released", other_sent - other_released, other_sent));
+  endtask
+
   // Register handshake watch of reg_cut: no acknowledge while reg_req is low
   bit ack_watch = 0;
 
@@ -6712,6 +6865,16 @@ module mlrx_tb;
       wait (test_go);
       if (test_name == "hol_rejoin") begin
         test_hol_rejoin();
+        test_finished = 1;
+      end
+      wait (!test_go);
+    end
+  end
+  initial begin
+    forever begin
+      wait (test_go);
+      if (test_name == "port_fill") begin
+        test_port_fill();
         test_finished = 1;
       end
       wait (!test_go);
