@@ -164,3 +164,4 @@ top_route_nineteenth,mlrx_top,place,-590.0,-349083.9,20.0,,not routed,,72376,sec
 top_route_nineteenth,mlrx_top,cts,-195.8,-169837.8,-16.2,,not routed,12154.4,80297,second try at 7400b8f: tree stage setup repair from -623.7 ps to -195.8 ps at SS (worst u_dec_in.u_buffer1.entry_link through the count of waiting words into u_dec_in.credit_owed; the head pick at -188.9 ps); hold -16.2 ps at FF after the functional repair; after the test modes hold +10.3 slow +8.6 fast with 3554 hold cells (360.5 um2); 77.70%
 top_route_nineteenth,mlrx_top,route_global,-385.5,-445431.6,-71.0,539 (global route before repair),not routed,,,second try: first global routes with 539 overflowed edges (M6 414 M4 66 M2 48) at x 80 to 90 um and y 80 to 126 um (the west end of the decoded-data fence strip again); setup -385.5 ps and hold -71.0 ps (FF) on the global routes; the stage's setup repair stayed at -272.3 ps on u_dec_in.head_slot after 581 passes and the run was stopped there, since d2cd225 changes the RTL
 top_route_nineteenth,mlrx_top,place,-480.7,-439039.4,20.1,,not routed,,72986,third try at d2cd225 (per-link late flag; credit count from the per-link counts); utilization 76.15%
+link_signoff_nineteenth,mlrx_link,signoff,5.7,,6.8,,0,4964.1,26724,SIGNOFF PASS (26 passed) with --record in the clone of the nineteenth top build (d2cd225); the first run there (RTL 7400b8f) failed only record (the bench of the late words and bank preference moved the workload figures and power 2.653 to 2.560 mW); runs/signoff.csv renewed for mlrx_link

@@ -51,8 +51,8 @@ clean is the thirteenth build (run `top_route_thirteenth`, RTL of
 port-register skew and carries none of the later mends. The partition
 `mlrx_link`, whose RTL is unchanged since `fed0e63`, ends `SIGNOFF PASS` in
 run `link_signoff_delim` (26 checks) and again in the clones of later top
-builds (runs `link_signoff_seventeenth` and `link_signoff_eighteenth`, whose
-figures stand in `runs/signoff.csv`). Layout figures below are of the
+builds, last in run `link_signoff_nineteenth` on `d2cd225` (26 checks,
+whose figures now stand in `runs/signoff.csv`). Layout figures below are of the
 thirteenth build unless a row names another run. `signoff/pending` lists
 every miss of the sign-off runs and of the project's own scripts.
 While a row stands, the design is not signed off.
