@@ -165,3 +165,4 @@ top_route_nineteenth,mlrx_top,cts,-195.8,-169837.8,-16.2,,not routed,12154.4,802
 top_route_nineteenth,mlrx_top,route_global,-385.5,-445431.6,-71.0,539 (global route before repair),not routed,,,second try: first global routes with 539 overflowed edges (M6 414 M4 66 M2 48) at x 80 to 90 um and y 80 to 126 um (the west end of the decoded-data fence strip again); setup -385.5 ps and hold -71.0 ps (FF) on the global routes; the stage's setup repair stayed at -272.3 ps on u_dec_in.head_slot after 581 passes and the run was stopped there, since d2cd225 changes the RTL
 top_route_nineteenth,mlrx_top,place,-480.7,-439039.4,20.1,,not routed,,72986,third try at d2cd225 (per-link late flag; credit count from the per-link counts); utilization 76.15%
 link_signoff_nineteenth,mlrx_link,signoff,5.7,,6.8,,0,4964.1,26724,SIGNOFF PASS (26 passed) with --record in the clone of the nineteenth top build (d2cd225); the first run there (RTL 7400b8f) failed only record (the bench of the late words and bank preference moved the workload figures and power 2.653 to 2.560 mW); runs/signoff.csv renewed for mlrx_link
+top_probe_nopref,mlrx_top,place,-475.3,-161321.6,29.9,,not routed,,68797,scratch probe of d2cd225 with the bank preference switched off (every link preferred) in a clone; no path of u_dec_in among the 40 worst (all in u_rob.u_window); 4189 fewer placed cells than the third try (72986) and a quarter of its TNS
