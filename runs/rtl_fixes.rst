@@ -1000,3 +1000,42 @@ for 22.6 and 42.3 ns while its last word waited (a scratch probe of
 phase after the stall judges::
 
     CHECK FAIL at 9467.812 ns: link 1: ack latency 54.739 ns from the last decoded word at 9413.073 ns, limit 16.282 ns
+
+Bank rotation in place of the bank preference (scratch trial)
+-------------------------------------------------------------
+
+The bank preference costs the head pick about 300 ps and 4,200 cells
+(``runs/top_closure.rst``, probe ``top_probe_nopref``). A scratch copy of
+``d2cd225`` switched the preference off and rotated each link's payload
+banks by twice its link number (bank = word address [2:0] + 2 x link, in
+the write crossbar, in the release engine's reads and in the bank
+arbitration), so that four chains that start together after a core reset
+stand on four different banks. Two words of different links that both
+open a page must still meet, since one page is handed out per cycle; the
+first build without that rule released wrong payload in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - ``d2cd225`` (preference)
+     - rotation, no preference
+   * - ``bank_step`` words per cycle, ack latency (seed 1)
+     - 2.000, 11.876 ns
+     - 2.000, 12.586 ns (2.000 at seeds 1 to 10)
+   * - ``alt_release`` beats per cycle, seeds 1 to 10
+     - 0.974 to 0.981
+     - 0.968 to 0.981
+   * - ``short_mpdu``, seeds 1 to 10
+     - all pass
+     - fails at seed 5 (link 0, 16.554 ns)
+   * - ``mac_stall``, seeds 1 to 10
+     - fails at seeds 7 and 8 (exempt PPDUs)
+     - all pass
+
+Every other run passed at seeds 1 to 10 in both. The rotation reads only
+registers and removes the preference's logic, but it misses the ack
+latency in ``short_mpdu`` at seed 5, so it was not taken into this RTL; it
+is the next change to carry with a cure for that case, judged at
+placement. The patch lies outside the tree (scratch) and is described
+here only.
