@@ -39,8 +39,12 @@ acknowledge, the register acknowledge through a core reset, a held link's
 waiting record, port moves, hole skips, words that find no page and the
 per-link credits), each with a bench run that failed before its mend.
 No layout of this RTL has finished. Its top build (run
-`top_route_nineteenth`, second try) placed at -590.0 ps on the reorder
-buffer's record stage and was in its tree stage when this pass landed
+`top_route_nineteenth`, third try) placed at -480.7 ps, ended its tree
+stage at -285.9 ps at SS, worst on the port buffers' head pick through the
+bank preference, with hold met after the test modes, and was in its first
+global routes when this pass landed. The second try, on `7400b8f`, ended
+its global routes with 539 overflowed edges at the west end of the
+decoded-data fence strip and setup held at -272.3 ps on the same pick
 (`runs/top_closure.rst`). The last finished top layout is the sixteenth
 build (run `top_route_sixteenth`, RTL of `46dd225`), routed to GDS and
 ending `SIGNOFF FAIL` in run `top_signoff_sixteenth` on setup (-92.2 ps at
@@ -254,6 +258,15 @@ Every miss of a sign-off run and of the project's own scripts stands in
   to 26.7 ns during the hold. Whether its own partition held `dw_ready` at
   0 then (which the specification exempts) was not traced, and no bench
   run covers that case.
+- The port buffers' bank preference, which `bank_step` needs, costs the
+  head pick about 300 ps of setup and about 4,200 cells: the nineteenth
+  build's tree stage ended at -285.9 ps on it, and a probe with the
+  preference off (`top_probe_nopref`) had no port-buffer path among its 40
+  worst. A per-link bank rotation in its place passed `bank_step` (2.000
+  words per cycle) and `alt_release` in a scratch trial but missed the ack
+  latency in `short_mpdu` at seed 5 (16.554 ns), so it was not taken
+  (`runs/rtl_fixes.rst`). The reorder buffer's record stage stays the other
+  setup limit (-480 to -590 ps after placement on every try).
 - At power-up, `lnkN_evt_ready` and `lnkN_bmp_valid` can show their
   power-up values for up to 4 `lclkN` cycles after `lclkN` starts, because
   no flip-flop has an asynchronous clear; the interface specification
