@@ -167,3 +167,4 @@ top_route_nineteenth,mlrx_top,place,-480.7,-439039.4,20.1,,not routed,,72986,thi
 link_signoff_nineteenth,mlrx_link,signoff,5.7,,6.8,,0,4964.1,26724,SIGNOFF PASS (26 passed) with --record in the clone of the nineteenth top build (d2cd225); the first run there (RTL 7400b8f) failed only record (the bench of the late words and bank preference moved the workload figures and power 2.653 to 2.560 mW); runs/signoff.csv renewed for mlrx_link
 top_probe_nopref,mlrx_top,place,-475.3,-161321.6,29.9,,not routed,,68797,scratch probe of d2cd225 with the bank preference switched off (every link preferred) in a clone; no path of u_dec_in among the 40 worst (all in u_rob.u_window); 4189 fewer placed cells than the third try (72986) and a quarter of its TNS
 top_route_nineteenth,mlrx_top,cts,-285.9,-291061.5,7.6,,not routed,12118.2,80709,third try at d2cd225: tree stage setup repair from -609.2 ps to -285.9 ps at SS (worst cand_link to u_dec_in.head_slot through the bank preference); hold met after the test modes (+10.3 slow +8.4 fast) with 3563 hold cells (361.0 um2); 77.66%
+top_route_nineteenth,mlrx_top,route_global,-559.2,-598074.3,-91.7,472 (global route before repair),not routed,,,third try at d2cd225: first global routes with 472 overflowed edges (M6 387 M4 46 M2 24 M5 12) at x 80 to 90 um and y 80 to 120 um; the nets most named there are the port buffers' age matrices (u_dec_in.u_buffer1.older 92 times, u_buffer0.older 56); repair running at landing

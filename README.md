@@ -41,8 +41,10 @@ per-link credits), each with a bench run that failed before its mend.
 No layout of this RTL has finished. Its top build (run
 `top_route_nineteenth`, third try) placed at -480.7 ps, ended its tree
 stage at -285.9 ps at SS, worst on the port buffers' head pick through the
-bank preference, with hold met after the test modes, and was in its first
-global routes when this pass landed. The second try, on `7400b8f`, ended
+bank preference, with hold met after the test modes, and its first global
+routes overflowed on 472 edges at the west end of the decoded-data fence
+strip, where the port buffers' age matrices cross it; their repair was
+running when this pass landed. The second try, on `7400b8f`, ended
 its global routes with 539 overflowed edges at the west end of the
 decoded-data fence strip and setup held at -272.3 ps on the same pick
 (`runs/top_closure.rst`). The last finished top layout is the sixteenth
