@@ -5365,6 +5365,30 @@ module mlrx_tb;
   // the cycle in which the last case saw link 3's credits stop after the
   // release. +hol_release_cases=N shortens the run from its 46 cases, and
   // the sweep then takes longer steps.
+  // Send link 3's missing SN on dec0, check that every MPDU leaves and
+  // that the held links dropped no record
+  task automatic fill_hole(string what, int sn, int length, longint dropped_at);
+    Ppdu p;
+    p = send_sns(3, '{sn}, length, 16);
+    p.jobs[0].port = 0;
+    checkpoint(what);
+    latency_waived_links = 4'h0;
+    model.other_may_drop = 0;
+    check(model.exp_dropped == dropped_at, $sformatf("%s, %0d records dropped", what, model.exp_dropped - dropped_at));
+  endtask
+
+  // Count the other-TID MPDUs that the held links sent and that left
+  function automatic void count_held_released(output int sent, output int released);
+    sent = 0;
+    released = 0;
+    foreach (held_sent[i]) begin
+      sent += held_sent[i].copies.size();
+      foreach (held_sent[i].copies[c])
+        if (held_sent[i].copies[c].released)
+          released++;
+    end
+  endfunction
+
   task automatic test_hol_release();
     int cases = 46;
     int sweep_cases;
@@ -5530,21 +5554,10 @@ module mlrx_tb;
       pool_hold = 4'h0;
 
       // Fill the hole with 4 to 11 words, which moves link 3's page position for the next case
-      p = send_sns(3, '{w}, 60 + 16 * (k % 8), 16);
-      p.jobs[0].port = 0;
-      checkpoint($sformatf("hol_release: case %0d", k));
-      latency_waived_links = 4'h0;
-      model.other_may_drop = 0;
-      check(model.exp_dropped == dropped_at,
-            $sformatf("hol_release: case %0d, %0d records dropped", k, model.exp_dropped - dropped_at));
+      fill_hole($sformatf("hol_release: case %0d", k), w, 60 + 16 * (k % 8), dropped_at);
     end
 
-    foreach (held_sent[i]) begin
-      other_sent += held_sent[i].copies.size();
-      foreach (held_sent[i].copies[c])
-        if (held_sent[i].copies[c].released)
-          other_released++;
-    end
+    count_held_released(other_sent, other_released);
     note($sformatf("hol_release: %0d PPDUs of link 3 judged, %0d of them ending from 4 cycles before to 120 after tready rose, worst ack latency %0.3f ns with %0d words left at the release",
                    judged, near_release, worst, worst_lead));
     note($sformatf("hol_release: %0d of %0d other-TID MPDUs of links 0 to 2 released, longest credit silence of link 3 %0d cycles",
@@ -6120,21 +6133,10 @@ module mlrx_tb;
       cycles(100);
 
       phase($sformatf("hol_rejoin: case %0d, the hole filled, every MPDU leaves", k));
-      p = send_sns(3, '{w}, 60, 16);
-      p.jobs[0].port = 0;
-      checkpoint($sformatf("hol_rejoin: case %0d", k));
-      latency_waived_links = 4'h0;
-      model.other_may_drop = 0;
-      check(model.exp_dropped == dropped_at,
-            $sformatf("hol_rejoin: case %0d, %0d records dropped", k, model.exp_dropped - dropped_at));
+      fill_hole($sformatf("hol_rejoin: case %0d", k), w, 60, dropped_at);
     end
 
-    foreach (held_sent[i]) begin
-      other_sent += held_sent[i].copies.size();
-      foreach (held_sent[i].copies[c])
-        if (held_sent[i].copies[c].released)
-          other_released++;
-    end
+    count_held_released(other_sent, other_released);
     note($sformatf("hol_rejoin: %0d new PPDUs of link 0 answered, worst ack latency %0.3f ns to the first header after the end, %0.3f ns in order (case %0d)",
                    judged, worst_first, worst_order, worst_case));
     note($sformatf("hol_rejoin: %0d of %0d other-TID MPDUs of the held links released", other_released, other_sent));
