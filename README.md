@@ -17,7 +17,7 @@ The picture shows the routed top level of the thirteenth build,
 `top_route_thirteenth` (the four partitions along the north edge, drawn as
 their abstracts, the band of top logic under them, filled, and the SRAM row
 along the south edge), drawn by `scripts/layout_picture.py` from its final
-DEF. The placed top of the current RTL (run `top_route_nineteenth`, second
+DEF. The placed top of the current RTL (run `top_route_nineteenth`, third
 try, with the decoded-data registers' fence strip at the foot of the band)
 is `doc/images/mlrx_top_nineteenth_place.png`, drawn by the same script
 from a DEF of its placed database (`make picture`). The sixth build's
