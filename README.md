@@ -141,10 +141,10 @@ figures come from a clean-clone run of `.ci/run` on `b164ffd`.
 | Scan chains | at most 1,500 flops each, 8 per partition; the top as many as its flops need | partition 8 chains of at most 801 (6,360 flops); top 10 of 1,363 or 1,364 (13,631 flops) as stitched at global placement in run `top_route_nineteenth`; the partition's 8 chains shift in `make scan-sim` on its final netlist; the top's chains were last shifted on the thirteenth build (its own 8 and the four partitions' 32, 37,419 flops) | `make scan-sim`, runs `link_route_delim`, `top_route_thirteenth`, `top_route_nineteenth` |
 | Ack latency, last decoded word to bitmap header | at most 16.28 ns, except PPDUs of a link whose own partition held `dw_ready` at 0 while its words waited | 12.65 ns in the workload, 12.81 ns in the reset run, 11.86 ns with a link moving between the ports, 12.82 ns with one to four links on random ports, 11.90 ns with the store full, 11.61 to 13.72 ns for the ready links while one link is held (`hol_record`, `hol_credit`, `hol_block`), 11.86 ns while three are held (`hol_three`), 11.89 ns for a ready link while three held links are released on its port (`hol_release`), 11.88 ns with two links alternating on each port (`bank_step`), all at seed 1; over seeds 1 to 10 at most 13.70 ns (`reset_core`), 14.67 ns (`port_move`), 12.82 ns (`workload`), 12.78 ns (`hol_release`), 12.71 ns (`bank_step`); `mac_stall` fails at seeds 7 and 8 (40.5 and 54.7 ns) on PPDUs whose partition held `dw_ready` at 0 while they waited, which its last phase judges (Open items) | `make bench` on `d2cd225`, seeds 2 to 10 by single runs of its build |
 | Release rate | while `m_axis_tready` is 1 and MPDUs wait: at least 95% of one beat per cycle for MPDUs of 200 bytes or more; at least 85% for 72-byte MPDUs with both south ports writing at full rate | 98.8% in `+test=workload` (four links, MPDUs of 200 to 1,600 bytes, the pool sending on a port in 55% of the cycles in which it holds a credit); 96.5% in `+test=short_mpdu` (72-byte MPDUs on two links, one per south port, 2.000 words per cycle written); 0.976 beats per cycle in `+test=alt_release` (200-byte MPDUs, two links alternating on each port, both ports writing in every cycle; 0.974 to 0.981 over seeds 1 to 10); all with `m_axis_tready` at 1, seed 1 unless stated, `core_clk` at 0.941 ns, counted as beats over the cycles in which the next MPDU in SN order has had its last word taken more than 32 cycles before | `make bench` on `d2cd225` |
-| Bench runs | every run passes | all 28 runs of `make bench` (42.5 s beside two layout runs) and `link_powerup` in its own build; `hol_rejoin` (`make bench-findings`) fails (Open items); sign-off's list holds the 28 in 12 runs (its limit), `hol_release` there with 12 of its 46 cases, which took 30.1 s in the bench check of `.ci/run` on `739cf20` (8 of 8 groups passed in 18.7 min on five cores); the partition's list holds 9 of them in 8 | `make bench` on `75e7daa` |
+| Bench runs | every run passes | all 28 runs of `make bench` (42.5 s beside two layout runs) and `link_powerup` in its own build; `hol_rejoin` (`make bench-findings`) fails (Open items); sign-off's list holds the 28 in 12 runs (its limit), `hol_release` there with 12 of its 46 cases, which took 30.1 s and 32.9 s in the bench check of `.ci/run` on `739cf20` and `b2e2cc0` (8 of 8 groups passed, in 18.7 min on five cores and 13.1 min on seven); the partition's list holds 9 of them in 8 | `make bench` on `75e7daa` |
 | Gate-level simulation | the bench passes on both netlists | partition 16 of 16; top 24 of 24 on the synthesized and final netlists | runs `link_signoff_delim`, `top_signoff_thirteenth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `739cf20` |
-| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.4% | `.ci/run` on `739cf20` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20; the survivor is listed under Open items | `.ci/run` on `739cf20` and `b2e2cc0` |
+| Coverage | 90% of lines and branches | partition 99.2% and 98.2%; top 99.7% and 99.4% | `.ci/run` on `739cf20` and `b2e2cc0` |
 | Partition clock tree, slow corner, extracted | insertion 350 ps, skew 80 ps | `core_clk` 296.6 ps and 42.4 ps; `lclk` 251.7 ps and 16.4 ps | `make targets-link` after run `link_signoff_delim` |
 | Top clock tree, slow corner, extracted | insertion 590 ps (240 ps to a partition's pins), skew 100 ps across levels | registers 603.5 ps latest and 115.1 ps of skew (both over); partition pins 243.6 ps (over the 240 ps; with the partition's 296.6 ps its registers sit at 540.2 ps); SRAMs 503.8 ps; capture mode: registers 621.8 ps, partition pins 261.9 ps; port registers up to 59.6 ps from the mean arrival at SS on the thirteenth build, 473 of 3,043 over the 47.05 ps that sign-off allows; on the sixteenth build (entries gated per 32-bit slice) up to 32.6 ps, none over | `make targets-top` after run `top_signoff_thirteenth`, sign-off's clocks check in runs `top_signoff_thirteenth` and `top_signoff_sixteenth` |
 | Hold buffers | under 8% of standard-cell area in a partition, 10% at the top | partition 662, 67.50 um2 (1.36%): crossing 15, macro pin 318, scan chain 300, other 28, not attributed 1; top 4,306, 436.93 um2 (4.35%): crossing 9, macro pin 2,253, scan chain 1,546, other 497, not attributed 1 | `make hold-table` (`doc/hold_buffers.rst`), `make targets-top` |
